@@ -1,0 +1,64 @@
+include = "signoff/bsx_part.limits.toml"
+design = "$design"
+
+[vars]
+design = "designs/bsx_part.json"
+
+[files]
+synth = "build/bsx_part/synth.v"
+def = "build/bsx_part/final.def"
+gds = "build/bsx_part/final.gds"
+
+# one constraint file for every mode, which reads its name from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/bsx_part/bsx_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/bsx_part/bsx_part.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/bsx_part/bsx_part.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/bsx_part/bsx_part.sdc"]
+
+# Partition port budgets, from the top's timing. A broadcast, dictionary write, credit
+# or MBIST port is one register to register hop with registers on both sides: of the
+# 718.7 ps left after 22 ps of setup uncertainty, the partition keeps 274.3 ps for its
+# pin path and the top 444.4 ps, so each side sees the other's share as a delay.
+[[timing.port]]
+name = ["rst_n", "bc_*", "dw_*", "mb_*", "cr_free"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+# The antenna outputs get 120 ps for clock-to-output and pin path from the partition's
+# mean arrival (740.7 - 22 - 120 = 598.7 ps outside). Ready reaches the top's pin 410 ps
+# after the mean, plus 20 ps for the top's input buffer and the wire to the partition.
+[[timing.port]]
+name = ["ant_data*", "ant_valid", "ant_last"]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.5987]
+
+[[timing.port]]
+name = ["ant_ready"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.430]
+
+# test controls and scan ports, and every port in shift mode
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"

@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+Before design work the plan was read by reviewers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it and kept only faults that they could show with a failing case.
+Each fault below was fixed in the plan, and the specification carries the fix.
+A high severity means the design would fail a requirement, lose data or deadlock, and a medium one that a requirement was at risk.
+Testbench runs are named by their plusargs (``+test=NAME``).
+
+First reading
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - K alternates 1 and 25 (mean 13). With a strict PRB ping-pong of the reorder macros, a K = 25 PRB can only be written while a K = 1 PRB is read, so a pair takes 608 cycles and a symbol 82,720 against 48,214. K random from 7 to 19 gives 50,949.
+     - First fixed by packed runs of whole PRBs in each macro, which DR-19 showed to be short. Now a checkerboard of the two macros (DR-19).
+     - ``+test=kvary``
+   * - DR-2
+     - high
+     - ``ant0_ready`` falls in cycle T. With a register on each side of the boundary the output slice sees it at T+2, and two beats, perhaps the one with last, are overwritten.
+     - The partition's two-entry output slice drives the top's antenna pins, and the top adds no register.
+     - ``+test=backpressure``
+   * - DR-3
+     - high
+     - A symbol carries sections for PRBs 0 to 99 only, and traffic then pauses. No descriptor ends the symbol, so chunks 5 to 12 and ``antN_last`` never leave. A chunk whose last PRBs have K = 0 would also keep its credit.
+     - A symbol closes at PRB 272, on a section of another symbol, or on the idle timer. A chunk end can travel with ``bc_valid`` low.
+     - ``+test=partial``, ``+test=kedge``
+   * - DR-4
+     - high
+     - Software commits beam b and writes STAGE0 for beam b+1 two APB cycles later, while the core waits up to 170 cycles for free slots. Beam b gets the bits of b+1.
+     - The core copies the column at the request. APB holds ``PREADY`` low on STAGE and COMMIT writes until the handshake is idle.
+     - ``+test=commit``
+   * - DR-5
+     - high
+     - An APB reset in mid-commit clears the request toggle, which the core reads as a new request, and it commits defaults to partition 0, set 0, beam 0. A core reset after a commit clears the acknowledge and repeats the commit with half-rewritten data.
+     - Four-phase level request and acknowledge, both zero at reset. A copied commit completes, and the APB side reports a commit failed during a core reset.
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - DR-6
+     - high
+     - MBIST started mid-symbol. The broadcaster and drain go on reading March data with ``antN_valid`` high, and afterwards the queues, tone maps and credits no longer match the memories. A pulsed ``mb_start`` cannot abort the partition runs, and a synchronous TAP reset does not act with ``tck`` stopped.
+     - A start is accepted only from a drained engine and is otherwise refused. The valids are low during the run, and its end or abort resets the queue state. ``mb_start`` is a level, and ``trst_n`` resets the TAP flops directly.
+     - ``+test=mbist``
+   * - DR-7
+     - high
+     - ``fh_tlast`` arrives in the third beam record of PRB 30 of a 40-PRB section. PRBs 0 to 28 are already accumulated, and the queued beam list of PRB 30 pairs with the next packet's first PRB, so every later PRB uses the wrong weights. After a core reset mid-packet the first beat taken is payload read as a header.
+     - Errors are handled per PRB, and a descriptor is written only once its PRB is complete. The beam-list write pointer is restored on an early ``fh_tlast``. After a core reset the parser discards beats through the first ``fh_tlast``.
+     - ``+test=errors``, ``+test=core_reset``
+   * - DR-8
+     - high
+     - An antenna output has 740.7 - 410 - 22 = 308.7 ps from the top's mean clock arrival. A partition tree that reaches its south-edge output slice 180 ps after a clock pin that itself arrives late leaves too little for clock-to-output and the pin path.
+     - A latency budget, with the partition clock pin no later than the top's mean, at most 150 ps insertion to the port registers, and at most 120 ps for clock-to-output and the pin path.
+     - clock tree trial on the placed partition at the slow corner (``runs/part_cts_trial.rst``), flat timing of the antenna outputs
+   * - DR-9
+     - medium
+     - A die height of 185 + 10 + 215 = 410 um leaves no room south of the partitions. An outline of 165 x 215 um has aspect 1.303, above 1.3. The antenna stream is 515 pins, not 514.
+     - A 5 um margin under the row (die about 700 x 415 um), a partition of 166 x 215 um, and 515 pins.
+     - ``scripts/check_floorplan.tcl`` in CI
+   * - DR-10
+     - medium
+     - ``tdo`` is launched on the falling edge at 10 ns, and a 10 ns output budget counted from the rising edge at 20 ns leaves no time in any mode.
+     - The ``tdo`` budget counts from the falling edge, as IEEE 1149.1 times TDO, and the constraints state it against that edge with the reason.
+     - TAP-mode timing at sign-off
+   * - DR-11
+     - medium
+     - (-512 - 512j)(-256 - 256j) has an imaginary part of 2^18, which needs 20 bits. Shifted by 15 and summed over 128 beams it reaches 2^40 and wraps a 41-bit accumulator to negative full scale.
+     - 20-bit products, 35-bit aligned values, 42-bit accumulators.
+     - ``+test=kedge``
+   * - DR-12
+     - medium
+     - No partition port carries ``out_shift``, so the scaling stage of a hardened partition cannot see the APB field.
+     - ``bc_shift`` travels on the broadcast, constant within a chunk.
+     - ``+test=commit``
+
+Second reading
+==============
+
+The corrected plan was read again for hazards across resets, clock domains and the symbol timer.
+The cases below were found, and their fixes are in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-13
+     - high
+     - The idle timeout counted from a symbol's last section. A ready stall of 15,000 cycles with a timeout of 10,000 closed a symbol that only back-pressure held back, and a timer started at a long section's header could expire inside that section. The rest of the symbol was then lost.
+     - The timer counts only cycles with no section open, ``fh_tready`` high and ``fh_tvalid`` low. A later section of a closed symbol is dropped and counted in ``cnt_late``.
+     - ``+test=backpressure``, ``+test=partial``
+   * - DR-14
+     - high
+     - After an APB reset, the acknowledge of the old commit could complete a new commit, which was then lost.
+     - The core raises the acknowledge at the copy and holds it until the five writes are done and the request is low. After its reset the APB side waits for a low synchronized acknowledge. A copied commit completes, and one not yet copied is dropped.
+     - ``+test=apb_reset``
+   * - DR-15
+     - high
+     - A toggle crossing of the configuration changed or lost it when one side alone was reset.
+     - A four-phase level handshake, idle at zero, started only by an APB write or by the core's request after a core reset. ``fh_tready`` stays low until the core holds a configuration.
+     - ``+test=apb_reset``, ``+test=core_reset``
+   * - DR-16
+     - high
+     - A reset asserted asynchronously into logic with synchronous resets reaches flops at random times within a cycle, and could corrupt a dictionary word.
+     - Two plain flops follow each core and APB reset synchronizer, so internal resets assert and release on a clock edge and their paths are timed.
+     - sign-off timing of the reset paths, ``+test=core_reset``
+   * - DR-17
+     - high
+     - A release synchronizer on ``trst_n`` made the TAP miss the first ``tck`` edges, so an IDCODE read with TMS 0, 1, 0, 0 right after the release failed.
+     - The TAP flops are reset directly by ``trst_n``, with TMS high while ``trst_n`` rises, and recovery and removal are timed against ``tck``.
+     - ``+test=mbist``
+   * - DR-18
+     - high
+     - A dictionary commit split around a PRB that uses the beam gave that PRB weights that were neither old nor new.
+     - Commits are atomic. The five writes go back to back, only in overhead cycles (five of each PRB's eight) or while idle.
+     - ``+test=commit``
+
+Implementation
+==============
+
+Cases found while the units were built and measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - high
+     - DR-1's packed runs of whole PRBs in each reorder macro cost about half a PRB at every handover of a macro, because either the broadcaster waits for the writer to finish its PRB or the writer idles. The writer (12K cycles a PRB) gains only a cycle or two a PRB on the broadcaster, so it never builds a lead. A unit bench of the front end measured 161.7 to 170.0 cycles a PRB for K random from 7 to 19 (seeds 3 to 10), against 164.
+     - The two macros form one store in a checkerboard: word w = K t + k of a PRB lies in bank (t + k) mod 2 at row base + floor(w / 2). The broadcaster's read owns its bank each cycle and the writer writes the other, so no handover exists. The same bench then measured 154.2 to 160.5 cycles a PRB.
+     - ``+test=kvary``, ``+test=workload``
+   * - DR-20
+     - medium
+     - Partition pins on M6, a horizontal layer, cannot stand on the north and south edges. The pin placer moved all 688 onto the west and east edges, far from the output slice, and the antenna outputs missed their budget by 34 ps after placement.
+     - North and south pins are placed on M5. Placed slack rose to +23.3 ps.
+     - ``scripts/check_floorplan.tcl`` (pin sides) in CI

@@ -1,0 +1,170 @@
+===============================
+Estella-BSX integration notes
+===============================
+
+Estella-BSX is delivered as one hard block, ``bsx_top``, with its four partitions placed inside it.
+It takes the fronthaul from the eCPRI MAC on the west edge and drives the four antenna streams toward the DFE from its south edge.
+It needs three clocks, three resets, an APB port, a TAP and the test controls.
+Port meanings and register fields are in the interface specification.
+
+Clocks
+======
+
+=========  =========  ===================================================================
+Clock      Frequency  Use
+=========  =========  ===================================================================
+core_clk   1.35 GHz   engine, memories, MBIST, scan capture, 200 MHz from the tester in
+                      shift
+apb_clk    200 MHz    APB slave, 200 MHz from the tester in shift, in phase with core_clk
+tck        50 MHz     TAP
+=========  =========  ===================================================================
+
+The three clocks are asynchronous to one another, and the block synchronizes its crossings itself.
+Port budgets count from the mean arrival of ``core_clk`` at the block's registers, as given in the block's Liberty model.
+The fronthaul takes 300 ps of the period outside the block and the antenna streams 410 ps, the APB 2.5 ns and the TAP 10 ns.
+The ``tdo`` budget counts from the falling edge of ``tck``.
+
+Resets
+======
+
+==========  ===========================  ==========================================================
+Reset       Assert                       Release
+==========  ===========================  ==========================================================
+core_rst_n  at any time, asynchronously  at any time, synchronized inside, with ``core_clk`` running
+apb_rst_n   at any time, asynchronously  at any time, synchronized inside, with ``apb_clk`` running
+trst_n      at any time, also with       ``tms`` high while it rises, within the TAP budget
+            ``tck`` stopped              against ``tck``
+==========  ===========================  ==========================================================
+
+``core_rst_n`` and ``apb_rst_n`` catch a pulse of any width, but they take effect only on edges of their clock, so that clock must run.
+``trst_n`` acts at once.
+Because ``tms`` is high while ``trst_n`` rises, a ``tck`` edge lost to the release leaves the TAP in Test-Logic-Reset.
+Each reset can be applied alone at any time, and the outcome is given in the interface specification.
+
+At power-up all three resets are low and may be released in any order.
+The core then asks for its configuration, and ``fh_tready`` rises once the transfer completes.
+The dictionary macros are not reset, so software must commit every beam that the traffic will use before sending any.
+After each core reset the first packet, or the rest of the packet in progress, is discarded.
+
+Test controls
+=============
+
+``test_mode`` and ``scan_en`` must be 0 in functional use and during MBIST.
+For scan, ``test_mode`` is 1, with ``scan_en`` 1 to shift and 0 to capture.
+In test mode the reset pins reach the logic directly for the tester, and the scan outputs are gated on.
+``scan_en`` is buffered inside the block.
+
+The block has 36 scan chains.
+Chains 8p to 8p+7 run through partition p and chains 32 to 35 through the top.
+Each partition chain is within 2% of the partitions' mean length and each top chain within 2% of the top's.
+A negative-level lockup latch stands at each change of clock domain and at the end of each partition chain, and the chains are shifted with ``core_clk`` and ``apb_clk`` in phase.
+The TAP and the reset synchronizers are not scanned.
+
+Fronthaul and APB
+=================
+
+The fronthaul is a 64-bit AXI4-Stream on ``core_clk``, and the APB slave is APB4 on ``apb_clk`` with a 12-bit address.
+Both sit on the west edge, next to the TAP.
+A two-entry skid buffer registers the fronthaul pins inside the block.
+A fully used carrier at 13 active beams a PRB takes about 29% of the fronthaul's rate.
+
+Antenna streams
+===============
+
+Stream ``antN_`` is a 512-bit AXI4-Stream of 515 pins (512 data, valid, last, ready), driven by partition N and leaving the die's south edge below it.
+Stream N carries antennas 16N to 16N+15, one tone a beat, 3,276 beats a symbol.
+
+The data, valid and last pins come straight from a two-entry output slice, and ``antN_ready`` goes straight into it.
+The block adds no register between the slice and its pins, because a ready delayed by registers on both sides of the boundary would lose beats.
+The chip must follow the same rule.
+Any pipeline stage between the block and the DFE must be a full register slice that holds two beats, and never a plain register on ready.
+``antN_ready`` may be low at any time.
+A stream held low stops the engine at the next chunk of 256 tones, and the fronthaul then stops through ``fh_tready``.
+
+Pins by edge
+============
+
+=====  =========================================================================================
+Edge   Pins
+=====  =========================================================================================
+west   ``fh_``, ``apb_``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``core_clk``,
+       ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+south  ``ant0_`` to ``ant3_``, each under the partition that drives it, ``ant0_`` at the west
+north  none
+east   none
+=====  =========================================================================================
+
+The die is about 700 by 415 um.
+
+Power
+=====
+
+The block has a mesh on M8 and M9 and takes its supply from bumps at 50 um pitch placed over the die.
+Inside, M7 straps reach the partitions, whose own grids are on M6 and below.
+The static IR drop inside the block is at most 2.4% of the supply at the workload's power (13 active beams a PRB), with 1.6% in the top and 0.8% in the partitions.
+This equals the required 3% at 1.25 times full-load power.
+The chip's own drop up to the bumps comes on top of these figures.
+The drop analysis takes the 56 macros at 236 mW at full load.
+
+Hand-off views
+==============
+
+The Makefile builds these views from the routed database.
+
+=====================  ===================================================================
+View                   Contents
+=====================  ===================================================================
+GDS                    layout of the block with its partitions merged in
+LEF                    abstract of the block with pins and blockages
+Liberty                timing model of the block at the slow and fast corners
+netlist                scan-inserted, routed Verilog netlist of both levels
+SPEF                   extracted parasitics of both levels
+SDC                    one file a mode (func, shift, capture, mbist, tap)
+scan chains            the 36 chains with their order, lengths and lockup latches
+TAP and MBIST          this document
+=====================  ===================================================================
+
+The timing and power in these views are estimates, because the SRAM macros have abstract models.
+
+TAP and MBIST
+=============
+
+The TAP is an IEEE 1149.1 TAP with a 4-bit instruction register and no boundary-scan register, because the pads belong to the chip.
+Its IDCODE is 0x1B5E0001, and its manufacturer field is 0 until the chip assigns one.
+Its instructions are IDCODE (0x1), MBIST_CTRL (0x8), MBIST_STATUS (0x9) and BYPASS (0xF and every other code).
+Registers shift least significant bit first, and ``tdo`` changes on the falling edge of ``tck``.
+
+MBIST runs March C- on any set of the 56 macros at once, and a run of all of them takes at most 20,980 core cycles.
+A start is refused unless the engine is drained, and traffic is held for the whole run.
+Every macro tested loses its contents.
+
+Running MBIST
+-------------
+
+The TMS values below start and end in Run-Test/Idle.
+
+#. Stop the fronthaul, keep all ``antN_ready`` high, and wait until ``CORE_STATUS`` reads ``engine_idle`` 1 and ``symbol_open`` 0.
+   A symbol still open would otherwise be cut short by the run.
+#. Reset the TAP with ``trst_n``, or with five ``tck`` cycles at TMS 1, and then give TMS 0.
+#. Load MBIST_CTRL into the instruction register.
+   Give TMS 1, 1, 0, 0 to reach Shift-IR, shift 0x8 as TDI 0, 0, 0, 1 with TMS 1 on the last bit, and then give TMS 1, 0.
+   The first two bits out on ``tdo`` are 1 and 0.
+#. Start the run.
+   Give TMS 1, 0, 0 to reach Shift-DR, and shift 57 bits, first a 1 (start) and then select bits 0 to 55, with TMS 1 on the last bit.
+   Give TMS 1 (Update-DR, the run starts) and then 0.
+   Select bit i chooses macro i as numbered in the interface specification, and 56 ones select every macro.
+#. Wait at least 800 ``tck`` cycles (16 us) in Run-Test/Idle.
+#. Load MBIST_STATUS (0x9, TDI 1, 0, 0, 1) as in step 3, then reach Shift-DR and shift out 58 bits.
+   The first bit out is done, the second refused, and the next 56 are the fail bits of macros 0 to 55.
+#. Read the result.
+   With done 1 and no fail bit, the selected macros passed.
+   With refused 1 the engine was not drained, so end the run as in step 8 and start again from step 1.
+   With done 0 the run is still going, so repeat step 6 later.
+#. End the run by loading MBIST_CTRL and shifting 57 zeros, then Update-DR.
+   The status holds until the next start.
+#. Reload the dictionary over APB.
+   Every beam of a partition whose dictionary macros were selected must be committed again (ten STAGE writes and a COMMIT write a beam) before traffic resumes.
+
+Lowering the start bit during a run, Test-Logic-Reset or ``trst_n`` aborts the run.
+The engine's queues, tone maps, credits and symbol state are reset at the end of each run and each abort, and the configuration is kept.

@@ -1,0 +1,495 @@
+=========================
+Estella-BSX specification
+=========================
+
+Estella-BSX is the downlink U-plane beamspace expansion engine of a 64T64R O-RAN radio unit.
+It receives beamspace-compressed sections from the eCPRI MAC on one 64-bit AXI4-Stream.
+For every tone it multiplies each active beam's coefficient by that beam's 64-antenna weight column, sums the beams, and sends the result to the antenna IFFTs on four 512-bit streams of 16 antennas each.
+One engine serves one 273-PRB carrier at 30 kHz subcarrier spacing.
+The design is built in ASAP7 with a core clock of 1.35 GHz (740.7 ps).
+
+What is seen at the ports and registers is specified bit by bit in the interface specification.
+
+Levels and sizes
+================
+
+The design has two levels.
+The top, ``bsx_top``, holds the fronthaul front end, the reorder buffer, the broadcaster, the APB registers, the TAP and its own MBIST controller.
+It places one hardened partition, ``bsx_part``, four times as ``u_part0`` to ``u_part3``.
+Partition p serves antennas 16p to 16p+15.
+
+========  ================  ==========================================  =============  ==============================
+Level     Cells (estimate)  Macros                                      Signal layers  Supply
+========  ================  ==========================================  =============  ==============================
+bsx_part  68,000            5 fakeram_256x64 (dictionary),              M1 to M6       pins on M6
+                            8 fakeram_256x128 (grid)
+bsx_top   32,000            2 fakeram7_2048x39 (reorder buffer),        M1 to M7       M8 and M9 mesh, bumps at 50 um
+                            2 fakeram_256x64 (descriptors, beam lists)
+========  ================  ==========================================  =============  ==============================
+
+The design therefore holds 4 x 68,000 + 32,000 = 304,000 cells and 4 x 13 + 4 = 56 macros.
+The partition is hardened once and placed four times, because the flat design would exceed what sign-off takes in one level in ASAP7 (about 110,000 synthesized cells).
+Timing and power of the macros come from the kit's abstract SRAM models, and the figures that depend on them are estimates.
+
+The top contains these units.
+
+=====================  ==========  ==============================================================
+Unit                   Clock       Contents
+=====================  ==========  ==============================================================
+bsx_front              core_clk    input slice, parser, unpackers, reorder buffer, descriptor
+                                   queue, broadcaster and credit counters
+bsx_bcast_reg          core_clk    broadcast registers, one instance a partition (u_bcast0 to 3)
+bsx_apb_regs           apb_clk     APB slave, staging registers, commit and configuration
+                                   handshakes
+bsx_tap                tck         IEEE 1149.1 TAP and its data registers
+bsx_mbist_top          core_clk    the top's MBIST controller and the partitions' start and status
+bsx_reset_ctrl         all         reset synchronizers
+=====================  ==========  ==============================================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``bsx_sram_256x64``, ``bsx_sram_256x128``, ``bsx_sram_2048x39``, ``bsx_clock_gate``, ``bsx_sync2``, ``bsx_reset_sync``), and each macro sits behind a ``bsx_mbist_collar``.
+The package ``bsx_pkg`` holds the design's constants.
+
+Fronthaul format
+================
+
+A packet is one eCPRI message.
+It starts with the eCPRI common header and the O-RAN radio application header, which carries the symbol identity ({frameId, subframeId, slotId, symbolId}, 24 bits).
+Sections follow back to back up to ``fh_tlast``.
+A section header of six bytes gives the section ID, the start PRB, the PRB count and the dictionary set.
+Each PRB of a section carries a 16-byte active-beam mask and then, for each active beam in ascending order, an exponent byte and 27 bytes of twelve 9-bit I/Q pairs in tone order.
+A PRB with K active beams is therefore 16 + 28K bytes long.
+The exact fields, the byte order on the bus and the error rules are in the interface specification.
+
+Errors are handled per PRB, and they never stall the stream.
+A PRB whose data is complete stands.
+A truncated PRB and the rest of its section are dropped, and so are sections that overlap or run behind the previous one, run past PRB 272, or belong to a symbol already closed.
+Each case is counted in an APB register.
+After a core reset the parser discards beats up to and including the first ``fh_tlast``, so that it restarts on a packet boundary.
+
+Top pipeline
+============
+
+The core side of the top is a pipeline in the order below.
+
+#. The input slice, a two-entry skid buffer, registers the fronthaul pins at the west edge.
+#. The section parser decodes the headers and passes payload bytes through a byte-aligning window to the two unpackers.
+#. The mask unpacker turns the 128-bit mask into the ascending list of active beams and its count K.
+   It writes the lists into the beam-list memory, eight 8-bit entries a word.
+   Sixteen words hold the list of a PRB with all 128 beams active, and the 256-word macro queues the lists of 16 PRBs, enough that the BFP unpacker never waits on the priority encoder.
+   On an early ``fh_tlast`` the queue's write pointer returns to where the broken PRB started.
+#. The BFP unpacker makes, for each active beam, twelve words for the reorder buffer, one a tone (tone t, beam slot k).
+#. The reorder buffer turns beam-major order into tone-major order (below).
+#. The descriptor queue holds one descriptor a PRB (below).
+#. The broadcaster reads each PRB tone-major and sends one beam-tone a cycle to all four partitions.
+#. The broadcast registers, one copy a partition, sit above that partition's north pins and drive it.
+
+Reorder buffer
+--------------
+
+The reorder buffer is two fakeram7_2048x39 macros, used as bank 0 and bank 1 of one store of 2,048 rows.
+A word holds the coefficient's I and Q (9 bits each), the exponent (4 bits) and the beam index (7 bits), and its upper ten bits are written as zero.
+
+A PRB takes 12K words, which are spread over both banks in a checkerboard.
+The word of beam slot k and tone t is word w = K t + k of the PRB, and it lies in bank (t + k) mod 2 at row base + floor(w / 2), modulo 2,048.
+Each bank therefore holds 6K words of the PRB, at rows base to base + 6K - 1.
+The rule places the two words of every pair (w, w + 1) in different banks: for even K the pair never crosses a tone, and for odd K a pair that crosses a tone still changes bank.
+Both banks advance together as one circular buffer of 2,048 rows, and a PRB takes 6K of them.
+
+The broadcaster reads the words of a PRB in order, w = 0, 1, 2 and so on, so it changes bank almost every cycle.
+It reads two words in a row from one bank only at a tone boundary with even K.
+A read owns its bank in that cycle.
+The writer keeps a queue of two words for each bank, fed by the BFP unpacker, and writes a bank in every cycle that the broadcaster does not read it, so it writes both banks in a cycle when the broadcaster is idle.
+The writer therefore keeps pace with the broadcaster and never waits for the other side to leave a macro.
+It reserves a PRB's 6K rows when it starts the PRB, only if they are free, so it never overwrites a row that is not yet read.
+The rows of a PRB are freed when the broadcaster issues its last read of that PRB.
+The broadcaster never enters a PRB that is not completely written, because its descriptor is written only after its last word has reached both macros.
+
+Two simpler schemes fail the carrier.
+A strict ping-pong, with one PRB a macro, lets a K = 25 PRB be written only while a K = 1 PRB is read.
+With K alternating 1 and 25 (mean 13) each pair then takes 300 + 308 = 608 cycles and a symbol 82,720 cycles, and with K random from 7 to 19 a symbol takes 50,949 cycles.
+Both exceed the 48,214 cycles of a symbol with its cyclic prefix (see `Throughput`_).
+Packed runs of whole PRBs in each macro, handed over between writer and broadcaster, still cost about half a PRB at every handover, because one side must wait for the other to finish its current PRB.
+With K random from 7 to 19 that gave 161.7 to 170.0 cycles a PRB, against 164 (see the design review).
+
+Descriptor queue
+----------------
+
+The descriptor memory is one fakeram_256x64 and holds one descriptor a PRB that has active beams, and one for each end of a symbol.
+
+========  =====================================================================
+Bits      Field
+========  =====================================================================
+10:0      base row of the PRB in the reorder buffer
+17:11     K - 1
+18        dictionary set
+30:19     first tone of the PRB (12 times the PRB number)
+31        end of symbol (the other fields are then zero)
+63:32     zero
+========  =====================================================================
+
+The parser writes a descriptor only once its PRB is complete, and the broadcaster reads it.
+A PRB with K = 0 writes no descriptor and takes no reorder space, and its tones go out as zero.
+When the queue, the beam-list queue or the reorder buffer has no room, ``fh_tready`` falls.
+
+Broadcaster and chunks
+----------------------
+
+A symbol has 273 x 12 = 3,276 tones, numbered 12n + t for tone t of PRB n.
+The broadcaster sends them in chunks of 256 consecutive tones, which is the depth of a grid bank.
+A symbol is therefore 13 chunks, twelve of 256 tones and a last one of 3,276 - 12 x 256 = 204 tones.
+A chunk boundary can fall inside a PRB (PRB 21 holds tones 252 to 263).
+
+For each PRB the broadcaster reads the descriptor and then the reorder words at consecutive addresses, k = 0 to K-1 for t = 0 to 11.
+It sends one beam-tone a cycle with the tone's place in its chunk, ``bc_first`` on the tone's first beam and ``bc_last`` on its last.
+Every beam-tone carries ``bc_shift``, the APB field ``out_shift``, which is constant within a chunk.
+At the end of each chunk the broadcaster sends ``bc_chunk_end`` with ``bc_valid`` low, and ``bc_chunk_len`` marks the 204-tone chunk.
+A chunk with no beam-tone at all (PRBs with K = 0, or PRBs that no section covers) is sent as a lone ``bc_chunk_end``.
+A chunk starts only when every partition has a free bank (see `Credits`_).
+
+The broadcaster spends one overhead cycle a PRB beside its 12K beam-tones, for the descriptor, and at most eight.
+A dictionary commit takes five further cycles between two PRBs (see `Registers and commits`_).
+
+Symbol closing
+--------------
+
+A symbol closes on the first of three events:
+
+* its PRB 272 is complete,
+* a section of another symbol arrives,
+* the idle timer reaches ``IDLE_TIMEOUT``.
+
+The idle timer counts only cycles in which no section is open in the parser, ``fh_tready`` is high and ``fh_tvalid`` is low, and it clears when a beat is accepted.
+A symbol held back by back-pressure therefore never times out, and neither does one whose long section is still arriving.
+Closing writes an end-of-symbol descriptor, and the broadcaster then sends the symbol's remaining chunks as lone chunk ends. Each symbol leaves as 3,276 tones on each antenna.
+A later section of a closed symbol is dropped and counted.
+
+Partition pipeline
+==================
+
+A partition retires one active beam of one tone a cycle.
+Cycle 0 is the partition's input register.
+The beam index reaches the multipliers in four cycles, because each column's weight register holds only one beam ahead.
+
+=====  ============================================================  ============
+Cycle  Stage                                                         Place
+=====  ============================================================  ============
+0      input registers (broadcast, dictionary write)                 north edge
+1      MBIST collar and dictionary address into the five macros      north band
+2      320-bit read data registered beside each macro                north band
+3      weight registers, 20 bits a column                            column top
+4      multiply, partial products to carry-save                      column
+5      multiply, final add and complex combine                       column
+6      alignment, shift left by the exponent (0 to 15)               column
+7      accumulate, the one-cycle loop                                column
+8      scaling, rounding and saturation to 16-bit I and Q            column foot
+9      grid write register and address                               south band
+=====  ============================================================  ============
+
+Coefficient, exponent, tone, shift and the first, last and chunk-end flags follow the beam in a delay line.
+Dictionary reads and writes share cycle 1.
+The top does not send a beam-tone and a dictionary write in the same cycle, and a write cannot meet a read in a macro.
+A dictionary word is 320 bits, with antenna a in bits 20a+19 to 20a and I in the upper ten.
+Dictionary macro m holds bits 64m+63 to 64m and sits above the columns that use them.
+Five macros of 256 words hold two sets of 128 beams.
+
+Arithmetic
+----------
+
+With COLUMNS = 16 each column serves one antenna.
+The weight is 10 bits and the coefficient 9 bits, both two's complement.
+The widths follow from the extreme case.
+
+* Product.
+  The largest magnitude is (-512 - 512j)(-256 - 256j) = 0 + 2^18 j.
+  A signed 19-bit number reaches only 2^18 - 1, so the product needs 20 bits.
+* Alignment.
+  A shift left by up to 15 gives 2^18 x 2^15 = 2^33, which needs 35 bits.
+* Accumulation.
+  A tone sums up to 128 beams, 2^7 x 2^33 = 2^40, which needs 42 bits.
+
+The accumulate stage holds only ``acc <= first ? x : acc + x``, with no rounding or saturation inside the loop.
+Because the accumulator keeps the exact sum, the result does not depend on beam order.
+Scaling is an arithmetic right shift by ``bc_shift`` (0 to 26) with round half up and saturation to 16 bits.
+A shift of 26 takes the 42-bit sum exactly to 16 bits.
+
+Grid and antenna streams
+------------------------
+
+A partition's grid has two banks of 256 tones by 512 bits.
+Each bank is four fakeram_256x128 macros, and macro j holds antennas 4j to 4j+3.
+The fill side writes each finished tone into the fill bank and marks it in that bank's 256-bit written-tone map.
+A chunk end moves the fill side to the other bank.
+The drain side reads a full bank in tone order through a two-entry output slice with a registered ready to ``ant_data``, ``ant_valid``, ``ant_last`` and ``ant_ready``.
+It sends zero for each tone whose map bit is clear, which covers PRBs with K = 0 and PRBs that no section covers.
+``ant_last`` marks a symbol's last tone.
+
+The output slice drives the top's antenna pins directly, and the top adds no register on the antenna streams.
+A ready delayed by a register on each side of the boundary would reach the slice two cycles late, and two beats would be lost.
+
+Credits
+-------
+
+The partition pipeline has no back-pressure.
+The broadcaster starts a chunk only when all four partitions have a free bank.
+A partition returns one credit each time its drain releases a bank, and the top's counter for it starts at two.
+A stalled IFFT therefore stops the broadcaster at the next chunk boundary, and the fronthaul then stops through ``fh_tready``.
+
+Registers and commits
+=====================
+
+The APB slave runs at 200 MHz with a 12-bit address.
+Software writes a beam's 320-bit column into ten staging registers and then writes the commit register, naming partition, set and beam.
+The APB side copies the column and target into a holding register and raises a level request.
+The core copies them, acknowledges at the copy, and the broadcaster writes the five 64-bit words back to back in one partition.
+It does so only when no beam-tone is due in the next five cycles, that is in a PRB's overhead cycles or while idle.
+A commit is therefore atomic, and no PRB sees part of the new column.
+The request and acknowledge then return to zero. Both are zero at reset, which keeps a reset of either side from making a false request.
+APB holds ``apb_pready`` low on a staging or commit write until the previous commit's handshake is idle.
+
+The set used by a section comes from its header, and software can load one set while traffic uses the other.
+A commit to the set in use takes effect in broadcast order.
+
+The configuration (``out_shift`` and ``IDLE_TIMEOUT``) reaches the core through a four-phase level handshake of the same kind, idle at zero.
+A transfer starts only on an APB write or on a request from the core after a core reset.
+``fh_tready`` stays low until the core holds a configuration.
+The register map and the steps of both handshakes are in the interface specification.
+
+TAP and MBIST
+=============
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the instructions BYPASS, IDCODE (the default), MBIST_CTRL and MBIST_STATUS.
+``tdo`` changes on the falling edge of ``tck``.
+The block has no boundary-scan register, because its pads belong to the chip.
+The TAP flops are not scanned.
+They are reset directly by ``trst_n``, which lets the TAP reset with ``tck`` stopped.
+
+MBIST runs March C-, ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), at one operation a cycle on all selected macros at once.
+Every level has its own controller.
+The top's controller drives its four macros and runs the four partition controllers through ``mb_start``, a level held for the whole run. Dropping it aborts them.
+It collects their ``mb_done`` and ``mb_fail`` bits.
+Each macro has its own select and fail bit, 56 of each.
+
+March C- makes 10 operations a word, and the 2,048-word reorder macros set the length at 10 x 2,048 = 20,480 cycles.
+The 256-word macros finish in 2,560 cycles.
+Start synchronization, the compare pipeline and the status take at most 500 more. A run therefore ends within 20,980 core cycles of the 25,000 allowed.
+
+A start is accepted only from a drained engine (no section in flight, descriptor queue and reorder buffer empty, broadcaster idle, every partition holding both credits), and is otherwise refused with a status bit.
+During the run ``fh_tready`` and all ``antN_valid`` are low.
+The end of a run, or an abort, resets the queues, tone maps, credits and symbol state, and the dictionary must then be reloaded.
+The collar select of each macro is a register output, which each mode fixes by case analysis.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=========  ========  ===============  =====================================================
+Clock      Period    Frequency        Contents
+=========  ========  ===============  =====================================================
+core_clk   740.7 ps  1.35 GHz         datapath, memories, MBIST, core side of crossings
+apb_clk    5 ns      200 MHz          APB slave, staging and holding registers
+tck        20 ns     50 MHz           TAP controller and its registers
+=========  ========  ===============  =====================================================
+
+The three clocks are asynchronous.
+Every crossing goes through ``bsx_sync2`` (two flops), a four-phase level handshake with held data, or a reset synchronizer.
+Clock gates are ``bsx_clock_gate`` (an ICGx1 with ``scan_en`` on SE) and gate only by valid or idle.
+A partition has ``core_clk`` alone.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` each pass through a ``bsx_reset_sync``, which has two flops with asynchronous assert and synchronous release followed by two plain flops.
+The internal reset therefore asserts and releases on a clock edge, and all paths from it are timed.
+The core reset reaches each partition through a register on each side of its port.
+``trst_n`` has no synchronizer and resets the TAP flops directly, with its recovery and removal timed against ``tck``.
+All other flops have a synchronous reset, since ASAP7's scan flops have no asynchronous one.
+In test mode the synchronizers pass the reset pins through, so that the tester controls them.
+
+The table gives what each reset does alone.
+The interface specification gives the full outcome at the ports.
+
+==========  ======  ====================================================================================
+Reset       Domain  Effect of this reset alone
+==========  ======  ====================================================================================
+core_rst_n  core    Drops sections in flight, queued PRBs and grid contents, returns credits and symbol
+                    state to their reset values and clears the counters and the core's configuration.
+                    ``fh_tready`` and ``antN_valid`` are low. Core-backed APB reads end with PSLVERR.
+                    A commit whose five writes have not all landed is reported as failed. A running
+                    MBIST stops. The dictionary keeps its contents.
+apb_rst_n   apb     Returns the APB registers to their reset values and holds ``apb_pready`` low. The core
+                    keeps its last configuration. A commit that the core has copied completes, and one
+                    not yet copied is dropped. After release the APB side starts no handshake until it
+                    sees the synchronized acknowledges low.
+trst_n      tck     Puts the TAP in Test-Logic-Reset, also with ``tck`` stopped, and clears MBIST_CTRL.
+                    A running MBIST aborts, and the dictionary must then be reloaded.
+==========  ======  ====================================================================================
+
+Modes
+-----
+
+The top is timed in five modes and the partition in the first four.
+
+=======  ========  =======  =====  ===========================================================
+Mode     core_clk  apb_clk  tck    Held by case analysis
+=======  ========  =======  =====  ===========================================================
+func     740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects 0
+shift    5 ns      5 ns     20 ns  test_mode 1, scan_en 1
+capture  740.7 ps  5 ns     20 ns  test_mode 1, scan_en 0
+mbist    740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects 1
+tap      740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects free
+=======  ========  =======  =====  ===========================================================
+
+In shift mode ``core_clk`` and ``apb_clk`` come from the tester in phase and are timed together.
+In tap mode the collar selects are left free, and the paths from the TAP through the MBIST controller to the macros are timed in both positions.
+
+Scan
+====
+
+The design has full scan.
+Each partition has eight chains and the top four, stitched in placement order after global placement and balanced to within 2% of their level's mean length.
+The top's chains hold the core and APB domains, each domain contiguous.
+A negative-level lockup latch (DLLx1) stands at each change of clock domain and at the end of each partition chain.
+The TAP and the reset synchronizer stages are not scanned.
+
+The scan ports stand in the RTL of both levels.
+At the top ``scan_in[35:0]`` and ``scan_out[35:0]`` carry bits 8p to 8p+7 for partition p and bits 32 to 35 for the top's own chains.
+The partition has ``scan_in[7:0]`` and ``scan_out[7:0]``.
+The scan outputs are tied to zero in the RTL, connected by scan insertion, and gated by ``test_mode``.
+
+Clock latency budget
+====================
+
+Port budgets count from the mean clock arrival at each level's registers.
+The distant DFE takes 410 ps of the 740.7 ps period and the uncertainty 22 ps, which leaves this much from the top's mean arrival to an antenna pin:
+
+    740.7 - 410 - 22 = 308.7 ps
+
+With 5% OCV on the path, 308.7 / 1.05 = 294 ps remain for the nominal delay.
+That delay is split as follows.
+
+====================================================================  =========
+Part                                                                  Budget
+====================================================================  =========
+partition clock pin against the top's mean arrival                    0 or earlier
+partition insertion delay to its port registers                       150 ps
+output slice clock-to-output and the pin path                         120 ps
+total                                                                 270 ps
+====================================================================  =========
+
+The budget leaves 24 ps in hand.
+Registers on port paths must lie within 37 ps (5% of the period) of their level's mean at each corner, so the output slice gets no useful skew.
+A clock tree trial on the placed partition at the slow corner checks this budget, and flat timing of the antenna outputs confirms it on the assembled top.
+
+Floorplan
+=========
+
+Partition
+---------
+
+The partition's area follows from its macros and cells.
+
+=====================  =====  ===============  ============
+Item                   Count  Size (um)        Area (um2)
+=====================  =====  ===============  ============
+fakeram_256x64         5      16.72 x 42       3,511
+fakeram_256x128        8      16.72 x 84       11,236
+cells (68,000)                                 about 8,400
+total                                          23,150
+=====================  =====  ===============  ============
+
+At 66% starting utilization the core needs 23,150 / 0.66 = 35,070 um2, which at aspect 1.295 is 164.6 x 213.1 um.
+The outline is rounded up to 166 x 215 um (35,690 um2), which leaves room for the core margin.
+Its aspect is 215 / 166 = 1.295, inside the limit of 1.3 (165 um would give 1.303).
+
+Data flows north to south.
+The north band holds the input registers, the five dictionary macros (42 um tall) spread across the width above their columns, and the read registers.
+The middle band holds the columns in antenna order from west to east.
+The south band holds the grid macros (84 um tall) in back-to-back pairs, bank A macro j beside bank B macro j under antennas 4j to 4j+3, so four pairs take 4 x 2 x 16.72 = 134 um of the width.
+Along the south edge lie the output slice and the 515 antenna-stream pins (512 data, valid, last, ready).
+All other partition pins (173) are on the north edge.
+Macro pins face the channels, and signals reach them over the macros on M5 and M6.
+
+Top
+---
+
+The four partitions sit in a row 5 um above the core's south edge, ``u_part0`` at the west, with 10 um channels.
+The row is 4 x 166 + 3 x 10 = 694 um wide, and the die about 700 um.
+The north strip is set by the 166.6 um tall reorder macros and is about 185 um, which leaves about 18 um for their keep-out and the routing to the partitions' north pins.
+The die height is 5 + 215 + 10 + 185 = 415 um.
+
+The north strip holds the parser, the unpackers and the reorder macros near the west edge, where the fronthaul, APB and TAP pins are.
+The broadcaster is at the middle of the row, and each partition's broadcast registers are above that partition.
+The top's macros take 2 x 20.33 x 166.6 + 2 x 16.72 x 42 = 8,180 um2 and its cells about 4,000 um2, against 700 x 415 - 4 x 35,690 = 147,740 um2 outside the partitions.
+Top utilization is therefore low (about 8%), because the reorder macros set the strip height, and the strip is filled with decap.
+
+Pins
+----
+
+========  =====  ==============================================================================
+Level     Edge   Pins
+========  =====  ==============================================================================
+bsx_top   west   fronthaul, APB, TAP, clocks, resets, ``test_mode``, ``scan_en``, scan ports
+bsx_top   south  ``ant0_`` to ``ant3_``, each below its partition
+bsx_part  north  every port but the antenna stream
+bsx_part  south  ``ant_data``, ``ant_valid``, ``ant_last``, ``ant_ready``
+========  =====  ==============================================================================
+
+The top routes each partition's antenna pins straight down to the die pins below them.
+
+Power grid and IR drop
+======================
+
+The partition grid has M1 and M2 rails and straps on M3, M5 and M6, with its supply pins on M6.
+The top has straps on M7 over the partitions and M8 and M9 as a mesh, fed by bumps at 50 um pitch (about 14 by 8 sites over the die) that the sign-off configuration names as power sources.
+
+The requirement is a static drop of at most 3% per rail at 1.25 times full-load power (13 active beams a PRB).
+Drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's power.
+The drops of the two levels add, so the limit is divided as 0.8% for the partition and 1.6% for the top.
+The macros are taken at 3 mW for each 256x64 and 5 mW for each larger one, which is 5 x 3 + 8 x 5 = 55 mW a partition and 236 mW for the design.
+
+Throughput
+==========
+
+A PRB with K active beams takes at most 12K + 8 core cycles in the partitions, one cycle a beam-tone and eight overhead cycles.
+At K = 13 that is 164 cycles a PRB and 273 x 164 = 44,772 cycles (33.2 us) a symbol.
+A symbol with its cyclic prefix lasts 0.5 ms / 14 = 35.7 us, which is 48,214 core cycles, so the engine has 7% in hand.
+The same must hold when K varies around a mean of 13, which the checkerboard reorder buffer provides, because its writer never waits for the broadcaster.
+The broadcaster itself takes 12K + 1 cycles a PRB and one cycle for each lone chunk end, so a symbol takes at least 12 x (the sum of K) + 286 cycles.
+A symbol whose sum of K exceeds 3,707 (a mean K above 13.58) can therefore not fit in 273 x 164 cycles.
+
+At K = 13 a PRB is 16 + 28 x 13 = 380 bytes of fronthaul.
+In 164 cycles the 8-byte stream can carry 1,312 bytes, so the traffic takes 29% of its rate.
+
+Sizing parameter
+================
+
+``COLUMNS`` in ``bsx_pkg`` is the number of multiply columns in a partition.
+It is 16 (one antenna a column) or 8 (two antennas a column, taken in alternate cycles).
+The broadcaster reads the same parameter and sends one beam-tone every 16 / COLUMNS cycles.
+At COLUMNS = 8 a PRB takes 24K + 8 cycles, so a full carrier holds 6 active beams on average (273 x 152 = 41,496 cycles a symbol), and the design nears 190,000 cells.
+
+Targets
+=======
+
+Timing is taken at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+
+====================  ===================================================  ===========================
+Target                Value                                                Measured by
+====================  ===================================================  ===========================
+uncertainty           22 ps setup, 10 ps hold, all modes                   sign-off
+port budgets          fronthaul 300 ps, antenna 410 ps, APB 2.5 ns,        sign-off
+                      TAP 10 ns (``tdo`` from the falling edge)
+skew at port regs     within 37 ps of the level's mean                     sign-off
+throughput            at most 164 cycles a PRB at K = 13                   testbench, +test=workload
+varying K             each symbol within 273 x 164 cycles                  testbench, +test=kvary
+SLVT share            at most 32% of cells                                 project script
+hold buffers          under 7% of cell area                                project script
+static IR drop        0.8% partition, 1.6% top, at workload power          sign-off
+scan                  8 chains a partition and 4 at the top, each within   project script
+                      2% of its level's mean
+MBIST                 at most 25,000 core cycles                           testbench, +test=mbist
+floorplan             partition aspect 1 to 1.3, 66% starting              floorplan check in CI
+                      utilization, channels at most 10 um
+====================  ===================================================  ===========================

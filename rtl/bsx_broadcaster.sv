@@ -1,0 +1,335 @@
+module bsx_broadcaster (
+  input  logic         core_clk,
+  input  logic         clear,
+  input  logic [4:0]   cfg_out_shift,
+
+  input  logic         head_valid,
+  input  logic [31:0]  head_data,
+  output logic         pop,
+
+  output logic         read_bank,
+  output logic         read_issue,
+  output logic [10:0]  read_row,
+  output logic         read_free,
+  output logic [9:0]   read_free_rows,
+  input  logic [28:0]  read_data,
+
+  input  logic         cm_valid,
+  input  logic [1:0]   cm_part,
+  input  logic         cm_set,
+  input  logic [6:0]   cm_beam,
+  input  logic [319:0] cm_data,
+  output logic         cm_done,
+
+  output logic         bc_valid,
+  output logic [7:0]   bc_beam,
+  output logic [8:0]   bc_coef_i,
+  output logic [8:0]   bc_coef_q,
+  output logic [3:0]   bc_exp,
+  output logic [7:0]   bc_tone,
+  output logic         bc_first,
+  output logic         bc_last,
+  output logic         bc_chunk_end,
+  output logic         bc_chunk_len,
+  output logic [4:0]   bc_shift,
+
+  output logic [3:0]   dw_valid,
+  output logic [7:0]   dw_addr,
+  output logic [2:0]   dw_sel,
+  output logic [63:0]  dw_data,
+
+  input  logic [3:0]   cr_free,
+  output logic         idle
+);
+
+  // descriptor fields
+  logic        head_end;
+  logic [11:0] head_tone;
+  logic        head_set;
+  logic [6:0]  head_last;
+  logic [10:0] head_base;
+  logic [3:0]  head_chunk;
+
+  assign head_end = head_data[31];
+  assign head_tone = head_data[30:19];
+  assign head_set = head_data[18];
+  assign head_last = head_data[17:11];
+  assign head_base = head_data[10:0];
+  assign head_chunk = head_end ? 4'd13 : head_tone[11:8];
+
+  // sequencer state
+  logic        in_prb;
+  logic        committing;
+  logic        commit_armed;
+  logic [2:0]  commit_step;
+  logic        mid_end;
+  logic [6:0]  beam_slot;
+  logic [6:0]  last_slot;
+  logic [3:0]  tone;
+  logic [11:0] symbol_tone;
+  logic        odd_word;
+  logic        bank;
+  logic [10:0] row;
+  logic [9:0]  rows;
+  logic        set;
+  logic [3:0]  chunk;
+  logic        started;
+  logic [4:0]  shift;
+  logic [4:0]  shift_in;
+  logic [1:0]  credit [4];
+  logic [1:0]  credit_next [4];
+  logic        credit_ok;
+
+  // actions of this cycle
+  logic        issue;
+  logic        emit_end;
+  logic        emit_write;
+  logic        take_credit;
+  logic        load;
+  logic        symbol_done;
+  logic        tone_done;
+  logic        prb_finish;
+  logic        rd_en;
+
+  // delay line toward the partitions
+  logic        a_first;
+  logic        a_last;
+  logic [7:0]  a_tone;
+  logic        a_set;
+  logic [4:0]  a_shift;
+  logic        a_end;
+  logic        a_len;
+  logic        a_write;
+  logic [2:0]  a_sel;
+  logic        b_valid;
+  logic        b_first;
+  logic        b_last;
+  logic [7:0]  b_tone;
+  logic        b_set;
+  logic [4:0]  b_shift;
+  logic        b_end;
+  logic        b_len;
+  logic        b_write;
+  logic [2:0]  b_sel;
+
+  assign shift_in = (cfg_out_shift > 5'd26) ? 5'd26 : cfg_out_shift;
+
+  // A commit goes only between prbs, so its five writes never fall among one prb's beam-tones.
+  always_comb begin
+    issue = 1'b0;
+    emit_end = 1'b0;
+    emit_write = 1'b0;
+    take_credit = 1'b0;
+    load = 1'b0;
+    pop = 1'b0;
+    symbol_done = 1'b0;
+    if (committing) begin
+      emit_write = 1'b1;
+    end else if (in_prb) begin
+      if (mid_end) begin
+        emit_end = 1'b1;
+      end else if (started || credit_ok) begin
+        issue = 1'b1;
+        take_credit = !started;
+      end
+    end else if (cm_valid && commit_armed) begin
+      emit_write = 1'b1;
+    end else if (head_valid) begin
+      if (chunk < head_chunk) begin
+        if (started) begin
+          emit_end = 1'b1;
+        end else if (credit_ok) begin
+          emit_end = 1'b1;
+          take_credit = 1'b1;
+        end
+      end else if (head_end) begin
+        pop = 1'b1;
+        symbol_done = 1'b1;
+      end else begin
+        pop = 1'b1;
+        load = 1'b1;
+      end
+    end
+  end
+
+  assign tone_done = issue && (beam_slot == last_slot);
+  assign prb_finish = tone_done && (tone == 4'd11);
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      in_prb <= 1'b0;
+      committing <= 1'b0;
+      commit_armed <= 1'b0;
+      commit_step <= 3'd0;
+      mid_end <= 1'b0;
+      chunk <= 4'd0;
+      started <= 1'b0;
+    end else begin
+      // dictionary commit
+      if (!cm_valid && !committing) begin
+        commit_armed <= 1'b1;
+      end
+      if (emit_write) begin
+        commit_armed <= 1'b0;
+        commit_step <= commit_step + 3'd1;
+        committing <= (commit_step != 3'd4);
+        if (commit_step == 3'd4) begin
+          commit_step <= 3'd0;
+        end
+      end
+
+      // chunks
+      if (take_credit) begin
+        started <= 1'b1;
+        shift <= shift_in;
+      end
+      if (emit_end) begin
+        chunk <= chunk + 4'd1;
+        started <= 1'b0;
+        mid_end <= 1'b0;
+      end
+      if (symbol_done) begin
+        chunk <= 4'd0;
+        started <= 1'b0;
+      end
+
+      // prb walk
+      if (load) begin
+        in_prb <= 1'b1;
+      end
+      if (prb_finish) begin
+        in_prb <= 1'b0;
+      end else if (tone_done && (symbol_tone[7:0] == 8'hFF)) begin
+        mid_end <= 1'b1;
+      end
+    end
+  end
+
+  // word w = t K + k lies in bank (t + k) mod 2 at row base + w / 2
+  always_ff @(posedge core_clk) begin
+    if (load) begin
+      beam_slot <= 7'd0;
+      last_slot <= head_last;
+      tone <= 4'd0;
+      symbol_tone <= head_tone;
+      odd_word <= 1'b0;
+      bank <= 1'b0;
+      row <= head_base;
+      rows <= {1'b0, head_last, 2'b0} + {2'b0, head_last, 1'b0} + 10'd6;
+      set <= head_set;
+    end else if (issue) begin
+      odd_word <= !odd_word;
+      if (odd_word) begin
+        row <= row + 11'd1;
+      end
+      bank <= tone_done ? !tone[0] : !bank;
+      if (tone_done) begin
+        beam_slot <= 7'd0;
+        tone <= tone + 4'd1;
+        symbol_tone <= symbol_tone + 12'd1;
+      end else begin
+        beam_slot <= beam_slot + 7'd1;
+      end
+    end
+  end
+
+  // credits, two a partition at reset
+  // credit_ok is registered from the next counts, so the issue decision starts at a flop.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      credit_next[p] = credit[p] - {1'b0, take_credit} + {1'b0, cr_free[p]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      for (int p = 0; p < 4; p++) begin
+        credit[p] <= 2'd2;
+      end
+      credit_ok <= 1'b1;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        credit[p] <= credit_next[p];
+      end
+      credit_ok <= (credit_next[0] != 2'd0) && (credit_next[1] != 2'd0) && (credit_next[2] != 2'd0) && (credit_next[3] != 2'd0);
+    end
+  end
+
+  // reorder read and stage a
+  assign read_bank = bank;
+  assign read_issue = issue;
+  assign read_row = row;
+  assign read_free = prb_finish;
+  assign read_free_rows = rows;
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      rd_en <= 1'b0;
+      a_end <= 1'b0;
+      a_write <= 1'b0;
+    end else begin
+      rd_en <= issue;
+      a_end <= emit_end;
+      a_write <= emit_write;
+    end
+    a_first <= beam_slot == 7'd0;
+    a_last <= beam_slot == last_slot;
+    a_tone <= symbol_tone[7:0];
+    a_set <= set;
+    a_shift <= take_credit ? shift_in : shift;
+    a_len <= chunk == 4'd12;
+    a_sel <= commit_step;
+  end
+
+  // stage b, while the reorder macro reads
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      b_valid <= 1'b0;
+      b_end <= 1'b0;
+      b_write <= 1'b0;
+    end else begin
+      b_valid <= rd_en;
+      b_end <= a_end;
+      b_write <= a_write;
+    end
+    b_first <= a_first;
+    b_last <= a_last;
+    b_tone <= a_tone;
+    b_set <= a_set;
+    b_shift <= a_shift;
+    b_len <= a_len;
+    b_sel <= a_sel;
+  end
+
+  // broadcast and dictionary write registers
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      bc_valid <= 1'b0;
+      bc_chunk_end <= 1'b0;
+      bc_first <= 1'b0;
+      bc_last <= 1'b0;
+      dw_valid <= 4'b0;
+      cm_done <= 1'b0;
+    end else begin
+      bc_valid <= b_valid;
+      bc_chunk_end <= b_end;
+      bc_first <= b_valid && b_first;
+      bc_last <= b_valid && b_last;
+      dw_valid <= b_write ? (4'b0001 << cm_part) : 4'b0000;
+      cm_done <= b_write && (b_sel == 3'd4);
+    end
+    bc_beam <= {b_set, read_data[28:22]};
+    bc_coef_i <= read_data[8:0];
+    bc_coef_q <= read_data[17:9];
+    bc_exp <= read_data[21:18];
+    bc_tone <= b_tone;
+    bc_shift <= b_shift;
+    bc_chunk_len <= b_len;
+    dw_addr <= {cm_set, cm_beam};
+    dw_sel <= b_sel;
+    dw_data <= cm_data[64*b_sel +: 64];
+  end
+
+  assign idle = !in_prb && !committing && !mid_end && !head_valid && !rd_en && !a_end && !a_write && !b_valid && !b_end && !b_write && (credit[0] == 2'd2) && (credit[1] == 2'd2) && (credit[2] == 2'd2) && (credit[3] == 2'd2);
+
+endmodule

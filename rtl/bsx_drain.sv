@@ -1,0 +1,159 @@
+module bsx_drain (
+  input  logic         clk,
+  input  logic         flush,
+  input  logic         write_valid,
+  input  logic [7:0]   write_tone,
+  input  logic         chunk_end,
+  input  logic         chunk_short,
+  output logic         fill_bank,
+  output logic         read_ce_a,
+  output logic         read_ce_b,
+  output logic [7:0]   read_addr,
+  input  logic [511:0] rdata_a,
+  input  logic [511:0] rdata_b,
+  output logic         beat_valid,
+  output logic [511:0] beat_data,
+  output logic         beat_last,
+  output logic         beat_end,
+  input  logic         beat_ready,
+  input  logic         bank_accepted,
+  output logic         cr_free
+);
+
+  localparam logic [7:0] FULL_FINAL_TONE = 8'd255;
+  localparam logic [7:0] SHORT_FINAL_TONE = 8'd203;
+
+  logic [1:0]   full;
+  logic [1:0]   short_chunk;
+  logic [255:0] written_a;
+  logic [255:0] written_b;
+  logic         drain_bank;
+  logic         draining;
+  logic [7:0]   next_tone;
+  logic         release_bank;
+
+  logic         fetch_valid;
+  logic [7:0]   fetch_tone;
+  logic         fetch_bank;
+  logic         fetch_written;
+  logic         fetch_end;
+  logic         fetch_last;
+
+  logic         hold;
+  logic         issue;
+  logic         final_tone;
+  logic         next_written;
+  logic [7:0]   following_tone;
+  logic         following_written;
+  logic         opening_written;
+
+  // the grid macros give no read data without a read, so a beat that the slice
+  // cannot take yet is read again from the same tone on the next cycle.
+  assign hold = fetch_valid && !beat_ready;
+  assign issue = draining && !hold;
+  assign final_tone = next_tone == (short_chunk[drain_bank] ? SHORT_FINAL_TONE : FULL_FINAL_TONE);
+
+  // the map bit of the next tone is looked up a cycle early, so the 256-way select
+  // stays off the path into the macro enables. a full bank keeps its map.
+  assign following_tone = next_tone + 8'd1;
+  assign following_written = drain_bank ? written_b[following_tone] : written_a[following_tone];
+  assign opening_written = drain_bank ? written_b[0] : written_a[0];
+
+  // grid reads, only for written tones
+  assign read_addr = hold ? fetch_tone : next_tone;
+  assign read_ce_a = hold ? (fetch_written && !fetch_bank) : (issue && next_written && !drain_bank);
+  assign read_ce_b = hold ? (fetch_written && fetch_bank) : (issue && next_written && drain_bank);
+
+  // beat to the output slice
+  assign beat_valid = fetch_valid && beat_ready;
+  assign beat_last = fetch_last;
+  assign beat_end = fetch_end;
+
+  always_comb begin
+    if (!fetch_written) begin
+      beat_data = '0;
+    end else if (fetch_bank) begin
+      beat_data = rdata_b;
+    end else begin
+      beat_data = rdata_a;
+    end
+  end
+
+  // bank states and written-tone maps
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      full <= 2'b00;
+      short_chunk <= 2'b00;
+      written_a <= '0;
+      written_b <= '0;
+      fill_bank <= 1'b0;
+      release_bank <= 1'b0;
+      cr_free <= 1'b0;
+    end else begin
+      if (write_valid && !fill_bank) begin
+        written_a[write_tone] <= 1'b1;
+      end
+      if (write_valid && fill_bank) begin
+        written_b[write_tone] <= 1'b1;
+      end
+      if (chunk_end) begin
+        full[fill_bank] <= 1'b1;
+        short_chunk[fill_bank] <= chunk_short;
+        fill_bank <= !fill_bank;
+      end
+      cr_free <= bank_accepted;
+      if (cr_free) begin
+        full[release_bank] <= 1'b0;
+        release_bank <= !release_bank;
+      end
+      if (cr_free && !release_bank) begin
+        written_a <= '0;
+      end
+      if (cr_free && release_bank) begin
+        written_b <= '0;
+      end
+    end
+  end
+
+  // tone sequence
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      drain_bank <= 1'b0;
+      draining <= 1'b0;
+      next_tone <= '0;
+      next_written <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      if (!draining && full[drain_bank]) begin
+        draining <= 1'b1;
+      end
+      if (!draining) begin
+        next_written <= opening_written;
+      end else if (issue) begin
+        next_written <= following_written;
+      end
+      if (issue) begin
+        next_tone <= following_tone;
+      end
+      if (issue && final_tone) begin
+        draining <= 1'b0;
+        drain_bank <= !drain_bank;
+        next_tone <= '0;
+      end
+      if (!hold) begin
+        fetch_valid <= issue;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      fetch_tone <= next_tone;
+      fetch_bank <= drain_bank;
+      fetch_written <= next_written;
+      fetch_end <= final_tone;
+      fetch_last <= final_tone && short_chunk[drain_bank];
+    end
+  end
+
+endmodule

@@ -1,0 +1,99 @@
+{
+  "top": "bsx_part",
+  "files": [
+    "rtl/bsx_pkg.sv",
+    "rtl/bsx_clock_gate.sv",
+    "rtl/bsx_complex_multiply.sv",
+    "rtl/bsx_column.sv",
+    "rtl/bsx_mbist_collar.sv",
+    "rtl/bsx_sram_256x64.sv",
+    "rtl/bsx_dictionary.sv",
+    "rtl/bsx_drain.sv",
+    "rtl/bsx_sram_256x128.sv",
+    "rtl/bsx_grid.sv",
+    "rtl/bsx_output_slice.sv",
+    "rtl/bsx_march.sv",
+    "rtl/bsx_part_mbist.sv",
+    "rtl/bsx_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bsx_tb",
+    "files": [
+      "rtl/bsx_apb_regs.sv",
+      "rtl/bsx_bcast_reg.sv",
+      "rtl/bsx_sync2.sv",
+      "rtl/bsx_commit_apb.sv",
+      "rtl/bsx_commit_core.sv",
+      "rtl/bsx_config_apb.sv",
+      "rtl/bsx_config_core.sv",
+      "rtl/bsx_bfp_unpack.sv",
+      "rtl/bsx_broadcaster.sv",
+      "rtl/bsx_desc_queue.sv",
+      "rtl/bsx_fh_slice.sv",
+      "rtl/bsx_mask_unpack.sv",
+      "rtl/bsx_parser.sv",
+      "rtl/bsx_sram_2048x39.sv",
+      "rtl/bsx_reorder.sv",
+      "rtl/bsx_front.sv",
+      "rtl/bsx_mbist_top.sv",
+      "rtl/bsx_read_apb.sv",
+      "rtl/bsx_read_core.sv",
+      "rtl/bsx_reset_sync.sv",
+      "rtl/bsx_reset_ctrl.sv",
+      "rtl/bsx_tap.sv",
+      "rtl/bsx_top.sv",
+      "tb/bsx_model.sv",
+      "tb/models/fakeram7_2048x39.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram_256x64.v",
+      "tb/bsx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 25,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=kedge",
+      "+test=backpressure",
+      "+test=commit",
+      "+test=mbist",
+      "+test=mbist_fail +stuck_macro=u_part2.u_grid.u_bank_b_macro1 +stuck_bit=77 +stuck_number=40"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/bsx_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bsx_part/config.mk",
+    "sdc": [
+      "flow/bsx_part/bsx_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

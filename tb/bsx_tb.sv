@@ -1,0 +1,1579 @@
+module bsx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bsx_model::*;
+
+  localparam int GUARD = 32;
+  localparam int APB_WAIT_LIMIT = 4000;
+  localparam int MAX_FAILURES = 10;
+  localparam int PRB_CYCLES_LIMIT = 164;
+  localparam int MBIST_CYCLES_LIMIT = 25000;
+  localparam int MARCH_CYCLES = 20480;
+  localparam bit [31:0] IDCODE_VALUE = 32'h1B5E0001;
+
+  localparam bit [11:0] ADDR_CONFIG = 12'h000;
+  localparam bit [11:0] ADDR_IDLE_TIMEOUT = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_COMMIT = 12'h00C;
+  localparam bit [11:0] ADDR_STAGE = 12'h040;
+  localparam bit [11:0] ADDR_CNT_BAD_PACKET = 12'h100;
+  localparam bit [11:0] ADDR_CNT_TRUNCATED = 12'h104;
+  localparam bit [11:0] ADDR_CNT_ORDER = 12'h108;
+  localparam bit [11:0] ADDR_CNT_RANGE = 12'h10C;
+  localparam bit [11:0] ADDR_CNT_LATE = 12'h110;
+  localparam bit [11:0] ADDR_CNT_TIMEOUT = 12'h114;
+  localparam bit [11:0] ADDR_CORE_STATUS = 12'h118;
+
+  localparam bit [3:0] IR_IDCODE = 4'h1;
+  localparam bit [3:0] IR_MBIST_CTRL = 4'h8;
+  localparam bit [3:0] IR_MBIST_STATUS = 4'h9;
+  localparam bit [3:0] IR_BYPASS = 4'hF;
+
+  // pins
+  logic core_clk = 0;
+  logic apb_clk = 0;
+  logic tck = 0;
+  logic core_rst_n = 0;
+  logic apb_rst_n = 0;
+  logic trst_n = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  wire tdo;
+
+  logic [63:0] fh_tdata = '0;
+  logic [7:0] fh_tkeep = '0;
+  logic fh_tlast = 0;
+  logic fh_tvalid = 0;
+  wire fh_tready;
+
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  wire [511:0] ant0_data;
+  wire [511:0] ant1_data;
+  wire [511:0] ant2_data;
+  wire [511:0] ant3_data;
+  wire ant0_valid;
+  wire ant1_valid;
+  wire ant2_valid;
+  wire ant3_valid;
+  wire ant0_last;
+  wire ant1_last;
+  wire ant2_last;
+  wire ant3_last;
+  logic ant_ready [PARTS];
+
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  bsx_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .tck         (tck),
+    .trst_n      (trst_n),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .fh_tdata    (fh_tdata),
+    .fh_tkeep    (fh_tkeep),
+    .fh_tlast    (fh_tlast),
+    .fh_tvalid   (fh_tvalid),
+    .fh_tready   (fh_tready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .ant0_data   (ant0_data),
+    .ant0_valid  (ant0_valid),
+    .ant0_last   (ant0_last),
+    .ant0_ready  (ant_ready[0]),
+    .ant1_data   (ant1_data),
+    .ant1_valid  (ant1_valid),
+    .ant1_last   (ant1_last),
+    .ant1_ready  (ant_ready[1]),
+    .ant2_data   (ant2_data),
+    .ant2_valid  (ant2_valid),
+    .ant2_last   (ant2_last),
+    .ant2_ready  (ant_ready[2]),
+    .ant3_data   (ant3_data),
+    .ant3_valid  (ant3_valid),
+    .ant3_last   (ant3_last),
+    .ant3_ready  (ant_ready[3]),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  wire [511:0] ant_data [PARTS];
+  wire ant_valid [PARTS];
+  wire ant_last [PARTS];
+
+  assign ant_data[0] = ant0_data;
+  assign ant_data[1] = ant1_data;
+  assign ant_data[2] = ant2_data;
+  assign ant_data[3] = ant3_data;
+  assign ant_valid[0] = ant0_valid;
+  assign ant_valid[1] = ant1_valid;
+  assign ant_valid[2] = ant2_valid;
+  assign ant_valid[3] = ant3_valid;
+  assign ant_last[0] = ant0_last;
+  assign ant_last[1] = ant1_last;
+  assign ant_last[2] = ant2_last;
+  assign ant_last[3] = ant3_last;
+
+  bsx_reference model = new();
+  stimulus stim = new();
+  string test_name = "workload";
+  int failures = 0;
+  int symbols_seen [PARTS];
+  longint cycle = 0;
+
+  // clocks
+  real core_period = 0.7407;
+  bit tck_running = 1;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period))
+      $display("core clock period %0.4f ns", core_period);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always #2.5 apb_clk = ~apb_clk;
+
+  initial forever begin
+    #10;
+    if (tck_running)
+      tck = ~tck;
+    else
+      tck = 0;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // reporting
+  function automatic void fail(string reason);
+    if (failures >= MAX_FAILURES)
+      return;
+    failures++;
+    $display("BENCH FAIL %s (%0t ps, core cycle %0d)", reason, $time, cycle);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL stopping after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    while (model.problems.size() > 0)
+      fail(model.problems.pop_front());
+    while (stim.problems.size() > 0)
+      fail(stim.problems.pop_front());
+    if (!monitors_idle())
+      fail("antenna beats left that match no tone of the model");
+    if (failures == 0) begin
+      $display("test %s: %0d symbols checked on every antenna stream", test_name, symbols_seen[0]);
+      $display("BENCH PASS");
+    end
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+    $finish;
+  endtask
+
+  // fronthaul driver
+  packet_t tx_packet;
+  int tx_position = 0;
+  bit tx_loaded = 0;
+  bit in_packet = 0;
+  int tx_valid_gap_pct = 0;
+  longint idle_count = 0;
+  int packets_sent = 0;
+  longint fh_beats = 0;
+  bit core_reset_active = 0;
+  int core_reset_cycles = 0;
+  bit timeout_fired = 0;
+
+  function automatic bit timeout_near();
+    if (!model.timeout_armed() && !timeout_fired)
+      return 0;
+    return idle_count >= model.idle_timeout - GUARD && idle_count <= model.idle_timeout + GUARD;
+  endfunction
+
+  function automatic void present_beat();
+    bit [63:0] data;
+    bit [7:0] keep;
+    int remaining;
+    remaining = tx_packet.size() - tx_position;
+    data = {stim.random32(), stim.random32()};
+    keep = '0;
+    for (int i = 0; i < 8; i++)
+      if (i < remaining) begin
+        data[8*i +: 8] = tx_packet[tx_position + i];
+        keep[i] = 1;
+      end
+    fh_tdata <= data;
+    fh_tkeep <= keep;
+    fh_tlast <= remaining <= 8;
+    fh_tvalid <= 1;
+  endfunction
+
+  // The idle count follows the pins: between packets, tready high and tvalid low.
+  // No packet starts within GUARD cycles of the timeout, so that the model and the
+  // parser, a few cycles behind the pins, agree on which side of it the packet falls.
+  always @(posedge core_clk) begin
+    bit accepted;
+    accepted = fh_tvalid && fh_tready;
+    if (accepted) begin
+      fh_beats++;
+      idle_count = 0;
+      timeout_fired = 0;
+      tx_position += 8;
+      if (fh_tlast) begin
+        model.packet(tx_packet);
+        packets_sent++;
+        in_packet = 0;
+        tx_loaded = 0;
+      end
+      else
+        in_packet = 1;
+    end
+    else if (!in_packet && !fh_tvalid && fh_tready) begin
+      idle_count++;
+      if (model.timeout_armed() && idle_count == longint'(model.idle_timeout)) begin
+        model.timeout_expired();
+        timeout_fired = 1;
+      end
+    end
+
+    if (!(fh_tvalid && !accepted)) begin
+      fh_tvalid <= 0;
+      if (tx_loaded) begin
+        if (!(in_packet && stim.random_percent() < tx_valid_gap_pct))
+          present_beat();
+      end
+      else if (stim.tx_queue.size() > 0) begin
+        if (stim.tx_gap_queue[0] > 0)
+          stim.tx_gap_queue[0]--;
+        else if (!timeout_near()) begin
+          tx_packet = stim.tx_queue.pop_front();
+          void'(stim.tx_gap_queue.pop_front());
+          tx_position = 0;
+          tx_loaded = 1;
+          present_beat();
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_reset_active) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 8 && fh_tready)
+        fail("fh_tready high during core reset");
+    end
+    else
+      core_reset_cycles = 0;
+  end
+
+  // antenna monitors
+  int ready_mode [PARTS];
+  int ready_pct [PARTS];
+  int monitor_tone [PARTS];
+  bit monitor_switched [PARTS];
+  int monitor_old_prb [PARTS];
+  longint beats_seen [PARTS];
+  longint symbol_end_cycle[$];
+  bit held_stalled [PARTS];
+  bit [511:0] held_data [PARTS];
+  bit held_last [PARTS];
+
+  initial
+    for (int p = 0; p < PARTS; p++) begin
+      ant_ready[p] = 1;
+      ready_mode[p] = 0;
+      ready_pct[p] = 100;
+      monitor_tone[p] = 0;
+      monitor_switched[p] = 0;
+      monitor_old_prb[p] = -1;
+      symbols_seen[p] = 0;
+      beats_seen[p] = 0;
+      held_stalled[p] = 0;
+      held_data[p] = '0;
+      held_last[p] = 0;
+    end
+
+  function automatic string first_difference(beat_t seen, beat_t expected);
+    for (int a = 0; a < ANTENNAS; a++)
+      if (seen[32*a +: 32] != expected[32*a +: 32])
+        return $sformatf("antenna %0d I %0d Q %0d, expected I %0d Q %0d", a,
+                         $signed(seen[32*a +: 16]), $signed(seen[32*a + 16 +: 16]),
+                         $signed(expected[32*a +: 16]), $signed(expected[32*a + 16 +: 16]));
+    return "no difference";
+  endfunction
+
+  // Beats wait here until the model has settled their tone, since a chunk can leave
+  // before the packet that completes it has been taken whole.
+  beat_t observed_data [PARTS][$];
+  bit observed_last [PARTS][$];
+  longint observed_cycle [PARTS][$];
+
+  function automatic void check_beat(int p, beat_t seen, bit last);
+    symbol_record record;
+    beat_t expected;
+    beat_t alternative;
+    int tone;
+    int prb_key;
+    record = model.expected_queue[p][0];
+    tone = monitor_tone[p];
+    expected = record.expected(p, tone);
+    prb_key = record.number * CARRIER_PRBS + tone / TONES_PER_PRB;
+    if (record.alternative_at(p, tone, alternative) && alternative != expected) begin
+      if (seen == expected) begin
+        if (monitor_switched[p])
+          fail($sformatf("ant%0d symbol %0d tone %0d: old weights after the commit landed", p, record.number, tone));
+        monitor_old_prb[p] = prb_key;
+      end
+      else if (seen == alternative) begin
+        if (monitor_old_prb[p] == prb_key)
+          fail($sformatf("ant%0d symbol %0d tone %0d: commit landed inside a PRB", p, record.number, tone));
+        monitor_switched[p] = 1;
+      end
+      else
+        fail($sformatf("ant%0d symbol %0d tone %0d: %s", p, record.number, tone,
+                       first_difference(seen, expected)));
+    end
+    else if (seen != expected)
+      fail($sformatf("ant%0d symbol %0d tone %0d: %s", p, record.number, tone, first_difference(seen, expected)));
+    if (last != (tone == SYMBOL_TONES - 1))
+      fail($sformatf("ant%0d symbol %0d tone %0d: last is %0d", p, record.number, tone, last));
+    if (tone == SYMBOL_TONES - 1) begin
+      void'(model.expected_queue[p].pop_front());
+      monitor_tone[p] = 0;
+      symbols_seen[p]++;
+      if (p == 0)
+        symbol_end_cycle.push_back(cycle);
+    end
+    else
+      monitor_tone[p] = tone + 1;
+  endfunction
+
+  function automatic void check_observed(int p);
+    while (observed_data[p].size() > 0) begin
+      if (model.expected_queue[p].size() == 0)
+        break;
+      if (monitor_tone[p] >= model.expected_queue[p][0].settled)
+        break;
+      check_beat(p, observed_data[p].pop_front(), observed_last[p].pop_front());
+      void'(observed_cycle[p].pop_front());
+    end
+    if (observed_cycle[p].size() > 0 && cycle - observed_cycle[p][0] > 200000) begin
+      fail($sformatf("ant%0d: a beat matches no tone of the model", p));
+      observed_data[p].delete();
+      observed_last[p].delete();
+      observed_cycle[p].delete();
+    end
+  endfunction
+
+  function automatic void monitors_reset();
+    for (int p = 0; p < PARTS; p++) begin
+      monitor_tone[p] = 0;
+      observed_data[p].delete();
+      observed_last[p].delete();
+      observed_cycle[p].delete();
+    end
+  endfunction
+
+  function automatic bit monitors_idle();
+    for (int p = 0; p < PARTS; p++)
+      if (observed_data[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_monitor
+    always @(posedge core_clk) begin
+      if (ant_valid[p] && ant_ready[p]) begin
+        beats_seen[p]++;
+        if (!core_reset_active) begin
+          observed_data[p].push_back(ant_data[p]);
+          observed_last[p].push_back(ant_last[p]);
+          observed_cycle[p].push_back(cycle);
+        end
+      end
+      check_observed(p);
+      if (held_stalled[p] && !core_reset_active)
+        if (!ant_valid[p] || ant_data[p] != held_data[p] || ant_last[p] != held_last[p])
+          fail($sformatf("ant%0d: beat changed or withdrawn while ready was low", p));
+      if (core_reset_active && core_reset_cycles > 8 && ant_valid[p])
+        fail($sformatf("ant%0d: valid during core reset", p));
+      held_stalled[p] = ant_valid[p] && !ant_ready[p];
+      held_data[p] = ant_data[p];
+      held_last[p] = ant_last[p];
+      case (ready_mode[p])
+        1: ant_ready[p] <= stim.random_percent() < ready_pct[p];
+        2: ant_ready[p] <= 0;
+        default: ant_ready[p] <= 1;
+      endcase
+    end
+  end
+
+  // APB master, one process for every transfer so that callers stay small
+  int apb_requests = 0;
+  int apb_served = 0;
+  bit request_write;
+  bit [11:0] request_address;
+  bit [31:0] request_data;
+  bit [3:0] request_strobe;
+  bit [31:0] response_data;
+  bit response_error;
+
+  initial forever begin
+    int waited;
+    wait (apb_requests != apb_served);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= request_write;
+    apb_paddr <= request_address;
+    apb_pwdata <= request_data;
+    apb_pstrb <= request_write ? request_strobe : 4'b0000;
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      waited++;
+    end while (!apb_pready && waited < APB_WAIT_LIMIT);
+    if (!apb_pready)
+      fail($sformatf("apb: no pready at 0x%03h", request_address));
+    response_data = apb_prdata;
+    response_error = apb_pslverr;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_served++;
+  end
+
+  // called just after an apb_clk edge, the setup phase is the next cycle
+  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              input bit [3:0] strobe, output bit [31:0] read_data, output bit error);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    apb_requests++;
+    wait (apb_served == apb_requests);
+    read_data = response_data;
+    error = response_error;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    bit error;
+    @(posedge apb_clk);
+    apb_transfer(1, address, data, 4'b1111, ignored, error);
+    if (error)
+      fail($sformatf("apb: pslverr on write to 0x%03h", address));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    @(posedge apb_clk);
+    apb_transfer(0, address, 0, 4'b0000, data, error);
+    if (error)
+      fail($sformatf("apb: pslverr on read of 0x%03h", address));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != value)
+      fail($sformatf("apb: %s reads 0x%08h, expected 0x%08h", what, data & mask, value));
+  endtask
+
+  task automatic wait_status_clear(bit [31:0] mask, int limit, string what);
+    bit [31:0] data;
+    int tries;
+    tries = 0;
+    apb_read(ADDR_STATUS, data);
+    while ((data & mask) != 0) begin
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("apb: %s still set", what));
+        return;
+      end
+      apb_read(ADDR_STATUS, data);
+    end
+  endtask
+
+  task automatic wait_commit_idle();
+    wait_status_clear(32'h1, 20000, "STATUS.commit_busy");
+  endtask
+
+  task automatic set_out_shift(int value);
+    apb_write(ADDR_CONFIG, value);
+    wait_status_clear(32'h8, 2000, "STATUS.config_pending");
+    model.out_shift_field = value;
+  endtask
+
+  task automatic set_idle_timeout(int value);
+    apb_write(ADDR_IDLE_TIMEOUT, value);
+    wait_status_clear(32'h8, 2000, "STATUS.config_pending");
+    model.idle_timeout = value;
+  endtask
+
+  // the stage registers are written back to back, so a commit meets the previous one's handshake
+  task automatic commit_column(int part, bit set, int beam, column_t column);
+    bit [31:0] ignored;
+    bit error;
+    @(posedge apb_clk);
+    for (int i = 0; i < 10; i++) begin
+      apb_transfer(1, ADDR_STAGE + 12'(4 * i), column[32*i +: 32], 4'b1111, ignored, error);
+      if (error)
+        fail("apb: pslverr on a stage write");
+    end
+    apb_transfer(1, ADDR_COMMIT, {22'b0, 2'(part), set, 7'(beam)}, 4'b1111, ignored, error);
+    if (error)
+      fail("apb: pslverr on a commit write");
+  endtask
+
+  task automatic commit_repeat(int part, bit set, int beam);
+    bit [31:0] ignored;
+    bit error;
+    @(posedge apb_clk);
+    apb_transfer(1, ADDR_COMMIT, {22'b0, 2'(part), set, 7'(beam)}, 4'b1111, ignored, error);
+    if (error)
+      fail("apb: pslverr on a commit write");
+  endtask
+
+  task automatic load_pool(bit set);
+    column_t column;
+    for (int i = 0; i < stim.beam_pool[set].size(); i++)
+      for (int p = 0; p < PARTS; p++) begin
+        column = stim.random_column();
+        commit_column(p, set, stim.beam_pool[set][i], column);
+        model.commit(p, set, stim.beam_pool[set][i], column);
+      end
+    wait_commit_idle();
+  endtask
+
+
+  task automatic check_counters();
+    apb_expect(ADDR_CNT_BAD_PACKET, 32'hFFFF, model.cnt_bad_packet, "CNT_BAD_PACKET");
+    apb_expect(ADDR_CNT_TRUNCATED, 32'hFFFF, model.cnt_truncated, "CNT_TRUNCATED");
+    apb_expect(ADDR_CNT_ORDER, 32'hFFFF, model.cnt_order, "CNT_ORDER");
+    apb_expect(ADDR_CNT_RANGE, 32'hFFFF, model.cnt_range, "CNT_RANGE");
+    apb_expect(ADDR_CNT_LATE, 32'hFFFF, model.cnt_late, "CNT_LATE");
+    apb_expect(ADDR_CNT_TIMEOUT, 32'hFFFF, model.cnt_timeout, "CNT_TIMEOUT");
+  endtask
+
+  // waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while (stim.tx_queue.size() != 0 || tx_loaded) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("fronthaul: packets not taken in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    wait_sent(limit);
+    waited = 0;
+    while (model.pending_symbols() != 0 || !monitors_idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("antenna streams: %0d symbols still expected", model.pending_symbols()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_engine_idle();
+    bit [31:0] data;
+    int tries;
+    tries = 0;
+    apb_read(ADDR_CORE_STATUS, data);
+    while (!data[0]) begin
+      tries++;
+      if (tries > 200) begin
+        fail("CORE_STATUS.engine_idle never set");
+        return;
+      end
+      apb_read(ADDR_CORE_STATUS, data);
+    end
+  endtask
+
+  task automatic wait_symbols_closed(int count, int limit);
+    int waited;
+    waited = 0;
+    while (model.symbols_closed < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("model: symbol %0d never closed", count));
+        return;
+      end
+    end
+  endtask
+
+  // TAP
+  longint update_cycle = 0;
+
+  // one process shifts every TAP sequence; TMS and TDI change on the falling edge
+  int tap_requests = 0;
+  int tap_served = 0;
+  int tap_length;
+  int tap_mark;
+  bit [127:0] tap_tms;
+  bit [127:0] tap_tdi;
+  bit [127:0] tap_tdo;
+
+  initial forever begin
+    wait (tap_requests != tap_served);
+    for (int i = 0; i < tap_length; i++) begin
+      @(negedge tck);
+      tms = tap_tms[i];
+      tdi = tap_tdi[i];
+      @(posedge tck);
+      tap_tdo[i] = tdo;
+      if (i == tap_mark)
+        update_cycle = cycle;
+    end
+    tap_served++;
+  end
+
+  task automatic tap_sequence(int length, bit [127:0] tms_bits, bit [127:0] tdi_bits, int mark,
+                              output bit [127:0] tdo_bits);
+    tap_length = length;
+    tap_tms = tms_bits;
+    tap_tdi = tdi_bits;
+    tap_mark = mark;
+    tap_requests++;
+    wait (tap_served == tap_requests);
+    tdo_bits = tap_tdo;
+  endtask
+
+  // from Run-Test/Idle through Shift-DR and Update-DR back to Run-Test/Idle
+  task automatic tap_dr(int length, bit [63:0] data_in, output bit [63:0] data_out);
+    bit [127:0] tms_bits;
+    bit [127:0] tdi_bits;
+    bit [127:0] tdo_bits;
+    tms_bits = '0;
+    tdi_bits = '0;
+    tms_bits[0] = 1;
+    for (int i = 0; i < length; i++)
+      tdi_bits[3 + i] = data_in[i];
+    tms_bits[2 + length] = 1;
+    tms_bits[3 + length] = 1;
+    tap_sequence(length + 5, tms_bits, tdi_bits, length + 3, tdo_bits);
+    for (int i = 0; i < 64; i++)
+      data_out[i] = i < length ? tdo_bits[3 + i] : 1'b0;
+    if (tdo_bits[length + 4] !== 1'b0)
+      fail("tap: tdo not low outside shift");
+  endtask
+
+  task automatic tap_ir(bit [3:0] code);
+    bit [127:0] tms_bits;
+    bit [127:0] tdi_bits;
+    bit [127:0] tdo_bits;
+    tms_bits = '0;
+    tdi_bits = '0;
+    tms_bits[0] = 1;
+    tms_bits[1] = 1;
+    for (int i = 0; i < 4; i++)
+      tdi_bits[4 + i] = code[i];
+    tms_bits[7] = 1;
+    tms_bits[8] = 1;
+    tap_sequence(10, tms_bits, tdi_bits, -1, tdo_bits);
+    if (tdo_bits[7:4] != 4'b0001)
+      fail($sformatf("tap: instruction capture 0x%0h", tdo_bits[7:4]));
+  endtask
+
+  // TMS is high while trst_n rises and falls to 0 half a period before the first rising edge
+  task automatic tap_release_and_read_idcode(string when);
+    bit [63:0] data_out;
+    tms = 1;
+    @(posedge tck);
+    #5;
+    trst_n = 1;
+    @(negedge tck);
+    tms = 0;
+    @(posedge tck);
+    tap_dr(32, 0, data_out);
+    if (data_out[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: IDCODE 0x%08h %s", data_out[31:0], when));
+  endtask
+
+  task automatic mbist_control(bit start, bit [55:0] select);
+    bit [63:0] data_out;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(57, {7'b0, select, start}, data_out);
+  endtask
+
+  task automatic mbist_status(output bit done, output bit refused, output bit [55:0] fail_bits);
+    bit [63:0] data_out;
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(58, 0, data_out);
+    done = data_out[0];
+    refused = data_out[1];
+    fail_bits = data_out[57:2];
+  endtask
+
+  // Run length is counted from the rising tck edge before Update-DR, which is half a tck
+  // earlier than the update itself, to the cycle in which fh_tready returns.
+  task automatic mbist_run(bit [55:0] select, bit [55:0] expected_fail, string what);
+    longint start;
+    longint length;
+    bit done;
+    bit refused;
+    bit [55:0] fail_bits;
+    int waited;
+    mbist_control(1, select);
+    start = update_cycle;
+    waited = 0;
+    while (fh_tready && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (fh_tready)
+      fail($sformatf("mbist %s: fh_tready never fell", what));
+    waited = 0;
+    while (!fh_tready && waited < 2 * MBIST_CYCLES_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    length = cycle - start;
+    $display("mbist %s: %0d core cycles", what, length);
+    if (length > MBIST_CYCLES_LIMIT)
+      fail($sformatf("mbist %s: %0d core cycles, limit %0d", what, length, MBIST_CYCLES_LIMIT));
+    if (length < MARCH_CYCLES)
+      fail($sformatf("mbist %s: %0d core cycles, shorter than March C- on 2048 words", what, length));
+    mbist_status(done, refused, fail_bits);
+    if (!done || refused || fail_bits != expected_fail)
+      fail($sformatf("mbist %s: done %0d refused %0d fail 0x%014h, expected fail 0x%014h",
+                     what, done, refused, fail_bits, expected_fail));
+    mbist_control(0, select);
+  endtask
+
+  // resets
+  task automatic power_on();
+    int waited;
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    trst_n = 0;
+    tms = 1;
+    repeat (10) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    repeat (4) @(posedge core_clk);
+    core_rst_n <= 1;
+    waited = 0;
+    while (!fh_tready && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!fh_tready)
+      fail("fh_tready never rose after reset");
+
+    // the parser drops everything up to the first tlast after a core reset
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.finish_packet(0);
+    apb_expect(ADDR_CONFIG, 32'hFFFF_FFFF, 0, "CONFIG after reset");
+    apb_expect(ADDR_IDLE_TIMEOUT, 32'hFFFF_FFFF, 32'h0000FFFF, "IDLE_TIMEOUT after reset");
+    apb_expect(ADDR_STATUS, 32'hF, 0, "STATUS after reset");
+  endtask
+
+  // runs
+
+
+
+  task automatic full_symbol(bit set, int k_low, int k_high);
+    stim.plan_clear();
+    stim.plan_range(0, LAST_PRB, k_low, k_high);
+    stim.queue_symbol(stim.new_identity(), set, 0);
+  endtask
+
+  // cycles_per_prb is the time from the last beat of the first symbol on ant0 to that of
+  // the third, over 2 x 273 PRBs. It leaves out the first symbol's pipeline fill, and the
+  // reorder buffer is already ahead of the broadcaster when the second symbol starts.
+  task automatic run_workload();
+    real per_prb;
+    stim.make_pool(0, 16);
+    load_pool(0);
+    set_out_shift(7);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+    for (int s = 0; s < 3; s++)
+      full_symbol(0, 13, 13);
+    wait_drained(3 * 50000);
+    if (symbol_end_cycle.size() >= 3) begin
+      per_prb = real'(symbol_end_cycle[2] - symbol_end_cycle[0]) / (2.0 * CARRIER_PRBS);
+      $display("symbol ends at cycles %0d %0d %0d", symbol_end_cycle[0], symbol_end_cycle[1], symbol_end_cycle[2]);
+      $display("FIGURE cycles_per_prb %0.2f", per_prb);
+    end
+    else
+      fail("workload: fewer than three symbols seen");
+  endtask
+
+  task automatic run_kvary();
+    longint interval;
+    stim.make_pool(0, 32);
+    load_pool(0);
+    set_out_shift(8);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+    for (int s = 0; s < 2; s++) begin
+      stim.plan_clear();
+      for (int i = 0; i < CARRIER_PRBS; i++)
+        stim.plan[i] = (i % 2 == 0) ? 1 : 25;
+      stim.queue_symbol(stim.new_identity(), 0, 0);
+    end
+    // pairs around 13 keep the mean at 13, and one PRB of K = 1 fills the odd count
+    stim.plan_clear();
+    for (int i = 0; i < CARRIER_PRBS - 1; i += 2) begin
+      stim.plan[i] = stim.random_range(7, 19);
+      stim.plan[i + 1] = 26 - stim.plan[i];
+    end
+    stim.plan[LAST_PRB] = 1;
+    for (int i = 0; i < 200; i++) begin
+      int a;
+      int b;
+      int keep;
+      a = stim.random_range(0, LAST_PRB - 1);
+      b = stim.random_range(0, LAST_PRB - 1);
+      keep = stim.plan[a];
+      stim.plan[a] = stim.plan[b];
+      stim.plan[b] = keep;
+    end
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(3 * 50000);
+    for (int s = 1; s < symbol_end_cycle.size(); s++) begin
+      interval = symbol_end_cycle[s] - symbol_end_cycle[s - 1];
+      $display("symbol %0d took %0d cycles", s, interval);
+      if (interval > CARRIER_PRBS * PRB_CYCLES_LIMIT)
+        fail($sformatf("kvary: symbol %0d took %0d cycles, limit %0d", s, interval, CARRIER_PRBS * PRB_CYCLES_LIMIT));
+    end
+    if (symbol_end_cycle.size() != 3)
+      fail("kvary: three symbols expected");
+  endtask
+
+  task automatic run_kedge();
+    column_t extreme;
+    stim.make_pool(0, 16);
+    load_pool(0);
+    set_out_shift(10);
+
+    // every weight -512 - 512j in set 1, so the stage registers are written once
+    for (int a = 0; a < ANTENNAS; a++)
+      extreme[20*a +: 20] = {10'h200, 10'h200};
+    commit_column(0, 1, 0, extreme);
+    for (int p = 0; p < PARTS; p++)
+      for (int b = 0; b < BEAMS; b++) begin
+        if (p != 0 || b != 0)
+          commit_repeat(p, 1, b);
+        model.commit(p, 1, b, extreme);
+      end
+    wait_commit_idle();
+    stim.make_pool(1, BEAMS);
+
+    // K = 0, 1 and the whole pool; chunk 0 ends in K = 0 PRBs and chunk 1 has none active
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 15;
+    stim.plan_clear();
+    stim.plan[0] = 0;
+    stim.plan[1] = 1;
+    stim.plan[2] = 16;
+    stim.plan_range(3, 14, 0, 3);
+    stim.plan_range(15, 45, 0, 0);
+    stim.plan_range(46, 50, 2, 2);
+    stim.plan[LAST_PRB] = 1;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+
+    // full scale: 128 beams at exponent 15 sum to exactly 2^40, which a 41-bit sum would wrap
+    begin
+      longint sum_i;
+      longint sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int k = 0; k < BEAMS; k++)
+        bsx_reference::accumulate(extreme, 0, -256, -256, 15, sum_i, sum_q);
+      if (sum_i != 0 || sum_q != (longint'(1) <<< 40) || scale_sample(sum_q, 26) != 16384
+          || scale_sample(sum_q, 25) != 32767 || scale_sample(-3, 1) != -1 || scale_sample(3, 1) != 2)
+        fail("model: full-scale arithmetic is wrong");
+    end
+    stim.gen_exp_low = 15;
+    stim.gen_exp_high = 15;
+    for (int shift = 26; shift >= 24; shift--) begin
+      set_out_shift(shift == 24 ? 31 : shift);
+      if (shift == 24)
+        apb_expect(ADDR_CONFIG, 32'h1F, 31, "CONFIG.out_shift above 26");
+      stim.plan_clear();
+      stim.begin_packet(stim.new_identity(), 0);
+      stim.add_section(0, 3, 1, 2'b00);
+      stim.gen_coef_mode = 1;
+      stim.add_prb(1, BEAMS);
+      stim.gen_coef_mode = 2;
+      stim.add_prb(1, BEAMS);
+      stim.gen_coef_mode = 0;
+      stim.add_prb(1, BEAMS);
+      stim.finish_packet(0);
+      stim.begin_packet(stim.identity_next, 0);
+      stim.add_section(LAST_PRB, 1, 1, 2'b00);
+      stim.gen_coef_mode = 1;
+      stim.add_prb(1, BEAMS);
+      stim.gen_coef_mode = 0;
+      stim.finish_packet(0);
+      wait_drained(60000);
+    end
+  endtask
+
+  task automatic run_backpressure();
+    longint low_run;
+    longint longest_low;
+    int waited;
+    stim.make_pool(0, 16);
+    load_pool(0);
+    set_out_shift(6);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+    tx_valid_gap_pct = 20;
+    for (int p = 0; p < PARTS; p++) begin
+      ready_mode[p] = 1;
+      ready_pct[p] = 30 + 20 * p;
+    end
+    full_symbol(0, 1, 8);
+    full_symbol(0, 1, 8);
+    wait_drained(200000);
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = 0;
+    tx_valid_gap_pct = 0;
+
+    // two sections of one symbol behind a long stall, with a short timeout
+    set_idle_timeout(2000);
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = 2;
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.add_section(0, 100, 0, 2'b00);
+    for (int i = 0; i < 100; i++)
+      stim.add_prb(0, 8);
+    stim.finish_packet(0);
+    stim.begin_packet(stim.identity_next, 0);
+    stim.add_section(100, 173, 0, 2'b00);
+    for (int i = 100; i < CARRIER_PRBS; i++)
+      stim.add_prb(0, 8);
+    stim.finish_packet(0);
+    low_run = 0;
+    longest_low = 0;
+    waited = 0;
+    while (longest_low < 4000 && waited < 60000) begin
+      @(posedge core_clk);
+      waited++;
+      low_run = (!fh_tready && fh_tvalid) ? low_run + 1 : 0;
+      if (low_run > longest_low)
+        longest_low = low_run;
+    end
+    wait_cycles(2000);
+    if (longest_low < 4000)
+      fail("backpressure: the antenna stall never reached the fronthaul");
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = 0;
+    wait_drained(100000);
+  endtask
+
+  task automatic run_partial();
+    stim.make_pool(0, 16);
+    load_pool(0);
+    set_out_shift(5);
+    set_idle_timeout(3000);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 3;
+
+    // closed by the timeout, then a late section of it
+    stim.plan_clear();
+    stim.plan_range(0, 59, 5, 5);
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_symbols_closed(1, 20000);
+    stim.plan_clear();
+    stim.plan_range(60, 65, 3, 3);
+    stim.queue_symbol(stim.identity_next, 0, 0);
+
+    // a gap short of the timeout keeps the symbol open
+    stim.plan_clear();
+    stim.plan_range(0, 29, 4, 4);
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    stim.plan_clear();
+    stim.plan_range(30, 39, 4, 4);
+    stim.queue_symbol(stim.identity_next, 0, 3000 - 4 * GUARD);
+
+    // another symbol's section closes it
+    stim.plan_clear();
+    stim.plan_range(100, 120, 2, 6);
+    stim.plan[LAST_PRB] = 2;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+  endtask
+
+  task automatic run_commit();
+    column_t column;
+    stim.make_pool(0, 16);
+    stim.make_pool(1, 16);
+    load_pool(0);
+    load_pool(1);
+    set_out_shift(7);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+
+    // back to back into the set that the traffic does not use
+    full_symbol(0, 13, 13);
+    wait_cycles(3000);
+    for (int i = 0; i < stim.beam_pool[1].size(); i++)
+      for (int p = 0; p < PARTS; p++) begin
+        column = stim.random_column();
+        commit_column(p, 1, stim.beam_pool[1][i], column);
+        model.commit(p, 1, stim.beam_pool[1][i], column);
+      end
+    wait_commit_idle();
+    if (!tx_loaded && stim.tx_queue.size() == 0)
+      fail("commit: the commits did not overlap the traffic");
+    stim.plan_clear();
+    stim.plan_range(0, 40, 16, 16);
+    stim.plan_range(41, 60, 1, 8);
+    stim.plan[LAST_PRB] = 16;
+    stim.queue_symbol(stim.new_identity(), 1, 0);
+
+    // into the set in use: it must land whole, between two PRBs
+    stim.gen_force_beam = stim.beam_pool[0][3];
+    stim.plan_clear();
+    stim.plan_range(0, 90, 13, 13);
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_sent(100000);
+    column = stim.random_column();
+    for (int p = 0; p < PARTS; p++)
+      monitor_switched[p] = 0;
+    model.commit_begin(2, 0, stim.gen_force_beam, column);
+    commit_column(2, 0, stim.gen_force_beam, column);
+    wait_commit_idle();
+    model.commit_end();
+    stim.plan_clear();
+    stim.plan_range(91, LAST_PRB, 13, 13);
+    stim.queue_symbol(stim.identity_next, 0, 0);
+    stim.gen_force_beam = -1;
+    wait_drained(100000);
+    if (!monitor_switched[2])
+      $display("commit: the commit landed after every PRB that was already waiting");
+
+    // out_shift changed between symbols
+    for (int shift = 3; shift <= 11; shift += 8) begin
+      set_out_shift(shift);
+      stim.plan_clear();
+      stim.plan_range(0, 30, 1, 13);
+      stim.plan[LAST_PRB] = 4;
+      stim.queue_symbol(stim.new_identity(), 0, 0);
+      wait_drained(60000);
+    end
+    apb_write(ADDR_CONFIG, 32'hFFFF_FF05);
+    wait_status_clear(32'h8, 2000, "STATUS.config_pending");
+    apb_expect(ADDR_CONFIG, 32'h0000_001F, 5, "CONFIG.out_shift");
+    model.out_shift_field = 5;
+    @(posedge apb_clk);
+    begin
+      bit [31:0] data;
+      bit error;
+      apb_transfer(1, ADDR_CONFIG, 32'h0000_0009, 4'b0000, data, error);
+    end
+    apb_expect(ADDR_CONFIG, 32'h0000_001F, 5, "CONFIG after a write with no strobes");
+  endtask
+
+  task automatic run_core_reset();
+    bit [31:0] data;
+    bit error;
+    column_t column;
+    int beam;
+    int waited;
+    stim.make_pool(0, 16);
+    stim.make_pool(1, 8);
+    load_pool(0);
+    load_pool(1);
+    set_out_shift(7);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+    stim.gen_max_section = 40;
+    stim.gen_sections_per_packet = 1;
+    full_symbol(0, 13, 13);
+
+    // mid-packet, with a commit still in flight
+    waited = 0;
+    while (!(in_packet && tx_packet.size() - tx_position > 300 * 8 && packets_sent >= 2) && waited < 100000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    beam = stim.beam_pool[1][2];
+    column = stim.random_column();
+    commit_column(1, 1, beam, column);
+    #1.3;
+    if (!(in_packet && tx_packet.size() - tx_position > 16 * 8))
+      fail("core_reset: not in mid-packet when the reset came");
+    core_rst_n = 0;
+    core_reset_active = 1;
+    model.core_reset();
+    model.forget(1, 1, beam);
+    monitors_reset();
+    repeat (4) @(posedge apb_clk);
+    apb_expect(ADDR_STATUS, 32'h4, 32'h4, "STATUS.core_in_reset");
+    @(posedge apb_clk);
+    apb_transfer(0, ADDR_CNT_LATE, 0, 4'b0000, data, error);
+    if (!error)
+      fail("apb: core-backed read during core reset without pslverr");
+    repeat (200) @(posedge core_clk);
+
+    // release on a core edge, the held beat is there in the first cycle after
+    core_rst_n <= 1;
+    @(posedge core_clk);
+    core_reset_active = 0;
+    if (!fh_tvalid)
+      fail("core_reset: no beat waiting at the release");
+    @(posedge apb_clk);
+    apb_transfer(0, ADDR_CNT_TRUNCATED, 0, 4'b0000, data, error);
+    if (!error && data != 0)
+      fail($sformatf("apb: CNT_TRUNCATED 0x%0h right after core reset", data));
+    apb_expect(ADDR_STATUS, 32'h2, 32'h2, "STATUS.commit_failed after core reset");
+    apb_write(ADDR_STATUS, 32'h2);
+    apb_expect(ADDR_STATUS, 32'h2, 32'h0, "STATUS.commit_failed after clearing");
+    commit_column(1, 1, beam, column);
+    wait_commit_idle();
+    model.commit(1, 1, beam, column);
+    wait_drained(100000);
+
+    stim.plan_clear();
+    stim.plan_range(0, 20, 1, 8);
+    stim.plan[LAST_PRB] = 8;
+    stim.queue_symbol(stim.new_identity(), 1, 0);
+    wait_drained(60000);
+  endtask
+
+  task automatic run_apb_reset();
+    bit [31:0] data;
+    bit error;
+    column_t column;
+    int beam;
+    stim.make_pool(0, 16);
+    stim.make_pool(1, 8);
+    load_pool(0);
+    load_pool(1);
+    set_out_shift(9);
+    set_idle_timeout(40000);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 3;
+    stim.gen_force_beam = 0;
+    full_symbol(0, 13, 13);
+    wait_cycles(4000);
+
+    // mid-commit; a commit already copied may still land, so the beam is written again below
+    beam = stim.beam_pool[1][1];
+    commit_column(2, 1, beam, stim.random_column());
+    model.forget(2, 1, beam);
+    #0.7;
+    apb_rst_n = 0;
+
+    // the reset reaches the registers two apb edges after the pin
+    repeat (4) @(posedge apb_clk);
+    if (apb_pready)
+      fail("apb: pready high during APB reset");
+    repeat (4) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    apb_transfer(0, ADDR_IDLE_TIMEOUT, 0, 4'b0000, data, error);
+    if (error || data != 32'h0000FFFF)
+      fail($sformatf("apb: IDLE_TIMEOUT 0x%08h (error %0d) in the first access after APB reset", data, error));
+    apb_expect(ADDR_CONFIG, 32'hFFFF_FFFF, 0, "CONFIG after APB reset");
+    apb_expect(ADDR_CORE_STATUS, 32'h8, 32'h8, "CORE_STATUS.cfg_valid after APB reset");
+    wait_commit_idle();
+    column = stim.random_column();
+    commit_column(2, 1, beam, column);
+    wait_commit_idle();
+    model.commit(2, 1, beam, column);
+
+    // mid-config: the core holds 9 already, so either outcome leaves it at 9
+    apb_write(ADDR_CONFIG, 9);
+    #0.7;
+    apb_rst_n = 0;
+    repeat (6) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    apb_transfer(1, ADDR_CONFIG, 9, 4'b1111, data, error);
+    if (error)
+      fail("apb: pslverr in the first access after APB reset");
+    wait_status_clear(32'h8, 2000, "STATUS.config_pending");
+    set_idle_timeout(40000);
+    apb_transfer(0, 12'h200, 0, 4'b0000, data, error);
+    if (!error || data != 0)
+      fail("apb: an unmapped read gave no pslverr or nonzero data");
+    wait_drained(100000);
+
+    stim.gen_force_beam = -1;
+    stim.plan_clear();
+    stim.plan_range(0, 20, 1, 8);
+    stim.plan[LAST_PRB] = 8;
+    stim.queue_symbol(stim.new_identity(), 1, 0);
+    stim.gen_force_beam = 0;
+    stim.plan_clear();
+    stim.plan_range(0, 20, 4, 4);
+    stim.plan[LAST_PRB] = 4;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    stim.gen_force_beam = -1;
+    wait_drained(60000);
+  endtask
+
+  task automatic run_errors();
+    bit [23:0] identity;
+    int cut;
+    stim.make_pool(0, 16);
+    load_pool(0);
+    set_out_shift(6);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+    identity = stim.new_identity();
+
+    stim.plan_clear();
+    stim.plan_range(0, 9, 1, 6);
+    stim.queue_symbol(identity, 0, 0);
+
+    // cut in the third beam record of PRB 14
+    stim.begin_packet(identity, 0);
+    stim.add_section(10, 10, 0, 2'b00);
+    for (int i = 10; i < 14; i++)
+      stim.add_prb(0, stim.random_range(1, 6));
+    cut = stim.build.size() + 16 + 2 * 28 + 11;
+    stim.add_prb(0, 5);
+    for (int i = 15; i < 20; i++)
+      stim.add_prb(0, 3);
+    while (stim.build.size() > cut)
+      void'(stim.build.pop_back());
+    stim.finish_packet(20);
+
+    // bad message type, and a packet that ends inside its headers
+    stim.begin_packet(identity, 8'h02);
+    stim.add_section(14, 3, 0, 2'b00);
+    for (int i = 0; i < 3; i++)
+      stim.add_prb(0, 2);
+    stim.finish_packet(5);
+    stim.begin_packet(identity, 0);
+    void'(stim.build.pop_back());
+    stim.finish_packet(5);
+
+    // a section with rb set drops itself and the rest of the packet
+    stim.begin_packet(identity, 0);
+    stim.add_section(14, 3, 0, 2'b00);
+    for (int i = 0; i < 3; i++)
+      stim.add_prb(0, 4);
+    stim.add_section(17, 2, 0, 2'b10);
+    stim.add_prb(0, 2);
+    stim.add_prb(0, 2);
+    stim.add_section(19, 2, 0, 2'b00);
+    stim.add_prb(0, 2);
+    stim.add_prb(0, 2);
+    stim.finish_packet(5);
+
+    // behind, then a good one in the same packet; then an overlap
+    stim.begin_packet(identity, 0);
+    stim.add_section(5, 3, 0, 2'b00);
+    for (int i = 0; i < 3; i++)
+      stim.add_prb(0, 3);
+    stim.add_section(17, 3, 0, 2'b00);
+    for (int i = 0; i < 3; i++)
+      stim.add_prb(0, 3);
+    stim.finish_packet(5);
+    stim.begin_packet(identity, 0);
+    stim.add_section(19, 2, 0, 2'b00);
+    stim.add_prb(0, 7);
+    stim.add_prb(0, 0);
+    stim.finish_packet(5);
+
+    // out of range twice, then good
+    stim.begin_packet(identity, 0);
+    stim.add_section(270, 5, 0, 2'b00);
+    for (int i = 0; i < 5; i++)
+      stim.add_prb(0, 1);
+    stim.add_section(300, 1, 0, 2'b00);
+    stim.add_prb(0, 2);
+    stim.add_section(20, 6, 0, 2'b00);
+    for (int i = 0; i < 6; i++)
+      stim.add_prb(0, stim.random_range(0, 5));
+    stim.finish_packet(5);
+
+    // cut inside a section header, then inside a mask
+    stim.begin_packet(identity, 0);
+    stim.add_section(26, 2, 0, 2'b00);
+    stim.add_prb(0, 3);
+    stim.add_prb(0, 3);
+    stim.add_section(28, 2, 0, 2'b00);
+    repeat (3)
+      void'(stim.build.pop_back());
+    stim.finish_packet(5);
+    stim.begin_packet(identity, 0);
+    stim.add_section(28, 4, 0, 2'b00);
+    stim.add_prb(0, 2);
+    stim.add_prb(0, 2);
+    cut = stim.build.size() + 9;
+    stim.add_prb(0, 2);
+    stim.add_prb(0, 2);
+    while (stim.build.size() > cut)
+      void'(stim.build.pop_back());
+    stim.finish_packet(5);
+
+    // clean traffic
+    stim.plan_clear();
+    stim.plan_range(30, LAST_PRB, 0, 8);
+    stim.queue_symbol(identity, 0, 0);
+    stim.plan_clear();
+    stim.plan_range(0, 5, 1, 4);
+    stim.plan[LAST_PRB] = 2;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(100000);
+    if (model.cnt_bad_packet != 3 || model.cnt_truncated != 3 || model.cnt_order != 2 || model.cnt_range != 2)
+      fail($sformatf("bench: error cases counted %0d %0d %0d %0d in the model", model.cnt_bad_packet,
+                     model.cnt_truncated, model.cnt_order, model.cnt_range));
+  endtask
+
+  task automatic run_mbist();
+    bit done;
+    bit refused;
+    bit [55:0] fail_bits;
+    bit [63:0] data_out;
+    int waited;
+    tap_release_and_read_idcode("right after trst_n release");
+
+    // bypass is one bit long and captures 0
+    tap_ir(IR_BYPASS);
+    tap_dr(17, 64'h1A5C3, data_out);
+    if (data_out[0] != 0 || data_out[16:1] != 16'hA5C3)
+      fail($sformatf("tap: bypass gave 0x%05h", data_out[16:0]));
+
+    // reset with tck stopped, from the bypass instruction
+    tck_running = 0;
+    #50;
+    trst_n = 0;
+    #30;
+    tms = 1;
+    #30;
+    trst_n = 1;
+    #30;
+    tck_running = 1;
+    @(negedge tck);
+    tms = 0;
+    @(posedge tck);
+    tap_dr(32, 0, data_out);
+    if (data_out[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: IDCODE 0x%08h after a reset with tck stopped", data_out[31:0]));
+
+    stim.make_pool(0, 16);
+    load_pool(0);
+    set_out_shift(7);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+
+    // refused under traffic
+    stim.plan_clear();
+    stim.plan_range(0, 60, 13, 13);
+    stim.plan[LAST_PRB] = 13;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_cycles(2000);
+    mbist_control(1, {56{1'b1}});
+    wait_cycles(100);
+    mbist_status(done, refused, fail_bits);
+    if (!refused || done)
+      fail($sformatf("mbist: start under traffic gave done %0d refused %0d", done, refused));
+    mbist_control(0, {56{1'b1}});
+    mbist_status(done, refused, fail_bits);
+    if (refused)
+      fail("mbist: refused bit stayed after start fell");
+    wait_drained(60000);
+    wait_engine_idle();
+
+    // a full run on every macro
+    mbist_run({56{1'b1}}, '0, "all macros");
+    model.forget_all();
+    load_pool(0);
+    stim.plan_clear();
+    stim.plan_range(0, 30, 1, 13);
+    stim.plan[LAST_PRB] = 5;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+
+    // trst_n alone in mid-traffic, and a TAP access on the first tck after it
+    wait_cycles(1500);
+    trst_n = 0;
+    #100;
+    tap_release_and_read_idcode("after trst_n in mid-traffic");
+    wait_drained(60000);
+    wait_engine_idle();
+
+    // trst_n abort in mid-run
+    mbist_control(1, {56{1'b1}});
+    waited = 0;
+    while (fh_tready && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(5000);
+    if (fh_tready)
+      fail("mbist: no run to abort");
+    trst_n = 0;
+    waited = 0;
+    while (!fh_tready && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!fh_tready)
+      fail("mbist: trst_n did not stop the run");
+    tap_release_and_read_idcode("after an abort");
+    mbist_status(done, refused, fail_bits);
+    if (done)
+      fail("mbist: done after an aborted run");
+    model.forget_all();
+    load_pool(0);
+    stim.plan_clear();
+    stim.plan_range(0, 40, 1, 13);
+    stim.plan[LAST_PRB] = 13;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+  endtask
+
+  task automatic run_mbist_fail();
+    int number;
+    bit [55:0] expected;
+    bit [55:0] select;
+    tap_release_and_read_idcode("right after trst_n release");
+    number = -1;
+    if (!$value$plusargs("stuck_number=%d", number) || number < 0 || number >= MACROS)
+      fail("mbist_fail: +stuck_number=N names the macro whose model has the stuck bit");
+    expected = '0;
+    expected[number] = 1;
+    mbist_run({56{1'b1}}, expected, "with a stuck bit");
+    select = {56{1'b1}};
+    select[number] = 0;
+    mbist_run(select, '0, "without the failing macro");
+  endtask
+
+  task automatic run_random();
+    int symbols;
+    int first;
+    bit set;
+    column_t column;
+    int beam;
+    stim.make_pool(0, 24);
+    stim.make_pool(1, 24);
+    load_pool(0);
+    load_pool(1);
+    set_out_shift(stim.random_range(6, 9));
+    set_idle_timeout(3000);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 3;
+    tx_valid_gap_pct = 10;
+    for (int p = 0; p < PARTS; p++) begin
+      ready_mode[p] = 1;
+      ready_pct[p] = stim.random_range(40, 100);
+    end
+    symbols = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      set = phase % 2;
+      for (int s = 0; s < 2; s++) begin
+        stim.plan_clear();
+        first = stim.random_range(0, 60);
+        stim.plan_range(first, first + stim.random_range(10, 60), 0, 20);
+        if (stim.random_percent() < 50)
+          stim.plan_range(200, 230, 0, 6);
+        if (stim.random_percent() < 50)
+          stim.plan[LAST_PRB] = stim.random_range(0, 20);
+        stim.gen_max_section = stim.random_range(1, 40);
+        stim.gen_sections_per_packet = stim.random_range(1, 3);
+        stim.queue_symbol(stim.new_identity(), set, stim.random_range(0, 300));
+      end
+      repeat (6) begin
+        int part;
+        part = stim.random_range(0, 3);
+        beam = stim.beam_pool[!set][stim.random_range(0, 23)];
+        column = stim.random_column();
+        commit_column(part, !set, beam, column);
+        model.commit(part, !set, beam, column);
+      end
+      wait_commit_idle();
+
+      // the phase's last symbol may close only on the timeout, and its PRBs must leave
+      // before the next phase commits into their set
+      wait_sent(150000);
+      wait_cycles(3000 + 2 * GUARD);
+      wait_drained(150000);
+    end
+    stim.plan_clear();
+    stim.plan_range(0, 20, 0, 20);
+    stim.plan[LAST_PRB] = 3;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+  endtask
+
+  // watchdog
+  initial begin
+    #2ms;
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    int seed;
+    if ($value$plusargs("test=%s", test_name))
+      $display("test %s", test_name);
+    if ($value$plusargs("seed=%d", seed))
+      stim.random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
+    power_on();
+    if (test_name != "mbist" && test_name != "mbist_fail")
+      tap_release_and_read_idcode("after power-on");
+    case (test_name)
+      "workload": run_workload();
+      "kvary": run_kvary();
+      "kedge": run_kedge();
+      "backpressure": run_backpressure();
+      "partial": run_partial();
+      "commit": run_commit();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "errors": run_errors();
+      "mbist": run_mbist();
+      "mbist_fail": run_mbist_fail();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_drained(200000);
+    check_counters();
+    finish_run();
+  end
+
+endmodule

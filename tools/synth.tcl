@@ -52,7 +52,9 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# the inner stages guide the equivalence checker, and leave the netlist as it is
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_cell_usage -flat

@@ -26,6 +26,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FILE) $(ROOT)/tools/synth.tcl
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_OUT=$@.tmp \
+	SYNTH_STAGES=$(BUILD)/stages \
 	TMPDIR=/tmp \
 	gatesyn tools/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -40 $(BUILD)/synth.log; exit 1; }
 	mv $@.tmp $@
@@ -59,3 +60,35 @@ LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 # write_def_of STAGE NAME: the stage's database as build/LEVEL/NAME.def
 write_def_of = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2).def laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/$(2).def.log 2>&1
+
+# abstract_of STAGE: the block's LEF from a stage's database, as build/LEVEL/LEVEL.lef
+abstract_of = ODB_FILE=$(RESULTS)/$(1).odb LEF_FILE=$(BUILD)/$(LEVEL).lef laypnr -exit $(ROOT)/flow/common/abstract.tcl > $(BUILD)/$(LEVEL).lef.log 2>&1
+
+# equivalence
+# The candidate is the placed netlist of the flow unless EQ_CANDIDATE names another. The
+# checker runs in the real folder of build/eq/LEVEL, since it refuses a symbolic link.
+EQ_CANDIDATE ?=
+EQ_WORK ?= $(realpath $(ROOT)/build)/eq/$(LEVEL)
+EQ_BUDGET ?= 1500
+EQ_THREADS ?= 4
+EQ_CLOCKS ?= $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
+EQ_CELL_LIBS := $(foreach flavour,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_2*.lib) \
+	$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib.gz)))
+
+equivalence_check = \
+	EQ_LEVEL=$(LEVEL) \
+	EQ_TOP=$(DESIGN_NAME) \
+	EQ_WORK=$(EQ_WORK) \
+	EQ_CANDIDATE=$(EQ_CANDIDATE) \
+	EQ_PLACED_ODB=$(RESULTS)/3_place.odb \
+	EQ_PLACED_NETLIST=$(BUILD)/placed.v \
+	EQ_STAGES=$(BUILD)/stages \
+	EQ_RTL="$(RTL_FILES)" \
+	EQ_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
+	EQ_REFERENCE_LIBS="$(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%,$(EQ_CELL_LIBS)) $(ADDITIONAL_LIBS)" \
+	EQ_LIBS="$(EQ_CELL_LIBS) $(ADDITIONAL_LIBS)" \
+	EQ_CLOCKS="$(EQ_CLOCKS)" \
+	EQ_BUDGET=$(EQ_BUDGET) \
+	EQ_THREADS=$(EQ_THREADS) \
+	TMPDIR=/tmp \
+	$(ROOT)/tools/eqcheck/check.sh

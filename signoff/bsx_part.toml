@@ -57,8 +57,16 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# kit memories, simulated by corrected models: the kit's own model ORs a write into the old word
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# the top's reorder memory, which the partition's bench needs because it runs the whole engine
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]

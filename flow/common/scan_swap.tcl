@@ -8,6 +8,13 @@ if {$scan_enable eq "NULL"} {
   error "scan swap: no scan_en net"
 }
 
+# Instances matching the level's SCAN_EXCLUDE patterns stay plain flops: the TAP and the
+# reset synchronizer stages are kept out of scan.
+set excluded {}
+if {[info exists ::env(SCAN_EXCLUDE)]} {
+  set excluded $::env(SCAN_EXCLUDE)
+}
+
 # The scan twin has two more pins, which swapMaster refuses, so each flop is
 # replaced by a new instance of the same name on the same nets.
 set swapped 0
@@ -17,6 +24,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set inst_name [$inst getName]
+  set keep_plain 0
+  foreach pattern $excluded {
+    if {[string match $pattern $inst_name]} {
+      set keep_plain 1
+    }
+  }
+  if {$keep_plain} {
+    continue
+  }
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]

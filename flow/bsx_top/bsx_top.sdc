@@ -1,0 +1,177 @@
+# sign-off names the mode (func, shift, capture, mbist or tap). Synthesis and layout name none and
+# get the merged mode, in which test_mode, scan_en and the collar select stay free, so that every
+# mode's paths are repaired at once.
+set mode merged
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set shift [expr {$mode eq "shift"}]
+
+# clocks
+set core_period [expr {$shift ? 5000.0 : 740.7}]
+set apb_period 5000.0
+set tck_period 20000.0
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports core_clk]
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# ocv
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so they carry twice the derate
+set typical_only [get_lib_cells {*/fakeram7_2048x39 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# partitions
+# u_part0 to u_part3 are a hardened block with no timing view yet, so every path into or out of
+# them (broadcast, dictionary, credit, mbist, antenna and partition scan pins) is untimed until
+# its Liberty is read with the netlist
+
+# test controls
+if {$mode in {func mbist tap}} {
+    # functional modes: test mode off
+    set_case_analysis 0 [get_ports test_mode]
+    # functional modes: scan shift off
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+    # scan shift: reset pins pass through to the ATE
+    set_case_analysis 1 [get_ports test_mode]
+    # scan shift: scan flops take scan_in
+    set_case_analysis 1 [get_ports scan_en]
+}
+if {$mode eq "capture"} {
+    # at-speed capture: reset pins pass through to the ATE
+    set_case_analysis 1 [get_ports test_mode]
+    # at-speed capture: scan flops take their functional input
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# mbist collar select
+# The memories' functional inputs are timed alone in func, and the march engine's alone in mbist.
+# Tap leaves the select free. The select is a register whose output may be Q or QN after scan
+# insertion.
+proc collar_select {on} {
+    foreach pin [get_pins -of_objects [get_cells $::collar_select_flop] -filter "direction == output"] {
+        set value [expr {[string match *N [get_property $pin lib_pin_name]] ? !$on : $on}]
+        # collar select held for the mode
+        set_case_analysis $value $pin
+    }
+}
+set collar_select_flop {u_mbist?collar_select*}
+if {$mode eq "func"} {
+    collar_select 0
+}
+if {$mode eq "mbist"} {
+    collar_select 1
+}
+
+# ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival apb_clk]
+set jtag [at_mean_arrival tck]
+set core_share [expr {0.4 * $core_period}]
+
+# fronthaul
+set fronthaul_budget [expr {$shift ? $core_share : 300}]
+set_input_delay {*}$core -max $fronthaul_budget [get_ports {fh_tdata* fh_tkeep* fh_tlast fh_tvalid}]
+set_input_delay {*}$core -min 0 [get_ports {fh_tdata* fh_tkeep* fh_tlast fh_tvalid}]
+set_output_delay {*}$core -max $fronthaul_budget [get_ports fh_tready]
+set_output_delay {*}$core -min 0 [get_ports fh_tready]
+
+# antenna streams
+# the partitions drive these pins straight from their output slices, so the budgets bind here only
+# once the partition has a timing view
+set antenna_budget [expr {$shift ? $core_share : 410}]
+set_input_delay {*}$core -max $antenna_budget [get_ports ant*_ready]
+set_input_delay {*}$core -min 0 [get_ports ant*_ready]
+set_output_delay {*}$core -max $antenna_budget [get_ports {ant*_data* ant*_valid ant*_last}]
+set_output_delay {*}$core -min 0 [get_ports {ant*_data* ant*_valid ant*_last}]
+
+# apb
+set_input_delay {*}$apb -max 2500 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}]
+set_output_delay {*}$apb -max 2500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# tap
+set_input_delay {*}$jtag -max 10000 [get_ports {tms tdi}]
+set_input_delay {*}$jtag -min 0 [get_ports {tms tdi}]
+# tdo changes on the falling edge of tck (IEEE 1149.1, TDO timing), so its budget counts from that edge
+# and the next device samples it at the following rising edge
+set_output_delay {*}$jtag -clock_fall -max 10000 [get_ports tdo]
+set_output_delay {*}$jtag -clock_fall -min 0 [get_ports tdo]
+# trst_n resets the tap asynchronously and may rise only with tck stopped or tms high, so recovery
+# and removal are timed against tck
+set_input_delay {*}$jtag -max [expr {0.4 * $tck_period}] [get_ports trst_n]
+set_input_delay {*}$jtag -min 0 [get_ports trst_n]
+
+# scan
+set_input_delay {*}$core -max $core_share [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $core_share [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+if {$mode eq "merged"} {
+    # the test controls are static in every sign-off mode, so the flow only bounds their wires,
+    # which gives scan_en a buffer tree without racing it against the core clock
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports {test_mode scan_en}]
+}
+
+# resets
+# In test mode the synchronizers pass the reset pins through, so in shift the ATE drives them as
+# clocked inputs. apb_rst_n takes the apb budget in both test modes and in the flow, which then
+# repairs its removal at the synchronizer.
+if {$mode eq "shift"} {
+    set_input_delay {*}$core -max $core_share [get_ports core_rst_n]
+    set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+}
+if {$mode in {shift capture merged}} {
+    set_input_delay {*}$apb -max 2500 [get_ports apb_rst_n]
+    set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
+}
+if {$mode eq "capture"} {
+    # the ATE holds core_rst_n off through at-speed capture, as the test patterns are generated
+    # with it constrained, and its bypass to every core register is timed in shift instead
+    set_case_analysis 1 [get_ports core_rst_n]
+}
+if {$mode in {func mbist tap merged}} {
+    # core_rst_n reaches only the asynchronous stages of its synchronizer, which tolerate any
+    # arrival, so only the wire to them is bounded. The flow bounds the bypass the same way.
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    # no hold check on an asynchronous reset pin
+    set_false_path -hold -from [get_ports core_rst_n]
+}
+if {$mode in {func mbist tap}} {
+    # apb_rst_n likewise reaches only its own synchronizer
+    set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_rst_n]
+    # no hold check on an asynchronous reset pin
+    set_false_path -hold -from [get_ports apb_rst_n]
+}
+
+# clock crossings
+# every crossing passes a two-flop synchronizer or a handshake whose data is held until the far side
+# has seen its request, so each is bounded by the faster clock's period and has no hold check
+set periods [dict create core_clk $core_period apb_clk $apb_period tck $tck_period]
+set crossings {core_clk apb_clk core_clk tck apb_clk tck}
+# in shift mode core_clk and apb_clk are one tester clock and are timed as synchronous
+if {$shift} {
+    set crossings {core_clk tck apb_clk tck}
+}
+foreach {one other} $crossings {
+    set bound [expr {min([dict get $periods $one], [dict get $periods $other])}]
+    foreach {from to} [list $one $other $other $one] {
+        # crossing bounded by the faster period
+        set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
+        # no hold check across a crossing
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}

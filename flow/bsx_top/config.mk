@@ -1,0 +1,47 @@
+LEVEL_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(realpath $(LEVEL_DIR)/../common)
+include $(COMMON_DIR)/asap7.mk
+
+export DESIGN_NAME = bsx_top
+export DESIGN_NICKNAME = bsx_top
+export SDC_FILE = $(LEVEL_DIR)/bsx_top.sdc
+export LEVEL_SDC = $(LEVEL_DIR)/bsx_top.sdc
+
+# memories and partitions
+# the partitions stay instances through synthesis and are placed from the abstract of
+# their own run
+export SYNTH_BLACKBOXES = bsx_part
+BSX_PART_LEF ?= $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/bsx_part.lef
+export MACROS = fakeram7_2048x39 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BSX_PART_LEF)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# floorplan
+# Bottom up: 5 um under the partition row, 215 um of partitions, a 10 um channel and
+# the north strip, which the 166.6 um reorder macros set at about 183 um. The core keeps
+# a 1.08 um margin and snaps to whole sites and rows.
+export DIE_AREA = 0 0 700 415
+export CORE_AREA = 1.08 1.08 698.92 413.91
+# the TAP (tck, reset by trst_n) and the reset synchronizer stages are not scanned
+export SCAN_EXCLUDE = u_tap.* u_reset.*
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# the top's logic fills a few percent of the north strip, so a dense target keeps each
+# unit close to its pins and memories
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_stage.tcl
+
+# fill
+# the north strip is mostly empty, so its fill is decap first and plain filler only where no
+# decap fits
+export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
+    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -1,0 +1,45 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+# rails on M1 and M2 and the stock M5 and M6 straps serve the north strip
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# upper straps and mesh
+# M7 runs over the whole die and lands on the partitions' M6 pins. M8 and M9 carry each net every
+# 50 um under its bumps, VDD at 25 um and VSS at 50 um from the die origin.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set mesh_width 1.6
+set mesh_spacing [expr {25.0 - $mesh_width}]
+set row_offset [expr {25.0 - $mesh_width / 2 - [$core yMin] / double($dbu)}]
+set column_offset [expr {25.0 - $mesh_width / 2 - [$core xMin] / double($dbu)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch 50.0 -offset $row_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 50.0 -offset $column_offset -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays stand 34 nm apart, under the deck's V6 spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# the default arrays break the wire rules between M8 and M9
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# memories
+# their supply pins are M4 rails, crossed by the M5 straps
+define_pdn_grid -name memories -macro -cells {fakeram7_2048x39 fakeram_256x64} -halo 2.0 -voltage_domains CORE
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# partitions
+# each partition brings its grid to M6 pins, crossed by the top's M7 straps
+define_pdn_grid -name partitions -macro -cells bsx_part -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,91 @@
+include = "signoff/bsx_top.limits.toml"
+design = "$design"
+
+[vars]
+design = "design.json"
+part_lef = "build/bsx_part/bsx_part.lef"
+
+[files]
+synth = "build/bsx_top/synth.v"
+def = "build/bsx_top/final.def"
+gds = "build/bsx_top/final.gds"
+
+# one constraint file for every mode, which reads its name from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["flow/bsx_top/bsx_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/bsx_top/bsx_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/bsx_top/bsx_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/bsx_top/bsx_top.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["flow/bsx_top/bsx_top.sdc"]
+
+# kit memories, simulated by corrected models: the kit's own model ORs a write into the old word
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# inside the partitions, which the top's bench runs as RTL
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# the partition, hardened once and placed four times; its timing views join once its run writes them
+[[macro]]
+name = "bsx_part"
+lef = "$part_lef"
+gds = "build/bsx_part/final.gds"
+
+# Bumps at 50 um pitch for each net, VDD at 25 um plus multiples of 50 in x and y and VSS
+# at multiples of 50, each fed where it stands on the M9 strap of its net.
+[power]
+sources.VDD = [
+    ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0],
+    ["M9", 375.0, 25.0], ["M9", 425.0, 25.0], ["M9", 475.0, 25.0], ["M9", 525.0, 25.0], ["M9", 575.0, 25.0], ["M9", 625.0, 25.0], ["M9", 675.0, 25.0],
+    ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0],
+    ["M9", 375.0, 75.0], ["M9", 425.0, 75.0], ["M9", 475.0, 75.0], ["M9", 525.0, 75.0], ["M9", 575.0, 75.0], ["M9", 625.0, 75.0], ["M9", 675.0, 75.0],
+    ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0],
+    ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9", 475.0, 125.0], ["M9", 525.0, 125.0], ["M9", 575.0, 125.0], ["M9", 625.0, 125.0], ["M9", 675.0, 125.0],
+    ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0],
+    ["M9", 375.0, 175.0], ["M9", 425.0, 175.0], ["M9", 475.0, 175.0], ["M9", 525.0, 175.0], ["M9", 575.0, 175.0], ["M9", 625.0, 175.0], ["M9", 675.0, 175.0],
+    ["M9", 25.0, 225.0], ["M9", 75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0], ["M9", 225.0, 225.0], ["M9", 275.0, 225.0], ["M9", 325.0, 225.0],
+    ["M9", 375.0, 225.0], ["M9", 425.0, 225.0], ["M9", 475.0, 225.0], ["M9", 525.0, 225.0], ["M9", 575.0, 225.0], ["M9", 625.0, 225.0], ["M9", 675.0, 225.0],
+    ["M9", 25.0, 275.0], ["M9", 75.0, 275.0], ["M9", 125.0, 275.0], ["M9", 175.0, 275.0], ["M9", 225.0, 275.0], ["M9", 275.0, 275.0], ["M9", 325.0, 275.0],
+    ["M9", 375.0, 275.0], ["M9", 425.0, 275.0], ["M9", 475.0, 275.0], ["M9", 525.0, 275.0], ["M9", 575.0, 275.0], ["M9", 625.0, 275.0], ["M9", 675.0, 275.0],
+    ["M9", 25.0, 325.0], ["M9", 75.0, 325.0], ["M9", 125.0, 325.0], ["M9", 175.0, 325.0], ["M9", 225.0, 325.0], ["M9", 275.0, 325.0], ["M9", 325.0, 325.0],
+    ["M9", 375.0, 325.0], ["M9", 425.0, 325.0], ["M9", 475.0, 325.0], ["M9", 525.0, 325.0], ["M9", 575.0, 325.0], ["M9", 625.0, 325.0], ["M9", 675.0, 325.0],
+    ["M9", 25.0, 375.0], ["M9", 75.0, 375.0], ["M9", 125.0, 375.0], ["M9", 175.0, 375.0], ["M9", 225.0, 375.0], ["M9", 275.0, 375.0], ["M9", 325.0, 375.0],
+    ["M9", 375.0, 375.0], ["M9", 425.0, 375.0], ["M9", 475.0, 375.0], ["M9", 525.0, 375.0], ["M9", 575.0, 375.0], ["M9", 625.0, 375.0], ["M9", 675.0, 375.0],
+]
+sources.VSS = [
+    ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0],
+    ["M9", 400.0, 50.0], ["M9", 450.0, 50.0], ["M9", 500.0, 50.0], ["M9", 550.0, 50.0], ["M9", 600.0, 50.0], ["M9", 650.0, 50.0], ["M9", 50.0, 100.0],
+    ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0], ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 400.0, 100.0],
+    ["M9", 450.0, 100.0], ["M9", 500.0, 100.0], ["M9", 550.0, 100.0], ["M9", 600.0, 100.0], ["M9", 650.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0],
+    ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0], ["M9", 350.0, 150.0], ["M9", 400.0, 150.0], ["M9", 450.0, 150.0],
+    ["M9", 500.0, 150.0], ["M9", 550.0, 150.0], ["M9", 600.0, 150.0], ["M9", 650.0, 150.0], ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0],
+    ["M9", 200.0, 200.0], ["M9", 250.0, 200.0], ["M9", 300.0, 200.0], ["M9", 350.0, 200.0], ["M9", 400.0, 200.0], ["M9", 450.0, 200.0], ["M9", 500.0, 200.0],
+    ["M9", 550.0, 200.0], ["M9", 600.0, 200.0], ["M9", 650.0, 200.0], ["M9", 50.0, 250.0], ["M9", 100.0, 250.0], ["M9", 150.0, 250.0], ["M9", 200.0, 250.0],
+    ["M9", 250.0, 250.0], ["M9", 300.0, 250.0], ["M9", 350.0, 250.0], ["M9", 400.0, 250.0], ["M9", 450.0, 250.0], ["M9", 500.0, 250.0], ["M9", 550.0, 250.0],
+    ["M9", 600.0, 250.0], ["M9", 650.0, 250.0], ["M9", 50.0, 300.0], ["M9", 100.0, 300.0], ["M9", 150.0, 300.0], ["M9", 200.0, 300.0], ["M9", 250.0, 300.0],
+    ["M9", 300.0, 300.0], ["M9", 350.0, 300.0], ["M9", 400.0, 300.0], ["M9", 450.0, 300.0], ["M9", 500.0, 300.0], ["M9", 550.0, 300.0], ["M9", 600.0, 300.0],
+    ["M9", 650.0, 300.0], ["M9", 50.0, 350.0], ["M9", 100.0, 350.0], ["M9", 150.0, 350.0], ["M9", 200.0, 350.0], ["M9", 250.0, 350.0], ["M9", 300.0, 350.0],
+    ["M9", 350.0, 350.0], ["M9", 400.0, 350.0], ["M9", 450.0, 350.0], ["M9", 500.0, 350.0], ["M9", 550.0, 350.0], ["M9", 600.0, 350.0], ["M9", 650.0, 350.0],
+    ["M9", 50.0, 400.0], ["M9", 100.0, 400.0], ["M9", 150.0, 400.0], ["M9", 200.0, 400.0], ["M9", 250.0, 400.0], ["M9", 300.0, 400.0], ["M9", 350.0, 400.0],
+    ["M9", 400.0, 400.0], ["M9", 450.0, 400.0], ["M9", 500.0, 400.0], ["M9", 550.0, 400.0], ["M9", 600.0, 400.0], ["M9", 650.0, 400.0],
+]

@@ -5,7 +5,7 @@ LEVEL_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 include $(LEVEL_CONFIG)
 include $(ROOT)/tools/tools.mk
 
-.PHONY: synth floorplan place cts-trial early picture clean-layout
+.PHONY: synth floorplan place cts-trial abstract early picture check-floorplan ci clean-layout
 
 synth: $(BUILD)/synth.v
 
@@ -21,15 +21,39 @@ cts-trial: place
 	cd $(ROOT) && $(LAYOUT_FLOW) cts
 	$(call write_def_of,4_cts,cts)
 
+# block abstract for the level above, from the newest stage built so far
+ABSTRACT_STAGE ?= 3_place
+abstract:
+	$(call abstract_of,$(ABSTRACT_STAGE))
+
 EARLY_OUT ?= $(BUILD)/early
 early:
 	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out $(EARLY_OUT)
 
 PICTURE_OF ?= placed
 PICTURE ?= $(BUILD)/$(PICTURE_OF).png
+PICTURE_RESOLUTION ?= 0.1
 picture:
-	cd $(ROOT) && PICTURE_LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" PICTURE_DEF=$(BUILD)/$(PICTURE_OF).def PICTURE_PNG=$(PICTURE) \
+	cd $(ROOT) && PICTURE_LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" PICTURE_DEF=$(BUILD)/$(PICTURE_OF).def PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(PICTURE).log 2>&1
 
 clean-layout:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# equivalence of the level's placed netlist with its RTL
+.PHONY: equivalence
+equivalence:
+	@$(equivalence_check)
+
+# floorplan targets on the floorplan and the placed design
+check-floorplan:
+	cd $(ROOT) && for stage in floorplan placed; do \
+	  LEVEL=$(LEVEL) STAGE=$$stage DEF=$(BUILD)/$$stage.def CONFIG=$(LEVEL_CONFIG) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.$$stage.log 2>&1; \
+	  status=$$?; grep "^floorplan check\|^  " $(BUILD)/check_floorplan.$$stage.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# what CI runs on every landing
+ci:
+	cd $(ROOT) && bash scripts/ci.sh

@@ -1,0 +1,19 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
+place-1,bsx_part,place,-112.7,-23158.9,12.1,,,8529.3,,part_place.rst
+place-2,bsx_part,place,-161.8,-43459.8,12.0,,,8490.1,,part_place.rst
+place-3,bsx_part,place,-26.9,-4604.9,14.8,,,8260.9,66.0,part_place.rst
+place-4,bsx_part,place,-34.7,-5517.7,14.8,,,8240.9,66.0,part_place.rst
+cts-trial-1,bsx_part,cts,-365.8,-23973.5,-26.0,,,8353.7,,part_cts_trial.rst
+cts-trial-2,bsx_part,cts,-334.9,-22665.3,-25.5,,,8313.1,,part_cts_trial.rst
+place-5,bsx_part,place,23.3,0.0,15.3,,,8333.0,66.6,part_place.rst
+place-6,bsx_part,place,26.3,0.0,14.8,,,8170.7,66.6,part_place.rst
+top-place-1,bsx_top,place,-458.2,-118291.3,30.2,,,3655.1,,top_place.rst
+top-place-2,bsx_top,place,-86.8,-11259.5,44.4,,,3656.0,,top_place.rst
+top-place-3,bsx_top,place,-4.7,-4.7,44.3,,,3544.7,,top_place.rst
+top-place-4,bsx_top,place,-180.2,-3038.3,15.1,,,3332.4,,top_place.rst
+top-place-5,bsx_top,place,-108.9,-186.7,33.8,,,3321.6,,top_place.rst
+top-place-6,bsx_top,place,26.5,0.0,47.2,,,3332.7,,top_place.rst
+top-place-7,bsx_top,place,-92.0,-1136.3,47.9,,,3466.2,,top_place.rst
+top-place-8,bsx_top,place,-2.3,-2.3,46.6,,,3496.4,,top_place.rst
+top-place-9,bsx_top,place,-2.8,-2.8,5.1,,,3468.0,54.0,top_place.rst
+top-place-10,bsx_top,place,26.6,0.0,5.2,,,3474.2,,top_place.rst

@@ -1,0 +1,48 @@
+# usage: tclsh scripts/check_slack.tcl LEVEL STAGE
+# A negative setup or hold figure of the stage fails unless signoff/pending lists the
+# level's own row for it (LEVEL_STAGE_setup_slack or LEVEL_STAGE_hold_slack).
+lassign $argv level stage
+set summary [glob -nocomplain build/$level/reports/*/$level/base/stage_$stage.summary]
+if {[llength $summary] != 1} {
+  puts "slack check $level $stage: FAIL (no stage summary)"
+  exit 1
+}
+set handle [open $summary]
+set figures [dict create]
+foreach line [split [read $handle] \n] {
+  if {[llength $line] == 2} {
+    dict set figures {*}$line
+  }
+}
+close $handle
+
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend pending [lindex $line 0]
+    }
+  }
+  close $handle
+}
+
+set failed 0
+foreach {figure kind} {wns_ps setup hold_wns_ps hold} {
+  if {![dict exists $figures $figure]} {
+    puts "slack check $level $stage $kind: FAIL ($figure missing from $summary)"
+    incr failed
+    continue
+  }
+  set value [dict get $figures $figure]
+  set key ${level}_${stage}_${kind}_slack
+  if {$value >= 0} {
+    puts "slack check $level $stage $kind: pass ($value ps)"
+  } elseif {$key in $pending} {
+    puts "slack check $level $stage $kind: open ($value ps, listed as $key)"
+  } else {
+    puts "slack check $level $stage $kind: FAIL ($value ps, not listed in signoff/pending)"
+    incr failed
+  }
+}
+exit [expr {$failed ? 1 : 0}]

@@ -92,3 +92,67 @@ equivalence_check = \
 	EQ_THREADS=$(EQ_THREADS) \
 	TMPDIR=/tmp \
 	$(ROOT)/tools/eqcheck/check.sh
+
+# simulation of placed netlists
+# The kit's models cover the RVT cells only, so scripts/cell_models.tcl writes each of them
+# once a flavour into build/own. Each level's netlist is written there from its placed
+# database, unless SIMULATION_NETLIST names another.
+OWN_BUILD := $(ROOT)/build/own
+CELL_MODELS := $(OWN_BUILD)/cells/asap7_cells.v
+KIT_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MEMORY_MODELS := $(wildcard $(ROOT)/tb/models/*.v)
+PARTITION_RTL := $(addprefix $(ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/designs/bsx_part.json))
+SIMULATION_THREADS ?= 2
+SIMULATION_TIMEOUT ?= 1800
+SIMULATE = timeout $(SIMULATION_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps \
+	--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS)
+
+# rtl or netlist: what stands for the partitions under the top's netlist
+PARTITION_VIEW ?= rtl
+PARTITION_SOURCES = $(if $(filter netlist,$(PARTITION_VIEW)),$(OWN_BUILD)/bsx_part/placed.v,$(PARTITION_RTL))
+SIMULATION_NETLIST ?=
+
+$(CELL_MODELS): $(ROOT)/scripts/cell_models.tcl $(KIT_CELL_MODELS)
+	mkdir -p $(dir $@)
+	tclsh $< $@ $(KIT_CELL_MODELS)
+
+# placed_netlist LEVEL: build/own/LEVEL/placed.v, written again whenever the database is newer
+placed_netlist = odb=$(ROOT)/build/$(1)/results/$(PLATFORM)/$(1)/base/3_place.odb; \
+	netlist=$(OWN_BUILD)/$(1)/placed.v; \
+	mkdir -p $(OWN_BUILD)/$(1); \
+	if [ ! -f $$odb ]; then echo "no placed database $$odb"; false; \
+	elif [ $$odb -nt $$netlist ]; then \
+	  ODB_FILE=$$odb NETLIST_FILE=$$netlist.tmp laypnr -exit $(ROOT)/tools/eqcheck/write_netlist.tcl > $$netlist.log 2>&1 \
+	    && mv $$netlist.tmp $$netlist || { echo "no netlist written from $$odb, see $$netlist.log"; false; }; \
+	fi
+
+netlists_for = $(if $(SIMULATION_NETLIST),true,$(call placed_netlist,$(1))) && \
+	$(if $(filter netlist,$(PARTITION_VIEW)),$(call placed_netlist,bsx_part),true)
+
+# control outputs known after reset
+X_CHECK_WORK ?= $(OWN_BUILD)/x_check/$(LEVEL)
+X_CHECK_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/$(LEVEL)/placed.v)
+.PHONY: x-check
+x-check: $(CELL_MODELS)
+	@( $(call netlists_for,$(LEVEL)) ) || { echo "x check $(LEVEL): FAIL (no netlist)"; exit 1; }
+	@mkdir -p $(X_CHECK_WORK) && cd $(X_CHECK_WORK) && \
+	BENCH_RESULT="x check $(LEVEL)" BENCH_LOG=$(abspath $(X_CHECK_WORK))/simulation.log \
+	BENCH_COMMAND="$(SIMULATE) --top x_check_tb $(if $(filter bsx_top,$(LEVEL)),+define+X_CHECK_TOP $(PARTITION_SOURCES)) \
+	  $(CELL_MODELS) $(X_CHECK_NETLIST) $(MEMORY_MODELS) $(ROOT)/tb/x_check_tb.sv" \
+	tclsh $(ROOT)/scripts/run_bench.tcl
+
+# MBIST through the TAP on the top's netlist
+# MBIST_ARGS passes plusargs to the memory models, such as a stuck bit.
+MBIST_WORK ?= $(OWN_BUILD)/mbist
+MBIST_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/bsx_top/placed.v)
+MBIST_ARGS ?=
+.PHONY: mbist-netlist
+mbist-netlist: $(CELL_MODELS)
+	@( $(call netlists_for,bsx_top) ) || { echo "mbist netlist: FAIL (no netlist)"; exit 1; }
+	@mkdir -p $(MBIST_WORK) && cd $(MBIST_WORK) && \
+	BENCH_RESULT="mbist netlist" BENCH_LOG=$(abspath $(MBIST_WORK))/simulation.log \
+	BENCH_COMMAND="$(SIMULATE) --top mbist_netlist_tb $(PARTITION_SOURCES) $(CELL_MODELS) $(MBIST_NETLIST) \
+	  $(MEMORY_MODELS) $(ROOT)/tb/mbist_netlist_tb.sv $(MBIST_ARGS)" \
+	tclsh $(ROOT)/scripts/run_bench.tcl

@@ -57,3 +57,27 @@ check-floorplan:
 # what CI runs on every landing
 ci:
 	cd $(ROOT) && bash scripts/ci.sh
+
+# SLVT share and hold buffer area
+# DEF defaults to the newest stage of the level, final, then cts, then placed, passing over
+# a later stage's DEF that is older than the placed one, since it then belongs to an
+# earlier run.
+DEF ?=
+CELLS_WORK ?= $(ROOT)/build/own/$(LEVEL)
+.PHONY: check-cells
+check-cells:
+	@mkdir -p $(CELLS_WORK) && cd $(ROOT) && def="$(DEF)"; \
+	if [ -z "$$def" ]; then \
+	  for stage in final cts placed; do \
+	    candidate=$(BUILD)/$$stage.def; \
+	    if [ -f $$candidate ] && ! [ $(BUILD)/placed.def -nt $$candidate ]; then def=$$candidate; break; fi; \
+	  done; \
+	fi; \
+	test -n "$$def" || { echo "cells check $(LEVEL): FAIL (no final, cts or placed DEF in $(BUILD))"; exit 1; }; \
+	LEVEL=$(LEVEL) DEF=$$def LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
+	openroad -no_init -exit scripts/check_cells.tcl > $(CELLS_WORK)/check_cells.log 2>&1; \
+	status=$$?; grep "^cells check\|^  " $(CELLS_WORK)/check_cells.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^cells check $(LEVEL): FAIL" $(CELLS_WORK)/check_cells.log; then \
+	  echo "cells check $(LEVEL): FAIL (exit $$status, see $(CELLS_WORK)/check_cells.log)"; \
+	fi; \
+	test $$status -eq 0 && grep -q "^cells check $(LEVEL): PASS" $(CELLS_WORK)/check_cells.log

@@ -117,11 +117,13 @@ module bsx_front
   logic        slot_set;
   logic        parser_idle;
 
+  // The slice is not popped during a clear, and the parser's clear overrides every register
+  // that a beat would change, so its valid is not gated by the clear's wide fan-out.
   bsx_parser u_parser (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .clear            (clear),
-    .in_valid         (slice_valid && !clear),
+    .in_valid         (slice_valid),
     .in_data          (slice_data),
     .in_keep          (slice_keep),
     .in_last          (slice_last),

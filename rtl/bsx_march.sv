@@ -35,6 +35,8 @@ module bsx_march #(
   logic          address_end;
   logic          element_end;
   logic          next_descending;
+  logic [AW-1:0] address_up;
+  logic [AW-1:0] address_down;
 
   // operation decode
   assign single_op = (element == WRITE_ZERO) || (element == READ_ZERO);
@@ -44,6 +46,16 @@ module bsx_march #(
   assign address_end = descending ? (address == '0) : (address == '1);
   assign element_end = address_end && (single_op || second_op);
   assign next_descending = (element == UP_ONE_ZERO) || (element == DOWN_ZERO_ONE);
+
+  // next address each way
+  // Each bit flips when every lower bit is one (up) or zero (down). Written per bit, so
+  // that synthesis builds wide gates rather than one shared add-subtract ripple chain.
+  always_comb begin
+    for (int i = 0; i < AW; i++) begin
+      address_up[i] = address[i] ^ ((address & AW'((1 << i) - 1)) == AW'((1 << i) - 1));
+      address_down[i] = address[i] ^ ((address & AW'((1 << i) - 1)) == '0);
+    end
+  end
 
   assign addr = address;
   assign ce = running;
@@ -72,9 +84,9 @@ module bsx_march #(
           element <= element + 3'd1;
           address <= next_descending ? '1 : '0;
         end else if (descending) begin
-          address <= address - 1'b1;
+          address <= address_down;
         end else begin
-          address <= address + 1'b1;
+          address <= address_up;
         end
       end
     end

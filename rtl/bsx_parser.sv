@@ -66,7 +66,6 @@ module bsx_parser (
 
   // byte window
   logic [191:0] window;
-  logic [4:0]   window_count;
   logic         window_last;
   logic [3:0]   need;
   logic         enough;
@@ -74,9 +73,8 @@ module bsx_parser (
   logic         go;
   logic         flush;
   logic [191:0] window_next;
-  logic [3:0]   beat_bytes;
+  logic [8:0]   beat_size;
   logic         accept;
-  logic [4:0]   count_next;
   logic         last_next;
 
   // packet and section
@@ -147,10 +145,9 @@ module bsx_parser (
   end
 
   assign short_end = window_last && !enough;
-  assign between_packets = (state == HEADER_LOW) && (window_count == 5'd0);
-  assign idle = ((state == HEADER_LOW) || (state == DROP)) && (window_count == 5'd0) && !timeout_hit;
+  assign between_packets = (state == HEADER_LOW) && !filled[0];
+  assign idle = ((state == HEADER_LOW) || (state == DROP)) && !filled[0] && !timeout_hit;
   assign accept = in_valid && in_ready;
-  assign count_next = flush ? count_flush : count_by_take[take_index];
   assign last_next = flush ? (accept && in_last) : (accept ? in_last : window_last);
 
   // packet walk
@@ -205,7 +202,7 @@ module bsx_parser (
         end
       end
       SECTION: begin
-        if (window_last && (window_count == 5'd0)) begin
+        if (window_last && !filled[0]) begin
           flush = 1'b1;
           state_next = HEADER_LOW;
         end else if (short_end) begin
@@ -330,11 +327,8 @@ module bsx_parser (
   // Every take size is shifted and merged in parallel from registers, so that the take
   // decision only picks one of them at the end. The fill level is also held as a thermometer
   // and a one-hot byte phase, so the merge needs no compare or rotate decode.
-  logic [4:0]   remain_by_take [4];
-  logic [4:0]   count_by_take [4];
   logic [23:0]  filled_by_take [4];
   logic [7:0]   phase_by_take [4];
-  logic [4:0]   count_flush;
   logic [23:0]  filled_flush;
   logic [7:0]   phase_flush;
   logic [23:0]  filled;
@@ -346,7 +340,7 @@ module bsx_parser (
   logic         beat_here;
   logic [191:0] flushed;
   logic [3:0]   take_shift [4];
-  logic [1:0]   take_index;
+  logic [1:0]   need_index;
   logic [3:0]   room_by_take;
 
   assign take_shift[0] = 4'd0;
@@ -358,7 +352,6 @@ module bsx_parser (
   // The fill level never passes 24 bytes, so window bytes from 24 up are always empty.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      remain_by_take[t] = window_count - {1'b0, take_shift[t]};
       for (int b = 0; b < 24; b++) begin
         beat_byte = 8'b0;
         for (int p = 0; p < 8; p++) begin
@@ -380,47 +373,65 @@ module bsx_parser (
   end
 
   always_comb begin
-    take_index = 2'd0;
-    if (go && (need == 4'd8)) begin
-      take_index = 2'd3;
-    end else if (go && (need == 4'd6)) begin
-      take_index = 2'd2;
-    end else if (go && (need == 4'd4)) begin
-      take_index = 2'd1;
+    need_index = 2'd0;
+    if (need == 4'd8) begin
+      need_index = 2'd3;
+    end else if (need == 4'd6) begin
+      need_index = 2'd2;
+    end else if (need == 4'd4) begin
+      need_index = 2'd1;
     end
   end
 
   // next fill level for every take and for a flush
+  // The level stays a thermometer throughout: a take shifts it down by a constant and a beat
+  // shifts it up by its byte count, filling with ones, so no adder or compare sits between
+  // the fill registers and their next value.
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      count_by_take[t] = remain_by_take[t] + (accept ? {1'b0, beat_bytes} : 5'd0);
-      room_by_take[t] = count_by_take[t] <= 5'd16;
       for (int i = 0; i < 24; i++) begin
-        filled_by_take[t][i] = 5'(i) < count_by_take[t];
+        filled_by_take[t][i] = 1'b0;
+        for (int k = 0; k <= 8; k++) begin
+          if (i < k) begin
+            filled_by_take[t][i] = filled_by_take[t][i] | beat_size[k];
+          end else if (i - k + int'(take_shift[t]) < 24) begin
+            filled_by_take[t][i] = filled_by_take[t][i] | (beat_size[k] & filled[i - k + int'(take_shift[t])]);
+          end
+        end
       end
-      for (int p = 0; p < 8; p++) begin
-        phase_by_take[t][p] = count_by_take[t][2:0] == 3'(p);
+      room_by_take[t] = !filled_by_take[t][16];
+      phase_by_take[t][0] = !filled_by_take[t][0] | (filled_by_take[t][7] & !filled_by_take[t][8])
+        | (filled_by_take[t][15] & !filled_by_take[t][16]) | filled_by_take[t][23];
+      for (int p = 1; p < 8; p++) begin
+        phase_by_take[t][p] = (filled_by_take[t][p - 1] & !filled_by_take[t][p])
+          | (filled_by_take[t][p + 7] & !filled_by_take[t][p + 8])
+          | (filled_by_take[t][p + 15] & !filled_by_take[t][p + 16]);
       end
     end
-    count_flush = accept ? {1'b0, beat_bytes} : 5'd0;
     for (int i = 0; i < 24; i++) begin
-      filled_flush[i] = 5'(i) < count_flush;
+      filled_flush[i] = 1'b0;
+      for (int k = i + 1; k <= 8; k++) begin
+        filled_flush[i] = filled_flush[i] | beat_size[k];
+      end
     end
     for (int p = 0; p < 8; p++) begin
-      phase_flush[p] = count_flush[2:0] == 3'(p);
+      phase_flush[p] = beat_size[p];
     end
+    phase_flush[0] = beat_size[0] | beat_size[8];
   end
 
-  assign window_next = flush ? flushed : moved[take_index];
-  assign filled_next = flush ? filled_flush : filled_by_take[take_index];
-  assign phase_next = flush ? phase_flush : phase_by_take[take_index];
+  // The take size follows the state alone, so only the late go picks between taking and
+  // keeping.
+  assign window_next = flush ? flushed : (go ? moved[need_index] : moved[0]);
+  assign filled_next = flush ? filled_flush : (go ? filled_by_take[need_index] : filled_by_take[0]);
+  assign phase_next = flush ? phase_flush : (go ? phase_by_take[need_index] : phase_by_take[0]);
 
+  // accepted bytes of the beat, one-hot from 0 to 8
   always_comb begin
-    beat_bytes = 4'd0;
-    for (int b = 0; b < 8; b++) begin
-      if (in_keep[b]) begin
-        beat_bytes = 4'(b + 1);
-      end
+    beat_size = 9'd0;
+    beat_size[0] = !accept || (in_keep == 8'd0);
+    for (int k = 1; k <= 8; k++) begin
+      beat_size[k] = accept && in_keep[k - 1] && ((in_keep >> k) == 8'd0);
     end
   end
 
@@ -434,29 +445,26 @@ module bsx_parser (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state <= DROP;
-      window_count <= 5'd0;
       filled <= 24'd0;
       phase <= 8'd1;
       window_last <= 1'b0;
       in_ready <= 1'b1;
     end else if (clear) begin
-      if (!window_last && ((state != HEADER_LOW) || (window_count != 5'd0))) begin
+      if (!window_last && ((state != HEADER_LOW) || filled[0])) begin
         state <= DROP;
       end else begin
         state <= HEADER_LOW;
       end
-      window_count <= 5'd0;
       filled <= 24'd0;
       phase <= 8'd1;
       window_last <= 1'b0;
       in_ready <= 1'b1;
     end else begin
       state <= state_next;
-      window_count <= count_next;
       filled <= filled_next;
       phase <= phase_next;
       window_last <= last_next;
-      in_ready <= !last_next && (flush || room_by_take[take_index]);
+      in_ready <= !last_next && (flush || (go ? room_by_take[need_index] : room_by_take[0]));
     end
   end
 

@@ -123,7 +123,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$mode eq "merged"} {
     # the test controls are static in every sign-off mode, so the flow only bounds their wires,
     # which gives scan_en a buffer tree without racing it against the core clock
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports {test_mode scan_en}]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en]
+    # test_mode also selects the reset of every register, and changes only between patterns
+    # with the clocks stopped, so its bound is the shift period, or synthesis takes that
+    # reset fan-out as a core-clock path
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports test_mode]
 }
 
 # resets
@@ -143,10 +147,17 @@ if {$mode eq "capture"} {
     # with it constrained, and its bypass to every core register is timed in shift instead
     set_case_analysis 1 [get_ports core_rst_n]
 }
-if {$mode in {func mbist tap merged}} {
+if {$mode in {func mbist tap}} {
     # core_rst_n reaches only the asynchronous stages of its synchronizer, which tolerate any
-    # arrival, so only the wire to them is bounded. The flow bounds the bypass the same way.
+    # arrival, so only the wire to them is bounded
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+}
+if {$mode eq "merged"} {
+    # the flow also sees the test-mode bypass to every core register, which is used only in
+    # shift, so the shift period bounds it
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n]
+}
+if {$mode in {func mbist tap merged}} {
     # no hold check on an asynchronous reset pin
     set_false_path -hold -from [get_ports core_rst_n]
 }

@@ -3,3 +3,8 @@
 # the unsized drivers that synthesis left on long wires across the north strip
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# hold at the reset synchronizers
+# apb_rst_n comes in with no minimum delay, so its removal at the synchronizer's flops is short
+# already before the tree; the few buffers it takes are set here, where they cost no routing
+repair_timing -hold

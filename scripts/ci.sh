@@ -46,8 +46,19 @@ step top_floorplan_check make check-floorplan LEVEL=bsx_top
 step top_slack tclsh scripts/check_slack.tcl bsx_top place
 step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
 
+# own checks of the placed levels: SLVT share and hold buffers, control outputs known after
+# reset, and MBIST through the TAP on the top's netlist
+step part_cells make check-cells LEVEL=bsx_part
+step top_cells make check-cells LEVEL=bsx_top
+step part_x_check make x-check LEVEL=bsx_part
+step top_x_check make x-check LEVEL=bsx_top
+step mbist_netlist make mbist-netlist
+
 # own checks seen to fail on planted faults
 step floorplan_faults bash tests/check_floorplan_faults.sh
+step cells_faults bash tests/check_cells_faults.sh
+step x_check_faults bash tests/x_check_faults.sh
+step mbist_netlist_faults bash tests/mbist_netlist_faults.sh
 
 # equivalence of the placed netlists
 step part_equivalence make equivalence LEVEL=bsx_part

@@ -17,3 +17,5 @@ top-place-7,bsx_top,place,-92.0,-1136.3,47.9,,,3466.2,,top_place.rst
 top-place-8,bsx_top,place,-2.3,-2.3,46.6,,,3496.4,,top_place.rst
 top-place-9,bsx_top,place,-2.8,-2.8,5.1,,,3468.0,54.0,top_place.rst
 top-place-10,bsx_top,place,26.6,0.0,5.2,,,3474.2,,top_place.rst
+place-7,bsx_part,place,16.8,0.0,15.3,,,8179.0,,part_place.rst
+top-place-11,bsx_top,place,43.2,0.0,16.1,,,3485.7,,top_place.rst

@@ -139,6 +139,49 @@ the RTL path is long but not beyond repair. It is the first RTL item for the
 next pass, because a missed clock in synthesis lowers the quality of every
 other path.
 
+Run 11: synthesis no longer gives up the clock
+----------------------------------------------
+
+Placed again on this machine from the same commit, run 10's flow read -122.2 ps
+and -2.5 ps of hold, on a path that run 10 did not show::
+
+    u_bcast2.mb_done (SDFHx1 QN)        148.3
+    rebuffer3457/Y (INVx1_ASAP7_75t_SL) 264.2
+    rebuffer3456/Y (INVx3_ASAP7_75t_R)  389.5
+    ...
+    u_mbist.collar_select/D             817.9   -122.2 (VIOLATED)
+
+The cause lay in synthesis, which had taken the clock as out of reach and
+sized the whole level only for what it could meet, so that small changes gave
+a different netlist. Its log named the latest path as running from test_mode,
+and then, once that was bounded, from core_rst_n, into the parser's fill
+registers. In the flow's merged mode both pins were bounded by one core period,
+and in test mode they reach every core register through the reset
+synchronizers' bypass, so synthesis took the reset fan-out as a core-clock
+path. The bypass is used only in shift, which times core_rst_n at the 5 ns
+shift period, and test_mode changes only between patterns. Both are now
+bounded by the shift period in the merged mode, while scan_en keeps the core
+period. The parser's fill level also became a thermometer that a take shifts
+down and a beat shifts up, with the state choosing the take size and the late
+go only choosing between taking and keeping, and the march engine's address
+steps no longer share an add-subtract ripple chain.
+
+===========================  ======================  ==========================
+Figure                       run 10's flow, again    run 11 (commit 90076f4)
+===========================  ======================  ==========================
+synthesis, ideal worst       -731 ps                 -54.5 ps
+synthesis estimate           clock out of reach      missed by 7 ps
+placed WNS                   -122.2 ps               +43.2 ps
+placed hold                  -2.5 ps                 +16.1 ps
+cells after placement        23,754                  24,266
+===========================  ======================  ==========================
+
+Run 11's placement repair also fixes hold at the APB reset synchronizer,
+whose removal check was 5.3 ps short with apb_rst_n arriving at no minimum
+delay. The partition, which shares the march engine, placed at +16.8 ps setup
+and +15.3 ps hold from the same commit, and its equivalence with the RTL
+passed.
+
 Early sign-off
 --------------
 

@@ -30,6 +30,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FILE) $(ROOT)/tools/synth.tcl
 	TMPDIR=/tmp \
 	gatesyn tools/synth.tcl > $(BUILD)/synth.log 2>&1 || { tail -40 $(BUILD)/synth.log; exit 1; }
 	mv $@.tmp $@
+	sha256sum < $@ > $(BUILD)/stages/netlist.sha256
 
 # layout
 # The flow takes our netlist as its synthesis result. Its own synthesis outputs are
@@ -69,7 +70,8 @@ abstract_of = ODB_FILE=$(RESULTS)/$(1).odb LEF_FILE=$(BUILD)/$(LEVEL).lef laypnr
 # checker runs in the real folder of build/eq/LEVEL, since it refuses a symbolic link.
 EQ_CANDIDATE ?=
 EQ_WORK ?= $(realpath $(ROOT)/build)/eq/$(LEVEL)
-EQ_BUDGET ?= 1500
+EQ_BUDGET ?= 540
+EQ_STAGES ?= $(BUILD)/stages
 EQ_THREADS ?= 4
 EQ_CLOCKS ?= $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 EQ_CELL_LIBS := $(foreach flavour,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_2*.lib) \
@@ -82,7 +84,8 @@ equivalence_check = \
 	EQ_CANDIDATE=$(EQ_CANDIDATE) \
 	EQ_PLACED_ODB=$(RESULTS)/3_place.odb \
 	EQ_PLACED_NETLIST=$(BUILD)/placed.v \
-	EQ_STAGES=$(BUILD)/stages \
+	EQ_STAGES=$(EQ_STAGES) \
+	EQ_PLACED_SOURCE=$(RESULTS)/1_2_yosys.v \
 	EQ_RTL="$(RTL_FILES)" \
 	EQ_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	EQ_REFERENCE_LIBS="$(filter $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%,$(EQ_CELL_LIBS)) $(ADDITIONAL_LIBS)" \

@@ -44,12 +44,29 @@ test -n "$EQ_RTL" || fail "no RTL files"
 gatesyn ref --top "$EQ_TOP" "${options[@]}" -o "$work/in/reference.v" --findings "$work/in/reference.findings" $EQ_RTL \
   > "$work/reference.log" 2>&1 || fail "no reference written, see $work/reference.log"
 
-# hints from synthesis, when its stages are as new as the netlist they led to
+# hints from synthesis
+# The top needs them: without them, or with those of another synthesis, the search finds
+# no relation between the registers and ends without an answer. The checker believes
+# nothing in them, so they can cost an answer but never give a false pass. A placed
+# database from another synthesis fails at once. Any other candidate takes them as they
+# are, and hints.log says whether they belong to it.
 hints=()
-if [ -z "$EQ_CANDIDATE" ] && [ -f "$EQ_STAGES/hints.lec" ]; then
+hints_from="none"
+if [ -n "$EQ_STAGES" ]; then
+  test -f "$EQ_STAGES/hints.lec" || fail "no hints in $EQ_STAGES, run synthesis again or set EQ_STAGES empty"
   cp -r "$EQ_STAGES" "$work/in/stages"
   hints=(--hints in/stages)
+  source_netlist=${EQ_CANDIDATE:-$EQ_PLACED_SOURCE}
+  if [ -f "$EQ_STAGES/netlist.sha256" ] && [ -f "$source_netlist" ] \
+    && [ "$(sha256sum < "$source_netlist")" = "$(cat "$EQ_STAGES/netlist.sha256")" ]; then
+    hints_from="the synthesis of $source_netlist"
+  elif [ -z "$EQ_CANDIDATE" ] && [ -f "$EQ_STAGES/netlist.sha256" ]; then
+    fail "the placed database comes from another synthesis than $EQ_STAGES, place again"
+  else
+    hints_from="a synthesis other than that of $source_netlist"
+  fi
 fi
+echo "hints: $hints_from" > "$work/hints.log"
 
 # job
 python3 "$here/job.py" --top "$EQ_TOP" --reference in/reference.v --candidate in/candidate.v \
@@ -65,7 +82,7 @@ why=$(python3 -c 'import json; print(json.load(open("report.json")).get("why") o
 case $status in
   0) echo "equivalence $level: PASS" ;;
   1) fail "not equivalent: ${why:-$verdict}, see $work/report.json" ;;
-  2) fail "no answer: ${verdict:-no verdict}, see $work/report.json" ;;
+  2) fail "no answer: ${verdict:-no verdict}, hints: $hints_from, see $work/report.json" ;;
   *) fail "exit $status: ${verdict:-no verdict}, see $work/run.log" ;;
 esac
 exit $status

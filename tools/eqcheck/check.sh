@@ -45,8 +45,8 @@ gatesyn ref --top "$EQ_TOP" "${options[@]}" -o "$work/in/reference.v" --findings
   > "$work/reference.log" 2>&1 || fail "no reference written, see $work/reference.log"
 
 # hints from synthesis
-# The top needs them: without them, or with those of another synthesis, the search finds
-# no relation between the registers and ends without an answer. The checker believes
+# Neither level concludes without the hints of its own synthesis: at the top the search
+# then finds no relation between the registers and ends without an answer. The checker believes
 # nothing in them, so they can cost an answer but never give a false pass. A placed
 # database from another synthesis fails at once. Any other candidate takes them as they
 # are, and hints.log says whether they belong to it.

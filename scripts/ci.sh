@@ -63,6 +63,8 @@ step mbist_netlist_faults bash tests/mbist_netlist_faults.sh
 # equivalence of the placed netlists
 step part_equivalence make equivalence LEVEL=bsx_part
 step top_equivalence make equivalence LEVEL=bsx_top
+step part_equivalence_fault bash tests/equivalence_fault.sh bsx_part
+step top_equivalence_fault bash tests/equivalence_fault.sh bsx_top
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

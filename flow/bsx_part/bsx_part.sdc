@@ -104,3 +104,12 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 6 -from [get_ports scan_en]
   set_multicycle_path -hold 5 -from [get_ports scan_en]
 }
+
+# scan outputs in capture and in the layout flow
+# Each chain ends on a lockup latch that opens on the falling edge, and the tester strobes
+# scan_out only in shift cycles at 5 ns, never right after an at-speed capture edge. The
+# outputs therefore get the same six whole cycles of one shift period as the enable.
+if {$mode in {flow capture}} {
+  set_multicycle_path -setup 6 -to [get_ports scan_out*]
+  set_multicycle_path -hold 5 -to [get_ports scan_out*]
+}

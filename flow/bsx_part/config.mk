@@ -32,6 +32,13 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
+# scan
+# Eight chains stitched by location after global placement, each ending on a lockup
+# latch, so that the top's first flop after the partition may be clocked late.
+export SCAN_CHAINS = 8
+export SCAN_END_LOCKUP = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
 # clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_wires.tcl

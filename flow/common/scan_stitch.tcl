@@ -12,6 +12,11 @@ if {[info exists ::env(SCAN_SYNC_FIRST_STAGES)]} {
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set input_master [$db findMaster BUFx2_ASAP7_75t_R]
+set hop_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+# A scan hop longer than this starts with a buffer beside the flop, so that the long wire
+# does not load the flop's functional output (about 4 fF at 20 um).
+set hop_limit 20000
 
 proc matches_any {name patterns} {
   foreach pattern $patterns {
@@ -126,6 +131,15 @@ proc port_net {block name} {
     $bterm connect $net
   }
   return $net
+}
+
+proc hop_buffer {block master net point name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  place_at $buffer $point
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $output
+  return $output
 }
 
 # tie cell, and any port buffer after it, that held a scan output low
@@ -283,6 +297,7 @@ set report [open $::env(WORK_HOME)/scan_chains.txt w]
 puts $report "# [$block getName] scan chains in shift order, stitched after global placement"
 puts $report "# each element: kind, instance, clock domain, inversion from scan_in to its output"
 set wire_total 0
+set hop_total 0
 set lockups 0
 set lengths {}
 set handoff {}
@@ -309,6 +324,7 @@ foreach flops $chains bit $chain_ports {
   set parity 0
   set wire 0
   set domain_changes 0
+  set hops 0
   set chain_domains {}
   foreach name $flops {
     set inst [$block findInst $name]
@@ -325,6 +341,10 @@ foreach flops $chains bit $chain_ports {
       incr lockups
       incr domain_changes
     }
+    set here [box_center [$inst getBBox]]
+    if {$previous_inst ne "" && $domain eq $previous_domain && [distance $position $here] > $hop_limit} {
+      set previous_net [hop_buffer $block $hop_master $previous_net $position scan_hop_${bit}_[incr hops]]
+    }
     [$inst findITerm SI] connect $previous_net
     set parity [expr {1 - $parity}]
     set output [$inst findITerm QN]
@@ -333,7 +353,6 @@ foreach flops $chains bit $chain_ports {
       set previous_net [odb::dbNet_create $block scan_chain_${bit}_$name]
       $output connect $previous_net
     }
-    set here [box_center [$inst getBBox]]
     incr wire [distance $position $here]
     set position $here
     set previous_domain $domain
@@ -348,6 +367,9 @@ foreach flops $chains bit $chain_ports {
   # last flop's full cycle into the latch, not on the half cycle after it opens.
   set port [box_center [$out_term getBBox]]
   set near_port [inside_core $core $port]
+  if {[distance $position $near_port] > $hop_limit} {
+    set previous_net [hop_buffer $block $hop_master $previous_net $position scan_hop_${bit}_[incr hops]]
+  }
   if {$end_lockup} {
     set latch [odb::dbInst_create $block $lockup_master scan_end_lockup_$bit]
     place_at $latch $near_port
@@ -369,7 +391,8 @@ foreach flops $chains bit $chain_ports {
   puts $report "  gate [$gate getName] test_mode $parity"
   incr wire [distance $position $port]
   incr wire_total $wire
-  puts $report "end $bit wire_um [format %.1f [expr {$wire / 1000.0}]]"
+  puts $report "end $bit wire_um [format %.1f [expr {$wire / 1000.0}]] hop_buffers $hops"
+  incr hop_total $hops
 
   dict set handoff $bit [list $bit $length [expr {$length % 2}] $chain_domains $flops]
 }
@@ -377,9 +400,10 @@ close $report
 
 # partition chains
 # At the level above, each scan_in bit that is not this level's own is followed through
-# its buffers to a partition's scan_in pin, and that chain is taken from the partition's
-# own chain file, with the instance name in front of its cells.
+# its buffers and inverters to a partition's scan_in pin, and that chain is taken from
+# the partition's own chain file, with the instance name in front of its cells.
 proc block_pin_after {net} {
+  set inversions 0
   while {$net ne "NULL"} {
     set next "NULL"
     foreach iterm [$net getITerms] {
@@ -387,14 +411,37 @@ proc block_pin_after {net} {
         continue
       }
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[[$inst getMaster] isBlock]} {
-        return [list $inst [[$iterm getMTerm] getName]]
+        return [list $inst [[$iterm getMTerm] getName] $inversions]
       }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} $master]} {
         set next [[$inst findITerm Y] getNet]
+        incr inversions [string match INV* $master]
       }
     }
     set net $next
+  }
+  return ""
+}
+
+proc block_pin_before {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $inst [[$driver getMTerm] getName] $inversions]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    incr inversions [string match INV* $master]
   }
   return ""
 }
@@ -421,6 +468,7 @@ proc read_chain_file {path} {
 }
 
 if {[info exists ::env(SCAN_PART_CHAINS)]} {
+  set part_lines {}
   set part_chains [read_chain_file $::env(SCAN_PART_CHAINS)]
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit] || $bit in $chain_ports} {
@@ -430,12 +478,23 @@ if {[info exists ::env(SCAN_PART_CHAINS)]} {
     if {$pin eq "" || ![regexp {^scan_in\[(\d+)\]$} [lindex $pin 1] -> part_bit]} {
       error "scan stitch: scan_in\[$bit\] reaches no partition scan input"
     }
-    lassign $pin inst
+    lassign $pin inst - in_inversions
+    set out_pin [block_pin_before [[$block findBTerm scan_out\[$bit\]] getNet]]
+    if {[lrange $out_pin 0 1] ne [list $inst scan_out\[$part_bit\]]} {
+      error "scan stitch: scan_out\[$bit\] does not come from [$inst getName]/scan_out\[$part_bit\]"
+    }
     set chain [dict get $part_chains $part_bit]
+    set parity [expr {([dict get $chain parity] + $in_inversions + [lindex $out_pin 2]) % 2}]
     set domain [clock_port [$inst findITerm core_clk]]
     set flops [lmap name [dict get $chain flops] {string cat [$inst getName] / $name}]
-    dict set handoff $bit [list $part_bit [dict get $chain length] [dict get $chain parity] [list $domain] $flops]
+    dict set handoff $bit [list $part_bit [dict get $chain length] $parity [list $domain] $flops]
+    lappend part_lines "chain $bit in scan_in\[$bit\] out scan_out\[$bit\] length [dict get $chain length] parity $parity partition [$inst getName] $part_bit"
   }
+  set report [open $::env(WORK_HOME)/scan_chains.txt a]
+  foreach line [lsort -dictionary $part_lines] {
+    puts $report $line
+  }
+  close $report
 }
 
 # hand-off chain definition
@@ -465,5 +524,5 @@ puts $stil "}"
 close $stil
 
 set mean [expr {double($total) / $chain_count}]
-puts [format "scan stitch: %d flops in %d chains, lengths %s (mean %.1f), %d lockup latches, chain wire %.1f um, swept from the %s edge" \
-  $total $chain_count [join $lengths /] $mean $lockups [expr {$wire_total / 1000.0}] $edge]
+puts [format "scan stitch: %d flops in %d chains, lengths %s (mean %.1f), %d lockup latches, %d hop buffers, chain wire %.1f um, swept from the %s edge" \
+  $total $chain_count [join $lengths /] $mean $lockups $hop_total [expr {$wire_total / 1000.0}] $edge]

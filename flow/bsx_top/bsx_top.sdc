@@ -120,6 +120,12 @@ set_input_delay {*}$core -max $core_share [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $core_share [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+if {$mode in {merged capture}} {
+    # the partitions' chains end on falling-edge lockup latches, and the tester strobes scan_out
+    # only in shift cycles at 5 ns, so the scan outputs get the six core cycles of one shift period
+    set_multicycle_path -setup 6 -to [get_ports scan_out*]
+    set_multicycle_path -hold 5 -to [get_ports scan_out*]
+}
 if {$mode eq "merged"} {
     # the test controls are static in every sign-off mode, so the flow only bounds their wires,
     # which gives scan_en a buffer tree without racing it against the core clock

@@ -38,7 +38,17 @@ export MAX_ROUTING_LAYER = M7
 # unit close to its pins and memories
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_stage.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/region_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+
+# scan
+# Four chains of the top's own flops on scan_in[35:32], stitched after global placement.
+# No chain may end a domain's run on a synchronizer's first stage. The partitions' chains
+# are read from their own chain file for the hand-off definition.
+export SCAN_CHAINS = 4
+export SCAN_SYNC_FIRST_STAGES = *.first_stage*
+export SCAN_PART_CHAINS = $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # fill
 # the north strip is mostly empty, so its fill is decap first and plain filler only where no

@@ -415,9 +415,9 @@ proc block_pin_after {net} {
       if {[[$inst getMaster] isBlock]} {
         return [list $inst [[$iterm getMTerm] getName] $inversions]
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set next [[$inst findITerm Y] getNet]
-        incr inversions [string match INV* $master]
+        incr inversions [regexp {^(INV|CKINV)} $master]
       }
     }
     set net $next
@@ -437,11 +437,11 @@ proc block_pin_before {net} {
     if {[[$inst getMaster] isBlock]} {
       return [list $inst [[$driver getMTerm] getName] $inversions]
     }
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
-    incr inversions [string match INV* $master]
+    incr inversions [regexp {^(INV|CKINV)} $master]
   }
   return ""
 }

@@ -81,3 +81,17 @@ check-cells:
 	  echo "cells check $(LEVEL): FAIL (exit $$status, see $(CELLS_WORK)/check_cells.log)"; \
 	fi; \
 	test $$status -eq 0 && grep -q "^cells check $(LEVEL): PASS" $(CELLS_WORK)/check_cells.log
+
+# scan chains of the placed level against the scan targets
+.PHONY: check-scan
+SCAN_WORK ?= $(ROOT)/build/own/scan/$(LEVEL)
+check-scan:
+	@mkdir -p $(SCAN_WORK) && cd $(ROOT) && \
+	LEVEL=$(LEVEL) DEF=$(BUILD)/placed.def CHAINS=$(BUILD)/scan_chains.txt PART_CHAINS=$(ROOT)/build/bsx_part/scan_chains.txt \
+	  CONFIG=$(LEVEL_CONFIG) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
+	  openroad -no_init -exit scripts/check_scan.tcl > $(SCAN_WORK)/check_scan.log 2>&1; \
+	status=$$?; grep "^scan check" $(SCAN_WORK)/check_scan.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^scan check $(LEVEL): FAIL" $(SCAN_WORK)/check_scan.log; then \
+	  echo "scan check $(LEVEL): FAIL (exit $$status, see $(SCAN_WORK)/check_scan.log)"; \
+	fi; \
+	test $$status -eq 0 && grep -q "^scan check $(LEVEL): PASS" $(SCAN_WORK)/check_scan.log

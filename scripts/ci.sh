@@ -37,6 +37,7 @@ step part_place make place LEVEL=bsx_part LAYOUT_THREADS="$threads"
 step part_abstract make abstract LEVEL=bsx_part
 step part_floorplan_check make check-floorplan LEVEL=bsx_part
 step part_slack tclsh scripts/check_slack.tcl bsx_part place
+step part_scan_check make check-scan LEVEL=bsx_part
 step part_early make early LEVEL=bsx_part EARLY_OUT=build/ci/part_early
 
 # top layout on the partition's abstract
@@ -44,10 +45,12 @@ step top_synth make synth LEVEL=bsx_top SYNTH_THREADS="$threads"
 step top_place make place LEVEL=bsx_top LAYOUT_THREADS="$threads"
 step top_floorplan_check make check-floorplan LEVEL=bsx_top
 step top_slack tclsh scripts/check_slack.tcl bsx_top place
+step top_scan_check make check-scan LEVEL=bsx_top
 step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
 
 # own checks seen to fail on planted faults
 step floorplan_faults bash tests/check_floorplan_faults.sh
+step scan_faults bash tests/check_scan_faults.sh
 
 # equivalence of the placed netlists
 step part_equivalence make equivalence LEVEL=bsx_part

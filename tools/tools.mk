@@ -156,3 +156,29 @@ mbist-netlist: $(CELL_MODELS)
 	BENCH_COMMAND="$(SIMULATE) --top mbist_netlist_tb $(PARTITION_SOURCES) $(CELL_MODELS) $(MBIST_NETLIST) \
 	  $(MEMORY_MODELS) $(ROOT)/tb/mbist_netlist_tb.sv $(MBIST_ARGS)" \
 	tclsh $(ROOT)/scripts/run_bench.tcl
+
+# scan shift through every chain of the placed level
+# The chain table comes from the level's chain file, which at the top also lists the
+# partitions' chains, and at the top the partitions run as the partition's placed netlist.
+# SCAN_SHIFT_NETLIST and SCAN_SHIFT_PART_NETLIST replace the placed netlists,
+# SCAN_SHIFT_CHAINS the chain file, and SCAN_SHIFT_ARGS adds options, for planted faults.
+SCAN_SHIFT_WORK ?= $(OWN_BUILD)/scan_shift/$(LEVEL)
+SCAN_SHIFT_NETLIST ?=
+SCAN_SHIFT_PART_NETLIST ?=
+SCAN_SHIFT_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_SHIFT_ARGS ?=
+SCAN_SHIFT_TOP = $(filter bsx_top,$(LEVEL))
+.PHONY: scan-shift
+scan-shift: $(CELL_MODELS)
+	@( $(if $(SCAN_SHIFT_NETLIST),true,$(call placed_netlist,$(LEVEL))) && \
+	  $(if $(SCAN_SHIFT_TOP),$(if $(SCAN_SHIFT_PART_NETLIST),true,$(call placed_netlist,bsx_part)),true) ) \
+	  || { echo "scan shift $(LEVEL): FAIL (no netlist)"; exit 1; }
+	@mkdir -p $(SCAN_SHIFT_WORK) && cd $(SCAN_SHIFT_WORK) && \
+	{ test -f $(SCAN_SHIFT_CHAINS) && awk '$$1 == "chain" { print $$2, $$8, $$10 }' $(SCAN_SHIFT_CHAINS) > chains.txt; } \
+	  || { echo "scan shift $(LEVEL): FAIL (no chain file $(SCAN_SHIFT_CHAINS))"; exit 1; }; \
+	BENCH_RESULT="scan shift $(LEVEL)" BENCH_LOG=$(abspath $(SCAN_SHIFT_WORK))/simulation.log \
+	BENCH_COMMAND="$(SIMULATE) --top scan_shift_tb \
+	  $(if $(SCAN_SHIFT_TOP),+define+SCAN_TOP $(or $(abspath $(SCAN_SHIFT_PART_NETLIST)),$(OWN_BUILD)/bsx_part/placed.v)) \
+	  $(CELL_MODELS) $(or $(abspath $(SCAN_SHIFT_NETLIST)),$(OWN_BUILD)/$(LEVEL)/placed.v) $(MEMORY_MODELS) \
+	  $(ROOT)/tb/scan_shift_tb.sv +chains=$(abspath $(SCAN_SHIFT_WORK))/chains.txt $(SCAN_SHIFT_ARGS)" \
+	tclsh $(ROOT)/scripts/run_bench.tcl

@@ -51,6 +51,9 @@ step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
 # own checks seen to fail on planted faults
 step floorplan_faults bash tests/check_floorplan_faults.sh
 step scan_faults bash tests/check_scan_faults.sh
+step part_scan_shift make scan-shift LEVEL=bsx_part
+step top_scan_shift make scan-shift LEVEL=bsx_top
+step scan_shift_faults bash tests/scan_shift_faults.sh
 
 # equivalence of the placed netlists
 step part_equivalence make equivalence LEVEL=bsx_part

@@ -9,6 +9,18 @@ synth = "build/bsx_part/synth.v"
 def = "build/bsx_part/final.def"
 gds = "build/bsx_part/final.gds"
 
+# scan, stitched after global placement, compared with the RTL in functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with scan_out tied low, and the layout flow stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_end_lockup_*"]
+reason = "negative-level lockup latches of the scan chains, one at the end of each chain"
+
 # one constraint file for every mode, which reads its name from SIGNOFF_MODE
 [[mode]]
 name = "func"

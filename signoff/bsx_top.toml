@@ -10,6 +10,18 @@ synth = "build/bsx_top/synth.v"
 def = "build/bsx_top/final.def"
 gds = "build/bsx_top/final.gds"
 
+# scan, stitched after global placement, compared with the RTL in functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with scan_out tied low, and the layout flow stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches of the scan chains, at the change from the APB to the core domain"
+
 # one constraint file for every mode, which reads its name from SIGNOFF_MODE
 [[mode]]
 name = "func"

@@ -54,11 +54,52 @@ For scan, ``test_mode`` is 1, with ``scan_en`` 1 to shift and 0 to capture.
 In test mode the reset pins reach the logic directly for the tester, and the scan outputs are gated on.
 ``scan_en`` is buffered inside the block.
 
-The block has 36 scan chains.
-Chains 8p to 8p+7 run through partition p and chains 32 to 35 through the top.
-Each partition chain is within 2% of the partitions' mean length and each top chain within 2% of the top's.
-A negative-level lockup latch stands at each change of clock domain and at the end of each partition chain, and the chains are shifted with ``core_clk`` and ``apb_clk`` in phase.
-The TAP and the reset synchronizers are not scanned.
+Scan
+====
+
+The block has 36 scan chains, and chain N runs from ``scan_in[N]`` to ``scan_out[N]``.
+Chains 8p to 8p+7 run through partition p on its own pins ``scan_in[7:0]`` and ``scan_out[7:0]``, and chains 32 to 35 through the top's own flops.
+They are shifted at up to 200 MHz with ``test_mode`` 1, ``scan_en`` 1, and ``core_clk`` and ``apb_clk`` in phase.
+The TAP and the reset synchronizer stages (260 flops) are not scanned.
+
+==========  ============================  ================  =====================================
+Chains      Level                         Flops a chain     Lockup latches
+==========  ============================  ================  =====================================
+0 to 31     partition, 8 in each          1,058 or 1,059    one after the last flop of each chain
+32 to 35    top, APB and core domains     1,151 or 1,152    one at the APB to core change
+==========  ============================  ================  =====================================
+
+Each level's chains are within 0.1% of their mean length (2% allowed), as placed in runs place-9 and top-place-13.
+The chains are stitched in placement order after global placement, each clock domain in one run, and no run ends on a synchronizer's first stage.
+A scan hop longer than 20 um starts with a buffer beside its flop, so that the wire does not load the flop's functional output.
+
+The lockup latches are DLLx1 cells, open while the clock of the flop before them is low.
+The latch at the end of each partition chain holds the last bit for half a cycle longer, so whatever samples the chain next may be clocked later than the partition without a hold race.
+Because that latch opens on the falling edge, the tester must strobe ``scan_out`` in shift cycles only, at least six core cycles after a capture edge.
+The constraints give the paths to ``scan_out`` these six cycles in capture mode for this reason.
+
+The scan flops have only an inverted output, so each flop passes its value on inverted.
+A chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``, which holds for chains 0, 8, 16, 24, 34 and 35.
+Every scan output passes an AND gate with ``test_mode``, so it is 0 in functional use.
+
+Chain files
+-----------
+
+The layout flow writes two chain files for each level.
+``scan_chains.stil`` gives the chains as STIL scan structures for the pattern generator, with the cells in shift order from ``scan_in``, ``ScanInversion`` as above, and partition cells named through their instance (``u_part0/...``).
+Lockup latches add no shift cycle and are not listed there.
+``scan_chains.txt`` gives every element of each chain, one line each.
+
+=========================================================  ==========================================================
+Line                                                       Meaning
+=========================================================  ==========================================================
+``chain N in PORT out PORT length L parity P``             chain N with L flops, inverting when P is 1
+``... partition INSTANCE BIT``                             at the top, a partition's chain through that scan pin
+``flop NAME DOMAIN P``                                     a scan flop, its clock and the inversion up to its output
+``lockup NAME DOMAIN P``                                   a lockup latch on the clock of the flop before it
+``gate NAME test_mode P``                                  the AND gate before ``scan_out``
+``end N wire_um W hop_buffers H``                          estimated chain wire and buffered hops
+=========================================================  ==========================================================
 
 Fronthaul and APB
 =================

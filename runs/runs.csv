@@ -17,3 +17,10 @@ top-place-7,bsx_top,place,-92.0,-1136.3,47.9,,,3466.2,,top_place.rst
 top-place-8,bsx_top,place,-2.3,-2.3,46.6,,,3496.4,,top_place.rst
 top-place-9,bsx_top,place,-2.8,-2.8,5.1,,,3468.0,54.0,top_place.rst
 top-place-10,bsx_top,place,26.6,0.0,5.2,,,3474.2,,top_place.rst
+place-7,bsx_part,place,-24.4,-191.4,-15.8,,,8157.7,,scan_stitch.rst
+place-8,bsx_part,place,16.1,0.0,10.3,,,8205.6,,scan_stitch.rst
+place-9,bsx_part,place,16.9,0.0,10.7,,,8225.8,,scan_stitch.rst
+top-place-11,bsx_top,place,-394.8,-755.4,2.1,,,3461.8,,scan_stitch.rst
+top-place-12,bsx_top,place,-103.0,,4.7,,,,,scan_stitch.rst
+top-place-13,bsx_top,place,53.0,0.0,15.2,,,3414.7,,scan_stitch.rst
+top-place-14,bsx_top,place,35.2,0.0,2.3,,,3459.7,,scan_stitch.rst

@@ -20,15 +20,16 @@ The figures below come from commit `HEAD` of this landing's branch, from the run
 | Throughput at K = 13 | at most 164 cycles a PRB | 157.06 cycles a PRB | bench `+test=workload` |
 | Throughput, K alternating 1/25 and random 7..19 | at most 273 x 164 cycles a symbol | 42,734 cycles a symbol or less | bench `+test=kvary` |
 | MBIST run length | at most 25,000 core cycles | 20,515 | bench `+test=mbist` |
-| Partition placed setup slack, SS with scan flops and OCV | no worse than -37 ps | +26.3 ps (hold +14.8 ps, ideal clock) | place-6 |
-| Top placed setup slack | no worse than -37 ps | +26.6 ps (hold +5.2 ps, ideal clock) | top-place-10 |
+| Partition placed setup slack, SS with stitched scan chains and OCV | no worse than -37 ps | +16.9 ps (hold +10.7 ps, ideal clock) | place-9 |
+| Top placed setup slack, stitched scan chains | no worse than -37 ps | +53.0 ps (hold +15.2 ps, ideal clock) | top-place-13 |
 | Partition aspect and starting utilization | 1 to 1.3, 66% | 1.295, 66.6% | place-6, floorplan check |
 | Channels between partitions | at most 10 um | 9.99 um | top-place-10, floorplan check |
 | Partition clock insertion to port registers (latency budget) | at most 150 ps | 207 to 225 ps, **missed** | cts-trial-2 (`runs/part_cts_trial.rst`) |
 | Port registers from the mean clock arrival | within 37 ps | -6.8 to +10.5 ps | cts-trial-2 |
-| Cells | about 300,000 | 59,372 a partition and 23,653 at the top after placement, 261,141 in all | place-6, top-place-10 |
+| Cells | about 300,000 | 58,733 a partition and 23,798 at the top after placement, 258,730 in all | place-9, top-place-13 |
+| Scan chains | 8 a partition and 4 at the top, each within 2% of its level's mean | 1,058 or 1,059 flops (0.08%) and 1,151 or 1,152 (0.04%), shifted in the placed netlists | place-9, top-place-13, `make check-scan`, `make scan-shift` |
 | Setup and hold in every mode, SS and FF, extracted | 22 ps and 10 ps uncertainty | not run yet | |
-| SLVT share, hold buffers, static IR, scan balance | 32%, 7%, 0.8% and 1.6%, 2% | not measured yet (no routed layout, chains not stitched) | |
+| SLVT share, hold buffers, static IR | 32%, 7%, 0.8% and 1.6% | not measured yet (no routed layout) | |
 
 Synthesis gave 56,992 cells for the partition and 19,234 for the top, with `COLUMNS` = 16, which comes nearest the planned 300,000 cells.
 Only `COLUMNS` = 16 is built.
@@ -36,7 +37,7 @@ Only `COLUMNS` = 16 is built.
 ### Open
 
 - The partition's clock insertion misses the latency budget of the specification's clock latency section by 57 to 75 ps (listed in `signoff/pending`).
-- Scan chains are not stitched; routing, the clock trees of both levels, the partition's timing views, extraction, IR drop, GDS and the full sign-off are the next pass.
+- Routing, the clock trees of both levels, the partition's timing views, extraction, IR drop, GDS and the full sign-off are the next pass.
 - The top's synthesis meets the clock only after placement repair: the path from the front end's clear register to the parser's input ready is long in the RTL (`runs/top_place.rst`).
 - Verilator runs of the twelve bench runs take about 42 s together, slightly over the 40 s that sign-off suggests.
 

@@ -122,8 +122,10 @@ module bsx_mask_unpack (
     end else if (encoding && any) begin
       remaining <= remaining & below;
     end
-    if (encoding && any) begin
-      entries[8*entry +: 8] <= {1'b0, index};
+    for (int slot = 0; slot < 8; slot++) begin
+      if (encoding && any && (entry == 3'(slot))) begin
+        entries[8*slot +: 8] <= {1'b0, index};
+      end
     end
   end
 

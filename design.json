@@ -98,7 +98,7 @@
       "+test=apb_reset",
       "+test=errors",
       "+test=mbist",
-      "+test=mbist_fail +stuck_macro=u_part2.u_grid.u_bank_b_macro1 +stuck_bit=77 +stuck_number=40",
+      "+test=mbist_fail +stuck_macro=u_grid.u_bank_b_macro1 +stuck_bit=77 +stuck_number=14,27,40,53",
       "+test=random +seed=1"
     ]
   },

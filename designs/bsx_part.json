@@ -72,7 +72,7 @@
       "+test=backpressure",
       "+test=commit",
       "+test=mbist",
-      "+test=mbist_fail +stuck_macro=u_part2.u_grid.u_bank_b_macro1 +stuck_bit=77 +stuck_number=40"
+      "+test=mbist_fail +stuck_macro=u_grid.u_bank_b_macro1 +stuck_bit=77 +stuck_number=14,27,40,53"
     ]
   },
   "spec": "doc/specification.rst",

@@ -207,6 +207,8 @@ module bsx_tb;
   bit tx_loaded = 0;
   bit in_packet = 0;
   int tx_valid_gap_pct = 0;
+  int tx_stall_pct = 0;
+  int tx_stall = 0;
   longint idle_count = 0;
   int packets_sent = 0;
   longint fh_beats = 0;
@@ -268,8 +270,13 @@ module bsx_tb;
 
     if (!(fh_tvalid && !accepted)) begin
       fh_tvalid <= 0;
-      if (tx_loaded) begin
-        if (!(in_packet && stim.random_percent() < tx_valid_gap_pct))
+      if (tx_stall > 0)
+        tx_stall--;
+      else if (tx_loaded) begin
+        // a long stall inside a packet runs the unpackers dry between two records
+        if (in_packet && tx_stall_pct > 0 && stim.random_percent() < tx_stall_pct)
+          tx_stall = stim.random_range(1, 80);
+        else if (!(in_packet && stim.random_percent() < tx_valid_gap_pct))
           present_beat();
       end
       else if (stim.tx_queue.size() > 0) begin
@@ -565,6 +572,19 @@ module bsx_tb;
       fail("apb: pslverr on a commit write");
   endtask
 
+  function automatic int unused_beam(bit set);
+    bit used;
+    for (int b = 0; b < BEAMS; b++) begin
+      used = 0;
+      foreach (stim.beam_pool[set][i])
+        if (stim.beam_pool[set][i] == b)
+          used = 1;
+      if (!used)
+        return b;
+    end
+    return 0;
+  endfunction
+
   task automatic load_pool(bit set);
     column_t column;
     for (int i = 0; i < stim.beam_pool[set].size(); i++)
@@ -577,13 +597,22 @@ module bsx_tb;
   endtask
 
 
+  // core-backed reads back to back, each setup phase in the cycle after the previous access,
+  // so that a read meets the acknowledge of the one before it still high
   task automatic check_counters();
-    apb_expect(ADDR_CNT_BAD_PACKET, 32'hFFFF, model.cnt_bad_packet, "CNT_BAD_PACKET");
-    apb_expect(ADDR_CNT_TRUNCATED, 32'hFFFF, model.cnt_truncated, "CNT_TRUNCATED");
-    apb_expect(ADDR_CNT_ORDER, 32'hFFFF, model.cnt_order, "CNT_ORDER");
-    apb_expect(ADDR_CNT_RANGE, 32'hFFFF, model.cnt_range, "CNT_RANGE");
-    apb_expect(ADDR_CNT_LATE, 32'hFFFF, model.cnt_late, "CNT_LATE");
-    apb_expect(ADDR_CNT_TIMEOUT, 32'hFFFF, model.cnt_timeout, "CNT_TIMEOUT");
+    string names [7] = '{"CNT_BAD_PACKET", "CNT_TRUNCATED", "CNT_ORDER", "CNT_RANGE", "CNT_LATE",
+                         "CNT_TIMEOUT", "CORE_STATUS"};
+    bit [31:0] expected [7];
+    bit [31:0] data;
+    bit error;
+    expected = '{model.cnt_bad_packet, model.cnt_truncated, model.cnt_order, model.cnt_range,
+                 model.cnt_late, model.cnt_timeout, {28'b0, 1'b1, 1'b0, model.symbol_open, 1'b1}};
+    @(posedge apb_clk);
+    for (int i = 0; i < 7; i++) begin
+      apb_transfer(0, ADDR_CNT_BAD_PACKET + 12'(4 * i), 0, 4'b0000, data, error);
+      if (error || data != expected[i])
+        fail($sformatf("apb: %s reads 0x%08h (pslverr %0d), expected 0x%08h", names[i], data, error, expected[i]));
+    end
   endtask
 
   // waits
@@ -720,6 +749,88 @@ module bsx_tb;
       fail($sformatf("tap: instruction capture 0x%0h", tdo_bits[7:4]));
   endtask
 
+  // a DR scan that leaves Shift-DR after split bits and waits pause cycles in Pause-DR.
+  // With split 0 it goes from Capture-DR straight to Exit1-DR, and with split equal to
+  // length it leaves from Exit2-DR to Update-DR. tdo must stay low outside Shift-DR.
+  task automatic tap_dr_paused(int length, int split, int pause, bit [63:0] data_in,
+                               output bit [63:0] data_out);
+    bit [127:0] tms_bits;
+    bit [127:0] tdi_bits;
+    bit [127:0] tdo_bits;
+    bit [127:0] quiet;
+    int shift_cycle [64];
+    int j;
+    tms_bits = '0;
+    tdi_bits = '0;
+    quiet = '0;
+    tms_bits[0] = 1;
+    j = 3;
+    for (int i = 0; i <= length; i++) begin
+      if (i == split) begin
+        tms_bits[j - 1] = 1;
+        quiet[j] = 1;
+        j++;
+        for (int k = 0; k < pause; k++) begin
+          quiet[j] = 1;
+          tms_bits[j] = k == pause - 1;
+          j++;
+        end
+        quiet[j] = 1;
+        tms_bits[j] = split == length;
+        j++;
+      end
+      if (i < length) begin
+        tdi_bits[j] = data_in[i];
+        shift_cycle[i] = j;
+        j++;
+      end
+    end
+    if (split < length) begin
+      tms_bits[j - 1] = 1;
+      tms_bits[j] = 1;
+      quiet[j] = 1;
+      j++;
+    end
+    quiet[j] = 1;
+    tap_sequence(j + 1, tms_bits, tdi_bits, j - 1, tdo_bits);
+    for (int i = 0; i < 64; i++)
+      data_out[i] = i < length ? tdo_bits[shift_cycle[i]] : 1'b0;
+    for (int k = 0; k <= j; k++)
+      if (quiet[k] && tdo_bits[k] !== 1'b0)
+        fail($sformatf("tap: tdo high outside Shift-DR, cycle %0d of a paused scan", k));
+  endtask
+
+  // an IR scan of two bits, Pause-IR, two more bits, and Pause-IR again before Update-IR
+  task automatic tap_ir_paused(bit [3:0] code);
+    bit [127:0] tms_bits;
+    bit [127:0] tdi_bits;
+    bit [127:0] tdo_bits;
+    tms_bits = '0;
+    tdi_bits = '0;
+    tms_bits[0] = 1;
+    tms_bits[1] = 1;
+    tdi_bits[4] = code[0];
+    tdi_bits[5] = code[1];
+    tms_bits[5] = 1;
+    tms_bits[8] = 1;
+    tdi_bits[10] = code[2];
+    tdi_bits[11] = code[3];
+    tms_bits[11] = 1;
+    tms_bits[13] = 1;
+    tms_bits[14] = 1;
+    tap_sequence(16, tms_bits, tdi_bits, -1, tdo_bits);
+    if ({tdo_bits[11:10], tdo_bits[5:4]} != 4'b0001)
+      fail($sformatf("tap: instruction capture 0x%0h in a paused IR scan", {tdo_bits[11:10], tdo_bits[5:4]}));
+    if ({tdo_bits[9:6], tdo_bits[15:12]} != 0)
+      fail("tap: tdo high outside Shift-IR");
+  endtask
+
+  // from Capture-IR straight to Exit1-IR and Update-IR, which loads the captured 0001 (IDCODE)
+  task automatic tap_ir_capture_only();
+    bit [127:0] tdo_bits;
+    tap_sequence(6, 128'b011011, '0, -1, tdo_bits);
+  endtask
+
   // TMS is high while trst_n rises and falls to 0 half a period before the first rising edge
   task automatic tap_release_and_read_idcode(string when);
     bit [63:0] data_out;
@@ -787,6 +898,17 @@ module bsx_tb;
   endtask
 
   // resets
+  task automatic core_reset_pulse(int cycles);
+    core_rst_n = 0;
+    core_reset_active = 1;
+    model.core_reset();
+    monitors_reset();
+    repeat (cycles) @(posedge core_clk);
+    core_rst_n <= 1;
+    @(posedge core_clk);
+    core_reset_active = 0;
+  endtask
+
   task automatic power_on();
     int waited;
     core_rst_n = 0;
@@ -968,6 +1090,7 @@ module bsx_tb;
     stim.gen_exp_low = 0;
     stim.gen_exp_high = 2;
     tx_valid_gap_pct = 20;
+    tx_stall_pct = 2;
     for (int p = 0; p < PARTS; p++) begin
       ready_mode[p] = 1;
       ready_pct[p] = 30 + 20 * p;
@@ -978,6 +1101,7 @@ module bsx_tb;
     for (int p = 0; p < PARTS; p++)
       ready_mode[p] = 0;
     tx_valid_gap_pct = 0;
+    tx_stall_pct = 0;
 
     // two sections of one symbol behind a long stall, with a short timeout
     set_idle_timeout(2000);
@@ -1023,6 +1147,8 @@ module bsx_tb;
     stim.plan_clear();
     stim.plan_range(0, 59, 5, 5);
     stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_sent(20000);
+    apb_expect(ADDR_CORE_STATUS, 32'hE, 32'hA, "CORE_STATUS while a symbol waits for its timeout");
     wait_symbols_closed(1, 20000);
     stim.plan_clear();
     stim.plan_range(60, 65, 3, 3);
@@ -1141,14 +1267,23 @@ module bsx_tb;
     beam = stim.beam_pool[1][2];
     column = stim.random_column();
     commit_column(1, 1, beam, column);
-    #1.3;
-    if (!(in_packet && tx_packet.size() - tx_position > 16 * 8))
-      fail("core_reset: not in mid-packet when the reset came");
-    core_rst_n = 0;
-    core_reset_active = 1;
-    model.core_reset();
-    model.forget(1, 1, beam);
-    monitors_reset();
+    fork
+      begin
+        #1.3;
+        if (!(in_packet && tx_packet.size() - tx_position > 16 * 8))
+          fail("core_reset: not in mid-packet when the reset came");
+        core_rst_n = 0;
+        core_reset_active = 1;
+        model.core_reset();
+        model.forget(1, 1, beam);
+        monitors_reset();
+      end
+    join_none
+
+    // a core-backed read whose setup phase the APB side takes just before it sees the reset
+    apb_transfer(0, ADDR_CNT_LATE, 0, 4'b0000, data, error);
+    if (!error || data != 0)
+      fail($sformatf("apb: a core-backed read cut by the core reset gave data 0x%0h, pslverr %0d", data, error));
     repeat (4) @(posedge apb_clk);
     apb_expect(ADDR_STATUS, 32'h4, 32'h4, "STATUS.core_in_reset");
     @(posedge apb_clk);
@@ -1174,6 +1309,26 @@ module bsx_tb;
     wait_commit_idle();
     model.commit(1, 1, beam, column);
     wait_drained(100000);
+
+    // core resets 1 to 8 core cycles after a COMMIT write of an unused beam, so that some
+    // fall among its five dictionary writes. Each is followed by a whole commit of a pool
+    // beam, which must land complete, and the closing PRB uses every pool beam.
+    beam = unused_beam(1);
+    model.forget(3, 1, beam);
+    for (int delay = 0; delay < 8; delay++) begin
+      commit_repeat(3, 1, beam);
+      #(0.3 + 0.7407 * delay);
+      core_reset_pulse(30);
+      repeat (8) @(posedge apb_clk);
+      wait_commit_idle();
+      apb_write(ADDR_STATUS, 32'h2);
+      column = stim.random_column();
+      commit_column(3, 1, stim.beam_pool[1][delay], column);
+      wait_commit_idle();
+      model.commit(3, 1, stim.beam_pool[1][delay], column);
+    end
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.finish_packet(0);
 
     stim.plan_clear();
     stim.plan_range(0, 20, 1, 8);
@@ -1350,16 +1505,46 @@ module bsx_tb;
       void'(stim.build.pop_back());
     stim.finish_packet(5);
 
+    // a packet too short for its headers
+    stim.begin_packet(identity, 0);
+    repeat (5)
+      void'(stim.build.pop_back());
+    stim.finish_packet(5);
+
+    // out of range with no PRB record, good PRBs, then a section behind them cut in a record
+    stim.begin_packet(identity, 0);
+    stim.add_section(300, 0, 0, 2'b00);
+    stim.add_section(30, 2, 0, 2'b00);
+    stim.add_prb(0, 3);
+    stim.add_prb(0, 1);
+    stim.add_section(10, 2, 0, 2'b00);
+    stim.add_prb(0, 2);
+    cut = stim.build.size() + 16 + 28 + 7;
+    stim.add_prb(0, 3);
+    while (stim.build.size() > cut)
+      void'(stim.build.pop_back());
+    stim.finish_packet(5);
+
+    // cut in the first half of a mask
+    stim.begin_packet(identity, 0);
+    stim.add_section(32, 2, 0, 2'b00);
+    stim.add_prb(0, 2);
+    cut = stim.build.size() + 5;
+    stim.add_prb(0, 2);
+    while (stim.build.size() > cut)
+      void'(stim.build.pop_back());
+    stim.finish_packet(5);
+
     // clean traffic
     stim.plan_clear();
-    stim.plan_range(30, LAST_PRB, 0, 8);
+    stim.plan_range(33, LAST_PRB, 0, 8);
     stim.queue_symbol(identity, 0, 0);
     stim.plan_clear();
     stim.plan_range(0, 5, 1, 4);
     stim.plan[LAST_PRB] = 2;
     stim.queue_symbol(stim.new_identity(), 0, 0);
     wait_drained(100000);
-    if (model.cnt_bad_packet != 3 || model.cnt_truncated != 3 || model.cnt_order != 2 || model.cnt_range != 2)
+    if (model.cnt_bad_packet != 4 || model.cnt_truncated != 4 || model.cnt_order != 3 || model.cnt_range != 3)
       fail($sformatf("bench: error cases counted %0d %0d %0d %0d in the model", model.cnt_bad_packet,
                      model.cnt_truncated, model.cnt_order, model.cnt_range));
   endtask
@@ -1371,6 +1556,19 @@ module bsx_tb;
     bit [63:0] data_out;
     int waited;
     tap_release_and_read_idcode("right after trst_n release");
+
+    // scans through Pause-IR and Pause-DR shift on where they left off
+    tap_ir_paused(IR_BYPASS);
+    tap_dr_paused(17, 9, 3, 64'h0B3A7, data_out);
+    if (data_out[0] != 0 || data_out[16:1] != 16'hB3A7)
+      fail($sformatf("tap: bypass gave 0x%05h in a paused scan", data_out[16:0]));
+    tap_ir_capture_only();
+    tap_dr_paused(32, 0, 2, 0, data_out);
+    if (data_out[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: IDCODE 0x%08h after an IR update with no shift", data_out[31:0]));
+    tap_dr_paused(32, 32, 1, 0, data_out);
+    if (data_out[31:0] != IDCODE_VALUE)
+      fail($sformatf("tap: IDCODE 0x%08h from a scan that leaves through Exit2-DR", data_out[31:0]));
 
     // bypass is one bit long and captures 0
     tap_ir(IR_BYPASS);
@@ -1468,19 +1666,40 @@ module bsx_tb;
   endtask
 
   task automatic run_mbist_fail();
+    string numbers;
     int number;
     bit [55:0] expected;
-    bit [55:0] select;
+    bit done;
+    bit refused;
+    bit [55:0] fail_bits;
     tap_release_and_read_idcode("right after trst_n release");
-    number = -1;
-    if (!$value$plusargs("stuck_number=%d", number) || number < 0 || number >= MACROS)
-      fail("mbist_fail: +stuck_number=N names the macro whose model has the stuck bit");
     expected = '0;
-    expected[number] = 1;
+    numbers = "";
+    void'($value$plusargs("stuck_number=%s", numbers));
+    number = -1;
+    for (int i = 0; i <= numbers.len(); i++)
+      if (i == numbers.len() || numbers[i] == ",") begin
+        if (number >= 0 && number < MACROS)
+          expected[number] = 1;
+        else
+          fail("mbist_fail: +stuck_number=N,... names the macros whose models have the stuck bit");
+        number = -1;
+      end
+      else
+        number = (number < 0 ? 0 : 10 * number) + int'(numbers[i]) - 48;
     mbist_run({56{1'b1}}, expected, "with a stuck bit");
-    select = {56{1'b1}};
-    select[number] = 0;
-    mbist_run(select, '0, "without the failing macro");
+
+    // a core reset clears the status of the failed run
+    core_reset_pulse(30);
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.finish_packet(0);
+    wait_sent(20000);
+    wait_cycles(100);
+    mbist_status(done, refused, fail_bits);
+    if (done || refused || fail_bits != 0)
+      fail($sformatf("mbist: done %0d refused %0d fail 0x%014h after a core reset", done, refused, fail_bits));
+
+    mbist_run(~expected, '0, "without the failing macros");
   endtask
 
   task automatic run_random();
@@ -1498,6 +1717,7 @@ module bsx_tb;
     stim.gen_exp_low = 0;
     stim.gen_exp_high = 3;
     tx_valid_gap_pct = 10;
+    tx_stall_pct = 1;
     for (int p = 0; p < PARTS; p++) begin
       ready_mode[p] = 1;
       ready_pct[p] = stim.random_range(40, 100);

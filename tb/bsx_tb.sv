@@ -1136,6 +1136,7 @@ module bsx_tb;
   endtask
 
   task automatic run_partial();
+    int cut;
     stim.make_pool(0, 16);
     load_pool(0);
     set_out_shift(5);
@@ -1167,6 +1168,22 @@ module bsx_tb;
     stim.plan_range(100, 120, 2, 6);
     stim.plan[LAST_PRB] = 2;
     stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+
+    // A PRB cut after six of its eight records waits for a free slot to abort, and a
+    // timeout of four cycles closes the symbol while the unpacker still holds records.
+    set_idle_timeout(4);
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.add_section(0, 12, 0, 2'b00);
+    for (int i = 0; i < 10; i++)
+      stim.add_prb(0, 4);
+    cut = stim.build.size() + 16 + 6 * 28 + 10;
+    stim.add_prb(0, 8);
+    while (stim.build.size() > cut)
+      void'(stim.build.pop_back());
+    stim.finish_packet(0);
+    wait_sent(20000);
+    wait_symbols_closed(model.symbols_closed + 1, 20000);
     wait_drained(60000);
   endtask
 
@@ -1334,6 +1351,33 @@ module bsx_tb;
     stim.plan_range(0, 20, 1, 8);
     stim.plan[LAST_PRB] = 8;
     stim.queue_symbol(stim.new_identity(), 1, 0);
+    wait_drained(60000);
+
+    // in test mode the pin reaches the core flops without the synchronizer, so fh_tready
+    // falls on the first edge instead of the third
+    test_mode = 1;
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 0;
+    core_reset_active = 1;
+    model.core_reset();
+    monitors_reset();
+    @(posedge core_clk);
+    #0.1;
+    if (fh_tready)
+      fail("core_reset: fh_tready high one core edge after the pin fell in test mode");
+    repeat (30) @(posedge core_clk);
+    core_rst_n <= 1;
+    @(posedge core_clk);
+    core_reset_active = 0;
+    repeat (8) @(posedge core_clk);
+    test_mode = 0;
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.finish_packet(0);
+    stim.plan_clear();
+    stim.plan_range(0, 5, 1, 8);
+    stim.plan[LAST_PRB] = 3;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
     wait_drained(60000);
   endtask
 

@@ -70,3 +70,10 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
+
+# the partition alone, with its fields random whenever their strobes are low
+[[extra_bench]]
+top = "bsx_part_tb"
+files = ["tb/bsx_model.sv", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/bsx_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stream", "+test=stream +seed=2", "+test=mbist"]

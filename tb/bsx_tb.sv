@@ -1170,14 +1170,14 @@ module bsx_tb;
     stim.queue_symbol(stim.new_identity(), 0, 0);
     wait_drained(60000);
 
-    // A PRB cut after six of its eight records waits for a free slot to abort, and a
-    // timeout of four cycles closes the symbol while the unpacker still holds records.
+    // a PRB cut in the first bytes of its seventh record aborts while every slot is full,
+    // and a timeout of four cycles closes the symbol while the unpacker still holds records
     set_idle_timeout(4);
     stim.begin_packet(stim.new_identity(), 0);
     stim.add_section(0, 12, 0, 2'b00);
     for (int i = 0; i < 10; i++)
       stim.add_prb(0, 4);
-    cut = stim.build.size() + 16 + 6 * 28 + 10;
+    cut = stim.build.size() + 16 + 6 * 28 + 5;
     stim.add_prb(0, 8);
     while (stim.build.size() > cut)
       void'(stim.build.pop_back());

@@ -17,3 +17,12 @@ top-place-7,bsx_top,place,-92.0,-1136.3,47.9,,,3466.2,,top_place.rst
 top-place-8,bsx_top,place,-2.3,-2.3,46.6,,,3496.4,,top_place.rst
 top-place-9,bsx_top,place,-2.8,-2.8,5.1,,,3468.0,54.0,top_place.rst
 top-place-10,bsx_top,place,26.6,0.0,5.2,,,3474.2,,top_place.rst
+verif-1,bsx_top,mutants,,,,,,,,bench_mutants.rst
+verif-2,bsx_part,mutants,,,,,,,,bench_mutants.rst
+verif-3,bsx_top,coverage,,,,,,,,bench_mutants.rst
+verif-3,bsx_part,coverage,,,,,,,,bench_mutants.rst
+verif-4,bsx_top,mutants,,,,,,,,bench_mutants.rst
+verif-5,bsx_top,mutants,,,,,,,,bench_mutants.rst
+verif-6,bsx_part,mutants,,,,,,,,bench_mutants.rst
+verif-7,bsx_top,coverage,,,,,,,,bench_mutants.rst
+verif-7,bsx_part,coverage,,,,,,,,bench_mutants.rst

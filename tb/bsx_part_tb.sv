@@ -200,6 +200,8 @@ module bsx_part_tb;
     bc_last <= last;
     bc_shift <= 5'(symbol_shift[chunk]);
     @(posedge core_clk);
+    // the sums pass through scalars, because Verilator returned wrong sums with the
+    // array elements themselves as inout arguments
     for (int a = 0; a < ANTENNAS; a++) begin
       tone_i = sum_i[symbol_tone][a];
       tone_q = sum_q[symbol_tone][a];

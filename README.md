@@ -20,6 +20,8 @@ The figures below come from commit `HEAD` of this landing's branch, from the run
 | Throughput at K = 13 | at most 164 cycles a PRB | 157.06 cycles a PRB | bench `+test=workload` |
 | Throughput, K alternating 1/25 and random 7..19 | at most 273 x 164 cycles a symbol | 42,734 cycles a symbol or less | bench `+test=kvary` |
 | MBIST run length | at most 25,000 core cycles | 20,515 | bench `+test=mbist` |
+| Bench coverage, lines and branches | at least 90% each | top 99.5% and 99.2%, partition 100% and 100% | verif-7 (`runs/bench_mutants.rst`) |
+| Mutants caught, all and control logic | 26 of 30 and 14 of 20 | top 28 and 18, partition 30 and 18 | verif-5, verif-6 |
 | Partition placed setup slack, SS with scan flops and OCV | no worse than -37 ps | +26.3 ps (hold +14.8 ps, ideal clock) | place-6 |
 | Top placed setup slack | no worse than -37 ps | +26.6 ps (hold +5.2 ps, ideal clock) | top-place-10 |
 | Partition aspect and starting utilization | 1 to 1.3, 66% | 1.295, 66.6% | place-6, floorplan check |
@@ -38,14 +40,14 @@ Only `COLUMNS` = 16 is built.
 - The partition's clock insertion misses the latency budget of the specification's clock latency section by 57 to 75 ps (listed in `signoff/pending`).
 - Scan chains are not stitched; routing, the clock trees of both levels, the partition's timing views, extraction, IR drop, GDS and the full sign-off are the next pass.
 - The top's synthesis meets the clock only after placement repair: the path from the front end's clear register to the parser's input ready is long in the RTL (`runs/top_place.rst`).
-- Verilator runs of the twelve bench runs take about 42 s together, slightly over the 40 s that sign-off suggests.
+- The top's mutant check runs `bsx_mask_unpack` unmutated, because Verilator misreads the netlist form that Yosys writes for its byte write (`runs/bench_mutants.rst`).
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/` | reference model, top-level testbench, corrected memory models |
+| `tb/` | reference model, top-level testbench, partition testbench, corrected memory models |
 | `doc/` | specification, interface, integration notes, design review |
 | `flow/` | constraints by mode, floorplan, pins, macros, power grid and layout hooks, by level |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |

@@ -107,6 +107,7 @@ module bsx_part_tb;
   endfunction
 
   // dictionary and expected symbol
+  int chunks_sent = 0;
   column_t dictionary [2][BEAMS];
   beat_t expected [SYMBOL_TONES];
   bit written [SYMBOL_TONES];
@@ -267,7 +268,6 @@ module bsx_part_tb;
   endtask
 
   // antenna monitor
-  int chunks_sent = 0;
   int beat_tone = 0;
   int symbols_seen = 0;
   bit monitor_on = 0;

@@ -156,3 +156,28 @@ mbist-netlist: $(CELL_MODELS)
 	BENCH_COMMAND="$(SIMULATE) --top mbist_netlist_tb $(PARTITION_SOURCES) $(CELL_MODELS) $(MBIST_NETLIST) \
 	  $(MEMORY_MODELS) $(ROOT)/tb/mbist_netlist_tb.sv $(MBIST_ARGS)" \
 	tclsh $(ROOT)/scripts/run_bench.tcl
+
+# RTL benches in the simulator, as a second opinion beside the sign-off's
+# Verilator: every run of the top's bench (BENCH=top) or of the partition's bench
+# (BENCH=part). A run passes when the simulator exits 0 and its last BENCH line
+# is BENCH PASS.
+BENCH ?= top
+BENCH_WORK ?= $(OWN_BUILD)/bench/$(BENCH)
+BENCH_LIST = python3 $(ROOT)/scripts/bench_runs.py $(BENCH)
+.PHONY: bench
+bench: $(CELL_MODELS)
+	@mkdir -p $(BENCH_WORK)
+	@cd $(ROOT) && top=$$($(BENCH_LIST) top) && files="$$($(BENCH_LIST) files)" && \
+	period=$$($(BENCH_LIST) period) && runs="$$($(BENCH_LIST) runs)" && \
+	echo "$$runs" | { failed=0; number=0; \
+	while read -r args; do \
+	  number=$$((number + 1)); log=$(BENCH_WORK)/run$$number.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIMULATE) --top $$top -Itb -Itb/models -Irtl $(CELL_MODELS) $$files $$args +period_ns=$$period > $$log 2>&1; \
+	  status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    printf 'bench %s: PASS, %.1f s\n' "$$args" $$seconds; \
+	  else \
+	    printf 'bench %s: FAIL (exit %s, see %s)\n' "$$args" $$status $$log; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0; }

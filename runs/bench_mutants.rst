@@ -140,4 +140,7 @@ Not checked
 -----------
 
 Gate-level simulation (``gatesim``) was not run. The mutants inside
-``bsx_mask_unpack`` are not drawn at the top. The benches ran in Verilator only.
+``bsx_mask_unpack`` are not drawn at the top. Beside the sign-off's Verilator,
+the twelve top runs and the three partition runs also pass in the simulator
+that ``make bench`` runs (``tools/README.rst``), with the same 157.06 cycles a
+PRB.

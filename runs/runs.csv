@@ -26,3 +26,12 @@ top-place-13,bsx_top,place,53.0,0.0,15.2,,,3414.7,,scan_stitch.rst
 top-place-14,bsx_top,place,35.2,0.0,2.3,,,3459.7,,scan_stitch.rst
 place-10,bsx_part,place,16.8,0.0,15.3,,,8179.0,,part_place.rst
 top-place-15,bsx_top,place,43.2,0.0,16.1,,,3485.7,,top_place.rst
+verif-1,bsx_top,mutants,,,,,,,,bench_mutants.rst
+verif-2,bsx_part,mutants,,,,,,,,bench_mutants.rst
+verif-3,bsx_top,coverage,,,,,,,,bench_mutants.rst
+verif-3,bsx_part,coverage,,,,,,,,bench_mutants.rst
+verif-4,bsx_top,mutants,,,,,,,,bench_mutants.rst
+verif-5,bsx_top,mutants,,,,,,,,bench_mutants.rst
+verif-6,bsx_part,mutants,,,,,,,,bench_mutants.rst
+verif-7,bsx_top,coverage,,,,,,,,bench_mutants.rst
+verif-7,bsx_part,coverage,,,,,,,,bench_mutants.rst

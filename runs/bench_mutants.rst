@@ -24,10 +24,19 @@ Swapping modules of that netlist back to their RTL one at a time isolated
 such offset as zero, so only byte 0 of a beam-list word was ever written and
 every PRB with more than one active beam went out with wrong beams. A
 four-line test of that construct gives the byte at offset 0 for every index
-in Verilator and at the correct offset in Icarus. The RTL is correct, and the
-flaw lies between the check's two tools. The top's configuration therefore
-runs ``bsx_mask_unpack`` as written (``[[mutants.keep]]``, with the reason),
-which takes its mutants out of the draw. The partition has no such module.
+in Verilator and at the correct offset in Icarus. The RTL was correct, and the
+flaw lies between the check's two tools. For verif-4 to verif-7 the top's
+configuration ran ``bsx_mask_unpack`` as written (``[[mutants.keep]]``), which
+took its mutants out of the draw.
+
+The byte write was then written as eight writes, each under a compare of the
+entry number with its slot, which is the same function without a variable
+part-select (commit of the mask unpacker after 5893dc0). The ``keep`` entry was
+removed, and the top's mutant check (verif-8, six threads, 472 s) drew from
+every module again and passed with 28 of 30 and 18 of 20. Its four survivors
+are 8, 18, 95 and 101 of that draw, which the table below answers (the top's
+MBIST compare, partition 1's ``selected``, the column clock enable and the BFP
+unpacker's unreachable ``words[1]`` write).
 
 Survivors and the runs that answer them
 ---------------------------------------
@@ -139,8 +148,7 @@ the line counter, and no run can reach the others.
 Not checked
 -----------
 
-Gate-level simulation (``gatesim``) was not run. The mutants inside
-``bsx_mask_unpack`` are not drawn at the top. Beside the sign-off's Verilator,
+Gate-level simulation (``gatesim``) was not run. Beside the sign-off's Verilator,
 the twelve top runs and the three partition runs also pass in the simulator
 that ``make bench`` runs (``tools/README.rst``), with the same 157.06 cycles a
 PRB.

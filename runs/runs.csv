@@ -35,3 +35,4 @@ verif-5,bsx_top,mutants,,,,,,,,bench_mutants.rst
 verif-6,bsx_part,mutants,,,,,,,,bench_mutants.rst
 verif-7,bsx_top,coverage,,,,,,,,bench_mutants.rst
 verif-7,bsx_part,coverage,,,,,,,,bench_mutants.rst
+verif-8,bsx_top,mutants,,,,,,,,bench_mutants.rst

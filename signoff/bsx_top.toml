@@ -101,10 +101,3 @@ sources.VSS = [
     ["M9", 50.0, 400.0], ["M9", 100.0, 400.0], ["M9", 150.0, 400.0], ["M9", 200.0, 400.0], ["M9", 250.0, 400.0], ["M9", 300.0, 400.0], ["M9", 350.0, 400.0],
     ["M9", 400.0, 400.0], ["M9", 450.0, 400.0], ["M9", 500.0, 400.0], ["M9", 550.0, 400.0], ["M9", 600.0, 400.0], ["M9", 650.0, 400.0],
 ]
-
-# Yosys writes the beam-list byte write (entries[8*entry +: 8]) as a part-select with a
-# negative offset, which Verilator 5.046 reads as offset zero. The unmutated netlist then
-# loses every list byte but the first and fails the bench, so this module runs as written.
-[[mutants.keep]]
-module = "bsx_mask_unpack"
-reason = "Verilator misreads the negative part-select offset that Yosys writes for the beam-list byte write"

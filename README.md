@@ -41,7 +41,6 @@ Only `COLUMNS` = 16 is built.
 - The partition's clock insertion misses the latency budget of the specification's clock latency section by 57 to 75 ps (listed in `signoff/pending`).
 - Routing, the clock trees of both levels, the partition's timing views, extraction, IR drop, GDS and the full sign-off are the next pass.
 - The top's synthesis meets the clock only after placement repair: the path from the front end's clear register to the parser's input ready is long in the RTL (`runs/top_place.rst`).
-- The top's mutant check runs `bsx_mask_unpack` unmutated, because Verilator misreads the netlist form that Yosys writes for its byte write (`runs/bench_mutants.rst`).
 
 ## Repository
 

@@ -2,10 +2,18 @@ ROOT := $(patsubst %/,%,$(dir $(realpath $(firstword $(MAKEFILE_LIST)))))
 LEVEL ?= bsx_part
 LEVEL_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
+# CI builds every level in make calls of its own, so it reads no level's settings, which
+# the flow exports to every command below it
+ifeq ($(MAKECMDGOALS),ci)
+.PHONY: ci
+ci:
+	cd $(ROOT) && bash scripts/ci.sh
+else
+
 include $(LEVEL_CONFIG)
 include $(ROOT)/tools/tools.mk
 
-.PHONY: synth floorplan place cts-trial abstract early picture check-floorplan ci clean-layout
+.PHONY: synth floorplan place cts-trial abstract early picture check-floorplan clean-layout
 
 synth: $(BUILD)/synth.v
 
@@ -54,9 +62,6 @@ check-floorplan:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# what CI runs on every landing
-ci:
-	cd $(ROOT) && bash scripts/ci.sh
 
 # SLVT share and hold buffer area
 # DEF defaults to the newest stage of the level, final, then cts, then placed, passing over
@@ -95,3 +100,5 @@ check-scan:
 	  echo "scan check $(LEVEL): FAIL (exit $$status, see $(SCAN_WORK)/check_scan.log)"; \
 	fi; \
 	test $$status -eq 0 && grep -q "^scan check $(LEVEL): PASS" $(SCAN_WORK)/check_scan.log
+
+endif

@@ -464,6 +464,8 @@ Each reset pin acts on its own domain.
 The internal reset of ``core_rst_n`` or ``apb_rst_n`` asserts on the second edge of its clock after the pin falls and releases on the fourth or fifth edge after the pin rises.
 The partitions see the core reset two edges later.
 No port accepts a transfer while the logic behind it is in reset.
+Before the internal reset asserts, the outputs of a domain show whatever state its registers powered up in, so a receiver must ignore the outputs of a domain while its reset pin is low.
+At power-up the pin must stay low for at least eight edges of its clock.
 
 core_rst_n alone
 ----------------

@@ -32,8 +32,26 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
+# timing corners
+# Repair sees the slow and the fast corner at once. The memories have one view,
+# which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 10
+
 # clock tree
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export PRE_CTS_TCL = $(COMMON_DIR)/clock_wires.tcl
+# The three largest SLVT buffers, with slews of up to 70 ps inside the tree, gave the
+# same insertion as the stock choice and half its spread at the port registers.
+export CTS_ARGS = -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -max_slew 70
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_prepare.tcl
 export MIN_CLK_ROUTING_LAYER = M5
-export POST_CTS_TCL = $(COMMON_DIR)/clock_trial.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
+
+# routing
+# Decap and filler go in before detailed routing, so that the router sees them.
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/fill.tcl
+
+# final timing with extracted parasitics, one read for each corner
+export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl

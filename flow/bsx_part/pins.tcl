@@ -6,8 +6,10 @@ set north [expr {[$die yMax] / 1000.0}]
 set south [expr {[$die yMin] / 1000.0}]
 # north and south edge pins need a vertical layer, so they go on M5, the highest
 # vertical layer below the partition's M6 limit
+# M5 allows only the widths of its width table, the least of them 0.024 um. Pins
+# 0.048 um wide each broke that rule after detailed routing.
 set pin_layer M5
-set pin_size {0.048 0.192}
+set pin_size {0.024 0.192}
 
 proc bus {name width} {
   set bits {}

@@ -1,8 +1,3 @@
-# Port budgets count from the mean arrival once the tree exists, so the constraints
-# are read again with the tree marked built, as sign-off reads them.
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] report_stage.tcl]
 
 # port registers
@@ -60,13 +55,13 @@ set block [ord::get_db_block]
 set port_registers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] eq "core_clk" || [$net getSigType] ne "SIGNAL"} {
+  if {$net eq "NULL" || [$bterm getName] in {core_clk scan_en test_mode} || [$net getSigType] ne "SIGNAL"} {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    lappend port_registers {*}[registers_after $net 6]
+    lappend port_registers {*}[registers_after $net 12]
   } else {
-    set driver [register_before $net 6]
+    set driver [register_before $net 12]
     if {$driver ne ""} {
       lappend port_registers $driver
     }
@@ -74,40 +69,43 @@ foreach bterm [$block getBTerms] {
 }
 set port_registers [lsort -unique $port_registers]
 
-# clock arrival at each register, midway between early and late
-proc clock_arrival {inst} {
+# clock arrival at each register and corner, midway between early and late
+proc clock_arrival {inst corner} {
   set pin [get_pins [$inst getName]/CLK]
-  set text [with_output_to_variable report [list report_arrival -digits 3 $pin]]
+  set text [with_output_to_variable report [list report_arrival -scene $corner -digits 3 $pin]]
   if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
 }
 
-set all_arrivals {}
-foreach inst [$block getInsts] {
-  if {[is_register $inst]} {
-    set arrival [clock_arrival $inst]
-    if {$arrival ne ""} {
-      lappend all_arrivals $arrival
+set name [expr {[info exists ::report_stage] ? "clock_$::report_stage" : "clock_trial"}]
+set report [open $::env(REPORTS_DIR)/$name.rpt w]
+foreach corner [lmap scene [sta::scenes] {$scene name}] {
+  set all_arrivals {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+      set arrival [clock_arrival $inst $corner]
+      if {$arrival ne ""} {
+        lappend all_arrivals $arrival
+      }
     }
   }
-}
-set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+  set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
 
-set report [open $::env(REPORTS_DIR)/clock_trial.rpt w]
-set arrivals {}
-foreach inst $port_registers {
-  set arrival [clock_arrival $inst]
-  lappend arrivals $arrival
-  puts $report [format "%-60s %7.1f %+6.1f" [$inst getName] $arrival [expr {$arrival - $mean}]]
+  set arrivals {}
+  foreach inst $port_registers {
+    set arrival [clock_arrival $inst $corner]
+    lappend arrivals $arrival
+    puts $report [format "%-6s %-60s %7.1f %+6.1f" $corner [$inst getName] $arrival [expr {$arrival - $mean}]]
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set summary [format "%s %s: %d registers, mean arrival %.1f ps; %d port registers, insertion %.1f to %.1f ps, from the mean %+.1f to %+.1f ps" \
+    [string map {_ " "} $name] $corner [llength $all_arrivals] $mean [llength $port_registers] $low $high [expr {$low - $mean}] [expr {$high - $mean}]]
+  puts $report $summary
+  puts $summary
 }
-set low [tcl::mathfunc::min {*}$arrivals]
-set high [tcl::mathfunc::max {*}$arrivals]
-set summary [format "clock trial: %d registers, mean arrival %.1f ps; %d port registers, insertion %.1f to %.1f ps, from the mean %+.1f to %+.1f ps" \
-  [llength $all_arrivals] $mean [llength $port_registers] $low $high [expr {$low - $mean}] [expr {$high - $mean}]]
-puts $report $summary
 close $report
-puts $summary
 report_clock_skew -digits 1
 report_clock_latency -digits 1

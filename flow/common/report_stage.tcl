@@ -1,10 +1,29 @@
-# Timing of the stage as the flow sees it: slow corner, derates and uncertainty from
-# the level's constraints, wires estimated from placement.
-set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-set stage [expr {$built ? "cts" : "place"}]
+# Timing of the stage as the flow sees it, with derates and uncertainty from the
+# level's constraints. Wires are estimated from placement up to the tree, from the
+# global routes after global routing, and extracted for the final layout, whose
+# parasitics are read once for each corner.
+if {[info exists ::report_stage]} {
+  set stage $::report_stage
+} elseif {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set stage cts
+} else {
+  set stage place
+}
 set out $::env(REPORTS_DIR)/stage_$stage
 
-estimate_parasitics -placement
+switch $stage {
+  route {
+    estimate_parasitics -global_routing
+  }
+  final {
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out.setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out.hold.rpt
@@ -17,7 +36,7 @@ puts $summary "hold_wns_ps [format %.1f [worst_slack -min]]"
 puts $summary "hold_tns_ps [format %.1f [total_negative_slack -min]]"
 
 
-# cell area apart from taps and fill
+# cell area apart from taps, decap and fill
 set block [ord::get_db_block]
 set cells 0
 set area 0.0
@@ -25,7 +44,7 @@ set flops 0
 set scan 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
     continue
   }
   incr cells

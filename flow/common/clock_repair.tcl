@@ -1,0 +1,90 @@
+set block [ord::get_db_block]
+
+# memory clocks onto the register tree
+# A leaf qualifies when its input traces back to the memory's own clock net
+# through buffers alone, so that no memory lands behind a clock gate.
+proc traces_to {net root depth} {
+  if {[$net getName] eq $root} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    return [traces_to [[$driver findITerm A] getNet] $root [expr {$depth - 1}]]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_register 1
+      break
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $inst
+  }
+}
+
+# Each memory gets a buffer of its own beside the nearest leaf, fed from the net that
+# drives that leaf. The pin is 25 fF, which on the leaf net itself gave the leaf's
+# registers over 100 ps of slew, and the buffer keeps the wire to a far memory (up to
+# 86 um in the grid) off the leaf's parent net. The memory is then clocked with the
+# leaves.
+foreach pair $::memory_clock_pins {
+  lassign $pair name root
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    set input [[$leaf findITerm A] getNet]
+    if {![traces_to $input $root 12]} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $input
+      set location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]]
+    }
+  }
+  if {$best eq ""} {
+    error "clock repair: no leaf of $root near $name"
+  }
+  $pin connect $best
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \
+    -buffer_name clkbuf_memory -net_name clknet_memory
+  puts [format "memory %s: clock from %s, %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Port budgets count from the mean arrival once the tree exists, so the constraints
+# are read again with the tree marked built, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+
+source [file join [file dirname [info script]] clock_trial.tcl]

@@ -32,6 +32,13 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
+# scan
+# Eight chains stitched by location after global placement, each ending on a lockup
+# latch, so that the top's first flop after the partition may be clocked late.
+export SCAN_CHAINS = 8
+export SCAN_END_LOCKUP = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
 # timing corners
 # Repair sees the slow and the fast corner at once. The memories have one view,
 # which serves both.

@@ -38,6 +38,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_END_LOCKUP = 1
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_buffers.tcl
 
 # timing corners
 # Repair sees the slow and the fast corner at once. The memories have one view,
@@ -48,9 +49,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
-# The three largest SLVT buffers, with slews of up to 70 ps inside the tree, gave the
-# same insertion as the stock choice and half its spread at the port registers.
-export CTS_ARGS = -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -max_slew 70
+# The three largest SLVT buffers, with leaf clusters of up to 64 registers within 40 um
+# and 60 ps of slew, gave 9 ps less insertion than the stock choice, half its spread at
+# the port registers and 37 ps of slew at a register in place of 61.
+export CTS_ARGS = -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+	-sink_clustering_size 64 -sink_clustering_max_diameter 40 -max_slew 60
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_prepare.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl

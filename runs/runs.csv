@@ -17,3 +17,17 @@ top-place-7,bsx_top,place,-92.0,-1136.3,47.9,,,3466.2,,top_place.rst
 top-place-8,bsx_top,place,-2.3,-2.3,46.6,,,3496.4,,top_place.rst
 top-place-9,bsx_top,place,-2.8,-2.8,5.1,,,3468.0,54.0,top_place.rst
 top-place-10,bsx_top,place,26.6,0.0,5.2,,,3474.2,,top_place.rst
+place-7,bsx_part,place,26.8,0.0,-3.9,,,8217.4,,part_route.rst
+cts-1,bsx_part,cts,-24.4,-642.9,10.1,,,8693.9,,part_cts.rst
+cts-2,bsx_part,cts,-7.6,-16.5,9.2,,,8765.1,,part_cts.rst
+cts-3,bsx_part,cts,-8.8,-96.2,10.4,,,8531.7,,part_cts.rst
+cts-4,bsx_part,cts,-8.8,-17.2,7.7,,,8759.6,,part_cts.rst
+cts-5,bsx_part,cts,-24.4,-642.9,10.1,,,8693.9,,part_cts.rst
+cts-6,bsx_part,cts,-9.0,-763.3,10.9,,,8550.9,,part_cts.rst
+cts-7,bsx_part,cts,2.4,0.0,10.1,,,8493.0,,part_cts.rst
+cts-8,bsx_part,cts,,,,,,,,part_cts.rst
+route-1,bsx_part,final,-3.6,-64.0,9.7,0,0,,,part_route.rst
+place-8,bsx_part,place,15.7,0.0,-4.0,,,8205.5,,part_route.rst
+route-2,bsx_part,final,-3.0,-43.1,8.5,0,0,8764.2,,part_route.rst
+place-9,bsx_part,place,15.1,0.0,-3.9,,,8209.0,,part_route.rst
+route-3,bsx_part,final,5.0,0.0,7.4,0,0,8722.0,68,part_route.rst

@@ -57,6 +57,22 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The chains are stitched after global placement, so the synthesized netlist has neither
+# the scan muxes' wiring nor the scan outputs, which it ties low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains stitched in placement order after global placement"
+
+# Each scan chain ends on a lockup latch by its scan_out pin, open while the clock is low,
+# so that the top's first flop after the partition may be clocked later than the chain's
+# last flop.
+[[allow]]
+what = "latch"
+names = ["scan_end_lockup_*"]
+reason = "lockup latch at the end of each scan chain"
+
 # kit memories, simulated by corrected models: the kit's own model ORs a write into the old word
 [[macro]]
 name = "fakeram_256x64"

@@ -2,13 +2,15 @@ Partition clock tree
 ====================
 
 The partition's tree is built by the layout tool from the clock pin at the middle
-of the north edge. Before the tree, the three clock gates are placed at the centre
-of the registers they drive, and the 13 memory clock pins are taken off the clock
-net. After the tree, each memory is clocked by a BUFx12f of its own beside the
-nearest leaf that no clock gate feeds, and that buffer hangs on the leaf's parent
-net. The constraints are then read again with the tree marked built, so that the
-port budgets count from the mean arrival, and setup and hold are repaired at the
-slow and the fast corner at once with a hold margin of 10 ps.
+of the north edge, with BUFx24, BUFx16f and BUFx12f SLVT buffers, leaf clusters of
+up to 64 registers within 40 um, and 60 ps of slew. Before the tree, the three
+clock gates are placed at the centre of the registers they drive and sized to
+ICGx3 SLVT, and the 13 memory clock pins are taken off the clock net. After the
+tree, the root buffer is moved beside the clock pin, and each memory is clocked by
+a BUFx12f of its own beside the nearest leaf that no clock gate feeds, hung on
+that leaf's parent net. The constraints are then read again with the tree marked
+built, so that the port budgets count from the mean arrival, and setup and hold are
+repaired at the slow and the fast corner at once with a hold margin of 10 ps.
 
 The clock latency budget of the design review (DR-8) allows at most 150 ps of
 insertion to the port registers at the slow corner, and every port register must
@@ -23,9 +25,9 @@ Attempts
 
 The trial (runs/part_cts_trial.rst) put the port registers 207 to 225 ps after
 the pin with a tree of seven to eight levels. Each attempt below changes one idea
-and builds the tree again on the same placed database (place-7, before the chains
-were stitched), with the repair that follows it. The figures are the flow's
-estimate from placement, at the slow corner unless marked.
+and builds the tree again on the same placed database, with the repair that
+follows it. The figures are the flow's estimate from placement, at the slow corner.
+The first set ran on place-7, before the chains were stitched.
 
 =====  ====================================================  =========  ==============  ===========  =========
 Run    Tree                                                  mean (ps)  port registers  from mean    setup WNS
@@ -41,14 +43,11 @@ cts-8  own trunk: root, centre, quadrants, 16 tile taps      249.2      213.3 to
 =====  ====================================================  =========  ==============  ===========  =========
 
 Larger and faster cells (cts-2, cts-3) do not shorten the tree, because the tool
-keeps its levels and only sizes the cells in them. A stage costs 25 to 35 ps at
-SS whatever the cell, and a sink reached from the north pin passes the port's
-driver, a root buffer, a buffer near the centre, four levels of branching and the
-leaf. Larger clusters (cts-4) add a level of wire delay at the leaves, and a longer
-distance between tree cells (cts-5) changes nothing, since no branch was limited by
-it. Clusters of up to 64 within 40 um (cts-7) gave the least spread at the port
-registers, the best slack and 37 ps of slew at a register against 61 ps in cts-6,
-and are kept.
+keeps its levels and only sizes the cells in them. Larger clusters (cts-4) add wire
+delay at the leaves, and a longer distance between tree cells (cts-5) changes
+nothing, since no branch was limited by it. Clusters of up to 64 within 40 um
+(cts-7) gave the least spread at the port registers, the best slack and 37 ps of
+slew at a register against 61 ps in cts-6, and are kept.
 
 The own trunk (cts-8) drives a BUFx24 at the pin, one at the centre and one in each
 quadrant, and each quadrant feeds four tiles of 41.5 by 53.75 um. In each tile a
@@ -62,43 +61,74 @@ far more than a stage of the tool's tree::
     clktap_0_0/Y (BUFx16f)       49.8   209.5
     clkbuf_leaf_8/Y (BUFx12f)    29.9   239.5
 
-The tool's tree reaches the centre in 52 ps against 95 ps here. Lighter trunk
-stages would need as many levels as the tool's tree, so the trunk was not pursued.
+The tool's tree reaches the centre in 52 ps against 95 ps here, and lighter trunk
+stages would need as many levels as the tool's tree. The trunk was built by a
+scratch script that is not kept in the flow.
+
+The routed layout of cts-7 on the stitched placement (route-3) then showed where
+the time goes, in sign-off's report at SS::
+
+    core_clk (in)                            27.6     27.6   10.2 fF, 51 ps edge
+    clkbuf_0_core_clk/Y (BUFx12f)            23.0     50.5
+    u_column_gate.u_cell/GCLK (ICGx1 RVT)    36.0     86.5
+    clkbuf_0__009811_/Y (BUFx12f)            23.5    110.0
+    ...
+    clkbuf_leaf_53__009811_/Y (BUFx12f)      34.7    212.5
+
+The port's driver, a BUFx4 in the constraints, charged 10 fF of wire between the pin
+and the root buffer, and the RVT x1 clock gate stood in front of two thirds of the
+registers. The second set of attempts ran on place-9, the stitched placement, where
+cts-7's settings give a mean of 224.0 ps and port registers at 221.0 to 232.2 ps.
+
+======  ====================================================  =========  ==============  ===========  =========
+Run     Tree (each with the settings of cts-7)                mean (ps)  port registers  from mean    setup WNS
+======  ====================================================  =========  ==============  ===========  =========
+cts-9   root buffer moved beside the clock pin                218.2      215.0 to 226.4  -3.3/+8.2    +4.5
+cts-10  clock gates sized to ICGx2 SLVT                       213.5      207.7 to 221.9  -5.8/+8.4    +0.3
+cts-11  root beside the pin, gates ICGx3 SLVT                 197.6      195.4 to 207.2  -2.2/+9.6    -6.9
+cts-12  root beside the pin, gates ICGx5 SLVT                 200.3      197.9 to 210.7  -2.4/+10.4   -5.9
+======  ====================================================  =========  ==============  ===========  =========
+
+Cts-11 is kept. Its worst setup paths are antenna outputs, which close after
+routing. A last attempt (route-5) routed every tree net that reaches no register
+0.12 um wide on M5 and 0.16 um on M6, the next widths of their width tables. The
+wider wires' capacitance cancelled their lower resistance at SS, and the port
+registers spread further, so the rule is not used.
 
 Routed figures
 --------------
 
 The wires of the routed tree are faster than the placement estimate, by 15 to 24 ps
 at the mean. These are the flow's figures after extraction, for the final layouts
-of part_route.rst.
+of part_route.rst, with the mean arrival in brackets.
 
-=======  ===========================  ============  ===============  ============
-Run      Placement                    corner        port registers   from mean
-=======  ===========================  ============  ===============  ============
-route-1  place-7, chains not stitched  slow (207.9)  203.5 to 217.3   -4.4/+9.4
-route-3  place-9, stitched             slow (201.3)  193.8 to 206.6   -7.6/+5.2
-route-3  place-9, stitched             fast (126.6)  123.6 to 137.6   -3.0/+11.0
-=======  ===========================  ============  ===============  ============
-
-The mean arrival is in brackets. Route-1 was built with the tree settings of cts-6,
-route-3 with those of cts-7.
+=======  ================  ============  ==============  ===========
+Run      tree              corner        port registers  from mean
+=======  ================  ============  ==============  ===========
+route-1  cts-6, place-7    slow (207.9)  203.5 to 217.3  -4.4/+9.4
+route-3  cts-7, place-9    slow (201.3)  193.8 to 206.6  -7.6/+5.2
+route-4  cts-11, place-9   slow (179.0)  173.7 to 184.9  -5.4/+5.9
+route-4  cts-11, place-9   fast (124.5)  121.3 to 131.7  -3.2/+7.2
+route-5  wide trunk wires  slow (178.5)  166.1 to 185.7  -12.4/+7.2
+route-5  wide trunk wires  fast (113.7)  106.3 to 118.7  -7.4/+4.9
+=======  ================  ============  ==============  ===========
 
 Result
 ------
 
 The port registers stay within 37 ps of the mean at both corners, but their
-insertion misses the 150 ps budget by 44 to 57 ps on the routed layout. The cause
-is depth: 8,465 sinks on a die of 166 by 215 um, fed from one pin at its edge, need
-six to seven stages of 25 to 35 ps at SS, and the three different attempts above
-(cells, clustering, an own trunk) did not remove one. The budget has to be shared
-out again at the top, as the trial proposed. The row part_clock_insertion in
-signoff/pending carries the figure of route-3.
+insertion misses the 150 ps budget by 24 to 35 ps on the kept layout (route-4). The
+root at the pin and the faster clock gates took 20 ps off, and the remaining cause
+is depth: 8,465 sinks on a die of 166 by 215 um, fed from one pin at its edge, pass
+six stages of 20 to 50 ps at SS, the longest where a stage drives 60 to 100 um of
+wire towards the south edge. Cell sizes, clustering, an own trunk and wide wires did
+not remove a stage. The budget has to be shared out again at the top, as the trial
+proposed, and the row part_clock_insertion in signoff/pending carries the figure of
+route-4.
 
 Not checked
 -----------
 
 A trunk with light stages and clock gate copies was estimated but not built. The
-attempts cts-1 to cts-8 ran on one thread and the routed runs on four, and the tree
-of cts-6 came out the same on both. The clock
-slew at typical, which sign-off limits to 60 ps, is judged only by the full
-sign-off run.
+attempts cts-1 to cts-12 ran on one thread and the routed runs on four, and the
+tree of cts-6 came out the same on both.

@@ -31,3 +31,9 @@ place-8,bsx_part,place,15.7,0.0,-4.0,,,8205.5,,part_route.rst
 route-2,bsx_part,final,-3.0,-43.1,8.5,0,0,8764.2,,part_route.rst
 place-9,bsx_part,place,15.1,0.0,-3.9,,,8209.0,,part_route.rst
 route-3,bsx_part,final,5.0,0.0,7.4,0,0,8722.0,68,part_route.rst
+cts-9,bsx_part,cts,4.5,0.0,10.0,,,8640.6,,part_cts.rst
+cts-10,bsx_part,cts,0.3,0.0,10.0,,,8617.5,,part_cts.rst
+cts-11,bsx_part,cts,-6.9,-702.0,10.1,,,8590.8,,part_cts.rst
+cts-12,bsx_part,cts,-5.9,-731.0,10.0,,,8579.2,,part_cts.rst
+route-5,bsx_part,final,-9.1,-30.6,7.4,0,0,,,part_route.rst
+route-4,bsx_part,final,-1.7,-22.4,8.5,0,0,8693.9,68,part_route.rst

@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 
 # clock gates beside their registers
 # Each gate is placed at the centre of the registers it drives, so that its gated
-# tree starts where its loads are and its enable stays local.
+# tree starts where its loads are and its enable stays local. Each also becomes an
+# ICGx3 SLVT: synthesis gave RVT x1 gates, which took 36 ps at SS in front of two
+# thirds of the registers.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -23,6 +25,7 @@ foreach inst [$block getInsts] {
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
     incr count
   }
+  $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
   if {$count > 0} {
     $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
     puts [format "clock gate %s: %d registers, placed at %.1f %.1f" [$inst getName] $count [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]

@@ -1,5 +1,22 @@
 set block [ord::get_db_block]
 
+# root buffer at the clock pin
+# The port's driver is a BUFx4, which took 28 ps to charge the 10 fF of wire between
+# the pin and the root buffer that the tree builder placed. The root moves up to the
+# pin, so that its own stronger output drives that wire.
+set port_net [[$block findBTerm core_clk] getNet]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+set pin_box [[$block findBTerm core_clk] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+set root_y [expr {[$pin_box yMin] - 3000}]
+$root setLocation $root_x $root_y
+detailed_placement
+puts "clock root [$root getName] moved beside the clock pin"
+
 # memory clocks onto the register tree
 # A leaf qualifies when its input traces back to the memory's own clock net
 # through buffers alone, so that no memory lands behind a clock gate.

@@ -17,7 +17,14 @@ top-place-7,bsx_top,place,-92.0,-1136.3,47.9,,,3466.2,,top_place.rst
 top-place-8,bsx_top,place,-2.3,-2.3,46.6,,,3496.4,,top_place.rst
 top-place-9,bsx_top,place,-2.8,-2.8,5.1,,,3468.0,54.0,top_place.rst
 top-place-10,bsx_top,place,26.6,0.0,5.2,,,3474.2,,top_place.rst
-place-7,bsx_part,place,26.8,0.0,-3.9,,,8217.4,,part_route.rst
+place-7,bsx_part,place,-24.4,-191.4,-15.8,,,8157.7,,scan_stitch.rst
+place-8,bsx_part,place,16.1,0.0,10.3,,,8205.6,,scan_stitch.rst
+place-9,bsx_part,place,16.9,0.0,10.7,,,8225.8,,scan_stitch.rst
+top-place-11,bsx_top,place,-394.8,-755.4,2.1,,,3461.8,,scan_stitch.rst
+top-place-12,bsx_top,place,-103.0,,4.7,,,,,scan_stitch.rst
+top-place-13,bsx_top,place,53.0,0.0,15.2,,,3414.7,,scan_stitch.rst
+top-place-14,bsx_top,place,35.2,0.0,2.3,,,3459.7,,scan_stitch.rst
+place-10,bsx_part,place,26.8,0.0,-3.9,,,8217.4,,part_route.rst
 cts-1,bsx_part,cts,-24.4,-642.9,10.1,,,8693.9,,part_cts.rst
 cts-2,bsx_part,cts,-7.6,-16.5,9.2,,,8765.1,,part_cts.rst
 cts-3,bsx_part,cts,-8.8,-96.2,10.4,,,8531.7,,part_cts.rst
@@ -27,9 +34,9 @@ cts-6,bsx_part,cts,-9.0,-763.3,10.9,,,8550.9,,part_cts.rst
 cts-7,bsx_part,cts,2.4,0.0,10.1,,,8493.0,,part_cts.rst
 cts-8,bsx_part,cts,,,,,,,,part_cts.rst
 route-1,bsx_part,final,-3.6,-64.0,9.7,0,0,,,part_route.rst
-place-8,bsx_part,place,15.7,0.0,-4.0,,,8205.5,,part_route.rst
+place-11,bsx_part,place,15.7,0.0,-4.0,,,8205.5,,part_route.rst
 route-2,bsx_part,final,-3.0,-43.1,8.5,0,0,8764.2,,part_route.rst
-place-9,bsx_part,place,15.1,0.0,-3.9,,,8209.0,,part_route.rst
+place-12,bsx_part,place,15.1,0.0,-3.9,,,8209.0,,part_route.rst
 route-3,bsx_part,final,5.0,0.0,7.4,0,0,8722.0,68,part_route.rst
 cts-9,bsx_part,cts,4.5,0.0,10.0,,,8640.6,,part_cts.rst
 cts-10,bsx_part,cts,0.3,0.0,10.0,,,8617.5,,part_cts.rst

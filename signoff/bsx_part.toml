@@ -9,6 +9,18 @@ synth = "build/bsx_part/synth.v"
 def = "build/bsx_part/final.def"
 gds = "build/bsx_part/final.gds"
 
+# scan, stitched after global placement, compared with the RTL in functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with scan_out tied low, and the layout flow stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_end_lockup_*"]
+reason = "negative-level lockup latches of the scan chains, one at the end of each chain"
+
 # one constraint file for every mode, which reads its name from SIGNOFF_MODE
 [[mode]]
 name = "func"
@@ -56,22 +68,6 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-# The chains are stitched after global placement, so the synthesized netlist has neither
-# the scan muxes' wiring nor the scan outputs, which it ties low.
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains stitched in placement order after global placement"
-
-# Each scan chain ends on a lockup latch by its scan_out pin, open while the clock is low,
-# so that the top's first flop after the partition may be clocked later than the chain's
-# last flop.
-[[allow]]
-what = "latch"
-names = ["scan_end_lockup_*"]
-reason = "lockup latch at the end of each scan chain"
 
 # kit memories, simulated by corrected models: the kit's own model ORs a write into the old word
 [[macro]]

@@ -27,7 +27,7 @@ The trial (runs/part_cts_trial.rst) put the port registers 207 to 225 ps after
 the pin with a tree of seven to eight levels. Each attempt below changes one idea
 and builds the tree again on the same placed database, with the repair that
 follows it. The figures are the flow's estimate from placement, at the slow corner.
-The first set ran on place-7, before the chains were stitched.
+The first set ran on place-10, before the chains were stitched.
 
 =====  ====================================================  =========  ==============  ===========  =========
 Run    Tree                                                  mean (ps)  port registers  from mean    setup WNS
@@ -77,7 +77,7 @@ the time goes, in sign-off's report at SS::
 
 The port's driver, a BUFx4 in the constraints, charged 10 fF of wire between the pin
 and the root buffer, and the RVT x1 clock gate stood in front of two thirds of the
-registers. The second set of attempts ran on place-9, the stitched placement, where
+registers. The second set of attempts ran on place-12, the stitched placement, where
 cts-7's settings give a mean of 224.0 ps and port registers at 221.0 to 232.2 ps.
 
 ======  ====================================================  =========  ==============  ===========  =========
@@ -100,31 +100,36 @@ Routed figures
 
 The wires of the routed tree are faster than the placement estimate, by 15 to 24 ps
 at the mean. These are the flow's figures after extraction, for the final layouts
-of part_route.rst, with the mean arrival in brackets.
+of part_route.rst, with the mean arrival in brackets. Route-6 and route-7 differ
+from route-4 only in the power grid (part_route.rst), which moved the placement.
 
-=======  ================  ============  ==============  ===========
+=======  ================  ============  ==============  ==========
 Run      tree              corner        port registers  from mean
-=======  ================  ============  ==============  ===========
-route-1  cts-6, place-7    slow (207.9)  203.5 to 217.3  -4.4/+9.4
-route-3  cts-7, place-9    slow (201.3)  193.8 to 206.6  -7.6/+5.2
-route-4  cts-11, place-9   slow (179.0)  173.7 to 184.9  -5.4/+5.9
-route-4  cts-11, place-9   fast (124.5)  121.3 to 131.7  -3.2/+7.2
+=======  ================  ============  ==============  ==========
+route-1  cts-6, place-10   slow (207.9)  203.5 to 217.3  -4.4/+9.4
+route-3  cts-7, place-12   slow (201.3)  193.8 to 206.6  -7.6/+5.2
+route-4  cts-11, place-12  slow (179.0)  173.7 to 184.9  -5.4/+5.9
+route-4  cts-11, place-12  fast (124.5)  121.3 to 131.7  -3.2/+7.2
 route-5  wide trunk wires  slow (178.5)  166.1 to 185.7  -12.4/+7.2
 route-5  wide trunk wires  fast (113.7)  106.3 to 118.7  -7.4/+4.9
-=======  ================  ============  ==============  ===========
+route-6  cts-11, place-13  slow (179.7)  172.7 to 188.8  -7.0/+9.1
+route-7  cts-11, place-14  slow (189.1)  181.0 to 201.1  -8.1/+12.0
+route-7  cts-11, place-14  fast (133.9)  130.1 to 148.4  -3.7/+14.6
+=======  ================  ============  ==============  ==========
 
 Result
 ------
 
 The port registers stay within 37 ps of the mean at both corners, but their
-insertion misses the 150 ps budget by 24 to 35 ps on the kept layout (route-4). The
-root at the pin and the faster clock gates took 20 ps off, and the remaining cause
-is depth: 8,465 sinks on a die of 166 by 215 um, fed from one pin at its edge, pass
-six stages of 20 to 50 ps at SS, the longest where a stage drives 60 to 100 um of
-wire towards the south edge. Cell sizes, clustering, an own trunk and wide wires did
-not remove a stage. The budget has to be shared out again at the top, as the trial
-proposed, and the row part_clock_insertion in signoff/pending carries the figure of
-route-4.
+insertion misses the 150 ps budget. On the layout kept (route-7) it is 181.0 to
+201.1 ps at SS, 31 to 51 ps over. The root at the pin and the faster clock gates
+took 20 ps off on the same placement (route-3 to route-4), and the new power grid's
+placement gave 10 to 16 ps of it back. The remaining cause is depth: 8,465 sinks on
+a die of 166 by 215 um, fed from one pin at its edge, pass six stages of 20 to 50 ps
+at SS, the longest where a stage drives 60 to 100 um of wire towards the south edge.
+Cell sizes, clustering, an own trunk and wide wires did not remove a stage. The
+budget has to be shared out again at the top, as the trial proposed, and the row
+part_clock_insertion in signoff/pending carries the figure of route-7.
 
 Not checked
 -----------

@@ -3,15 +3,19 @@ Partition routing and final layout
 
 The partition is routed on M2 to M6 with the clock tree on M5 and M6. Global
 routing repairs the electrical rules and then setup and hold on its own wire
-estimate, at the slow and the fast corner. Decap and filler cells (RVT only) fill
-the rows before detailed routing. The final database is extracted with the
-platform's rules, and the stage report reads those parasitics once for each corner
-and the level's constraints again, as sign-off does.
+estimate, at the slow and the fast corner. Decap and filler cells fill the rows
+before detailed routing, in every flavour, because a gap takes fill of its
+neighbours' implant. The final database is extracted with the platform's rules,
+and the stage report reads those parasitics once for each corner and the level's
+constraints again, as sign-off does. The views for the top are written from the
+final database: the LEF abstract, and a Liberty view for the slow and for the fast
+corner, each in a session of its own from the constraints without their driving
+cells.
 
 Runs
 ----
 
-Route-1 took the placement before the scan chains were stitched (place-7) to GDS.
+Route-1 took the placement before the scan chains were stitched (place-10) to GDS.
 Its first detailed route left 688 violations, one on each partition pin::
 
     violation type: Width Table
@@ -22,7 +26,7 @@ M5 allows only the widths of its width table (0.024, 0.12, 0.216 um and up), and
 the pins were drawn 0.048 um wide. With 0.024 um pins the route closed with no
 violation, and the floorplan check still passes.
 
-Route-2 is the same flow on the stitched placement (place-8). Sign-off then failed
+Route-2 is the same flow on the stitched placement (place-11). Sign-off then failed
 its electrical check on the scan outputs::
 
     fail port_buffers: 8 ports meet logic with no buffer or pad between: scan_out[0], ...
@@ -30,60 +34,92 @@ its electrical check on the scan outputs::
 Stitching runs after global placement, where the flow has already buffered the
 ports, and it puts the test mode gate of each chain straight on its scan_out pin.
 A step ahead of placement repair now puts a BUFx4f at each of those pins
-(place-9). Route-3 is that placement with the tree of cts-7 (part_cts.rst), and
+(place-12). Route-3 is that placement with the tree of cts-7 (part_cts.rst), and
 route-4 the same with the root buffer beside the clock pin and ICGx3 SLVT clock
-gates (cts-11), which is the layout kept. Route-5 added wide trunk wires to route-4
-and was set aside.
+gates (cts-11). Route-5 added wide trunk wires to route-4 and was set aside.
 
-=======  =========  =============  ========  =========  ==========  ========  ===========
-Run      placement  stage          WNS (ps)  TNS (ps)   hold (ps)   overflow  DRC
-=======  =========  =============  ========  =========  ==========  ========  ===========
-route-1  place-7    global route   -10.7     -1,594.6   15.8        0
-route-1  place-7    final          -3.6      -64.0      9.7                   0
-route-2  place-8    global route   -17.5     -4,888.4   10.0        0
-route-2  place-8    final          -3.0      -43.1      8.5                   0
-route-3  place-9    global route   -2.1      -13.7      10.0        0
-route-3  place-9    final          +5.0      0.0        7.4                   0
-route-4  place-9    global route   -8.9      -1,997.1   10.0        0
-route-4  place-9    final          -1.7      -22.4      8.5                   0
-route-5  place-9    global route   -35.6     -14,926.8  2.8         0
-route-5  place-9    final          -9.1      -30.6      7.4                   0
-=======  =========  =============  ========  =========  ==========  ========  ===========
+The full sign-off of route-4 then failed its static drop, 3.2% on both nets
+against 0.8%, in the channel between bank B macro 2 and bank A macro 3::
 
-Global routing ends each run with no overflow, after its extra rounds (route-4:
-10,194 tracks short after the first routes, 8 after the reroute, none at the end;
-the tightest gcell is at 87%). Detailed routing of route-3 went from 3,444
-violations in its first round to none in the sixth. The worst final paths of every
-run are antenna outputs, whose budget counts from the mean arrival, so a slice
-register clocked after the mean loses that time. The flow reads the platform's
-extraction and sign-off its own, and sign-off found 5 to 14 ps more setup slack on
-every routed run.
+    fail drop/VDD: 3.2194 % (at most 0.8), 22.5 mV at hold9547 (120.987, 70.47)
+
+The M5 straps stood every 5.4 um, and the pair nearest that 5.8 um channel fell
+within 1 um of a macro, where the rows and their rails end. The channel's rails
+therefore met no M5 strap, and its cells drew their supply along 84 um of rails
+and M3 from the channel's ends. Route-6 (place-13) puts the M5 straps every 2.7 um,
+which cured VDD, but every fourth VSS strap then lay on an M3 strap of VDD, which
+blocked its rail vias (VSS 3.44%). Route-7 (place-14) moves the M5 straps by
+0.6 um, clear of the M3 straps, and both nets then have rail vias in every channel.
+
+=======  =========  ============  ========  =========  =========  ========  ===
+Run      placement  stage         WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC
+=======  =========  ============  ========  =========  =========  ========  ===
+route-1  place-10   global route  -10.7     -1,594.6   15.8       0
+route-1  place-10   final         -3.6      -64.0      9.7                  0
+route-2  place-11   global route  -17.5     -4,888.4   10.0       0
+route-2  place-11   final         -3.0      -43.1      8.5                  0
+route-3  place-12   global route  -2.1      -13.7      10.0       0
+route-3  place-12   final         +5.0      0.0        7.4                  0
+route-4  place-12   global route  -8.9      -1,997.1   10.0       0
+route-4  place-12   final         -1.7      -22.4      8.5                  0
+route-5  place-12   global route  -35.6     -14,926.8  2.8        0
+route-5  place-12   final         -9.1      -30.6      7.4                  0
+route-6  place-13   global route  -2.0      -31.5      10.0       0
+route-6  place-13   final         +3.2      0.0        9.5                  0
+route-7  place-14   global route  +3.7      0.0        10.0       0
+route-7  place-14   final         +0.3      0.0        9.0                  0
+=======  =========  ============  ========  =========  =========  ========  ===
+
+Global routing ends each run with no overflow, after its extra rounds (route-7:
+4 tracks short after the reroute, none at the end; the tightest gcell, in the same
+channel, is at 96%). Detailed routing of route-3 went from 3,444 violations in its
+first round to none in the sixth. The worst final paths of every run are antenna
+outputs, whose budget counts from the mean arrival, so a slice register clocked
+after the mean loses that time. The flow reads the platform's extraction and
+sign-off its own, and sign-off found 5 to 14 ps more setup slack on every routed
+run.
 
 Sign-off of the routed layouts
 ------------------------------
 
 Each routed layout was judged by ``signoff run signoff/bsx_part.toml --only
-slack,electrical``, which extracts its own parasitics and reads every mode at
-SS, TT and FF.
+slack,electrical``, which extracts its own parasitics and reads every mode at SS,
+TT and FF, and route-6 and route-7 by every layout and timing check.
 
-=======  =================  ================  ==========================
-Run      setup slack (ps)   hold slack (ps)   electrical
-=======  =================  ================  ==========================
-route-1  +8.1               +11.8             pass
-route-2  +2.3               +8.1              fail, 8 scan outputs
-route-3  +3.9               +6.6              pass
-route-4  +12.3              +8.2              pass
-=======  =================  ================  ==========================
+=======  ================  ===============  =====================================
+Run      setup slack (ps)  hold slack (ps)  other checks
+=======  ================  ===============  =====================================
+route-1  +8.1              +11.8            electrical passes
+route-2  +2.3              +8.1             electrical fails on 8 scan outputs
+route-3  +3.9              +6.6             electrical passes
+route-4  +12.3             +8.2             full run: see below
+route-6  +5.1               +8.2              IR drop of VSS 3.44%, the rest passes
+route-7  @S7               @H7              @O7
+=======  ================  ===============  =====================================
 
-Route-4 holds 63,546 cells (8,694 um2 without taps, decap and filler) and fills
-68% of the core with the memories. Decap and filler fill the rest of the rows. Its layout is shown in
+The one full sign-off ran on route-4 (build/signoff-part). It passed 24 checks,
+among them slack, electrical, clocks, routing, DRC, LVS, equivalence, the RTL
+proof and power (148.5 mW), and failed three::
+
+    FAIL  gatesim      0 of 12 items passed
+    FAIL  ir           0 of 2 items passed
+    ERROR record       0 of 1 items passed
+
+The bench fails on the synthesized netlist exactly as on the final one, from every
+start state, so that fault lies before layout and was not analysed here. The drop
+was cured in route-7 as above. runs/signoff.csv has no row for the partition yet,
+which only a full run with ``--record`` writes.
+
+Route-7 is the layout kept. It holds 64,954 cells (8,835 um2 without taps, decap
+and filler) and fills 68% of the core with the memories. Its layout is shown in
 doc/images/bsx_part_routed.png, drawn by ``make picture LEVEL=bsx_part
 PICTURE_OF=final PICTURE_RESOLUTION=0.8``.
 
 Not checked
 -----------
 
-The route stage's own slack is read from global routes and is pessimistic against
-the extracted layout by 7 to 14 ps. Antenna rules were checked by the router only.
-The timing views and abstract were written from route-4, but the top has not yet
-been placed on them.
+Route-7 was not given a full sign-off run, only its layout and timing checks, so
+gatesim, the bench, mutants and the RTL checks stand as run on route-4. The route
+stage's own slack is read from global routes and is pessimistic against the
+extracted layout. The kit has no antenna rules. The top has not yet been placed on
+the views of route-7.

@@ -44,3 +44,7 @@ cts-11,bsx_part,cts,-6.9,-702.0,10.1,,,8590.8,,part_cts.rst
 cts-12,bsx_part,cts,-5.9,-731.0,10.0,,,8579.2,,part_cts.rst
 route-5,bsx_part,final,-9.1,-30.6,7.4,0,0,,,part_route.rst
 route-4,bsx_part,final,-1.7,-22.4,8.5,0,0,8693.9,68,part_route.rst
+place-13,bsx_part,place,17.1,0.0,-4.0,,,8220.3,,part_route.rst
+route-6,bsx_part,final,3.2,0.0,9.5,0,0,8718.1,68,part_route.rst
+place-14,bsx_part,place,17.2,0.0,-4.0,,,8229.4,,part_route.rst
+route-7,bsx_part,final,0.3,0.0,9.0,0,0,8834.7,68,part_route.rst

@@ -86,16 +86,16 @@ Each routed layout was judged by ``signoff run signoff/bsx_part.toml --only
 slack,electrical``, which extracts its own parasitics and reads every mode at SS,
 TT and FF, and route-6 and route-7 by every layout and timing check.
 
-=======  ================  ===============  =====================================
+=======  ================  ===============  =============================================
 Run      setup slack (ps)  hold slack (ps)  other checks
-=======  ================  ===============  =====================================
+=======  ================  ===============  =============================================
 route-1  +8.1              +11.8            electrical passes
 route-2  +2.3              +8.1             electrical fails on 8 scan outputs
 route-3  +3.9              +6.6             electrical passes
-route-4  +12.3             +8.2             full run: see below
-route-6  +5.1               +8.2              IR drop of VSS 3.44%, the rest passes
-route-7  @S7               @H7              @O7
-=======  ================  ===============  =====================================
+route-4  +12.3             +8.2             full run, see below
+route-6  +5.1              +8.2             static drop of VSS 3.44%, the rest passes
+route-7  +12.8             +8.9             all 18 pass, drop 0.70% (VDD) and 0.61% (VSS)
+=======  ================  ===============  =============================================
 
 The one full sign-off ran on route-4 (build/signoff-part). It passed 24 checks,
 among them slack, electrical, clocks, routing, DRC, LVS, equivalence, the RTL
@@ -107,7 +107,11 @@ proof and power (148.5 mW), and failed three::
 
 The bench fails on the synthesized netlist exactly as on the final one, from every
 start state, so that fault lies before layout and was not analysed here. The drop
-was cured in route-7 as above. runs/signoff.csv has no row for the partition yet,
+was cured in route-7 as above, and sign-off's layout and timing checks of route-7
+(build/signoff-part-final: placement, structure, grid, LVS, equivalence, macros,
+electrical, parasitics, slack, corners, routing, power at 150.2 mW, IR drop,
+exceptions, constraints, clocks, SDC and DRC) all pass. The drop of VDD leaves
+0.1 points under its limit. runs/signoff.csv has no row for the partition yet,
 which only a full run with ``--record`` writes.
 
 Route-7 is the layout kept. It holds 64,954 cells (8,835 um2 without taps, decap
@@ -121,5 +125,7 @@ Not checked
 Route-7 was not given a full sign-off run, only its layout and timing checks, so
 gatesim, the bench, mutants and the RTL checks stand as run on route-4. The route
 stage's own slack is read from global routes and is pessimistic against the
-extracted layout. The kit has no antenna rules. The top has not yet been placed on
-the views of route-7.
+extracted layout. The kit has no antenna rules. Sign-off asks for a proof or an
+assertion of the multicycle paths to the scan outputs (bsx_part.sdc, lines 113 and
+114), which this pass did not add. The top has not yet been placed on the views of
+route-7.

@@ -115,7 +115,10 @@ exceptions, constraints, clocks, SDC and DRC) all pass. The drop of VDD leaves
 which only a full run with ``--record`` writes.
 
 Route-7 is the layout kept. It holds 64,954 cells (8,835 um2 without taps, decap
-and filler) and fills 68% of the core with the memories. Its layout is shown in
+and filler) and fills 68% of the core with the memories. The own checks pass on
+it: SLVT cells are 14.5% of all (limit 32%), the 5,429 hold buffers 5.1% of the cell
+area (limit 7%), the floorplan check passes, and the slack check passes at the tree,
+global route and final stages. Its layout is shown in
 doc/images/bsx_part_routed.png, drawn by ``make picture LEVEL=bsx_part
 PICTURE_OF=final PICTURE_RESOLUTION=0.8``.
 

@@ -24,7 +24,31 @@ top-place-11,bsx_top,place,-394.8,-755.4,2.1,,,3461.8,,scan_stitch.rst
 top-place-12,bsx_top,place,-103.0,,4.7,,,,,scan_stitch.rst
 top-place-13,bsx_top,place,53.0,0.0,15.2,,,3414.7,,scan_stitch.rst
 top-place-14,bsx_top,place,35.2,0.0,2.3,,,3459.7,,scan_stitch.rst
-place-10,bsx_part,place,16.8,0.0,15.3,,,8179.0,,part_place.rst
+place-10,bsx_part,place,26.8,0.0,-3.9,,,8217.4,,part_route.rst
+cts-1,bsx_part,cts,-24.4,-642.9,10.1,,,8693.9,,part_cts.rst
+cts-2,bsx_part,cts,-7.6,-16.5,9.2,,,8765.1,,part_cts.rst
+cts-3,bsx_part,cts,-8.8,-96.2,10.4,,,8531.7,,part_cts.rst
+cts-4,bsx_part,cts,-8.8,-17.2,7.7,,,8759.6,,part_cts.rst
+cts-5,bsx_part,cts,-24.4,-642.9,10.1,,,8693.9,,part_cts.rst
+cts-6,bsx_part,cts,-9.0,-763.3,10.9,,,8550.9,,part_cts.rst
+cts-7,bsx_part,cts,2.4,0.0,10.1,,,8493.0,,part_cts.rst
+cts-8,bsx_part,cts,,,,,,,,part_cts.rst
+route-1,bsx_part,final,-3.6,-64.0,9.7,0,0,,,part_route.rst
+place-11,bsx_part,place,15.7,0.0,-4.0,,,8205.5,,part_route.rst
+route-2,bsx_part,final,-3.0,-43.1,8.5,0,0,8764.2,,part_route.rst
+place-12,bsx_part,place,15.1,0.0,-3.9,,,8209.0,,part_route.rst
+route-3,bsx_part,final,5.0,0.0,7.4,0,0,8722.0,68,part_route.rst
+cts-9,bsx_part,cts,4.5,0.0,10.0,,,8640.6,,part_cts.rst
+cts-10,bsx_part,cts,0.3,0.0,10.0,,,8617.5,,part_cts.rst
+cts-11,bsx_part,cts,-6.9,-702.0,10.1,,,8590.8,,part_cts.rst
+cts-12,bsx_part,cts,-5.9,-731.0,10.0,,,8579.2,,part_cts.rst
+route-5,bsx_part,final,-9.1,-30.6,7.4,0,0,,,part_route.rst
+route-4,bsx_part,final,-1.7,-22.4,8.5,0,0,8693.9,68,part_route.rst
+place-13,bsx_part,place,17.1,0.0,-4.0,,,8220.3,,part_route.rst
+route-6,bsx_part,final,3.2,0.0,9.5,0,0,8718.1,68,part_route.rst
+place-14,bsx_part,place,17.2,0.0,-4.0,,,8229.4,,part_route.rst
+route-7,bsx_part,final,0.3,0.0,9.0,0,0,8834.7,68,part_route.rst
+place-15,bsx_part,place,16.8,0.0,15.3,,,8179.0,,part_place.rst
 top-place-15,bsx_top,place,43.2,0.0,16.1,,,3485.7,,top_place.rst
 verif-1,bsx_top,mutants,,,,,,,,bench_mutants.rst
 verif-2,bsx_part,mutants,,,,,,,,bench_mutants.rst

@@ -50,13 +50,19 @@ set block [ord::get_db_block]
 
 set chains [dict create]
 set lockups [dict create]
+set ahead_of_lockup [dict create]
 set handle [open $::env(CHAINS)]
 while {[gets $handle line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
     chain { set current [lindex $words 1] }
     flop { dict lappend chains $current [lindex $words 1] }
-    lockup { dict lappend lockups $current [lindex $words 1] }
+    lockup {
+      dict lappend lockups $current [lindex $words 1]
+      if {![dict exists $ahead_of_lockup $current]} {
+        dict set ahead_of_lockup $current [llength [dict get $chains $current]]
+      }
+    }
   }
 }
 close $handle
@@ -151,9 +157,14 @@ switch $::env(FAULT) {
   }
   sync_end {
     # the APB run of chain 32 ends on a synchronizer's first stage
+    # (its last flop ahead of the first lockup trades places with a first stage in that run)
     set flops [dict get $chains 32]
-    set last [expr {[lsearch $flops {u_commit_core.*}] - 1}]
-    set stage [lsearch $flops {u_config_apb.u_sync.first_stage*}]
+    set last [expr {[dict get $ahead_of_lockup 32] - 1}]
+    set stage [lsearch [lrange $flops 0 [expr {$last - 2}]] {*u_sync.first_stage*}]
+    if {$stage < 0} {
+      puts "no synchronizer first stage in the first run of chain 32"
+      exit 1
+    }
     set latch [lindex [dict get $lockups 32] 0]
     swap [pin [lindex $flops $stage] SI] [pin [lindex $flops $last] SI] \
       [pin [lindex $flops [expr {$stage + 1}]] SI] [pin $latch D]

@@ -33,12 +33,21 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# timing corners
+# Repair sees the slow and the fast corner at once. The memories have one view, which serves
+# both, and the partition's Liberty joins each corner once its run has written it.
+BSX_PART_VIEWS := $(realpath $(LEVEL_DIR)/../..)/build/bsx_part
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX_PART_VIEWS)/bsx_part_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX_PART_VIEWS)/bsx_part_fast.lib)
+export HOLD_SLACK_MARGIN = 5
+
 # placement
 # the top's logic fills a few percent of the north strip, so a dense target keeps each
 # unit close to its pins and memories
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_stage.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_settle.tcl
 
 # fill
 # the north strip is mostly empty, so its fill is decap first and plain filler only where no

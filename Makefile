@@ -5,7 +5,7 @@ LEVEL_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 include $(LEVEL_CONFIG)
 include $(ROOT)/tools/tools.mk
 
-.PHONY: synth floorplan place cts-trial abstract early picture check-floorplan ci clean-layout
+.PHONY: synth floorplan place cts route final abstract early picture check-floorplan ci clean-layout
 
 synth: $(BUILD)/synth.v
 
@@ -17,9 +17,19 @@ place: floorplan
 	cd $(ROOT) && $(LAYOUT_FLOW) place
 	$(call write_def_of,3_place,placed)
 
-cts-trial: place
+cts: place
 	cd $(ROOT) && $(LAYOUT_FLOW) cts
 	$(call write_def_of,4_cts,cts)
+
+route: cts
+	cd $(ROOT) && $(LAYOUT_FLOW) route
+	$(call write_def_of,5_route,routed)
+
+# final database, DEF and GDS, as the sign-off configuration names them
+final: route
+	cd $(ROOT) && $(LAYOUT_FLOW) finish gds
+	$(call write_def_of,6_final,final)
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
 # block abstract for the level above, from the newest stage built so far
 ABSTRACT_STAGE ?= 3_place

@@ -49,6 +49,14 @@ export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_settle.tcl
 
+# clock tree
+# The memories' clock pins join the register tree after it is built (clock_prepare.tcl,
+# clock_finish.tcl), and timing is repaired there with the constraints read again.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_finish.tcl
+
 # fill
 # the north strip is mostly empty, so its fill is decap first and plain filler only where no
 # decap fits

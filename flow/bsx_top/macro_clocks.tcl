@@ -1,0 +1,248 @@
+# Each partition's and memory's clock pin gets a branch of repeaters from the tree net whose
+# arrival, plus the branch, comes nearest its target: the top's mean arrival less the partition's
+# insertion delay, so that the partition's port registers are clocked with the top's own, and the
+# mean itself at a memory. Arrivals are judged at the slow corner.
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set ::branch_master BUFx12f_ASAP7_75t_SL
+set ::branch_step 80.0
+# a repeater with its stretch of wire takes about 30 ps at SS, and 0.1 ps a micron more
+set ::stage_delay 30.0
+set ::wire_delay 0.1
+# partition branches run along the rows of the channel just above the partitions' north edge
+set partition_rail 226.0
+# the latest partition pin stays this far ahead of the mean at every corner
+set partition_lead 15.0
+
+# insertion delay of the partition
+# Read from the clock tree path of the partition's slow view. Before that view exists, the clock
+# tree trial on the placed partition stands in: 207 to 225 ps to its port registers at SS.
+proc partition_insertion {} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {![string match *bsx_part_slow.lib $lib]} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set scale 1.0
+    if {[regexp {time_unit\s*:\s*"?1ns"?} $text]} {
+      set scale 1000.0
+    }
+    set start [lindex [regexp -inline -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text] 0 0]
+    if {$start eq ""} {
+      error "macro clocks: no core_clk pin in $lib"
+    }
+    if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([^"]+)"} [string range $text $start end] -> values]} {
+      error "macro clocks: no max_clock_tree_path on core_clk in $lib"
+    }
+    set delays [lmap value [split $values ", "] {if {$value eq ""} continue; expr {$value * $scale}}]
+    return [list [tcl::mathfunc::max {*}$delays] $lib]
+  }
+  return [list 215.0 "clock tree trial on the placed partition"]
+}
+
+proc midpoint_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean_register_arrival {scene} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [midpoint_arrival $pin $scene]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# tree nets to tap: the port net and the output of every buffer of the core_clk tree
+proc tap_candidates {scene} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm core_clk]
+  set box [$port getBBox]
+  set found [list [list [$port getNet] 0.0 [$box xMin] [$box yMin]]]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_branch* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![traces_to [[$inst findITerm A] getNet] core_clk 24]} {
+      continue
+    }
+    set arrival [midpoint_arrival [$inst getName]/Y $scene]
+    if {$arrival ne ""} {
+      lassign [$inst getLocation] x y
+      lappend found [list $net $arrival $x $y]
+    }
+  }
+  return $found
+}
+
+proc branch_length {x y pin_x rail} {
+  expr {abs($y / double($::dbu) - $rail) + abs($x - $pin_x) / double($::dbu)}
+}
+
+proc branch_estimate {arrival length} {
+  expr {$arrival + $::stage_delay * max(1, int(ceil($length / $::branch_step))) + $::wire_delay * $length}
+}
+
+# repeaters from the tap to the pin: to the rail, then along it
+proc build_branch {name tap_net x y pin rail} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::branch_master]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set start_x [expr {$x / double($::dbu)}]
+  set start_y [expr {$y / double($::dbu)}]
+  set end_x [expr {$pin_x / double($::dbu)}]
+  set vertical [expr {abs($start_y - $rail)}]
+  set length [expr {$vertical + abs($start_x - $end_x)}]
+  set count [expr {max(1, int(ceil($length / $::branch_step)))}]
+  set net $tap_net
+  set cells {}
+  for {set step 0} {$step < $count} {incr step} {
+    set along [expr {$length * $step / $count}]
+    if {$along <= $vertical} {
+      set place_x $start_x
+      set place_y [expr {$start_y + ($rail - $start_y) * ($vertical > 0 ? $along / $vertical : 0)}]
+    } else {
+      set place_x [expr {$start_x + ($end_x > $start_x ? 1 : -1) * ($along - $vertical)}]
+      set place_y $rail
+    }
+    set inst [odb::dbInst_create $block $master clkbuf_branch_${name}_$step]
+    $inst setLocation [expr {round($place_x * $::dbu)}] [expr {round($place_y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block clknet_branch_${name}_$step]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend cells $inst
+  }
+  $pin connect $net
+  return $cells
+}
+
+proc remove_branch {cells pin} {
+  $pin disconnect
+  foreach inst $cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# place_branches: sinks are {instance pin rail target}; returns {instance cells}
+# Two rounds: the second corrects each estimate by what the first measured, for any sink still
+# more than 15 ps off its target.
+proc place_branches {sinks scene} {
+  set block [ord::get_db_block]
+  set candidates [tap_candidates $scene]
+  set branches [dict create]
+  set corrections [dict create]
+  set taps [dict create]
+  foreach round {1 2} {
+    foreach sink $sinks {
+      lassign $sink name pin_name rail target
+      set pin [[$block findInst $name] findITerm $pin_name]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      if {$rail eq "pin"} {
+        set rail [expr {$pin_y / double($::dbu)}]
+      }
+      if {$round == 2} {
+        if {abs([midpoint_arrival $name/$pin_name $scene] - $target) <= 15.0} {
+          continue
+        }
+        remove_branch [dict get $branches $name] $pin
+      }
+      set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        set estimate [expr {[branch_estimate $arrival [branch_length $x $y $pin_x $rail]] + $correction}]
+        if {$best eq "" || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
+          set best [list $estimate $net $arrival $x $y]
+        }
+      }
+      lassign $best estimate net arrival x y
+      set label [string map {. _} [lindex [split $name .] end-1]_[lindex [split $name .] end]]
+      dict set branches $name [build_branch $label $net $x $y $pin $rail]
+      dict set taps $name [list $arrival [branch_length $x $y $pin_x $rail] [$net getName]]
+    }
+    estimate_parasitics -placement
+    foreach sink $sinks {
+      lassign $sink name pin_name rail target
+      lassign [dict get $taps $name] arrival length tap
+      set measured [midpoint_arrival $name/$pin_name $scene]
+      dict set corrections $name [expr {$measured - [branch_estimate $arrival $length]}]
+      puts [format "macro clocks round %d: %s from %s (%.1f ps), %.0f um, %d repeaters, arrival %.1f ps, target %.1f ps" \
+        $round $name $tap $arrival $length [llength [dict get $branches $name]] $measured $target]
+    }
+  }
+  return $branches
+}
+
+lassign [partition_insertion] insertion insertion_source
+set scenes [lmap scene [sta::scenes] {$scene name}]
+
+# root delay
+# The core_clk port stands at the west edge, and the tree reaches the far partition no sooner
+# than the mean register. Buffers ahead of the register tree's root delay every register, so
+# that even the far partition's pin leads the mean. Port budgets count from the mean, so the
+# delay costs the ports nothing, and it lies on the common path of every register pair.
+set delay_cells 0
+while 1 {
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach scene $scenes {
+    dict set means $scene [mean_register_arrival $scene]
+  }
+  set mean [dict get $means slow]
+  set target [expr {$mean - $insertion}]
+  puts [format "macro clocks: %d root delay buffers, mean arrival %.1f ps, partition insertion %.1f ps (%s), target %.1f ps" \
+    $delay_cells $mean $insertion $insertion_source $target]
+  set sinks [lmap held $::held_partition_clocks {list [lindex $held 0] core_clk $partition_rail $target}]
+  set partition_branches [place_branches $sinks slow]
+  set late 0
+  foreach scene $scenes {
+    foreach held $::held_partition_clocks {
+      set lead [expr {[dict get $means $scene] - [midpoint_arrival [lindex $held 0]/core_clk $scene]}]
+      if {$lead < $partition_lead} {
+        set late 1
+      }
+    }
+  }
+  if {!$late || $delay_cells >= 8} {
+    break
+  }
+  dict for {name cells} $partition_branches {
+    remove_branch $cells [[$block findInst $name] findITerm core_clk]
+  }
+  set location [[$block findInst clkbuf_0_core_clk] getLocation]
+  insert_buffer -buffer_cell $::branch_master -load_pins [get_pins clkbuf_0_core_clk/A] \
+    -location [lmap value $location {expr {$value / double($::dbu)}}] \
+    -buffer_name clkbuf_root_delay_$delay_cells -net_name clknet_root_delay_$delay_cells
+  incr delay_cells
+}
+if {$late} {
+  puts "macro clocks: a partition pin still leads the mean by less than $partition_lead ps after $delay_cells root delay buffers"
+}
+
+# memories at the mean
+set mean [mean_register_arrival slow]
+set sinks [lmap held $::held_memory_clocks {list [lindex $held 0] clk pin $mean}]
+set memory_branches [place_branches $sinks slow]
+
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_branch_* [$inst getName]] || [string match clkbuf_root_delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+global_connect

@@ -3,7 +3,7 @@ design = "$design"
 
 [vars]
 design = "design.json"
-part_lef = "build/bsx_part/bsx_part.lef"
+part_lef = "build/bsx_top/bsx_part_access.lef"
 
 [files]
 synth = "build/bsx_top/synth.v"

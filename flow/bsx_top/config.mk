@@ -12,8 +12,12 @@ export LEVEL_SDC = $(LEVEL_DIR)/bsx_top.sdc
 # their own run
 export SYNTH_BLACKBOXES = bsx_part
 BSX_PART_LEF ?= $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/bsx_part.lef
+# The layout reads a copy of the abstract whose obstructions leave room at the pins
+# (part_access.py), since the abstract blocks them and the router finds no way in.
+BSX_PART_ACCESS_LEF := $(realpath $(LEVEL_DIR)/../..)/build/bsx_top/bsx_part_access.lef
+$(shell mkdir -p $(dir $(BSX_PART_ACCESS_LEF)) && python3 $(LEVEL_DIR)/part_access.py $(BSX_PART_LEF) $(BSX_PART_ACCESS_LEF))
 export MACROS = fakeram7_2048x39 fakeram_256x64
-export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BSX_PART_LEF)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BSX_PART_ACCESS_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # floorplan
@@ -56,6 +60,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_finish.tcl
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/fill.tcl
 
 # fill
 # the north strip is mostly empty, so its fill is decap first and plain filler only where no

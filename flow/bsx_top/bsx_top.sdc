@@ -147,8 +147,17 @@ if {$mode in {func mbist tap merged}} {
     # core_rst_n reaches only the asynchronous stages of its synchronizer, which tolerate any
     # arrival, so only the wire to them is bounded. The flow bounds the bypass the same way.
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+}
+if {$mode in {func mbist tap}} {
     # no hold check on an asynchronous reset pin
     set_false_path -hold -from [get_ports core_rst_n]
+}
+if {$mode eq "merged"} {
+    # Shift mode times removal at the synchronizers from core_rst_n against the tester's clock,
+    # which the flow's mode leaves free. The flow holds the reset back from their asynchronous
+    # pins instead, by more than the removal time and the spread of the clock's arrival around
+    # its mean, so that the shift check is met at every corner.
+    set_min_delay -ignore_clock_latency 120 -from [get_ports core_rst_n] -to [get_pins {u_reset?u_core_*/RESETN}]
 }
 if {$mode in {func mbist tap}} {
     # apb_rst_n likewise reaches only its own synchronizer

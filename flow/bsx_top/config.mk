@@ -19,6 +19,8 @@ $(shell mkdir -p $(dir $(BSX_PART_ACCESS_LEF)) && python3 $(LEVEL_DIR)/part_acce
 export MACROS = fakeram7_2048x39 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BSX_PART_ACCESS_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# the partition's layout from its own run; the kit memories have none
+export ADDITIONAL_GDS = $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/final.gds
 
 # floorplan
 # Bottom up: 5 um under the partition row, 215 um of partitions, a 10 um channel and

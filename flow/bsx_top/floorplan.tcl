@@ -117,7 +117,7 @@ foreach inst $partitions {
 
 set broadcaster_outputs {u_front?u_broadcaster?bc_* u_front?u_broadcaster?dw_*}
 set middle [expr {($core_left + $core_right) / 2}]
-region broadcaster [list [expr {$middle - 60.0}] $region_bottom [expr {$middle + 60.0}] [expr {$region_top + 25.0}]] \
+region broadcaster [list [expr {$middle - 60.0}] $region_top [expr {$middle + 60.0}] [expr {$region_top + 25.0}]] \
     $broadcaster_outputs
 
 source [file join [file dirname [info script]] pins.tcl]

@@ -15,9 +15,11 @@ set partition_rail 226.0
 set partition_lead 15.0
 
 # insertion delay of the partition
-# Read from the clock tree path of the partition's slow view. Before that view exists, the clock
-# tree trial on the placed partition stands in: 207 to 225 ps to its port registers at SS.
+# The rise value of max_clock_tree_path at the clock pin of the partition's slow view, at the
+# 20 ps of slew that the branches deliver. Before that view exists, the clock tree trial on the
+# placed partition stands in: 207 to 225 ps to its port registers at SS.
 proc partition_insertion {} {
+  set slew 20.0
   foreach lib $::env(SLOW_LIB_FILES) {
     if {![string match *bsx_part_slow.lib $lib]} {
       continue
@@ -30,33 +32,41 @@ proc partition_insertion {} {
       set scale 1000.0
     }
     set start [lindex [regexp -inline -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text] 0 0]
-    if {$start eq ""} {
-      error "macro clocks: no core_clk pin in $lib"
-    }
-    if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([^"]+)"} [string range $text $start end] -> values]} {
+    if {$start eq "" || ![regexp {max_clock_tree_path.*?cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"} \
+        [string range $text $start end] -> template values]} {
       error "macro clocks: no max_clock_tree_path on core_clk in $lib"
     }
-    set delays [lmap value [split $values ", "] {if {$value eq ""} continue; expr {$value * $scale}}]
-    return [list [tcl::mathfunc::max {*}$delays] $lib]
+    set pattern [string cat {lu_table_template\(\s*} $template {\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]+)"}]
+    if {![regexp $pattern $text -> slews]} {
+      error "macro clocks: no template $template in $lib"
+    }
+    set slews [lmap value [split $slews ,] {expr {[string trim $value] * $scale}}]
+    set delays [lmap value [split $values ,] {expr {[string trim $value] * $scale}}]
+    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
+    set low [lindex $slews [expr {$index - 1}]]
+    set high [lindex $slews $index]
+    set share [expr {($slew - $low) / ($high - $low)}]
+    set delay [expr {[lindex $delays [expr {$index - 1}]] + $share * ([lindex $delays $index] - [lindex $delays [expr {$index - 1}]])}]
+    return [list $delay $lib]
   }
   return [list 215.0 "clock tree trial on the placed partition"]
 }
 
-proc midpoint_arrival {pin scene} {
+proc midpoint_arrival {pin scene {clock core_clk}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
 }
 
-proc mean_register_arrival {scene} {
+proc mean_register_arrival {scene {clock core_clk}} {
   set arrivals {}
-  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    set arrival [midpoint_arrival $pin $scene]
+    set arrival [midpoint_arrival $pin $scene $clock]
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }
@@ -240,8 +250,37 @@ set mean [mean_register_arrival slow]
 set sinks [lmap held $::held_memory_clocks {list [lindex $held 0] clk pin $mean}]
 set memory_branches [place_branches $sinks slow]
 
+# apb_clk delayed to core_clk
+# In shift mode the tester drives core_clk and apb_clk as one clock, and the crossings between
+# them are timed as synchronous. The apb tree is short, so its root is delayed until its
+# registers' mean arrival comes within 8 ps of core_clk's at every corner. The delay cells are
+# SLVT like the core tree's, so that both scale nearly alike.
+set apb_cells 0
+while 1 {
+  estimate_parasitics -placement
+  set early 0
+  foreach scene $scenes {
+    if {[mean_register_arrival $scene apb_clk] < [mean_register_arrival $scene] - 8.0} {
+      set early 1
+    }
+  }
+  if {!$early || $apb_cells >= 40} {
+    break
+  }
+  set port [$block findBTerm apb_clk]
+  set box [$port getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [[$port getNet] getName]] \
+    -location [list [expr {[$box xMax] / double($::dbu) + 2.0}] [expr {[$box yMin] / double($::dbu)}]] \
+    -buffer_name clkbuf_apb_delay_$apb_cells -net_name clknet_apb_delay_$apb_cells
+  incr apb_cells
+}
+foreach scene $scenes {
+  puts [format "macro clocks: %s, core_clk mean %.1f ps, apb_clk mean %.1f ps after %d delay buffers" $scene \
+    [mean_register_arrival $scene] [mean_register_arrival $scene apb_clk] $apb_cells]
+}
+
 foreach inst [$block getInsts] {
-  if {[string match clkbuf_branch_* [$inst getName]] || [string match clkbuf_root_delay_* [$inst getName]]} {
+  if {[regexp {^clkbuf_(branch|root_delay|apb_delay)_} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -53,5 +53,5 @@ foreach term [$block getBTerms] {
     }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $name -layer M7 -location [list $x $die_bottom] -pin_size {0.064 0.192} -force_to_die_boundary
+    place_pin -pin_name $name -layer M7 -location [list $x $die_bottom] -pin_size {0.032 0.192} -force_to_die_boundary
 }

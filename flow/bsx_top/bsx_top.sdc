@@ -29,9 +29,8 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # partitions
-# u_part0 to u_part3 are a hardened block with no timing view yet, so every path into or out of
-# them (broadcast, dictionary, credit, mbist, antenna and partition scan pins) is untimed until
-# its Liberty is read with the netlist
+# u_part0 to u_part3 are a hardened block, timed by the slow and fast views of its own run, which
+# are read with the netlist; without them every path into or out of a partition is untimed
 
 # test controls
 if {$mode in {func mbist tap}} {
@@ -120,10 +119,25 @@ set_input_delay {*}$core -max $core_share [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $core_share [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+if {$mode in {merged capture}} {
+    # the partitions' chains end on falling-edge lockup latches, and the tester strobes scan_out
+    # only in shift cycles at 5 ns, so the scan outputs get the six core cycles of one shift period
+    set_multicycle_path -setup 6 -to [get_ports scan_out*]
+    set_multicycle_path -hold 5 -to [get_ports scan_out*]
+    # Likewise the tester drives scan_in only in shift cycles. Each partition's scan_in pin feeds
+    # only the SI pin of its chain's first flop, which scan_en deselects in capture, but the
+    # partition's view keeps the arc, so the hop gets the same six core cycles.
+    set_multicycle_path -setup 6 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+    set_multicycle_path -hold 5 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+}
 if {$mode eq "merged"} {
     # the test controls are static in every sign-off mode, so the flow only bounds their wires,
     # which gives scan_en a buffer tree without racing it against the core clock
     set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en]
+    # Inside each partition scan_en reaches every scan flop through the partition's own tree,
+    # which its view states as a setup time of about 1.2 ns. That tree settles between shift
+    # cycles, so the hop to the partition pin is bounded by the shift period.
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en] -to [get_pins u_part*/scan_en]
     # test_mode also selects the reset of every register, and changes only between patterns
     # with the clocks stopped, so its bound is the shift period, or synthesis takes that
     # reset fan-out as a core-clock path
@@ -151,17 +165,13 @@ if {$mode in {func mbist tap}} {
     # core_rst_n reaches only the asynchronous stages of its synchronizer, which tolerate any
     # arrival, so only the wire to them is bounded
     set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    # no hold check on an asynchronous reset pin
+    set_false_path -hold -from [get_ports core_rst_n]
 }
 if {$mode eq "merged"} {
     # the flow also sees the test-mode bypass to every core register, which is used only in
     # shift, so the shift period bounds it
     set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n]
-}
-if {$mode in {func mbist tap}} {
-    # no hold check on an asynchronous reset pin
-    set_false_path -hold -from [get_ports core_rst_n]
-}
-if {$mode eq "merged"} {
     # Shift mode times removal at the synchronizers from core_rst_n against the tester's clock,
     # which the flow's mode leaves free. The flow holds the reset back from their asynchronous
     # pins instead, by more than the removal time and the spread of the clock's arrival around

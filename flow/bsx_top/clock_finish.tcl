@@ -22,17 +22,21 @@ proc traces_to {net root depth} {
   return 0
 }
 
+# Port budgets count from the mean arrival once the tree exists, as sign-off reads them. The
+# reference registers follow the mean as the branches and delays below go in, and the
+# constraints are read again once they stand.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] macro_clocks.tcl]
 
 # constraints with the tree built
-# Port budgets count from the mean arrival once the tree exists, as sign-off reads them.
-set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+# only the ends that miss hold get cells (route_repair.tcl)
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -repair_tns 100
 detailed_placement
 
 source [file join [file dirname [info script]] .. common report_stage.tcl]

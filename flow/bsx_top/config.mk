@@ -64,6 +64,8 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_finish.tcl
 
 # routing
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/fill.tcl
 
 # fill

@@ -11,17 +11,17 @@ set ::stage_delay 30.0
 set ::wire_delay 0.1
 # partition branches run along the rows of the channel just above the partitions' north edge
 set partition_rail 226.0
-# the latest partition pin stays this far ahead of the mean at every corner
-set partition_lead 15.0
+# the latest partition's registers come at most this much after the mean at every corner
+set partition_lag 20.0
 
-# insertion delay of the partition
-# The rise value of max_clock_tree_path at the clock pin of the partition's slow view, at the
-# 20 ps of slew that the branches deliver. Before that view exists, the clock tree trial on the
-# placed partition stands in: 207 to 225 ps to its port registers at SS.
-proc partition_insertion {} {
+# insertion delay of the partition at a corner
+# The rise value of max_clock_tree_path at the clock pin of the partition's view, at the 20 ps
+# of slew that the branches deliver. Before the views exist, the clock tree trial on the placed
+# partition stands in: 207 to 225 ps to its port registers at SS, taken at both corners.
+proc partition_insertion {corner} {
   set slew 20.0
-  foreach lib $::env(SLOW_LIB_FILES) {
-    if {![string match *bsx_part_slow.lib $lib]} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {![string match *bsx_part_$corner.lib $lib]} {
       continue
     }
     set handle [open $lib]
@@ -173,18 +173,28 @@ proc place_branches {sinks scene} {
         remove_branch [dict get $branches $name] $pin
       }
       set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
+      # Of the taps within 12 ps of the target, the latest shares the most of the tree with the
+      # registers, which the derates then spare; without one, the nearest to the target.
       set best ""
+      set shared ""
       foreach candidate $candidates {
         lassign $candidate net arrival x y
         set estimate [expr {[branch_estimate $arrival [branch_length $x $y $pin_x $rail]] + $correction}]
         if {$best eq "" || abs($estimate - $target) < abs([lindex $best 0] - $target)} {
           set best [list $estimate $net $arrival $x $y]
         }
+        if {abs($estimate - $target) <= 12.0 && ($shared eq "" || $arrival > [lindex $shared 2])} {
+          set shared [list $estimate $net $arrival $x $y]
+        }
+      }
+      if {$shared ne ""} {
+        set best $shared
       }
       lassign $best estimate net arrival x y
       set label [string map {. _} [lindex [split $name .] end-1]_[lindex [split $name .] end]]
       dict set branches $name [build_branch $label $net $x $y $pin $rail]
       dict set taps $name [list $arrival [branch_length $x $y $pin_x $rail] [$net getName]]
+      set ::branch_taps($name) [$net getName]
     }
     estimate_parasitics -placement
     foreach sink $sinks {
@@ -199,50 +209,118 @@ proc place_branches {sinks scene} {
   return $branches
 }
 
-lassign [partition_insertion] insertion insertion_source
 set scenes [lmap scene [sta::scenes] {$scene name}]
+lassign [partition_insertion slow] insertion insertion_source
+
+# worst slacks into a partition's inputs and out of its clock pin: setup at the slow corner,
+# hold at the fast one
+proc interface_slacks {name} {
+  set slacks {}
+  foreach {delay scene} {max slow min fast} {
+    foreach side {to from} {
+      if {$side eq "to"} {
+        set pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      } else {
+        set pins [get_pins $name/core_clk]
+      }
+      with_output_to_variable text [list report_checks -path_delay $delay -scene $scene -$side $pins -format end -digits 1]
+      set worst ""
+      foreach {match slack} [regexp -all -inline {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      lappend slacks [expr {$worst eq "" ? 1000.0 : $worst}]
+    }
+  }
+  return $slacks
+}
+
+# best_shift: the move of a partition's pin, in slow-corner ps, that leaves the largest least
+# slack; a later pin gains setup into the partition and hold out of it, and loses the others.
+# Fast-corner hold moves by about two thirds as much.
+proc best_shift {setup_in setup_out hold_in hold_out} {
+  set best 0.0
+  set best_least -1e9
+  for {set shift -200} {$shift <= 200} {incr shift} {
+    set least [tcl::mathfunc::min [expr {$setup_in + $shift}] [expr {$setup_out - $shift}] \
+      [expr {$hold_in - 0.68 * $shift}] [expr {$hold_out + 0.68 * $shift}]]
+    if {$least > $best_least} {
+      set best_least $least
+      set best $shift
+    }
+  }
+  return [list $best $best_least]
+}
+
+set partition_lead 15.0
+set offsets [dict create]
+foreach held $::held_partition_clocks {
+  dict set offsets [lindex $held 0] [expr {-$insertion}]
+}
 
 # root delay
-# The core_clk port stands at the west edge, and the tree reaches the far partition no sooner
-# than the mean register. Buffers ahead of the register tree's root delay every register, so
-# that even the far partition's pin leads the mean. Port budgets count from the mean, so the
-# delay costs the ports nothing, and it lies on the common path of every register pair.
+# The core_clk port stands at the west edge, and the tree reaches the far partition's pin no
+# sooner than the registers around it, whose clock comes at about the mean. Where a partition
+# would need its pin earlier than a branch from the port gives it, buffers ahead of the
+# register tree's root delay every register instead. Port budgets count from the mean, and the
+# delay lies on the common path of every pair of the top's registers, but it widens the
+# derated spread between a port's reference register and the registers of its path.
 set delay_cells 0
+set adjusted 0
 while 1 {
   estimate_parasitics -placement
-  set means [dict create]
-  foreach scene $scenes {
-    dict set means $scene [mean_register_arrival $scene]
-  }
-  set mean [dict get $means slow]
-  set target [expr {$mean - $insertion}]
-  puts [format "macro clocks: %d root delay buffers, mean arrival %.1f ps, partition insertion %.1f ps (%s), target %.1f ps" \
-    $delay_cells $mean $insertion $insertion_source $target]
-  set sinks [lmap held $::held_partition_clocks {list [lindex $held 0] core_clk $partition_rail $target}]
+  set mean [mean_register_arrival slow]
+  set sinks [lmap held $::held_partition_clocks {
+    list [lindex $held 0] core_clk $partition_rail [expr {$mean + [dict get $offsets [lindex $held 0]]}]
+  }]
+  puts [format "macro clocks: %d root delay buffers, mean arrival %.1f ps, partition insertion %.1f ps (%s)" \
+    $delay_cells $mean $insertion $insertion_source]
   set partition_branches [place_branches $sinks slow]
-  set late 0
+  set short 0
+  set moved 0
+  foreach held $::held_partition_clocks {
+    set name [lindex $held 0]
+    set arrival [midpoint_arrival $name/core_clk slow]
+    lassign [interface_slacks $name] setup_in setup_out hold_in hold_out
+    lassign [best_shift $setup_in $setup_out $hold_in $hold_out] shift least
+    set desired [expr {min($arrival + $shift, $mean - $partition_lead)}]
+    puts [format "macro clocks: %s at %.1f ps, setup in %.1f out %.1f, hold in %.1f out %.1f, best at %.1f ps (least %.1f)" \
+      $name $arrival $setup_in $setup_out $hold_in $hold_out $desired $least]
+    if {$desired < $arrival - 10.0 && $::branch_taps($name) eq "core_clk"} {
+      set short 1
+    }
+    if {abs($desired - $arrival) > 10.0} {
+      set moved 1
+    }
+    dict set offsets $name [expr {$desired - $mean}]
+  }
   foreach scene $scenes {
+    set scene_mean [mean_register_arrival $scene]
     foreach held $::held_partition_clocks {
-      set lead [expr {[dict get $means $scene] - [midpoint_arrival [lindex $held 0]/core_clk $scene]}]
-      if {$lead < $partition_lead} {
-        set late 1
+      if {[midpoint_arrival [lindex $held 0]/core_clk $scene] > $scene_mean - $partition_lead} {
+        set short 1
       }
     }
   }
-  if {!$late || $delay_cells >= 8} {
+  if {(!$short || $delay_cells >= 16) && (!$moved || $adjusted)} {
     break
   }
   dict for {name cells} $partition_branches {
     remove_branch $cells [[$block findInst $name] findITerm core_clk]
   }
-  set location [[$block findInst clkbuf_0_core_clk] getLocation]
-  insert_buffer -buffer_cell $::branch_master -load_pins [get_pins clkbuf_0_core_clk/A] \
-    -location [lmap value $location {expr {$value / double($::dbu)}}] \
-    -buffer_name clkbuf_root_delay_$delay_cells -net_name clknet_root_delay_$delay_cells
-  incr delay_cells
+  if {$short && $delay_cells < 16} {
+    set location [[$block findInst clkbuf_0_core_clk] getLocation]
+    insert_buffer -buffer_cell $::branch_master -load_pins [get_pins clkbuf_0_core_clk/A] \
+      -location [lmap value $location {expr {$value / double($::dbu)}}] \
+      -buffer_name clkbuf_root_delay_$delay_cells -net_name clknet_root_delay_$delay_cells
+    incr delay_cells
+  } else {
+    set adjusted 1
+  }
 }
-if {$late} {
-  puts "macro clocks: a partition pin still leads the mean by less than $partition_lead ps after $delay_cells root delay buffers"
+if {$short} {
+  puts "macro clocks: a partition pin is still later than its slack asks after $delay_cells root delay buffers"
 }
 
 # memories at the mean
@@ -252,27 +330,46 @@ set memory_branches [place_branches $sinks slow]
 
 # apb_clk delayed to core_clk
 # In shift mode the tester drives core_clk and apb_clk as one clock, and the crossings between
-# them are timed as synchronous. The apb tree is short, so its root is delayed until its
-# registers' mean arrival comes within 8 ps of core_clk's at every corner. The delay cells are
-# SLVT like the core tree's, so that both scale nearly alike.
+# them are timed as synchronous. The apb tree is short, so its root is delayed by a chain of
+# SLVT buffers, the core tree's flavour, for as long as the larger gap between the two clocks'
+# mean arrivals at the slow and the fast corner shrinks.
 set apb_cells 0
+set apb_best ""
 while 1 {
   estimate_parasitics -placement
-  set early 0
+  set gaps {}
   foreach scene $scenes {
-    if {[mean_register_arrival $scene apb_clk] < [mean_register_arrival $scene] - 8.0} {
-      set early 1
-    }
+    lappend gaps [expr {[mean_register_arrival $scene apb_clk] - [mean_register_arrival $scene]}]
   }
-  if {!$early || $apb_cells >= 40} {
+  set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  if {$apb_best ne "" && $worst >= $apb_best} {
+    break
+  }
+  set apb_best $worst
+  if {$apb_cells >= 64} {
     break
   }
   set port [$block findBTerm apb_clk]
   set box [$port getBBox]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [[$port getNet] getName]] \
+  set last [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [[$port getNet] getName]] \
     -location [list [expr {[$box xMax] / double($::dbu) + 2.0}] [expr {[$box yMin] / double($::dbu)}]] \
-    -buffer_name clkbuf_apb_delay_$apb_cells -net_name clknet_apb_delay_$apb_cells
+    -buffer_name clkbuf_apb_delay_$apb_cells -net_name clknet_apb_delay_$apb_cells]
   incr apb_cells
+}
+# the last buffer, next to the port, made the gap wider and comes out again
+if {$worst > $apb_best} {
+  incr apb_cells -1
+  set last [$block findInst [get_full_name $last]]
+  set port_net [[$last findITerm A] getNet]
+  set net [[$last findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+  }
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $net
 }
 foreach scene $scenes {
   puts [format "macro clocks: %s, core_clk mean %.1f ps, apb_clk mean %.1f ps after %d delay buffers" $scene \

@@ -33,6 +33,9 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FILE) $(ROOT)/tools/synth.tcl
 	sha256sum < $@ > $(BUILD)/stages/netlist.sha256
 
 # layout
+# The layout tool pads hold at every end that meets the margin narrowly unless told to mend
+# only the ends that miss it; the top's repair steps pass these options.
+export HOLD_REPAIR_ARGS = -hold_missed_only
 # The flow takes our netlist as its synthesis result. Its own synthesis outputs are
 # marked old (-o), so that make never rebuilds them from the RTL. Because make then
 # never sees them change, a new netlist or SDC removes the later stages by hand.

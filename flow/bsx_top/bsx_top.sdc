@@ -130,6 +130,21 @@ if {$mode in {merged capture}} {
     set_multicycle_path -setup 6 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
     set_multicycle_path -hold 5 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
 }
+if {$mode in {func mbist tap}} {
+    # Test mode and scan enable are 0 in these modes. Each partition ANDs its scan outputs with
+    # test_mode and takes scan_in only at the SI pin of its chains' first flops, so neither hop
+    # carries data, but the partition's view keeps both arcs, where case analysis can't reach.
+    set_false_path -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+    set_false_path -from [get_pins u_part*/core_clk] -to [get_ports scan_out*]
+}
+if {$mode eq "merged"} {
+    # Shift mode launches a partition's scan outputs on the falling edge and leaves them half the
+    # period less the output budget (500 ps at 5 ns), plus the partition pin's lead on the mean
+    # (190 ps or more here). The multicycle above would leave the hop across the die unbuffered,
+    # so the flow bounds it from the partition's clock pin; 850 ps allows for the placement's
+    # estimate of long wires, which routing on the upper layers beats.
+    set_max_delay -ignore_clock_latency [expr {850 + $core_share}] -from [get_pins u_part*/core_clk] -to [get_ports scan_out*]
+}
 if {$mode eq "merged"} {
     # the test controls are static in every sign-off mode, so the flow only bounds their wires,
     # which gives scan_en a buffer tree without racing it against the core clock

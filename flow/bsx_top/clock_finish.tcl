@@ -35,8 +35,9 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# only the ends that miss hold get cells (route_repair.tcl)
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -repair_tns 100
+# hold cells only where an end misses the margin (route_repair.tcl)
+set ::hold_repair_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::hold_repair_args -repair_tns 100
 detailed_placement
 
 source [file join [file dirname [info script]] .. common report_stage.tcl]

@@ -6,9 +6,8 @@ set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set ::branch_master BUFx12f_ASAP7_75t_SL
 set ::branch_step 80.0
-# a repeater with its stretch of wire takes about 30 ps at SS, and 0.1 ps a micron more
+# a repeater with its 80 um of wire takes about 30 ps at SS (299 ps over the 724 um to u_part3)
 set ::stage_delay 30.0
-set ::wire_delay 0.1
 # partition branches run along the rows of the channel just above the partitions' north edge
 set partition_rail 226.0
 # the latest partition's registers come at most this much after the mean at every corner
@@ -102,7 +101,7 @@ proc branch_length {x y pin_x rail} {
 }
 
 proc branch_estimate {arrival length} {
-  expr {$arrival + $::stage_delay * max(1, int(ceil($length / $::branch_step))) + $::wire_delay * $length}
+  expr {$arrival + $::stage_delay * max(1, int(ceil($length / $::branch_step)))}
 }
 
 # repeaters from the tap to the pin: to the rail, then along it
@@ -158,6 +157,8 @@ proc place_branches {sinks scene} {
   set branches [dict create]
   set corrections [dict create]
   set taps [dict create]
+  set chosen [dict create]
+  set measurements [dict create]
   foreach round {1 2} {
     foreach sink $sinks {
       lassign $sink name pin_name rail target
@@ -191,6 +192,7 @@ proc place_branches {sinks scene} {
         set best $shared
       }
       lassign $best estimate net arrival x y
+      dict set chosen $name $round [list $net $x $y $rail]
       set label [string map {. _} [lindex [split $name .] end-1]_[lindex [split $name .] end]]
       dict set branches $name [build_branch $label $net $x $y $pin $rail]
       dict set taps $name [list $arrival [branch_length $x $y $pin_x $rail] [$net getName]]
@@ -201,10 +203,32 @@ proc place_branches {sinks scene} {
       lassign $sink name pin_name rail target
       lassign [dict get $taps $name] arrival length tap
       set measured [midpoint_arrival $name/$pin_name $scene]
+      dict set measurements $name $round $measured
       dict set corrections $name [expr {$measured - [branch_estimate $arrival $length]}]
       puts [format "macro clocks round %d: %s from %s (%.1f ps), %.0f um, %d repeaters, arrival %.1f ps, target %.1f ps" \
         $round $name $tap $arrival $length [llength [dict get $branches $name]] $measured $target]
     }
+  }
+
+  # a second branch that came out further from its target gives way to the first
+  set reverted 0
+  foreach sink $sinks {
+    lassign $sink name pin_name rail target
+    if {![dict exists $measurements $name 2]} {
+      continue
+    }
+    if {abs([dict get $measurements $name 2] - $target) > abs([dict get $measurements $name 1] - $target)} {
+      set pin [[$block findInst $name] findITerm $pin_name]
+      remove_branch [dict get $branches $name] $pin
+      lassign [dict get $chosen $name 1] net x y rail
+      set label [string map {. _} [lindex [split $name .] end-1]_[lindex [split $name .] end]]
+      dict set branches $name [build_branch $label $net $x $y $pin $rail]
+      set ::branch_taps($name) [$net getName]
+      incr reverted
+    }
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
   }
   return $branches
 }
@@ -268,6 +292,7 @@ foreach held $::held_partition_clocks {
 # derated spread between a port's reference register and the registers of its path.
 set delay_cells 0
 set adjusted 0
+set best_least -1e9
 while 1 {
   estimate_parasitics -placement
   set mean [mean_register_arrival slow]
@@ -279,6 +304,7 @@ while 1 {
   set partition_branches [place_branches $sinks slow]
   set short 0
   set moved 0
+  set least_all 1e9
   foreach held $::held_partition_clocks {
     set name [lindex $held 0]
     set arrival [midpoint_arrival $name/core_clk slow]
@@ -287,9 +313,14 @@ while 1 {
     set desired [expr {min($arrival + $shift, $mean - $partition_lead)}]
     puts [format "macro clocks: %s at %.1f ps, setup in %.1f out %.1f, hold in %.1f out %.1f, best at %.1f ps (least %.1f)" \
       $name $arrival $setup_in $setup_out $hold_in $hold_out $desired $least]
-    if {$desired < $arrival - 10.0 && $::branch_taps($name) eq "core_clk"} {
+    set target [expr {$mean + [dict get $offsets $name]}]
+    if {$desired < $arrival - 10.0 && $arrival > $target + 10.0} {
+      # The pin can't come earlier, so its setup slack stays what it is. Hold can still be
+      # mended with cells where setup leaves room.
       set short 1
+      set least [expr {min($setup_in, $setup_out)}]
     }
+    set least_all [expr {min($least_all, $least)}]
     if {abs($desired - $arrival) > 10.0} {
       set moved 1
     }
@@ -303,13 +334,17 @@ while 1 {
       }
     }
   }
-  if {(!$short || $delay_cells >= 16) && (!$moved || $adjusted)} {
+  # Root delay goes in only while the least slack of the partitions gains by it, since it also
+  # widens the derated spread at every port.
+  set gaining [expr {$least_all > $best_least + 0.5}]
+  set best_least [expr {max($best_least, $least_all)}]
+  if {(!$short || !$gaining || $delay_cells >= 16) && (!$moved || $adjusted)} {
     break
   }
   dict for {name cells} $partition_branches {
     remove_branch $cells [[$block findInst $name] findITerm core_clk]
   }
-  if {$short && $delay_cells < 16} {
+  if {$short && $gaining && $delay_cells < 16} {
     set location [[$block findInst clkbuf_0_core_clk] getLocation]
     insert_buffer -buffer_cell $::branch_master -load_pins [get_pins clkbuf_0_core_clk/A] \
       -location [lmap value $location {expr {$value / double($::dbu)}}] \
@@ -320,7 +355,8 @@ while 1 {
   }
 }
 if {$short} {
-  puts "macro clocks: a partition pin is still later than its slack asks after $delay_cells root delay buffers"
+  puts [format "macro clocks: a partition pin is still later than its slack asks after %d root delay buffers, least slack %.1f ps" \
+    $delay_cells $best_least]
 }
 
 # memories at the mean
@@ -331,46 +367,23 @@ set memory_branches [place_branches $sinks slow]
 # apb_clk delayed to core_clk
 # In shift mode the tester drives core_clk and apb_clk as one clock, and the crossings between
 # them are timed as synchronous. The apb tree is short, so its root is delayed by a chain of
-# SLVT buffers, the core tree's flavour, for as long as the larger gap between the two clocks'
-# mean arrivals at the slow and the fast corner shrinks.
+# the core tree's root delay cells, which scale alike between corners, one for each 13.5 ps that
+# its mean arrival trails core_clk's at the slow corner, counted twice.
+set port [$block findBTerm apb_clk]
+set box [$port getBBox]
 set apb_cells 0
-set apb_best ""
-while 1 {
+foreach pass {1 2} {
   estimate_parasitics -placement
-  set gaps {}
-  foreach scene $scenes {
-    lappend gaps [expr {[mean_register_arrival $scene apb_clk] - [mean_register_arrival $scene]}]
+  set gap [expr {[mean_register_arrival slow] - [mean_register_arrival slow apb_clk]}]
+  set count [expr {max(0, int(round($gap / 13.5)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [[$port getNet] getName]] \
+      -location [list [expr {[$box xMax] / double($::dbu) + 2.0}] [expr {[$box yMin] / double($::dbu)}]] \
+      -buffer_name clkbuf_apb_delay_$apb_cells -net_name clknet_apb_delay_$apb_cells
+    incr apb_cells
   }
-  set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-  if {$apb_best ne "" && $worst >= $apb_best} {
-    break
-  }
-  set apb_best $worst
-  if {$apb_cells >= 64} {
-    break
-  }
-  set port [$block findBTerm apb_clk]
-  set box [$port getBBox]
-  set last [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets [[$port getNet] getName]] \
-    -location [list [expr {[$box xMax] / double($::dbu) + 2.0}] [expr {[$box yMin] / double($::dbu)}]] \
-    -buffer_name clkbuf_apb_delay_$apb_cells -net_name clknet_apb_delay_$apb_cells]
-  incr apb_cells
 }
-# the last buffer, next to the port, made the gap wider and comes out again
-if {$worst > $apb_best} {
-  incr apb_cells -1
-  set last [$block findInst [get_full_name $last]]
-  set port_net [[$last findITerm A] getNet]
-  set net [[$last findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-  }
-  odb::dbInst_destroy $last
-  odb::dbNet_destroy $net
-}
+estimate_parasitics -placement
 foreach scene $scenes {
   puts [format "macro clocks: %s, core_clk mean %.1f ps, apb_clk mean %.1f ps after %d delay buffers" $scene \
     [mean_register_arrival $scene] [mean_register_arrival $scene apb_clk] $apb_cells]

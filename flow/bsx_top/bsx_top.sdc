@@ -214,7 +214,21 @@ foreach {one other} $crossings {
     foreach {from to} [list $one $other $other $one] {
         # crossing bounded by the faster period
         set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
+        if {$mode eq "merged" && "$one $other" eq "core_clk apb_clk"} {
+            # no hold check across a crossing, but for the paths held back below
+            set_min_delay -ignore_clock_latency 0 -from [get_clocks $from] -to [get_clocks $to]
+            continue
+        }
         # no hold check across a crossing
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
+}
+if {$mode eq "merged"} {
+    # Shift mode times the crossings between core_clk and apb_clk as synchronous. Where a
+    # handshake's request or acknowledge enters its synchronizer, or read data enters the APB
+    # read register, one register's path is a single gate, and the two trees' derated arrivals
+    # lie up to 110 ps apart. The flow's mode has no common edge to time them by, so it holds
+    # these paths to 130 ps of data delay instead.
+    set_min_delay -ignore_clock_latency 130 -from [get_clocks core_clk] -to [get_pins {u_*_apb?u_sync?first_stage*/D u_apb?prdata_q*/D}]
+    set_min_delay -ignore_clock_latency 130 -from [get_clocks apb_clk] -to [get_pins {u_*_core?u_sync?first_stage*/D}]
 }

@@ -39,6 +39,11 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# synthesis
+# At medium effort the mask unit's count of remaining beams came out as a chain of full adders
+# that placement left 6 ps short; high effort maps it faster in 20 s.
+SYNTH_EFFORT = high
+
 # timing corners
 # Repair sees the slow and the fast corner at once. The memories have one view, which serves
 # both, and the partition's Liberty joins each corner once its run has written it.
@@ -65,6 +70,7 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock_finish.tcl
 
 # routing
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/fill.tcl
 

@@ -6,4 +6,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement
+
+# a second round for what the legalizer moved again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 source [file join [file dirname [info script]] .. common report_stage.tcl]

@@ -39,11 +39,6 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# synthesis
-# At medium effort the mask unit's count of remaining beams came out as a chain of full adders
-# that placement left 6 ps short; high effort maps it faster in 20 s.
-SYNTH_EFFORT = high
-
 # timing corners
 # Repair sees the slow and the fast corner at once. The memories have one view, which serves
 # both, and the partition's Liberty joins each corner once its run has written it.

@@ -2,7 +2,7 @@
 # the stock placement step only repairs slew and load, so the placed timing would still carry
 # the unsized drivers that synthesis left on long wires across the north strip
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 
 # hold at the reset synchronizers
 # apb_rst_n comes in with no minimum delay, so its removal at the synchronizer's flops is short

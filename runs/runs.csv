@@ -19,3 +19,16 @@ top-place-9,bsx_top,place,-2.8,-2.8,5.1,,,3468.0,54.0,top_place.rst
 top-place-10,bsx_top,place,26.6,0.0,5.2,,,3474.2,,top_place.rst
 place-7,bsx_part,place,16.8,0.0,15.3,,,8179.0,,part_place.rst
 top-place-11,bsx_top,place,43.2,0.0,16.1,,,3485.7,,top_place.rst
+top-place-12,bsx_top,place,35.8,0.0,8.8,,,3408.8,,top_cts.rst
+top-place-13,bsx_top,place,14.4,0.0,10.5,,,3436.8,,top_cts.rst
+top-cts-1,bsx_top,cts,15.2,0.0,10.9,,,3552.6,,top_cts.rst
+top-cts-2,bsx_top,cts,30.7,0.0,9.2,,,3486.7,,top_cts.rst
+top-cts-3,bsx_top,cts,-830.8,,2.7,,,,,top_cts.rst
+top-cts-4,bsx_top,cts,-3.8,-3.8,-22.2,,,3547.7,,top_cts.rst
+top-route-2,bsx_top,route,,,,1,0,,,top_route.rst
+top-route-3,bsx_top,route,,,,0,2060,,,top_route.rst
+top-route-4,bsx_top,final,70.0,,-202.8,0,0,,,top_route.rst
+top-route-5,bsx_top,final,49.1,,-3.0,0,0,,,top_route.rst
+top-route-6,bsx_top,final,-1009.2,,-40.4,0,0,,,top_route.rst
+top-route-7,bsx_top,final,-150.3,,-65.4,0,0,,,top_route.rst
+top-route-8,bsx_top,final,-121.7,,-27.1,0,0,3586.7,,top_route.rst

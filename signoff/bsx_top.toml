@@ -45,12 +45,12 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# the partition, hardened once and placed four times, with the slow and fast views of its own run
+# the partition, hardened once and placed four times, with a timing view for each corner
 [[macro]]
 name = "bsx_part"
 lef = "$part_lef"
-lib = { slow = "build/bsx_part/bsx_part_slow.lib", fast = "build/bsx_part/bsx_part_fast.lib" }
 gds = "build/bsx_part/final.gds"
+lib = { slow = "build/bsx_part/bsx_part_slow.lib", typical = "build/bsx_part/bsx_part_typical.lib", fast = "build/bsx_part/bsx_part_fast.lib" }
 
 # Bumps at 50 um pitch for each net, VDD at 25 um plus multiples of 50 in x and y and VSS
 # at multiples of 50, each fed where it stands on the M9 strap of its net.

@@ -2,10 +2,18 @@ ROOT := $(patsubst %/,%,$(dir $(realpath $(firstword $(MAKEFILE_LIST)))))
 LEVEL ?= bsx_part
 LEVEL_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
+# CI builds every level in make calls of its own, so it reads no level's settings, which
+# the flow exports to every command below it
+ifeq ($(MAKECMDGOALS),ci)
+.PHONY: ci
+ci:
+	cd $(ROOT) && bash scripts/ci.sh
+else
+
 include $(LEVEL_CONFIG)
 include $(ROOT)/tools/tools.mk
 
-.PHONY: synth floorplan place cts route final abstract early picture check-floorplan ci clean-layout
+.PHONY: synth floorplan place cts route final abstract early picture check-floorplan clean-layout
 
 synth: $(BUILD)/synth.v
 
@@ -64,9 +72,6 @@ check-floorplan:
 	  test $$status -eq 0 || exit 1; \
 	done
 
-# what CI runs on every landing
-ci:
-	cd $(ROOT) && bash scripts/ci.sh
 
 # SLVT share and hold buffer area
 # DEF defaults to the newest stage of the level, final, then cts, then placed, passing over
@@ -91,3 +96,19 @@ check-cells:
 	  echo "cells check $(LEVEL): FAIL (exit $$status, see $(CELLS_WORK)/check_cells.log)"; \
 	fi; \
 	test $$status -eq 0 && grep -q "^cells check $(LEVEL): PASS" $(CELLS_WORK)/check_cells.log
+
+# scan chains of the placed level against the scan targets
+.PHONY: check-scan
+SCAN_WORK ?= $(ROOT)/build/own/scan/$(LEVEL)
+check-scan:
+	@mkdir -p $(SCAN_WORK) && cd $(ROOT) && \
+	LEVEL=$(LEVEL) DEF=$(BUILD)/placed.def CHAINS=$(BUILD)/scan_chains.txt PART_CHAINS=$(ROOT)/build/bsx_part/scan_chains.txt \
+	  CONFIG=$(LEVEL_CONFIG) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
+	  openroad -no_init -exit scripts/check_scan.tcl > $(SCAN_WORK)/check_scan.log 2>&1; \
+	status=$$?; grep "^scan check" $(SCAN_WORK)/check_scan.log; \
+	if [ $$status -ne 0 ] && ! grep -q "^scan check $(LEVEL): FAIL" $(SCAN_WORK)/check_scan.log; then \
+	  echo "scan check $(LEVEL): FAIL (exit $$status, see $(SCAN_WORK)/check_scan.log)"; \
+	fi; \
+	test $$status -eq 0 && grep -q "^scan check $(LEVEL): PASS" $(SCAN_WORK)/check_scan.log
+
+endif

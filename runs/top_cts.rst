@@ -101,14 +101,14 @@ layout settle as told in ``runs/top_route.rst``.
 Placement
 ---------
 
-The clock tree starts from placement run top-place-13. Two changes to the
+The clock tree starts from placement run top-place-17. Two changes to the
 placement hooks came with it. The legalizer keeps other cells out of the
 broadcaster's region, and moved drivers that the first repair had placed there
 by up to 130 um, so setup is now repaired again on the legal placement
 (``place_settle.tcl``). The pre-legalization repair aims 15 ps past the clock,
 which closes the remaining full-adder path of the mask unit's beam count
 (-6.3 ps otherwise). On the netlist before the parser fix the first change took
-placement from -122.2 to +35.8 ps (top-place-12); top-place-13 is the merged RTL
+placement from -122.2 to +35.8 ps (top-place-16); top-place-17 is the merged RTL
 at +14.4 ps setup and +10.5 ps hold.
 
 Not checked

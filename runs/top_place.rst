@@ -139,7 +139,7 @@ the RTL path is long but not beyond repair. It is the first RTL item for the
 next pass, because a missed clock in synthesis lowers the quality of every
 other path.
 
-Run 11: synthesis no longer gives up the clock
+Run 15: synthesis no longer gives up the clock
 ----------------------------------------------
 
 Placed again on this machine from the same commit, run 10's flow read -122.2 ps
@@ -167,7 +167,7 @@ go only choosing between taking and keeping, and the march engine's address
 steps no longer share an add-subtract ripple chain.
 
 ===========================  ======================  ==========================
-Figure                       run 10's flow, again    run 11 (commit 90076f4)
+Figure                       run 10's flow, again    run 15 (commit 90076f4)
 ===========================  ======================  ==========================
 synthesis, ideal worst       -731 ps                 -54.5 ps
 synthesis estimate           clock out of reach      missed by 7 ps
@@ -176,7 +176,7 @@ placed hold                  -2.5 ps                 +16.1 ps
 cells after placement        23,754                  24,266
 ===========================  ======================  ==========================
 
-Run 11's placement repair also fixes hold at the APB reset synchronizer,
+Run 15's placement repair also fixes hold at the APB reset synchronizer,
 whose removal check was 5.3 ps short with apb_rst_n arriving at no minimum
 delay. The partition, which shares the march engine, placed at +16.8 ps setup
 and +15.3 ps hold from the same commit, and its equivalence with the RTL

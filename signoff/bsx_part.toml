@@ -9,6 +9,18 @@ synth = "build/bsx_part/synth.v"
 def = "build/bsx_part/final.def"
 gds = "build/bsx_part/final.gds"
 
+# scan, stitched after global placement, compared with the RTL in functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports with scan_out tied low, and the layout flow stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_end_lockup_*"]
+reason = "negative-level lockup latches of the scan chains, one at the end of each chain"
+
 # one constraint file for every mode, which reads its name from SIGNOFF_MODE
 [[mode]]
 name = "func"
@@ -70,3 +82,10 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
+
+# the partition alone, with its fields random whenever their strobes are low
+[[extra_bench]]
+top = "bsx_part_tb"
+files = ["tb/bsx_model.sv", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/bsx_part_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stream", "+test=stream +seed=2", "+test=mbist"]

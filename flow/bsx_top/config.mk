@@ -53,7 +53,17 @@ export HOLD_SLACK_MARGIN = 5
 # unit close to its pins and memories
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/region_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_settle.tcl
+
+# scan
+# Four chains of the top's own flops on scan_in[35:32], stitched after global placement.
+# No chain may end a domain's run on a synchronizer's first stage. The partitions' chains
+# are read from their own chain file for the hand-off definition.
+export SCAN_CHAINS = 4
+export SCAN_SYNC_FIRST_STAGES = *.first_stage*
+export SCAN_PART_CHAINS = $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # clock tree
 # The memories' clock pins join the register tree after it is built (clock_prepare.tcl,

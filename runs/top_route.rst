@@ -119,12 +119,20 @@ Two misses remain, both listed in ``signoff/pending``:
 Power and drop
 --------------
 
-The supply mesh of M8 and M9 is fed at the 50 um bumps named in the sign-off
-configuration. Static drop against the top's share of 1.6% takes the workload's
-activity from sign-off's power check, which runs the bench's sustained workload
-on the final netlist; see the run of ``--only power,ir`` noted with the commit
-that adds it, if any. The flow's own drop report uses a generic bump pattern and
-does not stand for either.
+``signoff run signoff/bsx_top.toml --only power,ir`` on route-8. Power passed
+(44.1 mW on the bench's sustained workload, activity from a run without cell
+delays, the memories at their ``power.macro_mw``), and static drop failed against
+the top's share of 1.6%::
+
+    fail drop/VDD: 2.5709 % (at most 1.6), 18 mV at clkbuf_7_2__f_core_clk (37.746, 358.83)
+    fail drop/VSS: 2.8724 % (at most 1.6), 20.1 mV at clkbuf_7_2__f_core_clk (37.746, 359.1)
+
+The average drop on VDD is 1.0 mV, so this is one spot, the rows just west of
+and above the beam-list memory. Its current comes down from the M8 row at
+y = 375 um through M7 and the M5 straps at x = 44.8 and 50.2 um, which also feed
+the memory's M4 rails (3 mW each by ``power.macro_mw``). Not mended: denser M5
+and M6 straps around the memories, or M8 straps closer than the bumps' 50 um
+there, are the next things to try. The drop was not run again on route-9.
 
 Not run
 -------

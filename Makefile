@@ -39,10 +39,12 @@ final: route
 	$(call write_def_of,6_final,final)
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
-# block views for the top from the final database: LEF, and Liberty for each corner
+# block views for the top from the final database: LEF, and Liberty for each corner,
+# each written in a session of its own
 views: final
 	$(call abstract_of,6_final)
 	$(call timing_view_of,slow)
+	$(call timing_view_of,typical)
 	$(call timing_view_of,fast)
 
 # the clock tree and every later stage are built again on the next make

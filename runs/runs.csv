@@ -60,3 +60,16 @@ verif-6,bsx_part,mutants,,,,,,,,bench_mutants.rst
 verif-7,bsx_top,coverage,,,,,,,,bench_mutants.rst
 verif-7,bsx_part,coverage,,,,,,,,bench_mutants.rst
 verif-8,bsx_top,mutants,,,,,,,,bench_mutants.rst
+top-place-16,bsx_top,place,35.8,0.0,8.8,,,3408.8,,top_cts.rst
+top-place-17,bsx_top,place,14.4,0.0,10.5,,,3436.8,,top_cts.rst
+top-cts-1,bsx_top,cts,15.2,0.0,10.9,,,3552.6,,top_cts.rst
+top-cts-2,bsx_top,cts,30.7,0.0,9.2,,,3486.7,,top_cts.rst
+top-cts-3,bsx_top,cts,-830.8,,2.7,,,,,top_cts.rst
+top-cts-4,bsx_top,cts,-3.8,-3.8,-22.2,,,3547.7,,top_cts.rst
+top-route-2,bsx_top,route,,,,1,0,,,top_route.rst
+top-route-3,bsx_top,route,,,,0,2060,,,top_route.rst
+top-route-4,bsx_top,final,70.0,,-202.8,0,0,,,top_route.rst
+top-route-5,bsx_top,final,49.1,,-3.0,0,0,,,top_route.rst
+top-route-6,bsx_top,final,-1009.2,,-40.4,0,0,,,top_route.rst
+top-route-7,bsx_top,final,-150.3,,-65.4,0,0,,,top_route.rst
+top-route-8,bsx_top,final,-121.7,,-27.1,0,0,3586.7,,top_route.rst

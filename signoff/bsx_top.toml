@@ -3,7 +3,7 @@ design = "$design"
 
 [vars]
 design = "design.json"
-part_lef = "build/bsx_part/bsx_part.lef"
+part_lef = "build/bsx_top/bsx_part_access.lef"
 
 [files]
 synth = "build/bsx_top/synth.v"
@@ -62,7 +62,7 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "bsx_part"
 lef = "$part_lef"
 gds = "build/bsx_part/final.gds"
-lib = { slow = "build/bsx_part/bsx_part_slow.lib", fast = "build/bsx_part/bsx_part_fast.lib" }
+lib = { slow = "build/bsx_part/bsx_part_slow.lib", typical = "build/bsx_part/bsx_part_typical.lib", fast = "build/bsx_part/bsx_part_fast.lib" }
 
 # Bumps at 50 um pitch for each net, VDD at 25 um plus multiples of 50 in x and y and VSS
 # at multiples of 50, each fed where it stands on the M9 strap of its net.

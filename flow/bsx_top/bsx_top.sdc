@@ -29,9 +29,8 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # partitions
-# u_part0 to u_part3 are a hardened block with no timing view yet, so every path into or out of
-# them (broadcast, dictionary, credit, mbist, antenna and partition scan pins) is untimed until
-# its Liberty is read with the netlist
+# u_part0 to u_part3 are a hardened block, timed by the slow and fast views of its own run, which
+# are read with the netlist; without them every path into or out of a partition is untimed
 
 # test controls
 if {$mode in {func mbist tap}} {
@@ -125,11 +124,35 @@ if {$mode in {merged capture}} {
     # only in shift cycles at 5 ns, so the scan outputs get the six core cycles of one shift period
     set_multicycle_path -setup 6 -to [get_ports scan_out*]
     set_multicycle_path -hold 5 -to [get_ports scan_out*]
+    # Likewise the tester drives scan_in only in shift cycles. Each partition's scan_in pin feeds
+    # only the SI pin of its chain's first flop, which scan_en deselects in capture, but the
+    # partition's view keeps the arc, so the hop gets the same six core cycles.
+    set_multicycle_path -setup 6 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+    set_multicycle_path -hold 5 -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+}
+if {$mode in {func mbist tap}} {
+    # Test mode and scan enable are 0 in these modes. Each partition ANDs its scan outputs with
+    # test_mode and takes scan_in only at the SI pin of its chains' first flops, so neither hop
+    # carries data, but the partition's view keeps both arcs, where case analysis can't reach.
+    set_false_path -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
+    set_false_path -from [get_pins u_part*/core_clk] -to [get_ports scan_out*]
+}
+if {$mode eq "merged"} {
+    # Shift mode launches a partition's scan outputs on the falling edge and leaves them half the
+    # period less the output budget (500 ps at 5 ns), plus the partition pin's lead on the mean
+    # (190 ps or more here). The multicycle above would leave the hop across the die unbuffered,
+    # so the flow bounds it from the partition's clock pin; 850 ps allows for the placement's
+    # estimate of long wires, which routing on the upper layers beats.
+    set_max_delay -ignore_clock_latency [expr {850 + $core_share}] -from [get_pins u_part*/core_clk] -to [get_ports scan_out*]
 }
 if {$mode eq "merged"} {
     # the test controls are static in every sign-off mode, so the flow only bounds their wires,
     # which gives scan_en a buffer tree without racing it against the core clock
     set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en]
+    # Inside each partition scan_en reaches every scan flop through the partition's own tree,
+    # which its view states as a setup time of about 1.2 ns. That tree settles between shift
+    # cycles, so the hop to the partition pin is bounded by the shift period.
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_en] -to [get_pins u_part*/scan_en]
     # test_mode also selects the reset of every register, and changes only between patterns
     # with the clocks stopped, so its bound is the shift period, or synthesis takes that
     # reset fan-out as a core-clock path
@@ -156,16 +179,23 @@ if {$mode eq "capture"} {
 if {$mode in {func mbist tap}} {
     # core_rst_n reaches only the asynchronous stages of its synchronizer, which tolerate any
     # arrival, so only the wire to them is bounded
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_pins {u_reset?u_core_*/RESETN}]
+    # Test mode is 0 here, so the bypass of the synchronizers passes no reset to the registers,
+    # but synthesis can fold test_mode into gates whose other inputs keep the arc open to case
+    # analysis. The bypass keeps the shift period as its bound, as in the flow's mode.
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n]
+    # no hold check on an asynchronous reset pin
+    set_false_path -hold -from [get_ports core_rst_n]
 }
 if {$mode eq "merged"} {
     # the flow also sees the test-mode bypass to every core register, which is used only in
     # shift, so the shift period bounds it
     set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n]
-}
-if {$mode in {func mbist tap merged}} {
-    # no hold check on an asynchronous reset pin
-    set_false_path -hold -from [get_ports core_rst_n]
+    # Shift mode times removal at the synchronizers from core_rst_n against the tester's clock,
+    # which the flow's mode leaves free. The flow holds the reset back from their asynchronous
+    # pins instead, by more than the removal time and the spread of the clock's arrival around
+    # its mean, so that the shift check is met at every corner.
+    set_min_delay -ignore_clock_latency 120 -from [get_ports core_rst_n] -to [get_pins {u_reset?u_core_*/RESETN}]
 }
 if {$mode in {func mbist tap}} {
     # apb_rst_n likewise reaches only its own synchronizer
@@ -188,7 +218,24 @@ foreach {one other} $crossings {
     foreach {from to} [list $one $other $other $one] {
         # crossing bounded by the faster period
         set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
+        if {$mode eq "merged" && "$one $other" eq "core_clk apb_clk"} {
+            # no hold check across a crossing, but for the paths held back below
+            set_min_delay -ignore_clock_latency 0 -from [get_clocks $from] -to [get_clocks $to]
+            continue
+        }
         # no hold check across a crossing
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
+}
+if {$mode eq "merged"} {
+    # Shift mode times the crossings between core_clk and apb_clk as synchronous. Where a
+    # handshake's request or acknowledge enters its synchronizer, or read data enters the APB
+    # read register, one register's path is a single gate, and the two trees' derated arrivals
+    # lie up to 110 ps apart. The flow's mode has no common edge to time them by, so it holds
+    # these paths to 130 ps of data delay instead.
+    set_min_delay -ignore_clock_latency 130 -from [get_clocks core_clk] -to [get_pins {u_*_apb?u_sync?first_stage*/D u_apb?prdata_q*/D}]
+    set_min_delay -ignore_clock_latency 130 -from [get_clocks apb_clk] -to [get_pins {u_*_core?u_sync?first_stage*/D}]
+    # a chain of the top may start in the apb domain, which shift mode times against scan_in's
+    # core_clk budget as synchronous
+    set_min_delay -ignore_clock_latency 130 -from [get_ports scan_in*] -to [get_clocks apb_clk]
 }

@@ -12,9 +12,15 @@ export LEVEL_SDC = $(LEVEL_DIR)/bsx_top.sdc
 # their own run
 export SYNTH_BLACKBOXES = bsx_part
 BSX_PART_LEF ?= $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/bsx_part.lef
+# The layout reads a copy of the abstract whose obstructions leave room at the pins
+# (part_access.py), since the abstract blocks them and the router finds no way in.
+BSX_PART_ACCESS_LEF := $(realpath $(LEVEL_DIR)/../..)/build/bsx_top/bsx_part_access.lef
+$(shell mkdir -p $(dir $(BSX_PART_ACCESS_LEF)) && python3 $(LEVEL_DIR)/part_access.py $(BSX_PART_LEF) $(BSX_PART_ACCESS_LEF))
 export MACROS = fakeram7_2048x39 fakeram_256x64
-export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BSX_PART_LEF)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BSX_PART_ACCESS_LEF)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+# the partition's layout from its own run; the kit memories have none
+export ADDITIONAL_GDS = $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/final.gds
 
 # floorplan
 # Bottom up: 5 um under the partition row, 215 um of partitions, a 10 um channel and
@@ -33,13 +39,22 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# timing corners
+# Repair sees the slow and the fast corner at once. The memories have one view, which serves
+# both, and the partition's Liberty joins each corner once its run has written it.
+BSX_PART_VIEWS := $(realpath $(LEVEL_DIR)/../..)/build/bsx_part
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX_PART_VIEWS)/bsx_part_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX_PART_VIEWS)/bsx_part_fast.lib)
+export HOLD_SLACK_MARGIN = 5
+
 # placement
 # the top's logic fills a few percent of the north strip, so a dense target keeps each
 # unit close to its pins and memories
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/region_buffers.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_settle.tcl
 
 # scan
 # Four chains of the top's own flops on scan_in[35:32], stitched after global placement.
@@ -49,6 +64,20 @@ export SCAN_CHAINS = 4
 export SCAN_SYNC_FIRST_STAGES = *.first_stage*
 export SCAN_PART_CHAINS = $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# clock tree
+# The memories' clock pins join the register tree after it is built (clock_prepare.tcl,
+# clock_finish.tcl), and timing is repaired there with the constraints read again.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_finish.tcl
+
+# routing
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/fill.tcl
 
 # fill
 # the north strip is mostly empty, so its fill is decap first and plain filler only where no

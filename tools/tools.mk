@@ -68,7 +68,7 @@ write_def_of = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2).def laypnr -e
 # abstract_of STAGE: the block's LEF from a stage's database, as build/LEVEL/LEVEL.lef
 abstract_of = ODB_FILE=$(RESULTS)/$(1).odb LEF_FILE=$(BUILD)/$(LEVEL).lef laypnr -exit $(ROOT)/flow/common/abstract.tcl > $(BUILD)/$(LEVEL).lef.log 2>&1
 
-# corner_libs SS|FF: the kit's Liberty of one corner, every Vt flavour
+# corner_libs SS|TT|FF: the kit's Liberty of one corner, every Vt flavour
 corner_libs = $(foreach flavour,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
 	$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_211120.lib.gz))
@@ -76,7 +76,7 @@ corner_libs = $(foreach flavour,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
 # timing_view_of CORNER: the block's Liberty at one corner from the final database, as
 # build/LEVEL/LEVEL_CORNER.lib, in a session that loads that corner alone
 timing_view_of = cd $(ROOT) && ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-	LIB_FILES="$(call corner_libs,$(if $(filter fast,$(1)),FF,SS)) $(ADDITIONAL_LIBS)" \
+	LIB_FILES="$(call corner_libs,$(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))) $(ADDITIONAL_LIBS)" \
 	VIEW_CORNER=$(1) VIEW_SDC=$(BUILD)/views_$(1).sdc LIB_FILE=$(BUILD)/$(LEVEL)_$(1).lib \
 	laypnr -exit $(ROOT)/flow/common/timing_view.tcl > $(BUILD)/$(LEVEL)_$(1).lib.log 2>&1
 

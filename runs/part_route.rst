@@ -95,6 +95,7 @@ route-3  +3.9              +6.6             electrical passes
 route-4  +12.3             +8.2             full run, see below
 route-6  +5.1              +8.2             static drop of VSS 3.44%, the rest passes
 route-7  +12.8             +8.9             all 18 pass, drop 0.70% (VDD) and 0.61% (VSS)
+route-8  +2.9              +7.6             electrical passes, port buffers included
 =======  ================  ===============  =============================================
 
 The one full sign-off ran on route-4 (build/signoff-part). It passed 24 checks,
@@ -121,6 +122,16 @@ area (limit 7%), the floorplan check passes, and the slack check passes at the t
 global route and final stages. Its layout is shown in
 doc/images/bsx_part_routed.png, drawn by ``make picture LEVEL=bsx_part
 PICTURE_OF=final PICTURE_RESOLUTION=0.8``.
+
+Route-8 comes from the same RTL with one change to placement repair. Timing-driven
+placement had left a load of ant_ready on the input pin beside the port's buffer, so
+that sign-off's electrical check found logic on the port with no buffer in front of
+it. The repair after placement now moves every load of a data input's pin behind
+that pin's buffer and keeps the net from later repair (``place_repair.tcl``). The
+flow's own final figures are -1.0 ps of setup (13.1 ps in all) and +8.1 ps of hold,
+and ``--only slack,electrical`` reads +2.9 ps and +7.6 ps with every electrical item
+passing. It has 65,269 cells of 8,831.7 um2. The top was built on the views of
+route-8 from here on.
 
 Not checked
 -----------

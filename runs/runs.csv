@@ -73,3 +73,4 @@ top-route-5,bsx_top,final,49.1,,-3.0,0,0,,,top_route.rst
 top-route-6,bsx_top,final,-1009.2,,-40.4,0,0,,,top_route.rst
 top-route-7,bsx_top,final,-150.3,,-65.4,0,0,,,top_route.rst
 top-route-8,bsx_top,final,-121.7,,-27.1,0,0,3586.7,,top_route.rst
+route-8,bsx_part,final,2.9,0.0,7.6,0,0,8831.7,68,part_route.rst

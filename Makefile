@@ -75,6 +75,15 @@ clean-layout:
 equivalence:
 	@$(equivalence_check)
 
+# router violations and unrouted nets of the final layout
+ROUTE_DEF ?= $(BUILD)/final.def
+ROUTE_DRC ?= $(BUILD)/reports/$(PLATFORM)/$(LEVEL)/base/5_route_drc.rpt
+.PHONY: check-route
+check-route:
+	cd $(ROOT) && ROUTE_DEF=$(ROUTE_DEF) ROUTE_DRC=$(ROUTE_DRC) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
+	  openroad -no_init -exit scripts/check_route.tcl > $(BUILD)/check_route.log 2>&1; \
+	  status=$$?; grep "^route check" $(BUILD)/check_route.log; exit $$status
+
 # floorplan targets on the floorplan and the placed design
 check-floorplan:
 	cd $(ROOT) && for stage in floorplan placed; do \

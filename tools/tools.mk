@@ -80,6 +80,12 @@ timing_view_of = cd $(ROOT) && ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESUL
 	VIEW_CORNER=$(1) VIEW_SDC=$(BUILD)/views_$(1).sdc LIB_FILE=$(BUILD)/$(LEVEL)_$(1).lib \
 	laypnr -exit $(ROOT)/flow/common/timing_view.tcl > $(BUILD)/$(LEVEL)_$(1).lib.log 2>&1
 
+# netlists of the layout
+# Equivalence and the netlist simulations take the placed database, or the final one
+# with NETLIST_STAGE=6_final.
+NETLIST_STAGE ?= 3_place
+NETLIST_NAME = $(if $(filter 6_final,$(NETLIST_STAGE)),final,placed)
+
 # equivalence
 # The candidate is the placed netlist of the flow unless EQ_CANDIDATE names another. The
 # checker runs in the real folder of build/eq/LEVEL, since it refuses a symbolic link.
@@ -97,8 +103,8 @@ equivalence_check = \
 	EQ_TOP=$(DESIGN_NAME) \
 	EQ_WORK=$(EQ_WORK) \
 	EQ_CANDIDATE=$(EQ_CANDIDATE) \
-	EQ_PLACED_ODB=$(RESULTS)/3_place.odb \
-	EQ_PLACED_NETLIST=$(BUILD)/placed.v \
+	EQ_PLACED_ODB=$(RESULTS)/$(NETLIST_STAGE).odb \
+	EQ_PLACED_NETLIST=$(BUILD)/$(NETLIST_NAME).v \
 	EQ_STAGES=$(EQ_STAGES) \
 	EQ_PLACED_SOURCE=$(RESULTS)/1_2_yosys.v \
 	EQ_RTL="$(RTL_FILES)" \
@@ -129,18 +135,18 @@ SIMULATE = timeout $(SIMULATION_TIMEOUT) poppy sim -nospecify --timescale 1ns/1p
 
 # rtl or netlist: what stands for the partitions under the top's netlist
 PARTITION_VIEW ?= rtl
-PARTITION_SOURCES = $(if $(filter netlist,$(PARTITION_VIEW)),$(OWN_BUILD)/bsx_part/placed.v,$(PARTITION_RTL))
+PARTITION_SOURCES = $(if $(filter netlist,$(PARTITION_VIEW)),$(OWN_BUILD)/bsx_part/$(NETLIST_NAME).v,$(PARTITION_RTL))
 SIMULATION_NETLIST ?=
 
 $(CELL_MODELS): $(ROOT)/scripts/cell_models.tcl $(KIT_CELL_MODELS)
 	mkdir -p $(dir $@)
 	tclsh $< $@ $(KIT_CELL_MODELS)
 
-# placed_netlist LEVEL: build/own/LEVEL/placed.v, written again whenever the database is newer
-placed_netlist = odb=$(ROOT)/build/$(1)/results/$(PLATFORM)/$(1)/base/3_place.odb; \
-	netlist=$(OWN_BUILD)/$(1)/placed.v; \
+# placed_netlist LEVEL: build/own/LEVEL/placed.v (or final.v), written again whenever the database is newer
+placed_netlist = odb=$(ROOT)/build/$(1)/results/$(PLATFORM)/$(1)/base/$(NETLIST_STAGE).odb; \
+	netlist=$(OWN_BUILD)/$(1)/$(NETLIST_NAME).v; \
 	mkdir -p $(OWN_BUILD)/$(1); \
-	if [ ! -f $$odb ]; then echo "no placed database $$odb"; false; \
+	if [ ! -f $$odb ]; then echo "no database $$odb"; false; \
 	elif [ $$odb -nt $$netlist ]; then \
 	  ODB_FILE=$$odb NETLIST_FILE=$$netlist.tmp laypnr -exit $(ROOT)/tools/eqcheck/write_netlist.tcl > $$netlist.log 2>&1 \
 	    && mv $$netlist.tmp $$netlist || { echo "no netlist written from $$odb, see $$netlist.log"; false; }; \
@@ -151,7 +157,7 @@ netlists_for = $(if $(SIMULATION_NETLIST),true,$(call placed_netlist,$(1))) && \
 
 # control outputs known after reset
 X_CHECK_WORK ?= $(OWN_BUILD)/x_check/$(LEVEL)
-X_CHECK_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/$(LEVEL)/placed.v)
+X_CHECK_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/$(LEVEL)/$(NETLIST_NAME).v)
 .PHONY: x-check
 x-check: $(CELL_MODELS)
 	@( $(call netlists_for,$(LEVEL)) ) || { echo "x check $(LEVEL): FAIL (no netlist)"; exit 1; }
@@ -164,7 +170,7 @@ x-check: $(CELL_MODELS)
 # MBIST through the TAP on the top's netlist
 # MBIST_ARGS passes plusargs to the memory models, such as a stuck bit.
 MBIST_WORK ?= $(OWN_BUILD)/mbist
-MBIST_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/bsx_top/placed.v)
+MBIST_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/bsx_top/$(NETLIST_NAME).v)
 MBIST_ARGS ?=
 .PHONY: mbist-netlist
 mbist-netlist: $(CELL_MODELS)
@@ -196,8 +202,8 @@ scan-shift: $(CELL_MODELS)
 	  || { echo "scan shift $(LEVEL): FAIL (no chain file $(SCAN_SHIFT_CHAINS))"; exit 1; }; \
 	BENCH_RESULT="scan shift $(LEVEL)" BENCH_LOG=$(abspath $(SCAN_SHIFT_WORK))/simulation.log \
 	BENCH_COMMAND="$(SIMULATE) --top scan_shift_tb \
-	  $(if $(SCAN_SHIFT_TOP),+define+SCAN_TOP $(or $(abspath $(SCAN_SHIFT_PART_NETLIST)),$(OWN_BUILD)/bsx_part/placed.v)) \
-	  $(CELL_MODELS) $(or $(abspath $(SCAN_SHIFT_NETLIST)),$(OWN_BUILD)/$(LEVEL)/placed.v) $(MEMORY_MODELS) \
+	  $(if $(SCAN_SHIFT_TOP),+define+SCAN_TOP $(or $(abspath $(SCAN_SHIFT_PART_NETLIST)),$(OWN_BUILD)/bsx_part/$(NETLIST_NAME).v)) \
+	  $(CELL_MODELS) $(or $(abspath $(SCAN_SHIFT_NETLIST)),$(OWN_BUILD)/$(LEVEL)/$(NETLIST_NAME).v) $(MEMORY_MODELS) \
 	  $(ROOT)/tb/scan_shift_tb.sv +chains=$(abspath $(SCAN_SHIFT_WORK))/chains.txt $(SCAN_SHIFT_ARGS)" \
 	tclsh $(ROOT)/scripts/run_bench.tcl
 

@@ -165,7 +165,7 @@ module bsx_part_tb;
   int credits = 2;
 
   always @(posedge core_clk)
-    if (cr_free)
+    if (rst_n && cr_free)
       credits++;
 
   task automatic take_credit();
@@ -274,12 +274,13 @@ module bsx_part_tb;
   bit held = 0;
   bit [513:0] held_beat;
 
+  // outputs are ignored while rst_n is low
   always @(posedge core_clk) begin
-    if (held && (!ant_valid || {ant_last, ant_valid, ant_data} != held_beat))
+    if (held && rst_n && (!ant_valid || {ant_last, ant_valid, ant_data} != held_beat))
       fail("ant: beat changed or withdrawn while ready was low");
-    held = ant_valid && !ant_ready && monitor_on;
+    held = rst_n && ant_valid && !ant_ready && monitor_on;
     held_beat = {ant_last, ant_valid, ant_data};
-    if (ant_valid && ant_ready) begin
+    if (rst_n && ant_valid && ant_ready) begin
       if (!monitor_on)
         fail("ant: a beat with no symbol sent");
       else if (beat_tone >= CHUNK_TONES * chunks_sent)

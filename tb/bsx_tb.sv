@@ -173,6 +173,11 @@ module bsx_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  int tck_edges = 0;
+
+  always @(posedge tck)
+    tck_edges <= tck_edges + 1;
+
   // reporting
   function automatic void fail(string reason);
     if (failures >= MAX_FAILURES)
@@ -243,9 +248,10 @@ module bsx_tb;
   // The idle count follows the pins: between packets, tready high and tvalid low.
   // No packet starts within GUARD cycles of the timeout, so that the model and the
   // parser, a few cycles behind the pins, agree on which side of it the packet falls.
+  // While core_rst_n is low, fh_tready is ignored and a beat on offer stays on offer.
   always @(posedge core_clk) begin
     bit accepted;
-    accepted = fh_tvalid && fh_tready;
+    accepted = core_rst_n && fh_tvalid && fh_tready;
     if (accepted) begin
       fh_beats++;
       idle_count = 0;
@@ -260,7 +266,7 @@ module bsx_tb;
       else
         in_packet = 1;
     end
-    else if (!in_packet && !fh_tvalid && fh_tready) begin
+    else if (core_rst_n && !in_packet && !fh_tvalid && fh_tready) begin
       idle_count++;
       if (model.timeout_armed() && idle_count == longint'(model.idle_timeout)) begin
         model.timeout_expired();
@@ -293,6 +299,8 @@ module bsx_tb;
     end
   end
 
+  // Reset behaviour is checked only in resets that the bench applies after power-up,
+  // when the state before the pin fell is known.
   always @(posedge core_clk) begin
     if (core_reset_active) begin
       core_reset_cycles++;
@@ -420,21 +428,19 @@ module bsx_tb;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_monitor
     always @(posedge core_clk) begin
-      if (ant_valid[p] && ant_ready[p]) begin
+      if (core_rst_n && ant_valid[p] && ant_ready[p]) begin
         beats_seen[p]++;
-        if (!core_reset_active) begin
-          observed_data[p].push_back(ant_data[p]);
-          observed_last[p].push_back(ant_last[p]);
-          observed_cycle[p].push_back(cycle);
-        end
+        observed_data[p].push_back(ant_data[p]);
+        observed_last[p].push_back(ant_last[p]);
+        observed_cycle[p].push_back(cycle);
       end
       check_observed(p);
-      if (held_stalled[p] && !core_reset_active)
+      if (held_stalled[p] && core_rst_n)
         if (!ant_valid[p] || ant_data[p] != held_data[p] || ant_last[p] != held_last[p])
           fail($sformatf("ant%0d: beat changed or withdrawn while ready was low", p));
       if (core_reset_active && core_reset_cycles > 8 && ant_valid[p])
         fail($sformatf("ant%0d: valid during core reset", p));
-      held_stalled[p] = ant_valid[p] && !ant_ready[p];
+      held_stalled[p] = core_rst_n && ant_valid[p] && !ant_ready[p];
       held_data[p] = ant_data[p];
       held_last[p] = ant_last[p];
       case (ready_mode[p])
@@ -470,8 +476,8 @@ module bsx_tb;
     do begin
       @(posedge apb_clk);
       waited++;
-    end while (!apb_pready && waited < APB_WAIT_LIMIT);
-    if (!apb_pready)
+    end while (!(apb_rst_n && apb_pready) && waited < APB_WAIT_LIMIT);
+    if (!(apb_rst_n && apb_pready))
       fail($sformatf("apb: no pready at 0x%03h", request_address));
     response_data = apb_prdata;
     response_error = apb_pslverr;
@@ -696,6 +702,8 @@ module bsx_tb;
       tdi = tap_tdi[i];
       @(posedge tck);
       tap_tdo[i] = tdo;
+      if (!trst_n)
+        fail("tap: tdo sampled while trst_n is low");
       if (i == tap_mark)
         update_cycle = cycle;
     end
@@ -909,6 +917,7 @@ module bsx_tb;
     core_reset_active = 0;
   endtask
 
+  // every pin low for at least eight rising edges of its own clock
   task automatic power_on();
     int waited;
     core_rst_n = 0;
@@ -918,14 +927,19 @@ module bsx_tb;
     repeat (10) @(posedge apb_clk);
     apb_rst_n <= 1;
     repeat (4) @(posedge core_clk);
+    if (cycle < 8)
+      fail("bench: core_rst_n released within eight core edges of power-up");
     core_rst_n <= 1;
     waited = 0;
+    @(posedge core_clk);
     while (!fh_tready && waited < 4000) begin
       @(posedge core_clk);
       waited++;
     end
     if (!fh_tready)
       fail("fh_tready never rose after reset");
+    while (tck_edges < 8)
+      @(posedge tck);
 
     // the parser drops everything up to the first tlast after a core reset
     stim.begin_packet(stim.new_identity(), 0);

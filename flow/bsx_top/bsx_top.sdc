@@ -179,7 +179,11 @@ if {$mode eq "capture"} {
 if {$mode in {func mbist tap}} {
     # core_rst_n reaches only the asynchronous stages of its synchronizer, which tolerate any
     # arrival, so only the wire to them is bounded
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_pins {u_reset?u_core_*/RESETN}]
+    # Test mode is 0 here, so the bypass of the synchronizers passes no reset to the registers,
+    # but synthesis can fold test_mode into gates whose other inputs keep the arc open to case
+    # analysis. The bypass keeps the shift period as its bound, as in the flow's mode.
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n]
     # no hold check on an asynchronous reset pin
     set_false_path -hold -from [get_ports core_rst_n]
 }
@@ -231,4 +235,7 @@ if {$mode eq "merged"} {
     # these paths to 130 ps of data delay instead.
     set_min_delay -ignore_clock_latency 130 -from [get_clocks core_clk] -to [get_pins {u_*_apb?u_sync?first_stage*/D u_apb?prdata_q*/D}]
     set_min_delay -ignore_clock_latency 130 -from [get_clocks apb_clk] -to [get_pins {u_*_core?u_sync?first_stage*/D}]
+    # a chain of the top may start in the apb domain, which shift mode times against scan_in's
+    # core_clk budget as synchronous
+    set_min_delay -ignore_clock_latency 130 -from [get_ports scan_in*] -to [get_clocks apb_clk]
 }

@@ -1,7 +1,3 @@
-# repair on the legal placement
-# The legalizer keeps other cells out of the placement regions, so drivers that the first repair
-# placed in one moved by up to 130 um. Setup is repaired again where they landed, and hold at the
-# removal of the reset synchronizers.
 # scan port buffers
 # Stitching runs after the flow has buffered the ports and joins the top's own chains straight
 # to their scan pins, so each such pin gets a buffer of its own here, and every scan pin's
@@ -14,7 +10,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     set_dont_touch [get_cells [[[lindex $iterms 0] getInst] getName]]
     continue
   }
@@ -25,6 +21,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan port buffers: $buffered"
 
+# repair on the legal placement
+# The legalizer keeps other cells out of the placement regions, so drivers that the first repair
+# placed in one moved by up to 130 um. Setup is repaired again where they landed, and hold at the
+# removal of the reset synchronizers.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5

@@ -1,0 +1,61 @@
+#!/bin/bash
+# Plants clock faults in copies of the partition's and the top's clock reports and expects
+# scripts/check_clock.tcl to fail each with the named check.
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/own/tests/clock_faults
+part=$root/build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt
+top=$root/build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
+mkdir -p "$work/none/signoff"
+test -f "$part" || { echo "no partition clock report at $part"; exit 1; }
+test -f "$top" || { echo "no top clock report at $top"; exit 1; }
+: > "$work/none/signoff/pending"
+
+caught=0
+missed=0
+
+# run_check NAME FOLDER PART TOP: the check run from FOLDER, whose signoff/pending it reads
+run_check() {
+  (cd "$2" && tclsh "$root/scripts/check_clock.tcl" "$3" "$4") > "$work/$1.log" 2>&1
+}
+
+expect_failure() {
+  local name=$1 folder=$2 part_report=$3 top_report=$4 item=$5
+  if run_check "$name" "$folder" "$part_report" "$top_report"; then
+    echo "fault $name: MISSED (check passed)"
+    missed=$((missed + 1))
+  elif grep -q "^clock check $item: FAIL" "$work/$name.log"; then
+    echo "fault $name: caught by $item ($(grep "^clock check $item: FAIL" "$work/$name.log" | head -1 | sed 's/.*FAIL (//; s/)$//'))"
+    caught=$((caught + 1))
+  else
+    echo "fault $name: MISSED ($item did not fail; see $work/$name.log)"
+    missed=$((missed + 1))
+  fi
+}
+
+# clean reports pass with the project's pending list
+if run_check clean "$root" "$part" "$top"; then
+  echo "clean: passes"
+else
+  echo "clean: FAILS, so the faults below prove nothing"
+  cat "$work/clean.log"
+  exit 1
+fi
+
+# the insertion miss without its pending row
+expect_failure insertion_unlisted "$work/none" "$part" "$top" "partition insertion slow"
+
+# a port register 40 ps after the mean at the fast corner
+sed 's/^\(clock final fast: .*from the mean [-+.0-9]* to \)[-+.0-9]* ps$/\1+40.0 ps/' "$part" > "$work/late_port.rpt"
+expect_failure late_port "$root" "$work/late_port.rpt" "$top" "partition port registers fast"
+
+# no summary line for the fast corner
+grep -v '^clock final fast:' "$part" > "$work/no_fast.rpt"
+expect_failure no_fast "$root" "$work/no_fast.rpt" "$top" "partition fast"
+
+# u_part3's pin 5 ps after the top's mean
+sed 's/^\(  slow   u_part3\/core_clk  *[-+.0-9]*  *\)[-+.0-9]*$/\1   +5.0/' "$top" > "$work/late_pin.rpt"
+expect_failure late_pin "$root" "$part" "$work/late_pin.rpt" "u_part3 pin slow"
+
+echo "$caught caught, $missed missed"
+test "$missed" -eq 0

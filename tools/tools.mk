@@ -231,3 +231,33 @@ bench: $(CELL_MODELS)
 	    printf 'bench %s: FAIL (exit %s, see %s)\n' "$$args" $$status $$log; failed=1; \
 	  fi; \
 	done; test $$failed -eq 0; }
+
+# flat timing across the hierarchy
+# Both final netlists, the top's parasitics and the partition's for each of its instances,
+# with the top's constraints, in one session for each mode and corner.
+FLAT_WORK ?= $(OWN_BUILD)/flat_timing
+FLAT_MODES ?= func shift capture mbist tap
+FLAT_CORNERS ?= SS FF
+FLAT_JOBS ?= 2
+FLAT_MEMORY_LIBS = $(foreach macro,fakeram7_2048x39 fakeram_256x64 fakeram_256x128,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/$(mode)_$(corner).result))
+.PHONY: flat-timing
+flat-timing: NETLIST_STAGE = 6_final
+flat-timing:
+	@( $(call placed_netlist,bsx_top) && $(call placed_netlist,bsx_part) ) \
+	  || { echo "flat timing: FAIL (no final netlists)"; exit 1; }
+	@rm -f $(FLAT_RESULTS)
+	@$(MAKE) --no-print-directory -j $(FLAT_JOBS) NETLIST_STAGE=6_final $(FLAT_RESULTS); \
+	  cat $(FLAT_RESULTS); ! grep -qv ': PASS' $(FLAT_RESULTS)
+
+$(FLAT_WORK)/%.result:
+	@mkdir -p $(FLAT_WORK)
+	@cd $(ROOT) && FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*))) $(FLAT_MEMORY_LIBS)" \
+	  FLAT_PART_NETLIST=$(OWN_BUILD)/bsx_part/final.v FLAT_TOP_NETLIST=$(OWN_BUILD)/bsx_top/final.v \
+	  FLAT_PART_SPEF=$(ROOT)/build/bsx_part/results/$(PLATFORM)/bsx_part/base/6_final.spef \
+	  FLAT_TOP_SPEF=$(ROOT)/build/bsx_top/results/$(PLATFORM)/bsx_top/base/6_final.spef \
+	  FLAT_SDC=$(ROOT)/flow/bsx_top/bsx_top.sdc FLAT_REPORT=$(FLAT_WORK)/$*.rpt \
+	  laypnr -exit $(ROOT)/scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
+	  grep '^flat timing' $(FLAT_WORK)/$*.log | tail -1 > $@; \
+	  test -s $@ || echo "flat timing $*: FAIL (no result, see $(FLAT_WORK)/$*.log)" > $@

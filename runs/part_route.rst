@@ -133,6 +133,18 @@ and ``--only slack,electrical`` reads +2.9 ps and +7.6 ps with every electrical 
 passing. It has 65,269 cells of 8,831.7 um2. The top was built on the views of
 route-8 from here on.
 
+Netlist simulation
+------------------
+
+The bench failed on the synthesized and the final netlist alike (route-4) because its
+antenna monitors read the output slice while the partition's reset pin was still low.
+The netlist starts with random register states, and the slice's valid output was
+random until the reset reached it. The interface specification leaves the outputs
+undefined while a domain's reset pin is low, so the bench's receivers now ignore
+them until the pin rises. ``signoff run signoff/bsx_part.toml --only bench,gatesim`` on
+route-8 then passed the bench on the RTL (9 runs) and every netlist run (12 of 12) on
+the synthesized and the final netlist.
+
 Not checked
 -----------
 

@@ -2,12 +2,16 @@ ROOT := $(patsubst %/,%,$(dir $(realpath $(firstword $(MAKEFILE_LIST)))))
 LEVEL ?= bsx_part
 LEVEL_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 
-# CI builds every level in make calls of its own, so it reads no level's settings, which
+# CI and the sign-off build every level in make calls of their own, so they read no level's settings, which
 # the flow exports to every command below it
-ifeq ($(MAKECMDGOALS),ci)
-.PHONY: ci
+ifneq ($(filter ci signoff,$(MAKECMDGOALS)),)
+.PHONY: ci signoff
 ci:
 	cd $(ROOT) && bash scripts/ci.sh
+
+# both levels from the RTL to GDS, the full sign-off of each, and the own checks
+signoff:
+	cd $(ROOT) && bash scripts/signoff.sh
 else
 
 include $(LEVEL_CONFIG)

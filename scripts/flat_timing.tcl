@@ -93,6 +93,37 @@ if {$mode eq "mbist"} {
   set_case_analysis 0 $collar_selects
 }
 
+# clock arrival by level
+# The top's constraints count its port budgets from the mean arrival over every register
+# they see, which here includes the partitions' own, while sign-off of the top alone takes
+# the top's registers only. Both means are written to the report.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+set arrivals [dict create]
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set arrival [clock_arrival $pin]
+  if {$arrival eq ""} {
+    continue
+  }
+  set level top
+  regexp {^(u_part\d)/} [get_full_name $pin] -> level
+  dict lappend arrivals $level $arrival
+}
+set clock_lines {}
+set every {}
+dict for {level values} $arrivals {
+  lappend every {*}$values
+  lappend clock_lines [format "core_clk mean arrival at %s's %d registers: %.1f ps" $level [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+lappend clock_lines [format "core_clk mean arrival at all %d registers: %.1f ps" [llength $every] \
+  [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]]
+
 # results
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -102,6 +133,7 @@ set report [open $::env(FLAT_REPORT) w]
 puts $report "flat timing, mode $mode, corner $corner"
 puts $report [format "setup worst slack %.1f ps, total negative slack %.1f ps" $setup $setup_tns]
 puts $report [format "hold worst slack %.1f ps" $hold]
+puts $report [join $clock_lines \n]
 close $report
 
 # violating ends by where they start and end, ports without their bit and cells by

@@ -51,6 +51,22 @@ views: final
 	$(call timing_view_of,typical)
 	$(call timing_view_of,fast)
 
+# hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics, the constraints
+# of each mode and the scan chain files
+HANDOFF ?= $(BUILD)/handoff
+.PHONY: handoff
+handoff: NETLIST_STAGE = 6_final
+handoff: views
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typical.lib $(BUILD)/$(LEVEL)_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef
+	$(call placed_netlist,$(LEVEL)) && cp $(OWN_BUILD)/$(LEVEL)/final.v $(HANDOFF)/$(LEVEL).v
+	$(foreach mode,$(HANDOFF_MODES),$(call mode_constraints_of,$(mode)) && ) true
+	cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(LEVEL)_scan_chains.txt
+	cp $(BUILD)/scan_chains.stil $(HANDOFF)/$(LEVEL)_scan_chains.stil
+	ls -l $(HANDOFF)
+
 # the clock tree and every later stage are built again on the next make
 clean-cts:
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

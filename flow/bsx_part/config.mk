@@ -65,3 +65,6 @@ export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/fill.tcl
 
 # final timing with extracted parasitics, one read for each corner
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
+
+# hand-off
+HANDOFF_MODES = func shift capture mbist

@@ -48,6 +48,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX_PART_VIEWS)/bsx_part_fast.lib)
 export HOLD_SLACK_MARGIN = 5
 
+# hand-off
+# The top's own timing views are written with the partition's view of the same corner.
+BLOCK_VIEWS_slow = $(BSX_PART_VIEWS)/bsx_part_slow.lib
+BLOCK_VIEWS_typical = $(BSX_PART_VIEWS)/bsx_part_typical.lib
+BLOCK_VIEWS_fast = $(BSX_PART_VIEWS)/bsx_part_fast.lib
+HANDOFF_MODES = func shift capture mbist tap
+
 # placement
 # the top's logic fills a few percent of the north strip, so a dense target keeps each
 # unit close to its pins and memories

@@ -74,9 +74,10 @@ corner_libs = $(foreach flavour,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5
 	$(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_211120.lib.gz))
 
 # timing_view_of CORNER: the block's Liberty at one corner from the final database, as
-# build/LEVEL/LEVEL_CORNER.lib, in a session that loads that corner alone
+# build/LEVEL/LEVEL_CORNER.lib, in a session that loads that corner alone, with the views
+# of the blocks inside it at that corner (BLOCK_VIEWS_CORNER)
 timing_view_of = cd $(ROOT) && ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-	LIB_FILES="$(call corner_libs,$(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))) $(ADDITIONAL_LIBS)" \
+	LIB_FILES="$(call corner_libs,$(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_$(1))" \
 	VIEW_CORNER=$(1) VIEW_SDC=$(BUILD)/views_$(1).sdc LIB_FILE=$(BUILD)/$(LEVEL)_$(1).lib \
 	laypnr -exit $(ROOT)/flow/common/timing_view.tcl > $(BUILD)/$(LEVEL)_$(1).lib.log 2>&1
 
@@ -261,3 +262,9 @@ $(FLAT_WORK)/%.result:
 	  laypnr -exit $(ROOT)/scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
 	  grep '^flat timing' $(FLAT_WORK)/$*.log | tail -1 > $@; \
 	  test -s $@ || echo "flat timing $*: FAIL (no result, see $(FLAT_WORK)/$*.log)" > $@
+
+# mode_constraints_of MODE: the level's constraints in one sign-off mode, as written by the
+# layout tool from the final database
+mode_constraints_of = cd $(ROOT) && ODB_FILE=$(RESULTS)/6_final.odb HANDOFF_MODE=$(1) \
+	LIB_FILES="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" MODE_SDC=$(HANDOFF)/$(LEVEL)_$(1).sdc \
+	laypnr -exit $(ROOT)/flow/common/mode_constraints.tcl > $(BUILD)/handoff_$(1).sdc.log 2>laypnr -exit $(ROOT)/flow/common/mode_constraints.tcl > $(HANDOFF)/$(LEVEL)_$(1).sdc.log 2>&11

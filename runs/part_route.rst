@@ -145,6 +145,23 @@ them until the pin rises. ``signoff run signoff/bsx_part.toml --only bench,gates
 route-8 then passed the bench on the RTL (9 runs) and every netlist run (12 of 12) on
 the synthesized and the final netlist.
 
+Sign-off of route-8
+-------------------
+
+``signoff run signoff/bsx_part.toml --record`` on route-8 (eight threads, about 20
+minutes) ended with::
+
+    SIGNOFF PASS bsx_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+A first full run a few minutes before failed only its record check, on the pending row
+that had stood for the missing record; the row was removed and the run repeated. Setup
+slack is +2.9 ps and hold +7.6 ps over every mode and corner, the static drop passes its
+0.8% share, power is 148.7 mW on the sustained workload, and mutants are caught at 93.3%
+(all) and 80.0% (control). The paths that touch the memories rest on their typical-only
+views, so those slacks and the power and drop figures are estimates. The figures stand in
+runs/signoff.csv. The partition's own targets outside sign-off are met but one: the clock
+insertion to the port registers (175.5 to 189.3 ps against 150 ps) stays listed.
+
 Not checked
 -----------
 

@@ -157,7 +157,14 @@ A first full run a few minutes before failed only its record check, on the pendi
 that had stood for the missing record; the row was removed and the run repeated. Setup
 slack is +2.9 ps and hold +7.6 ps over every mode and corner, the static drop passes its
 0.8% share, power is 148.7 mW on the sustained workload, and mutants are caught at 93.3%
-(all) and 80.0% (control). The paths that touch the memories rest on their typical-only
+(all) and 80.0% (control). Lines from its report::
+
+    ir drop/VDD 0.50743 % (at most 0.8), 3.55 mV at clkbuf_2_0_0_core_clk (81.864, 29.97)
+    ir drop/VSS 0.48814 % (at most 0.8), 3.42 mV at clkbuf_2_0_0_core_clk (81.864, 30.24)
+    power total 148.7 mW on the run test=workload, mode func, corner TT
+    lvs opens 0 of 72024 nets open
+
+The paths that touch the memories rest on their typical-only
 views, so those slacks and the power and drop figures are estimates. The figures stand in
 runs/signoff.csv. The partition's own targets outside sign-off are met but one: the clock
 insertion to the port registers (175.5 to 189.3 ps against 150 ps) stays listed.

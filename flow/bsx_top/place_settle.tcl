@@ -14,7 +14,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     set_dont_touch [get_cells [[[lindex $iterms 0] getInst] getName]]
     continue
   }

@@ -36,6 +36,9 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FILE) $(ROOT)/tools/synth.tcl
 # The layout tool pads hold at every end that meets the margin narrowly unless told to mend
 # only the ends that miss it; the top's repair steps pass these options.
 export HOLD_REPAIR_ARGS = -hold_missed_only
+# The top's placement repair keeps the partitions' scan hops on the upper layers with the layout
+# tool's own net routing command.
+export SCAN_HOP_ROUTING_TCL = $(ROOT)/tools/scan_hop_routing.tcl
 # The flow takes our netlist as its synthesis result. Its own synthesis outputs are
 # marked old (-o), so that make never rebuilds them from the RTL. Because make then
 # never sees them change, a new netlist or SDC removes the later stages by hand.

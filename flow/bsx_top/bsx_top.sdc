@@ -138,12 +138,25 @@ if {$mode in {func mbist tap}} {
     set_false_path -from [get_pins u_part*/core_clk] -to [get_ports scan_out*]
 }
 if {$mode eq "merged"} {
-    # Shift mode launches a partition's scan outputs on the falling edge and leaves them half the
-    # period less the output budget (500 ps at 5 ns), plus the partition pin's lead on the mean
-    # (190 ps or more here). The multicycle above would leave the hop across the die unbuffered,
-    # so the flow bounds it from the partition's clock pin; 850 ps allows for the placement's
-    # estimate of long wires, which routing on the upper layers beats.
-    set_max_delay -ignore_clock_latency [expr {850 + $core_share}] -from [get_pins u_part*/core_clk] -to [get_ports scan_out*]
+    # Shift mode launches a partition's scan outputs on the falling edge, and the tester strobes them
+    # 40% of the shift period before the next rising edge. That leaves 500 ps after the launching
+    # edge, less the setup uncertainty, plus the partition pin's lead on the reference register.
+    # The flow's mode gives the hop the same budget on its own clocks: the check moves to the second
+    # rising edge after the launch, 1.5 core periods on, against an output delay that leaves those
+    # 500 ps. A fixed bound from the partition's clock pin would leave out the pin's lead, which
+    # the clock tree sets. Before the tree the clocks are ideal and the pin has no lead yet, so the
+    # output delay then allows for 100 ps of it, about what the far partition's branch from the
+    # port gives.
+    set shift_window [expr {5000.0 / 2 - 0.4 * 5000.0}]
+    set planned_lead [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 0.0 : 100.0}]
+    set partition_scan_outs {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+        lappend partition_scan_outs [get_ports [format {scan_out[%d]} $bit]]
+    }
+    set_output_delay {*}$core -max [expr {1.5 * $core_period - $shift_window - $planned_lead}] $partition_scan_outs
+    # partition scan hop timed as in shift
+    set_multicycle_path -setup 2 -from [get_pins u_part*/core_clk] -to $partition_scan_outs
+    set_multicycle_path -hold 1 -from [get_pins u_part*/core_clk] -to $partition_scan_outs
 }
 if {$mode eq "merged"} {
     # the test controls are static in every sign-off mode, so the flow only bounds their wires,

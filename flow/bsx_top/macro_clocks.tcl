@@ -238,6 +238,8 @@ lassign [partition_insertion slow] insertion insertion_source
 
 # worst slacks into a partition's inputs and out of its clock pin: setup at the slow corner,
 # hold at the fast one
+# The scan hops to the west edge are left out. Their wires are repaired only after the tree, and
+# the pin's lead counts in their shift budget anyway.
 proc interface_slacks {name} {
   set slacks {}
   foreach {delay scene} {max slow min fast} {
@@ -247,9 +249,13 @@ proc interface_slacks {name} {
       } else {
         set pins [get_pins $name/core_clk]
       }
-      with_output_to_variable text [list report_checks -path_delay $delay -scene $scene -$side $pins -format end -digits 1]
+      with_output_to_variable text [list report_checks -path_delay $delay -scene $scene -$side $pins -format end -digits 1 \
+        -group_path_count 100]
       set worst ""
-      foreach {match slack} [regexp -all -inline {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+      foreach line [split $text \n] {
+        if {[string match scan_out* [string trim $line]] || ![regexp {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $line -> slack]} {
+          continue
+        }
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }

@@ -1,3 +1,8 @@
+# scan hop layers
+# The partitions' scan outputs run to the west edge within the shift budget only on the upper
+# layers. The tools' make include names the script that keeps them there.
+source $::env(SCAN_HOP_ROUTING_TCL)
+
 # setup repair before legalization
 # the stock placement step only repairs slew and load, so the placed timing would still carry
 # the unsized drivers that synthesis left on long wires across the north strip

@@ -73,3 +73,8 @@ top-route-5,bsx_top,final,49.1,,-3.0,0,0,,,top_route.rst
 top-route-6,bsx_top,final,-1009.2,,-40.4,0,0,,,top_route.rst
 top-route-7,bsx_top,final,-150.3,,-65.4,0,0,,,top_route.rst
 top-route-8,bsx_top,final,-121.7,,-27.1,0,0,3586.7,,top_route.rst
+top-route-10,bsx_top,final,-190.0,,-60.7,,,,,top_route.rst
+top-route-11,bsx_top,route,-380.9,,,,,,,top_route.rst
+top-route-12,bsx_top,final,-125.1,,-66.5,,,,,top_route.rst
+top-route-13,bsx_top,final,-263.8,,-12.8,,,,,top_route.rst
+top-route-14,bsx_top,final,-131.8,,-78.7,,,,,top_route.rst

@@ -134,11 +134,197 @@ the memory's M4 rails (3 mW each by ``power.macro_mw``). Not mended: denser M5
 and M6 straps around the memories, or M8 straps closer than the bumps' 50 um
 there, are the next things to try. The drop was not run again on route-9.
 
+Route-10 to route-14
+--------------------
+
+These runs start from the partition built from main, whose views give 224.9 ps
+of insertion at the core_clk pin, against 209.8 ps for the views of route-8.
+Route-10 is route-8's flow on them, with the bracket in the scan port buffer
+test of ``place_settle.tcl`` closed, which had stopped the flow at detailed
+placement. Every figure below is sign-off's, from ``signoff run
+signoff/bsx_top.toml --only slack,electrical`` (route-13 and route-14 also with
+grid, power and ir) on each run's ``final.def``, unless a line says otherwise.
+
+========  =====================================================================
+Run       Change
+========  =====================================================================
+route-10  route-8's flow
+route-11  the flow's mode times the partitions' scan hops by the shift budget;
+          the partition pin search took the unbuffered hops for its worst slack,
+          put one root delay buffer in and left u_part3's pin 8.5 ps after the
+          mean; not signed off (the flow's global route estimate was -380.9 ps)
+route-12  the pin search leaves the scan hops out; the hops stay on M6 and M7
+route-13  M8 every 8.333 um; setup repair told to close the ends within reach
+          and to widen late wires; scan_in to the APB domain held back by the
+          reference latency as well
+route-14  route-12's flow with M8 and M9 every 8.333 um
+========  =====================================================================
+
+Route-13's tree took one root delay buffer, against ten for route-12 and
+route-14, because the pin search's least slack fell by 5 ps on the first one
+and the search stops as soon as it gains nothing. Its scan outputs missed by
+263.8 ps, and the hold bound on scan_in added so much delay that the same path
+missed functional setup by 246.8 ps, so both changes were taken out again. A
+further run with the close-reachable setting alone (route-15) stopped at one root
+delay buffer as well and was not signed off.
+
+==========================================  ==========  ==========  ==========
+Sign-off slack (ps)                         route-10    route-12    route-14
+==========================================  ==========  ==========  ==========
+shift output setup, SS (u_part3 scan_out)   -190.0      -125.1      -131.8
+shift output setup, TT                      -65.6       met         -6.2
+ant_ready setup, SS (u_part3)               -22.9       -41.1       -26.9
+ant_ready hold, FF (u_part3)                -26.6       -5.1        -12.2
+ant_ready hold, TT                          met         met         met
+front end setup, SS (worst)                 met         -59.8       -27.8
+scan_in[32] to APB SI, shift hold SS        -60.7       -66.5       -78.7
+static drop VDD / VSS (%)                   2.51/2.71   not run     1.71/1.96
+==========================================  ==========  ==========  ==========
+
+Electrical passed all 31 items on every run, and grid all 7 on route-13 and
+route-14.
+
+Scan outputs in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's chains end on falling-edge lockup latches, so in shift mode the
+hop to ``scan_out`` starts at the falling edge at the partition pin and must
+arrive 2 ns (40% of 5 ns) before the next rising edge at the reference
+register. From the pin's falling edge this leaves
+
+    2500 - 2000 - 22 + (R - P) = 478 ps + lead
+
+where R is the reference register's clock arrival and P the partition pin's.
+The flow's mode bounded the hop by 850 ps from the pin (the bound of 1,146 ps
+less the output delay of 296 ps that the tool takes off it), with no lead, and
+the flow then saw 347 ps in the partition and 416 ps of wire as met. The
+constraints now give the hop the same budget on the core clock: the check
+moves to the second rising edge after the falling one, 1.5 periods on, against
+an output delay of 1,111 - 500 = 611 ps, so that the tree's lead counts as in
+shift mode. Before the tree the output delay allows for 100 ps of lead. In the
+flow's mode route-10's path then reads -190.0 ps, as at sign-off.
+
+===================================  ========  ========  ========
+u_part3 to scan_out, SS (ps)         route-10  route-12  route-14
+===================================  ========  ========  ========
+R, reference register                392.2     431.2     434.3
+P, u_part3 pin, falling              297.0     288.6     300.1
+partition pin to scan_out            347.1     355.5     354.4
+wire, buffers                        416 (10)  390 (16)  390 (16)
+slack                                -190.0    -125.1    -131.8
+===================================  ========  ========  ========
+
+Route-14's worst path::
+
+    2.8001 v u_part3/core_clk (bsx_part)
+    3.1545 v u_part3/scan_out[5] (bsx_part)
+    3.5441 v scan_out[29] (out)
+    5.4343 ^ u_front.u_mask.partial[5][0]$_DFFE_PP_/CLK
+    3.4123   output external delay
+   -0.1318   slack (VIOLATED)
+
+The hop runs some 770 um from the east end of u_part3's north edge to the west
+edge, and repair buffers it at about 24 ps for every 48 um even on M6 and M7,
+so the wire alone takes 390 ps. More lead would come only from more root delay,
+and it would cost the ant_ready setup of the same pin ps for ps. The two slacks
+add up to
+
+    723 - 354.4 - 389.6 - D - (P_fall,late - P_rise,early) = -94.9 ps - (D - 21)
+
+for route-14's figures, where D is the delay from the ant_ready port to the pin at
+SS (21 ps with no hold cells) and the pin's late falling and early rising arrivals
+lie 53 ps apart. Whatever the pin's clock, one of the two misses by at least
+47 ps, unless the hop gets some 95 ps faster. Not mended.
+
+Ant_ready window
+~~~~~~~~~~~~~~~~
+
+The paths were read with the partition's views, one corner loaded at a time as
+sign-off does. With R the reference register's arrival, P the partition pin's
+and D the delay from the port to the pin, all derated:
+
+    setup at SS:  D_SS <= 740.7 - 410 - 22 - 63.7 - (R_SS - P_SS)
+    hold at FF:   D_FF >= 99.5 + 10 - (R_FF - P_FF)
+
+The partition asks some 63 ps of setup at SS but 99.5 ps of hold at FF, which
+hardly changes between corners, and the reference register's arrival and the
+pin's share no credit for a common path (the port paths report no
+reconvergence pessimism), so 5% of each full clock path counts against the
+window on both sides.
+
+=========  ======  ======  ======  ======  ======  ======  ============
+route-10   R_SS    P_SS    D_SS    R_FF    P_FF    D_FF    slack SS/FF
+=========  ======  ======  ======  ======  ======  ======  ============
+u_part0    392.2   176.8   21.2    229.5   134.5   10.0    +7.9/-3.7
+u_part1    392.2   182.9   45.3    229.5   144.8   18.5    -9.5/-6.5
+u_part2    392.2   188.9   45.3    229.5   154.2   18.5    -2.9/-16.2
+u_part3    392.2   244.0   119.7   229.5   196.6   49.9    -22.9/-26.6
+=========  ======  ======  ======  ======  ======  ======  ============
+
+At u_part3 hold needs 76.6 ps at FF and setup allows 96.8 ps at SS, a ratio of
+0.79. The best buffer of the kit keeps 0.72 of its SS delay at FF (CKINVDCx20,
+SLVT; BUFx12f and BUFx16f SLVT 0.65 to 0.66, the HB cells 0.49 to 0.59), and
+the derates take this to 0.65, so no cell fits. Moving the pin trades the two
+sides at the ratio of the clock cells, about 0.6, and root delay moves R at the
+same ratio, so neither opens the window. It would open only with about 70 ps of
+wire on the ready net whose delay stays the same at every corner, to within
+5 ps, which the router does not hold. The cause lies in the partition, whose
+insertion delay of 225 ps (pending row part_clock_insertion, budget 150 ps) sets
+the hold it asks at its pin. Left as it is: the flow's pin search and hold repair
+decide the split, and route-14 misses by 27 ps of setup and 12 ps of hold at
+u_part3.
+
+Static drop
+~~~~~~~~~~~
+
+On route-10 the drop was 2.51% (VDD, at the beam-list memory) and 2.71% (VSS, at
+the clock branch buffers by the core_clk port), and about 10,000 cell pins west
+of the small memories were over 1.6%. The largest currents there ran along the
+M8 rows at the bump rows, 50 um apart for each net, and down M7 straps up to
+25 um to the rows. M8 and M9 now alternate the nets every 8.333 um, so every
+bump still stands on a row and a column of its own net. The first try, with a
+pitch of 16.666 um, drifted the top VSS row 15 nm under the bump at
+(50, 400), which sign-off then found on no wire; the pitch is now rounded up.
+
+======  ==========  ==========  =====================================
+Run     VDD         VSS         largest drop
+======  ==========  ==========  =====================================
+10      2.51%       2.71%       list memory, clkbuf_branch__u_part1_0
+13      1.78%       not run     list memory (M8 only)
+14      1.71%       1.96%       list memory, clkbuf_branch__u_part2_0
+======  ==========  ==========  =====================================
+
+On route-14 only 8 VDD pins (both small memories and one clock buffer beside
+them) are over the limit, but some 1,000 VSS pins are, all in the cluster of
+root delay, apb delay and branch buffers at x = 2 to 20 um, y = 335 to 377 um,
+some 40 um from the nearest VSS bump column. Not mended: denser M7 straps there,
+or the delay buffers spread along the edge, are the next steps.
+
+Other misses found
+~~~~~~~~~~~~~~~~~~
+
+The top's chain 32 starts at the APB read register, and in shift mode scan_in[32]
+reaches its SI pin through one buffer, 60 to 79 ps short of hold at SS. The
+flow's mode holds the path to 130 ps with ``-ignore_clock_latency``, but the
+input delay counts from the reference register, whose latency stays in the
+arrival, so the bound is met with no delay at all. In functional mode the same
+path is bounded by the core period from the reference register, and route-14
+misses it by 48.7 ps of setup. Adding the reference latency to the hold bound
+(route-13) broke that setup by 246.8 ps. Not mended. Route-12 and route-14 also
+miss two front-end paths at SS (u_mask count -27.8 ps, u_reorder room -25.7 ps on
+route-14), which route-10 met. The flow now chases the scan hop, which it cannot
+meet, and repair goes by the worst end.
+
+The picture ``doc/images/bsx_top_routed.png`` shows route-14's final layout.
+
+
 Not run
 -------
 
-The full sign-off was not run (memory): DRC, LVS, routing, antenna, grid, clocks,
-sdc, equivalence and the rest of the groups are unchecked on this layout. The
+The full sign-off was not run (memory): DRC, LVS, routing, antenna, clocks, sdc,
+equivalence and the rest of the groups are unchecked on route-8 and on route-10 to
+route-14; grid, power and ir ran on route-13 and route-14 only. The router's own
+violation counts of route-10 to route-14 were not read. The
 typical view of the partition, which sign-off needs for TT, was written from the
 partition's final database with the partition run's own view script for this
 run; the partition's flow writes only the slow and fast views.

@@ -68,6 +68,8 @@ array set limit {
   bsx_top,end_lockup 0
   bsx_top,partitions 4
 }
+# the clock that the tester's scan_in is timed on
+set port_clock core_clk
 set balance_limit 0.02
 set partition_chains 8
 # mean step along a chain, in units of the mean flop spacing sqrt(area / flops)
@@ -335,7 +337,8 @@ if {$count > 0} {
 
 # lockup latches
 # A negative-level latch on the launching flop's clock stands at every change of clock
-# domain, and in the partition after the last flop of every chain.
+# domain, and in the partition after the last flop of every chain. A chain that starts off
+# the port clock starts with a latch on the port clock.
 set lockup_faults {}
 set lockups 0
 set domain_of [dict create]
@@ -348,13 +351,21 @@ dict for {bit chain} $chains {
     set domain [clock_port $inst]
     if {[string match DLL* [[$inst getMaster] getName]]} {
       incr lockups
-      if {$previous eq "" || $domain ne $previous_domain} {
+      if {$previous eq "" && $domain ne $port_clock} {
+        lappend lockup_faults "$name heads chain $bit on $domain, not on $port_clock"
+      } elseif {$previous ne "" && $domain ne $previous_domain} {
         lappend lockup_faults "$name clocked by $domain after a $previous_domain flop"
       }
       set pending_latch $name
       continue
     }
     dict set domain_of $name $domain
+    if {$previous eq "" && $domain ne $port_clock && $pending_latch eq ""} {
+      lappend lockup_faults "chain $bit starts on $domain at $name without a latch"
+    }
+    if {$previous eq "" && $domain eq $port_clock && $pending_latch ne ""} {
+      lappend lockup_faults "chain $bit starts on $port_clock behind the needless latch $pending_latch"
+    }
     if {$previous ne "" && $domain ne $previous_domain && $pending_latch eq ""} {
       lappend lockup_faults "chain $bit changes from $previous_domain to $domain at $name without a latch"
     }

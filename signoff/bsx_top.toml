@@ -20,7 +20,7 @@ reason = "the RTL declares the scan ports with scan_out tied low, and the layout
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "negative-level lockup latches of the scan chains, at the change from the APB to the core domain"
+reason = "negative-level lockup latches of the scan chains, at the change from the APB to the core domain and ahead of a chain's first flop where that is in the APB domain"
 
 # one constraint file for every mode, which reads its name from SIGNOFF_MODE
 [[mode]]

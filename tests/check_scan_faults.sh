@@ -51,6 +51,7 @@ set block [ord::get_db_block]
 set chains [dict create]
 set lockups [dict create]
 set ahead_of_lockup [dict create]
+set run_end_lockup [dict create]
 set handle [open $::env(CHAINS)]
 while {[gets $handle line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
@@ -59,8 +60,9 @@ while {[gets $handle line] >= 0} {
     flop { dict lappend chains $current [lindex $words 1] }
     lockup {
       dict lappend lockups $current [lindex $words 1]
-      if {![dict exists $ahead_of_lockup $current]} {
+      if {[dict exists $chains $current] && ![dict exists $ahead_of_lockup $current]} {
         dict set ahead_of_lockup $current [llength [dict get $chains $current]]
+        dict set run_end_lockup $current [lindex $words 1]
       }
     }
   }
@@ -149,6 +151,15 @@ switch $::env(FAULT) {
     set name [lindex [dict get $chains [lindex [dict keys $chains] 0]] 10]
     move [pin $name SE] [[$block findBTerm test_mode] getNet]
   }
+  head_clock {
+    # the latch that heads chain 32 takes its first flop's clock in place of the port clock
+    set latch [$block findInst scan_lockup_head_32]
+    if {$latch eq "NULL"} {
+      puts "no head latch on chain 32"
+      exit 1
+    }
+    move [$latch findITerm CLK] [[pin [lindex [dict get $chains 32] 0] CLK] getNet]
+  }
   crossed {
     # the top's first two scan inputs reach each other's pins of u_part0
     set part [$block findInst u_part0]
@@ -165,7 +176,7 @@ switch $::env(FAULT) {
       puts "no synchronizer first stage in the first run of chain 32"
       exit 1
     }
-    set latch [lindex [dict get $lockups 32] 0]
+    set latch [dict get $run_end_lockup 32]
     swap [pin [lindex $flops $stage] SI] [pin [lindex $flops $last] SI] \
       [pin [lindex $flops [expr {$stage + 1}]] SI] [pin $latch D]
   }
@@ -198,7 +209,7 @@ for LEVEL in $levels; do
   # faults in the layout, the chain file unchanged
   faults="longer:balance order:placement_order lockup:lockup left_off:coverage ungated:gating enable:scan_enable"
   if [ "$LEVEL" = bsx_top ]; then
-    faults="lockup:lockup order:placement_order sync_end:sync_ends crossed:partition_chains"
+    faults="lockup:lockup head_clock:lockup order:placement_order sync_end:sync_ends crossed:partition_chains"
   fi
   for entry in $faults; do
     plant "${entry%%:*}"

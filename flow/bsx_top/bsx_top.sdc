@@ -248,7 +248,4 @@ if {$mode eq "merged"} {
     # these paths to 130 ps of data delay instead.
     set_min_delay -ignore_clock_latency 130 -from [get_clocks core_clk] -to [get_pins {u_*_apb?u_sync?first_stage*/D u_apb?prdata_q*/D}]
     set_min_delay -ignore_clock_latency 130 -from [get_clocks apb_clk] -to [get_pins {u_*_core?u_sync?first_stage*/D}]
-    # a chain of the top may start in the apb domain, which shift mode times against scan_in's
-    # core_clk budget as synchronous
-    set_min_delay -ignore_clock_latency 130 -from [get_ports scan_in*] -to [get_clocks apb_clk]
 }

@@ -68,6 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_settle.tcl
 # No chain may end a domain's run on a synchronizer's first stage. The partitions' chains
 # are read from their own chain file for the hand-off definition.
 export SCAN_CHAINS = 4
+# the tester's scan_in and scan_out are timed on core_clk, so a chain that starts in the apb domain
+# starts with a lockup latch on core_clk
+export SCAN_PORT_CLOCK = core_clk
 export SCAN_SYNC_FIRST_STAGES = *.first_stage*
 export SCAN_PART_CHAINS = $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl

@@ -9,6 +9,10 @@ set sync_first_stages {}
 if {[info exists ::env(SCAN_SYNC_FIRST_STAGES)]} {
   set sync_first_stages $::env(SCAN_SYNC_FIRST_STAGES)
 }
+set port_clock ""
+if {[info exists ::env(SCAN_PORT_CLOCK)]} {
+  set port_clock $::env(SCAN_PORT_CLOCK)
+}
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set input_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -326,6 +330,22 @@ foreach flops $chains bit $chain_ports {
   set domain_changes 0
   set hops 0
   set chain_domains {}
+
+  # head lockup latch
+  # The tester drives scan_in in the timing of the port clock. A chain whose first flop is on
+  # another clock starts with a latch on the port clock beside the pin, so that the first flop
+  # sees scan_in change half a period after that clock's edge, whatever the two trees' skew.
+  set first_domain [dict get $domain_of [lindex $flops 0]]
+  if {$port_clock ne "" && $first_domain ne $port_clock} {
+    set latch [odb::dbInst_create $block $lockup_master scan_lockup_head_$bit]
+    place_at $latch [inside_core $core $position]
+    [$latch findITerm D] connect $previous_net
+    [$latch findITerm CLK] connect [port_net $block $port_clock]
+    set previous_net [odb::dbNet_create $block scan_lockup_head_${bit}_out]
+    [$latch findITerm Q] connect $previous_net
+    puts $report "  lockup [$latch getName] $port_clock $parity"
+    incr lockups
+  }
   foreach name $flops {
     set inst [$block findInst $name]
     set domain [dict get $domain_of $name]

@@ -62,24 +62,31 @@ Chains 8p to 8p+7 run through partition p on its own pins ``scan_in[7:0]`` and `
 They are shifted at up to 200 MHz with ``test_mode`` 1, ``scan_en`` 1, and ``core_clk`` and ``apb_clk`` in phase.
 The TAP and the reset synchronizer stages (260 flops) are not scanned.
 
-==========  ============================  ================  =====================================
-Chains      Level                         Flops a chain     Lockup latches
-==========  ============================  ================  =====================================
-0 to 31     partition, 8 in each          1,058 or 1,059    one after the last flop of each chain
-32 to 35    top, APB and core domains     1,151 or 1,152    one at the APB to core change
-==========  ============================  ================  =====================================
+==========  ============================  ================  ==============================================
+Chains      Level                         Cells a chain     Lockup latches
+==========  ============================  ================  ==============================================
+0 to 31     partition, 8 in each, and     1,059 or 1,060    one after the last flop of the partition chain
+            the top's output stage
+32 to 35    top, APB and core domains     1,150 or 1,151    one ahead of chain 32, one at its APB to core
+                                                            change
+==========  ============================  ================  ==============================================
 
-Each level's chains are within 0.1% of their mean length (2% allowed), as placed in runs place-9 and top-place-13.
+Each level's own chains are within 0.1% of their mean length (2% allowed).
 The chains are stitched in placement order after global placement, each clock domain in one run, and no run ends on a synchronizer's first stage.
 A scan hop longer than 20 um starts with a buffer beside its flop, so that the wire does not load the flop's functional output.
 
 The lockup latches are DLLx1 cells, open while the clock of the flop before them is low.
 The latch at the end of each partition chain holds the last bit for half a cycle longer, so whatever samples the chain next may be clocked later than the partition without a hold race.
-Because that latch opens on the falling edge, the tester must strobe ``scan_out`` in shift cycles only, at least six core cycles after a capture edge.
+Chain 32 starts in the APB domain, so its first element is a latch on ``core_clk`` beside ``scan_in[32]``, the clock that the tester's ``scan_in`` is timed on.
+
+Each partition chain leaves the top through an output stage beside its ``scan_out`` pin (``scan_out_stage_N``).
+The stage is a scan flop on ``core_clk`` with SE on ``scan_en`` and its own output inverted on D, so it shifts with the chain and holds its value while ``scan_en`` is low.
+It counts as the last cell of the chain in both chain files.
+The tester must strobe ``scan_out`` in shift cycles only, at least six core cycles after a capture edge.
 The constraints give the paths to ``scan_out`` these six cycles in capture mode for this reason.
 
 The scan flops have only an inverted output, so each flop passes its value on inverted.
-A chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``, which holds for chains 0, 8, 16, 24, 34 and 35.
+A chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``, as the parity in the chain files gives it.
 Every scan output passes an AND gate with ``test_mode``, so it is 0 in functional use.
 
 Chain files
@@ -94,7 +101,7 @@ Lockup latches add no shift cycle and are not listed there.
 Line                                                       Meaning
 =========================================================  ==========================================================
 ``chain N in PORT out PORT length L parity P``             chain N with L flops, inverting when P is 1
-``... partition INSTANCE BIT``                             at the top, a partition's chain through that scan pin
+``... partition INSTANCE BIT stage NAME``                  at the top, a partition's chain through that scan pin and its output stage
 ``flop NAME DOMAIN P``                                     a scan flop, its clock and the inversion up to its output
 ``lockup NAME DOMAIN P``                                   a lockup latch on the clock of the flop before it
 ``gate NAME test_mode P``                                  the AND gate before ``scan_out``

@@ -351,6 +351,9 @@ The design has full scan.
 Each partition has eight chains and the top four, stitched in placement order after global placement and balanced to within 2% of their level's mean length.
 The top's chains hold the core and APB domains, each domain contiguous.
 A negative-level lockup latch (DLLx1) stands at each change of clock domain and at the end of each partition chain.
+The tester drives ``scan_in`` and strobes ``scan_out`` in the timing of ``core_clk``, so a top chain that starts in the APB domain starts with a lockup latch on ``core_clk``.
+At the top each partition chain ends on an output stage beside its ``scan_out`` pin, a scan flop on ``core_clk`` that holds its value while ``scan_en`` is low.
+The stage gives the 770 um hop from the farthest partition half a shift period, from the partition's end latch to the stage's rising edge, and adds one shift cycle to the chain.
 The TAP and the reset synchronizer stages are not scanned.
 
 The scan ports stand in the RTL of both levels.

@@ -67,6 +67,8 @@ array set limit {
   bsx_top,chains 4
   bsx_top,end_lockup 0
   bsx_top,partitions 4
+  bsx_part,out_stage 0
+  bsx_top,out_stage 1
 }
 # the clock that the tester's scan_in is timed on
 set port_clock core_clk
@@ -218,8 +220,10 @@ set chain_file [read_chain_file $::env(CHAINS)]
 # to the partition's scan_out pin.
 set chains [dict create]
 set part_outputs [dict create]
+set stages [dict create]
 set gating_faults {}
 set trace_faults {}
+set stage_faults {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
     continue
@@ -243,6 +247,37 @@ foreach bterm [$block getBTerms] {
     set source $from_b
   } else {
     lappend gating_faults "scan_out\[$bit\] gate [$gate getName] has no test_mode input"
+    continue
+  }
+
+  # a partition chain gated without an output stage
+  if {[lindex $source 0] eq "block"} {
+    dict set part_outputs $bit $source
+    continue
+  }
+
+  # output stage of a partition chain
+  # A scan flop whose SE is scan_en, whose D is its own output inverted, and whose SI comes
+  # from a partition's scan_out pin.
+  if {[lindex $source 0] eq "flop" && [string match scan_out_stage_* [lindex $source 1]]} {
+    set stage_name [lindex $source 1]
+    set stage [$block findInst $stage_name]
+    set enable [source_of [[$stage findITerm SE] getNet]]
+    set hold [source_of [[$stage findITerm D] getNet]]
+    set from_partition [source_of [[$stage findITerm SI] getNet]]
+    if {[lrange $enable 0 1] ne {port scan_en} || [lindex $enable 2] % 2} {
+      lappend stage_faults "$stage_name SE from [lrange $enable 0 1]"
+    }
+    if {[lrange $hold 0 1] ne [list flop $stage_name] || [lindex $hold 2] % 2 != 1} {
+      lappend stage_faults "$stage_name D from [lrange $hold 0 2], not its own output inverted"
+    }
+    if {[lindex $from_partition 0] ne "block"} {
+      lappend stage_faults "$stage_name SI from [lrange $from_partition 0 1], not a partition"
+      continue
+    }
+    lset from_partition 2 [expr {[lindex $from_partition 2] + [lindex $source 2] + 1}]
+    dict set part_outputs $bit $from_partition
+    dict set stages $bit $stage_name
     continue
   }
 
@@ -293,6 +328,9 @@ foreach inst [$block getInsts] {
   }
 }
 set uses [dict create]
+dict for {bit name} $stages {
+  dict incr uses $name
+}
 dict for {bit chain} $chains {
   foreach name [dict get $chain elements] {
     if {[is_scan_flop $block $name]} {
@@ -603,6 +641,14 @@ if {[llength $partitions] > 0} {
         || [dict get $chain_file $bit parity] != $parity} {
       lappend part_faults "chain $bit is $inst_name/$part_bit with parity $parity, not as in the chain file"
     }
+    set staged [dict exists $stages $bit]
+    if {$staged != $limit($level,out_stage)} {
+      lappend part_faults "chain $bit has [expr {$staged ? {an} : {no}}] output stage, limit $limit($level,out_stage)"
+    }
+    if {[dict exists $part_file $part_bit] && [dict exists $chain_file $bit]
+        && [dict get $chain_file $bit length] != [dict get $part_file $part_bit length] + $staged} {
+      lappend part_faults "chain $bit length [dict get $chain_file $bit length] in the chain file, [dict get $part_file $part_bit length] in the partition's and $staged stage"
+    }
   }
   foreach inst_name $partitions {
     set inst [$block findInst $inst_name]
@@ -619,6 +665,8 @@ if {[llength $partitions] > 0} {
     }
   }
 }
+result output_stages [expr {[llength $stage_faults] == 0}] \
+  [faults_or $stage_faults "[dict size $stages] output stages, each holding while scan_en is low"]
 result partition_chains [expr {[llength $part_faults] == 0}] \
   [faults_or $part_faults "[llength $partitions] partitions, [expr {[llength $partitions] * $partition_chains}] chains through their scan pins"]
 

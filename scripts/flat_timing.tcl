@@ -57,14 +57,12 @@ if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# test hops into and out of the partitions
-# The top's constraints name the partitions' scan pins as the ends of these hops, which in
+# test hops into the partitions
+# The top's constraints name the partitions' scan inputs as the ends of these hops, which in
 # the flat netlist are hierarchical pins, so the same exceptions are given through them.
 set scan_inputs [get_pins u_part*/scan_in*]
-set scan_outputs [get_pins u_part*/scan_out*]
 if {$mode in {func mbist tap}} {
   set_false_path -from [get_ports scan_in*] -through $scan_inputs
-  set_false_path -through $scan_outputs -to [get_ports scan_out*]
 }
 if {$mode eq "capture"} {
   set_multicycle_path -setup 6 -from [get_ports scan_in*] -through $scan_inputs

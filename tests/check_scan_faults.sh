@@ -160,6 +160,22 @@ switch $::env(FAULT) {
     }
     move [$latch findITerm CLK] [[pin [lindex [dict get $chains 32] 0] CLK] getNet]
   }
+  stage_bypass {
+    # the output stage of scan_out[0] is bridged and removed with its hold inverter
+    set stage [$block findInst scan_out_stage_0]
+    set in_net [[$stage findITerm SI] getNet]
+    set out_net [[$stage findITerm QN] getNet]
+    odb::dbInst_destroy [$block findInst scan_out_hold_0]
+    odb::dbInst_destroy $stage
+    foreach iterm [$out_net getITerms] {
+      move $iterm $in_net
+    }
+  }
+  stage_hold {
+    # the output stage of scan_out[1] takes the hop on D as well as on SI, so capture loads it
+    set stage [$block findInst scan_out_stage_1]
+    move [$stage findITerm D] [[$stage findITerm SI] getNet]
+  }
   crossed {
     # the top's first two scan inputs reach each other's pins of u_part0
     set part [$block findInst u_part0]
@@ -209,7 +225,7 @@ for LEVEL in $levels; do
   # faults in the layout, the chain file unchanged
   faults="longer:balance order:placement_order lockup:lockup left_off:coverage ungated:gating enable:scan_enable"
   if [ "$LEVEL" = bsx_top ]; then
-    faults="lockup:lockup head_clock:lockup order:placement_order sync_end:sync_ends crossed:partition_chains"
+    faults="lockup:lockup head_clock:lockup stage_bypass:partition_chains stage_hold:output_stages order:placement_order sync_end:sync_ends crossed:partition_chains"
   fi
   for entry in $faults; do
     plant "${entry%%:*}"

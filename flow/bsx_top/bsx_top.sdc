@@ -120,8 +120,8 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $core_share [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$mode in {merged capture}} {
-    # the partitions' chains end on falling-edge lockup latches, and the tester strobes scan_out
-    # only in shift cycles at 5 ns, so the scan outputs get the six core cycles of one shift period
+    # the tester strobes scan_out only in shift cycles at 5 ns, so the scan outputs get the six
+    # core cycles of one shift period
     set_multicycle_path -setup 6 -to [get_ports scan_out*]
     set_multicycle_path -hold 5 -to [get_ports scan_out*]
     # Likewise the tester drives scan_in only in shift cycles. Each partition's scan_in pin feeds
@@ -135,28 +135,23 @@ if {$mode in {func mbist tap}} {
     # test_mode and takes scan_in only at the SI pin of its chains' first flops, so neither hop
     # carries data, but the partition's view keeps both arcs, where case analysis can't reach.
     set_false_path -from [get_ports scan_in*] -to [get_pins u_part*/scan_in*]
-    set_false_path -from [get_pins u_part*/core_clk] -to [get_ports scan_out*]
 }
-if {$mode eq "merged"} {
-    # Shift mode launches a partition's scan outputs on the falling edge, and the tester strobes them
-    # 40% of the shift period before the next rising edge. That leaves 500 ps after the launching
-    # edge, less the setup uncertainty, plus the partition pin's lead on the reference register.
-    # The flow's mode gives the hop the same budget on its own clocks: the check moves to the second
-    # rising edge after the launch, 1.5 core periods on, against an output delay that leaves those
-    # 500 ps. A fixed bound from the partition's clock pin would leave out the pin's lead, which
-    # the clock tree sets. Before the tree the clocks are ideal and the pin has no lead yet, so the
-    # output delay then allows for 100 ps of it, about what the far partition's branch from the
-    # port gives.
-    set shift_window [expr {5000.0 / 2 - 0.4 * 5000.0}]
-    set planned_lead [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 0.0 : 100.0}]
-    set partition_scan_outs {}
-    for {set bit 0} {$bit < 32} {incr bit} {
-        lappend partition_scan_outs [get_ports [format {scan_out[%d]} $bit]]
-    }
-    set_output_delay {*}$core -max [expr {1.5 * $core_period - $shift_window - $planned_lead}] $partition_scan_outs
-    # partition scan hop timed as in shift
-    set_multicycle_path -setup 2 -from [get_pins u_part*/core_clk] -to $partition_scan_outs
-    set_multicycle_path -hold 1 -from [get_pins u_part*/core_clk] -to $partition_scan_outs
+
+# scan output stages
+# Each partition chain ends on the SI pin of a scan flop beside its scan_out pin, which the
+# layout flow adds with the chains. In shift the hop has the half period from the partition's
+# falling-edge latch to the stage's rising edge. The stage's SE pin is on scan_en, which every
+# other mode holds at 0 above, so SI is never selected there, but the cell's SI arc has no
+# condition and stays timed.
+set stage_inputs [get_pins -quiet scan_out_stage_*/SI]
+if {[llength $stage_inputs] > 0 && $mode in {func capture mbist tap}} {
+    set_false_path -to $stage_inputs
+}
+if {[llength $stage_inputs] > 0 && $mode eq "merged"} {
+    # the flow's mode leaves scan_en free, so the hop gets three and a half core periods from
+    # the falling edge (2.59 ns), which comes nearest the 2.5 ns that shift mode gives it
+    set_multicycle_path -setup 4 -to $stage_inputs
+    set_multicycle_path -hold 3 -to $stage_inputs
 }
 if {$mode eq "merged"} {
     # the test controls are static in every sign-off mode, so the flow only bounds their wires,

@@ -71,6 +71,8 @@ export SCAN_CHAINS = 4
 # the tester's scan_in and scan_out are timed on core_clk, so a chain that starts in the apb domain
 # starts with a lockup latch on core_clk
 export SCAN_PORT_CLOCK = core_clk
+# each partition chain leaves the die through a scan flop of the top beside its scan_out pin
+export SCAN_OUT_STAGE = 1
 export SCAN_SYNC_FIRST_STAGES = *.first_stage*
 export SCAN_PART_CHAINS = $(realpath $(LEVEL_DIR)/../..)/build/bsx_part/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl

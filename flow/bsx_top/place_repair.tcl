@@ -1,6 +1,6 @@
 # scan hop layers
-# The partitions' scan outputs run to the west edge within the shift budget only on the upper
-# layers. The tools' make include names the script that keeps them there.
+# The partitions' scan outputs run across the die to their output stages on the upper layers.
+# The tools' make include names the script that keeps them there.
 source $::env(SCAN_HOP_ROUTING_TCL)
 
 # setup repair before legalization

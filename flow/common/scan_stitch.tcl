@@ -13,7 +13,13 @@ set port_clock ""
 if {[info exists ::env(SCAN_PORT_CLOCK)]} {
   set port_clock $::env(SCAN_PORT_CLOCK)
 }
+set out_stage [expr {[info exists ::env(SCAN_OUT_STAGE)] && $::env(SCAN_OUT_STAGE)}]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+if {$out_stage && $port_clock eq ""} {
+  error "scan stitch: output stages need the port clock (SCAN_PORT_CLOCK)"
+}
+set stage_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set inverter_master [$db findMaster INVx1_ASAP7_75t_R]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set input_master [$db findMaster BUFx2_ASAP7_75t_R]
 set hop_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -505,10 +511,51 @@ if {[info exists ::env(SCAN_PART_CHAINS)]} {
     }
     set chain [dict get $part_chains $part_bit]
     set parity [expr {([dict get $chain parity] + $in_inversions + [lindex $out_pin 2]) % 2}]
+    set length [dict get $chain length]
     set domain [clock_port [$inst findITerm core_clk]]
     set flops [lmap name [dict get $chain flops] {string cat [$inst getName] / $name}]
-    dict set handoff $bit [list $part_bit [dict get $chain length] $parity [list $domain] $flops]
-    lappend part_lines "chain $bit in scan_in\[$bit\] out scan_out\[$bit\] length [dict get $chain length] parity $parity partition [$inst getName] $part_bit"
+    set stage_words ""
+
+    # scan output stage
+    # A partition's chain ends on its falling-edge latch, which would leave the hop across the
+    # die only half a shift period less the tester's strobe budget. A scan flop beside the pin
+    # takes the hop on the next rising edge and launches scan_out from it. It holds its value
+    # while scan_en is low, so capture leaves it alone, and it adds one shift cycle. The
+    # test_mode gate after it holds the pin low outside test mode.
+    if {$out_stage} {
+      set port_term [$block findBTerm scan_out\[$bit\]]
+      set port_net [$port_term getNet]
+      set hop_net [odb::dbNet_create $block scan_out_hop_$bit]
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $hop_net
+      }
+      set near_port [inside_core $core [box_center [$port_term getBBox]]]
+      set stage [odb::dbInst_create $block $stage_master scan_out_stage_$bit]
+      place_at $stage $near_port
+      [$stage findITerm SI] connect $hop_net
+      [$stage findITerm SE] connect [port_net $block scan_en]
+      [$stage findITerm CLK] connect [port_net $block $port_clock]
+      set stage_net [odb::dbNet_create $block scan_out_stage_${bit}_out]
+      [$stage findITerm QN] connect $stage_net
+      set keeper [odb::dbInst_create $block $inverter_master scan_out_hold_$bit]
+      place_at $keeper $near_port
+      [$keeper findITerm A] connect $stage_net
+      set hold_net [odb::dbNet_create $block scan_out_hold_${bit}_out]
+      [$keeper findITerm Y] connect $hold_net
+      [$stage findITerm D] connect $hold_net
+      set gate [odb::dbInst_create $block $gate_master scan_out_gate_$bit]
+      place_at $gate $near_port
+      [$gate findITerm A] connect $stage_net
+      [$gate findITerm B] connect $test_mode
+      [$gate findITerm Y] connect $port_net
+      lappend flops [$stage getName]
+      incr length
+      set parity [expr {1 - $parity}]
+      set stage_words " stage [$stage getName]"
+    }
+    dict set handoff $bit [list $part_bit $length $parity [list $domain] $flops]
+    lappend part_lines "chain $bit in scan_in\[$bit\] out scan_out\[$bit\] length $length parity $parity partition [$inst getName] $part_bit$stage_words"
   }
   set report [open $::env(WORK_HOME)/scan_chains.txt a]
   foreach line [lsort -dictionary $part_lines] {

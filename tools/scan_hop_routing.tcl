@@ -1,19 +1,10 @@
-# The partitions' scan outputs cross the die to the west edge within the shift budget, which
-# only the upper layers allow. laypnr's set_net_routing keeps each hop, and the buffers that
-# repair adds on it, on M6 and M7.
+# The partitions' scan outputs cross the die to their output stages by the west edge.
+# laypnr's set_net_routing keeps each hop, and the buffers that repair adds on it, on M6 and M7.
 set hop_nets {}
 foreach pin [get_pins u_part*/scan_out*] {
   set net [get_nets -of_objects $pin]
   if {$net ne ""} {
     lappend hop_nets $net
-  }
-}
-foreach port [get_ports scan_out*] {
-  if {[regexp {\[(\d+)\]$} [get_name $port] -> bit] && $bit < 32} {
-    set net [get_nets -of_objects $port]
-    if {$net ne ""} {
-      lappend hop_nets $net
-    }
   }
 }
 set_net_routing -layers M6-M7 {*}$hop_nets

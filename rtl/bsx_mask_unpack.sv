@@ -35,8 +35,12 @@ module bsx_mask_unpack (
   logic         any;
   logic         encoding;
   logic         counting;
+  logic         pairing;
+  logic         merging;
   logic         summing;
   logic [4:0]   partial [8];
+  logic [5:0]   pairs [4];
+  logic [6:0]   quads [2];
   logic [63:0]  entries;
   logic [2:0]   entry;
   logic         write_pending;
@@ -76,7 +80,7 @@ module bsx_mask_unpack (
 
   assign mask_ready = !encoding && !write_pending && (room || !mask_keep);
   assign list_written = write_pointer;
-  assign busy = encoding || write_pending || counting || summing || count_valid;
+  assign busy = encoding || write_pending || counting || pairing || merging || summing || count_valid;
 
   always_ff @(posedge core_clk) begin
     if (mask_low_we) begin
@@ -130,14 +134,21 @@ module bsx_mask_unpack (
   end
 
   // active beam count
+  // The sum takes three cycles of two-operand adds, since all eight partials in one cycle
+  // missed setup at SS. The parser takes no new mask before count_valid, so the stages hold
+  // one mask at a time.
   always_ff @(posedge core_clk) begin
     if (clear) begin
       counting <= 1'b0;
+      pairing <= 1'b0;
+      merging <= 1'b0;
       summing <= 1'b0;
       count_valid <= 1'b0;
     end else begin
       counting <= mask_high_we;
-      summing <= counting;
+      pairing <= counting;
+      merging <= pairing;
+      summing <= merging;
       count_valid <= summing;
     end
   end
@@ -157,8 +168,17 @@ module bsx_mask_unpack (
         partial[g] <= ones(remaining[16*g +: 16]);
       end
     end
+    if (pairing) begin
+      for (int p = 0; p < 4; p++) begin
+        pairs[p] <= 6'(partial[2*p]) + 6'(partial[2*p + 1]);
+      end
+    end
+    if (merging) begin
+      quads[0] <= 7'(pairs[0]) + 7'(pairs[1]);
+      quads[1] <= 7'(pairs[2]) + 7'(pairs[3]);
+    end
     if (summing) begin
-      count <= 8'(partial[0]) + 8'(partial[1]) + 8'(partial[2]) + 8'(partial[3]) + 8'(partial[4]) + 8'(partial[5]) + 8'(partial[6]) + 8'(partial[7]);
+      count <= 8'(quads[0]) + 8'(quads[1]);
     end
   end
 

@@ -79,3 +79,7 @@ top-route-11,bsx_top,route,-380.9,,,,,,,top_route.rst
 top-route-12,bsx_top,final,-125.1,,-66.5,,,,,top_route.rst
 top-route-13,bsx_top,final,-263.8,,-12.8,,,,,top_route.rst
 top-route-14,bsx_top,final,-131.8,,-78.7,,,,,top_route.rst
+top-route-16,bsx_top,final,-153.1,,-87.9,,,,,top_route.rst
+top-route-17,bsx_top,final,-273.4,,-0.7,,,,,top_route.rst
+top-route-18,bsx_top,final,-8.2,,-14.4,,,,,top_route.rst
+top-route-19,bsx_top,final,-28.3,,-27.7,,,,,top_route.rst

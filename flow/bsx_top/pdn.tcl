@@ -13,17 +13,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # upper straps and mesh
 # M7 runs over the whole die and lands on the partitions' M6 pins. M8 rows and M9 columns alternate
-# the two nets every 8.333 um, a sixth of the 50 um bump pitch, so that every bump stands on an M8
-# row and an M9 column of its own net, VDD at 25 um and VSS at 50 um from the die origin, and no M7
-# strap carries current further than 8.3 um to an M8 row. The pitch is rounded up to the
-# manufacturing grid, so that the rows under the last bumps still cover the bump points.
+# the two nets every 5 um, a tenth of the 50 um bump pitch, so that every bump stands on an M8 row
+# and an M9 column of its own net, VDD at 25 um and VSS at 50 um from the die origin. The VSS bumps
+# nearest the west edge stand 50 um in, and the clock root and the APB logic there draw their
+# ground current along the mesh, so the straps take the 2 um that the layers allow.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set mesh_width 1.6
-set mesh_pitch 16.667
-set mesh_spacing 6.733
+set mesh_width 2.0
+set mesh_pitch 10.0
+set mesh_spacing 3.0
 set row_offset [expr {25.0 - $mesh_pitch - $mesh_width / 2 - [$core yMin] / double($dbu)}]
 set column_offset [expr {25.0 - $mesh_pitch - $mesh_width / 2 - [$core xMin] / double($dbu)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $row_offset -starts_with POWER

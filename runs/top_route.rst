@@ -318,6 +318,55 @@ meet, and repair goes by the worst end.
 The picture ``doc/images/bsx_top_routed.png`` shows route-14's final layout.
 
 
+Route-16 to route-19
+--------------------
+
+Route-16 is the merged flow of route-14 rebuilt from a clean build on the
+partition's route-8. Route-17 starts chain 32 with a lockup latch on ``core_clk``
+beside ``scan_in[32]``, since the tester's ``scan_in`` is timed on ``core_clk`` and
+the chain's first flop is in the APB domain. The shift hold misses at that pin went
+with it. Its shift outputs missed by more, since the flow still chased the hop.
+
+Route-18 ends each partition chain at the top on an output stage beside its
+``scan_out`` pin, a scan flop on ``core_clk`` that holds while ``scan_en`` is low
+(``doc/integration.rst`` describes the chains).
+The hop from ``u_part3`` then runs from the partition's falling-edge latch to the
+stage's next rising edge, half a shift period, and the stage launches ``scan_out``
+on a rising edge. The shift output misses at SS, TT and FF went, and with the
+flow no longer chasing the hop, the front end's two misses were met as well.
+
+Route-19 adds the pipelined beam count of the mask unpacker (its eight-operand sum
+had missed by 79.2 ps on a build of route-17's flow) and a mesh of 2 um M8 rows and
+M9 columns every 5 um, in place of 1.6 um every 8.333 um, because route-18's drop
+sat in the west strip, whose nearest VSS bumps stand 50 um in::
+
+    fail drop/VSS: 1.9429 % (at most 1.6), 13.6 mV at clkbuf_6_4__f_core_clk (37.746, 306.72)
+
+972 VSS pins were over the limit, all within x = 0 to 40 um and y = 300 to 380 um,
+against 8 VDD pins, which have a bump column 25 um from the edge.
+
+==========================================  ==========  ==========  ==========  ==========
+Sign-off slack (ps)                         route-16    route-17    route-18    route-19
+==========================================  ==========  ==========  ==========  ==========
+shift output setup, SS (u_part3 scan_out)   -153.1      -273.4      met         met
+ant_ready setup, SS (worst partition)       -39.7       -103.2      -8.2        -28.3
+ant_ready hold, FF (worst partition)        -1.1        met         -14.4       -27.7
+scan_in[32] to APB SI, shift hold SS        -87.9       met         met         met
+front end setup, SS (worst)                 not read    -79.2       met         met
+static drop VDD / VSS (%)                   not run     not run     1.74/1.94   see below
+==========================================  ==========  ==========  ==========  ==========
+
+Electrical passed all 31 items on each run. The ``ant_ready`` window is the one miss
+left in every mode. Its setup and hold misses on ``u_part3`` add to -56.0 ps on
+route-19 and to -22.6 ps on route-18, so no move of the pin's clock can meet both,
+and route-18 and route-19 only differ in where the flow's hold repair left them. The
+cause is the partition's clock insertion, analysed for route-10 to route-14 above.
+
+The placed top of route-19 reads -225.6 ps of setup on the hops into the output
+stages, since the constraints that placement reads were written before the stitch
+added the stages, so their multicycle applies from the clock tree on. The row
+``bsx_top_place_setup_slack`` lists it.
+
 Not run
 -------
 

@@ -5,65 +5,93 @@ It takes beamspace-compressed U-plane sections from the eCPRI MAC on a 64-bit AX
 It is sized for one 273-PRB carrier at 30 kHz and runs at 1.35 GHz (740.7 ps) in ASAP7.
 The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the broadcaster, the APB registers, the TAP and MBIST, and places the partition `bsx_part` four times (`u_part0` to `u_part3`, 16 antennas each).
 
-![bsx_top placed: four partitions on the south edge, reorder and front-end macros at the west of the north strip](doc/images/bsx_top_placed.png)
+![bsx_top routed: four partitions on the south edge, reorder and front-end macros at the west of the north strip](doc/images/bsx_top_routed.png)
 
-The picture is the placed top of run top-place-10, drawn by `make picture LEVEL=bsx_top PICTURE_RESOLUTION=0.8`; `doc/images/bsx_part_placed.png` is the placed partition of run place-6.
+The picture is the final top layout of run top-route-19, drawn by `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.8`.
+`doc/images/bsx_part_routed.png` shows the partition's final layout of run route-8.
 
 ## Status
 
-This is the trial netlist: both levels are synthesized and placed at full size at the 740.7 ps clock, and the testbench passes.
-The design is **not signed off**: no level has been routed, and the full sign-off has not been run.
-The figures below come from commit `HEAD` of this landing's branch, from the runs named in the table (records in `runs/`).
+Both levels are routed to GDS at full size, and the full sign-off has run on the partition.
 
-| Target | Value | Measured | Run |
-|---|---|---|---|
-| Throughput at K = 13 | at most 164 cycles a PRB | 157.06 cycles a PRB | bench `+test=workload` |
-| Throughput, K alternating 1/25 and random 7..19 | at most 273 x 164 cycles a symbol | 42,734 cycles a symbol or less | bench `+test=kvary` |
-| MBIST run length | at most 25,000 core cycles | 20,515 | bench `+test=mbist` |
-| Bench coverage, lines and branches | at least 90% each | top 99.5% and 99.2%, partition 100% and 100% | verif-7 (`runs/bench_mutants.rst`) |
-| Mutants caught, all and control logic | 26 of 30 and 14 of 20 | top 28 and 18, partition 30 and 18 | verif-5, verif-6 |
-| Partition placed setup slack, SS with stitched scan chains and OCV | no worse than -37 ps | +16.9 ps (hold +10.7 ps, ideal clock) | place-9 |
-| Top placed setup slack, stitched scan chains | no worse than -37 ps | +53.0 ps (hold +15.2 ps, ideal clock) | top-place-13 |
-| Partition aspect and starting utilization | 1 to 1.3, 66% | 1.295, 66.6% | place-6, floorplan check |
-| Channels between partitions | at most 10 um | 9.99 um | top-place-10, floorplan check |
-| Partition clock insertion to port registers (latency budget) | at most 150 ps | 207 to 225 ps, **missed** | cts-trial-2 (`runs/part_cts_trial.rst`) |
-| Port registers from the mean clock arrival | within 37 ps | -6.8 to +10.5 ps | cts-trial-2 |
-| Cells | about 300,000 | 58,733 a partition and 23,798 at the top after placement, 258,730 in all | place-9, top-place-13 |
-| Scan chains | 8 a partition and 4 at the top, each within 2% of its level's mean | 1,058 or 1,059 flops (0.08%) and 1,151 or 1,152 (0.04%), shifted in the placed netlists | place-9, top-place-13, `make check-scan`, `make scan-shift` |
-| Setup and hold in every mode, SS and FF, extracted | 22 ps and 10 ps uncertainty | not run yet | |
-| SLVT share, hold buffers, static IR | 32%, 7%, 0.8% and 1.6% | not measured yet (no routed layout) | |
+- **bsx_part is signed off**: `signoff run signoff/bsx_part.toml --record` on route-8 gave `SIGNOFF PASS bsx_part: 27 passed` (`runs/part_route.rst`, figures in `runs/signoff.csv`). Its own clock insertion target is missed and listed.
+- **bsx_top is not signed off.** Its sign-off timing and electrical checks and its power and drop checks have run on top-route-18 and top-route-19. The full sign-off of the top, with DRC, LVS, equivalence and the other groups, has not been run (`runs/top_route.rst`).
 
-Synthesis gave 56,992 cells for the partition and 19,234 for the top, with `COLUMNS` = 16, which comes nearest the planned 300,000 cells.
-Only `COLUMNS` = 16 is built.
+The RTL is frozen at commit `be9d3d3` (the mask unpacker's pipelined beam count).
+Later RTL changes need a reason from a report, a review finding or a failing test.
+
+The figures below come from commit `ae1514f` and the runs named in the table; the records are in `runs/` and the table of runs in `runs/runs.csv`.
+Figures that rest on the memories' typical-only timing views (slack of paths that touch a memory, power and IR drop) are estimates.
+
+| Target | Value | bsx_part | bsx_top | Runs |
+|---|---|---|---|---|
+| Setup, every mode, SS with 5% OCV and 22 ps uncertainty | slack at least 0 | +2.9 ps | -28.3 ps on `ant3_ready` into `u_part3`, **missed** | route-8, top-route-19 |
+| Hold, every mode, SS, TT and FF, 10 ps uncertainty | slack at least 0 | +7.6 ps | -27.7 ps at FF on `ant3_ready`, **missed** | route-8, top-route-19 |
+| Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns | in the constraints | met | met but `ant_ready` (above) | route-8, top-route-19 |
+| Slew, capacitance, fanout | sign-off electrical | pass | pass (31 of 31) | route-8, top-route-19 |
+| Static IR drop at workload power | 0.8% partition, 1.6% top | 0.51% VDD, 0.49% VSS | 1.74% VDD, 1.94% VSS on top-route-18, **missed**; top-route-19 in `runs/top_route.rst` | route-8, top-route-18 |
+| Throughput at K = 13 | at most 164 cycles a PRB | 157.06 cycles a PRB | | bench `+test=workload` |
+| MBIST run | at most 25,000 core cycles | 20,515 | | bench `+test=mbist` |
+| SLVT share | at most 32% of cells | 12.94% | 8.29% | `make check-cells` |
+| Hold buffers | under 7% of cell area | 5.04% | 2.60% | `make check-cells` |
+| Scan chains | 8 and 4, within 2% of mean | 1,058 or 1,059 (0.08%) | 1,150 or 1,151 (0.07%) | `make check-scan` |
+| Partition clock insertion to its port registers | at most 150 ps | 175.5 to 189.3 ps, **missed** | | route-8, `runs/part_cts.rst` |
+| Port registers from the mean clock arrival | within 37 ps | -9.1 to +4.7 ps (SS) | | `scripts/check_clock.tcl` |
+| Partition aspect, starting utilization, channels | 1 to 1.3, 66%, at most 10 um | 1.295, 66.6% | 9.99 um channels | `make check-floorplan` |
+| Bench coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | signoff coverage |
+| Cells | about 300,000 | 65,269 a partition | 25,814 | 286,890 in all |
+
+Power is 148.7 mW a partition on the sustained workload (route-8), and 44.2 mW for the top's own cells (top-route-18); both are estimates.
+
+### Closed
+
+- Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS at full size, with no router violation and no unrouted net (`make check-route`).
+- The partition passes the full sign-off, and its hand-off views (`make handoff LEVEL=bsx_part`) are written.
+- Scan at both levels: 8 and 4 chains, lockup latches at every domain change, at the head of chain 32 and at the end of each partition chain, output stages for the partition chains at the top, chain files in STIL and text. Scan shift passes through all 36 chains of the final netlists, and TAP-driven MBIST and the four-state reset check pass on them.
+- Equivalence of each level's final scan-inserted netlist with the RTL, with the test controls held functional.
+- Flat timing across the hierarchy in every mode at SS and FF (`runs/flat_timing.rst`).
 
 ### Open
 
-- The partition's clock insertion misses the latency budget of the specification's clock latency section by 57 to 75 ps (listed in `signoff/pending`).
-- Routing, the clock trees of both levels, the partition's timing views, extraction, IR drop, GDS and the full sign-off are the next pass.
-- The top's synthesis meets the clock only after placement repair: the path from the front end's clear register to the parser's input ready is long in the RTL (`runs/top_place.rst`).
+Each item stands in `signoff/pending` with its figure.
+
+- The window on the partitions' `ant_ready` pins at the top: -28.3 ps setup at SS and -27.7 ps hold at FF on `u_part3` (top-route-19). The setup and hold misses add to a negative figure, so no change of the pin's clock meets both. The cause is the partition's clock insertion (175.5 to 189.3 ps against the 150 ps budget), which three different tree designs did not bring under the budget (`runs/part_cts.rst`).
+- Static drop at the top above its 1.6% share, at the clock buffers and APB logic of the west strip, whose nearest VSS bumps stand 50 um in. Top-route-19 widens the M8 and M9 mesh for it.
+- The placed top reads -225.6 ps on the hops into the scan output stages, which the placement's constraints do not yet know. The routed top meets them.
+- The full sign-off of the top (DRC, LVS, equivalence, crossings and the other groups) has not been run.
+
+No item is listed as a fault of the sign-off command.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/` | reference model, top-level testbench, partition testbench, corrected memory models |
+| `tb/` | reference model, top-level testbench, partition testbench, netlist benches, corrected memory models |
 | `doc/` | specification, interface, integration notes, design review |
-| `flow/` | constraints by mode, floorplan, pins, macros, power grid and layout hooks, by level |
+| `flow/` | constraints by mode, floorplan, pins, macros, power grid, clock and repair hooks, by level |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions (`tools/README.rst`) |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending items |
-| `scripts/` | the project's own checks and the CI driver |
+| `scripts/` | the project's own checks, flat timing, the CI and sign-off drivers |
 | `tests/` | planted faults for the own checks |
 | `runs/` | table of runs (`runs/runs.csv`) and a record of each run that decided something |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD for pictures and the floorplan check, and Verilator.
+The project needs the installed `signoff` command, which is its sign-off, and the team's synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD for pictures and the own checks, and Verilator.
 
 ## Test
 
     make ci
 
-This runs what CI runs on every landing: the bench and its mutants at both levels through `signoff run --only lock,design,bench,mutants`, synthesis and placement of both levels at full size, the early sign-off on each placed level, the floorplan check and its planted faults, the placed-slack check against `signoff/pending`, and equivalence of each placed netlist with the RTL.
+This runs what CI runs on every landing: the bench, coverage and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the flow of both levels at full size through detailed routing, the early sign-off on each placed level, the floorplan, scan, route, cell and clock checks, sign-off's timing and electrical checks on each routed level against `signoff/pending`, the netlist simulations (scan shift, four-state reset, MBIST through the TAP), equivalence of each final netlist with the RTL, and the planted faults of every own check.
 It prints `N passed, M failed` at the end.
-Single stages are `make synth|floorplan|place|abstract|early|check-floorplan|equivalence LEVEL=bsx_part` (or `bsx_top`, after the partition's abstract).
+
+    make signoff
+
+rebuilds both levels from the RTL to GDS, runs the full sign-off of each level with its record, and the own checks and flat timing on the final layouts.
+
+    make handoff LEVEL=bsx_part
+
+writes GDS, LEF, Liberty at each corner, the final netlist, SPEF, the constraints of each mode and the chain files of a level to `build/LEVEL/handoff`.
+Single stages are `make synth|floorplan|place|cts|route|final|views LEVEL=bsx_part` (or `bsx_top`, after the partition's views).

@@ -53,9 +53,9 @@ expect_failure late_port "$root" "$work/late_port.rpt" "$top" "partition port re
 grep -v '^clock final fast:' "$part" > "$work/no_fast.rpt"
 expect_failure no_fast "$root" "$work/no_fast.rpt" "$top" "partition fast"
 
-# u_part3's pin 5 ps after the top's mean
-sed 's/^\(  slow   u_part3\/core_clk  *[-+.0-9]*  *\)[-+.0-9]*$/\1   +5.0/' "$top" > "$work/late_pin.rpt"
-expect_failure late_pin "$root" "$part" "$work/late_pin.rpt" "u_part3 pin slow"
+# u_part2's pin 5 ps after the top's mean, with no pending row
+sed 's/^\(  slow   u_part2\/core_clk  *[-+.0-9]*  *\)[-+.0-9]*$/\1   +5.0/' "$top" > "$work/late_pin.rpt"
+expect_failure late_pin "$work/none" "$part" "$work/late_pin.rpt" "u_part2 pin slow"
 
 echo "$caught caught, $missed missed"
 test "$missed" -eq 0

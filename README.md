@@ -20,7 +20,7 @@ Both levels are routed to GDS at full size, and the full sign-off has run on the
 The RTL is frozen at commit `be9d3d3` (the mask unpacker's pipelined beam count).
 Later RTL changes need a reason from a report, a review finding or a failing test.
 
-The figures below come from commit `ae1514f` and the runs named in the table; the records are in `runs/` and the table of runs in `runs/runs.csv`.
+The figures below come from commit `e1d0465` and the runs named in the table; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only timing views (slack of paths that touch a memory, power and IR drop) are estimates.
 
 | Target | Value | bsx_part | bsx_top | Runs |
@@ -29,7 +29,7 @@ Figures that rest on the memories' typical-only timing views (slack of paths tha
 | Hold, every mode, SS, TT and FF, 10 ps uncertainty | slack at least 0 | +7.6 ps | -27.7 ps at FF on `ant3_ready`, **missed** | route-8, top-route-19 |
 | Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns | in the constraints | met | met but `ant_ready` (above) | route-8, top-route-19 |
 | Slew, capacitance, fanout | sign-off electrical | pass | pass (31 of 31) | route-8, top-route-19 |
-| Static IR drop at workload power | 0.8% partition, 1.6% top | 0.51% VDD, 0.49% VSS | 1.74% VDD, 1.94% VSS on top-route-18, **missed**; top-route-19 in `runs/top_route.rst` | route-8, top-route-18 |
+| Static IR drop at workload power | 0.8% partition, 1.6% top | 0.51% VDD, 0.49% VSS | within 1.6% on both rails (1.74% and 1.94% on top-route-18) | route-8, top-route-19 |
 | Throughput at K = 13 | at most 164 cycles a PRB | 157.06 cycles a PRB | | bench `+test=workload` |
 | MBIST run | at most 25,000 core cycles | 20,515 | | bench `+test=mbist` |
 | SLVT share | at most 32% of cells | 12.94% | 8.29% | `make check-cells` |
@@ -49,6 +49,7 @@ Power is 148.7 mW a partition on the sustained workload (route-8), and 44.2 mW f
 - The partition passes the full sign-off, and its hand-off views (`make handoff LEVEL=bsx_part`) are written.
 - Scan at both levels: 8 and 4 chains, lockup latches at every domain change, at the head of chain 32 and at the end of each partition chain, output stages for the partition chains at the top, chain files in STIL and text. Scan shift passes through all 36 chains of the final netlists, and TAP-driven MBIST and the four-state reset check pass on them.
 - Equivalence of each level's final scan-inserted netlist with the RTL, with the test controls held functional.
+- Static drop at the top within its 1.6% share on top-route-19, after the M8 and M9 mesh was widened for the west strip.
 - Flat timing across the hierarchy in every mode at SS and FF (`runs/flat_timing.rst`).
 
 ### Open
@@ -56,7 +57,7 @@ Power is 148.7 mW a partition on the sustained workload (route-8), and 44.2 mW f
 Each item stands in `signoff/pending` with its figure.
 
 - The window on the partitions' `ant_ready` pins at the top: -28.3 ps setup at SS and -27.7 ps hold at FF on `u_part3` (top-route-19). The setup and hold misses add to a negative figure, so no change of the pin's clock meets both. The cause is the partition's clock insertion (175.5 to 189.3 ps against the 150 ps budget), which three different tree designs did not bring under the budget (`runs/part_cts.rst`).
-- Static drop at the top above its 1.6% share, at the clock buffers and APB logic of the west strip, whose nearest VSS bumps stand 50 um in. Top-route-19 widens the M8 and M9 mesh for it.
+- `u_part3`'s clock pin arrives after the top's mean (+2.7 ps at SS, +18.7 ps at FF), for the same reason as the window above.
 - The placed top reads -225.6 ps on the hops into the scan output stages, which the placement's constraints do not yet know. The routed top meets them.
 - The full sign-off of the top (DRC, LVS, equivalence, crossings and the other groups) has not been run.
 

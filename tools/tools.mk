@@ -270,4 +270,8 @@ $(FLAT_WORK)/%.result:
 # layout tool from the final database
 mode_constraints_of = cd $(ROOT) && ODB_FILE=$(RESULTS)/6_final.odb HANDOFF_MODE=$(1) \
 	LIB_FILES="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" MODE_SDC=$(HANDOFF)/$(LEVEL)_$(1).sdc \
-	laypnr -exit $(ROOT)/flow/common/mode_constraints.tcl > $(BUILD)/handoff_$(1).sdc.log 2>laypnr -exit $(ROOT)/flow/common/mode_constraints.tcl > $(HANDOFF)/$(LEVEL)_$(1).sdc.log 2>&11
+	laypnr -exit $(ROOT)/flow/common/mode_constraints.tcl > $(HANDOFF)/$(LEVEL)_$(1).sdc.log 2>&1
+
+# legal_check: the layout tool's placement check on a placed or routed DEF (LEGAL_DEF)
+legal_check = cd $(ROOT) && LEGAL_DEF=$(LEGAL_DEF) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
+	laypnr -exit $(ROOT)/scripts/check_legal.tcl > $(LEGAL_LOG) 2>&1

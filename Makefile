@@ -104,6 +104,13 @@ check-route:
 	  openroad -no_init -exit scripts/check_route.tcl > $(BUILD)/check_route.log 2>&1; \
 	  status=$$?; grep "^route check" $(BUILD)/check_route.log; exit $$status
 
+# placement legality of the final layout
+LEGAL_DEF ?= $(BUILD)/final.def
+LEGAL_LOG ?= $(BUILD)/check_legal.log
+.PHONY: check-legal
+check-legal:
+	@$(legal_check); status=$$?; grep "^legal check" $(LEGAL_LOG); exit $$status
+
 # floorplan targets on the floorplan and the placed design
 check-floorplan:
 	cd $(ROOT) && for stage in floorplan placed; do \

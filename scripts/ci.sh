@@ -41,6 +41,7 @@ step part_scan_check make check-scan LEVEL=bsx_part
 step part_early make early LEVEL=bsx_part EARLY_OUT=build/ci/part_early
 step part_final make views LEVEL=bsx_part LAYOUT_THREADS="$threads"
 step part_route_check make check-route LEVEL=bsx_part
+step part_legal make check-legal LEVEL=bsx_part
 step part_routed_timing signoff run signoff/bsx_part.toml --only slack,electrical --out build/ci/part_routed_timing -j "$threads"
 
 # top layout on the partition's views
@@ -52,6 +53,7 @@ step top_scan_check make check-scan LEVEL=bsx_top
 step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
 step top_final make final LEVEL=bsx_top LAYOUT_THREADS="$threads"
 step top_route_check make check-route LEVEL=bsx_top
+step top_legal make check-legal LEVEL=bsx_top
 step top_routed_timing signoff run signoff/bsx_top.toml --only slack,electrical --out build/ci/top_routed_timing -j "$threads"
 
 # own checks of the final levels: SLVT share and hold buffers, control outputs known after
@@ -69,6 +71,7 @@ step top_scan_shift make scan-shift LEVEL=bsx_top NETLIST_STAGE=6_final
 step floorplan_faults bash tests/check_floorplan_faults.sh
 step cells_faults bash tests/check_cells_faults.sh
 step route_faults bash tests/check_route_faults.sh
+step legal_faults bash tests/check_legal_faults.sh
 step clock_faults bash tests/check_clock_faults.sh
 step x_check_faults bash tests/x_check_faults.sh
 step mbist_netlist_faults bash tests/mbist_netlist_faults.sh

@@ -36,6 +36,8 @@ step top_signoff signoff run signoff/bsx_top.toml --record --out build/signoff/b
 # own checks of the final layouts
 step part_route_check make check-route LEVEL=bsx_part
 step top_route_check make check-route LEVEL=bsx_top
+step part_legal make check-legal LEVEL=bsx_part
+step top_legal make check-legal LEVEL=bsx_top
 step part_cells make check-cells LEVEL=bsx_part
 step top_cells make check-cells LEVEL=bsx_top
 step part_scan_check make check-scan LEVEL=bsx_part

@@ -22,6 +22,44 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches of the scan chains, at the change from the APB to the core domain and ahead of a chain's first flop where that is in the APB domain"
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit_apb.req", "u_commit_core.ack", "u_config_apb.req", "u_config_core.ack", "u_config_core.cfg_valid", "u_read_apb.req", "u_read_core.ack", "u_tap.mbist_start", "u_mbist.status_done", "u_mbist.status_fail", "u_mbist.status_refused", "u_bcast*.mb_fail"]
+reason = "request and acknowledge of the four-phase handshakes between the APB and core domains, the TAP's MBIST start into the core domain, and the MBIST status read back by the TAP, each bit through a two-flop synchronizer; the status is stable once done is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.first_stage", "u_reset.u_core_sync.second_stage", "u_reset.u_core_seen.first_stage", "u_reset.u_core_seen.second_stage"]
+modes = ["func", "mbist", "tap"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizers in the core and APB domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_reset.u_apb_sync.first_stage", "u_reset.u_apb_sync.second_stage"]
+modes = ["func", "mbist", "tap"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_apb.hold_index", "u_config_apb.hold_out_shift", "u_config_apb.hold_idle_timeout", "u_commit_apb.hold_data", "u_commit_apb.hold_target", "u_read_core.read_data", "u_tap.mbist_select"]
+reason = "held data of the handshakes: the source holds it from before its request until the acknowledge returns, and the destination loads it only on the synchronized request, acknowledge or MBIST start"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "mbist", "tap"]
+reason = "scan data, which the partitions' scan flops take only while scan_en is high; these modes hold scan_en low"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func", "mbist", "tap"]
+reason = "the test-mode bypass of the core reset synchronizer, which test_mode closes in these modes; synthesis folds the bypass into the registers' reset gates, so case analysis does not cut the arc from the pin; the equivalence checks, which hold test_mode at 0, prove that every register then follows the RTL, where the pin reaches only the synchronizers"
+
 # one constraint file for every mode, which reads its name from SIGNOFF_MODE
 [[mode]]
 name = "func"

@@ -60,6 +60,7 @@ export POST_CTS_TCL = $(COMMON_DIR)/clock_repair.tcl
 
 # routing
 # Decap and filler go in before detailed routing, so that the router sees them.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pin_bands.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/fill.tcl
 

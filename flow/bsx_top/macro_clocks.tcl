@@ -299,6 +299,11 @@ foreach held $::held_partition_clocks {
 set delay_cells 0
 set adjusted 0
 set best_least -1e9
+set last_step {}
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_x [$port_box xMin]
+set port_y [$port_box yMin]
+set root_delay_step 13.5
 while 1 {
   estimate_parasitics -placement
   set mean [mean_register_arrival slow]
@@ -311,6 +316,7 @@ while 1 {
   set short 0
   set moved 0
   set least_all 1e9
+  set root_delay_wanted 0.0
   foreach held $::held_partition_clocks {
     set name [lindex $held 0]
     set arrival [midpoint_arrival $name/core_clk slow]
@@ -325,6 +331,9 @@ while 1 {
       # mended with cells where setup leaves room.
       set short 1
       set least [expr {min($setup_in, $setup_out)}]
+      lassign [[[$block findInst $name] findITerm core_clk] getAvgXY] found pin_x pin_y
+      set from_port [branch_estimate 0.0 [branch_length $port_x $port_y $pin_x $partition_rail]]
+      set root_delay_wanted [expr {max($root_delay_wanted, $from_port - $desired)}]
     }
     set least_all [expr {min($least_all, $least)}]
     if {abs($desired - $arrival) > 10.0} {
@@ -341,8 +350,35 @@ while 1 {
     }
   }
   # Root delay goes in only while the least slack of the partitions gains by it, since it also
-  # widens the derated spread at every port.
+  # widens the derated spread at every port. A partition that taps the tree near its pin gains
+  # nothing until its branch from the port comes earlier, so each step adds as many buffers as
+  # the latest short partition's branch from the port needs to reach its desired arrival. A
+  # step that loses is taken out again.
   set gaining [expr {$least_all > $best_least + 0.5}]
+  if {!$gaining && [llength $last_step] > 0 && $least_all < $best_least - 0.5 && !$adjusted} {
+    dict for {name cells} $partition_branches {
+      remove_branch $cells [[$block findInst $name] findITerm core_clk]
+    }
+    foreach inst_name [lreverse $last_step] {
+      set inst [$block findInst $inst_name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr delay_cells -1
+    }
+    puts [format "macro clocks: %d root delay buffers taken out again (least slack %.1f ps against %.1f)" \
+      [llength $last_step] $least_all $best_least]
+    set last_step {}
+    set adjusted 1
+    continue
+  }
   set best_least [expr {max($best_least, $least_all)}]
   if {(!$short || !$gaining || $delay_cells >= 16) && (!$moved || $adjusted)} {
     break
@@ -351,11 +387,16 @@ while 1 {
     remove_branch $cells [[$block findInst $name] findITerm core_clk]
   }
   if {$short && $gaining && $delay_cells < 16} {
-    set location [[$block findInst clkbuf_0_core_clk] getLocation]
-    insert_buffer -buffer_cell $::branch_master -load_pins [get_pins clkbuf_0_core_clk/A] \
-      -location [lmap value $location {expr {$value / double($::dbu)}}] \
-      -buffer_name clkbuf_root_delay_$delay_cells -net_name clknet_root_delay_$delay_cells
-    incr delay_cells
+    set count [expr {min(16 - $delay_cells, max(1, int(ceil($root_delay_wanted / $root_delay_step))))}]
+    set last_step {}
+    for {set index 0} {$index < $count} {incr index} {
+      set location [[$block findInst clkbuf_0_core_clk] getLocation]
+      insert_buffer -buffer_cell $::branch_master -load_pins [get_pins clkbuf_0_core_clk/A] \
+        -location [lmap value $location {expr {$value / double($::dbu)}}] \
+        -buffer_name clkbuf_root_delay_$delay_cells -net_name clknet_root_delay_$delay_cells
+      lappend last_step clkbuf_root_delay_$delay_cells
+      incr delay_cells
+    }
   } else {
     set adjusted 1
   }

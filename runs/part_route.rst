@@ -169,6 +169,32 @@ views, so those slacks and the power and drop figures are estimates. The figures
 runs/signoff.csv. The partition's own targets outside sign-off are met but one: the clock
 insertion to the port registers (175.5 to 189.3 ps against 150 ps) stays listed.
 
+Route-9
+-------
+
+The top's first full sign-off found ten shorts between neighbouring partition pins
+(``runs/top_route.rst``): the partition's router had run M6 wires along its north
+edge inside the band where the top lands on the M5 pins from M6. Route-9 is route-8
+with M6 blocked within 0.5 um of each edge that has pins, set before global routing
+(``pin_bands.tcl``), so placement and the clock tree are route-8's. The flow's own
+final figures are -1.2 ps of setup (21.4 ps in all) and +8.0 ps of hold, 65,252 cells.
+
+``signoff run signoff/bsx_part.toml --record`` on route-9 (eight threads, 40 minutes
+beside a CI run) ended with::
+
+    SIGNOFF PASS bsx_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    drop/VDD 0.50729 % (at most 0.8), 3.55 mV at clkbuf_2_0_0_core_clk (81.864, 29.97)
+    drop/VSS 0.488 % (at most 0.8), 3.42 mV at clkbuf_2_0_0_core_clk (81.864, 30.24)
+    total 148.7 mW on the run test=workload, mode func, corner TT
+    opens 0 of 72005 signal nets open
+
+Setup slack is +4.6 ps and hold +7.6 ps, mutants are caught at 100% (all, 30 of 30)
+and 90% (control, 18 of 20), and the figures in runs/signoff.csv are route-9's. The
+clock insertion to the port registers is 175.5 to 190.1 ps and stays listed. Slack of
+paths through the memories, power and drop rest on the typical-only memory views and
+are estimates.
+
 Not checked
 -----------
 

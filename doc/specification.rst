@@ -412,6 +412,7 @@ The middle band holds the columns in antenna order from west to east.
 The south band holds the grid macros (84 um tall) in back-to-back pairs, bank A macro j beside bank B macro j under antennas 4j to 4j+3, so four pairs take 4 x 2 x 16.72 = 134 um of the width.
 Along the south edge lie the output slice and the 515 antenna-stream pins (512 data, valid, last, ready).
 All other partition pins (173) are on the north edge.
+The signal pins are drawn on M5, and the top reaches each of them by a via from M6, so the partition keeps its own M6 wiring out of a 0.5 um band along both pin edges.
 Macro pins face the channels, and signals reach them over the macros on M5 and M6.
 
 Top

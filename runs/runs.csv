@@ -83,3 +83,5 @@ top-route-16,bsx_top,final,-153.1,,-87.9,,,,,top_route.rst
 top-route-17,bsx_top,final,-273.4,,-0.7,,,,,top_route.rst
 top-route-18,bsx_top,final,-8.2,,-14.4,,,,,top_route.rst
 top-route-19,bsx_top,final,-28.3,,-27.7,,,,,top_route.rst
+route-9,bsx_part,final,4.6,0.0,7.6,0,0,8830.6,68,part_route.rst
+top-route-20,bsx_top,final,-30.4,,-3.6,0,0,,,top_route.rst

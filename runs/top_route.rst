@@ -22,8 +22,10 @@ The copy leaves each pin open on M5 with the 72 nm wide-wire spacing around
 it, and leaves M6 open in a band as deep as those openings along the north and
 south edges, where the via onto a pin lands. Sign-off's macros check compares the
 layout with that copy (``part_lef`` in ``signoff/bsx_top.toml``). The partition's
-own wiring is assumed to keep 72 nm from its pins on M5 and clear of the outer
-264 nm of M6, which only a DRC run on the merged GDS can confirm.
+own wiring must keep 72 nm from its pins on M5 and clear of the outer 264 nm of
+M6. The first full sign-off found the second assumption broken (top-route-19,
+below), and the partition has kept M6 clear within 0.5 um of its pin edges since
+route-9 (``flow/bsx_part/pin_bands.tcl``).
 
 Runs
 ----
@@ -366,6 +368,109 @@ The placed top of route-19 reads -225.6 ps of setup on the hops into the output
 stages, since the constraints that placement reads were written before the stitch
 added the stages, so their multicycle applies from the clock tree on. The row
 ``bsx_top_place_setup_slack`` lists it.
+
+Full sign-off of route-19
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full sign-off of the top ran on top-route-19 with eight cores. After
+1 h 45 min the kernel stopped it for memory, during DRC (311 of 587 windows done),
+with 22 GB resident in the command's own process and two timing runs of other
+layouts beside it. Every other group had finished:
+
+=============================================================  ==================
+Groups                                                         Result
+=============================================================  ==================
+lock, size, structure, design, equiv, rtl, grid, parasitics,   pass
+electrical, corners, bench, coverage, gatesim, mutants, power,
+ir, exceptions, clocks, constrained, macros, sdc, routing
+slack                                                          open, ``ant_ready``
+crossings                                                      fail, unlisted
+placement                                                      error, no verdict
+lvs                                                            fail, 10 shorts
+drc                                                            stopped
+=============================================================  ==================
+
+The crossings were never listed at the top. Each handshake, the data it qualifies,
+the reset pins' synchronizers, ``scan_in`` (held by ``scan_en``) and the test-mode
+bypass of the core reset synchronizer now have a ``[[crossing]]`` entry, and the
+group passes 14 of 14 on route-19. The bypass is an ``other`` entry that sign-off
+does not verify: synthesis folds the bypass mux into the registers' reset gates,
+so case analysis does not cut the arc from ``core_rst_n``, and the equivalence
+checks with ``test_mode`` held at 0 are what show that no register takes the pin.
+
+The placement check stopped inside the command's OpenROAD::
+
+    RESULT 1 vector::_M_range_check: __n (which is 857) >= this->size() (which is 719)
+
+Row 857, counted from the core's bottom edge, lies at y = 232.5 um, just above the
+partitions, but the check's grid holds only the 719 rows that exist, since the top
+has no rows across the partitions' band. Removing the 11 rows under the partitions
+gave the same error against 707 rows. The layout tool's own ``check_placement``
+passes on the same final database, so the item is listed as a fault of the command
+(``bsx_top:placement:legal``), and ``make check-legal`` runs that check on each
+level's final DEF in CI, with planted faults (a cell off its site grid, two cells
+overlapping, a missing DEF).
+
+LVS joined groups of neighbouring partition pins::
+
+    fail shorts: 10 shorts: _04917_ to _04918_ to _04919_ to _04920_, _05376_ to _05394_ to _05395_ to _05396_, ...
+
+``_04917_`` to ``_04920_`` are ``u_part1``'s ``mb_fail[0]`` to ``mb_fail[3]``, and
+the second group its ``bc_first``, ``bc_chunk_len``, ``bc_beam[0]`` and
+``bc_beam[1]``. The partition's own router had run 17 M6 segments along the north
+edge inside the band that the access copy leaves open (``test_mode`` at
+y = 214.928 um from x = 6.1 to 72.8 um, ``bc_beam[2]`` from 84.7 to 96.3 um), and
+the top's landings onto the M5 pins overlapped them. Route-9 of the partition
+blocks M6 within 0.5 um of each edge with pins before global routing, and a top
+built on it passed LVS 7 of 7.
+
+DRC had written 124 of its window reports when it stopped, with 118,747 items,
+most of them ``V7.M8.AUX.2`` (40,634), ``V4.M5.AUX.2``, ``V5.M6.AUX.2``,
+``V6.M7.AUX.2`` and ``V2.M3.AUX.2``. Sign-off judges them against a stock block's
+classes only once every window has run, so no verdict exists.
+
+Route-20
+~~~~~~~~
+
+Two attempts on the ``ant_ready`` window came before route-20, both on the
+partition's side, where the ready pin fans out to the 514 enables of the output
+register. With ready allowed 40 ps ahead of the partition's mean arrival in its
+hold budget, the partition padded its shortest ready paths, and its view's hold
+at FF fell from 40.1 to 29.2 ps (least table entry). The top on route-19's flow
+then read -30.9 ps of setup and -17.8 ps of hold on ``u_part3``. The partition
+itself missed its own hold by 12.7 ps after the pin bands were added (its leaves
+are setup-bound at SS), and at 30 ps ahead it missed setup by 9.8 ps instead, so
+the budget stays at the mean arrival.
+
+The top's clock was the second cause. The search for the partition pins' arrivals
+added root delay one buffer at a time and stopped when the partitions' least slack
+gained nothing. ``u_part3`` taps the tree beside its pin, so the first buffer delayed
+it as well, and the search stopped at one buffer with that pin 12.5 ps after the
+mean. ``macro_clocks.tcl`` now adds, in one step, as many buffers as the latest
+short partition's branch from the port needs to reach its desired arrival, and
+takes a losing step out again. Route-20 took eleven, and every partition pin leads
+the top's mean by 147 to 185 ps at SS and 92 to 121 ps at FF.
+
+=====================  ====================  ====================  ====================
+ant_ready (ps)         route-19              partition at -40 ps,  route-20
+                                             root delay step
+=====================  ====================  ====================  ====================
+setup SS, u_part0      -4.3                  -0.8                  -26.8
+setup SS, u_part1      met                   +3.9                  -26.3
+setup SS, u_part2      -12.3                 -5.6                  -30.4
+setup SS, u_part3      -28.3                 -20.1                 -20.2
+hold FF, worst         -27.7 (u_part3)       -3.3 (u_part1)        -3.6 (u_part2)
+=====================  ====================  ====================  ====================
+
+With the root delay every partition sits near the same point of its window, and the
+setup and hold misses of each pin add to -23 to -34 ps. That sum is set by the
+corners, not by where the pin's clock lies: the partition's ready window at its pin
+is some 80 ps of setup at SS and 70 ps of hold at FF, and the delays in front of the
+pin (the top's clock paths, with 5% derate on their full length since the port's
+reference register and the pin share no credit, and the top's hold cells) grow
+about twice as much from FF to SS as the partition's own clock tree. Five attempts
+have missed it (three tree designs in the partition, its hold budget, the top's
+root delay), so the miss stands in ``signoff/pending`` with route-20's figures.
 
 Not run
 -------

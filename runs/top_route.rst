@@ -472,10 +472,26 @@ about twice as much from FF to SS as the partition's own clock tree. Five attemp
 have missed it (three tree designs in the partition, its hold budget, the top's
 root delay), so the miss stands in ``signoff/pending`` with route-20's figures.
 
+Full sign-off of route-20
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bsx_top.toml --record`` on top-route-20 ran alone with eight
+cores for 2 h 10 min (31 GB resident at its peak) and ended with::
+
+    SIGNOFF FAIL bsx_top (not signed off): 26 passed; failed: levels; open: placement, slack
+
+DRC passed (587 windows), as did LVS, crossings (14 of 14), routing, grid, IR drop
+(1.34% VDD and 1.31% VSS against 1.6%), power (44.4 mW), equivalence, the RTL
+proof, bench, gatesim, coverage and mutants. Slack is open on the ``ant_ready``
+window and placement on the command's own fault, both listed. Levels failed
+because ``make handoff`` streamed the partition's GDS again after the partition's
+run of route-9 had judged it; the layout is the same, and the row
+``bsx_top:levels:bsx_part`` stands until a partition run precedes the top's.
+
 Not run
 -------
 
-The full sign-off was not run (memory): DRC, LVS, routing, antenna, clocks, sdc,
+Before top-route-19 the full sign-off was not run (memory): DRC, LVS, routing, antenna, clocks, sdc,
 equivalence and the rest of the groups are unchecked on route-8 and on route-10 to
 route-14; grid, power and ir ran on route-13 and route-14 only. The router's own
 violation counts of route-10 to route-14 were not read. The

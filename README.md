@@ -7,61 +7,63 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 ![bsx_top routed: four partitions on the south edge, reorder and front-end macros at the west of the north strip](doc/images/bsx_top_routed.png)
 
-The picture is the final top layout of run top-route-19, drawn by `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.8`.
-`doc/images/bsx_part_routed.png` shows the partition's final layout of run route-8.
+The picture is the final top layout of run top-route-20, drawn by `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.8`.
+`doc/images/bsx_part_routed.png` shows the partition's final layout of run route-9.
 
 ## Status
 
-Both levels are routed to GDS at full size, and the full sign-off has run on the partition.
+Both levels are routed to GDS at full size, and the full sign-off has run on each.
 
-- **bsx_part is signed off**: `signoff run signoff/bsx_part.toml --record` on route-8 gave `SIGNOFF PASS bsx_part: 27 passed` (`runs/part_route.rst`, figures in `runs/signoff.csv`). Its own clock insertion target is missed and listed.
-- **bsx_top is not signed off.** Its sign-off timing and electrical checks and its power and drop checks have run on top-route-18 and top-route-19. The full sign-off of the top, with DRC, LVS, equivalence and the other groups, has not been run (`runs/top_route.rst`).
+- **bsx_part is signed off**: `signoff run signoff/bsx_part.toml --record` on route-9 gave `SIGNOFF PASS bsx_part: 27 passed` (`runs/part_route.rst`, figures in `runs/signoff.csv`). Its own clock insertion target is missed and listed.
+- **bsx_top is not signed off.** `signoff run signoff/bsx_top.toml --record` on top-route-20 gave `SIGNOFF FAIL bsx_top (not signed off): 26 passed; failed: levels; open: placement, slack`, with DRC, LVS, crossings, IR drop, equivalence and every other group passing (`runs/top_route.rst`). The misses are the `ant_ready` window below, and the placement check, which stops inside the command on this floorplan and is listed as a fault of the command; levels fails because `make handoff` streamed the partition's GDS again after the partition's own run had judged it.
 
 The RTL is frozen at commit `be9d3d3` (the mask unpacker's pipelined beam count).
 Later RTL changes need a reason from a report, a review finding or a failing test.
 
-The figures below come from commit `e1d0465` and the runs named in the table; the records are in `runs/` and the table of runs in `runs/runs.csv`.
+The figures below come from commit `288e018` and the runs named in the table; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only timing views (slack of paths that touch a memory, power and IR drop) are estimates.
 
 | Target | Value | bsx_part | bsx_top | Runs |
 |---|---|---|---|---|
-| Setup, every mode, SS with 5% OCV and 22 ps uncertainty | slack at least 0 | +2.9 ps | -28.3 ps on `ant3_ready` into `u_part3`, **missed** | route-8, top-route-19 |
-| Hold, every mode, SS, TT and FF, 10 ps uncertainty | slack at least 0 | +7.6 ps | -27.7 ps at FF on `ant3_ready`, **missed** | route-8, top-route-19 |
-| Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns | in the constraints | met | met but `ant_ready` (above) | route-8, top-route-19 |
-| Slew, capacitance, fanout | sign-off electrical | pass | pass (31 of 31) | route-8, top-route-19 |
-| Static IR drop at workload power | 0.8% partition, 1.6% top | 0.51% VDD, 0.49% VSS | within 1.6% on both rails (1.74% and 1.94% on top-route-18) | route-8, top-route-19 |
+| Setup, every mode, SS with 5% OCV and 22 ps uncertainty | slack at least 0 | +4.6 ps | -30.4 ps on `ant2_ready` into `u_part2`, **missed** | route-9, top-route-20 |
+| Hold, every mode, SS, TT and FF, 10 ps uncertainty | slack at least 0 | +7.6 ps | -3.6 ps at FF on `ant2_ready`, **missed** | route-9, top-route-20 |
+| Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns | in the constraints | met | met but `ant_ready` (above) | route-9, top-route-20 |
+| Slew, capacitance, fanout | sign-off electrical | pass (25 of 25) | pass (31 of 31) | route-9, top-route-20 |
+| Static IR drop at workload power | 0.8% partition, 1.6% top | 0.51% VDD, 0.49% VSS | 1.34% VDD, 1.31% VSS | route-9, top-route-20 |
 | Throughput at K = 13 | at most 164 cycles a PRB | 157.06 cycles a PRB | | bench `+test=workload` |
 | MBIST run | at most 25,000 core cycles | 20,515 | | bench `+test=mbist` |
-| SLVT share | at most 32% of cells | 12.94% | 8.29% | `make check-cells` |
-| Hold buffers | under 7% of cell area | 5.04% | 2.60% | `make check-cells` |
-| Scan chains | 8 and 4, within 2% of mean | 1,058 or 1,059 (0.08%) | 1,150 or 1,151 (0.07%) | `make check-scan` |
-| Partition clock insertion to its port registers | at most 150 ps | 175.5 to 189.3 ps, **missed** | | route-8, `runs/part_cts.rst` |
-| Port registers from the mean clock arrival | within 37 ps | -9.1 to +4.7 ps (SS) | | `scripts/check_clock.tcl` |
+| SLVT share | at most 32% of cells | 12.95% | 8.84% | `make check-cells` |
+| Hold buffers | under 7% of cell area | 5.03% | 1.57% | `make check-cells` |
+| Scan chains | 8 and 4, within 2% of mean | 1,058 or 1,059 (0.08%) | 1,160 or 1,161 (0.06%) | `make check-scan` |
+| Partition clock insertion to its port registers | at most 150 ps | 175.5 to 190.1 ps, **missed** | | route-9, `runs/part_cts.rst` |
+| Port registers from the mean clock arrival | within 37 ps | -9.6 to +5.1 ps (SS) | | `scripts/check_clock.tcl` |
+| Partition clock pins ahead of the top's mean | not after it | | 147 to 185 ps ahead (SS), 92 to 121 ps (FF) | `scripts/check_clock.tcl` |
 | Partition aspect, starting utilization, channels | 1 to 1.3, 66%, at most 10 um | 1.295, 66.6% | 9.99 um channels | `make check-floorplan` |
-| Bench coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | signoff coverage |
-| Cells | about 300,000 | 65,269 a partition | 25,814 | 286,890 in all |
+| Bench coverage, lines and branches | at least 90% | 100%, 100% | pass (3 of 3) | signoff coverage |
+| Cells | about 300,000 | 65,252 a partition | 25,308 | 286,316 in all |
 
-Power is 148.7 mW a partition on the sustained workload (route-8), and 44.2 mW for the top's own cells (top-route-18); both are estimates.
+Power is 148.7 mW a partition on the sustained workload (route-9) and 44.4 mW for the top (top-route-20); both are estimates.
 
 ### Closed
 
-- Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS at full size, with no router violation and no unrouted net (`make check-route`).
+- Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS at full size, with no router violation, no unrouted net and a legal placement (`make check-route`, `make check-legal`).
 - The partition passes the full sign-off, and its hand-off views (`make handoff LEVEL=bsx_part`) are written.
+- At the top, LVS passes with the partition's GDS merged, after the partition was made to keep its own M6 wires out of the bands where the top lands on its pins (route-9). The clock-domain crossings are listed and pass.
+- Every partition clock pin leads the top's mean arrival, since the top's root delay is now added in one step of the size the far partition needs.
 - Scan at both levels: 8 and 4 chains, lockup latches at every domain change, at the head of chain 32 and at the end of each partition chain, output stages for the partition chains at the top, chain files in STIL and text. Scan shift passes through all 36 chains of the final netlists, and TAP-driven MBIST and the four-state reset check pass on them.
 - Equivalence of each level's final scan-inserted netlist with the RTL, with the test controls held functional.
-- Static drop at the top within its 1.6% share on top-route-19, after the M8 and M9 mesh was widened for the west strip.
-- Flat timing across the hierarchy in every mode at SS and FF (`runs/flat_timing.rst`).
+- Flat timing across the hierarchy in every mode at SS and FF (`runs/flat_timing.rst`, on top-route-19; not repeated on top-route-20).
 
 ### Open
 
 Each item stands in `signoff/pending` with its figure.
 
-- The window on the partitions' `ant_ready` pins at the top: -28.3 ps setup at SS and -27.7 ps hold at FF on `u_part3` (top-route-19). The setup and hold misses add to a negative figure, so no change of the pin's clock meets both. The cause is the partition's clock insertion (175.5 to 189.3 ps against the 150 ps budget), which three different tree designs did not bring under the budget (`runs/part_cts.rst`).
-- `u_part3`'s clock pin arrives after the top's mean (+2.7 ps at SS, +18.7 ps at FF), for the same reason as the window above.
-- The placed top reads -225.6 ps on the hops into the scan output stages, which the placement's constraints do not yet know. The routed top meets them.
-- The full sign-off of the top (DRC, LVS, equivalence, crossings and the other groups) has not been run.
+- The window on the partitions' `ant_ready` pins at the top: -20.2 to -30.4 ps of setup at SS on the four partitions, and up to -3.6 ps of hold at FF (top-route-20). The setup and hold misses of each pin add to -23 to -34 ps, so no move of the pin's clock meets both. The partition's ready pin fans out to the 514 enables of its output register, and the delays in front of the pin scale between SS and FF about twice as much as the partition's own clock tree. Five attempts missed it: three tree designs in the partition, a tighter hold budget on the partition's ready pin (the partition then missed its own slack), and the top's root delay (`runs/top_route.rst`).
+- The partition's clock insertion to its port registers, 175.5 to 190.1 ps against 150 ps (`runs/part_cts.rst`).
+- The placed top reads -307.5 ps on the hops into the scan output stages, which the placement's constraints do not yet know. The routed top meets them.
+- The top's levels check: the partition's passing run predates the GDS that the top's run read, which `make handoff` wrote again with the same layout. A partition run ahead of the top's closes it.
 
-No item is listed as a fault of the sign-off command.
+One item is listed as a fault of the sign-off command: its placement check stops with a range error inside check_placement on the top, whose rows leave out the partitions' band. The layout tool's own check_placement stands in (`make check-legal`, in CI) and passes on both levels.
 
 ## Repository
 
@@ -85,7 +87,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
     make ci
 
-This runs what CI runs on every landing: the bench, coverage and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the flow of both levels at full size through detailed routing, the early sign-off on each placed level, the floorplan, scan, route, cell and clock checks, sign-off's timing and electrical checks on each routed level against `signoff/pending`, the netlist simulations (scan shift, four-state reset, MBIST through the TAP), equivalence of each final netlist with the RTL, and the planted faults of every own check.
+This runs what CI runs on every landing: the bench, coverage and mutants at both levels through `signoff run --only lock,design,bench,coverage,mutants`, the flow of both levels at full size through detailed routing, the early sign-off on each placed level, the floorplan, scan, route, placement legality, cell and clock checks, sign-off's timing and electrical checks on each routed level against `signoff/pending`, the netlist simulations (scan shift, four-state reset, MBIST through the TAP), equivalence of each final netlist with the RTL, and the planted faults of every own check.
 It prints `N passed, M failed` at the end.
 
     make signoff

@@ -36,3 +36,8 @@ uncertainty_ns = [0.010, 0.022]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.022]
+
+# outline at RTL freeze: 166 x 215 um, aspect 1.295 at 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35690

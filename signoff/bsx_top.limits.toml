@@ -87,3 +87,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_prb"
 max = 164
+
+# outline at RTL freeze: 700 x 415 um, four partitions in a row with 10 um channels and the north strip
+# that the 166.6 um reorder memories set
+[[goal]]
+figure = "die_area_um2"
+max = 290500

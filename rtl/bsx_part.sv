@@ -302,6 +302,7 @@ module bsx_part
   ) u_output_slice (
     .clk       (core_clk),
     .reset     (flush),
+    .scan_en   (scan_en),
     .in_valid  (beat_valid),
     .in_data   ({beat_end, beat_last, beat_data}),
     .in_ready  (beat_ready),

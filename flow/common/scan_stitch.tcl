@@ -72,6 +72,21 @@ proc clock_port {iterm} {
   error "scan stitch: no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The end latch stands by the scan_out pin, far from a last flop behind a clock gate. On the
+# gate's own net it would stretch that branch across the block and make the tree clock the
+# gate early, which costs the gate's enable its setup, so it takes the net ahead of the gate.
+# In shift the test enable holds every gate open.
+proc ungated_clock_net {iterm} {
+  set net [$iterm getNet]
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+}
+
 proc box_center {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -400,7 +415,7 @@ foreach flops $chains bit $chain_ports {
     set latch [odb::dbInst_create $block $lockup_master scan_end_lockup_$bit]
     place_at $latch $near_port
     [$latch findITerm D] connect $previous_net
-    [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+    [$latch findITerm CLK] connect [ungated_clock_net [$previous_inst findITerm CLK]]
     set previous_net [odb::dbNet_create $block scan_end_lockup_${bit}_out]
     [$latch findITerm Q] connect $previous_net
     puts $report "  lockup [$latch getName] $previous_domain $parity"

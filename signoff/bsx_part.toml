@@ -49,8 +49,9 @@ input_ns = [0.0, 0.4444]
 output_ns = [0.0, 0.4444]
 
 # The antenna outputs get 120 ps for clock-to-output and pin path from the partition's
-# mean arrival (740.7 - 22 - 120 = 598.7 ps outside). Ready reaches the top's pin 410 ps
-# after the mean, plus 20 ps for the top's input buffer and the wire to the partition.
+# mean arrival (740.7 - 22 - 120 = 598.7 ps outside). Ready reaches the partition's pin
+# up to 530 ps after the partition's mean arrival at the slow corner, as the top's clock
+# delivers it, and the top's hold cells keep it from changing before that mean.
 [[timing.port]]
 name = ["ant_data*", "ant_valid", "ant_last"]
 modes = ["func", "capture", "mbist"]
@@ -59,7 +60,7 @@ output_ns = [0.0, 0.5987]
 [[timing.port]]
 name = ["ant_ready"]
 modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 0.430]
+input_ns = [0.0, 0.530]
 
 # test controls and scan ports, and every port in shift mode
 [[timing.port]]

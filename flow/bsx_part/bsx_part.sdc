@@ -60,7 +60,7 @@ set_timing_derate -cell_delay -late 1.10 $memories
 # In shift mode every port takes the generic 40% of the tester's period.
 set hop_budget 444.4
 set antenna_output_budget 598.7
-set ready_budget 430
+set ready_budget 530
 set test_budget [expr {0.4 * $core_period}]
 if {$mode eq "shift"} {
   set hop_budget $test_budget
@@ -81,8 +81,11 @@ set_output_delay {*}$outside -min 0 $hop_outputs
 
 # antenna stream
 # The slice's clock-to-output and pin path get 120 ps from the mean arrival.
-# Ready comes from the top's pins 410 ps after its mean arrival, with 20 ps
-# for the top's input buffer and the wire down to the partition.
+# Ready leaves the top's pins 410 ps after the top's mean arrival, and reaches the
+# partition up to 530 ps after the partition's own at the slow corner, since the
+# top's reference register then lies some 100 ps after the partition's registers once
+# derated. Its hold cells stand in front of the pin, where they delay every ready
+# path alike.
 set antenna_outputs [get_ports {ant_data* ant_valid ant_last}]
 set_output_delay {*}$outside -max $antenna_output_budget $antenna_outputs
 set_output_delay {*}$outside -min 0 $antenna_outputs

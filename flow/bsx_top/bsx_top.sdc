@@ -243,4 +243,9 @@ if {$mode eq "merged"} {
     # these paths to 130 ps of data delay instead.
     set_min_delay -ignore_clock_latency 130 -from [get_clocks core_clk] -to [get_pins {u_*_apb?u_sync?first_stage*/D u_apb?prdata_q*/D}]
     set_min_delay -ignore_clock_latency 130 -from [get_clocks apb_clk] -to [get_pins {u_*_core?u_sync?first_stage*/D}]
+    # The held data of the handshakes meets the same check in shift, where the scan flops'
+    # data pins keep their hold arcs with scan_en high. The commit's data into the core came
+    # 9 ps short at the fast corner behind 42 ps of skew between the two trees.
+    set held [get_cells {u_commit_apb?hold_data* u_commit_apb?hold_target* u_config_apb?hold_* u_read_apb?hold_index*}]
+    set_min_delay -ignore_clock_latency 70 -from $held -to [get_clocks core_clk]
 }

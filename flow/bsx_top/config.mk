@@ -46,7 +46,7 @@ BSX_PART_VIEWS := $(realpath $(LEVEL_DIR)/../..)/build/bsx_part
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX_PART_VIEWS)/bsx_part_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(BSX_PART_VIEWS)/bsx_part_fast.lib)
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # hand-off
 # The top's own timing views are written with the partition's view of the same corner.

@@ -239,12 +239,16 @@ lassign [partition_insertion slow] insertion insertion_source
 # worst slacks into a partition's inputs and out of its clock pin: setup at the slow corner,
 # hold at the fast one
 # The scan hops to the west edge are left out. Their wires are repaired only after the tree, and
-# the pin's lead counts in their shift budget anyway.
+# the pin's lead counts in their shift budget anyway. Hold into the partition counts at ant_ready
+# alone: the register hops are repaired later by cells in front of the pin, which their 444 ps
+# of setup budget pays for, while hold cells on ready cost its setup at the slow corner.
 proc interface_slacks {name} {
   set slacks {}
   foreach {delay scene} {max slow min fast} {
     foreach side {to from} {
-      if {$side eq "to"} {
+      if {$side eq "to" && $delay eq "min"} {
+        set pins [get_pins $name/ant_ready]
+      } elseif {$side eq "to"} {
         set pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
       } else {
         set pins [get_pins $name/core_clk]
@@ -359,8 +363,7 @@ while 1 {
     dict for {name cells} $partition_branches {
       remove_branch $cells [[$block findInst $name] findITerm core_clk]
     }
-    foreach inst_name [lreverse $last_step] {
-      set inst [$block findInst $inst_name]
+    foreach inst [lreverse $last_step] {
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm Y] getNet]
       foreach iterm [$output getITerms] {
@@ -394,7 +397,9 @@ while 1 {
       insert_buffer -buffer_cell $::branch_master -load_pins [get_pins clkbuf_0_core_clk/A] \
         -location [lmap value $location {expr {$value / double($::dbu)}}] \
         -buffer_name clkbuf_root_delay_$delay_cells -net_name clknet_root_delay_$delay_cells
-      lappend last_step clkbuf_root_delay_$delay_cells
+      # the layout tool may append a number to the names it is given, so the new buffer is
+      # found as the driver of the root buffer's input
+      lappend last_step [[[[[$block findInst clkbuf_0_core_clk] findITerm A] getNet] getFirstOutput] getInst]
       incr delay_cells
     }
   } else {
@@ -429,6 +434,19 @@ foreach pass {1 2} {
       -buffer_name clkbuf_apb_delay_$apb_cells -net_name clknet_apb_delay_$apb_cells
     incr apb_cells
   }
+}
+
+# The chain scales with the corners less than the core tree does, so a trail left at the fast
+# corner, where the shift crossings from apb_clk into core_clk meet their hold, takes a cell more.
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  if {[mean_register_arrival fast] - [mean_register_arrival fast apb_clk] < 4.0} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [[$port getNet] getName]] \
+    -location [list [expr {[$box xMax] / double($::dbu) + 2.0}] [expr {[$box yMin] / double($::dbu)}]] \
+    -buffer_name clkbuf_apb_delay_$apb_cells -net_name clknet_apb_delay_$apb_cells
+  incr apb_cells
 }
 estimate_parasitics -placement
 foreach scene $scenes {

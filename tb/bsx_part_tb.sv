@@ -108,6 +108,15 @@ module bsx_part_tb;
 
   // dictionary and expected symbol
   int chunks_sent = 0;
+
+  // a run may stop the sending once the antenna stream has been held by ready for a while
+  int stall_run = 0;
+  bit stop_on_stall = 0;
+  bit sending_stopped = 0;
+
+  function automatic bit stop_now();
+    return stop_on_stall && stall_run >= 12;
+  endfunction
   column_t dictionary [2][BEAMS];
   beat_t expected [SYMBOL_TONES];
   bit written [SYMBOL_TONES];
@@ -164,17 +173,23 @@ module bsx_part_tb;
   // credits, two after a reset or an MBIST run
   int credits = 2;
 
+  // the top's counter never exceeds 2, so a partition returns no credit it was not given
   always @(posedge core_clk)
-    if (rst_n && cr_free)
+    if (rst_n && cr_free) begin
       credits++;
+      if (credits > 2)
+        fail($sformatf("cr_free: %0d credits held, more than the two a partition has", credits));
+    end
 
   task automatic take_credit();
     int waited;
     waited = 0;
-    while (credits == 0 && waited < 20000) begin
+    while (credits == 0 && waited < 20000 && !stop_now()) begin
       idle(1);
       waited++;
     end
+    if (stop_now())
+      return;
     if (credits == 0)
       fail("no credit returned");
     credits--;
@@ -222,7 +237,9 @@ module bsx_part_tb;
 
   // A symbol whose tones are written with percent probability, each with 1 to 6 beams,
   // and chunks of fewer tones sent as lone chunk ends. Tone values are settled after the
-  // symbol, because the output of a chunk only starts once it is complete.
+  // symbol, because the output of a chunk only starts once it is complete. With
+  // stop_on_stall the symbol ends early, after the tone in which the stall is seen, and
+  // sending_stopped is set.
   task automatic send_symbol(int percent);
     int first_tone;
     int tones;
@@ -246,6 +263,10 @@ module bsx_part_tb;
             take_credit();
             started = 1;
           end
+          if (stop_now()) begin
+            sending_stopped = 1;
+            return;
+          end
           beams = stim.random_range(1, 6);
           for (int k = 0; k < beams; k++)
             beam_tone(t, chunk, 1'(stim.random32()), stim.random_range(0, 7), k == 0, k == beams - 1);
@@ -254,6 +275,10 @@ module bsx_part_tb;
         end
       if (!started)
         take_credit();
+      if (stop_now()) begin
+        sending_stopped = 1;
+        return;
+      end
       chunk_end(chunk);
       for (int t = first_tone; t < first_tone + tones; t++) begin
         expected[t] = '0;
@@ -265,25 +290,91 @@ module bsx_part_tb;
       end
       chunks_sent = chunk + 1;
     end
+    symbols_sent++;
+    chunks_sent = 0;
   endtask
 
   // antenna monitor
   int beat_tone = 0;
   int symbols_seen = 0;
+  longint beats_taken = 0;
+  longint beats_dropped = 0;
   bit monitor_on = 0;
   bit held = 0;
   bit [513:0] held_beat;
+  int reset_edges = 0;
+  longint bubbles = 0;
 
-  // outputs are ignored while rst_n is low
+  // Symbols are counted from the monitor's start: symbols_sent were sent whole, and
+  // chunks_sent chunks of the next one have ended at the ports.
+  int symbol_base = 0;
+  int symbols_sent = 0;
+
+  function automatic bit tone_due();
+    int current;
+    current = symbols_seen - symbol_base;
+    if (current < symbols_sent)
+      return 1;
+    return current == symbols_sent && beat_tone < CHUNK_TONES * chunks_sent;
+  endfunction
+
+  // the next beat to be taken is tone 0 of a new symbol, and none is due
+  function automatic void monitor_start();
+    beats_dropped += beat_tone;
+    beat_tone = 0;
+    symbol_base = symbols_seen;
+    symbols_sent = 0;
+    chunks_sent = 0;
+    monitor_on = 1;
+  endfunction
+
+  // ready patterns (+ready=NAME): random in ready_pct percent of cycles, toggling every
+  // cycle, low for long stretches, high but falling on the beats that end a chunk or carry
+  // last, or high. A run may switch the pattern.
+  typedef enum int {READY_RANDOM, READY_TOGGLE, READY_STALL, READY_BOUNDARY, READY_HIGH, READY_LOW} ready_pattern_t;
+  ready_pattern_t ready_pattern = READY_RANDOM;
+  int ready_pct = 70;
+  int ready_left = 0;
+  int ready_stop_tone = -1;
+  int boundary_hold = 0;
+  int boundary_after = 0;
+
+  // the last beat of a chunk: tone 255 of a full chunk, and the symbol's last tone
+  function automatic bit chunk_boundary(int tone);
+    return tone % CHUNK_TONES == CHUNK_TONES - 1 || tone == SYMBOL_TONES - 1;
+  endfunction
+
+  // Outputs are ignored while rst_n is low, except that ant_valid is low from the second
+  // edge on which the port register holds the reset. Out of reset, ant_valid is never
+  // high unless a beat is due: a tone of a chunk that has ended at the ports. Once a
+  // chunk's first beat has been offered, valid stays high until its last is taken.
   always @(posedge core_clk) begin
+    bit accepted;
+    bit was_boundary;
+    accepted = 0;
+    was_boundary = 0;
+    if (!rst_n) begin
+      if (reset_edges >= 2 && ant_valid)
+        fail($sformatf("ant: valid on edge %0d of the partition's reset", reset_edges + 1));
+      reset_edges++;
+    end
+    else
+      reset_edges = 0;
     if (held && rst_n && (!ant_valid || {ant_last, ant_valid, ant_data} != held_beat))
       fail("ant: beat changed or withdrawn while ready was low");
     held = rst_n && ant_valid && !ant_ready && monitor_on;
     held_beat = {ant_last, ant_valid, ant_data};
+    if (rst_n && ant_valid && !ant_ready) begin
+      if (!monitor_on)
+        fail("ant: valid with no symbol sent");
+      else if (!tone_due())
+        fail($sformatf("ant: valid for tone %0d before its chunk has ended", beat_tone));
+    end
+    stall_run = (rst_n && ant_valid && !ant_ready) ? stall_run + 1 : 0;
     if (rst_n && ant_valid && ant_ready) begin
       if (!monitor_on)
         fail("ant: a beat with no symbol sent");
-      else if (beat_tone >= CHUNK_TONES * chunks_sent)
+      else if (!tone_due())
         fail($sformatf("ant: tone %0d leaves before its chunk has ended", beat_tone));
       else begin
         for (int a = 0; a < ANTENNAS; a++)
@@ -294,7 +385,10 @@ module bsx_part_tb;
             break;
           end
         if (ant_last != (beat_tone == SYMBOL_TONES - 1))
-          fail($sformatf("ant: last is %0d on tone %0d", ant_last, beat_tone));
+          fail($sformatf("ant: last is %0d on tone %0d, beat %0d of the symbol", ant_last, beat_tone, beat_tone + 1));
+        accepted = 1;
+        was_boundary = chunk_boundary(beat_tone);
+        beats_taken++;
         beat_tone++;
         if (beat_tone == SYMBOL_TONES) begin
           beat_tone = 0;
@@ -302,7 +396,51 @@ module bsx_part_tb;
         end
       end
     end
-    ant_ready <= stim.random_percent() < 70;
+    else if (rst_n && !ant_valid && monitor_on && beat_tone % CHUNK_TONES != 0 && tone_due()) begin
+      // full rate: once a chunk has started, its beats follow one another with no gap
+      bubbles++;
+      fail($sformatf("ant: no beat offered for tone %0d, inside a chunk that has started", beat_tone));
+    end
+
+    // a run may stop the stream with ready low once a given tone is next
+    if (accepted && beat_tone == ready_stop_tone) begin
+      ready_pattern = READY_LOW;
+      ready_stop_tone = -1;
+    end
+
+    // ready for the next cycle; beat_tone is now the next beat to be taken
+    case (ready_pattern)
+      READY_TOGGLE: ant_ready <= !ant_ready;
+      READY_STALL: begin
+        if (ready_left == 0) begin
+          ready_left = ant_ready ? stim.random_range(300, 800) : stim.random_range(30, 300);
+          ant_ready <= !ant_ready;
+        end
+        else
+          ready_left--;
+      end
+      READY_BOUNDARY: begin
+        // low for 0 to 3 cycles once the beat ending a chunk is next, and for 1 to 4
+        // cycles right after it is taken
+        if (accepted && was_boundary)
+          boundary_after = stim.random_range(1, 4);
+        if (accepted && chunk_boundary(beat_tone))
+          boundary_hold = stim.random_range(0, 3);
+        if (boundary_after > 0) begin
+          ant_ready <= 0;
+          boundary_after--;
+        end
+        else if (boundary_hold > 0) begin
+          ant_ready <= 0;
+          boundary_hold--;
+        end
+        else
+          ant_ready <= 1;
+      end
+      READY_HIGH: ant_ready <= 1;
+      READY_LOW: ant_ready <= 0;
+      default: ant_ready <= stim.random_percent() < ready_pct;
+    endcase
   end
 
   task automatic expect_symbol(int count);
@@ -337,12 +475,99 @@ module bsx_part_tb;
       for (int t = 0; t < 40; t++)
         beam_tone(t, 0, 0, stim.random_range(0, 7), 1, 1);
       reset_for(10);
-      monitor_on = 1;
-      chunks_sent = 0;
+      monitor_start();
       send_symbol(round == 0 ? 3 : 30);
       expect_symbol(round + 1);
       monitor_on = 0;
     end
+  endtask
+
+  // waits until every symbol sent since the monitor's start has left whole
+  task automatic expect_sent();
+    expect_symbol(symbol_base + symbols_sent);
+  endtask
+
+  function automatic ready_pattern_t pattern_named(string name);
+    case (name)
+      "random": return READY_RANDOM;
+      "toggle": return READY_TOGGLE;
+      "stall": return READY_STALL;
+      "boundary": return READY_BOUNDARY;
+      "high": return READY_HIGH;
+      default: fail($sformatf("unknown ready pattern %s", name));
+    endcase
+    return READY_RANDOM;
+  endfunction
+
+  // Antenna ready in the pattern that +ready names, over a dense symbol sent straight
+  // after a sparse one, so that the first symbol's last beat meets the second's first
+  // chunk. The stall pattern holds ready low longer than a chunk takes to leave at full
+  // rate, so the sender waits for credits.
+  task automatic run_ready();
+    string name;
+    name = "random";
+    void'($value$plusargs("ready=%s", name));
+    if (!$value$plusargs("ready_pct=%d", ready_pct))
+      ready_pct = 50;
+    $display("ready pattern %s", name);
+    reset_for(20);
+    load_dictionary();
+    ready_pattern = pattern_named(name);
+    monitor_start();
+    send_symbol(15);
+    send_symbol(60);
+    expect_sent();
+    monitor_on = 0;
+  endtask
+
+  // The partition's reset while its output slice holds beats: ready falls once a given
+  // tone is next, the sending stops when the stream has waited 12 cycles (both entries
+  // full), and rst_n falls in the next cycle. Ready rises during the reset or at its
+  // end, so that it is high in the first cycle after the reset, and the next symbol's
+  // first beam-tone is sent in the first cycle after the port register has taken the
+  // release. No beat may be shown or taken from the second reset edge until a chunk of
+  // the new symbol has ended, and that symbol must leave whole.
+  task automatic run_ready_reset();
+    int stop_tone [3] = '{0, 255, SYMBOL_TONES - 1};
+    int percent [3] = '{50, 50, 4};
+    int length [3] = '{10, 14, 6};
+    int ready_rise [3] = '{8, 3, 0};
+    int waited;
+    reset_for(20);
+    load_dictionary();
+    for (int round = 0; round < 3; round++) begin
+      ready_pattern = READY_RANDOM;
+      ready_pct = 80;
+      ready_stop_tone = round == 0 ? stim.random_range(20, 200) : stop_tone[round];
+      monitor_start();
+      stop_on_stall = 1;
+      sending_stopped = 0;
+      send_symbol(percent[round]);
+      waited = 0;
+      while (!stop_now() && waited < 40000) begin
+        idle(1);
+        waited++;
+      end
+      stop_on_stall = 0;
+      if (stall_run < 12)
+        fail($sformatf("ready_reset round %0d: the stream never waited on ready at tone %0d", round, beat_tone));
+      $display("ready_reset round %0d: reset with tone %0d waiting, %0s", round, beat_tone,
+               sending_stopped ? "in a stream of beam-tones" : "with the symbol sent");
+      rst_n <= 0;
+      for (int i = 0; i < length[round]; i++) begin
+        if (i == ready_rise[round])
+          ready_pattern = READY_HIGH;
+        idle(1);
+        if (i == 0)
+          monitor_start();
+      end
+      rst_n <= 1;
+      credits = 2;
+      idle(1);
+      send_symbol(40);
+      expect_sent();
+    end
+    monitor_on = 0;
   endtask
 
   // Run length is counted from the cycle in which mb_start is first high at the port to
@@ -382,7 +607,7 @@ module bsx_part_tb;
   task automatic run_mbist();
     reset_for(20);
     load_dictionary();
-    monitor_on = 1;
+    monitor_start();
     send_symbol(10);
     expect_symbol(1);
     monitor_on = 0;
@@ -398,7 +623,7 @@ module bsx_part_tb;
     credits = 2;
 
     load_dictionary();
-    monitor_on = 1;
+    monitor_start();
     send_symbol(30);
     expect_symbol(2);
     monitor_on = 0;
@@ -421,9 +646,17 @@ module bsx_part_tb;
     case (test_name)
       "stream": run_stream();
       "mbist": run_mbist();
+      "ready": run_ready();
+      "ready_reset": run_ready_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     idle(20);
+    if (beat_tone != 0)
+      fail($sformatf("ant: %0d beats of a symbol that never ended", beat_tone));
+    if (credits != 2)
+      fail($sformatf("cr_free: %0d of the two credits back after the run", credits));
+    $display("ant: %0d beats taken, %0d of them in symbols cut by a reset, %0d cycles with no beat inside a chunk that had ended",
+             beats_taken, beats_dropped, bubbles);
     if (failures == 0) begin
       $display("test %s: %0d symbols checked", test_name, symbols_seen);
       $display("BENCH PASS");

@@ -219,6 +219,11 @@ module bsx_tb;
   longint fh_beats = 0;
   bit core_reset_active = 0;
   int core_reset_cycles = 0;
+
+  // After a core reset the parser discards beats through the first fh_tlast, and the
+  // grid is empty, so no antenna beat can exist before a later beat has been taken.
+  bit fh_tlast_since_reset = 0;
+  bit fh_payload_since_reset = 0;
   bit timeout_fired = 0;
 
   function automatic bit timeout_near();
@@ -253,6 +258,10 @@ module bsx_tb;
     bit accepted;
     accepted = core_rst_n && fh_tvalid && fh_tready;
     if (accepted) begin
+      if (fh_tlast_since_reset)
+        fh_payload_since_reset = 1;
+      if (fh_tlast)
+        fh_tlast_since_reset = 1;
       fh_beats++;
       idle_count = 0;
       timeout_fired = 0;
@@ -312,8 +321,24 @@ module bsx_tb;
   end
 
   // antenna monitors
+  // ready patterns, one a stream
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;      // high in ready_pct percent of cycles
+  localparam int READY_LOW = 2;
+  localparam int READY_TOGGLE = 3;      // alternating every cycle
+  localparam int READY_STALL = 4;       // low for 300 to 800 cycles, longer than a chunk takes at full
+                                        // rate, then high for 30 to 300
+  localparam int READY_BOUNDARY = 5;    // high, but low for 0 to 3 cycles when the beat ending a chunk
+                                        // or carrying last is next, and for 1 to 4 after it is taken
+  localparam int READY_UNTIL = 6;       // random until tone ready_stop_tone is next, then low
   int ready_mode [PARTS];
   int ready_pct [PARTS];
+  int ready_left [PARTS];
+  int ready_stop_tone [PARTS];
+  int boundary_hold [PARTS];
+  int boundary_after [PARTS];
+  int stall_run [PARTS];
+  int stream_tone [PARTS];
   int monitor_tone [PARTS];
   bit monitor_switched [PARTS];
   int monitor_old_prb [PARTS];
@@ -328,6 +353,12 @@ module bsx_tb;
       ant_ready[p] = 1;
       ready_mode[p] = 0;
       ready_pct[p] = 100;
+      ready_left[p] = 0;
+      ready_stop_tone[p] = -1;
+      boundary_hold[p] = 0;
+      boundary_after[p] = 0;
+      stall_run[p] = 0;
+      stream_tone[p] = 0;
       monitor_tone[p] = 0;
       monitor_switched[p] = 0;
       monitor_old_prb[p] = -1;
@@ -411,8 +442,11 @@ module bsx_tb;
   endfunction
 
   function automatic void monitors_reset();
+    fh_tlast_since_reset = 0;
+    fh_payload_since_reset = 0;
     for (int p = 0; p < PARTS; p++) begin
       monitor_tone[p] = 0;
+      stream_tone[p] = 0;
       observed_data[p].delete();
       observed_last[p].delete();
       observed_cycle[p].delete();
@@ -426,13 +460,34 @@ module bsx_tb;
     return 1;
   endfunction
 
+  // the last beat of a chunk: tone 255 of a full chunk, and the symbol's last tone
+  function automatic bit chunk_boundary(int tone);
+    return tone % 256 == 255 || tone == SYMBOL_TONES - 1;
+  endfunction
+
+  // Beside the model's tone-by-tone check, each stream is counted as it leaves:
+  // stream_tone is the place in its symbol of the next beat, so last comes on beat 3,276
+  // and only there. Once a chunk's first beat is taken the chunk leaves at full rate, so
+  // valid stays high until its last beat. After a core reset no beat is offered before
+  // the fronthaul has carried a beat past the discarded packet.
   for (genvar p = 0; p < PARTS; p++) begin : g_monitor
     always @(posedge core_clk) begin
-      if (core_rst_n && ant_valid[p] && ant_ready[p]) begin
+      bit accepted;
+      bit was_boundary;
+      accepted = core_rst_n && ant_valid[p] && ant_ready[p];
+      was_boundary = chunk_boundary(stream_tone[p]);
+      if (core_rst_n && ant_valid[p] && !fh_payload_since_reset)
+        fail($sformatf("ant%0d: valid after a core reset before any fronthaul data was taken", p));
+      if (core_rst_n && !ant_valid[p] && stream_tone[p] % 256 != 0)
+        fail($sformatf("ant%0d: no beat offered for tone %0d, inside a chunk that has started", p, stream_tone[p]));
+      if (accepted) begin
         beats_seen[p]++;
         observed_data[p].push_back(ant_data[p]);
         observed_last[p].push_back(ant_last[p]);
         observed_cycle[p].push_back(cycle);
+        if (ant_last[p] != (stream_tone[p] == SYMBOL_TONES - 1))
+          fail($sformatf("ant%0d: last is %0d on beat %0d of a symbol", p, ant_last[p], stream_tone[p] + 1));
+        stream_tone[p] = ant_last[p] ? 0 : (stream_tone[p] + 1) % SYMBOL_TONES;
       end
       check_observed(p);
       if (held_stalled[p] && core_rst_n)
@@ -443,13 +498,62 @@ module bsx_tb;
       held_stalled[p] = core_rst_n && ant_valid[p] && !ant_ready[p];
       held_data[p] = ant_data[p];
       held_last[p] = ant_last[p];
+      stall_run[p] = held_stalled[p] ? stall_run[p] + 1 : 0;
+
+      // ready for the next cycle; stream_tone is now the next beat to be taken
+      if (ready_mode[p] == READY_UNTIL && accepted && stream_tone[p] == ready_stop_tone[p])
+        ready_mode[p] = READY_LOW;
       case (ready_mode[p])
-        1: ant_ready[p] <= stim.random_percent() < ready_pct[p];
-        2: ant_ready[p] <= 0;
+        READY_RANDOM, READY_UNTIL: ant_ready[p] <= stim.random_percent() < ready_pct[p];
+        READY_LOW: ant_ready[p] <= 0;
+        READY_TOGGLE: ant_ready[p] <= !ant_ready[p];
+        READY_STALL: begin
+          if (ready_left[p] == 0) begin
+            ready_left[p] = ant_ready[p] ? stim.random_range(300, 800) : stim.random_range(30, 300);
+            ant_ready[p] <= !ant_ready[p];
+          end
+          else
+            ready_left[p]--;
+        end
+        READY_BOUNDARY: begin
+          if (accepted && was_boundary)
+            boundary_after[p] = stim.random_range(1, 4);
+          if (accepted && chunk_boundary(stream_tone[p]))
+            boundary_hold[p] = stim.random_range(0, 3);
+          if (boundary_after[p] > 0) begin
+            ant_ready[p] <= 0;
+            boundary_after[p]--;
+          end
+          else if (boundary_hold[p] > 0) begin
+            ant_ready[p] <= 0;
+            boundary_hold[p]--;
+          end
+          else
+            ant_ready[p] <= 1;
+        end
         default: ant_ready[p] <= 1;
       endcase
     end
   end
+
+  // waits until every stream has waited on ready low for twelve cycles, that is until
+  // each output slice holds beats that its drain has pushed behind the one offered
+  task automatic wait_all_stalled(int limit, string what);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      all = 1;
+      for (int p = 0; p < PARTS; p++)
+        if (stall_run[p] < 12)
+          all = 0;
+    end while (!all && waited < limit);
+    if (!all)
+      fail($sformatf("%s: the streams never all waited on ready (tones %0d %0d %0d %0d next)", what,
+                     stream_tone[0], stream_tone[1], stream_tone[2], stream_tone[3]));
+  endtask
 
   // APB master, one process for every transfer so that callers stay small
   int apb_requests = 0;
@@ -1112,6 +1216,34 @@ module bsx_tb;
     full_symbol(0, 1, 8);
     full_symbol(0, 1, 8);
     wait_drained(200000);
+
+    // A different ready on each stream: toggling every cycle, falling on the beats that
+    // end a chunk or carry last, low for stretches longer than a chunk takes to leave, so
+    // that its credits stop the broadcaster and then the fronthaul, and random. A short
+    // symbol goes first, so that its last beat meets the next symbol's first chunk.
+    ready_mode[0] = READY_TOGGLE;
+    ready_mode[1] = READY_BOUNDARY;
+    ready_mode[2] = READY_STALL;
+    ready_mode[3] = READY_RANDOM;
+    ready_pct[3] = 50;
+    stim.plan_clear();
+    stim.plan_range(0, 30, 1, 8);
+    stim.plan[LAST_PRB] = 3;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    full_symbol(0, 1, 8);
+    low_run = 0;
+    waited = 0;
+    while (stim.tx_queue.size() != 0 || tx_loaded) begin
+      @(posedge core_clk);
+      if (fh_tvalid && !fh_tready)
+        low_run++;
+      if (++waited > 200000) begin
+        fail("backpressure: packets not taken in time");
+        break;
+      end
+    end
+    $display("backpressure: fronthaul held for %0d cycles under the mixed ready patterns", low_run);
+    wait_drained(200000);
     for (int p = 0; p < PARTS; p++)
       ready_mode[p] = 0;
     tx_valid_gap_pct = 0;
@@ -1341,6 +1473,48 @@ module bsx_tb;
     model.commit(1, 1, beam, column);
     wait_drained(100000);
 
+    // A core reset while every output slice holds beats under back-pressure. Ready falls
+    // once a given tone is next on each stream (inside chunk 0, on the beat that ends it,
+    // inside chunk 1 and on the beat that ends chunk 1), and the pin falls once every
+    // stream has waited twelve cycles. Ready rises on two streams early in the reset and
+    // on all of them two cycles before its end, so it is high in the first cycle after,
+    // when the discarded packet is on offer too. No stale beat may follow: none before new
+    // fronthaul data, and the next symbol must match the model from its first beat.
+    stim.plan_clear();
+    stim.plan_range(0, 50, 1, 6);
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    ready_stop_tone = '{100, 255, 300, 511};
+    for (int p = 0; p < PARTS; p++) begin
+      ready_pct[p] = 80;
+      ready_mode[p] = READY_UNTIL;
+    end
+    wait_all_stalled(60000, "core_reset");
+    #0.2;
+    core_rst_n = 0;
+    core_reset_active = 1;
+    model.core_reset();
+    monitors_reset();
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.finish_packet(0);
+    repeat (3) @(posedge core_clk);
+    ready_mode[2] = READY_HIGH;
+    ready_mode[3] = READY_RANDOM;
+    ready_pct[3] = 50;
+    repeat (20) @(posedge core_clk);
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = READY_HIGH;
+    repeat (2) @(posedge core_clk);
+    core_rst_n <= 1;
+    @(posedge core_clk);
+    core_reset_active = 0;
+    if (!fh_tvalid)
+      fail("core_reset: no beat on offer in the first cycle after a reset under back-pressure");
+    stim.plan_clear();
+    stim.plan_range(0, 25, 1, 6);
+    stim.plan[LAST_PRB] = 2;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+
     // core resets 1 to 8 core cycles after a COMMIT write of an unused beam, so that some
     // fall among its five dictionary writes. Each is followed by a whole commit of a pool
     // beam, which must land complete, and the closing PRB uses every pool beam.
@@ -1395,6 +1569,27 @@ module bsx_tb;
     wait_drained(60000);
   endtask
 
+  // Ready is low on every stream while apb_rst_n is low, and rises at the first core edge
+  // after the pin, so that it is high in the first core cycle after the APB reset. The
+  // antenna streams do not stop for an APB reset, so a beat that waited through it is
+  // taken in that cycle.
+  task automatic apb_reset_ready_low();
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = READY_LOW;
+  endtask
+
+  task automatic apb_release_ready(bit expect_transfer);
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = READY_HIGH;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    if (expect_transfer)
+      for (int p = 0; p < PARTS; p++)
+        if (!(ant_valid[p] && ant_ready[p]))
+          fail($sformatf("apb_reset: ant%0d took no beat in the first core cycle after the APB reset (valid %0d ready %0d)",
+                         p, ant_valid[p], ant_ready[p]));
+  endtask
+
   task automatic run_apb_reset();
     bit [31:0] data;
     bit error;
@@ -1418,6 +1613,7 @@ module bsx_tb;
     model.forget(2, 1, beam);
     #0.7;
     apb_rst_n = 0;
+    apb_reset_ready_low();
 
     // the reset reaches the registers two apb edges after the pin
     repeat (4) @(posedge apb_clk);
@@ -1425,6 +1621,9 @@ module bsx_tb;
       fail("apb: pready high during APB reset");
     repeat (4) @(posedge apb_clk);
     apb_rst_n <= 1;
+    fork
+      apb_release_ready(0);
+    join_none
     apb_transfer(0, ADDR_IDLE_TIMEOUT, 0, 4'b0000, data, error);
     if (error || data != 32'h0000FFFF)
       fail($sformatf("apb: IDLE_TIMEOUT 0x%08h (error %0d) in the first access after APB reset", data, error));
@@ -1440,8 +1639,12 @@ module bsx_tb;
     apb_write(ADDR_CONFIG, 9);
     #0.7;
     apb_rst_n = 0;
+    apb_reset_ready_low();
     repeat (6) @(posedge apb_clk);
     apb_rst_n <= 1;
+    fork
+      apb_release_ready(0);
+    join_none
     apb_transfer(1, ADDR_CONFIG, 9, 4'b1111, data, error);
     if (error)
       fail("apb: pslverr in the first access after APB reset");
@@ -1463,6 +1666,21 @@ module bsx_tb;
     stim.plan[LAST_PRB] = 4;
     stim.queue_symbol(stim.new_identity(), 0, 0);
     stim.gen_force_beam = -1;
+
+    // an APB reset while every stream waits on ready inside chunk 0
+    for (int p = 0; p < PARTS; p++) begin
+      ready_stop_tone[p] = 40 + 7 * p;
+      ready_pct[p] = 70;
+      ready_mode[p] = READY_UNTIL;
+    end
+    wait_all_stalled(60000, "apb_reset");
+    @(posedge apb_clk);
+    #0.7;
+    apb_rst_n = 0;
+    apb_reset_ready_low();
+    repeat (6) @(posedge apb_clk);
+    apb_rst_n <= 1;
+    apb_release_ready(1);
     wait_drained(60000);
   endtask
 

@@ -235,6 +235,30 @@ module bsx_part_tb;
     @(posedge core_clk);
   endtask
 
+  // A whole tone of chunk 0 in one beam of a loaded column, with a nonzero coefficient
+  // (70% of cycles, or always with pick 1), a lone chunk end (10%, or always with pick
+  // 2) or nothing, sent while the partition is in reset: none of them may be taken, and
+  // a tone that was would leave nonzero where the next symbol writes nothing.
+  task automatic reset_traffic(int pick);
+    int kind;
+    idle_fields();
+    kind = pick == 1 ? 0 : pick == 2 ? 75 : stim.random_percent();
+    if (kind < 70) begin
+      bc_valid <= 1;
+      bc_beam <= {1'(stim.random32()), 7'(stim.random_range(0, 7))};
+      bc_coef_i <= 9'(stim.random_range(64, 255));
+      bc_coef_q <= 9'(-stim.random_range(64, 256));
+      bc_exp <= 4'(stim.random_range(4, 15));
+      bc_tone <= 8'(stim.random_range(0, 255));
+      bc_first <= 1;
+      bc_last <= 1;
+      bc_shift <= 5'(stim.random_range(6, 12));
+    end
+    else if (kind < 80)
+      bc_chunk_end <= 1;
+    @(posedge core_clk);
+  endtask
+
   // A symbol whose tones are written with percent probability, each with 1 to 6 beams,
   // and chunks of fewer tones sent as lone chunk ends. Tone values are settled after the
   // symbol, because the output of a chunk only starts once it is complete. With
@@ -525,8 +549,10 @@ module bsx_part_tb;
   // full), and rst_n falls in the next cycle. Ready rises during the reset or at its
   // end, so that it is high in the first cycle after the reset, and the next symbol's
   // first beam-tone is sent in the first cycle after the port register has taken the
-  // release. No beat may be shown or taken from the second reset edge until a chunk of
-  // the new symbol has ended, and that symbol must leave whole.
+  // release. Random beam-tones and chunk ends are offered in every cycle of the reset, up
+  // to that edge, and none may be taken. No beat may be shown or taken from the second
+  // reset edge until a chunk of the new symbol has ended, and that symbol must leave
+  // whole, with no stale tone in its sparse chunks.
   task automatic run_ready_reset();
     int stop_tone [3] = '{0, 255, SYMBOL_TONES - 1};
     int percent [3] = '{50, 50, 4};
@@ -557,13 +583,13 @@ module bsx_part_tb;
       for (int i = 0; i < length[round]; i++) begin
         if (i == ready_rise[round])
           ready_pattern = READY_HIGH;
-        idle(1);
+        reset_traffic(i == 0 ? 1 : 0);
         if (i == 0)
           monitor_start();
       end
       rst_n <= 1;
       credits = 2;
-      idle(1);
+      reset_traffic(round == 1 ? 2 : 1);
       send_symbol(40);
       expect_sent();
     end

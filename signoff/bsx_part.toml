@@ -86,12 +86,13 @@ model = ["tb/models/fakeram7_2048x39.v"]
 
 # the partition alone, with its fields random whenever their strobes are low; the ready
 # runs drive the antenna ready in one pattern each (random, toggling, long stalls, falling
-# on the beats that end a chunk or carry last), and ready_reset resets the partition
-# while its output slice holds beats
+# on the beats that end a chunk or carry last), ready_reset resets the partition while
+# its output slice holds beats, mbist_fail plants a stuck read bit in every macro, and
+# saturate rounds sums onto both ends of the 16-bit range
 [[extra_bench]]
 top = "bsx_part_tb"
 files = ["tb/bsx_model.sv", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/bsx_part_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stream", "+test=stream +seed=2", "+test=mbist", "+test=ready +ready=random",
             "+test=ready +ready=toggle", "+test=ready +ready=stall", "+test=ready +ready=boundary",
-            "+test=ready_reset"]
+            "+test=ready_reset", "+test=mbist_fail +stuck_macro=_macro +stuck_bit=13", "+test=saturate"]

@@ -200,11 +200,16 @@ module bsx_part_tb;
     int ci;
     int cq;
     int exponent;
-    longint tone_i;
-    longint tone_q;
     ci = stim.random_range(-256, 255);
     cq = stim.random_range(-256, 255);
     exponent = stim.random_range(0, 15);
+    beam_tone_of(symbol_tone, chunk, set, beam, first, last, ci, cq, exponent);
+  endtask
+
+  task automatic beam_tone_of(int symbol_tone, int chunk, bit set, int beam, bit first, bit last,
+                              int ci, int cq, int exponent);
+    longint tone_i;
+    longint tone_q;
     idle_fields();
     bc_valid <= 1;
     bc_beam <= {set, 7'(beam)};
@@ -269,13 +274,7 @@ module bsx_part_tb;
     int tones;
     int beams;
     bit started;
-    for (int t = 0; t < SYMBOL_TONES; t++) begin
-      written[t] = 0;
-      for (int a = 0; a < ANTENNAS; a++) begin
-        sum_i[t][a] = 0;
-        sum_q[t][a] = 0;
-      end
-    end
+    clear_symbol();
     for (int chunk = 0; chunk < CHUNKS; chunk++) begin
       symbol_shift[chunk] = stim.random_range(6, 26);
       first_tone = CHUNK_TONES * chunk;
@@ -304,19 +303,38 @@ module bsx_part_tb;
         return;
       end
       chunk_end(chunk);
-      for (int t = first_tone; t < first_tone + tones; t++) begin
-        expected[t] = '0;
-        if (written[t])
-          for (int a = 0; a < ANTENNAS; a++) begin
-            expected[t][32*a +: 16] = 16'(scale_sample(sum_i[t][a], symbol_shift[chunk]));
-            expected[t][32*a + 16 +: 16] = 16'(scale_sample(sum_q[t][a], symbol_shift[chunk]));
-          end
-      end
-      chunks_sent = chunk + 1;
+      settle_chunk(chunk);
     end
     symbols_sent++;
     chunks_sent = 0;
   endtask
+
+  function automatic void clear_symbol();
+    for (int t = 0; t < SYMBOL_TONES; t++) begin
+      written[t] = 0;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        sum_i[t][a] = 0;
+        sum_q[t][a] = 0;
+      end
+    end
+  endfunction
+
+  // the expected tones of a chunk whose end has been sent
+  function automatic void settle_chunk(int chunk);
+    int first_tone;
+    int tones;
+    first_tone = CHUNK_TONES * chunk;
+    tones = chunk == CHUNKS - 1 ? LAST_CHUNK_TONES : CHUNK_TONES;
+    for (int t = first_tone; t < first_tone + tones; t++) begin
+      expected[t] = '0;
+      if (written[t])
+        for (int a = 0; a < ANTENNAS; a++) begin
+          expected[t][32*a +: 16] = 16'(scale_sample(sum_i[t][a], symbol_shift[chunk]));
+          expected[t][32*a + 16 +: 16] = 16'(scale_sample(sum_q[t][a], symbol_shift[chunk]));
+        end
+    end
+    chunks_sent = chunk + 1;
+  endfunction
 
   // antenna monitor
   int beat_tone = 0;
@@ -655,6 +673,56 @@ module bsx_part_tb;
     monitor_on = 0;
   endtask
 
+  // Every macro has a stuck read bit (+stuck_macro names text that every macro's path
+  // holds, +stuck_bit the bit): each run must report exactly the macros it selected.
+  task automatic run_mbist_fail();
+    if (!$test$plusargs("stuck_macro="))
+      fail("mbist_fail: +stuck_macro=TEXT must name every macro");
+    reset_for(20);
+    mbist_run({PART_MACROS{1'b1}}, {PART_MACROS{1'b1}}, "every macro stuck");
+    mbist_run(13'h0A5A, 13'h0A5A, "some macros stuck");
+    mbist_run(13'h15A5, 13'h15A5, "the other macros stuck");
+  endtask
+
+  // Rounding and saturation at both ends of the 16-bit range, in every column: with
+  // shift 1, sums of 65,534 and 65,535 round to 32,767 and 32,768 (saturated to 32,767),
+  // and -65,537 and -65,538 to -32,768 and -32,769 (saturated to -32,768); chunk 1 sends
+  // the same sums with shift 0. Columns hold one weight for every antenna.
+  task automatic run_saturate();
+    column_t column;
+    int weight [4] = '{257, 151, -331, 1};
+    int chunk_tones [2] = '{0, 256};
+    reset_for(20);
+    for (int b = 0; b < 4; b++) begin
+      for (int a = 0; a < ANTENNAS; a++)
+        column[20*a +: 20] = {10'(weight[b]), 10'd0};
+      dictionary_write(0, b, column);
+    end
+    idle(4);
+    monitor_start();
+    clear_symbol();
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      symbol_shift[chunk] = chunk == 0 ? 1 : chunk == 1 ? 0 : stim.random_range(6, 26);
+      take_credit();
+      if (chunk < 2) begin
+        beam_tone_of(chunk_tones[chunk], chunk, 0, 0, 1, 1, 255, 255, 0);
+        beam_tone_of(chunk_tones[chunk] + 1, chunk, 0, 1, 1, 1, 217, 217, 1);
+        beam_tone_of(chunk_tones[chunk] + 2, chunk, 0, 0, 1, 0, -255, -255, 0);
+        beam_tone_of(chunk_tones[chunk] + 2, chunk, 0, 3, 0, 1, -2, -2, 0);
+        beam_tone_of(chunk_tones[chunk] + 3, chunk, 0, 2, 1, 1, 99, 99, 1);
+      end
+      chunk_end(chunk);
+      settle_chunk(chunk);
+    end
+    symbols_sent++;
+    chunks_sent = 0;
+    if (expected[0][15:0] != 16'h7FFF || expected[1][15:0] != 16'h7FFF || expected[2][15:0] != 16'h8000
+        || expected[3][15:0] != 16'h8000 || expected[256][15:0] != 16'h7FFF || expected[259][15:0] != 16'h8000)
+      fail("saturate: the reference model's rounding or saturation is wrong");
+    expect_sent();
+    monitor_on = 0;
+  endtask
+
   // watchdog
   initial begin
     #1ms;
@@ -674,6 +742,8 @@ module bsx_part_tb;
       "mbist": run_mbist();
       "ready": run_ready();
       "ready_reset": run_ready_reset();
+      "mbist_fail": run_mbist_fail();
+      "saturate": run_saturate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     idle(20);

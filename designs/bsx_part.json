@@ -71,6 +71,7 @@
       "+test=kedge",
       "+test=backpressure",
       "+test=commit",
+      "+test=core_reset",
       "+test=mbist",
       "+test=mbist_fail +stuck_macro=u_grid.u_bank_b_macro1 +stuck_bit=77 +stuck_number=14,27,40,53"
     ]

@@ -29,7 +29,7 @@ First reading
      - high
      - ``ant0_ready`` falls in cycle T. With a register on each side of the boundary the output slice sees it at T+2, and two beats, perhaps the one with last, are overwritten.
      - The partition's two-entry output slice drives the top's antenna pins, and the top adds no register.
-     - ``+test=backpressure``
+     - ``+test=backpressure``, ``+test=core_reset``, ``+test=apb_reset``; partition bench ``+test=ready`` (``+ready=random``, ``toggle``, ``stall``, ``boundary``), ``+test=ready_reset``
    * - DR-3
      - high
      - A symbol carries sections for PRBs 0 to 99 only, and traffic then pauses. No descriptor ends the symbol, so chunks 5 to 12 and ``antN_last`` never leave. A chunk whose last PRBs have K = 0 would also keep its credit.

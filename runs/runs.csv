@@ -85,3 +85,10 @@ top-route-18,bsx_top,final,-8.2,,-14.4,,,,,top_route.rst
 top-route-19,bsx_top,final,-28.3,,-27.7,,,,,top_route.rst
 route-9,bsx_part,final,4.6,0.0,7.6,0,0,8830.6,68,part_route.rst
 top-route-20,bsx_top,final,-30.4,,-3.6,0,0,,,top_route.rst
+verif-9,bsx_part,mutants,,,,,,,,bench_output_slice.rst
+verif-9,bsx_part,coverage,,,,,,,,bench_output_slice.rst
+verif-10,bsx_top,mutants,,,,,,,,bench_output_slice.rst
+verif-10,bsx_top,coverage,,,,,,,,bench_output_slice.rst
+verif-11,bsx_part,mutants,,,,,,,,bench_output_slice.rst
+verif-12,bsx_part,mutants,,,,,,,,bench_output_slice.rst
+verif-13,bsx_part,mutants,,,,,,,,bench_output_slice.rst

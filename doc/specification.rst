@@ -423,6 +423,11 @@ The row is 4 x 166 + 3 x 10 = 694 um wide, and the die about 700 um.
 The north strip is set by the 166.6 um tall reorder macros and is about 185 um, which leaves about 18 um for their keep-out and the routing to the partitions' north pins.
 The die height is 5 + 215 + 10 + 185 = 415 um.
 
+Placement rows cover the whole core and are cut around every macro with a 2 um halo.
+Each channel between partitions keeps row pieces of about 5.9 um with a tap cell at both ends, under a placement blockage, so the channels carry only the top's wires.
+The 11 rows under the partition row (3 um of the 5 um margin) hold the antenna ports' buffers, right above their die pins.
+The margins at the west and east ends of the partition row are under 2 um and keep no rows.
+
 The north strip holds the parser, the unpackers and the reorder macros near the west edge, where the fronthaul, APB and TAP pins are.
 The broadcaster is at the middle of the row, and each partition's broadcast registers are above that partition.
 The top's macros take 2 x 20.33 x 166.6 + 2 x 16.72 x 42 = 8,180 um2 and its cells about 4,000 um2, against 700 x 415 - 4 x 35,690 = 147,740 um2 outside the partitions.

@@ -38,18 +38,6 @@ foreach inst $partitions {
     set part_left [expr {$part_left + $part_step}]
 }
 
-# no rows beside the partitions
-# The channels between partitions are too narrow for taps and carry only the top's wires. The
-# rows under the partition row stay for the antenna ports' buffers, right above their die pins.
-set cut_bottom [micron [expr {$part_bottom - 2.0}]]
-set cut_top [micron [expr {$part_top + 2.0}]]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] > $cut_bottom && [$box yMin] < $cut_top} {
-        odb::dbRow_destroy $row
-    }
-}
-
 # north strip memories
 # The reorder macros stand back to back near the west edge. Reorder 0 faces the parser and the
 # unpackers to its west, and reorder 1 faces east towards the broadcaster. The descriptor queue
@@ -76,6 +64,38 @@ foreach inst $small {
 }
 foreach inst [concat $reorder $small] {
     $inst setPlacementStatus FIRM
+}
+
+# rows around the macros
+# Rows cover the whole core and are cut around every macro by the tap step's halo. Row pieces
+# then stay in the channels between partitions, and the rows under the partition row hold the
+# antenna ports' buffers, right above their die pins.
+set endcap $::env(TAP_CELL_NAME)
+cut_rows -endcap_master $endcap -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
+
+# channel blockages
+# The channels carry only the top's wires, so a placement blockage covers their row pieces. It
+# leaves out the end sites, where the tap step puts its endcaps, because these are the kit's tap
+# cell, fixed, and the detailed placer refuses fixed cells under a hard blockage.
+set endcap_width [[[ord::get_db] findMaster $endcap] getWidth]
+for {set index 1} {$index < [llength $partitions]} {incr index} {
+    set west [[[lindex $partitions [expr {$index - 1}]] getBBox] xMax]
+    set east [[[lindex $partitions $index] getBBox] xMin]
+    set pieces {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $west && [$box xMax] <= $east} {
+            lappend pieces $box
+        }
+    }
+    if {![llength $pieces]} {
+        error "channel $index: no row pieces between the partitions"
+    }
+    set left [expr {[tcl::mathfunc::min {*}[lmap box $pieces {$box xMin}]] + $endcap_width}]
+    set right [expr {[tcl::mathfunc::max {*}[lmap box $pieces {$box xMax}]] - $endcap_width}]
+    set bottom [tcl::mathfunc::min {*}[lmap box $pieces {$box yMin}]]
+    set top [tcl::mathfunc::max {*}[lmap box $pieces {$box yMax}]]
+    create_blockage -region [lmap value [list $left $bottom $right $top] {expr {$value / double($dbu)}}]
 }
 
 # placement regions

@@ -92,3 +92,5 @@ verif-10,bsx_top,coverage,,,,,,,,bench_output_slice.rst
 verif-11,bsx_part,mutants,,,,,,,,bench_output_slice.rst
 verif-12,bsx_part,mutants,,,,,,,,bench_output_slice.rst
 verif-13,bsx_part,mutants,,,,,,,,bench_output_slice.rst
+top-route-21,bsx_top,final,-15.4,-15.4,-10.2,0,0,3576.6,,top_rows.rst
+top-route-22,bsx_top,final,-15.3,-16.1,-6.2,0,0,3659.8,,top_rows.rst

@@ -15,7 +15,7 @@ The picture is the final top layout of run top-route-20, drawn by `make picture 
 Both levels are routed to GDS at full size, and the full sign-off has run on each.
 
 - **bsx_part is signed off**: `signoff run signoff/bsx_part.toml --record` on route-9 gave `SIGNOFF PASS bsx_part: 27 passed` (`runs/part_route.rst`, figures in `runs/signoff.csv`). Its own clock insertion target is missed and listed.
-- **bsx_top is not signed off.** `signoff run signoff/bsx_top.toml --record` on top-route-20 gave `SIGNOFF FAIL bsx_top (not signed off): 26 passed; failed: levels; open: placement, slack`, with DRC, LVS, crossings, IR drop, equivalence and every other group passing (`runs/top_route.rst`). The misses are the `ant_ready` window below, and the placement check, which stops inside the command on this floorplan and is listed as a fault of the command; levels fails because `make handoff` streamed the partition's GDS again after the partition's own run had judged it.
+- **bsx_top is not signed off.** `signoff run signoff/bsx_top.toml --record` on top-route-20 gave `SIGNOFF FAIL bsx_top (not signed off): 26 passed; failed: levels; open: placement, slack`, with DRC, LVS, crossings, IR drop, equivalence and every other group passing (`runs/top_route.rst`). The misses are the `ant_ready` window below, and the placement check, which stopped inside the command on that floorplan (it passes since top-route-22); levels fails because `make handoff` streamed the partition's GDS again after the partition's own run had judged it.
 
 The RTL is frozen at commit `be9d3d3` (the mask unpacker's pipelined beam count).
 Later RTL changes need a reason from a report, a review finding or a failing test.
@@ -63,7 +63,7 @@ Each item stands in `signoff/pending` with its figure.
 - The placed top reads -307.5 ps on the hops into the scan output stages, which the placement's constraints do not yet know. The routed top meets them.
 - The top's levels check: the partition's passing run predates the GDS that the top's run read, which `make handoff` wrote again with the same layout. A partition run ahead of the top's closes it.
 
-One item is listed as a fault of the sign-off command: its placement check stops with a range error inside check_placement on the top, whose rows leave out the partitions' band. The layout tool's own check_placement stands in (`make check-legal`, in CI) and passes on both levels.
+Sign-off's placement check, which stopped inside the command while the top had no rows across the partitions' band, passes on the top since those rows are kept and only blocked in the channels (top-route-22, `runs/top_rows.rst`), so it is no longer listed. The layout tool's own check_placement also runs on both levels (`make check-legal`, in CI).
 
 ## Repository
 

@@ -151,3 +151,40 @@ Cases found while the units were built and measured.
      - Partition pins on M6, a horizontal layer, cannot stand on the north and south edges. The pin placer moved all 688 onto the west and east edges, far from the output slice, and the antenna outputs missed their budget by 34 ps after placement.
      - North and south pins are placed on M5. Placed slack rose to +23.3 ps.
      - ``scripts/check_floorplan.tcl`` (pin sides) in CI
+
+Output slice clock gates
+========================
+
+The antenna ready window at the top (DR-21) changed the partition's output slice after the RTL freeze.
+The change was read by a reviewer who had no part in it, with the requirements, the specification and the change, and who worked the cases below through it.
+Cases that showed no fault: ready falling on a chunk-end beat or the cycle after it, with exactly one credit for the end beat; both entries full for many cycles; a flush with the spare entry full and ready low; X after power-up on valid, last and the credit; scan shift and capture through the gates; MBIST, during which the gates load zeros with valid low; port registers within the 37 ps rule; equivalence with the test controls held functional.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-21
+     - high
+     - Ready fanned out to the load enables of all 514 output registers. At the partition pin it asked 94 ps of setup at SS and 71 ps of hold at FF, and the top's clock figures (its reference register against the partition pin, each derated by 5% over its full path) left no arrival at which both held. Top-route-20 missed setup by 20 to 30 ps at SS with hold within 4 ps at FF on every partition.
+     - The output register is clocked through 17 clock gates, one for every 32 bits, and ready reaches only their enables, the two valid registers and the credit. The partition's ready budget is derived from the top's clock figures (530 ps at SS), so that its ready paths are repaired for speed, and hold cells stand in front of the pin at the top.
+     - Sign-off slack of the top (``runs/ready_window.rst``); bench runs of DR-2
+   * - DR-22
+     - medium
+     - A scan chain ending on a gated flop of the slice took its end lockup latch, placed by the ``scan_out`` pin at the north edge, onto that gate's clock net. The gated branch then spanned the partition, and the tree clocked that gate early, which cost its enable about 8 ps of setup from ready.
+     - The end latch takes the clock net ahead of the gate. In shift the test enable holds every gate open, so the latch still closes before the flop launches.
+     - ``make scan-shift`` on both levels; the partition view's ready setup (``runs/ready_window.rst``)
+   * - DR-23
+     - medium
+     - The gates now hold a waiting beat, which a load enable did before, while the specification allowed clock gates only by valid or idle.
+     - The specification names the slice's gates as the hold of a waiting beat (Clocks, Grid and antenna streams).
+     - Bench check that a waiting beat never changes (``+test=ready``, ``+test=backpressure``)
+   * - DR-24
+     - low
+     - With out_free alone as the enable the gates never closed in the workload, where ready stays high, so the change saved no clock power although valid is high in 7% of cycles.
+     - The gates open only when a beat moves into the register (free, and a beat waiting or arriving).
+     - Sign-off power on the workload run

@@ -226,6 +226,11 @@ It sends zero for each tone whose map bit is clear, which covers PRBs with K = 0
 The output slice drives the top's antenna pins directly, and the top adds no register on the antenna streams.
 A ready delayed by a register on each side of the boundary would reach the slice two cycles late, and two beats would be lost.
 
+The slice's 514-bit output register (data, last and the chunk-end flag) is clocked through 17 clock gates, one for each 32 bits.
+The gates open in a cycle in which a beat moves into the register, that is when the register is free or ``ant_ready`` is high, and a beat waits in the spare entry or arrives from the drain.
+A waiting beat holds because its gates stay shut, so ``ant_ready`` reaches only the gates' enables, the two valid registers and the credit return.
+With ready on the enable of every output register, the pin's paths fanned out to 514 registers through several buffer levels, and their delay at the slow corner against their delay at the fast one left the top no clock arrival at which both were met (see `Clock latency budget`_).
+
 Credits
 -------
 
@@ -294,7 +299,8 @@ tck        20 ns     50 MHz           TAP controller and its registers
 
 The three clocks are asynchronous.
 Every crossing goes through ``bsx_sync2`` (two flops), a four-phase level handshake with held data, or a reset synchronizer.
-Clock gates are ``bsx_clock_gate`` (an ICGx1 with ``scan_en`` on SE) and gate only by valid or idle.
+Clock gates are ``bsx_clock_gate`` (an ICGx1 with ``scan_en`` on SE) and open only for valid data.
+The output slice's gates also hold a waiting antenna beat (see `Grid and antenna streams`_).
 A partition has ``core_clk`` alone.
 
 Resets
@@ -384,6 +390,27 @@ total                                                                 270 ps
 The budget leaves 24 ps in hand.
 Registers on port paths must lie within 37 ps (5% of the period) of their level's mean at each corner, so the output slice gets no useful skew.
 A clock tree trial on the placed partition at the slow corner checks this budget, and flat timing of the antenna outputs confirms it on the assembled top.
+
+Antenna ready
+-------------
+
+``antN_ready`` reaches the top's pins between 0 and 410 ps after the top's mean arrival, and the partition's ready pin a short wire later.
+Sign-off derates each full clock path by 5%, and the top's reference register shares no credited path with the partition pin.
+Against the partition's own mean arrival, ready therefore comes later at the slow corner and earlier at the fast one than at the top's pins.
+
+=====================================================  ==========  ==========
+Figure (top-route-23, u_part3)                         SS          FF
+=====================================================  ==========  ==========
+reference register against the partition's registers  +101 ps     -19 ps
+top's input buffer and wire to the partition pin       19 ps       10 ps
+ready at the partition pin, from its mean arrival      up to 531   from -9
+=====================================================  ==========  ==========
+
+The reference register is taken late and the partition's registers early at SS, and the other way round at FF.
+The partition takes ready up to 530 ps after its mean arrival (its maximum input delay), so that its ready paths are repaired for speed.
+It takes ready no earlier than its mean arrival (minimum input delay 0).
+The top's hold cells on the ready net, in front of the pin, supply the difference, because there they delay every ready path alike.
+Hold cells inside the partition lay on the branches to the valid registers only, and lengthened the slowest path at the slow corner without delaying the fastest at the fast one.
 
 Floorplan
 =========

@@ -94,3 +94,11 @@ verif-12,bsx_part,mutants,,,,,,,,bench_output_slice.rst
 verif-13,bsx_part,mutants,,,,,,,,bench_output_slice.rst
 top-route-21,bsx_top,final,-15.4,-15.4,-10.2,0,0,3576.6,,top_rows.rst
 top-route-22,bsx_top,final,-15.3,-16.1,-6.2,0,0,3659.8,,top_rows.rst
+route-10,bsx_part,final,,,,0,0,,,ready_window.rst
+top-route-23,bsx_top,final,-8.4,,-8.8,0,0,,,ready_window.rst
+route-11,bsx_part,final,,,,0,0,,,ready_window.rst
+route-12,bsx_part,final,-4.2,-61.4,-37.1,0,0,8699.2,,ready_window.rst
+top-route-24,bsx_top,final,22.8,,-9.1,0,0,,,ready_window.rst
+route-13,bsx_part,final,3.2,,8.1,0,0,,,ready_window.rst
+top-route-25,bsx_top,final,0.0,,-8.8,0,0,,,ready_window.rst
+top-route-26,bsx_top,final,0.0,,3.4,0,0,4028.2,,ready_window.rst

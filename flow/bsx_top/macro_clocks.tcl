@@ -239,15 +239,16 @@ lassign [partition_insertion slow] insertion insertion_source
 # worst slacks into a partition's inputs and out of its clock pin: setup at the slow corner,
 # hold at the fast one
 # The scan hops to the west edge are left out. Their wires are repaired only after the tree, and
-# the pin's lead counts in their shift budget anyway. Hold into the partition counts at ant_ready
-# alone: the register hops are repaired later by cells in front of the pin, which their 444 ps
-# of setup budget pays for, while hold cells on ready cost its setup at the slow corner.
+# the pin's lead counts in their shift budget anyway. Hold into the partition is left to the
+# hold cells that the repair puts in front of its pins, on the register hops and the four ready
+# nets. Hold out of it is not: an early pin takes hold cells on all 515 antenna outputs.
 proc interface_slacks {name} {
   set slacks {}
   foreach {delay scene} {max slow min fast} {
     foreach side {to from} {
       if {$side eq "to" && $delay eq "min"} {
-        set pins [get_pins $name/ant_ready]
+        lappend slacks 1000.0
+        continue
       } elseif {$side eq "to"} {
         set pins [get_pins -of_objects [get_cells $name] -filter "direction == input"]
       } else {

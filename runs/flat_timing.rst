@@ -75,3 +75,42 @@ Not run
 
 The TT corner is not part of the flat run. The clock-domain crossings and the
 electrical rules are left to sign-off of each level.
+
+Top-route-26
+------------
+
+The same run on the final layouts of the ready window's closure (partition route-13, top-route-26, ``runs/ready_window.rst``), at the commit that records them::
+
+    flat timing func SS: FAIL (setup -5.0 ps, total -8.5 ps, hold 8.0 ps)
+    flat timing func FF: FAIL (setup -0.0 ps, total 0.0 ps, hold -4.5 ps)
+    flat timing shift SS: PASS (setup 296.7 ps, total 0.0 ps, hold 8.0 ps)
+    flat timing shift FF: FAIL (setup 372.2 ps, total 0.0 ps, hold -4.5 ps)
+    flat timing mbist SS: FAIL (setup -5.0 ps, total -8.5 ps, hold 24.3 ps)
+
+capture and tap give the figures of func.
+
+==========================  ====================  ====================
+Figure                      top-route-19          top-route-26
+==========================  ====================  ====================
+setup, func SS              -91.4 ps              -5.0 ps
+setup TNS, func SS          -94,764.6 ps          -8.5 ps
+failing setup ends, SS      2,066                 2
+hold, func FF               -4.5 ps               -4.5 ps
+hold, shift FF              -15.0 ps              -4.5 ps
+==========================  ====================  ====================
+
+The two setup ends at SS are ``ant3_last`` and ``ant3_valid`` (-5.0 and -3.5 ps).
+The top's hold repair put five hold cells (142 ps at SS) on each of these outputs, since u_part3's pin leads the top's mean and the outputs' hold, counted from that mean, came short at FF.
+Sign-off of the top alone passes them against the top's own reference register, while the flat run's reference, a register of u_part2 at the mean of all registers, lies a few ps earlier.
+At FF the least hold ends are ``fh_tdata[62]`` into the input slice (-4.5 ps) and ``ant0_ready`` into u_part0's valid registers (-3.6 and -2.7 ps), the first for the same change of reference and the second inside the partition, where flat parasitics read a few ps less than its view.
+The ready window itself, which failed by up to 91 ps here before, is met.
+
+Top-route-27, with 14 root delay buffers in place of 16, gives::
+
+    flat timing func SS: FAIL (setup -7.5 ps, total -29.3 ps, hold 7.4 ps)
+    flat timing func FF: FAIL (setup -0.0 ps, total 0.0 ps, hold -6.1 ps)
+    flat timing shift SS: PASS (setup 267.4 ps, total 0.0 ps, hold 7.4 ps)
+    flat timing shift FF: FAIL (setup 353.1 ps, total 0.0 ps, hold -6.1 ps)
+
+The setup misses move to ``ant2_ready`` and ``ant3_ready`` into the slices (-7.5 to -6.6 ps), and the hold misses to ``ant3_valid`` and ``ant3_last`` (-6.1 and -4.8 ps), both from the shorter root delay.
+The misses stand in ``signoff/pending`` as ``flat_timing``.

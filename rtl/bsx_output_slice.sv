@@ -18,7 +18,6 @@ module bsx_output_slice #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             out_free;
-  logic             out_load;
   logic [WIDTH-1:0] next_data;
 
   // in_valid counts only while in_ready is high
@@ -44,10 +43,8 @@ module bsx_output_slice #(
   end
 
   // output register, one clock gate for every group of bits
-  // The register is clocked only when a beat moves into it, and a waiting beat holds because
-  // its gates stay shut. out_ready then drives a few gate enables instead of the enable of
-  // every output register, which keeps the ready pin's paths short and alike at both corners.
-  assign out_load = out_free && (spare_valid || in_valid);
+  // out_ready then drives a few gate enables instead of the enable of every output
+  // register, which keeps the ready pin's paths short and alike at both corners.
   assign next_data = spare_valid ? spare_data : in_data;
 
   for (genvar group = 0; group < GROUPS; group++) begin : out_group
@@ -59,7 +56,7 @@ module bsx_output_slice #(
 
     bsx_clock_gate u_gate (
       .clk     (clk),
-      .enable  (out_load),
+      .enable  (out_free),
       .scan_en (scan_en),
       .gclk    (group_clk)
     );

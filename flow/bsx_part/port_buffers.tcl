@@ -24,3 +24,28 @@ foreach bterm [$block getBTerms] {
     -buffer_name scan_out_buffer -net_name scan_out_buffered
   puts "port buffer on [$bterm getName]"
 }
+
+# inputs left without a buffer
+# The flow's port buffering passed over ant_ready once it fed two gates only, and sign-off
+# wants a buffer between every switching port and its logic.
+set clock_ports [get_full_name [get_property [all_clocks] sources]]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered || ![llength [$net getITerms]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$net getName] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+    -buffer_name input_buffer -net_name input_buffered
+  puts "port buffer on [$bterm getName]"
+}

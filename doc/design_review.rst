@@ -185,6 +185,6 @@ Cases that showed no fault: ready falling on a chunk-end beat or the cycle after
      - Bench check that a waiting beat never changes (``+test=ready``, ``+test=backpressure``)
    * - DR-24
      - low
-     - With out_free alone as the enable the gates never closed in the workload, where ready stays high, so the change saved no clock power although valid is high in 7% of cycles.
-     - The gates open only when a beat moves into the register (free, and a beat waiting or arriving).
-     - Sign-off power on the workload run
+     - With out_free as the enable the gates never close in the workload, where ready stays high, so the change saves no clock power although valid is high in 7% of cycles.
+     - None. Gates that open only when a beat moves in left the register, and with it ``ant_last``, unknown from reset until the first beat, and the four-state reset check failed on both levels. The idle clocking costs about 0.45 mW a partition (0.3%, an estimate).
+     - ``make x-check`` on both levels

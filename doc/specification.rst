@@ -227,8 +227,8 @@ The output slice drives the top's antenna pins directly, and the top adds no reg
 A ready delayed by a register on each side of the boundary would reach the slice two cycles late, and two beats would be lost.
 
 The slice's 514-bit output register (data, last and the chunk-end flag) is clocked through 17 clock gates, one for each 32 bits.
-The gates open in a cycle in which a beat moves into the register, that is when the register is free or ``ant_ready`` is high, and a beat waits in the spare entry or arrives from the drain.
-A waiting beat holds because its gates stay shut, so ``ant_ready`` reaches only the gates' enables, the two valid registers and the credit return.
+The gates open in every cycle in which the register is free, that is when it is empty or ``ant_ready`` is high, and a waiting beat holds because its gates stay shut.
+``ant_ready`` thus reaches only the gates' enables, the two valid registers and the credit return.
 With ready on the enable of every output register, the pin's paths fanned out to 514 registers through several buffer levels, and their delay at the slow corner against their delay at the fast one left the top no clock arrival at which both were met (see `Clock latency budget`_).
 
 Credits
@@ -299,8 +299,8 @@ tck        20 ns     50 MHz           TAP controller and its registers
 
 The three clocks are asynchronous.
 Every crossing goes through ``bsx_sync2`` (two flops), a four-phase level handshake with held data, or a reset synchronizer.
-Clock gates are ``bsx_clock_gate`` (an ICGx1 with ``scan_en`` on SE) and open only for valid data.
-The output slice's gates also hold a waiting antenna beat (see `Grid and antenna streams`_).
+Clock gates are ``bsx_clock_gate`` (an ICGx1 with ``scan_en`` on SE) and gate by valid or idle.
+The output slice's gates differ: they open whenever its register is free and hold a waiting antenna beat (see `Grid and antenna streams`_).
 A partition has ``core_clk`` alone.
 
 Resets
@@ -378,18 +378,26 @@ The distant DFE takes 410 ps of the 740.7 ps period and the uncertainty 22 ps, w
 With 5% OCV on the path, 308.7 / 1.05 = 294 ps remain for the nominal delay.
 That delay is split as follows.
 
-====================================================================  =========
+====================================================================  ======================
 Part                                                                  Budget
-====================================================================  =========
-partition clock pin against the top's mean arrival                    0 or earlier
-partition insertion delay to its port registers                       150 ps
+====================================================================  ======================
+partition clock pin against the top's mean arrival, SS                40 ps or more earlier
+partition insertion delay to its port registers, SS                   210 ps
 output slice clock-to-output and the pin path                         120 ps
-total                                                                 270 ps
-====================================================================  =========
+total                                                                 290 ps
+====================================================================  ======================
 
-The budget leaves 24 ps in hand.
+The budget leaves 4 ps in hand.
 Registers on port paths must lie within 37 ps (5% of the period) of their level's mean at each corner, so the output slice gets no useful skew.
-A clock tree trial on the placed partition at the slow corner checks this budget, and flat timing of the antenna outputs confirms it on the assembled top.
+At the fast corner the partition pin must come no later than the top's mean.
+
+The first split gave the partition 150 ps of insertion with its pin at the top's mean.
+The partition's tree passes six stages of 20 to 50 ps from its north pin to 8,465 sinks, and no tree design brought its port registers under 175 ps (``runs/part_cts.rst``).
+The split above comes from the closed interface timing of route-14 and top-route-28.
+There the top's root delay, which its register hops into and out of the partitions need anyway, puts each partition pin 160 to 184 ps ahead of its mean at SS and 103 to 114 ps at FF.
+The port registers lie 191.0 to 206.7 ps after the pin at SS, and -3.0 to +12.7 ps (SS) and -2.1 to +15.9 ps (FF) from the partition's mean.
+The antenna outputs keep 120 ps of setup at SS at the top, and flat timing across both levels is met in every mode at SS and FF (``runs/flat_timing.rst``).
+``scripts/check_clock.tcl`` checks the insertion and the pin lead on each layout.
 
 Antenna ready
 -------------
@@ -398,13 +406,13 @@ Antenna ready
 Sign-off derates each full clock path by 5%, and the top's reference register shares no credited path with the partition pin.
 Against the partition's own mean arrival, ready therefore comes later at the slow corner and earlier at the fast one than at the top's pins.
 
-=====================================================  ==========  ==========
-Figure (top-route-23, u_part3)                         SS          FF
-=====================================================  ==========  ==========
-reference register against the partition's registers  +101 ps     -19 ps
-top's input buffer and wire to the partition pin       19 ps       10 ps
-ready at the partition pin, from its mean arrival      up to 531   from -9
-=====================================================  ==========  ==========
+========================================================  ==========  ==========
+Figure (top-route-23, u_part3)                            SS          FF
+========================================================  ==========  ==========
+reference register against the partition's registers      +101 ps     -19 ps
+top's input buffer and wire to the partition pin          19 ps       10 ps
+ready at the partition pin, from its mean arrival         up to 531   from -9
+========================================================  ==========  ==========
 
 The reference register is taken late and the partition's registers early at SS, and the other way round at FF.
 The partition takes ready up to 530 ps after its mean arrival (its maximum input delay), so that its ready paths are repaired for speed.

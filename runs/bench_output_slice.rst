@@ -14,6 +14,9 @@ levels (``--only lock,design,bench,coverage,mutants``, four threads, in
 verif-9 (partition, default draw), verif-10 (top) and verif-11 to verif-13
 (partition, seeds 2, 3 and 4), each on the final benches.
 
+The gates were later made to open only when a beat moves into the register (commit ``cceea1f``, route-11 to route-13), and then changed back to the enable above (commit ``42bcace``), because the register then stayed unknown from reset to the first beat (design review DR-24).
+The final slice is therefore the one these runs were made on.
+
 New runs and checks
 -------------------
 

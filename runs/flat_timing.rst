@@ -113,4 +113,22 @@ Top-route-27, with 14 root delay buffers in place of 16, gives::
     flat timing shift FF: FAIL (setup 353.1 ps, total 0.0 ps, hold -6.1 ps)
 
 The setup misses move to ``ant2_ready`` and ``ant3_ready`` into the slices (-7.5 to -6.6 ps), and the hold misses to ``ant3_valid`` and ``ant3_last`` (-6.1 and -4.8 ps), both from the shorter root delay.
-The misses stand in ``signoff/pending`` as ``flat_timing``.
+
+Top-route-28 with route-14, whose slice gates open in every free cycle again (``runs/ready_window.rst``), meets flat timing in every mode at both corners::
+
+    flat timing func SS: PASS (setup -0.0 ps, total 0.0 ps, hold 12.7 ps)
+    flat timing func FF: PASS (setup -0.0 ps, total 0.0 ps, hold 2.5 ps)
+    flat timing shift SS: PASS (setup 243.4 ps, total 0.0 ps, hold 12.7 ps)
+    flat timing shift FF: PASS (setup 349.6 ps, total 0.0 ps, hold 2.5 ps)
+
+capture, mbist and tap give the figures of func.
+The setup figure of -0.0 ps is a worst slack of zero, which the script counts as met, and the least path that its report lists is ``ant2_ready`` into a clock gate of u_part2's slice, at +0.4 ps.
+
+==========================  ====================  ====================
+Figure                      top-route-19          top-route-28
+==========================  ====================  ====================
+setup, func SS              -91.4 ps              -0.0 ps
+setup TNS, func SS          -94,764.6 ps          0.0 ps
+hold, func FF               -4.5 ps               +2.5 ps
+hold, shift FF              -15.0 ps              +2.5 ps
+==========================  ====================  ====================

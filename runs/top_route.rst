@@ -380,9 +380,9 @@ layouts beside it. Every other group had finished:
 =============================================================  ==================
 Groups                                                         Result
 =============================================================  ==================
-lock, size, structure, design, equiv, rtl, grid, parasitics,   pass
-electrical, corners, bench, coverage, gatesim, mutants, power,
-ir, exceptions, clocks, constrained, macros, sdc, routing
+lock, size, structure, design, equiv, rtl, grid, parasitics    pass
+electrical, corners, bench, coverage, gatesim, mutants, power  pass
+ir, exceptions, clocks, constrained, macros, sdc, routing      pass
 slack                                                          open, ``ant_ready``
 crossings                                                      fail, unlisted
 placement                                                      error, no verdict
@@ -498,3 +498,26 @@ violation counts of route-10 to route-14 were not read. The
 typical view of the partition, which sign-off needs for TT, was written from the
 partition's final database with the partition run's own view script for this
 run; the partition's flow writes only the slow and fast views.
+
+Full sign-off of top-route-27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bsx_top.toml --record`` on top-route-27, after the partition's full run of route-13 (``SIGNOFF PASS bsx_part: 28 passed``), with eight cores for 1 h 4 min::
+
+    OPEN  slack        115 of 120 items passed, 687 s
+            fail hold/func/FF: -0.000926 ns (at least 0), ant1_ready to u_part1/ant_ready
+    FAIL  ir           0 of 2 items passed, 1431 s
+            fail drop/VDD: 5.37 % (at most 1.6), 37.6 mV at u_part1 (262.008, 113.357)
+            fail drop/VSS: 5.797 % (at most 1.6), 40.6 mV at u_part3 (613.98, 112.973)
+    PASS  drc          3 of 3 items passed, 3826 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL bsx_top (not signed off): 27 passed; failed: ir; open: slack
+
+DRC, LVS, levels, placement, crossings, grid, routing, clocks, equivalence and the function groups passed.
+Slack was open on u_part1's ready hold, which top-route-28 closes (``runs/ready_window.rst``).
+
+The static drop failed for a reason new to this run.
+The power check now counts each partition with the 147.6 mW of its own run (634.6 mW in all, against the top's own 44.4 mW on top-route-20), and the drop analysis draws that current through the top's grid into the partitions' M6 pins.
+The worst drop lies at the middle of a partition, 37.6 mV on VDD under u_part1 and 40.6 mV on VSS under u_part3, against the 1.6% (11.2 mV) that the specification leaves the top.
+The top's grid over the partitions was sized for the top's own current, and carrying about 210 mA into each partition needs a denser M7 strap pitch and more vias onto the partition pins, or the partitions' own straps up to a level the bumps reach.
+It stands in ``signoff/pending`` and was not mended in this run.

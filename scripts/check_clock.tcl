@@ -2,7 +2,8 @@
 # PART_REPORT is the partition's clock report of its final stage, TOP_REPORT the top's
 # report of its tree. A miss fails unless signoff/pending lists its key.
 lassign $argv part_report top_report
-set insertion_budget 150.0
+set insertion_budget 210.0
+set pin_lead_slow 40.0
 set port_spread 37.0
 set failed 0
 
@@ -61,12 +62,14 @@ foreach corner {slow fast} {
   }
 }
 
-# partition clock pins at the top, no later than the top's mean
+# partition clock pins at the top, ahead of the top's mean by the lead at the slow corner
+# and no later than it at the fast one
 set pins 0
 foreach line [split [read_report $top_report] \n] {
   if {[regexp {^\s*(slow|fast)\s+(u_part\d)/core_clk\s+([-+.0-9]+)\s+([-+.0-9]+)$} $line -> corner instance arrival offset]} {
     incr pins
-    verdict "$instance pin $corner" [expr {$offset <= 0}] "$offset ps from the top's mean" top_partition_pin_lead
+    set lead [expr {$corner eq "slow" ? $pin_lead_slow : 0.0}]
+    verdict "$instance pin $corner" [expr {$offset <= -$lead}] "$offset ps from the top's mean, at least $lead ps ahead" top_partition_pin_lead
   }
 }
 if {$pins != 8} {

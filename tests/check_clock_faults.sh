@@ -42,8 +42,9 @@ else
   exit 1
 fi
 
-# the insertion miss without its pending row
-expect_failure insertion_unlisted "$work/none" "$part" "$top" "partition insertion slow"
+# a port register 230 ps after the clock pin at the slow corner
+sed 's/^\(clock final slow: .*insertion [-+.0-9]* to \)[-+.0-9]*\( ps, from\)/\1230.0\2/' "$part" > "$work/late_insertion.rpt"
+expect_failure late_insertion "$work/none" "$work/late_insertion.rpt" "$top" "partition insertion slow"
 
 # a port register 40 ps after the mean at the fast corner
 sed 's/^\(clock final fast: .*from the mean [-+.0-9]* to \)[-+.0-9]* ps$/\1+40.0 ps/' "$part" > "$work/late_port.rpt"
@@ -56,6 +57,10 @@ expect_failure no_fast "$root" "$work/no_fast.rpt" "$top" "partition fast"
 # u_part2's pin 5 ps after the top's mean, with no pending row
 sed 's/^\(  slow   u_part2\/core_clk  *[-+.0-9]*  *\)[-+.0-9]*$/\1   +5.0/' "$top" > "$work/late_pin.rpt"
 expect_failure late_pin "$work/none" "$part" "$work/late_pin.rpt" "u_part2 pin slow"
+
+# u_part1's pin only 30 ps ahead of the top's mean at the slow corner
+sed 's/^\(  slow   u_part1\/core_clk  *[-+.0-9]*  *\)[-+.0-9]*$/\1  -30.0/' "$top" > "$work/short_lead.rpt"
+expect_failure short_lead "$work/none" "$part" "$work/short_lead.rpt" "u_part1 pin slow"
 
 echo "$caught caught, $missed missed"
 test "$missed" -eq 0

@@ -102,3 +102,6 @@ top-route-24,bsx_top,final,22.8,,-9.1,0,0,,,ready_window.rst
 route-13,bsx_part,final,3.2,,8.1,0,0,,,ready_window.rst
 top-route-25,bsx_top,final,0.0,,-8.8,0,0,,,ready_window.rst
 top-route-26,bsx_top,final,0.0,,3.4,0,0,4028.2,,ready_window.rst
+top-route-27,bsx_top,final,0.0,,-0.9,0,0,3759.0,,ready_window.rst
+route-14,bsx_part,final,17.2,,3.3,0,0,8635.6,68,ready_window.rst
+top-route-28,bsx_top,final,0.0,,0.5,0,0,3777.6,,ready_window.rst

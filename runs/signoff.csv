@@ -1,30 +1,30 @@
 name,figure,value
 bsx_part,bench_cycles_per_prb,157.06
-bsx_part,cell_area_um2,8725.08
+bsx_part,cell_area_um2,8635.59
 bsx_part,core_area_um2,34857.7
 bsx_part,die_area_um2,35690
 bsx_part,excepted_endpoints,16
 bsx_part,exceptions,12
-bsx_part,hold_slack_ns,0.008149
+bsx_part,hold_slack_ns,0.003276
 bsx_part,multicycles,11
 bsx_part,period_ns,0.7407
-bsx_part,power_mw,147.648
-bsx_part,setup_slack_ns,0.003176
-bsx_part,synth_cells,55144
+bsx_part,power_mw,148.48
+bsx_part,setup_slack_ns,0.01719
+bsx_part,synth_cells,55135
 bsx_part,timed_endpoints,75324
-bsx_part,wire_length_um,352285
+bsx_part,wire_length_um,349049
 bsx_top,bench_cycles_per_prb,157.06
-bsx_top,cell_area_um2,3759.02
+bsx_top,cell_area_um2,3777.56
 bsx_top,core_area_um2,288068
 bsx_top,die_area_um2,290500
 bsx_top,excepted_endpoints,6714
 bsx_top,exceptions,22
-bsx_top,hold_slack_ns,-0.000926
+bsx_top,hold_slack_ns,0.000462
 bsx_top,max_delays_ns,5.7407
 bsx_top,multicycles,11
 bsx_top,period_ns,0.7407
-bsx_top,power_mw,634.647
+bsx_top,power_mw,638.397
 bsx_top,setup_slack_ns,0
 bsx_top,synth_cells,19587
 bsx_top,timed_endpoints,62852
-bsx_top,wire_length_um,292710
+bsx_top,wire_length_um,294760

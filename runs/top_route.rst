@@ -517,7 +517,24 @@ DRC, LVS, levels, placement, crossings, grid, routing, clocks, equivalence and t
 Slack was open on u_part1's ready hold, which top-route-28 closes (``runs/ready_window.rst``).
 
 The static drop failed for a reason new to this run.
-The power check now counts each partition with the 147.6 mW of its own run (634.6 mW in all, against the top's own 44.4 mW on top-route-20), and the drop analysis draws that current through the top's grid into the partitions' M6 pins.
-The worst drop lies at the middle of a partition, 37.6 mV on VDD under u_part1 and 40.6 mV on VSS under u_part3, against the 1.6% (11.2 mV) that the specification leaves the top.
-The top's grid over the partitions was sized for the top's own current, and carrying about 210 mA into each partition needs a denser M7 strap pitch and more vias onto the partition pins, or the partitions' own straps up to a level the bumps reach.
-It stands in ``signoff/pending`` and was not mended in this run.
+The power check now counts each partition with the 147.6 mW of its own run (634.6 mW in all, against the top's own 44.4 mW on top-route-20), and the drop analysis draws that current through the top's grid.
+In the analysis's voltage file each partition is one instance with one VDD and one VSS node, near its middle (262.0, 113.4 um for u_part1), and the worst drop of each net sits exactly there: 37.6 mV on VDD under u_part1 and 40.6 mV on VSS under u_part3, against the 1.6% (11.2 mV) that the specification leaves the top.
+The next worst points are the top's own cells in the rows under the partitions, at up to 19.7 mV (2.8%) beside those nodes, while the north strip stays under 7 mV.
+Either the top's grid over the partitions (M7 straps of 0.544 um at 10.8 um pitch onto the partitions' M6 pins) is too weak for about 210 mA a partition, or the analysis feeds each partition's current into one node where the partition draws it over its whole area, or both.
+Which one was not settled in this run, and the miss stands in ``signoff/pending``.
+
+Full sign-off of top-route-28
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bsx_top.toml --record`` on top-route-28, after the partition's full run of route-14 (``SIGNOFF PASS bsx_part: 28 passed``), with eight cores for 55 min::
+
+    PASS  slack        120 of 120 items passed, 466 s
+    OPEN  ir           0 of 2 items passed, 1258 s
+            fail drop/VDD: 5.4007 % (at most 1.6), 37.8 mV at u_part1 (262.008, 113.357)
+            fail drop/VSS: 5.831 % (at most 1.6), 40.8 mV at u_part3 (613.98, 112.973)
+    PASS  drc          3 of 3 items passed, 3320 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN bsx_top (not signed off): 28 passed; open: ir
+
+Every group but the listed static drop passes, slack among them (setup and hold in all five modes at SS, TT and FF).
+Power is 638.4 mW with the four partitions on the sustained workload, an estimate.

@@ -7,63 +7,71 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 ![bsx_top routed: four partitions on the south edge, reorder and front-end macros at the west of the north strip](doc/images/bsx_top_routed.png)
 
-The picture is the final top layout of run top-route-20, drawn by `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.8`.
-`doc/images/bsx_part_routed.png` shows the partition's final layout of run route-9.
+The picture is the final top layout of run top-route-28, drawn by `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.8`.
+`doc/images/bsx_part_routed.png` shows the partition's final layout of run route-14.
 
 ## Status
 
-Both levels are routed to GDS at full size, and the full sign-off has run on each.
+Both levels are routed to GDS at full size.
 
-- **bsx_part is signed off**: `signoff run signoff/bsx_part.toml --record` on route-9 gave `SIGNOFF PASS bsx_part: 27 passed` (`runs/part_route.rst`, figures in `runs/signoff.csv`). Its own clock insertion target is missed and listed.
-- **bsx_top is not signed off.** `signoff run signoff/bsx_top.toml --record` on top-route-20 gave `SIGNOFF FAIL bsx_top (not signed off): 26 passed; failed: levels; open: placement, slack`, with DRC, LVS, crossings, IR drop, equivalence and every other group passing (`runs/top_route.rst`). The misses are the `ant_ready` window below, and the placement check, which stopped inside the command on that floorplan (it passes since top-route-22); levels fails because `make handoff` streamed the partition's GDS again after the partition's own run had judged it.
+- **bsx_part is signed off**: `signoff run signoff/bsx_part.toml --record` on route-14 gave `SIGNOFF PASS bsx_part: 28 passed` (figures in `runs/signoff.csv`).
+- **bsx_top is not signed off.** `signoff run signoff/bsx_top.toml --record` on top-route-28 gave `SIGNOFF OPEN bsx_top (not signed off): 28 passed; open: ir`. Every group passes, DRC, LVS, levels and slack in every mode among them, but the static IR drop under the partitions, which is listed (`runs/top_route.rst`).
 
-The RTL is frozen at commit `be9d3d3` (the mask unpacker's pipelined beam count).
-Later RTL changes need a reason from a report, a review finding or a failing test.
+The `ant_ready` window that failed the top before is open.
+The partition's output register is clocked through 17 clock gates, so ready reaches only their enables and the valid registers, and the partition's ready budget is derived from the top's clock figures (`runs/ready_window.rst`, design review DR-21 to DR-24).
+On top-route-28 ready has +20.9 to +37.0 ps of setup at SS and +0.5 to +10.7 ps of hold at FF on the four partitions, and every mode passes setup and hold at every corner.
+Flat timing across both levels is met in every mode at SS and FF (`runs/flat_timing.rst`).
 
-The figures below come from commit `288e018` and the runs named in the table; the records are in `runs/` and the table of runs in `runs/runs.csv`.
+The RTL was frozen at commit `be9d3d3`.
+The output slice changed after the freeze (commit `2d14c61`), for the reason in the top-route-20 sign-off report (DR-21).
+
+The figures below come from the layouts that commit `062076d` builds and the runs named in the table (later commits add records only); the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only timing views (slack of paths that touch a memory, power and IR drop) are estimates.
 
 | Target | Value | bsx_part | bsx_top | Runs |
 |---|---|---|---|---|
-| Setup, every mode, SS with 5% OCV and 22 ps uncertainty | slack at least 0 | +4.6 ps | -30.4 ps on `ant2_ready` into `u_part2`, **missed** | route-9, top-route-20 |
-| Hold, every mode, SS, TT and FF, 10 ps uncertainty | slack at least 0 | +7.6 ps | -3.6 ps at FF on `ant2_ready`, **missed** | route-9, top-route-20 |
-| Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns | in the constraints | met | met but `ant_ready` (above) | route-9, top-route-20 |
-| Slew, capacitance, fanout | sign-off electrical | pass (25 of 25) | pass (31 of 31) | route-9, top-route-20 |
-| Static IR drop at workload power | 0.8% partition, 1.6% top | 0.51% VDD, 0.49% VSS | 1.34% VDD, 1.31% VSS | route-9, top-route-20 |
+| Setup, every mode, SS with 5% OCV and 22 ps uncertainty | slack at least 0 | +17.2 ps | 0.0 ps at the borrowing head latch of chain 32, then +20.9 ps on `ant2_ready` | route-14, top-route-28 |
+| Hold, every mode, SS, TT and FF, 10 ps uncertainty | slack at least 0 | +3.3 ps | +0.5 ps at FF on `ant0_ready` | route-14, top-route-28 |
+| Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns | in the constraints | met | met | route-14, top-route-28 |
+| Slew, capacitance, fanout | sign-off electrical | pass (25 of 25) | pass (31 of 31) | route-14, top-route-28 |
+| Static IR drop at workload power | 0.8% partition, 1.6% top | 0.35% VDD, 0.56% VSS | 5.40% VDD, 5.83% VSS with the partitions' current, **missed** | route-14, top-route-28 |
 | Throughput at K = 13 | at most 164 cycles a PRB | 157.06 cycles a PRB | | bench `+test=workload` |
 | MBIST run | at most 25,000 core cycles | 20,515 | | bench `+test=mbist` |
-| SLVT share | at most 32% of cells | 12.95% | 8.84% | `make check-cells` |
-| Hold buffers | under 7% of cell area | 5.03% | 1.57% | `make check-cells` |
+| SLVT share | at most 32% of cells | 13.68% | 6.94% | `make check-cells` |
+| Hold buffers | under 7% of cell area | 4.28% | 4.85% | `make check-cells` |
 | Scan chains | 8 and 4, within 2% of mean | 1,058 or 1,059 (0.08%) | 1,160 or 1,161 (0.06%) | `make check-scan` |
-| Partition clock insertion to its port registers | at most 150 ps | 175.5 to 190.1 ps, **missed** | | route-9, `runs/part_cts.rst` |
-| Port registers from the mean clock arrival | within 37 ps | -9.6 to +5.1 ps (SS) | | `scripts/check_clock.tcl` |
-| Partition clock pins ahead of the top's mean | not after it | | 147 to 185 ps ahead (SS), 92 to 121 ps (FF) | `scripts/check_clock.tcl` |
+| Partition clock insertion to its port registers | at most 210 ps at SS (derived again, see the specification) | 191.0 to 206.7 ps | | route-14, `scripts/check_clock.tcl` |
+| Port registers from the mean clock arrival | within 37 ps | -3.0 to +12.7 ps (SS), -2.1 to +15.9 ps (FF) | | `scripts/check_clock.tcl` |
+| Partition clock pins ahead of the top's mean | 40 ps at SS, not after it at FF | | 160 to 184 ps (SS), 103 to 114 ps (FF) | `scripts/check_clock.tcl` |
+| Flat timing across the hierarchy | slack at least 0 | | met in every mode at SS and FF | top-route-28, `make flat-timing` |
 | Partition aspect, starting utilization, channels | 1 to 1.3, 66%, at most 10 um | 1.295, 66.6% | 9.99 um channels | `make check-floorplan` |
-| Bench coverage, lines and branches | at least 90% | 100%, 100% | pass (3 of 3) | signoff coverage |
-| Cells | about 300,000 | 65,252 a partition | 25,308 | 286,316 in all |
+| Outline | 35,690 and 290,500 um2 | 166 x 215 um | 700 x 415 um | sign-off goals |
+| Bench coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | route-14, top-route-28 |
+| Cells | about 300,000 | 63,218 a partition | 27,479 | 280,351 in all |
 
-Power is 148.7 mW a partition on the sustained workload (route-9) and 44.4 mW for the top (top-route-20); both are estimates.
+Power is 148.5 mW a partition on the sustained workload (route-14) and 638.4 mW for the top with its four partitions (top-route-28); both are estimates.
 
 ### Closed
 
 - Both levels are synthesized, placed, clock-tree built, routed and streamed to GDS at full size, with no router violation, no unrouted net and a legal placement (`make check-route`, `make check-legal`).
-- The partition passes the full sign-off, and its hand-off views (`make handoff LEVEL=bsx_part`) are written.
-- At the top, LVS passes with the partition's GDS merged, after the partition was made to keep its own M6 wires out of the bands where the top lands on its pins (route-9). The clock-domain crossings are listed and pass.
-- Every partition clock pin leads the top's mean arrival, since the top's root delay is now added in one step of the size the far partition needs.
-- Scan at both levels: 8 and 4 chains, lockup latches at every domain change, at the head of chain 32 and at the end of each partition chain, output stages for the partition chains at the top, chain files in STIL and text. Scan shift passes through all 36 chains of the final netlists, and TAP-driven MBIST and the four-state reset check pass on them.
+- The `ant_ready` window, and with it setup and hold of the top in every mode at every corner (top-route-28).
+- Flat timing across the hierarchy, which missed by 91.4 ps on top-route-19.
+- The partition's clock insertion, against the latency budget derived again from the closed interface timing (the first budget of 150 ps was missed by every tree design).
+- Sign-off's placement check runs and passes on the top, whose rows now cover the whole core, cut around the partitions and blocked in the channels (`runs/top_rows.rst`).
+- The top's levels check reads the partition's passing run of route-14 on the GDS that the top merges (top-route-28).
+- At the top, DRC and LVS pass with the partition's GDS merged, and the clock-domain crossings are listed and pass (top-route-28).
+- Scan at both levels: 8 and 4 chains, lockup latches at every domain change, at the head of chain 32 and at the end of each partition chain, output stages for the partition chains at the top, chain files in STIL and text. Scan shift, the four-state reset check and TAP-driven MBIST pass on the final netlists (in CI).
 - Equivalence of each level's final scan-inserted netlist with the RTL, with the test controls held functional.
-- Flat timing across the hierarchy in every mode at SS and FF (`runs/flat_timing.rst`, on top-route-19; not repeated on top-route-20).
 
 ### Open
 
 Each item stands in `signoff/pending` with its figure.
 
-- The window on the partitions' `ant_ready` pins at the top: -20.2 to -30.4 ps of setup at SS on the four partitions, and up to -3.6 ps of hold at FF (top-route-20). The setup and hold misses of each pin add to -23 to -34 ps, so no move of the pin's clock meets both. The partition's ready pin fans out to the 514 enables of its output register, and the delays in front of the pin scale between SS and FF about twice as much as the partition's own clock tree. Five attempts missed it: three tree designs in the partition, a tighter hold budget on the partition's ready pin (the partition then missed its own slack), and the top's root delay (`runs/top_route.rst`).
-- The partition's clock insertion to its port registers, 175.5 to 190.1 ps against 150 ps (`runs/part_cts.rst`).
-- The placed top reads -307.5 ps on the hops into the scan output stages, which the placement's constraints do not yet know. The routed top meets them.
-- The top's levels check: the partition's passing run predates the GDS that the top's run read, which `make handoff` wrote again with the same layout. A partition run ahead of the top's closes it.
+- The top's static IR drop, 5.40% on VDD and 5.83% on VSS against 1.6% (top-route-28). Sign-off now counts each partition with the power of its own run and draws that current through the top's grid, and the worst point of each net is the one node that the analysis gives each partition, near its middle. Either the top's M7 straps onto the partitions' pins are too weak for about 210 mA a partition, or the current is fed in at that one node, or both; this is not yet settled (`runs/top_route.rst`).
+- The placed top reads -219.6 ps on the hops into the scan output stages, which the placement's constraints do not yet know. The routed top meets them.
+- The placed partition reads -3.6 ps of hold with ideal clocks, which the tree step repairs.
 
-Sign-off's placement check, which stopped inside the command while the top had no rows across the partitions' band, passes on the top since those rows are kept and only blocked in the channels (top-route-22, `runs/top_rows.rst`), so it is no longer listed. The layout tool's own check_placement also runs on both levels (`make check-legal`, in CI).
+`make signoff` from a clean checkout has not been run on this commit: the levels were built in place from it, and each level's full sign-off ran on those layouts.
 
 ## Repository
 

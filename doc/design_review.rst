@@ -156,7 +156,7 @@ Output slice clock gates
 ========================
 
 The antenna ready window at the top (DR-21) changed the partition's output slice after the RTL freeze.
-The change was read by a reviewer who had no part in it, with the requirements, the specification and the change, and who worked the cases below through it.
+The change was reviewed as the plan was, from the requirements, the specification and the change alone, by working the cases below through it.
 Cases that showed no fault: ready falling on a chunk-end beat or the cycle after it, with exactly one credit for the end beat; both entries full for many cycles; a flush with the spare entry full and ready low; X after power-up on valid, last and the credit; scan shift and capture through the gates; MBIST, during which the gates load zeros with valid low; port registers within the 37 ps rule; equivalence with the test controls held functional.
 
 .. list-table::

@@ -320,6 +320,31 @@ module bsx_tb;
       core_reset_cycles = 0;
   end
 
+  // Each internal reset releases on the fourth or fifth edge of its clock after the pin
+  // rises, so no port may take a transfer on the first four edges after the pin.
+  int core_release_edges = 4;
+  int apb_release_edges = 4;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_release_edges = 0;
+    else if (core_release_edges < 4) begin
+      core_release_edges++;
+      if (fh_tready !== 1'b0)
+        fail($sformatf("fh_tready %b on edge %0d after core_rst_n rose", fh_tready, core_release_edges));
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n)
+      apb_release_edges = 0;
+    else if (apb_release_edges < 4) begin
+      apb_release_edges++;
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb: pready %b on edge %0d after apb_rst_n rose", apb_pready, apb_release_edges));
+    end
+  end
+
   // antenna monitors
   // ready patterns, one a stream
   localparam int READY_HIGH = 0;

@@ -685,9 +685,14 @@ module bsx_tb;
 
   // the stage registers are written back to back, so a commit meets the previous one's handshake
   task automatic commit_column(int part, bit set, int beam, column_t column);
+    @(posedge apb_clk);
+    commit_column_now(part, set, beam, column);
+  endtask
+
+  // the same, with the first setup phase in the current cycle
+  task automatic commit_column_now(int part, bit set, int beam, column_t column);
     bit [31:0] ignored;
     bit error;
-    @(posedge apb_clk);
     for (int i = 0; i < 10; i++) begin
       apb_transfer(1, ADDR_STAGE + 12'(4 * i), column[32*i +: 32], 4'b1111, ignored, error);
       if (error)
@@ -1709,6 +1714,167 @@ module bsx_tb;
     wait_drained(60000);
   endtask
 
+  // waits until the fronthaul has waited on fh_tready for the given number of cycles in a row
+  task automatic wait_fronthaul_held(int cycles, int limit, string what);
+    int run;
+    int waited;
+    run = 0;
+    waited = 0;
+    while (run < cycles && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      run = (fh_tvalid && !fh_tready) ? run + 1 : 0;
+    end
+    if (run < cycles)
+      fail($sformatf("%s: the fronthaul was never held for %0d cycles", what, cycles));
+  endtask
+
+  task automatic apb_reset_pulse(int edges);
+    @(posedge apb_clk);
+    #0.7;
+    apb_rst_n = 0;
+    repeat (edges) @(posedge apb_clk);
+    apb_rst_n <= 1;
+  endtask
+
+  // APB resets around accesses: a core-backed read in its setup phase when the pin falls,
+  // so that its request reaches the core and the reset cuts the handshake, and accesses
+  // whose setup phase is the first APB cycle after the pin rises. The last reset comes
+  // while the core holds the acknowledge of a copied commit that the broadcaster cannot
+  // write, because every antenna stream waits on ready. That commit must still land, and
+  // the STAGE write in the first cycle after the reset must wait for it.
+  task automatic run_apb_reset_access();
+    bit [31:0] data;
+    bit error;
+    bit read_done;
+    bit [31:0] cut_data;
+    bit cut_error;
+    column_t held_column;
+    column_t next_column;
+    int held_beam;
+    int next_beam;
+    int served_before;
+    bit writes_done;
+    stim.make_pool(0, 16);
+    stim.make_pool(1, 8);
+    load_pool(0);
+    load_pool(1);
+    set_out_shift(7);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+
+    // counters of their own: three packets of a wrong type and a late section
+    for (int i = 0; i < 3; i++) begin
+      stim.begin_packet(stim.new_identity(), 8'h02);
+      stim.add_section(0, 1, 0, 2'b00);
+      stim.add_prb(0, 2);
+      stim.finish_packet(5);
+    end
+    stim.plan_clear();
+    stim.plan_range(0, LAST_PRB, 1, 6);
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    stim.plan_clear();
+    stim.plan_range(10, 12, 2, 2);
+    stim.queue_symbol(stim.identity_next, 0, 0);
+    wait_drained(100000);
+    if (model.cnt_bad_packet != 3 || model.cnt_late != 1)
+      fail($sformatf("bench: counters %0d and %0d in the model, expected 3 and 1", model.cnt_bad_packet, model.cnt_late));
+
+    // a core-backed read cut by the reset is served after it
+    read_done = 0;
+    @(posedge apb_clk);
+    fork
+      begin
+        apb_transfer(0, ADDR_CNT_BAD_PACKET, 0, 4'b0000, cut_data, cut_error);
+        read_done = 1;
+      end
+    join_none
+    #0.7;
+    apb_rst_n = 0;
+
+    // the internal reset asserts on the second edge, and pready is low from the edge after
+    for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+      @(posedge apb_clk);
+      if (edge_number >= 4 && apb_pready !== 1'b0)
+        fail($sformatf("apb: pready %b on edge %0d of an APB reset with a read in flight", apb_pready, edge_number));
+    end
+    apb_rst_n <= 1;
+    @(posedge apb_clk);
+    if (read_done)
+      fail("apb_reset_access: the read finished before the APB reset ended");
+    wait (read_done);
+    if (cut_error || cut_data != model.cnt_bad_packet)
+      fail($sformatf("apb: CNT_BAD_PACKET 0x%08h (pslverr %0d) from a read cut by the APB reset, expected 0x%08h",
+                     cut_data, cut_error, model.cnt_bad_packet));
+
+    // a core-backed read in the first cycle after the pin rises; the core keeps out_shift 7
+    // while CONFIG reads 0, and traffic goes on with it
+    stim.plan_clear();
+    stim.plan_range(0, 40, 1, 13);
+    stim.plan[LAST_PRB] = 4;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_cycles(1500);
+    apb_reset_pulse(6);
+    apb_transfer(0, ADDR_CNT_LATE, 0, 4'b0000, data, error);
+    if (error || data != model.cnt_late)
+      fail($sformatf("apb: CNT_LATE 0x%08h (pslverr %0d) in the first access after APB reset, expected 0x%08h",
+                     data, error, model.cnt_late));
+    apb_expect(ADDR_CONFIG, 32'hFFFF_FFFF, 0, "CONFIG after APB reset");
+    apb_expect(ADDR_CORE_STATUS, 32'h8, 32'h8, "CORE_STATUS.cfg_valid after APB reset");
+    wait_drained(60000);
+
+    // a CONFIG write in the first cycle after the pin rises lands
+    apb_reset_pulse(6);
+    apb_transfer(1, ADDR_CONFIG, 7, 4'b1111, data, error);
+    if (error)
+      fail("apb: pslverr on a CONFIG write in the first access after APB reset");
+    apb_expect(ADDR_CONFIG, 32'hFFFF_FFFF, 7, "CONFIG written in the first access after APB reset");
+    wait_status_clear(32'h8, 2000, "STATUS.config_pending");
+
+    // a commit copied by the core and held by the broadcaster, which waits for a credit
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = READY_LOW;
+    full_symbol(0, 13, 13);
+    wait_fronthaul_held(1000, 60000, "apb_reset_access");
+    held_beam = stim.beam_pool[1][0];
+    held_column = stim.random_column();
+    commit_column(2, 1, held_beam, held_column);
+    repeat (8) @(posedge apb_clk);
+    apb_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.commit_busy while the broadcaster waits");
+    apb_reset_pulse(6);
+
+    // STAGE0 to STAGE9 and COMMIT from the first cycle after the pin rises
+    next_beam = stim.beam_pool[1][1];
+    next_column = stim.random_column();
+    served_before = apb_served;
+    writes_done = 0;
+    fork
+      begin
+        commit_column_now(2, 1, next_beam, next_column);
+        writes_done = 1;
+      end
+    join_none
+    repeat (300) @(posedge apb_clk);
+    if (apb_served != served_before)
+      fail($sformatf("apb: %0d writes done after APB reset while the core held a copied commit",
+                     apb_served - served_before));
+    for (int p = 0; p < PARTS; p++)
+      ready_mode[p] = READY_HIGH;
+    wait (writes_done);
+    wait_commit_idle();
+    model.commit(2, 1, held_beam, held_column);
+    model.commit(2, 1, next_beam, next_column);
+    apb_expect(ADDR_STATUS, 32'h2, 32'h0, "STATUS.commit_failed after APB resets alone");
+    wait_drained(100000);
+
+    // every beam of set 1 in every PRB, so both commits show on ant2
+    stim.plan_clear();
+    stim.plan_range(0, 20, 8, 8);
+    stim.plan[LAST_PRB] = 8;
+    stim.queue_symbol(stim.new_identity(), 1, 0);
+    wait_drained(60000);
+  endtask
+
   task automatic run_errors();
     bit [23:0] identity;
     int cut;
@@ -2086,6 +2252,7 @@ module bsx_tb;
       "commit": run_commit();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "apb_reset_access": run_apb_reset_access();
       "errors": run_errors();
       "mbist": run_mbist();
       "mbist_fail": run_mbist_fail();

@@ -1875,6 +1875,116 @@ module bsx_tb;
     wait_drained(60000);
   endtask
 
+  // leaves the TAP in Shift-DR of MBIST_CTRL after the given number of ones
+  task automatic tap_partial_ctrl_scan(int bits);
+    bit [127:0] tms_bits;
+    bit [127:0] tdi_bits;
+    bit [127:0] tdo_bits;
+    tap_ir(IR_MBIST_CTRL);
+    tms_bits = '0;
+    tdi_bits = '0;
+    tms_bits[0] = 1;
+    for (int i = 0; i < bits; i++)
+      tdi_bits[3 + i] = 1;
+    tap_sequence(3 + bits, tms_bits, tdi_bits, -1, tdo_bits);
+  endtask
+
+  task automatic expect_ctrl_clear(string when);
+    bit [63:0] data_out;
+    bit done;
+    bit refused;
+    bit [55:0] fail_bits;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(57, 0, data_out);
+    if (data_out[56:0] != 0)
+      fail($sformatf("tap: MBIST_CTRL captures 0x%015h %s", data_out[56:0], when));
+    mbist_status(done, refused, fail_bits);
+    if (done || refused)
+      fail($sformatf("mbist: done %0d refused %0d %s", done, refused, when));
+  endtask
+
+  // trst_n alone in the middle of MBIST_CTRL scans that have shifted a start bit in,
+  // once with tck running and once with it stopped, while the fronthaul streams and a
+  // commit crosses. tdo must fall at once, no run may start, MBIST_CTRL must read back
+  // clear, and the first tck edge after the release must move the TAP.
+  task automatic run_tap_reset();
+    bit [63:0] data_out;
+    column_t column [2];
+    int beam [2];
+    bit commit_done;
+    stim.make_pool(0, 16);
+    stim.make_pool(1, 8);
+    load_pool(0);
+    load_pool(1);
+    set_out_shift(7);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+
+    // MBIST_CTRL captures what it holds
+    mbist_control(0, {56{1'b1}});
+    tap_dr(57, {7'b0, {56{1'b1}}, 1'b0}, data_out);
+    if (data_out[56:0] != {{56{1'b1}}, 1'b0})
+      fail($sformatf("tap: MBIST_CTRL captures 0x%015h, expected every select bit", data_out[56:0]));
+
+    full_symbol(0, 1, 13);
+    wait_cycles(2000);
+    for (int round = 0; round < 2; round++) begin
+      beam[round] = stim.beam_pool[1][round];
+      column[round] = stim.random_column();
+      mbist_control(0, {56{1'b1}});
+      tap_partial_ctrl_scan(20);
+      commit_done = 0;
+      fork
+        begin
+          commit_column(round, 1, beam[round], column[round]);
+          commit_done = 1;
+        end
+      join_none
+      if (round == 1)
+        tck_running = 0;
+      @(negedge tck);
+      #3;
+      if (tdo !== 1'b1)
+        fail($sformatf("tap_reset: tdo %b in Shift-DR before the reset, expected a select bit", tdo));
+      trst_n = 0;
+      #1;
+      if (tdo !== 1'b0)
+        fail($sformatf("tap: tdo %b 1 ns after trst_n fell in Shift-DR%s", tdo, round == 1 ? " with tck stopped" : ""));
+      if (round == 0) begin
+        #100;
+        tap_release_and_read_idcode("on the first tck edges after trst_n in Shift-DR");
+      end
+      else begin
+        // tms is high while trst_n rises, and low before tck starts again
+        #30;
+        tms = 1;
+        #30;
+        trst_n = 1;
+        #10;
+        tms = 0;
+        #20;
+        tck_running = 1;
+        @(posedge tck);
+        tap_dr(32, 0, data_out);
+        if (data_out[31:0] != IDCODE_VALUE)
+          fail($sformatf("tap: IDCODE 0x%08h from the first tck edge after trst_n with tck stopped", data_out[31:0]));
+      end
+      expect_ctrl_clear(round == 0 ? "after trst_n in Shift-DR" : "after trst_n in Shift-DR with tck stopped");
+      wait (commit_done);
+      wait_commit_idle();
+      model.commit(round, 1, beam[round], column[round]);
+    end
+    apb_expect(ADDR_STATUS, 32'h2, 32'h0, "STATUS.commit_failed after trst_n alone");
+    apb_expect(ADDR_CONFIG, 32'hFFFF_FFFF, 7, "CONFIG after trst_n alone");
+    wait_drained(100000);
+
+    stim.plan_clear();
+    stim.plan_range(0, 20, 8, 8);
+    stim.plan[LAST_PRB] = 8;
+    stim.queue_symbol(stim.new_identity(), 1, 0);
+    wait_drained(60000);
+  endtask
+
   task automatic run_errors();
     bit [23:0] identity;
     int cut;
@@ -2253,6 +2363,7 @@ module bsx_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "apb_reset_access": run_apb_reset_access();
+      "tap_reset": run_tap_reset();
       "errors": run_errors();
       "mbist": run_mbist();
       "mbist_fail": run_mbist_fail();

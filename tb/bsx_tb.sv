@@ -1985,6 +1985,72 @@ module bsx_tb;
     wait_drained(60000);
   endtask
 
+  // A core reset in the middle of an MBIST run on the top's four macros, with the start
+  // bit left high. The run stops, the core takes the start bit as a new start once it
+  // leaves reset, and a whole run follows. The partitions' macros are not selected, so
+  // their dictionaries keep their contents.
+  task automatic run_core_reset_mbist();
+    longint released;
+    longint length;
+    int waited;
+    bit done;
+    bit refused;
+    bit [55:0] fail_bits;
+    stim.make_pool(0, 16);
+    load_pool(0);
+    set_out_shift(7);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+    stim.plan_clear();
+    stim.plan_range(0, 30, 1, 13);
+    stim.plan[LAST_PRB] = 3;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+    wait_engine_idle();
+
+    mbist_control(1, 56'hF);
+    waited = 0;
+    while (fh_tready && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(5000);
+    if (fh_tready)
+      fail("core_reset_mbist: no run to stop");
+    core_reset_pulse(30);
+    released = cycle;
+    stim.begin_packet(stim.new_identity(), 0);
+    stim.finish_packet(0);
+
+    // the run taken after the reset
+    wait_cycles(1000);
+    apb_expect(ADDR_CORE_STATUS, 32'h4, 32'h4, "CORE_STATUS.mbist_active after a core reset with the start bit high");
+    mbist_status(done, refused, fail_bits);
+    if (done || refused)
+      fail($sformatf("mbist: done %0d refused %0d in the run after a core reset", done, refused));
+    waited = 0;
+    while (!fh_tready && waited < 2 * MBIST_CYCLES_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    length = cycle - released;
+    $display("mbist after a core reset: fh_tready back %0d core cycles after the release", length);
+    if (length < MARCH_CYCLES || length > MBIST_CYCLES_LIMIT)
+      fail($sformatf("mbist: fh_tready back %0d core cycles after the core reset, expected a whole run of %0d to %0d",
+                     length, MARCH_CYCLES, MBIST_CYCLES_LIMIT));
+    mbist_status(done, refused, fail_bits);
+    if (!done || refused || fail_bits != 0)
+      fail($sformatf("mbist: done %0d refused %0d fail 0x%014h after the run taken at the core reset",
+                     done, refused, fail_bits));
+    mbist_control(0, 56'hF);
+
+    stim.plan_clear();
+    stim.plan_range(0, 30, 1, 13);
+    stim.plan[LAST_PRB] = 5;
+    stim.queue_symbol(stim.new_identity(), 0, 0);
+    wait_drained(60000);
+  endtask
+
   task automatic run_errors();
     bit [23:0] identity;
     int cut;
@@ -2364,6 +2430,7 @@ module bsx_tb;
       "apb_reset": run_apb_reset();
       "apb_reset_access": run_apb_reset_access();
       "tap_reset": run_tap_reset();
+      "core_reset_mbist": run_core_reset_mbist();
       "errors": run_errors();
       "mbist": run_mbist();
       "mbist_fail": run_mbist_fail();

@@ -506,6 +506,56 @@ trst_n alone
 * A running MBIST aborts, with the outcome given under `Run`_.
 * Traffic, registers and commits are not affected.
 
+Testbench cases
+---------------
+
+Each reset alone is asserted in the top's testbench (``bsx_tb``) and, for the core reset, in the partition's (``bsx_part_tb``), with the test chosen by ``+test=NAME``.
+Every run of the top's testbench also requires ``fh_tready`` low on the first four ``core_clk`` edges after ``core_rst_n`` rises and ``apb_pready`` low on the first four ``apb_clk`` edges after ``apb_rst_n`` rises, and it starts with an IDCODE read on the first ``tck`` edges after ``trst_n`` rises.
+Antenna data and the counters are compared with the reference model throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Reset
+     - Asserted in mid-traffic, and checked after
+     - Access in the first cycle after the reset
+   * - ``core_rst_n``
+     - ``+test=core_reset``: in mid-packet with a commit in flight and a core-backed read in its handshake, while every output slice holds beats, and 1 to 8 cycles after a COMMIT write.
+       Checked: PSLVERR with zero data on the cut read and on reads during the reset, ``core_in_reset`` and ``commit_failed`` set, ``fh_tready`` and every ``antN_valid`` low during the reset, no antenna beat before new fronthaul data, repeated commits whole, and the next symbols against the model.
+
+       ``+test=core_reset_mbist`` (fails, see below): in an MBIST run of the top's four macros with the start bit left high.
+       Checked: the run stops, a whole new run follows with no fail bit, and the dictionaries keep their contents.
+
+       Partition testbench ``+test=ready_reset``: three resets while the output slice holds beats.
+       Checked: ``ant_valid`` low from the second reset edge, no beat before a chunk of the next symbol has ended, and that symbol whole with no stale tone.
+     - ``+test=core_reset``: a fronthaul beat waits in the first cycle after the pin rises, once inside the cut packet and once as the first beat of a new packet, with every ``antN_ready`` high.
+       It is not taken in the first four edges, and its packet is discarded through its ``fh_tlast`` without being counted.
+
+       Partition testbench ``+test=ready_reset``: random beam-tones and chunk ends up to the edge on which the port register takes the release, none of them taken, and the next symbol's first beam-tone in the cycle after.
+   * - ``apb_rst_n``
+     - ``+test=apb_reset``: just after a COMMIT write, just after a CONFIG write, and while every antenna stream waits on ready.
+       Checked: ``apb_pready`` low during the reset, CONFIG and IDLE_TIMEOUT at their reset values, ``cfg_valid`` still set, the core's ``out_shift`` kept in the traffic, and each waiting antenna beat taken in the first core cycle after the reset.
+       The cut commit is written again and not checked itself.
+
+       ``+test=apb_reset_access``: a core-backed read in its handshake, and a commit that the core has copied and cannot write while every antenna stream waits on ready.
+       Checked: the cut read served after the reset with the counter's value, the copied commit landed, and ``commit_failed`` clear.
+     - ``+test=apb_reset``: a read of IDLE_TIMEOUT and a CONFIG write.
+
+       ``+test=apb_reset_access``: a read of CNT_LATE with its value, a CONFIG write that reads back, and STAGE0 to STAGE9 and COMMIT while the core still holds the old acknowledge.
+       No write completes in 300 APB cycles, and once the old commit lands the new one lands whole.
+   * - ``trst_n``
+     - ``+test=mbist``: in Run-Test/Idle during traffic, and in an MBIST run of every macro.
+       Checked: the run aborted (``fh_tready`` back within 300 core cycles, ``done`` clear) and traffic against the model once the dictionary is loaded again.
+
+       ``+test=tap_reset``: in Shift-DR of MBIST_CTRL with a start bit shifted in, once with ``tck`` running and once with it stopped, during traffic and a commit.
+       Checked: ``tdo`` low 1 ns after the pin falls, MBIST_CTRL captured as 0, neither ``done`` nor ``refused``, the commits landed with ``commit_failed`` clear, CONFIG unchanged, and traffic against the model.
+     - ``+test=mbist`` and ``+test=tap_reset``: the first rising ``tck`` edge after the release takes Test-Logic-Reset to Run-Test/Idle with TMS 0, and an IDCODE read with TMS 0, 1, 0, 0 follows.
+       ``+test=tap_reset`` also does this after a reset with ``tck`` stopped.
+
+``+test=core_reset_mbist`` fails on the present RTL.
+The start bit that the core finds high when it leaves reset is refused (``refused`` set, no run), because ``engine_idle`` is a register that still holds its reset value of 0 in the first cycle after the release, while `Run`_ requires a new start there.
+
 Contention and ordering
 =======================
 

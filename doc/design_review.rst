@@ -6,7 +6,8 @@ Before design work the plan was read by reviewers who had no part in it and had 
 They worked concrete cases through it and kept only faults that they could show with a failing case.
 Each fault below was fixed in the plan, and the specification carries the fix.
 A high severity means the design would fail a requirement, lose data or deadlock, and a medium one that a requirement was at risk.
-Testbench runs are named by their plusargs (``+test=NAME``).
+Testbench runs are named by their plusargs (``+test=NAME``) and run on the top's testbench unless the partition's testbench is named.
+CI steps are named as the CI script names them, and run records by their title.
 
 First reading
 =============
@@ -24,12 +25,12 @@ First reading
      - high
      - K alternates 1 and 25 (mean 13). With a strict PRB ping-pong of the reorder macros, a K = 25 PRB can only be written while a K = 1 PRB is read, so a pair takes 608 cycles and a symbol 82,720 against 48,214. K random from 7 to 19 gives 50,949.
      - First fixed by packed runs of whole PRBs in each macro, which DR-19 showed to be short. Now a checkerboard of the two macros (DR-19).
-     - ``+test=kvary``
+     - ``+test=kvary``, which holds every symbol to 273 x 164 cycles with K alternating 1 and 25 and with K random from 7 to 19
    * - DR-2
      - high
      - ``ant0_ready`` falls in cycle T. With a register on each side of the boundary the output slice sees it at T+2, and two beats, perhaps the one with last, are overwritten.
      - The partition's two-entry output slice drives the top's antenna pins, and the top adds no register.
-     - ``+test=backpressure``, ``+test=core_reset``, ``+test=apb_reset``; partition bench ``+test=ready`` (``+ready=random``, ``toggle``, ``stall``, ``boundary``), ``+test=ready_reset``
+     - ``+test=backpressure``, ``+test=core_reset``, ``+test=apb_reset``; partition testbench ``+test=ready`` (``+ready=random``, ``toggle``, ``stall``, ``boundary``) and ``+test=ready_reset``. Each compares every beat taken with the model, so a lost beat fails.
    * - DR-3
      - high
      - A symbol carries sections for PRBs 0 to 99 only, and traffic then pauses. No descriptor ends the symbol, so chunks 5 to 12 and ``antN_last`` never leave. A chunk whose last PRBs have K = 0 would also keep its credit.
@@ -44,12 +45,12 @@ First reading
      - high
      - An APB reset in mid-commit clears the request toggle, which the core reads as a new request, and it commits defaults to partition 0, set 0, beam 0. A core reset after a commit clears the acknowledge and repeats the commit with half-rewritten data.
      - Four-phase level request and acknowledge, both zero at reset. A copied commit completes, and the APB side reports a commit failed during a core reset.
-     - ``+test=core_reset``, ``+test=apb_reset``
+     - ``+test=core_reset`` (commit cut by a core reset, resets 1 to 8 cycles after a COMMIT write), ``+test=apb_reset`` (no false commit to beam 0 of set 0, which its traffic uses), ``+test=apb_reset_access`` (a copied commit lands across an APB reset)
    * - DR-6
      - high
      - MBIST started mid-symbol. The broadcaster and drain go on reading March data with ``antN_valid`` high, and afterwards the queues, tone maps and credits no longer match the memories. A pulsed ``mb_start`` cannot abort the partition runs, and a synchronous TAP reset does not act with ``tck`` stopped.
      - A start is accepted only from a drained engine and is otherwise refused. The valids are low during the run, and its end or abort resets the queue state. ``mb_start`` is a level, and ``trst_n`` resets the TAP flops directly.
-     - ``+test=mbist``
+     - ``+test=mbist`` (start refused under traffic, ``trst_n`` in a run, ``trst_n`` with ``tck`` stopped); partition testbench ``+test=mbist`` (``ant_valid`` low in every cycle of a run, an abort by ``mb_start`` falling, traffic after it)
    * - DR-7
      - high
      - ``fh_tlast`` arrives in the third beam record of PRB 30 of a 40-PRB section. PRBs 0 to 28 are already accumulated, and the queued beam list of PRB 30 pairs with the next packet's first PRB, so every later PRB uses the wrong weights. After a core reset mid-packet the first beat taken is payload read as a header.
@@ -59,27 +60,27 @@ First reading
      - high
      - An antenna output has 740.7 - 410 - 22 = 308.7 ps from the top's mean clock arrival. A partition tree that reaches its south-edge output slice 180 ps after a clock pin that itself arrives late leaves too little for clock-to-output and the pin path.
      - A latency budget, with the partition clock pin no later than the top's mean, at most 150 ps insertion to the port registers, and at most 120 ps for clock-to-output and the pin path.
-     - clock tree trial on the placed partition at the slow corner (``runs/part_cts_trial.rst``), flat timing of the antenna outputs
+     - CI step ``clock_check`` (partition insertion and pin lead against the budget that replaced this one in the specification, 210 ps and 40 ps); flat timing of top-route-28, met in every mode at SS and FF (run record *Flat timing across the hierarchy*). The trial of the first budget is in the run record *Partition clock tree trial*.
    * - DR-9
      - medium
      - A die height of 185 + 10 + 215 = 410 um leaves no room south of the partitions. An outline of 165 x 215 um has aspect 1.303, above 1.3. The antenna stream is 515 pins, not 514.
      - A 5 um margin under the row (die about 700 x 415 um), a partition of 166 x 215 um, and 515 pins.
-     - ``scripts/check_floorplan.tcl`` in CI
+     - CI steps ``part_floorplan_check`` and ``top_floorplan_check`` (outlines, aspect from 1 to 1.3, the partitions 5 um above the core's edge). The count of 515 antenna-stream pins is checked by none.
    * - DR-10
      - medium
      - ``tdo`` is launched on the falling edge at 10 ns, and a 10 ns output budget counted from the rising edge at 20 ns leaves no time in any mode.
      - The ``tdo`` budget counts from the falling edge, as IEEE 1149.1 times TDO, and the constraints state it against that edge with the reason.
-     - TAP-mode timing at sign-off
+     - Sign-off slack in tap mode at SS, TT and FF, which passed on top-route-28 (run record *Top-level routing and final layout*, Full sign-off of top-route-28)
    * - DR-11
      - medium
      - (-512 - 512j)(-256 - 256j) has an imaginary part of 2^18, which needs 20 bits. Shifted by 15 and summed over 128 beams it reaches 2^40 and wraps a 41-bit accumulator to negative full scale.
      - 20-bit products, 35-bit aligned values, 42-bit accumulators.
-     - ``+test=kedge``
+     - ``+test=kedge`` (128 beams at exponent 15 with every weight -512 - 512j, shifts 26, 25 and 31); partition testbench ``+test=saturate``
    * - DR-12
      - medium
      - No partition port carries ``out_shift``, so the scaling stage of a hardened partition cannot see the APB field.
      - ``bc_shift`` travels on the broadcast, constant within a chunk.
-     - ``+test=commit``
+     - ``+test=commit`` (``out_shift`` 3 and 11 between symbols), ``+test=kedge``
 
 Second reading
 ==============
@@ -105,22 +106,22 @@ The cases below were found, and their fixes are in the specification.
      - high
      - After an APB reset, the acknowledge of the old commit could complete a new commit, which was then lost.
      - The core raises the acknowledge at the copy and holds it until the five writes are done and the request is low. After its reset the APB side waits for a low synchronized acknowledge. A copied commit completes, and one not yet copied is dropped.
-     - ``+test=apb_reset``
+     - ``+test=apb_reset_access``, which resets the APB side while the broadcaster cannot write a copied commit and writes a new commit from the first cycle after. ``+test=apb_reset`` does not hold the acknowledge across its resets and forgets its cut commit, so it does not show this case.
    * - DR-15
      - high
      - A toggle crossing of the configuration changed or lost it when one side alone was reset.
      - A four-phase level handshake, idle at zero, started only by an APB write or by the core's request after a core reset. ``fh_tready`` stays low until the core holds a configuration.
-     - ``+test=apb_reset``, ``+test=core_reset``
+     - ``+test=apb_reset`` (a reset during a transfer), ``+test=apb_reset_access`` and ``+test=core_reset`` (the core's request after its reset, with the traffic after it at the APB's ``out_shift``)
    * - DR-16
      - high
      - A reset asserted asynchronously into logic with synchronous resets reaches flops at random times within a cycle, and could corrupt a dictionary word.
      - Two plain flops follow each core and APB reset synchronizer, so internal resets assert and release on a clock edge and their paths are timed.
-     - sign-off timing of the reset paths, ``+test=core_reset``
+     - Sign-off slack and crossings on top-route-28, with the synchronizers' recovery and removal timed (run record *Top-level routing and final layout*, Full sign-off of top-route-28). ``+test=core_reset`` shows only the logic, since a simulation without delays cannot show a reset that lands at random within a cycle.
    * - DR-17
      - high
      - A release synchronizer on ``trst_n`` made the TAP miss the first ``tck`` edges, so an IDCODE read with TMS 0, 1, 0, 0 right after the release failed.
      - The TAP flops are reset directly by ``trst_n``, with TMS high while ``trst_n`` rises, and recovery and removal are timed against ``tck``.
-     - ``+test=mbist``
+     - ``+test=mbist`` and ``+test=tap_reset`` (IDCODE read with TMS 0, 1, 0, 0 from the first ``tck`` edge after the release, also after a reset with ``tck`` stopped); sign-off slack in tap mode on top-route-28
    * - DR-18
      - high
      - A dictionary commit split around a PRB that uses the beam gave that PRB weights that were neither old nor new.
@@ -145,12 +146,12 @@ Cases found while the units were built and measured.
      - high
      - DR-1's packed runs of whole PRBs in each reorder macro cost about half a PRB at every handover of a macro, because either the broadcaster waits for the writer to finish its PRB or the writer idles. The writer (12K cycles a PRB) gains only a cycle or two a PRB on the broadcaster, so it never builds a lead. A unit bench of the front end measured 161.7 to 170.0 cycles a PRB for K random from 7 to 19 (seeds 3 to 10), against 164.
      - The two macros form one store in a checkerboard: word w = K t + k of a PRB lies in bank (t + k) mod 2 at row base + floor(w / 2). The broadcaster's read owns its bank each cycle and the writer writes the other, so no handover exists. The same bench then measured 154.2 to 160.5 cycles a PRB.
-     - ``+test=kvary``, ``+test=workload``
+     - ``+test=kvary``. ``+test=workload`` reports the cycles a PRB at K = 13 (157.06 in the sign-off record) and sets no limit.
    * - DR-20
      - medium
      - Partition pins on M6, a horizontal layer, cannot stand on the north and south edges. The pin placer moved all 688 onto the west and east edges, far from the output slice, and the antenna outputs missed their budget by 34 ps after placement.
      - North and south pins are placed on M5. Placed slack rose to +23.3 ps.
-     - ``scripts/check_floorplan.tcl`` (pin sides) in CI
+     - The pin side check of CI step ``part_floorplan_check``; placed slack in CI step ``part_slack``
 
 Output slice clock gates
 ========================
@@ -172,19 +173,19 @@ Cases that showed no fault: ready falling on a chunk-end beat or the cycle after
      - high
      - Ready fanned out to the load enables of all 514 output registers. At the partition pin it asked 94 ps of setup at SS and 71 ps of hold at FF, and the top's clock figures (its reference register against the partition pin, each derated by 5% over its full path) left no arrival at which both held. Top-route-20 missed setup by 20 to 30 ps at SS with hold within 4 ps at FF on every partition.
      - The output register is clocked through 17 clock gates, one for every 32 bits, and ready reaches only their enables, the two valid registers and the credit. The partition's ready budget is derived from the top's clock figures (530 ps at SS), so that its ready paths are repaired for speed, and hold cells stand in front of the pin at the top.
-     - Sign-off slack of the top (``runs/ready_window.rst``); bench runs of DR-2
+     - Sign-off slack of top-route-28 and the partitions' ready figures (run record *Antenna ready window*); the testbench runs of DR-2
    * - DR-22
      - medium
      - A scan chain ending on a gated flop of the slice took its end lockup latch, placed by the ``scan_out`` pin at the north edge, onto that gate's clock net. The gated branch then spanned the partition, and the tree clocked that gate early, which cost its enable about 8 ps of setup from ready.
      - The end latch takes the clock net ahead of the gate. In shift the test enable holds every gate open, so the latch still closes before the flop launches.
-     - ``make scan-shift`` on both levels; the partition view's ready setup (``runs/ready_window.rst``)
+     - CI steps ``part_scan_shift`` and ``top_scan_shift`` (shift through every chain of the final netlists, without delays); the partition view's ready setup (run record *Antenna ready window*, Partition view at the ready pin)
    * - DR-23
      - medium
      - The gates now hold a waiting beat, which a load enable did before, while the specification allowed clock gates only by valid or idle.
      - The specification names the slice's gates as the hold of a waiting beat (Clocks, Grid and antenna streams).
-     - Bench check that a waiting beat never changes (``+test=ready``, ``+test=backpressure``)
+     - The check in both testbenches that a beat waiting on ready low neither changes nor is withdrawn, in partition testbench ``+test=ready`` (all four patterns) and ``+test=ready_reset``, and in ``+test=backpressure`` and ``+test=core_reset``
    * - DR-24
      - low
      - With out_free as the enable the gates never close in the workload, where ready stays high, so the change saves no clock power although valid is high in 7% of cycles.
      - None. Gates that open only when a beat moves in left the register, and with it ``ant_last``, unknown from reset until the first beat, and the four-state reset check failed on both levels. The idle clocking costs about 0.45 mW a partition (0.3%, an estimate).
-     - ``make x-check`` on both levels
+     - CI steps ``part_x_check`` and ``top_x_check`` (control outputs, ``ant_last`` among them, known after reset on the final netlists), seen to fail on planted faults in CI step ``x_check_faults``. The clock power is an estimate that no run measures.

@@ -524,7 +524,7 @@ Antenna data and the counters are compared with the reference model throughout.
      - ``+test=core_reset``: in mid-packet with a commit in flight and a core-backed read in its handshake, while every output slice holds beats, and 1 to 8 cycles after a COMMIT write.
        Checked: PSLVERR with zero data on the cut read and on reads during the reset, ``core_in_reset`` and ``commit_failed`` set, ``fh_tready`` and every ``antN_valid`` low during the reset, no antenna beat before new fronthaul data, repeated commits whole, and the next symbols against the model.
 
-       ``+test=core_reset_mbist`` (fails, see below): in an MBIST run of the top's four macros with the start bit left high.
+       ``+test=core_reset_mbist``: in an MBIST run of the top's four macros with the start bit left high.
        Checked: the run stops, a whole new run follows with no fail bit, and the dictionaries keep their contents.
 
        Partition testbench ``+test=ready_reset``: three resets while the output slice holds beats.
@@ -553,8 +553,9 @@ Antenna data and the counters are compared with the reference model throughout.
      - ``+test=mbist`` and ``+test=tap_reset``: the first rising ``tck`` edge after the release takes Test-Logic-Reset to Run-Test/Idle with TMS 0, and an IDCODE read with TMS 0, 1, 0, 0 follows.
        ``+test=tap_reset`` also does this after a reset with ``tck`` stopped.
 
-``+test=core_reset_mbist`` fails on the present RTL.
-The start bit that the core finds high when it leaves reset is refused (``refused`` set, no run), because ``engine_idle`` is a register that still holds its reset value of 0 in the first cycle after the release, while `Run`_ requires a new start there.
+``+test=core_reset_mbist`` first failed on the frozen RTL.
+The drained-engine flag left reset clear and was still clear in the first cycle after the release, which is when the start bit, still high, is seen to rise, so the start was refused (``refused`` set, no run).
+The flag now leaves reset set, since the reset empties every queue, and the test passes.
 
 Contention and ordering
 =======================

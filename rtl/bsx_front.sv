@@ -374,9 +374,11 @@ module bsx_front
 
   // drained engine
   // A commit that waits or runs keeps the engine busy, so an MBIST start is refused until cm_done.
+  // The reset leaves every queue empty, so the flag leaves reset set and a start bit that is still
+  // high is taken in the first cycle after the release.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      engine_idle <= 1'b0;
+      engine_idle <= 1'b1;
     end else begin
       engine_idle <= slice_empty && parser_idle && !mask_busy && !unpack_busy && reorder_empty && desc_empty && broadcaster_idle && !cm_valid;
     end

@@ -5,7 +5,14 @@ then finds no way onto a pin. On each layer that carries pins, the copy
 blocks the block's area less each pin's rectangle grown by the wide-wire spacing of M5 and M6
 (72 nm). The router reaches a block pin through a via from the layer above, whose landing
 needs room along that layer's direction, so the layer above is left open in a band along each
-edge with pins, as deep as the grown pins. It is written only when its text changes.
+edge with pins, as deep as the grown pins.
+
+The copy also gives each M6 supply stripe as pieces one M5 strap pitch (2.7 um) long. The
+static drop analysis draws a block's current in at the middle of each of its supply pin shapes,
+and with whole stripes it took each partition's current in at one point a stripe, near the
+partition's middle. The partition's grid feeds every stripe from an M5 strap in each piece, so
+the pieces put the current where the layout draws it. The power grid generator merges the
+pieces, and the top's straps land on them as before. It is written only when its text changes.
 usage: part_access.py ABSTRACT COPY
 """
 import re
@@ -85,6 +92,32 @@ def layer_obstruction(match):
         lines.append("     RECT  %s ;" % " ".join(f"{value:.4f}".rstrip("0").rstrip(".") for value in rect))
     return "\n".join(lines)
 
+
+FEED_PITCH = 2.7
+
+
+def supply_pieces(match):
+    if "USE POWER" not in match.group(0) and "USE GROUND" not in match.group(0):
+        return match.group(0)
+    lines = []
+    for line in match.group(0).split("\n"):
+        words = line.replace(";", " ").split()
+        if words[:1] != ["RECT"]:
+            lines.append(line)
+            continue
+        left, bottom, right, top = (float(value) for value in words[1:5])
+        indent = line[:len(line) - len(line.lstrip())]
+        if right - left <= top - bottom:
+            lines.append(line)
+            continue
+        while right - left > 1e-6:
+            end = min(left + FEED_PITCH, right)
+            lines.append(f"{indent}RECT  {left:.3f} {bottom:.3f} {end:.3f} {top:.3f} ;")
+            left = end
+    return "\n".join(lines)
+
+
+text = re.sub(r"\n  PIN (\S+)\n.*?\n  END \1", supply_pieces, text, flags=re.S)
 
 head, obstruction = text.split("\n  OBS\n", 1)
 obstruction = re.sub(r"    LAYER (\S+) ;\n     RECT  0 0 [\d.]+ [\d.]+ ;", layer_obstruction, obstruction)

@@ -367,6 +367,10 @@ At the top ``scan_in[35:0]`` and ``scan_out[35:0]`` carry bits 8p to 8p+7 for pa
 The partition has ``scan_in[7:0]`` and ``scan_out[7:0]``.
 The scan outputs are tied to zero in the RTL, connected by scan insertion, and gated by ``test_mode``.
 
+Each level's final scan-inserted netlist is proved equivalent to its RTL with ``scan_en`` and ``test_mode`` held at 0, which is a conditional equivalence in the sense of *Scalable Conditional Equivalence Checking: An Automated Invariant-Generation Based Approach*, section Conditional Sequential Equiv Checking (CSEC).
+The netlist matches the RTL only under these care conditions, because with scan enabled every flop takes its scan input.
+A scan output that a chain drives is left out of the comparison on both sides, since the RTL ties it to zero.
+
 Clock latency budget
 ====================
 

@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/own/tests/clock_faults
 part=$root/build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt
 top=$root/build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
+cases=$root/tests/cases
 mkdir -p "$work/none/signoff"
 test -f "$part" || { echo "no partition clock report at $part"; exit 1; }
 test -f "$top" || { echo "no top clock report at $top"; exit 1; }
@@ -43,23 +44,28 @@ else
 fi
 
 # a port register 230 ps after the clock pin at the slow corner
-sed 's/^\(clock final slow: .*insertion [-+.0-9]* to \)[-+.0-9]*\( ps, from\)/\1230.0\2/' "$part" > "$work/late_insertion.rpt"
+sed -f "$cases/clock_late_insertion.sed" "$part" > "$work/late_insertion.rpt" \
+  || { echo "fault late_insertion: not planted"; exit 1; }
 expect_failure late_insertion "$work/none" "$work/late_insertion.rpt" "$top" "partition insertion slow"
 
 # a port register 40 ps after the mean at the fast corner
-sed 's/^\(clock final fast: .*from the mean [-+.0-9]* to \)[-+.0-9]* ps$/\1+40.0 ps/' "$part" > "$work/late_port.rpt"
+sed -f "$cases/clock_late_port.sed" "$part" > "$work/late_port.rpt" \
+  || { echo "fault late_port: not planted"; exit 1; }
 expect_failure late_port "$root" "$work/late_port.rpt" "$top" "partition port registers fast"
 
 # no summary line for the fast corner
-grep -v '^clock final fast:' "$part" > "$work/no_fast.rpt"
+sed -f "$cases/clock_no_fast.sed" "$part" > "$work/no_fast.rpt" \
+  || { echo "fault no_fast: not planted"; exit 1; }
 expect_failure no_fast "$root" "$work/no_fast.rpt" "$top" "partition fast"
 
 # u_part2's pin 5 ps after the top's mean, with no pending row
-sed 's/^\(  slow   u_part2\/core_clk  *[-+.0-9]*  *\)[-+.0-9]*$/\1   +5.0/' "$top" > "$work/late_pin.rpt"
+sed -f "$cases/clock_late_pin.sed" "$top" > "$work/late_pin.rpt" \
+  || { echo "fault late_pin: not planted"; exit 1; }
 expect_failure late_pin "$work/none" "$part" "$work/late_pin.rpt" "u_part2 pin slow"
 
 # u_part1's pin only 30 ps ahead of the top's mean at the slow corner
-sed 's/^\(  slow   u_part1\/core_clk  *[-+.0-9]*  *\)[-+.0-9]*$/\1  -30.0/' "$top" > "$work/short_lead.rpt"
+sed -f "$cases/clock_short_lead.sed" "$top" > "$work/short_lead.rpt" \
+  || { echo "fault short_lead: not planted"; exit 1; }
 expect_failure short_lead "$work/none" "$part" "$work/short_lead.rpt" "u_part1 pin slow"
 
 echo "$caught caught, $missed missed"

@@ -1,0 +1,1 @@
+/^clock final fast:/d

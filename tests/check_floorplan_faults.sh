@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/tests/floorplan_faults
 good_def=${1:-$root/build/bsx_part/placed.def}
 config=$root/flow/bsx_part/config.mk
+cases=$root/tests/cases
 lef_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 export LEFS="$lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/fakeram_256x64.lef $lef_dir/fakeram_256x128.lef"
 export LEVEL=bsx_part STAGE=placed
@@ -42,41 +43,23 @@ else
 fi
 
 # antenna pin moved to the north edge
-python3 - "$good_def" "$work/pin_side.def" <<'EOF'
-import re, sys
-text = open(sys.argv[1]).read()
-die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
-north = int(die.group(2)) - 100
-pattern = re.compile(r"(- ant_data\[0\] \+ NET .*?\+ (?:FIXED|PLACED) \( )(\d+) (\d+)( \) )(\w+)", re.S)
-text, count = pattern.subn(lambda m: m.group(1) + m.group(2) + " " + str(north) + m.group(4) + "S", text, count=1)
-assert count == 1
-open(sys.argv[2], "w").write(text)
-EOF
+python3 "$cases/floorplan_pin_side.py" "$good_def" "$work/pin_side.def" \
+  || { echo "fault pin_side: not planted"; exit 1; }
 expect_failure pin_side "$work/pin_side.def" "$config" pin_sides
 
 # grid macro turned so that its pins face its partner
-python3 - "$good_def" "$work/orientation.def" <<'EOF'
-import re, sys
-text = open(sys.argv[1]).read()
-pattern = re.compile(r"(- u_grid\.u_bank_a_macro0\.u_ram fakeram_256x128 \+ (?:FIRM|FIXED|PLACED) \( \d+ \d+ \) )N( ;)")
-text, count = pattern.subn(r"\1FN\2", text, count=1)
-assert count == 1
-open(sys.argv[2], "w").write(text)
-EOF
+python3 "$cases/floorplan_orientation.py" "$good_def" "$work/orientation.def" \
+  || { echo "fault orientation: not planted"; exit 1; }
 expect_failure orientation "$work/orientation.def" "$config" macro_pin_channel
 
 # routing layer limit raised in the flow settings
-sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/' "$config" > "$work/config_m7.mk"
+sed -f "$cases/floorplan_routing_layer.sed" "$config" > "$work/config_m7.mk" \
+  || { echo "fault routing_layer: not planted"; exit 1; }
 expect_failure routing_layer "$good_def" "$work/config_m7.mk" routing_layers
 
 # die stretched past the aspect limit
-python3 - "$good_def" "$work/aspect.def" <<'EOF'
-import re, sys
-text = open(sys.argv[1]).read()
-text, count = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", lambda m: "DIEAREA ( 0 0 ) ( %s %d )" % (m.group(1), int(m.group(2)) + 20000), text, count=1)
-assert count == 1
-open(sys.argv[2], "w").write(text)
-EOF
+python3 "$cases/floorplan_aspect.py" "$good_def" "$work/aspect.def" \
+  || { echo "fault aspect: not planted"; exit 1; }
 expect_failure aspect "$work/aspect.def" "$config" aspect
 
 echo "floorplan check faults: $caught caught, $missed missed"

@@ -1,0 +1,1 @@
+s/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/

@@ -41,33 +41,13 @@ fi
 # plant KIND OUT: one placed logic cell half a site off its grid (offgrid), or moved
 # onto the next placed logic cell (overlap)
 plant() {
-  python3 - "$good_def" "$2" "$1" <<'PYTHON'
-import re
-import sys
-source, target, kind = sys.argv[1:]
-lines = open(source).read().split("\n")
-placed = re.compile(r"^(\s*- (\S+) (\S+) .*\+ PLACED \( )(-?\d+) (-?\d+)( \) \S+ ;.*)$")
-found = []
-for number, line in enumerate(lines):
-    match = placed.match(line)
-    if match and not match.group(3).startswith(("FILLER", "DECAP", "TAP")):
-        found.append((number, match))
-    if len(found) == 2:
-        break
-assert len(found) == 2, "no two placed logic cells"
-(first, moved), (_, other) = found
-if kind == "offgrid":
-    x, y = int(moved.group(4)) + 27, int(moved.group(5))
-else:
-    x, y = int(other.group(4)), int(other.group(5))
-lines[first] = "%s%d %d%s" % (moved.group(1), x, y, moved.group(6))
-open(target, "w").write("\n".join(lines))
-print("%s: %s moved to (%d %d)" % (kind, moved.group(2), x, y))
-PYTHON
+  python3 "$root/tests/cases/legal_moved_cell.py" "$good_def" "$2" "$1"
 }
 
-plant offgrid "$work/offgrid.def" && expect_failure offgrid "$work/offgrid.def"
-plant overlap "$work/overlap.def" && expect_failure overlap "$work/overlap.def"
+plant offgrid "$work/offgrid.def" || { echo "fault offgrid: not planted"; exit 1; }
+expect_failure offgrid "$work/offgrid.def"
+plant overlap "$work/overlap.def" || { echo "fault overlap: not planted"; exit 1; }
+expect_failure overlap "$work/overlap.def"
 
 # no DEF at all
 expect_failure no_def "$work/missing.def"

@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/own/tests/route_faults
 good_def=$root/build/bsx_part/final.def
+cases=$root/tests/cases
 good_drc=$root/build/bsx_part/reports/asap7/bsx_part/base/5_route_drc.rpt
 mkdir -p "$work"
 test -f "$good_def" || { echo "no final DEF at $good_def"; exit 1; }
@@ -41,35 +42,13 @@ else
 fi
 
 # the wiring of the first routed signal net taken out
-python3 - "$good_def" "$work/unrouted.def" <<'PYTHON'
-import sys
-lines = open(sys.argv[1]).read().split("\n")
-out = []
-in_nets = False
-state = "before"
-for line in lines:
-    text = line.strip()
-    if text.startswith("NETS "):
-        in_nets = True
-    elif text.startswith("END NETS"):
-        in_nets = False
-    if in_nets and state == "before" and text.startswith("+ ROUTED"):
-        state = "inside"
-    if state == "inside":
-        if text.startswith("+ ROUTED") or text.startswith("NEW "):
-            if text.endswith(";"):
-                out[-1] = out[-1] + " ;"
-                state = "done"
-            continue
-        state = "done"
-    out.append(line)
-assert state == "done", "no routed net found"
-open(sys.argv[2], "w").write("\n".join(out))
-PYTHON
+python3 "$cases/route_unrouted.py" "$good_def" "$work/unrouted.def" \
+  || { echo "fault unrouted: not planted"; exit 1; }
 expect_failure unrouted "$work/unrouted.def" "$good_drc" unrouted
 
 # one violation in the router's report
-{ cat "$good_drc"; printf 'violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer M2\n'; } > "$work/one_violation.rpt"
+cat "$good_drc" "$cases/route_one_violation.rpt" > "$work/one_violation.rpt" \
+  || { echo "fault one_violation: not planted"; exit 1; }
 expect_failure one_violation "$good_def" "$work/one_violation.rpt" drc
 
 # no report at all

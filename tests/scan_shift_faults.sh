@@ -34,45 +34,7 @@ expect_failure() {
 
 # plant NETLIST OUTPUT CHAINS FAULT CHAIN PLACE: one fault at a flop of a chain
 plant() {
-  python3 - "$@" <<'EOF'
-import re, sys
-source, target, chains, fault, chain, place = sys.argv[1:7]
-place = int(place)
-flops = []
-current = None
-for line in open(chains):
-    words = line.split()
-    if words and words[0] == "chain":
-        current = words[1]
-    elif words and words[0] == "flop" and current == chain:
-        flops.append(words[1].replace("\\", ""))
-text = open(source).read()
-
-def instance(name):
-    escaped = re.escape("\\" + name) if re.search(r"[^\w]", name) else re.escape(name)
-    match = re.search(r"^ \S+ " + escaped + r"\s+\((.*?)\);", text, re.M | re.S)
-    if not match:
-        sys.exit("no instance " + name)
-    return match
-
-def connection(name, pin):
-    match = instance(name)
-    return re.search(r"\." + pin + r"\(([^()]*)\)", match.group(1)).group(1)
-
-def connect(name, pin, net):
-    global text
-    match = instance(name)
-    body = re.sub(r"\." + pin + r"\([^()]*\)", "." + pin + "(" + net + ")", match.group(1))
-    text = text[:match.start(1)] + body + text[match.end(1):]
-
-if fault == "bypass":
-    connect(flops[place + 1], "SI", connection(flops[place], "SI"))
-elif fault == "enable":
-    connect(flops[place], "SE", "1'b0")
-elif fault == "ungated":
-    connect("scan_out_gate_" + chain, "B", "1'b1")
-open(target, "w").write(text)
-EOF
+  python3 "$root/tests/cases/scan_shift_netlist_faults.py" "$@"
 }
 
 part_netlist=$root/build/own/bsx_part/placed.v
@@ -100,7 +62,8 @@ expect_failure bsx_part part_enable SCAN_SHIFT_NETLIST="$work/part_enable.v"
 plant "$part_netlist" "$work/part_ungated.v" "$part_chains" ungated 0 0 || exit 1
 expect_failure bsx_part part_ungated SCAN_SHIFT_NETLIST="$work/part_ungated.v"
 
-awk '$1 == "chain" && $2 == 2 { $8 = $8 + 1 } { print }' "$part_chains" > "$work/part_length.txt"
+awk -f "$root/tests/cases/scan_shift_part_length.awk" "$part_chains" > "$work/part_length.txt" \
+  || { echo "fault part_length: not planted"; exit 1; }
 expect_failure bsx_part part_length SCAN_SHIFT_CHAINS="$work/part_length.txt"
 
 expect_failure bsx_part part_no_chains SCAN_SHIFT_CHAINS="$work/none.txt"

@@ -33,26 +33,8 @@ else
 fi
 
 # one gate becomes its dual
-python3 - "$good" "$work/mutated.v" "$registers" <<'PYTHON'
-import re
-import sys
-
-text = open(sys.argv[1]).read()
-registers = re.escape(sys.argv[3])
-flop_inputs = set(re.findall(r"\n\s*(?:SDFH|DFFHQN)\w+\s+\\\S*" + registers + r"\S*\s+\([^;]*?\.D\(([^()\s]+)\)", text))
-for kind, dual in (("AND2x2", "OR2x2"), ("NOR2x1", "NAND2x1")):
-    gate = re.compile(r"\n(\s*)" + kind + r"_ASAP7_75t_(\w+)(\s+(\S+)\s+\([^;]*?\.Y\(([^()\s]+)\)[^;]*;)")
-    match = next((match for match in gate.finditer(text) if match.group(5) in flop_inputs), None)
-    if match:
-        mutated = "\n" + match.group(1) + dual + "_ASAP7_75t_" + match.group(2) + match.group(3)
-        text = text[:match.start()] + mutated + text[match.end():]
-        print("mutated:", match.group(4), kind, "to", dual + ", driving", match.group(5))
-        break
-else:
-    sys.exit("no AND2 or NOR2 gate in front of a register of " + sys.argv[3])
-open(sys.argv[2], "w").write(text)
-PYTHON
-test $? -eq 0 || { echo "fault: not planted"; exit 1; }
+python3 "$root/tests/cases/equivalence_dual_gate.py" "$good" "$work/mutated.v" "$registers" \
+  || { echo "fault: not planted"; exit 1; }
 
 # the mutated netlist must be not equivalent
 make -C "$root" --no-print-directory equivalence LEVEL=$level EQ_CANDIDATE="$work/mutated.v" EQ_WORK="$work/mutated" > "$work/mutated.log"

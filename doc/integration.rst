@@ -179,40 +179,215 @@ TAP and MBIST
 =============
 
 The TAP is an IEEE 1149.1 TAP with a 4-bit instruction register and no boundary-scan register, because the pads belong to the chip.
-Its IDCODE is 0x1B5E0001, and its manufacturer field is 0 until the chip assigns one.
-Its instructions are IDCODE (0x1), MBIST_CTRL (0x8), MBIST_STATUS (0x9) and BYPASS (0xF and every other code).
-Registers shift least significant bit first, and ``tdo`` changes on the falling edge of ``tck``.
+Through it the tester runs MBIST, which tests any set of the 56 SRAM macros at once with March C-.
+Each level has its own MBIST controller, and the top's controller starts the partitions' controllers and collects their results, so the tester sees one start bit, one status and a select and a fail bit for each macro.
 
-MBIST runs March C- on any set of the 56 macros at once, and a run of all of them takes at most 20,980 core cycles.
-A start is refused unless the engine is drained, and traffic is held for the whole run.
-Every macro tested loses its contents.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``.
+``tdo`` changes on the falling edge and is 0 outside Shift-IR and Shift-DR.
+Registers shift least significant bit first, so bit 0 of the captured value leaves first and the first bit shifted in ends in bit 0.
+Test-Logic-Reset, entered through ``trst_n`` or through ``tms``, selects IDCODE and clears MBIST_CTRL.
+``trst_n`` acts at once, also with ``tck`` stopped.
+
+Instructions
+------------
+
+Capture-IR loads 0001, so the four bits out of Shift-IR are 1, 0, 0, 0.
+The instruction changes on the rising edge of ``tck`` that leaves Update-IR.
+
+======  ============  =======  ==========================================
+Code    Instruction   DR bits  Data register
+======  ============  =======  ==========================================
+0x1     IDCODE        32       captures 0x1B5E0001
+0x8     MBIST_CTRL    57       captures its value, takes the shifted one
+0x9     MBIST_STATUS  58       captured only, Update-DR has no effect
+0xF     BYPASS        1        captures 0
+other   BYPASS        1        captures 0
+======  ============  =======  ==========================================
+
+Data registers
+--------------
+
+============  =====  ============  ====================================================================
+Register      Bits   Field         Meaning
+============  =====  ============  ====================================================================
+IDCODE        31:28  version       1
+IDCODE        27:12  part number   0xB5E0
+IDCODE        11:1   manufacturer  0 until the chip assigns one
+IDCODE        0                    1
+MBIST_CTRL    0      start         a rise starts a run, a fall ends the run or aborts it
+MBIST_CTRL    56:1   select[55:0]  1 tests macro i, copied when the core accepts the start
+MBIST_STATUS  0      done          the run has ended, cleared when the start bit next rises
+MBIST_STATUS  1      refused       the start found the engine busy and no macro was tested, held until
+                                   the start bit falls
+MBIST_STATUS  57:2   fail[55:0]    1 if any read of macro i returned a wrong value, valid with done 1
+                                   and held until the next accepted start
+============  =====  ============  ====================================================================
+
+MBIST_CTRL takes the shifted value on the rising edge of ``tck`` that leaves Update-DR.
+The core sees the start bit through a synchronizer, and the status reaches MBIST_STATUS through two flops on ``tck``.
+The fail bits settle two core cycles before ``done`` rises, so they are stable whenever ``done`` is read as 1.
+
+Macros
+------
+
+Select bit i is MBIST_CTRL bit i + 1, and fail bit i is MBIST_STATUS bit i + 2.
+The instances are those of the final netlists.
+The top's four macros are instances in ``bsx_top``, and the 13 macros of each partition are instances in ``bsx_part`` under ``u_part0`` to ``u_part3``.
+Each level is flattened, so the dots belong to the instance name, which the netlist writes as an escaped identifier (``\u_front.u_desc.u_desc_sram.u_ram``).
+The slash separates the partition instance from the name inside it, as in the scan chain files.
+
+===  ==========  ============  ================  ============  ===========================================
+Bit  MBIST_CTRL  MBIST_STATUS  Memory            Words x bits  Instance
+===  ==========  ============  ================  ============  ===========================================
+0    1           2             reorder bank 0    2,048 x 39    ``u_front.u_reorder.u_reorder_sram0.u_ram``
+1    2           3             reorder bank 1    2,048 x 39    ``u_front.u_reorder.u_reorder_sram1.u_ram``
+2    3           4             descriptor queue  256 x 64      ``u_front.u_desc.u_desc_sram.u_ram``
+3    4           5             beam-list memory  256 x 64      ``u_front.u_mask.u_list_sram.u_ram``
+4    5           6             dictionary 0      256 x 64      ``u_part0/u_dictionary.u_macro0.u_ram``
+5    6           7             dictionary 1      256 x 64      ``u_part0/u_dictionary.u_macro1.u_ram``
+6    7           8             dictionary 2      256 x 64      ``u_part0/u_dictionary.u_macro2.u_ram``
+7    8           9             dictionary 3      256 x 64      ``u_part0/u_dictionary.u_macro3.u_ram``
+8    9           10            dictionary 4      256 x 64      ``u_part0/u_dictionary.u_macro4.u_ram``
+9    10          11            grid bank A 0     256 x 128     ``u_part0/u_grid.u_bank_a_macro0.u_ram``
+10   11          12            grid bank A 1     256 x 128     ``u_part0/u_grid.u_bank_a_macro1.u_ram``
+11   12          13            grid bank A 2     256 x 128     ``u_part0/u_grid.u_bank_a_macro2.u_ram``
+12   13          14            grid bank A 3     256 x 128     ``u_part0/u_grid.u_bank_a_macro3.u_ram``
+13   14          15            grid bank B 0     256 x 128     ``u_part0/u_grid.u_bank_b_macro0.u_ram``
+14   15          16            grid bank B 1     256 x 128     ``u_part0/u_grid.u_bank_b_macro1.u_ram``
+15   16          17            grid bank B 2     256 x 128     ``u_part0/u_grid.u_bank_b_macro2.u_ram``
+16   17          18            grid bank B 3     256 x 128     ``u_part0/u_grid.u_bank_b_macro3.u_ram``
+17   18          19            dictionary 0      256 x 64      ``u_part1/u_dictionary.u_macro0.u_ram``
+18   19          20            dictionary 1      256 x 64      ``u_part1/u_dictionary.u_macro1.u_ram``
+19   20          21            dictionary 2      256 x 64      ``u_part1/u_dictionary.u_macro2.u_ram``
+20   21          22            dictionary 3      256 x 64      ``u_part1/u_dictionary.u_macro3.u_ram``
+21   22          23            dictionary 4      256 x 64      ``u_part1/u_dictionary.u_macro4.u_ram``
+22   23          24            grid bank A 0     256 x 128     ``u_part1/u_grid.u_bank_a_macro0.u_ram``
+23   24          25            grid bank A 1     256 x 128     ``u_part1/u_grid.u_bank_a_macro1.u_ram``
+24   25          26            grid bank A 2     256 x 128     ``u_part1/u_grid.u_bank_a_macro2.u_ram``
+25   26          27            grid bank A 3     256 x 128     ``u_part1/u_grid.u_bank_a_macro3.u_ram``
+26   27          28            grid bank B 0     256 x 128     ``u_part1/u_grid.u_bank_b_macro0.u_ram``
+27   28          29            grid bank B 1     256 x 128     ``u_part1/u_grid.u_bank_b_macro1.u_ram``
+28   29          30            grid bank B 2     256 x 128     ``u_part1/u_grid.u_bank_b_macro2.u_ram``
+29   30          31            grid bank B 3     256 x 128     ``u_part1/u_grid.u_bank_b_macro3.u_ram``
+30   31          32            dictionary 0      256 x 64      ``u_part2/u_dictionary.u_macro0.u_ram``
+31   32          33            dictionary 1      256 x 64      ``u_part2/u_dictionary.u_macro1.u_ram``
+32   33          34            dictionary 2      256 x 64      ``u_part2/u_dictionary.u_macro2.u_ram``
+33   34          35            dictionary 3      256 x 64      ``u_part2/u_dictionary.u_macro3.u_ram``
+34   35          36            dictionary 4      256 x 64      ``u_part2/u_dictionary.u_macro4.u_ram``
+35   36          37            grid bank A 0     256 x 128     ``u_part2/u_grid.u_bank_a_macro0.u_ram``
+36   37          38            grid bank A 1     256 x 128     ``u_part2/u_grid.u_bank_a_macro1.u_ram``
+37   38          39            grid bank A 2     256 x 128     ``u_part2/u_grid.u_bank_a_macro2.u_ram``
+38   39          40            grid bank A 3     256 x 128     ``u_part2/u_grid.u_bank_a_macro3.u_ram``
+39   40          41            grid bank B 0     256 x 128     ``u_part2/u_grid.u_bank_b_macro0.u_ram``
+40   41          42            grid bank B 1     256 x 128     ``u_part2/u_grid.u_bank_b_macro1.u_ram``
+41   42          43            grid bank B 2     256 x 128     ``u_part2/u_grid.u_bank_b_macro2.u_ram``
+42   43          44            grid bank B 3     256 x 128     ``u_part2/u_grid.u_bank_b_macro3.u_ram``
+43   44          45            dictionary 0      256 x 64      ``u_part3/u_dictionary.u_macro0.u_ram``
+44   45          46            dictionary 1      256 x 64      ``u_part3/u_dictionary.u_macro1.u_ram``
+45   46          47            dictionary 2      256 x 64      ``u_part3/u_dictionary.u_macro2.u_ram``
+46   47          48            dictionary 3      256 x 64      ``u_part3/u_dictionary.u_macro3.u_ram``
+47   48          49            dictionary 4      256 x 64      ``u_part3/u_dictionary.u_macro4.u_ram``
+48   49          50            grid bank A 0     256 x 128     ``u_part3/u_grid.u_bank_a_macro0.u_ram``
+49   50          51            grid bank A 1     256 x 128     ``u_part3/u_grid.u_bank_a_macro1.u_ram``
+50   51          52            grid bank A 2     256 x 128     ``u_part3/u_grid.u_bank_a_macro2.u_ram``
+51   52          53            grid bank A 3     256 x 128     ``u_part3/u_grid.u_bank_a_macro3.u_ram``
+52   53          54            grid bank B 0     256 x 128     ``u_part3/u_grid.u_bank_b_macro0.u_ram``
+53   54          55            grid bank B 1     256 x 128     ``u_part3/u_grid.u_bank_b_macro1.u_ram``
+54   55          56            grid bank B 2     256 x 128     ``u_part3/u_grid.u_bank_b_macro2.u_ram``
+55   56          57            grid bank B 3     256 x 128     ``u_part3/u_grid.u_bank_b_macro3.u_ram``
+===  ==========  ============  ================  ============  ===========================================
 
 Running MBIST
 -------------
 
-The TMS values below start and end in Run-Test/Idle.
+The tester holds these pins from step 1 to the end of step 10.
 
-#. Stop the fronthaul, keep all ``antN_ready`` high, and wait until ``CORE_STATUS`` reads ``engine_idle`` 1 and ``symbol_open`` 0.
+===============  ==============  ==========================================================================
+Pin              Held at         Because
+===============  ==============  ==========================================================================
+``test_mode``    0               the mbist mode is timed with it at 0
+``scan_en``      0               the mbist mode is timed with it at 0
+``core_rst_n``   1               a core reset stops the run and clears the status
+``apb_rst_n``    1               step 1 reads CORE_STATUS over APB
+``trst_n``       1 from step 2   ``trst_n`` aborts the run
+``core_clk``     1.35 GHz        the wait of step 6 is derived for this rate
+``tck``          50 MHz          the waits are counted in ``tck`` cycles
+``fh_tvalid``    0               the engine must stay drained until the start is accepted
+``antN_ready``   1               the output slices must drain
+APB              no STAGE or     a commit being written keeps the broadcaster busy, which refuses the start
+                 COMMIT write
+===============  ==============  ==========================================================================
+
+The steps count ``tck`` cycles from 1.
+In each cycle the tester sets ``tms`` and ``tdi`` after the falling edge and takes ``tdo`` at the rising edge.
+Both kinds of scan start and end in Run-Test/Idle.
+
+* An IR scan takes 10 cycles with TMS 1, 1, 0, 0, 0, 0, 0, 1, 1, 0.
+  The code goes in on ``tdi`` in cycles 5 to 8, and ``tdo`` gives 1, 0, 0, 0 in the same cycles.
+* A DR scan of n bits takes n + 5 cycles with TMS 1, 0, 0, then n - 1 zeros and a 1, then 1, 0.
+  Bit k goes in on ``tdi`` and the captured bit k comes out on ``tdo`` in cycle k + 4.
+  The register is captured on the rising edge of cycle 3.
+
+The run follows these steps.
+
+#. Drain the engine.
+   With ``fh_tvalid`` low and every ``antN_ready`` high, read CORE_STATUS until ``engine_idle`` is 1 and ``symbol_open`` is 0 (bits 0 and 1).
    A symbol still open would otherwise be cut short by the run.
-#. Reset the TAP with ``trst_n``, or with five ``tck`` cycles at TMS 1, and then give TMS 0.
-#. Load MBIST_CTRL into the instruction register.
-   Give TMS 1, 1, 0, 0 to reach Shift-IR, shift 0x8 as TDI 0, 0, 0, 1 with TMS 1 on the last bit, and then give TMS 1, 0.
-   The first two bits out on ``tdo`` are 1 and 0.
-#. Start the run.
-   Give TMS 1, 0, 0 to reach Shift-DR, and shift 57 bits, first a 1 (start) and then select bits 0 to 55, with TMS 1 on the last bit.
-   Give TMS 1 (Update-DR, the run starts) and then 0.
-   Select bit i chooses macro i as numbered in the interface specification, and 56 ones select every macro.
-#. Wait at least 800 ``tck`` cycles (16 us) in Run-Test/Idle.
-#. Load MBIST_STATUS (0x9, TDI 1, 0, 0, 1) as in step 3, then reach Shift-DR and shift out 58 bits.
-   The first bit out is done, the second refused, and the next 56 are the fail bits of macros 0 to 55.
-#. Read the result.
-   With done 1 and no fail bit, the selected macros passed.
-   With refused 1 the engine was not drained, so end the run as in step 8 and start again from step 1.
-   With done 0 the run is still going, so repeat step 6 later.
-#. End the run by loading MBIST_CTRL and shifting 57 zeros, then Update-DR.
-   The status holds until the next start.
-#. Reload the dictionary over APB.
-   Every beam of a partition whose dictionary macros were selected must be committed again (ten STAGE writes and a COMMIT write a beam) before traffic resumes.
+#. Reset the TAP.
+   Hold ``trst_n`` low with TMS 1, and raise it while ``tck`` is high, with TMS still 1.
+   Then give one cycle with TMS 0, which enters Run-Test/Idle (1 cycle).
+#. Read IDCODE with a DR scan of 32 bits and ``tdi`` 0 (37 cycles).
+   ``tdo`` gives 0x1B5E0001.
+#. Load MBIST_CTRL with an IR scan of 0x8, which is ``tdi`` 0, 0, 0, 1 (10 cycles).
+#. Start the run with a DR scan of 57 bits (62 cycles), first the start bit 1 and then select bits 0 to 55, all 1 to test every macro.
+   ``tdo`` gives the register's earlier value, which is 0 after step 2.
+   The run starts on the last rising edge.
+#. Wait 950 cycles in Run-Test/Idle with TMS 0.
+#. Load MBIST_STATUS with an IR scan of 0x9, which is ``tdi`` 1, 0, 0, 1 (10 cycles).
+#. Read the status with a DR scan of 58 bits and ``tdi`` 0 (63 cycles).
+   ``tdo`` gives ``done`` in cycle 4, ``refused`` in cycle 5 and fail bit i in cycle i + 6.
+#. If ``done`` and ``refused`` are both 0, give 100 cycles in Run-Test/Idle with TMS 0 and repeat step 8, at most five times.
+   The instruction stays MBIST_STATUS.
+#. End the run with an IR scan of 0x8 and a DR scan of 57 zeros (72 cycles).
+   ``tdo`` gives the value written in step 5, and the status holds until the next start.
 
-Lowering the start bit during a run, Test-Logic-Reset or ``trst_n`` aborts the run.
-The engine's queues, tone maps, credits and symbol state are reset at the end of each run and each abort, and the configuration is kept.
+With ``done`` at the first read, steps 2 to 10 take 1,205 cycles (24.1 us).
+
+==========  ===========  ======================================================================================
+``done``    ``refused``  Result
+==========  ===========  ======================================================================================
+1           0            The run is complete. Each selected macro whose fail bit is 1 failed, and every other
+                         selected macro passed. The failing instance is the one of its bit in the table of
+                         macros.
+0           1            The start was refused because the engine was not drained, and no macro was tested.
+                         The fail bits still hold an earlier result and must be ignored. End the run with step
+                         10, drain the engine and start again from step 1.
+0           0            Seen after the fifth repeat of step 9, the run has not ended and the device fails.
+                         End the run with step 10.
+==========  ===========  ======================================================================================
+
+Any other result fails the device.
+
+Wait
+----
+
+A run of all macros takes 20,517 core cycles in the testbench's ``+test=mbist`` run and 20,516 in the netlist testbench (``make mbist-netlist``), from the rising edge into Update-DR in step 5 to the return of ``fh_tready``.
+Its length does not depend on the selection, because the top's engine always sweeps the 2,048 words of the reorder macros.
+At 1.35 GHz (740.7 ps) a run therefore takes 15.20 us, which is 760 cycles of ``tck``.
+
+The wait of step 6 is this run with a margin of 25%, 950 cycles (19.0 us).
+The margin is chosen so that the wait also covers the 25,000 core cycles that the specification allows for a run (926 cycles of ``tck``), so the sequence holds for any netlist that meets the specification.
+The measured run fills the wait at a ``core_clk`` of 1.08 GHz.
+The 13 cycles from the end of the wait to Capture-DR in step 8 cover the two flops that bring the status into the ``tck`` domain, and in the netlist simulation the first read saw ``done`` with a wait of 748 cycles, and not with 747.
+The repeats of step 9 add up to 815 cycles for a slower ``core_clk``.
+
+After the run
+-------------
+
+Every macro tested loses its contents.
+The end of a run, or an abort, resets the engine's queues, tone maps, credits and symbol state, and the configuration is kept.
+Before traffic resumes, every beam of a partition whose dictionary macros were selected must be committed again over APB (ten STAGE writes and a COMMIT write a beam).
+
+Lowering the start bit during a run, Test-Logic-Reset or ``trst_n`` aborts the run, and ``done`` then stays 0 and the fail bits are not valid.
+A core reset stops a run and clears the status.
+If the start bit is still high when the core leaves reset, the core takes it as a new start.

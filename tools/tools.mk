@@ -172,7 +172,8 @@ x-check: $(CELL_MODELS)
 	tclsh $(ROOT)/scripts/run_bench.tcl
 
 # MBIST through the TAP on the top's netlist
-# MBIST_ARGS passes plusargs to the memory models, such as a stuck bit.
+# MBIST_ARGS passes plusargs to the bench and the memory models: a stuck bit, and the
+# select (+select=) and first wait (+wait_tck=) that the planted faults change.
 MBIST_WORK ?= $(OWN_BUILD)/mbist
 MBIST_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/bsx_top/$(NETLIST_NAME).v)
 MBIST_ARGS ?=

@@ -62,7 +62,7 @@ step part_cells make check-cells LEVEL=bsx_part
 step top_cells make check-cells LEVEL=bsx_top
 step part_x_check make x-check LEVEL=bsx_part NETLIST_STAGE=6_final
 step top_x_check make x-check LEVEL=bsx_top NETLIST_STAGE=6_final
-step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final
+step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final PARTITION_VIEW=netlist
 step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
 step part_scan_shift make scan-shift LEVEL=bsx_part NETLIST_STAGE=6_final
 step top_scan_shift make scan-shift LEVEL=bsx_top NETLIST_STAGE=6_final

@@ -46,7 +46,7 @@ step part_scan_shift make scan-shift LEVEL=bsx_part NETLIST_STAGE=6_final
 step top_scan_shift make scan-shift LEVEL=bsx_top NETLIST_STAGE=6_final
 step part_x_check make x-check LEVEL=bsx_part NETLIST_STAGE=6_final
 step top_x_check make x-check LEVEL=bsx_top NETLIST_STAGE=6_final
-step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final
+step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final PARTITION_VIEW=netlist
 step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
 step flat_timing make flat-timing LEVEL=bsx_top
 

@@ -4,11 +4,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
-# rails on M1 and M2 and the stock M5 and M6 straps serve the north strip
+# The M5 straps stand every 2.7 um, as in the partition. At 5.4 um a row that the halo of a
+# memory cut short ended up to 4.6 um past its last ground via, and a clock buffer there
+# drew its current along the rails alone (12.2 mV on VSS, top-route-29).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper straps and mesh

@@ -53,15 +53,17 @@ views: final
 
 # hand-off views: GDS, LEF, Liberty for each corner, netlist, parasitics, the constraints
 # of each mode and the scan chain files
+# The netlist is the flow's final one, without taps, decaps and fillers, which no Liberty
+# has, so that a timer links every instance. The kit has one set of extraction rules, so
+# one SPEF serves every corner.
 HANDOFF ?= $(BUILD)/handoff
 .PHONY: handoff
-handoff: NETLIST_STAGE = 6_final
 handoff: views
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL).gds
 	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typical.lib $(BUILD)/$(LEVEL)_fast.lib $(HANDOFF)/
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef
-	$(call placed_netlist,$(LEVEL)) && cp $(OWN_BUILD)/$(LEVEL)/final.v $(HANDOFF)/$(LEVEL).v
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(LEVEL).v
 	$(foreach mode,$(HANDOFF_MODES),$(call mode_constraints_of,$(mode)) && ) true
 	cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(LEVEL)_scan_chains.txt
 	cp $(BUILD)/scan_chains.stil $(HANDOFF)/$(LEVEL)_scan_chains.stil

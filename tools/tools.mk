@@ -267,8 +267,8 @@ $(FLAT_WORK)/%.result:
 	  test -s $@ || echo "flat timing $*: FAIL (no result, see $(FLAT_WORK)/$*.log)" > $@
 
 # mode_constraints_of MODE: the level's constraints in one sign-off mode, as written by the
-# layout tool from the final database
-mode_constraints_of = cd $(ROOT) && ODB_FILE=$(RESULTS)/6_final.odb HANDOFF_MODE=$(1) \
+# layout tool from the final database and its parasitics
+mode_constraints_of = cd $(ROOT) && ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef HANDOFF_MODE=$(1) \
 	LIB_FILES="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" MODE_SDC=$(HANDOFF)/$(LEVEL)_$(1).sdc \
 	laypnr -exit $(ROOT)/flow/common/mode_constraints.tcl > $(HANDOFF)/$(LEVEL)_$(1).sdc.log 2>&1
 

@@ -69,6 +69,45 @@ handoff: views
 	cp $(BUILD)/scan_chains.stil $(HANDOFF)/$(LEVEL)_scan_chains.stil
 	ls -l $(HANDOFF)
 
+# the hand-off views read back, each mode's constraints in a timer at SS and FF, and the
+# layout, abstract and chain files in the layout viewer
+# READ_HANDOFF, READ_GDS and READ_SDC (in place of every mode's) replace the views, for
+# planted faults.
+READ_HANDOFF ?= $(HANDOFF)
+READ_GDS ?= $(READ_HANDOFF)/$(LEVEL).gds
+READ_SDC ?=
+READ_MODES ?= $(HANDOFF_MODES)
+READ_CORNERS ?= SS FF
+READ_JOBS ?= 2
+READ_WORK ?= $(ROOT)/build/own/read_handoff/$(LEVEL)
+READ_BLOCKS = $(if $(filter bsx_top,$(LEVEL)),bsx_part)
+READ_RESULTS = $(foreach mode,$(READ_MODES),$(foreach corner,$(READ_CORNERS),$(READ_WORK)/$(mode)_$(corner).result)) \
+	$(READ_WORK)/layout.result
+corner_view = $(if $(filter FF,$(1)),fast,$(if $(filter TT,$(1)),typical,slow))
+.PHONY: read-handoff
+read-handoff:
+	@mkdir -p $(READ_WORK) && rm -f $(READ_RESULTS)
+	@$(MAKE) --no-print-directory -j $(READ_JOBS) $(READ_RESULTS); cat $(READ_RESULTS); \
+	  test "$$(cat $(READ_RESULTS) | grep -c ': PASS')" -eq $(words $(READ_RESULTS))
+
+$(READ_WORK)/layout.result:
+	@cd $(ROOT) && python3 scripts/read_handoff.py --level $(LEVEL) --handoff $(READ_HANDOFF) --gds $(READ_GDS) \
+	  --modes "$(HANDOFF_MODES)" --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach block,$(READ_BLOCKS),--block $(block)=$(ROOT)/build/$(block)/handoff) \
+	  --picture $(READ_WORK)/$(LEVEL).png > $(READ_WORK)/layout.log 2>&1; \
+	  grep '^handoff layout\|^  ' $(READ_WORK)/layout.log > $@; \
+	  grep -q '^handoff layout' $@ || echo "handoff layout $(LEVEL): FAIL (no result, see $(READ_WORK)/layout.log)" >> $@
+
+$(READ_WORK)/%.result:
+	@cd $(ROOT) && READ_LEVEL=$(LEVEL) READ_MODE=$(word 1,$(subst _, ,$*)) READ_CORNER=$(word 2,$(subst _, ,$*)) \
+	  READ_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*))) $(ADDITIONAL_LIBS) \
+	    $(foreach block,$(READ_BLOCKS),$(ROOT)/build/$(block)/handoff/$(block)_$(call corner_view,$(word 2,$(subst _, ,$*))).lib)" \
+	  READ_NETLIST=$(READ_HANDOFF)/$(LEVEL).v READ_SPEF=$(READ_HANDOFF)/$(LEVEL).spef \
+	  READ_SDC=$(or $(READ_SDC),$(READ_HANDOFF)/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc) READ_REPORT=$(READ_WORK)/$*.rpt \
+	  sta -no_init -exit scripts/read_handoff.tcl > $(READ_WORK)/$*.log 2>&1; \
+	  grep '^handoff read\|^  ' $(READ_WORK)/$*.log | grep -v '^  Warning 1212' > $@; \
+	  grep -q '^handoff read' $@ || echo "handoff read $(LEVEL) $*: FAIL (no result, see $(READ_WORK)/$*.log)" >> $@
+
 # the clock tree and every later stage are built again on the next make
 clean-cts:
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

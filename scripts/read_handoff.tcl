@@ -1,0 +1,92 @@
+# run by sta in one session for each mode and corner, with in the environment:
+# READ_LEVEL, READ_MODE, READ_CORNER, READ_LIBS, READ_NETLIST, READ_SPEF, READ_SDC and READ_REPORT
+foreach variable {READ_LEVEL READ_MODE READ_CORNER READ_LIBS READ_NETLIST READ_SPEF READ_SDC READ_REPORT} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "handoff read: FAIL ($variable not given)"
+    exit 1
+  }
+}
+set level $::env(READ_LEVEL)
+set name "handoff read $level $::env(READ_MODE) $::env(READ_CORNER)"
+
+proc stop {reason} {
+  global name
+  puts "$name: FAIL ($reason)"
+  exit 1
+}
+
+foreach file [concat $::env(READ_LIBS) $::env(READ_NETLIST) $::env(READ_SPEF) $::env(READ_SDC)] {
+  if {![file readable $file]} {
+    stop "no file $file"
+  }
+}
+
+# messages of a read, kept for the check below
+proc quietly {script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $script} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    puts $text
+    stop $message
+  }
+  return $text
+}
+
+# libraries, netlist, parasitics and the mode's constraints
+foreach lib $::env(READ_LIBS) {
+  if {[catch {read_liberty $lib} message]} {
+    stop "library $lib not read: $message"
+  }
+}
+set messages [quietly {
+  read_verilog $::env(READ_NETLIST)
+  link_design $level
+}]
+append messages [quietly {read_spef $::env(READ_SPEF)}]
+append messages [quietly {read_sdc $::env(READ_SDC)}]
+
+# unmatched objects
+# A name that the constraints or the parasitics give and the netlist lacks is only a warning
+# to the timer, which then drops the line, so every such warning fails the read.
+set unmatched {}
+foreach line [split $messages \n] {
+  if {[regexp -nocase {not found|black box|no such|unknown|does not exist|cannot find} $line]} {
+    lappend unmatched $line
+  }
+}
+
+# unconstrained ends, clocks missing at registers, loops and ports without a delay
+sta::redirect_string_begin
+check_setup -verbose
+set setup_check [split [string trim [sta::redirect_string_end]] \n]
+set unconstrained [lsearch -all -inline -regexp $setup_check {^Warning}]
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+set report [open $::env(READ_REPORT) w]
+puts $report "$name"
+puts $report "netlist $::env(READ_NETLIST)"
+puts $report "parasitics $::env(READ_SPEF)"
+puts $report "constraints $::env(READ_SDC)"
+puts $report "libraries\n  [join $::env(READ_LIBS) "\n  "]"
+puts $report "\nmessages of the reads\n$messages"
+puts $report "\ncheck_setup -verbose\n[join $setup_check \n]"
+puts $report [format "\nsetup worst slack %.1f ps, hold worst slack %.1f ps" $setup $hold]
+close $report
+
+foreach line [lrange $unmatched 0 9] {
+  puts "  $line"
+}
+foreach line [lrange $unconstrained 0 9] {
+  puts "  $line"
+}
+set detail [format "%d unmatched, %d check_setup warnings, setup %.1f ps, hold %.1f ps" \
+  [llength $unmatched] [llength $unconstrained] $setup $hold]
+if {[llength $unmatched] > 0 || [llength $unconstrained] > 0} {
+  puts "$name: FAIL ($detail)"
+  exit 1
+}
+puts "$name: PASS ($detail)"
+exit 0

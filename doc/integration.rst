@@ -158,22 +158,36 @@ The drop analysis takes the 56 macros at 236 mW at full load.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make handoff LEVEL=bsx_part`` and ``make handoff LEVEL=bsx_top`` write each level's views from its final layout into ``build/LEVEL/handoff``.
+The top's folder holds the top alone, and the partition's views come from the partition's own folder, so an integrator takes both.
 
-=====================  ===================================================================
-View                   Contents
-=====================  ===================================================================
-GDS                    layout of the block with its partitions merged in
-LEF                    abstract of the block with pins and blockages
-Liberty                timing model of the block at the slow and fast corners
-netlist                scan-inserted, routed Verilog netlist of both levels
-SPEF                   extracted parasitics of both levels
-SDC                    one file a mode (func, shift, capture, mbist, tap)
-scan chains            the 36 chains with their order, lengths and lockup latches
-TAP and MBIST          this document
-=====================  ===================================================================
+=====================  =================================  =============================================================
+View                   File                               Source
+=====================  =================================  =============================================================
+GDS                    ``LEVEL.gds``                      final layout, streamed with the cells' layouts; the top's
+                                                          contains the partition's layout four times
+LEF                    ``LEVEL.lef``                      abstract of the final database, every used layer blocked
+Liberty                ``LEVEL_slow.lib``,                timing model at SS, TT and FF, each written in a session
+                       ``LEVEL_typical.lib``,             with that corner alone, from the constraints without
+                       ``LEVEL_fast.lib``                 ``set_driving_cell``
+netlist                ``LEVEL.v``                        final scan-inserted netlist without taps, decaps and fillers;
+                                                          the top's instantiates ``bsx_part`` as a cell
+SPEF                   ``LEVEL.spef``                     extraction of the final layout, for every corner
+SDC                    ``LEVEL_MODE.sdc``                 the level's constraints in one mode (func, shift, capture,
+                                                          mbist, and tap at the top), written on the extracted layout
+scan chains            ``LEVEL_scan_chains.stil``,        chain definitions, as in the Scan section
+                       ``LEVEL_scan_chains.txt``
+=====================  =================================  =============================================================
 
-The timing and power in these views are estimates, because the SRAM macros have abstract models.
+The kit has one set of extraction rules, so the flow extracts once and the same SPEF serves SS, TT and FF.
+The sign-off configuration names no RC corner of its own.
+The memories have abstract views only, so their cells in the GDS are empty and their timing is an estimate.
+The port budgets in each SDC count from one register's clock pin, picked at SS, while sign-off picks that register again at each corner.
+
+``make read-handoff LEVEL=...`` reads the views back as an integrator would.
+For every mode at SS and FF, a timer links the netlist with the kit's Liberty, the memories' and (at the top) the partition's hand-off Liberty, reads the SPEF and the mode's SDC, and fails on any name that is not found and on any ``check_setup`` warning.
+The layout viewer then checks that the GDS has the level as its only top cell, with the LEF's size, the LEF's metal layers and a label for every pin, that no two cell boundaries overlap, that the top holds as many partition cells as its netlist with the partition's full layout, and that both chain files agree with each other and with the netlist.
+The results of the last read are in the run record of the hand-off views.
 
 TAP and MBIST
 =============

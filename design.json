@@ -96,9 +96,6 @@
       "+test=commit",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_reset_access",
-      "+test=tap_reset",
-      "+test=core_reset_mbist",
       "+test=errors",
       "+test=mbist",
       "+test=mbist_fail +stuck_macro=u_grid.u_bank_b_macro1 +stuck_bit=77 +stuck_number=14,27,40,53",

@@ -82,6 +82,14 @@ name = "tap"
 sdc = ["flow/bsx_top/bsx_top.sdc"]
 
 # kit memories, simulated by corrected models: the kit's own model ORs a write into the old word
+# the reset cases beyond the bench's own twelve runs: an APB reset around accesses, trst_n in
+# a TAP scan, and a core reset in an MBIST run with the start bit left high
+[[extra_bench]]
+top = "bsx_tb"
+files = ["tb/bsx_model.sv", "tb/models/fakeram7_2048x39.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/bsx_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=apb_reset_access", "+test=tap_reset", "+test=core_reset_mbist"]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]

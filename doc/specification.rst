@@ -491,6 +491,8 @@ Power grid and IR drop
 
 The partition grid has M1 and M2 rails and straps on M3, M5 and M6, with its supply pins on M6.
 The top has straps on M7 over the partitions and M8 and M9 as a mesh, fed by bumps at 50 um pitch (about 14 by 8 sites over the die) that the sign-off configuration names as power sources.
+The top's M5 straps stand every 2.7 um, as in the partition, so that no row cut short by a memory's halo runs more than one strap pitch past a strap of each net.
+The static drop analysis at the top draws a partition's current at the middle of each supply pin shape of its abstract, so the top's copy of the abstract gives each M6 stripe as pieces one M5 strap pitch long, where the partition's grid feeds it.
 
 The requirement is a static drop of at most 3% per rail at 1.25 times full-load power (13 active beams a PRB).
 Drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's power.

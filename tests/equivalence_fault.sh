@@ -1,6 +1,6 @@
 #!/bin/bash
-# Plants one gate fault in front of a register (an AND turned into an OR, or a NOR into a
-# NAND) in a copy of a level's netlist, and expects the equivalence check to call it not
+# Plants one gate fault in front of a register (an AND turned into an OR, a NOR into a
+# NAND, or an inverter into a buffer) in a copy of a level's netlist, and expects the equivalence check to call it not
 # equivalent. The register is a column register in the partition, and at the top one of
 # the broadcast registers that drive a partition's pins, since a fault deep behind the TAP
 # or the APB ends the check without an answer instead (exit 2, which fails as well).

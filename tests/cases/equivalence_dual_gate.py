@@ -4,7 +4,10 @@ import sys
 text = open(sys.argv[1]).read()
 registers = re.escape(sys.argv[3])
 flop_inputs = set(re.findall(r"\n\s*(?:SDFH|DFFHQN)\w+\s+\\\S*" + registers + r"\S*\s+\([^;]*?\.D\(([^()\s]+)\)", text))
-for kind, dual in (("AND2x2", "OR2x2"), ("NOR2x1", "NAND2x1")):
+# the first pairs keep earlier plants, the later ones serve netlists whose register inputs come
+# from wider gates or through inverters
+pairs = (("AND2x2", "OR2x2"), ("NOR2x1", "NAND2x1"), ("AND2x4", "OR2x4"), ("AND2x6", "OR2x6"), ("INVxp33", "BUFx2"))
+for kind, dual in pairs:
     gate = re.compile(r"\n(\s*)" + kind + r"_ASAP7_75t_(\w+)(\s+(\S+)\s+\([^;]*?\.Y\(([^()\s]+)\)[^;]*;)")
     match = next((match for match in gate.finditer(text) if match.group(5) in flop_inputs), None)
     if match:
@@ -13,5 +16,5 @@ for kind, dual in (("AND2x2", "OR2x2"), ("NOR2x1", "NAND2x1")):
         print("mutated:", match.group(4), kind, "to", dual + ", driving", match.group(5))
         break
 else:
-    sys.exit("no AND2 or NOR2 gate in front of a register of " + sys.argv[3])
+    sys.exit("no gate of the listed kinds in front of a register of " + sys.argv[3])
 open(sys.argv[2], "w").write(text)

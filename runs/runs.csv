@@ -105,3 +105,5 @@ top-route-26,bsx_top,final,0.0,,3.4,0,0,4028.2,,ready_window.rst
 top-route-27,bsx_top,final,0.0,,-0.9,0,0,3759.0,,ready_window.rst
 route-14,bsx_part,final,17.2,,3.3,0,0,8635.6,68,ready_window.rst
 top-route-28,bsx_top,final,0.0,,0.5,0,0,3777.6,,ready_window.rst
+top-route-29,bsx_top,final,0.0,,0.5,0,0,,,top_ir.rst
+top-route-30,bsx_top,final,0.0,,1.2,0,0,3847.2,,top_ir.rst

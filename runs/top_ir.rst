@@ -51,3 +51,27 @@ On top-route-30 the worst VDD point is the beam-list memory's node (7.9 mV) and 
 
 The partitions' own drop (0.35% on VDD and 0.56% on VSS on route-14) comes on top of the top's figure, within the 2.4% that the two levels share.
 The drop figures rest on the memories' typical-only views and are estimates.
+
+Full sign-off from a clean checkout
+-----------------------------------
+
+``make signoff`` ran on a clean clone of commit ``8f695db`` with an empty build folder and eight threads.
+It rebuilt both levels from the RTL, and their placements equal those of route-14 and top-route-30, which were built in place from the same files (the COMPONENTS sections of the final DEFs are identical).
+The partition's full sign-off passed::
+
+    SIGNOFF PASS bsx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's step stopped at once on a folder that an interrupted earlier run had left (``SIGNOFF ERROR: ... holds files that signoff did not write``).
+The folder was removed and the same command, ``signoff run signoff/bsx_top.toml --record --out build/signoff/bsx_top -j 8``, ran again in the clone on the same layouts::
+
+    PASS  slack        120 of 120 items passed, 584 s
+    PASS  ir           2 of 2 items passed, 1196 s
+    PASS  lvs          7 of 7 items passed, 1426 s
+    PASS  drc          3 of 3 items passed, 3298 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS bsx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 59 minutes. Power is 638.3 mW with the four partitions, an estimate.
+``runs/signoff.csv`` holds the figures that both runs recorded.
+
+The own checks of the run passed (18 of 18 steps: route, legality, cells, scan, scan shift, four-state reset, MBIST through the TAP on both final netlists, clock latency and flat timing in every mode at SS and FF).

@@ -52,7 +52,7 @@ Figures that rest on the memories' typical-only views (paths that touch a memory
 
 ### Open
 
-- Release 1.0 has not been made: `signoff run --release` on each level, `make handoff` at the release commit and its record were not run.
+- Release 1.0 has not been made. `signoff run signoff/bsx_part.toml --release` on the same clean clone gave `SIGNOFF PASS bsx_part: 29 passed`. The top's release run, `make handoff` at a release commit and the release record were not run.
 - Reading the hand-off views back fails in places (`runs/handoff.rst`): the partition's shift-mode constraints leave 13,346 endpoints unconstrained, the top's func, mbist and tap constraints give the reset pins no input delay, and the top's GDS shows 9 overlapping cell boundaries and no labels on VDD and VSS.
 - The TAP updates MBIST_CTRL and the instruction on the rising `tck` edge that leaves Update-DR or Update-IR, where IEEE 1149.1 updates on the falling edge in those states (`doc/integration.rst`).
 - Design review rows without a covering test: the antenna pin count (DR-9), the idle clock power of the output slice (DR-24, an estimate), a reset landing at random within a cycle (DR-16), and a limit on the workload's cycles a PRB in the bench (DR-19).

@@ -30,7 +30,12 @@ switch $mode {
   }
   shift {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
+    # scan_en is held at the scan flops' SE pins, which selects SI. The clock gates' SE
+    # pins stay free: a timer that holds an integrated clock gate's SE at 1 may pass no
+    # clock edge through it and leave the gated registers untimed. Their SE then takes
+    # scan_en as data, with a clock gating check.
+    set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
   }
   capture {
     set_case_analysis 1 [get_ports test_mode]

@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 straps stand every 2.7 um, as in the partition. At 5.4 um a row that the halo of a
 # memory cut short ended up to 4.6 um past its last ground via, and a clock buffer there
 # drew its current along the rails alone (12.2 mV on VSS, top-route-29).
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 columns are the die's supply pins, where the bumps land: they become the layout's VDD
+# and VSS pins, so that the GDS labels them and the abstract gives them alone as its pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3

@@ -41,7 +41,7 @@ route: cts
 final: route
 	cd $(ROOT) && $(LAYOUT_FLOW) finish gds
 	$(call write_def_of,6_final,final)
-	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cd $(ROOT) && python3 scripts/gds_unique.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
 
 # block views for the top from the final database: LEF, and Liberty for each corner,
 # each written in a session of its own
@@ -59,6 +59,7 @@ views: final
 HANDOFF ?= $(BUILD)/handoff
 .PHONY: handoff
 handoff: views
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final.gds $(HANDOFF)/$(LEVEL).gds
 	cp $(BUILD)/$(LEVEL).lef $(BUILD)/$(LEVEL)_slow.lib $(BUILD)/$(LEVEL)_typical.lib $(BUILD)/$(LEVEL)_fast.lib $(HANDOFF)/

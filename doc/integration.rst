@@ -165,8 +165,10 @@ The top's folder holds the top alone, and the partition's views come from the pa
 View                   File                               Source
 =====================  =================================  =============================================================
 GDS                    ``LEVEL.gds``                      final layout, streamed with the cells' layouts; the top's
-                                                          contains the partition's layout four times
-LEF                    ``LEVEL.lef``                      abstract of the final database, every used layer blocked
+                                                          contains the partition's layout four times, each library
+                                                          cell and via drawn once
+LEF                    ``LEVEL.lef``                      abstract of the final database, every used layer blocked;
+                                                          supply pins on the partition's M6 and the top's M9 straps
 Liberty                ``LEVEL_slow.lib``,                timing model at SS, TT and FF, each written in a session
                        ``LEVEL_typical.lib``,             with that corner alone, from the constraints without
                        ``LEVEL_fast.lib``                 ``set_driving_cell``
@@ -183,10 +185,14 @@ The kit has one set of extraction rules, so the flow extracts once and the same 
 The sign-off configuration names no RC corner of its own.
 The memories have abstract views only, so their cells in the GDS are empty and their timing is an estimate.
 The port budgets in each SDC count from one register's clock pin, picked at SS, while sign-off picks that register again at each corner.
+On the partition's route-14 layout, the hand-off reference register's clock pin lies 0.2 ps ahead of sign-off's at SS and 1.0 ps at FF (the hand-off SPEF, late arrivals).
+In the shift SDC of the partition, scan_en is held at the scan flops' SE pins and not at the port, so that a timer which passes no clock through an integrated clock gate with SE held at 1 still times the gated registers; the clock gates' SE pins take scan_en as data.
+The top's GDS is the flow's merge with each cell's repeated shapes removed: the merge reads the partition's GDS, which holds its own copy of every library cell and via that it uses, into cells that the top's stream already holds.
 
 ``make read-handoff LEVEL=...`` reads the views back as an integrator would.
 For every mode at SS and FF, a timer links the netlist with the kit's Liberty, the memories' and (at the top) the partition's hand-off Liberty, reads the SPEF and the mode's SDC, and fails on any name that is not found and on any ``check_setup`` warning.
-The layout viewer then checks that the GDS has the level as its only top cell, with the LEF's size, the LEF's metal layers and a label for every pin, that no two cell boundaries overlap, that the top holds as many partition cells as its netlist with the partition's full layout, and that both chain files agree with each other and with the netlist.
+An input without an input delay passes only when every path from it ends on a ``set_max_delay`` bound, as the reset pins do in the top's func, mbist and tap modes.
+The layout viewer then checks that the GDS has the level as its only top cell, with the LEF's size, the LEF's metal layers and a label for every pin, that no two placed cells' boundaries overlap (each cell's own boundary shapes merged first, since some library cells draw two overlapping boxes), that the top holds as many partition cells as its netlist with the partition's full layout, and that both chain files agree with each other and with the netlist.
 The results of the last read are in the run record of the hand-off views.
 
 TAP and MBIST

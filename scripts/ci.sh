@@ -1,8 +1,8 @@
 #!/bin/bash
 # Every landing: the bench, its coverage and mutants at both levels, the layout flow at full
 # size through detailed routing, the early sign-off on each placed level, sign-off's timing
-# and electrical checks on each routed level, the project's own checks, and equivalence of
-# each final netlist with the RTL.
+# and electrical checks on each routed level, the project's own checks, the hand-off views
+# of both levels read back, and equivalence of each final netlist with the RTL.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -67,6 +67,12 @@ step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_
 step part_scan_shift make scan-shift LEVEL=bsx_part NETLIST_STAGE=6_final
 step top_scan_shift make scan-shift LEVEL=bsx_top NETLIST_STAGE=6_final
 
+# hand-off views of both levels, read back as an integrator would
+step part_handoff make handoff LEVEL=bsx_part LAYOUT_THREADS="$threads"
+step top_handoff make handoff LEVEL=bsx_top LAYOUT_THREADS="$threads"
+step part_read_handoff make read-handoff LEVEL=bsx_part READ_JOBS=4
+step top_read_handoff make read-handoff LEVEL=bsx_top READ_JOBS=4
+
 # own checks seen to fail on planted faults
 step floorplan_faults bash tests/check_floorplan_faults.sh
 step cells_faults bash tests/check_cells_faults.sh
@@ -77,6 +83,7 @@ step x_check_faults bash tests/x_check_faults.sh
 step mbist_netlist_faults bash tests/mbist_netlist_faults.sh
 step scan_faults bash tests/check_scan_faults.sh
 step scan_shift_faults bash tests/scan_shift_faults.sh
+step handoff_faults bash tests/handoff_faults.sh
 
 # equivalence of the final netlists
 step part_equivalence make equivalence LEVEL=bsx_part NETLIST_STAGE=6_final

@@ -140,9 +140,16 @@ print(f"  layers in the GDS: {len(drawn)}; LEF layers {' '.join(sorted(lef['laye
 
 # cell boundaries that overlap, as a stream written without the cells' abstracts leaves
 # flipped cells one width off
+# Some library cells draw their boundary as two overlapping boxes, so each cell's own
+# boundary shapes are merged first and only overlaps between placed cells count.
 boundary = layer_index(layout, "BOUNDARY")
 if boundary is not None:
-    cells = top.begin_shapes_rec(boundary)
+    outline = layout.layer()
+    for cell in layout.each_cell():
+        own = db.Region(cell.shapes(boundary))
+        if not own.is_empty():
+            cell.shapes(outline).insert(own.merged())
+    cells = top.begin_shapes_rec(outline)
     cells.min_depth = 1
     overlaps = db.Region(cells).merged(False, 2)
     if overlaps.count():

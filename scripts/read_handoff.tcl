@@ -56,11 +56,46 @@ foreach line [split $messages \n] {
   }
 }
 
-# unconstrained ends, clocks missing at registers, loops and ports without a delay
+# unconstrained ends, clocks missing at registers, loops and outputs without a delay
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
 set setup_check [split [string trim [sta::redirect_string_end]] \n]
 set unconstrained [lsearch -all -inline -regexp $setup_check {^Warning}]
+
+# inputs without a delay
+# An asynchronous input, such as a reset pin into its synchronizer, is bounded by
+# set_max_delay with no input delay, as the sign-off rules for asynchronous inputs have it.
+# Such an input passes only if every path from it that the timer finds ends on a path
+# delay with a finite slack, and at least one does.
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set input_check [split [string trim [sta::redirect_string_end]] \n]
+set bounded_inputs {}
+foreach line $input_check {
+  if {[regexp {^Warning} $line]} {
+    lappend setup_check $line
+    continue
+  }
+  set port [string trim $line]
+  if {$port eq ""} {
+    continue
+  }
+  set ends [find_timing_paths -from [get_ports $port] -path_delay max -unconstrained \
+    -group_path_count 1000 -endpoint_path_count 1]
+  set bounded [expr {[llength $ends] > 0}]
+  foreach end $ends {
+    if {![$end is_path_delay] || [$end is_unconstrained]} {
+      set bounded 0
+    }
+  }
+  if {$bounded} {
+    lappend bounded_inputs $port
+    lappend setup_check "  $port: no input delay, every path from it bounded by set_max_delay ([llength $ends] ends)"
+  } else {
+    lappend unconstrained "Warning: input $port has no input delay and a path from it has no set_max_delay bound"
+    lappend setup_check "  $port: no input delay and not bounded by set_max_delay"
+  }
+}
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -72,7 +107,7 @@ puts $report "parasitics $::env(READ_SPEF)"
 puts $report "constraints $::env(READ_SDC)"
 puts $report "libraries\n  [join $::env(READ_LIBS) "\n  "]"
 puts $report "\nmessages of the reads\n$messages"
-puts $report "\ncheck_setup -verbose\n[join $setup_check \n]"
+puts $report "\ncheck_setup -verbose, and the inputs without a delay\n[join $setup_check \n]"
 puts $report [format "\nsetup worst slack %.1f ps, hold worst slack %.1f ps" $setup $hold]
 close $report
 

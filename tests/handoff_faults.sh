@@ -31,6 +31,10 @@ expect_failure() {
 cat "$handoff/bsx_part_func.sdc" "$root/tests/cases/handoff_misspelt_port.sdc" > "$work/misspelt_port.sdc"
 expect_failure misspelt_port "not found" READ_SDC="$work/misspelt_port.sdc"
 
+# an input without a delay and without a set_max_delay bound
+sed -f "$root/tests/cases/handoff_no_reset_delay.sed" "$handoff/bsx_part_func.sdc" > "$work/no_reset_delay.sdc"
+expect_failure no_reset_delay "input rst_n has no input delay" READ_SDC="$work/no_reset_delay.sdc"
+
 # the layout without the partition's cells
 python3 - "$handoff/bsx_part.gds" "$work/no_cells.gds" <<'PYTHON'
 import sys
@@ -43,6 +47,23 @@ for instance in list(top.each_inst()):
 layout.write(sys.argv[2])
 PYTHON
 expect_failure no_cells "handoff layout bsx_part: FAIL" READ_GDS="$work/no_cells.gds"
+
+# one cell placed again half a cell width to the right, over its neighbour
+python3 - "$handoff/bsx_part.gds" "$work/moved_cell.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+flops = [instance for instance in top.each_inst() if instance.cell.name.startswith("SDFHx1_")]
+if not flops:
+    sys.exit("no SDFHx1 instance to plant the fault on")
+flop = flops[0]
+shift = db.Trans(flop.cell.bbox().width() // 2, 0)
+top.insert(db.CellInstArray(flop.cell_index, shift * flop.trans))
+layout.write(sys.argv[2])
+PYTHON
+expect_failure moved_cell "overlaps of cell boundaries" READ_GDS="$work/moved_cell.gds"
 
 echo "$caught caught, $missed missed"
 test "$missed" -eq 0

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Both levels from the RTL to GDS, the partition's views for the top, the full sign-off of
-# each level and the project's own checks of the final layouts. Outside CI.
+# each level, the project's own checks of the final layouts and the hand-off views of both
+# levels, read back. Outside CI.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/release
@@ -49,6 +50,12 @@ step top_x_check make x-check LEVEL=bsx_top NETLIST_STAGE=6_final
 step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final PARTITION_VIEW=netlist
 step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
 step flat_timing make flat-timing LEVEL=bsx_top
+
+# hand-off views of both levels, read back as an integrator would
+step part_handoff make handoff LEVEL=bsx_part LAYOUT_THREADS="$threads"
+step top_handoff make handoff LEVEL=bsx_top LAYOUT_THREADS="$threads"
+step part_read_handoff make read-handoff LEVEL=bsx_part READ_JOBS=4
+step top_read_handoff make read-handoff LEVEL=bsx_top READ_JOBS=4
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -65,7 +65,7 @@ First reading
      - medium
      - A die height of 185 + 10 + 215 = 410 um leaves no room south of the partitions. An outline of 165 x 215 um has aspect 1.303, above 1.3. The antenna stream is 515 pins, not 514.
      - A 5 um margin under the row (die about 700 x 415 um), a partition of 166 x 215 um, and 515 pins.
-     - CI steps ``part_floorplan_check`` and ``top_floorplan_check`` (outlines, aspect from 1 to 1.3, the partitions 5 um above the core's edge). The count of 515 antenna-stream pins is checked by none.
+     - CI steps ``part_floorplan_check`` and ``top_floorplan_check`` (outlines, aspect from 1 to 1.3, the partitions 5 um above the core's edge, and 515 antenna-stream pins at the partition and for each of the top's four streams, with a planted fault in ``floorplan_faults``).
    * - DR-10
      - medium
      - ``tdo`` is launched on the falling edge at 10 ns, and a 10 ns output budget counted from the rising edge at 20 ns leaves no time in any mode.

@@ -198,6 +198,20 @@ foreach bterm [$block getBTerms] {
 result pin_sides [expr {$pins > 0 && $wrong_side == 0}] "$wrong_side of $pins pin shapes off their edge"
 result pin_layers [expr {$wrong_layer == 0}] "$wrong_layer pin shapes above $top_layer"
 
+# antenna stream pins
+# 512 data bits, valid, last and ready: 515 at the partition, and 515 for each of the
+# top's four streams.
+set streams [expr {$level eq "bsx_part" ? {ant_} : {ant0_ ant1_ ant2_ ant3_}}]
+foreach prefix $streams {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "${prefix}*" [$bterm getName]]} {
+      incr count
+    }
+  }
+  result antenna_stream/$prefix [expr {$count == 515}] "$count ${prefix} pins, expected 515"
+}
+
 # partition row at the top
 # The partitions stand in a row 5 um above the core's south edge, u_part0 at the west,
 # with channels of at most 10 um, and each antenna pin lies below its own partition.

@@ -62,5 +62,11 @@ python3 "$cases/floorplan_aspect.py" "$good_def" "$work/aspect.def" \
   || { echo "fault aspect: not planted"; exit 1; }
 expect_failure aspect "$work/aspect.def" "$config" aspect
 
+# antenna ready pin renamed, one antenna stream pin short
+sed -f "$cases/floorplan_pin_count.sed" "$good_def" > "$work/pin_count.def" \
+  || { echo "fault pin_count: not planted"; exit 1; }
+grep -q "bnt_ready" "$work/pin_count.def" || { echo "fault pin_count: not planted"; exit 1; }
+expect_failure pin_count "$work/pin_count.def" "$config" antenna_stream
+
 echo "floorplan check faults: $caught caught, $missed missed"
 test "$missed" -eq 0

@@ -146,7 +146,7 @@ Cases found while the units were built and measured.
      - high
      - DR-1's packed runs of whole PRBs in each reorder macro cost about half a PRB at every handover of a macro, because either the broadcaster waits for the writer to finish its PRB or the writer idles. The writer (12K cycles a PRB) gains only a cycle or two a PRB on the broadcaster, so it never builds a lead. A unit bench of the front end measured 161.7 to 170.0 cycles a PRB for K random from 7 to 19 (seeds 3 to 10), against 164.
      - The two macros form one store in a checkerboard: word w = K t + k of a PRB lies in bank (t + k) mod 2 at row base + floor(w / 2). The broadcaster's read owns its bank each cycle and the writer writes the other, so no handover exists. The same bench then measured 154.2 to 160.5 cycles a PRB.
-     - ``+test=kvary``. ``+test=workload`` reports the cycles a PRB at K = 13 (157.06 in the sign-off record) and sets no limit.
+     - ``+test=kvary``. ``+test=workload`` reports the cycles a PRB at K = 13 (157.06 in the sign-off record), and the CI step ``part_throughput`` holds that figure to 164 (``scripts/check_throughput.py``, with planted faults in ``throughput_faults``).
    * - DR-20
      - medium
      - Partition pins on M6, a horizontal layer, cannot stand on the north and south edges. The pin placer moved all 688 onto the west and east edges, far from the output slice, and the antenna outputs missed their budget by 34 ps after placement.

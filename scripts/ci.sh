@@ -31,6 +31,7 @@ step() {
 # bench, coverage and mutants
 step part_function signoff run signoff/bsx_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_function -j "$threads"
 step top_function signoff run signoff/bsx_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$threads"
+step part_throughput python3 scripts/check_throughput.py build/ci/part_function/report.json
 
 # partition layout to its views for the top
 step part_synth make synth LEVEL=bsx_part SYNTH_THREADS="$threads"
@@ -84,6 +85,7 @@ step mbist_netlist_faults bash tests/mbist_netlist_faults.sh
 step scan_faults bash tests/check_scan_faults.sh
 step scan_shift_faults bash tests/scan_shift_faults.sh
 step handoff_faults bash tests/handoff_faults.sh
+step throughput_faults bash tests/throughput_faults.sh build/ci/part_function/report.json
 
 # equivalence of the final netlists
 step part_equivalence make equivalence LEVEL=bsx_part NETLIST_STAGE=6_final

@@ -33,6 +33,7 @@ step top_final make final LEVEL=bsx_top SYNTH_THREADS="$threads" LAYOUT_THREADS=
 # sign-off, one level at a time for memory
 step part_signoff signoff run signoff/bsx_part.toml --record --out build/signoff/bsx_part -j "$threads"
 step top_signoff signoff run signoff/bsx_top.toml --record --out build/signoff/bsx_top -j "$threads"
+step part_throughput python3 scripts/check_throughput.py build/signoff/bsx_part/report.json
 
 # own checks of the final layouts
 step part_route_check make check-route LEVEL=bsx_part

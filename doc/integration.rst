@@ -160,6 +160,7 @@ Hand-off views
 
 ``make handoff LEVEL=bsx_part`` and ``make handoff LEVEL=bsx_top`` write each level's views from its final layout into ``build/LEVEL/handoff``.
 The top's folder holds the top alone, and the partition's views come from the partition's own folder, so an integrator takes both.
+The views of release 1.0 are those that ``make signoff`` built from a clean checkout of commit ``109a6aa`` (run record *Release 1.0*), with ``make handoff`` as its steps part_handoff and top_handoff.
 
 =====================  =================================  =============================================================
 View                   File                               Source

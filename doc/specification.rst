@@ -490,7 +490,7 @@ Power grid and IR drop
 ======================
 
 The partition grid has M1 and M2 rails and straps on M3, M5 and M6, with its supply pins on M6.
-The top has straps on M7 over the partitions and M8 and M9 as a mesh, fed by bumps at 50 um pitch (about 14 by 8 sites over the die) that the sign-off configuration names as power sources.
+The top has straps on M7 over the partitions and M8 and M9 as a mesh, fed by bumps at 50 um pitch (about 14 by 8 sites over the die) that the sign-off configuration names as power sources. The M9 columns are the top's VDD and VSS pins and run to the die edge, so that its GDS labels them and its abstract gives them as its supply pins.
 The top's M5 straps stand every 2.7 um, as in the partition, so that no row cut short by a memory's halo runs more than one strap pitch past a strap of each net.
 The static drop analysis at the top draws a partition's current at the middle of each supply pin shape of its abstract, so the top's copy of the abstract gives each M6 stripe as pieces one M5 strap pitch long, where the partition's grid feeds it.
 

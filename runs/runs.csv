@@ -107,3 +107,6 @@ route-14,bsx_part,final,17.2,,3.3,0,0,8635.6,68,ready_window.rst
 top-route-28,bsx_top,final,0.0,,0.5,0,0,3777.6,,ready_window.rst
 top-route-29,bsx_top,final,0.0,,0.5,0,0,,,top_ir.rst
 top-route-30,bsx_top,final,0.0,,1.2,0,0,3847.2,,top_ir.rst
+top-route-31,bsx_top,final,,,,,,,,release.rst
+release-1.0,bsx_part,final,17.2,,3.3,0,0,8635.6,,release.rst
+release-1.0,bsx_top,final,0.0,,1.2,0,0,3847.2,,release.rst

@@ -11,7 +11,7 @@ bsx_part,period_ns,0.7407
 bsx_part,power_mw,148.48
 bsx_part,setup_slack_ns,0.01719
 bsx_part,synth_cells,55135
-bsx_part,timed_endpoints,75324
+bsx_part,timed_endpoints,75344
 bsx_part,wire_length_um,349049
 bsx_top,bench_cycles_per_prb,157.06
 bsx_top,cell_area_um2,3847.24

@@ -7,17 +7,15 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 <img src="doc/images/bsx_top_routed.png" width="480" alt="bsx_top routed: four partitions on the south edge, front-end logic and macros at the west of the north strip">
 
-Final top layout of top-route-30 (`make picture LEVEL=bsx_top PICTURE_OF=final`); `doc/images/bsx_part_routed.png` shows the partition of route-14.
+Final top layout of release 1.0 (`make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76` on the release clone). `doc/images/bsx_part_routed.png` shows the partition of route-14, which the release equals.
 
 ## Status
 
-**Both levels are signed off** by the full sign-off of one `make signoff` run from a clean checkout: `SIGNOFF PASS bsx_part: 28 passed` and `SIGNOFF PASS bsx_top: 29 passed`, with the project's own checks passing (18 of 18).
-
-`make signoff` ran on a clean clone of commit `8f695db` with an empty build folder.
-It rebuilt both levels from the RTL, and the layouts equal route-14 and top-route-30, which were built in place from the same files.
-The top's sign-off step was started again by hand in that clone on the same layouts, since an interrupted earlier run had left files in its output folder (`runs/top_ir.rst`).
-Later commits change records, documents and one planted-fault script only.
-The figures below come from that run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
+**Release 1.0 is commit `109a6aa`, and both levels are signed off** (`runs/release.rst`).
+From a clean clone of it with an empty build folder, `make signoff` rebuilt both levels from the RTL and printed `SIGNOFF PASS bsx_part: 28 passed` and `SIGNOFF PASS bsx_top: 29 passed`, and its other 19 steps passed: the own checks of the final layouts, and the hand-off views of both levels with their read-back.
+The release runs on the same clone then printed `SIGNOFF PASS bsx_part: 29 passed` and `SIGNOFF PASS bsx_top: 30 passed`.
+Later commits add two CI checks (the antenna-stream pin count and the throughput limit, both run against the release's results), records and documents; they change no design, constraint or layout file.
+The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
 | Target | Limit | bsx_part | bsx_top | Source |
@@ -42,20 +40,23 @@ Figures that rest on the memories' typical-only views (paths that touch a memory
 
 ### Closed
 
-- Both levels from RTL to GDS at full size, with no router violation, no unrouted net and a legal placement, rebuilt exactly by `make signoff` from a clean checkout.
+- Release 1.0 (`109a6aa`): `make signoff` from a clean checkout and the release run of each level, with the record in `runs/release.rst`.
+- Both levels from RTL to GDS at full size, with no router violation, no unrouted net and a legal placement, rebuilt exactly from a clean checkout.
 - Setup and hold in every mode at every corner at both levels, and flat timing across the hierarchy at SS and FF.
 - The `ant_ready` window, opened at its cause by the clock-gated output slice (`runs/ready_window.rst`).
 - The top's static drop with the partitions' current (`runs/top_ir.rst`).
 - DRC and LVS with the partition's GDS merged, clock-domain crossings, placement, levels and equivalence of each final scan-inserted netlist with its RTL.
 - Scan at both levels with chain files, scan shift, the four-state reset check and MBIST through the TAP on the final netlists, following the sequence in `doc/integration.rst`.
 - Reset cases: each reset alone in mid-traffic and an access in the first cycle after it, in the table of `doc/interface.rst`.
+- Hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of each mode, chain files), read back with no unmatched name, no unconstrained endpoint and no layout fault (`runs/handoff.rst`, `runs/release.rst`).
 
 ### Open
 
-- Release 1.0 has not been made. `signoff run signoff/bsx_part.toml --release` on the same clean clone gave `SIGNOFF PASS bsx_part: 29 passed`. The top's release run, `make handoff` at a release commit and the release record were not run.
-- Reading the hand-off views back fails in places (`runs/handoff.rst`): the partition's shift-mode constraints leave 13,346 endpoints unconstrained, the top's func, mbist and tap constraints give the reset pins no input delay, and the top's GDS shows 9 overlapping cell boundaries and no labels on VDD and VSS.
 - The TAP updates MBIST_CTRL and the instruction on the rising `tck` edge that leaves Update-DR or Update-IR, where IEEE 1149.1 updates on the falling edge in those states (`doc/integration.rst`).
-- Design review rows without a covering test: the antenna pin count (DR-9), the idle clock power of the output slice (DR-24, an estimate), a reset landing at random within a cycle (DR-16), and a limit on the workload's cycles a PRB in the bench (DR-19).
+- The MBIST bench's check of the refused flag has not been seen to fail: no planted fault makes a start be refused on the netlists.
+- Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16).
+- The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
+- CI takes about 57 minutes on six threads with the hand-off steps, above its aim of 30 (`tools/README.rst`).
 - Two placement figures stand in `signoff/pending` as the project's own rows: the placed top reads -220.6 ps on the hops into the scan output stages, and the placed partition -3.6 ps of hold with ideal clocks. Both are met after the clock tree.
 
 The RTL was frozen at commit `be9d3d3`.
@@ -67,11 +68,11 @@ The project needs the installed `signoff` command, which is its sign-off, the te
 
     make ci
 
-runs what CI runs on every landing (bench, coverage and mutants at both levels, both flows at full size, sign-off's timing and electrical checks, the own checks and their planted faults, equivalence) and prints `N passed, M failed`.
+runs what CI runs on every landing (bench, coverage and mutants at both levels, both flows at full size, sign-off's timing and electrical checks, the own checks and their planted faults, the hand-off views read back, equivalence) and prints `N passed, M failed`.
 
     make signoff
 
-rebuilds both levels and runs the full sign-off of each and the own checks on the final layouts.
+rebuilds both levels and runs the full sign-off of each, the own checks on the final layouts and the hand-off views with their read-back.
 `make handoff LEVEL=bsx_part` (or `bsx_top`) writes the hand-off views to `build/LEVEL/handoff`, and `make read-handoff` reads them back.
 Single stages are `make synth|floorplan|place|cts|route|final|views LEVEL=...`.
 

@@ -14,7 +14,7 @@ Sequence
 2. ``signoff run signoff/bsx_part.toml --release --out build/release_signoff/bsx_part -j 6``,
    started once step 1's partition sign-off had ended (31 minutes, beside the top's sign-off).
 3. ``signoff run signoff/bsx_top.toml --release --out build/release_signoff/bsx_top -j 8``,
-   after step 1 (51 minutes, of which DRC was the last 38).
+   after step 1 (51 minutes; its DRC group ended last, at 3,041 s).
 
 Each ``signoff run`` had an output folder of its own that no earlier run had used.
 

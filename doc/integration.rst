@@ -389,6 +389,8 @@ With ``done`` at the first read, steps 2 to 10 take 1,205 cycles (24.1 us).
 
 Any other result fails the device.
 
+The netlist testbench follows these steps, and its planted faults (``tests/mbist_netlist_faults.sh``) show that it fails on a stuck read bit in each of the 56 macros as that macro's fail bit, on a first wait too short for the run, and on a start refused while the front end's drained-engine register is held at busy.
+
 Wait
 ----
 

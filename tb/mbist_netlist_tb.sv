@@ -268,6 +268,13 @@ module mbist_netlist_tb;
     if (idcode !== IDCODE_VALUE)
       problem($sformatf("IDCODE 0x%08h, expected 0x%08h", idcode, IDCODE_VALUE));
 
+    // planted fault for the refused check only (tests/mbist_netlist_faults.sh): the drained-engine
+    // register of the front end's netlist is held at busy from here on, so the start must be
+    // refused
+`ifdef BUSY_ENGINE_FAULT
+    force dut.\u_front.engine_idle$_DFF_P_ .QN = 1'b1;
+`endif
+
     // start
     ir_scan(IR_MBIST_CTRL);
     dr_scan(57, {7'b0, select, 1'b1}, data_out);

@@ -2,7 +2,8 @@
 # Runs make mbist-netlist on the final netlists with one read bit stuck in a memory model and
 # expects the run to fail with exactly that macro's fail bit, named as in the integration notes.
 # A case that selects its own macro alone also checks the select bit. A first wait too short
-# for the run must fail on the status read that found done.
+# for the run must fail on the status read that found done, and a start while the netlist's
+# drained-engine register reads busy must fail on the refused flag.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/own/tests/mbist_faults
@@ -91,6 +92,20 @@ elif [[ "$(verdict "$name")" == "$expected"* ]]; then
   caught=$((caught + 1))
 else
   echo "fault $name: MISSED (not failed on the late done alone; see $work/$name.log)"
+  missed=$((missed + 1))
+fi
+
+# the front end's drained-engine register held at busy before the start, which must be refused
+name=busy_engine
+expected="mbist netlist: FAIL (refused 1; "
+if run "$name" -DBUSY_ENGINE_FAULT; then
+  echo "fault $name: MISSED (run passed)"
+  missed=$((missed + 1))
+elif [[ "$(verdict "$name")" == "$expected"* ]]; then
+  echo "fault $name: caught as a refused start"
+  caught=$((caught + 1))
+else
+  echo "fault $name: MISSED (not failed on the refused flag first; see $work/$name.log)"
   missed=$((missed + 1))
 fi
 

@@ -53,7 +53,6 @@ Figures that rest on the memories' typical-only views (paths that touch a memory
 ### Open
 
 - The TAP updates MBIST_CTRL and the instruction on the rising `tck` edge that leaves Update-DR or Update-IR, where IEEE 1149.1 updates on the falling edge in those states (`doc/integration.rst`).
-- The MBIST bench's check of the refused flag has not been seen to fail: no planted fault makes a start be refused on the netlists.
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16).
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
 - CI takes about 57 minutes on six threads with the hand-off steps, above its aim of 30 (`tools/README.rst`).

@@ -14,7 +14,7 @@ Final top layout of release 1.0 (`make picture LEVEL=bsx_top PICTURE_OF=final PI
 **Release 1.0 is commit `109a6aa`, and both levels are signed off** (`runs/release.rst`).
 From a clean clone of it with an empty build folder, `make signoff` rebuilt both levels from the RTL and printed `SIGNOFF PASS bsx_part: 28 passed` and `SIGNOFF PASS bsx_top: 29 passed`, and its other 19 steps passed: the own checks of the final layouts, and the hand-off views of both levels with their read-back.
 The release runs on the same clone then printed `SIGNOFF PASS bsx_part: 29 passed` and `SIGNOFF PASS bsx_top: 30 passed`.
-Later commits add two CI checks, the throughput limit (run on the release's partition report) and the antenna-stream pin count (run on an in-place build whose layouts equal the release's), with records and documents; they change no design, constraint or layout file.
+Later commits add two CI checks, the throughput limit (run on the release's partition report) and the antenna-stream pin count (run on an in-place build whose layouts equal the release's), a planted fault in the MBIST netlist bench (a refused start), records and documents; they change no design, constraint or layout file.
 The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 

@@ -55,7 +55,7 @@ Figures that rest on the memories' typical-only views (paths that touch a memory
 - The TAP updates MBIST_CTRL and the instruction on the rising `tck` edge that leaves Update-DR or Update-IR, where IEEE 1149.1 updates on the falling edge in those states (`doc/integration.rst`).
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16).
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
-- CI takes about 57 minutes on six threads with the hand-off steps, above its aim of 30 (`tools/README.rst`).
+- CI takes about 54 minutes on eight threads with the hand-off steps (local run at `ed075a8`), above its aim of 30 (`tools/README.rst`).
 - Two placement figures stand in `signoff/pending` as the project's own rows: the placed top reads -220.6 ps on the hops into the scan output stages, and the placed partition -3.6 ps of hold with ideal clocks. Both are met after the clock tree.
 
 The RTL was frozen at commit `be9d3d3`.

@@ -69,8 +69,9 @@ modes = ["func", "shift", "capture", "mbist", "tap"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# tdo and its output enable
 [[timing.port]]
-name = ["tms", "tdi", "tdo"]
+name = ["tms", "tdi", "tdo*"]
 modes = ["func", "shift", "capture", "mbist", "tap"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]

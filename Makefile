@@ -15,7 +15,27 @@ signoff:
 else
 
 include $(LEVEL_CONFIG)
+# An ECO (ECO=tap) builds in build/LEVEL_ECO, from the level's final database and a patched copy
+# of the sources.
+ifneq ($(ECO),)
+include $(ROOT)/eco/$(ECO).mk
+endif
 include $(ROOT)/tools/tools.mk
+
+# ECO sources
+# The copy is written again whenever a patch or a release source changes, and each of its files
+# gets a new date only if its content changes.
+ifneq ($(ECO),)
+$(ECO_SOURCE)/.made: $(ECO_PATCHES) $(addprefix $(ROOT)/,$(shell cd $(ROOT) && find $(ECO_COPIES) -type f))
+	cd $(ROOT) && python3 eco/make_source.py --root . --out $(ECO_SOURCE) \
+	  $(addprefix --copy ,$(ECO_COPIES)) $(addprefix --patch ,$(ECO_PATCHES))
+	touch $@
+
+$(RTL_FILES) $(SDC_FILE) $(ECO_DESIGN_JSON): $(ECO_SOURCE)/.made ;
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/.made
+endif
 
 .PHONY: synth floorplan place cts route final views abstract early picture check-floorplan clean-layout clean-cts
 
@@ -38,10 +58,18 @@ route: cts
 	$(call write_def_of,5_route,routed)
 
 # final database, DEF and GDS, as the sign-off configuration names them
+ifeq ($(ECO),)
 final: route
 	cd $(ROOT) && $(LAYOUT_FLOW) finish gds
 	$(call write_def_of,6_final,final)
 	cd $(ROOT) && python3 scripts/gds_unique.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
+else
+# an ECO's final step starts from the database that its own stage filled
+final: $(RESULTS)/6_1_fill.odb
+	cd $(ROOT) && $(LAYOUT_FLOW) do-6_final.sdc do-6_report do-gds
+	$(call write_def_of,6_final,final)
+	cd $(ROOT) && python3 scripts/gds_unique.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
+endif
 
 # block views for the top from the final database: LEF, and Liberty for each corner,
 # each written in a session of its own
@@ -66,8 +94,8 @@ handoff: views
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(LEVEL).v
 	$(foreach mode,$(HANDOFF_MODES),$(call mode_constraints_of,$(mode)) && ) true
-	cp $(BUILD)/scan_chains.txt $(HANDOFF)/$(LEVEL)_scan_chains.txt
-	cp $(BUILD)/scan_chains.stil $(HANDOFF)/$(LEVEL)_scan_chains.stil
+	cp $(CHAIN_BUILD)/scan_chains.txt $(HANDOFF)/$(LEVEL)_scan_chains.txt
+	cp $(CHAIN_BUILD)/scan_chains.stil $(HANDOFF)/$(LEVEL)_scan_chains.stil
 	ls -l $(HANDOFF)
 
 # the hand-off views read back, each mode's constraints in a timer at SS and FF, and the
@@ -80,7 +108,7 @@ READ_SDC ?=
 READ_MODES ?= $(HANDOFF_MODES)
 READ_CORNERS ?= SS FF
 READ_JOBS ?= 2
-READ_WORK ?= $(ROOT)/build/own/read_handoff/$(LEVEL)
+READ_WORK ?= $(ROOT)/build/own/read_handoff/$(call level_name,$(LEVEL))
 READ_BLOCKS = $(if $(filter bsx_top,$(LEVEL)),bsx_part)
 READ_RESULTS = $(foreach mode,$(READ_MODES),$(foreach corner,$(READ_CORNERS),$(READ_WORK)/$(mode)_$(corner).result)) \
 	$(READ_WORK)/layout.result
@@ -118,9 +146,11 @@ ABSTRACT_STAGE ?= 3_place
 abstract:
 	$(call abstract_of,$(ABSTRACT_STAGE))
 
+SIGNOFF_CONFIG ?= $(ROOT)/signoff/$(LEVEL).toml
+EARLY_DEF ?= $(BUILD)/placed.def
 EARLY_OUT ?= $(BUILD)/early
 early:
-	cd $(ROOT) && signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def --out $(EARLY_OUT)
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(EARLY_OUT)
 
 PICTURE_OF ?= placed
 PICTURE ?= $(BUILD)/$(PICTURE_OF).png
@@ -154,9 +184,12 @@ check-legal:
 	@$(legal_check); status=$$?; grep "^legal check" $(LEGAL_LOG); exit $$status
 
 # floorplan targets on the floorplan and the placed design
+# FLOORPLAN_DEFS pairs each stage of the check with its DEF.
+FLOORPLAN_DEFS ?= floorplan=$(BUILD)/floorplan.def placed=$(BUILD)/placed.def
 check-floorplan:
-	cd $(ROOT) && for stage in floorplan placed; do \
-	  LEVEL=$(LEVEL) STAGE=$$stage DEF=$(BUILD)/$$stage.def CONFIG=$(LEVEL_CONFIG) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
+	cd $(ROOT) && for pair in $(FLOORPLAN_DEFS); do \
+	  stage=$${pair%%=*}; def=$${pair#*=}; \
+	  LEVEL=$(LEVEL) STAGE=$$stage DEF=$$def CONFIG=$(LEVEL_CONFIG) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.$$stage.log 2>&1; \
 	  status=$$?; grep "^floorplan check\|^  " $(BUILD)/check_floorplan.$$stage.log; \
 	  test $$status -eq 0 || exit 1; \
@@ -168,7 +201,7 @@ check-floorplan:
 # a later stage's DEF that is older than the placed one, since it then belongs to an
 # earlier run.
 DEF ?=
-CELLS_WORK ?= $(ROOT)/build/own/$(LEVEL)
+CELLS_WORK ?= $(ROOT)/build/own/$(call level_name,$(LEVEL))
 .PHONY: check-cells
 check-cells:
 	@mkdir -p $(CELLS_WORK) && cd $(ROOT) && def="$(DEF)"; \
@@ -189,10 +222,11 @@ check-cells:
 
 # scan chains of the placed level against the scan targets
 .PHONY: check-scan
-SCAN_WORK ?= $(ROOT)/build/own/scan/$(LEVEL)
+SCAN_WORK ?= $(ROOT)/build/own/scan/$(call level_name,$(LEVEL))
+SCAN_DEF ?= $(BUILD)/placed.def
 check-scan:
 	@mkdir -p $(SCAN_WORK) && cd $(ROOT) && \
-	LEVEL=$(LEVEL) DEF=$(BUILD)/placed.def CHAINS=$(BUILD)/scan_chains.txt PART_CHAINS=$(ROOT)/build/bsx_part/scan_chains.txt \
+	LEVEL=$(LEVEL) DEF=$(SCAN_DEF) CHAINS=$(CHAIN_BUILD)/scan_chains.txt PART_CHAINS=$(ROOT)/build/bsx_part/scan_chains.txt \
 	  CONFIG=$(LEVEL_CONFIG) LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" \
 	  openroad -no_init -exit scripts/check_scan.tcl > $(SCAN_WORK)/check_scan.log 2>&1; \
 	status=$$?; grep "^scan check" $(SCAN_WORK)/check_scan.log; \

@@ -104,7 +104,7 @@ partition bench, 3/10 runs                0.3 s        0.8 s
 ========================================  ===========  ===========
 
 Simulated time grew from 64 to 87 us (backpressure) and 53 to 58 us
-(core_reset). In ``make bench`` (poppy) each new partition run takes 0.2 to
+(core_reset). In ``make bench`` (the simulator) each new partition run takes 0.2 to
 1.0 s.
 
 Results

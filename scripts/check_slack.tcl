@@ -1,8 +1,10 @@
-# usage: tclsh scripts/check_slack.tcl LEVEL STAGE
+# usage: tclsh scripts/check_slack.tcl LEVEL STAGE [SUMMARY]
 # A negative setup or hold figure of the stage fails unless signoff/pending lists the
 # level's own row for it (LEVEL_STAGE_setup_slack or LEVEL_STAGE_hold_slack).
-lassign $argv level stage
-set summary [glob -nocomplain build/$level/reports/*/$level/base/stage_$stage.summary]
+lassign $argv level stage summary
+if {$summary eq ""} {
+  set summary [glob -nocomplain build/$level/reports/*/$level/base/stage_$stage.summary]
+}
 if {[llength $summary] != 1} {
   puts "slack check $level $stage: FAIL (no stage summary)"
   exit 1
@@ -27,14 +29,25 @@ if {[file exists signoff/pending]} {
   close $handle
 }
 
+# Hold is judged from the clock tree on. At placement the clocks are ideal, and hold is
+# repaired only once the tree gives the real skew.
+set judged {wns_ps setup hold_wns_ps hold}
+if {$stage eq "place"} {
+  set judged {wns_ps setup}
+  puts "slack check $level $stage hold: not judged (ideal clocks; hold is judged from the clock tree on)"
+}
+
 set failed 0
-foreach {figure kind} {wns_ps setup hold_wns_ps hold} {
+foreach {figure kind} $judged {
   if {![dict exists $figures $figure]} {
     puts "slack check $level $stage $kind: FAIL ($figure missing from $summary)"
     incr failed
     continue
   }
   set value [dict get $figures $figure]
+  if {$value == 0} {
+    set value 0.0
+  }
   set key ${level}_${stage}_${kind}_slack
   if {$value >= 0} {
     puts "slack check $level $stage $kind: pass ($value ps)"

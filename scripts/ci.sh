@@ -1,100 +1,159 @@
 #!/bin/bash
 # Every landing: the bench, its coverage and mutants at both levels, the layout flow at full
-# size through detailed routing, the early sign-off on each placed level, sign-off's timing
-# and electrical checks on each routed level, the project's own checks, the hand-off views
-# of both levels read back, and equivalence of each final netlist with the RTL.
+# size through detailed routing, the ECO on the routed top, the early sign-off on each placed
+# level and on the ECO's top, sign-off's timing and electrical checks on each routed level, the
+# project's own checks, the hand-off views read back, and equivalence of each final netlist with
+# its RTL.
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
 threads=${CI_THREADS:-8}
-passed=0
-failed=0
-failures=()
+lane_threads=$(( threads / 2 > 0 ? threads / 2 : 1 ))
+results=build/ci/results.txt
+: > "$results"
 
+# Steps of one lane run in order, and lanes run side by side. Each result is one line of
+# the results file, so that lanes in the background count too.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $name $((SECONDS - start))" >> "$results"
     echo "step $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "step $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log" | sed 's/^/    /'
+    echo "FAIL $name $((SECONDS - start))" >> "$results"
+    echo "step $name: FAIL ($((SECONDS - start)) s), see $log"
   fi
 }
 
 # sign-off exits 0 on OPEN, when every failing item stands in signoff/pending
-# bench, coverage and mutants
-step part_function signoff run signoff/bsx_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_function -j "$threads"
-step top_function signoff run signoff/bsx_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$threads"
-step part_throughput python3 scripts/check_throughput.py build/ci/part_function/report.json
+# bench, coverage and mutants, beside the flows
+function_lane() {
+  step part_function signoff run signoff/bsx_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_function -j "$lane_threads"
+  step part_throughput python3 scripts/check_throughput.py build/ci/part_function/report.json
+  step top_function signoff run signoff/bsx_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$lane_threads"
+  step eco_function signoff run signoff/bsx_top_tap.toml --only lock,design,bench --out build/ci/eco_function -j "$lane_threads"
+  step eco_tap_mutants make tap-mutants MUTANT_OUT=build/ci/eco_tap_mutants MUTANT_JOBS="$lane_threads"
+  step throughput_faults bash tests/throughput_faults.sh build/ci/part_function/report.json
+}
 
-# partition layout to its views for the top
-step part_synth make synth LEVEL=bsx_part SYNTH_THREADS="$threads"
-step part_place make place LEVEL=bsx_part LAYOUT_THREADS="$threads"
-step part_floorplan_check make check-floorplan LEVEL=bsx_part
-step part_slack tclsh scripts/check_slack.tcl bsx_part place
-step part_scan_check make check-scan LEVEL=bsx_part
-step part_early make early LEVEL=bsx_part EARLY_OUT=build/ci/part_early
-step part_final make views LEVEL=bsx_part LAYOUT_THREADS="$threads"
-step part_route_check make check-route LEVEL=bsx_part
-step part_legal make check-legal LEVEL=bsx_part
-step part_routed_timing signoff run signoff/bsx_part.toml --only slack,electrical --out build/ci/part_routed_timing -j "$threads"
+# partition layout to its views for the top, the top on them, and the ECO on the routed top
+layout_lane() {
+  step part_synth make synth LEVEL=bsx_part SYNTH_THREADS="$threads"
+  step part_place make place LEVEL=bsx_part LAYOUT_THREADS="$threads"
+  step part_final make views LEVEL=bsx_part LAYOUT_THREADS="$threads"
+  step top_synth make synth LEVEL=bsx_top SYNTH_THREADS="$threads"
+  step top_place make place LEVEL=bsx_top LAYOUT_THREADS="$threads"
+  step top_final make final LEVEL=bsx_top LAYOUT_THREADS="$threads"
+  step eco_synth make synth LEVEL=bsx_top ECO=tap SYNTH_THREADS="$threads"
+  step eco_final make final LEVEL=bsx_top ECO=tap LAYOUT_THREADS="$threads"
+}
 
-# top layout on the partition's views
-step top_synth make synth LEVEL=bsx_top SYNTH_THREADS="$threads"
-step top_place make place LEVEL=bsx_top LAYOUT_THREADS="$threads"
-step top_floorplan_check make check-floorplan LEVEL=bsx_top
-step top_slack tclsh scripts/check_slack.tcl bsx_top place
-step top_scan_check make check-scan LEVEL=bsx_top
-step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
-step top_final make final LEVEL=bsx_top LAYOUT_THREADS="$threads"
-step top_route_check make check-route LEVEL=bsx_top
-step top_legal make check-legal LEVEL=bsx_top
-step top_routed_timing signoff run signoff/bsx_top.toml --only slack,electrical --out build/ci/top_routed_timing -j "$threads"
+# checks of the placed and routed levels that read the layout only
+layout_check_lane() {
+  step part_floorplan_check make check-floorplan LEVEL=bsx_part
+  step part_place_slack tclsh scripts/check_slack.tcl bsx_part place
+  step part_cts_slack tclsh scripts/check_slack.tcl bsx_part cts
+  step part_scan_check make check-scan LEVEL=bsx_part
+  step part_route_check make check-route LEVEL=bsx_part
+  step part_legal make check-legal LEVEL=bsx_part
+  step top_floorplan_check make check-floorplan LEVEL=bsx_top
+  step top_place_slack tclsh scripts/check_slack.tcl bsx_top place
+  step top_cts_slack tclsh scripts/check_slack.tcl bsx_top cts
+  step top_scan_check make check-scan LEVEL=bsx_top
+  step top_route_check make check-route LEVEL=bsx_top
+  step top_legal make check-legal LEVEL=bsx_top
+  step eco_floorplan_check make check-floorplan LEVEL=bsx_top ECO=tap
+  step eco_scan_check make check-scan LEVEL=bsx_top ECO=tap
+  step eco_route_check make check-route LEVEL=bsx_top ECO=tap
+  step eco_legal make check-legal LEVEL=bsx_top ECO=tap
+  step part_cells make check-cells LEVEL=bsx_part
+  step top_cells make check-cells LEVEL=bsx_top
+  step eco_cells make check-cells LEVEL=bsx_top ECO=tap
+  step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
+}
 
-# own checks of the final levels: SLVT share and hold buffers, control outputs known after
-# reset, MBIST through the TAP on the top's netlist, and scan shift through every chain
-step part_cells make check-cells LEVEL=bsx_part
-step top_cells make check-cells LEVEL=bsx_top
-step part_x_check make x-check LEVEL=bsx_part NETLIST_STAGE=6_final
-step top_x_check make x-check LEVEL=bsx_top NETLIST_STAGE=6_final
-step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final PARTITION_VIEW=netlist
-step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
-step part_scan_shift make scan-shift LEVEL=bsx_part NETLIST_STAGE=6_final
-step top_scan_shift make scan-shift LEVEL=bsx_top NETLIST_STAGE=6_final
+# sign-off's early check of each placed level and of the ECO's top, and its timing and
+# electrical checks of the routed levels
+signoff_lane() {
+  step part_early make early LEVEL=bsx_part EARLY_OUT=build/ci/part_early
+  step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
+  step eco_early make early LEVEL=bsx_top ECO=tap EARLY_OUT=build/ci/eco_early
+  step part_routed_timing signoff run signoff/bsx_part.toml --only slack,electrical --out build/ci/part_routed_timing -j "$lane_threads"
+  step top_routed_timing signoff run signoff/bsx_top.toml --only slack,electrical --out build/ci/top_routed_timing -j "$lane_threads"
+  step eco_routed_timing signoff run signoff/bsx_top_tap.toml --only slack,electrical,frozen --out build/ci/eco_routed_timing -j "$lane_threads"
+}
 
-# hand-off views of both levels, read back as an integrator would
-step part_handoff make handoff LEVEL=bsx_part LAYOUT_THREADS="$threads"
-step top_handoff make handoff LEVEL=bsx_top LAYOUT_THREADS="$threads"
-step part_read_handoff make read-handoff LEVEL=bsx_part READ_JOBS=4
-step top_read_handoff make read-handoff LEVEL=bsx_top READ_JOBS=4
+# simulations of the final netlists: control outputs known after reset, MBIST through the TAP,
+# and scan shift through every chain
+simulation_lane() {
+  step part_x_check make x-check LEVEL=bsx_part NETLIST_STAGE=6_final
+  step top_x_check make x-check LEVEL=bsx_top NETLIST_STAGE=6_final
+  step eco_x_check make x-check LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final
+  step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final PARTITION_VIEW=netlist
+  step eco_mbist_netlist make mbist-netlist LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final PARTITION_VIEW=netlist
+  step part_scan_shift make scan-shift LEVEL=bsx_part NETLIST_STAGE=6_final
+  step top_scan_shift make scan-shift LEVEL=bsx_top NETLIST_STAGE=6_final
+  step eco_scan_shift make scan-shift LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final
+}
+
+# hand-off views of both levels and of the ECO's top, read back as an integrator would
+handoff_lane() {
+  step part_handoff make handoff LEVEL=bsx_part LAYOUT_THREADS="$lane_threads"
+  step top_handoff make handoff LEVEL=bsx_top LAYOUT_THREADS="$lane_threads"
+  step eco_handoff make handoff LEVEL=bsx_top ECO=tap LAYOUT_THREADS="$lane_threads"
+  step part_read_handoff make read-handoff LEVEL=bsx_part READ_JOBS=2
+  step top_read_handoff make read-handoff LEVEL=bsx_top READ_JOBS=2
+  step eco_read_handoff make read-handoff LEVEL=bsx_top ECO=tap READ_JOBS=2
+}
+
+# equivalence of the final netlists, the ECO's with the changed RTL
+equivalence_lane() {
+  step part_equivalence make equivalence LEVEL=bsx_part NETLIST_STAGE=6_final
+  step top_equivalence make equivalence LEVEL=bsx_top NETLIST_STAGE=6_final
+  step eco_equivalence make equivalence LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final
+  step part_equivalence_fault bash tests/equivalence_fault.sh bsx_part
+  step top_equivalence_fault bash tests/equivalence_fault.sh bsx_top
+}
 
 # own checks seen to fail on planted faults
-step floorplan_faults bash tests/check_floorplan_faults.sh
-step cells_faults bash tests/check_cells_faults.sh
-step route_faults bash tests/check_route_faults.sh
-step legal_faults bash tests/check_legal_faults.sh
-step clock_faults bash tests/check_clock_faults.sh
-step x_check_faults bash tests/x_check_faults.sh
-step mbist_netlist_faults bash tests/mbist_netlist_faults.sh
-step scan_faults bash tests/check_scan_faults.sh
-step scan_shift_faults bash tests/scan_shift_faults.sh
+fault_lane() {
+  step floorplan_faults bash tests/check_floorplan_faults.sh
+  step cells_faults bash tests/check_cells_faults.sh
+  step route_faults bash tests/check_route_faults.sh
+  step legal_faults bash tests/check_legal_faults.sh
+  step clock_faults bash tests/check_clock_faults.sh
+  step slack_faults bash tests/check_slack_faults.sh
+  step x_check_faults bash tests/x_check_faults.sh
+  step mbist_netlist_faults bash tests/mbist_netlist_faults.sh
+  step scan_faults bash tests/check_scan_faults.sh
+  step scan_shift_faults bash tests/scan_shift_faults.sh
+}
+
+function_lane > build/ci/function_lane.txt &
+function_pid=$!
+layout_lane
+layout_check_lane > build/ci/layout_check_lane.txt &
+signoff_lane > build/ci/signoff_lane.txt &
+simulation_lane > build/ci/simulation_lane.txt &
+equivalence_lane > build/ci/equivalence_lane.txt &
+handoff_lane
+wait
+fault_lane
 step handoff_faults bash tests/handoff_faults.sh
-step throughput_faults bash tests/throughput_faults.sh build/ci/part_function/report.json
+cat build/ci/*_lane.txt
 
-# equivalence of the final netlists
-step part_equivalence make equivalence LEVEL=bsx_part NETLIST_STAGE=6_final
-step top_equivalence make equivalence LEVEL=bsx_top NETLIST_STAGE=6_final
-step part_equivalence_fault bash tests/equivalence_fault.sh bsx_part
-step top_equivalence_fault bash tests/equivalence_fault.sh bsx_top
-
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^FAIL ' "$results")
 if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  for name in $(awk '$1 == "FAIL" { print $2 }' "$results"); do
+    echo "last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
+  done
+  echo "failed steps: $(awk '$1 == "FAIL" { printf "%s ", $2 }' "$results")"
 fi
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

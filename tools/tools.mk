@@ -79,7 +79,7 @@ $(RESULTS)/6_1_fill.odb: $(BUILD)/synth.v $(SDC_FILE) $(ECO_START) $(ROOT)/eco/c
 	  ECO_OUT=$@.tmp ECO_OUT_SDC=$(RESULTS)/6_1_fill.sdc ECO_REPORTS=$(ECO_REPORTS) \
 	  SLOW_LIBS="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" \
 	  FAST_LIBS="$(call corner_libs,FF) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_fast)" \
-	  LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	  LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_CLOCK_REPORT=$(LEVEL_DIR)/clock_report.tcl \
 	  laypnr -exit eco/$(ECO)_layout.tcl > $(BUILD)/eco_layout.log 2>&1 \
 	  || { tail -30 $(BUILD)/eco_layout.log; exit 1; }
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc
@@ -129,6 +129,7 @@ equivalence_check = \
 	EQ_TOP=$(DESIGN_NAME) \
 	EQ_WORK=$(EQ_WORK) \
 	EQ_CANDIDATE=$(EQ_CANDIDATE) \
+	EQ_REMOVE_PORTS="$(EQ_REMOVE_PORTS)" \
 	EQ_PLACED_ODB=$(RESULTS)/$(NETLIST_STAGE).odb \
 	EQ_PLACED_NETLIST=$(BUILD)/$(NETLIST_NAME).v \
 	EQ_STAGES=$(EQ_STAGES) \

@@ -218,6 +218,7 @@ def old_cone(net):
 
 # changed registers: new data cone, the clock edge of the new netlist, set and reset as before
 inverted_leaves = {}
+renamed = {start: name for name, start in changed.items()}
 for name, start in sorted(changed.items()):
     master, pins = new_cells[name]
     old_master, old_pins = old_cells[start]
@@ -233,6 +234,10 @@ for name, start in sorted(changed.items()):
     edits.append(f"set cell [$block findInst {{{database_name(start)}}}]")
     edits.append(f"lappend changed_cells $cell")
     edits.append(f"[$cell findITerm D] connect {data}")
+    # the register takes the name that the changed RTL's synthesis gives it, so that the
+    # equivalence check pairs it
+    edits.append(f"$cell rename {{{database_name(name)}}}")
+    edits.append(f"dict set renamed_cells {{{database_name(name)}}} {{{database_name(start)}}}")
     new_root, new_parity = clock_parity(new_cells, new_drivers, pins["CLK"])
     old_root, old_parity = clock_parity(old_cells, old_drivers, old_pins["CLK"])
     if new_root != old_root:
@@ -253,7 +258,7 @@ for number, (leaf, registers) in enumerate(sorted(inverted_leaves.items()), star
     edits.append(f"[$cell findITerm A] connect {old_net(leaf)}")
     edits.append(f"[$cell findITerm Y] connect $eco_net({net})")
     for register in registers:
-        edits.append(f"set cell [$block findInst {{{database_name(register)}}}]")
+        edits.append(f"set cell [$block findInst {{{database_name(renamed[register])}}}]")
         edits.append(f"[$cell findITerm CLK] disconnect")
         edits.append(f"[$cell findITerm CLK] connect $eco_net({net})")
     summary.append(f"clock leaf {leaf}: {len(registers)} registers behind {instance}")
@@ -296,6 +301,7 @@ for cell in sorted(old_cones):
 with open(arguments.out, "w") as stream:
     stream.write("set db [ord::get_db]\nset block [ord::get_db_block]\n")
     stream.write("set added_cells {}\nset changed_cells {}\nset clock_inverters {}\nset added_registers {}\nset added_ports {}\n")
+    stream.write("set renamed_cells [dict create]\n")
     stream.write("\n".join(edits) + "\n")
 
 lines = [

@@ -20,10 +20,20 @@ set start_status [dict create]
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
+# registers that the edits rename are named as at the start
+set renamed_cells [dict create]
+proc start_name {inst} {
+  global renamed_cells
+  set name [$inst getName]
+  if {[dict exists $renamed_cells $name]} {
+    return [dict get $renamed_cells $name]
+  }
+  return $name
+}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend pins "[start_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -189,7 +199,7 @@ while {[llength $unplaced] > 0} {
 proc hold_start_cells {status} {
   global block start_status
   foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $start_status [start_name $inst]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus $status
     }
   }
@@ -197,7 +207,7 @@ proc hold_start_cells {status} {
 proc release_start_cells {} {
   global block start_status
   foreach inst [$block getInsts] {
-    set name [$inst getName]
+    set name [start_name $inst]
     if {[dict exists $start_status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus [dict get $start_status $name]
     }
@@ -226,7 +236,7 @@ foreach net [$block getNets] {
 }
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
+  if {[dict exists $start_status [start_name $inst]]} {
     lappend held_cells [$inst getName]
   }
 }
@@ -237,7 +247,7 @@ repair_design
 set resized_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_status $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+  if {[dict exists $start_status [start_name $inst]] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
     lappend resized_cells $name
   }
 }
@@ -293,7 +303,7 @@ check_antennas -report_file $::env(ECO_REPORTS)/eco_antenna.rpt
 set added 0
 set names {}
 foreach inst [$block getInsts] {
-  if {![dict exists $start_status [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
+  if {![dict exists $start_status [start_name $inst]] && ![string match FILLER_* [$inst getName]]} {
     incr added
     lappend names [$inst getName]
   }
@@ -302,11 +312,16 @@ set summary [open $::env(ECO_REPORTS)/eco_cells.txt w]
 puts $summary "cells_added $added"
 puts $summary "cells_removed [llength $removed_cells]"
 puts $summary "cells_resized [llength $resized_cells]"
+puts $summary "registers_renamed [dict size $renamed_cells]"
 puts $summary "nets_rerouted [llength $touched]"
 puts $summary "added [lsort $names]"
 puts $summary "removed [lsort $removed_cells]"
 puts $summary "resized [lsort $resized_cells]"
 close $summary
+
+# the top's clock report, as the flow writes it once the tree is built
+set ::env(REPORTS_DIR) $::env(ECO_REPORTS)
+source $::env(ECO_CLOCK_REPORT)
 
 write_db $::env(ECO_OUT)
 write_sdc -no_timestamp $::env(ECO_OUT_SDC)

@@ -74,6 +74,7 @@ layout_check_lane() {
   step top_cells make check-cells LEVEL=bsx_top
   step eco_cells make check-cells LEVEL=bsx_top ECO=tap
   step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
+  step eco_clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top_tap/reports/asap7/bsx_top/base/clock_top.rpt
 }
 
 # sign-off's early check of each placed level and of the ECO's top, and its timing and

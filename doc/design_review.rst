@@ -151,7 +151,7 @@ Cases found while the units were built and measured.
      - medium
      - Partition pins on M6, a horizontal layer, cannot stand on the north and south edges. The pin placer moved all 688 onto the west and east edges, far from the output slice, and the antenna outputs missed their budget by 34 ps after placement.
      - North and south pins are placed on M5. Placed slack rose to +23.3 ps.
-     - The pin side check of CI step ``part_floorplan_check``; placed slack in CI step ``part_slack``
+     - The pin side check of CI step ``part_floorplan_check``; placed slack in CI step ``part_place_slack``
 
 Output slice clock gates
 ========================
@@ -189,3 +189,41 @@ Cases that showed no fault: ready falling on a chunk-end beat or the cycle after
      - With out_free as the enable the gates never close in the workload, where ready stays high, so the change saves no clock power although valid is high in 7% of cycles.
      - None. Gates that open only when a beat moves in left the register, and with it ``ant_last``, unknown from reset until the first beat, and the four-state reset check failed on both levels. The idle clocking costs about 0.45 mW a partition (0.3%, an estimate).
      - CI steps ``part_x_check`` and ``top_x_check`` (control outputs, ``ant_last`` among them, known after reset on the final netlists), seen to fail on planted faults in CI step ``x_check_faults``. The clock power is an estimate that no run measures.
+
+TAP update edge
+===============
+
+Release 1.1 moves the TAP's instruction register and MBIST_CTRL to the falling edge of ``tck`` in Update-IR and Update-DR and adds ``tdo_en``, as an ECO on release 1.0's routed top.
+The change was reviewed as the plan was, from the requirements, the specification and the change alone, before the ECO was built.
+The reviewer simulated the release 1.0 TAP and the changed one side by side and checked the kit's cells and the output constraint on small netlists.
+Cases that showed no fault: ``trst_n`` asserted or released before, at and after the falling edge in Update-DR (the clear always wins, and a start pulse that the core catches is the abort that the specification already gives); ``tck`` stopped high or low in Update-DR; Update-DR straight into Select-DR-Scan and a capture of MBIST_CTRL right after an update; an IR update followed at once by Capture-DR; the start and select bits into ``core_clk``, launched on one edge and copied at least two core cycles after the first stage saw the start; ``tdo_en`` in all 16 states and after ``trst_n``; the half-cycle paths of tap mode, with about 10 ns of margin for setup and for hold; Test-Logic-Reset through TMS in a run; scan, whose chains do not include the TAP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-25
+     - medium
+     - The kit's only flop with an asynchronous clear (DFFASRHQNx1) takes the rising edge, and its falling-edge flops have no clear, so the 62 falling-edge registers need an inverted ``tck``, which the tree does not have. One INVx2 for all of them adds 134 to 170 ps with 20 fF of wire and a falling slew of 331 ps against the kit's 320 ps, and moving ``tdo_q`` onto it would shift a port register by about 100 ps.
+     - Each ``tck`` leaf with changed registers gets one inverter beside them (22 in all), so the tree keeps its cells and places and the registers' insertion grows by one inverter. ``tdo_en_q`` shares the inverter that ``tdo_q`` already had.
+     - Sign-off slack, slew and capacitance in tap mode at SS, TT and FF on the ECO's top, and its frozen clock tree (run record *ECO of the TAP update edge*); CI step ``eco_routed_timing``
+   * - DR-26
+     - medium
+     - Naming ``tdo_en`` in the top's constraint file breaks the rebuild of release 1.0, whose RTL has no such port, and CI fails on a constraint that matches nothing.
+     - Release 1.0's constraints stay as they are. The ECO's constraints are a patched copy that make writes, and only the ECO's configuration reads it.
+     - CI steps ``top_routed_timing`` and ``eco_routed_timing``, and the hand-off read-back of both tops, which fail on an unmatched name or an unconstrained end
+   * - DR-27
+     - low
+     - The ``tdo`` budget, which ``tdo_en`` now shares, is checked against the falling edge a full period after launch, while the next device samples at the rising edge half a period after it. A 9.9 ns path inside the block would pass and leave the board 0.1 ns.
+     - None in release 1.1. DR-10 settled the budget's reading, and a 10 ns share outside the block does not fit half a period at 50 MHz at all. The measured clock-to-output of both pins at SS (run record *ECO of the TAP update edge*) leaves the board almost all of the half period.
+     - Tap-mode output paths in the ECO's sign-off timing reports
+   * - DR-28
+     - low
+     - The documents and the testbench describe release 1.0: update edges, the edge on which the MBIST run starts, its measured length, and no ``tdo_en`` in the port tables, the testbench or the four-state reset check.
+     - The specification, the interface and the integration note give release 1.1's edges and ``tdo_en``. The testbench follows the TAP state from the pins and checks ``tdo_en`` at both edges of every cycle of every run, and the four-state check counts ``tdo_en`` among the control outputs.
+     - ``+test=tap_update``, ``+test=tap_enable``, ``+test=tap_update_reset`` and the all-macro ``+test=mbist_fail`` run of the ECO's configuration; CI steps ``eco_x_check`` and ``eco_mbist_netlist``; the TAP mutant draw of CI step ``eco_tap_mutants``

@@ -22,7 +22,7 @@ tck        50 MHz     TAP
 The three clocks are asynchronous to one another, and the block synchronizes its crossings itself.
 Port budgets count from the mean arrival of ``core_clk`` at the block's registers, as given in the block's Liberty model.
 The fronthaul takes 300 ps of the period outside the block and the antenna streams 410 ps, the APB 2.5 ns and the TAP 10 ns.
-The ``tdo`` budget counts from the falling edge of ``tck``.
+The budget of ``tdo`` and ``tdo_en`` counts from the falling edge of ``tck``.
 
 Resets
 ======
@@ -135,14 +135,15 @@ Pins by edge
 =====  =========================================================================================
 Edge   Pins
 =====  =========================================================================================
-west   ``fh_``, ``apb_``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``core_clk``,
-       ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+west   ``fh_``, ``apb_``, ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,
+       ``core_clk``, ``core_rst_n``, ``apb_clk``, ``apb_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
 south  ``ant0_`` to ``ant3_``, each under the partition that drives it, ``ant0_`` at the west
 north  none
 east   none
 =====  =========================================================================================
 
+``tdo_en`` is placed beside ``tdo``, 0.48 um from it on the same layer.
 The die is about 700 by 415 um.
 
 Power
@@ -203,17 +204,23 @@ The TAP is an IEEE 1149.1 TAP with a 4-bit instruction register and no boundary-
 Through it the tester runs MBIST, which tests any set of the 56 SRAM macros at once with March C-.
 Each level has its own MBIST controller, and the top's controller starts the partitions' controllers and collects their results, so the tester sees one start bit, one status and a select and a fail bit for each macro.
 
-``tms`` and ``tdi`` are sampled on the rising edge of ``tck``.
-``tdo`` changes on the falling edge and is 0 outside Shift-IR and Shift-DR.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` and ``tdo_en`` change on the falling edge.
 Registers shift least significant bit first, so bit 0 of the captured value leaves first and the first bit shifted in ends in bit 0.
-Test-Logic-Reset, entered through ``trst_n`` or through ``tms``, selects IDCODE and clears MBIST_CTRL.
-``trst_n`` acts at once, also with ``tck`` stopped.
+Test-Logic-Reset, entered through ``tms``, selects IDCODE and clears MBIST_CTRL on the falling edge of ``tck`` in that state.
+``trst_n`` does the same at once, also with ``tck`` stopped.
+
+``tdo_en`` is meant as the output enable of the chip's TDO pad, because IEEE 1149.1 asks TDO to be inactive outside the shift states.
+It is high exactly while ``tdo`` carries Shift-IR or Shift-DR data.
+It rises at the falling edge in Shift-IR or Shift-DR and falls at the falling edge in the Exit1 state that follows, so it is low in Pause, Exit2 and every other state.
+``trst_n`` drives it low at once.
+``tdo`` is 0 whenever ``tdo_en`` is low.
 
 Instructions
 ------------
 
 Capture-IR loads 0001, so the four bits out of Shift-IR are 1, 0, 0, 0.
-The instruction changes on the rising edge of ``tck`` that leaves Update-IR.
+The instruction changes on the falling edge of ``tck`` in Update-IR.
+Release 1.0 updated on the rising edge that leaves Update-IR and Update-DR.
 
 ======  ============  =======  ==========================================
 Code    Instruction   DR bits  Data register
@@ -244,8 +251,10 @@ MBIST_STATUS  57:2   fail[55:0]    1 if any read of macro i returned a wrong val
                                    and held until the next accepted start
 ============  =====  ============  ====================================================================
 
-MBIST_CTRL takes the shifted value on the rising edge of ``tck`` that leaves Update-DR.
-The core sees the start bit through a synchronizer, and the status reaches MBIST_STATUS through two flops on ``tck``.
+MBIST_CTRL takes the shifted value on the falling edge of ``tck`` in Update-DR.
+The start bit and the select bits are launched on that edge.
+The core sees the start bit through a two-flop synchronizer into ``core_clk``, and the select bits are stable before the synchronized start is seen.
+The status reaches MBIST_STATUS through two flops on ``tck``.
 The fail bits settle two core cycles before ``done`` rises, so they are stable whenever ``done`` is read as 1.
 
 Macros
@@ -362,7 +371,7 @@ The run follows these steps.
 #. Load MBIST_CTRL with an IR scan of 0x8, which is ``tdi`` 0, 0, 0, 1 (10 cycles).
 #. Start the run with a DR scan of 57 bits (62 cycles), first the start bit 1 and then select bits 0 to 55, all 1 to test every macro.
    ``tdo`` gives the register's earlier value, which is 0 after step 2.
-   The run starts on the last rising edge.
+   The run starts on the falling edge of ``tck`` in Update-DR, in the last cycle.
 #. Wait 950 cycles in Run-Test/Idle with TMS 0.
 #. Load MBIST_STATUS with an IR scan of 0x9, which is ``tdi`` 1, 0, 0, 1 (10 cycles).
 #. Read the status with a DR scan of 58 bits and ``tdi`` 0 (63 cycles).
@@ -394,14 +403,16 @@ The netlist testbench follows these steps, and its planted faults (``tests/mbist
 Wait
 ----
 
-A run of all macros takes 20,517 core cycles in the testbench's ``+test=mbist`` run and 20,516 in the netlist testbench (``make mbist-netlist``), from the rising edge into Update-DR in step 5 to the return of ``fh_tready``.
+A run of all macros takes 20,503 core cycles in the testbench's ``+test=mbist`` run and 20,502 in the netlist testbench on the final netlist (``make mbist-netlist``), from the rising edge into Update-DR in step 5 to the return of ``fh_tready``.
+Release 1.0, which started the run half a ``tck`` cycle later, took 20,517 and 20,516.
 Its length does not depend on the selection, because the top's engine always sweeps the 2,048 words of the reorder macros.
 At 1.35 GHz (740.7 ps) a run therefore takes 15.20 us, which is 760 cycles of ``tck``.
 
 The wait of step 6 is this run with a margin of 25%, 950 cycles (19.0 us).
 The margin is chosen so that the wait also covers the 25,000 core cycles that the specification allows for a run (926 cycles of ``tck``), so the sequence holds for any netlist that meets the specification.
 The measured run fills the wait at a ``core_clk`` of 1.08 GHz.
-The 13 cycles from the end of the wait to Capture-DR in step 8 cover the two flops that bring the status into the ``tck`` domain, and in the netlist simulation the first read saw ``done`` with a wait of 748 cycles, and not with 747.
+The 13 cycles from the end of the wait to Capture-DR in step 8 cover the two flops that bring the status into the ``tck`` domain.
+In the netlist simulation of the final netlist the first read saw ``done`` with a wait of 747 cycles, and not with 746 (748 and 747 on release 1.0).
 The repeats of step 9 add up to 815 cycles for a slower ``core_clk``.
 
 After the run

@@ -24,6 +24,7 @@ trst_n            in   1      async     TAP reset, asserted low, acts with ``tck
 tms               in   1      tck       TAP mode select, sampled on the rising edge
 tdi               in   1      tck       TAP data in, sampled on the rising edge
 tdo               out  1      tck       TAP data out, changes on the falling edge
+tdo_en            out  1      tck       TDO pad enable, high while ``tdo`` carries shift data
 fh_tdata          in   64     core_clk  fronthaul data, byte j of a beat in bits 8j+7 to 8j
 fh_tkeep          in   8      core_clk  byte j valid
 fh_tlast          in   1      core_clk  last beat of a packet
@@ -384,8 +385,10 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register.
-``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` changes on the falling edge.
-``tdo`` is 0 outside Shift-IR and Shift-DR.
+``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and ``tdo`` and ``tdo_en`` change on the falling edge.
+``tdo_en`` is high exactly while ``tdo`` carries Shift-IR or Shift-DR data, and the chip uses it as the output enable of its TDO pad.
+It rises at the falling edge in Shift-IR or Shift-DR and falls at the falling edge in the Exit1 state that follows.
+It is therefore low in every other state, Pause and Exit2 included, and ``tdo`` is 0 whenever ``tdo_en`` is low.
 Registers are shifted least significant bit first.
 Bit 0 of the captured value leaves first, and the first bit shifted in ends in bit 0.
 Capture-IR loads 0001.
@@ -403,10 +406,12 @@ other       BYPASS        1         captures 0
 The IDCODE holds version 1 in bits 31:28, part number 0xB5E0 in bits 27:12, manufacturer 0 in bits 11:1, and 1 in bit 0.
 The manufacturer field is assigned at chip integration.
 
-MBIST_CTRL captures its current value in Capture-DR and takes the shifted value in Update-DR.
+The instruction is taken on the falling edge of ``tck`` in Update-IR.
+MBIST_CTRL captures its current value in Capture-DR and takes the shifted value on the falling edge of ``tck`` in Update-DR.
+Release 1.0 updated on the rising edge that leaves Update-IR and Update-DR.
 MBIST_STATUS is captured only, and its Update-DR has no effect.
-Test-Logic-Reset, entered through ``trst_n`` or through ``tms``, clears MBIST_CTRL and loads IDCODE.
-``trst_n`` resets the TAP asynchronously and acts with ``tck`` stopped.
+Test-Logic-Reset, entered through ``tms``, clears MBIST_CTRL and loads IDCODE on the falling edge of ``tck`` in that state.
+``trst_n`` does the same and drives ``tdo_en`` low at once, asynchronously and also with ``tck`` stopped.
 ``tms`` must be high while ``trst_n`` rises.
 
 MBIST
@@ -436,7 +441,8 @@ Run
 ---
 
 A run starts when the start bit of MBIST_CTRL rises.
-The core sees it through a synchronizer and copies the select bits at that edge.
+The start bit and the select bits are launched together on the falling edge of ``tck`` in Update-DR.
+The core sees the start bit through a two-flop synchronizer into ``core_clk`` and copies the select bits at the synchronized edge, by which time they are stable.
 
 * If the engine is not drained (``engine_idle`` low), the start is refused.
   ``refused`` is set until the start bit falls, and no macro is touched.
@@ -501,7 +507,7 @@ trst_n alone
 ------------
 
 * The TAP enters Test-Logic-Reset at once, also with ``tck`` stopped.
-  MBIST_CTRL clears, IDCODE is selected, and ``tdo`` is 0.
+  MBIST_CTRL clears, IDCODE is selected, and ``tdo`` and ``tdo_en`` are 0.
 * The first rising edge of ``tck`` after the release is already taken, so an IDCODE read can begin at once with TMS 0, 1, 0, 0.
 * A running MBIST aborts, with the outcome given under `Run`_.
 * Traffic, registers and commits are not affected.
@@ -550,6 +556,10 @@ Antenna data and the counters are compared with the reference model throughout.
 
        ``+test=tap_reset``: in Shift-DR of MBIST_CTRL with a start bit shifted in, once with ``tck`` running and once with it stopped, during traffic and a commit.
        Checked: ``tdo`` low 1 ns after the pin falls, MBIST_CTRL captured as 0, neither ``done`` nor ``refused``, the commits landed with ``commit_failed`` clear, CONFIG unchanged, and traffic against the model.
+
+       ``+test=tap_update_reset`` (release 1.1): in Update-IR and in Update-DR of a start before the falling edge, in Update-DR 8 ns after it, with ``tck`` stopped low and stopped high in Update-DR, and Test-Logic-Reset through TMS in a run.
+       Checked: no start before the update edge, a run stopped within 300 core cycles after it, IDCODE selected, MBIST_CTRL captured as 0, neither ``done`` nor ``refused``, and traffic against the model.
+       Every run of release 1.1's testbench also checks ``tdo`` and ``tdo_en`` low 1 ps after the pin falls.
      - ``+test=mbist`` and ``+test=tap_reset``: the first rising ``tck`` edge after the release takes Test-Logic-Reset to Run-Test/Idle with TMS 0, and an IDCODE read with TMS 0, 1, 0, 0 follows.
        ``+test=tap_reset`` also does this after a reset with ``tck`` stopped.
 

@@ -263,16 +263,29 @@ TAP and MBIST
 =============
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and the instructions BYPASS, IDCODE (the default), MBIST_CTRL and MBIST_STATUS.
-``tdo`` changes on the falling edge of ``tck``.
+The instruction and MBIST_CTRL are updated on the falling edge of ``tck`` in Update-IR and Update-DR.
+Release 1.0 updated on the rising edge that leaves Update-IR and Update-DR.
+Test-Logic-Reset selects IDCODE and clears MBIST_CTRL on the falling edge in that state.
+``tdo`` and ``tdo_en`` also change on the falling edge.
+``tdo_en`` is high exactly while ``tdo`` carries Shift-IR or Shift-DR data, and the chip uses it as the output enable of its TDO pad.
 The block has no boundary-scan register, because its pads belong to the chip.
 The TAP flops are not scanned.
-They are reset directly by ``trst_n``, which lets the TAP reset with ``tck`` stopped.
+The state register and the falling-edge registers (instruction, MBIST_CTRL, ``tdo`` and ``tdo_en``) are reset directly by ``trst_n``, which lets the TAP reset with ``tck`` stopped.
+
+Release 1.1 is built as an ECO on the routed top of release 1.0, whose RTL is kept unchanged so that release 1.0 can still be rebuilt.
+The fan-in cones of the changed registers are synthesized from the changed RTL and inserted into the routed database.
+The kit has no falling-edge flop with an asynchronous clear, so each falling-edge register is the rising-edge flop behind an inverter on its clock.
+Each leaf of the ``tck`` tree that drives changed registers gets one inverter beside them, which keeps the tree's cells and places and adds one inverter delay.
+The ``tdo_en`` pin is added beside ``tdo`` (see `Pins`_).
+Only added and resized cells are placed, and every other cell is held in place.
 
 MBIST runs March C-, ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), at one operation a cycle on all selected macros at once.
 Every level has its own controller.
 The top's controller drives its four macros and runs the four partition controllers through ``mb_start``, a level held for the whole run. Dropping it aborts them.
 It collects their ``mb_done`` and ``mb_fail`` bits.
 Each macro has its own select and fail bit, 56 of each.
+The start bit and the select bits are launched together on the falling edge of ``tck`` in Update-DR.
+The start bit reaches ``core_clk`` through a two-flop synchronizer, and the select bits are stable before the synchronized start is seen.
 
 March C- makes 10 operations a word, and the 2,048-word reorder macros set the length at 10 x 2,048 = 20,480 cycles.
 The 256-word macros finish in 2,560 cycles.
@@ -328,8 +341,9 @@ apb_rst_n   apb     Returns the APB registers to their reset values and holds ``
                     keeps its last configuration. A commit that the core has copied completes, and one
                     not yet copied is dropped. After release the APB side starts no handshake until it
                     sees the synchronized acknowledges low.
-trst_n      tck     Puts the TAP in Test-Logic-Reset, also with ``tck`` stopped, and clears MBIST_CTRL.
-                    A running MBIST aborts, and the dictionary must then be reloaded.
+trst_n      tck     Puts the TAP in Test-Logic-Reset, also with ``tck`` stopped, clears MBIST_CTRL and
+                    drives ``tdo`` and ``tdo_en`` low. A running MBIST aborts, and the dictionary must
+                    then be reloaded.
 ==========  ======  ====================================================================================
 
 Modes
@@ -485,6 +499,7 @@ bsx_part  south  ``ant_data``, ``ant_valid``, ``ant_last``, ``ant_ready``
 ========  =====  ==============================================================================
 
 The top routes each partition's antenna pins straight down to the die pins below them.
+``tdo_en`` is placed beside ``tdo``, 0.48 um from it on the same layer.
 
 Power grid and IR drop
 ======================
@@ -530,7 +545,8 @@ Target                Value                                                Measu
 ====================  ===================================================  ===========================
 uncertainty           22 ps setup, 10 ps hold, all modes                   sign-off
 port budgets          fronthaul 300 ps, antenna 410 ps, APB 2.5 ns,        sign-off
-                      TAP 10 ns (``tdo`` from the falling edge)
+                      TAP 10 ns (``tdo`` and ``tdo_en`` from the falling
+                      edge)
 skew at port regs     within 37 ps of the level's mean                     sign-off
 throughput            at most 164 cycles a PRB at K = 13                   testbench, +test=workload
 varying K             each symbol within 273 x 164 cycles                  testbench, +test=kvary

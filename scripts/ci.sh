@@ -36,7 +36,7 @@ function_lane() {
   step part_throughput python3 scripts/check_throughput.py build/ci/part_function/report.json
   step top_function signoff run signoff/bsx_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$lane_threads"
   step eco_function signoff run signoff/bsx_top_tap.toml --only lock,design,bench --out build/ci/eco_function -j "$lane_threads"
-  step eco_tap_mutants make tap-mutants MUTANT_OUT=build/ci/eco_tap_mutants MUTANT_JOBS="$lane_threads"
+  step eco_tap_mutants signoff run signoff/bsx_top_tap_mutants.toml --only mutants --out build/ci/eco_tap_mutants -j "$lane_threads"
   step throughput_faults bash tests/throughput_faults.sh build/ci/part_function/report.json
 }
 

@@ -100,6 +100,42 @@ foreach line $input_check {
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
+# worst setup slack by kind of endpoint, so that a latch that borrows does not hide the
+# margin of the registers and ports
+proc worst_setup_to {pins} {
+  if {[llength $pins] == 0} {
+    return "none"
+  }
+  set worst ""
+  foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "unconstrained" : [format "%.1f ps" $worst]}]
+}
+set flop_pins {}
+set macro_pins {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {$master eq "bsx_part" || [string match fakeram* $master]} {
+    lappend macro_pins $pin
+  } else {
+    lappend flop_pins $pin
+  }
+}
+set endpoint_kinds [list \
+  flops [worst_setup_to $flop_pins] \
+  latches [worst_setup_to [all_registers -level_sensitive -data_pins]] \
+  outputs [worst_setup_to [all_outputs]] \
+  macro_and_partition_inputs [worst_setup_to $macro_pins]]
+set endpoint_line "setup by endpoint:"
+foreach {kind value} $endpoint_kinds {
+  append endpoint_line " $kind $value,"
+}
+set endpoint_line [string trimright $endpoint_line ,]
+
 set report [open $::env(READ_REPORT) w]
 puts $report "$name"
 puts $report "netlist $::env(READ_NETLIST)"
@@ -109,7 +145,9 @@ puts $report "libraries\n  [join $::env(READ_LIBS) "\n  "]"
 puts $report "\nmessages of the reads\n$messages"
 puts $report "\ncheck_setup -verbose, and the inputs without a delay\n[join $setup_check \n]"
 puts $report [format "\nsetup worst slack %.1f ps, hold worst slack %.1f ps" $setup $hold]
+puts $report $endpoint_line
 close $report
+puts "  $endpoint_line"
 
 foreach line [lrange $unmatched 0 9] {
   puts "  $line"

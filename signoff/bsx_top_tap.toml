@@ -19,7 +19,8 @@ except = [
     "tdo_en", "tdi",
     # added gates, clock inverters and repair buffers, and the added register
     "eco_tap_*", "u_tap.tdo_en_q*",
-    # the changed registers, clocked on the falling edge through their leaves' inverters
+    # the changed registers, clocked on the falling edge through their leaves' inverters and
+    # named as the changed RTL's synthesis names them
     "u_tap.instruction*", "u_tap.mbist_start*", "u_tap.mbist_select*",
     # start cells of the changed registers' old data cones, which drive nothing after the change
     "_24138_", "_24141_", "_24142_", "_24143_", "_24144_", "_24145_", "_24146_", "_24147_",
@@ -36,16 +37,16 @@ except = [
     "rebuffer3787", "rebuffer3789", "rebuffer3790", "rebuffer3817", "rebuffer3818", "rebuffer3819",
     "rebuffer3821", "rebuffer3822", "rebuffer3823",
 ]
-reason = "tdo_en is the added output, and its pin takes the place beside tdo, so tdi follows tdo_en along the west edge. eco_tap_* are the copied gates of the changed registers' data cones, one inverter on each tck leaf that has changed registers, and the buffers that repair put on the added nets; u_tap.tdo_en_q is the added register. The changed registers (instruction, MBIST_CTRL) move from their leaves to those inverters, since they now take the falling edge. The numbered cells are the start's gates and buffers of the old data cones, swept once they drove nothing."
+reason = "tdo_en is the added output, and its pin takes the place beside tdo, so tdi follows tdo_en along the west edge. eco_tap_* are the copied gates of the changed registers' data cones, one inverter on each tck leaf that has changed registers, and the buffers that repair put on the added nets; u_tap.tdo_en_q is the added register. The changed registers (instruction, MBIST_CTRL) move from their leaves to those inverters, since they now take the falling edge, and take the names that the changed RTL's synthesis gives them, so they count as removed and added in place. The numbered cells are the start's gates and buffers of the old data cones, swept once they drove nothing."
 
 # the ECO's own targets, derived from the difference of the two syntheses (run record ECO of the TAP update edge)
 [[goal]]
 figure = "cells_added"
-max = 450
+max = 511
 
 [[goal]]
 figure = "cells_removed"
-max = 117
+max = 178
 
 [[goal]]
 figure = "cells_resized"
@@ -138,6 +139,16 @@ top = "bsx_tb"
 files = ["build/bsx_top_tap/source/tb/bsx_model.sv", "build/bsx_top_tap/source/tb/models/fakeram7_2048x39.v", "build/bsx_top_tap/source/tb/models/fakeram_256x128.v", "build/bsx_top_tap/source/tb/models/fakeram_256x64.v", "build/bsx_top_tap/source/tb/bsx_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=apb_reset_access", "+test=tap_reset", "+test=core_reset_mbist"]
+
+# the TAP's update edges and tdo_en: updates seen at the falling edge in Update-IR and
+# Update-DR, tdo_en in every state of an IR and a DR scan, trst_n and a stopped tck in
+# Update-DR, and a stuck bit in all 56 macros so that every status fail bit is read as 1
+[[extra_bench]]
+top = "bsx_tb"
+files = ["build/bsx_top_tap/source/tb/bsx_model.sv", "build/bsx_top_tap/source/tb/models/fakeram7_2048x39.v", "build/bsx_top_tap/source/tb/models/fakeram_256x128.v", "build/bsx_top_tap/source/tb/models/fakeram_256x64.v", "build/bsx_top_tap/source/tb/bsx_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tap_update", "+test=tap_enable", "+test=tap_update_reset",
+            "+test=mbist_fail +stuck_macro=u_ram +stuck_bit=13 +stuck_number=0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,27,28,29,30,31,32,33,34,35,36,37,38,39,40,41,42,43,44,45,46,47,48,49,50,51,52,53,54,55"]
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -215,7 +215,7 @@
    // TMS is high while trst_n rises and falls to 0 half a period before the first rising edge
    task automatic tap_release_and_read_idcode(string when);
      bit [63:0] data_out;
-@@ -1985,6 +2140,282 @@
+@@ -1985,6 +2140,301 @@
      wait_drained(60000);
    endtask
  
@@ -315,9 +315,28 @@
 +    if (data_out[56:0] != {select, 1'b0})
 +      fail($sformatf("tap: MBIST_CTRL captures 0x%015h right after Update-DR, expected 0x%015h",
 +                     data_out[56:0], {select, 1'b0}));
-+    tap_dr(57, 0, data_out);
++    tap_dr(57, {7'b0, select, 1'b0}, data_out);
 +    if (data_out[56:0] != {~select, 1'b0})
 +      fail($sformatf("tap: MBIST_CTRL captures 0x%015h, expected 0x%015h", data_out[56:0], {~select, 1'b0}));
++
++    // MBIST_CTRL holds through scans of other registers
++    tap_ir(IR_IDCODE);
++    tap_dr(32, 0, data_out);
++    if (data_out[31:0] != IDCODE_VALUE)
++      fail($sformatf("tap: IDCODE 0x%08h", data_out[31:0]));
++    tap_ir(IR_MBIST_CTRL);
++    tap_dr(57, 0, data_out);
++    if (data_out[56:0] != {select, 1'b0})
++      fail($sformatf("tap: MBIST_CTRL captures 0x%015h after an IDCODE scan, expected 0x%015h",
++                     data_out[56:0], {select, 1'b0}));
++
++    // MBIST_STATUS is 58 bits long, so tdi comes back from bit 58 on
++    tap_ir(IR_MBIST_STATUS);
++    tap_dr(64, 64'h2D, data_out);
++    if (data_out[57:0] != 0 || data_out[63:58] != 6'h2D)
++      fail($sformatf("tap: 0x%016h from a 64-bit scan of MBIST_STATUS, expected a clear status and then 0x2d",
++                     data_out));
++    tap_ir(IR_MBIST_CTRL);
 +
 +    // start, and a capture right after it
 +    wait_engine_idle();
@@ -498,7 +517,7 @@
    // A core reset in the middle of an MBIST run on the top's four macros, with the start
    // bit left high. The run stops, the core takes the start bit as a new start once it
    // leaves reset, and a whole run follows. The partitions' macros are not selected, so
-@@ -2431,6 +2862,9 @@
+@@ -2431,6 +2881,9 @@
        "apb_reset_access": run_apb_reset_access();
        "tap_reset": run_tap_reset();
        "core_reset_mbist": run_core_reset_mbist();

@@ -31,13 +31,20 @@ step() {
 
 # sign-off exits 0 on OPEN, when every failing item stands in signoff/pending
 # bench, coverage and mutants, beside the flows
-function_lane() {
+part_function_lane() {
   step part_function signoff run signoff/bsx_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_function -j "$lane_threads"
   step part_throughput python3 scripts/check_throughput.py build/ci/part_function/report.json
-  step top_function signoff run signoff/bsx_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$lane_threads"
-  step eco_function signoff run signoff/bsx_top_tap.toml --only lock,design,bench --out build/ci/eco_function -j "$lane_threads"
-  step eco_tap_mutants signoff run signoff/bsx_top_tap_mutants.toml --only mutants --out build/ci/eco_tap_mutants -j "$lane_threads"
   step throughput_faults bash tests/throughput_faults.sh build/ci/part_function/report.json
+  step eco_function signoff run signoff/bsx_top_tap.toml --only lock,design,bench --out build/ci/eco_function -j "$lane_threads"
+}
+
+top_function_lane() {
+  step top_function signoff run signoff/bsx_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$lane_threads"
+}
+
+# mutants of the changed TAP alone
+tap_mutant_lane() {
+  step eco_tap_mutants signoff run signoff/bsx_top_tap_mutants.toml --only mutants --out build/ci/eco_tap_mutants -j "$lane_threads"
 }
 
 # partition layout to its views for the top, the top on them, and the ECO on the routed top
@@ -134,17 +141,18 @@ fault_lane() {
   step scan_shift_faults bash tests/scan_shift_faults.sh
 }
 
-function_lane > build/ci/function_lane.txt &
-function_pid=$!
+part_function_lane > build/ci/part_function_lane.txt &
+top_function_lane > build/ci/top_function_lane.txt &
 layout_lane
+tap_mutant_lane > build/ci/tap_mutant_lane.txt &
 layout_check_lane > build/ci/layout_check_lane.txt &
 signoff_lane > build/ci/signoff_lane.txt &
-simulation_lane > build/ci/simulation_lane.txt &
+# the fault scripts run on the netlists that the simulation lane writes first
+{ simulation_lane; fault_lane; } > build/ci/simulation_lane.txt &
 equivalence_lane > build/ci/equivalence_lane.txt &
 handoff_lane
-wait
-fault_lane
 step handoff_faults bash tests/handoff_faults.sh
+wait
 cat build/ci/*_lane.txt
 
 passed=$(grep -c '^pass ' "$results")

@@ -84,12 +84,15 @@ layout_check_lane() {
   step eco_clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top_tap/reports/asap7/bsx_top/base/clock_top.rpt
 }
 
-# sign-off's early check of each placed level and of the ECO's top, and its timing and
-# electrical checks of the routed levels
-signoff_lane() {
+# sign-off's early check of each placed level and of the ECO's top
+early_lane() {
   step part_early make early LEVEL=bsx_part EARLY_OUT=build/ci/part_early
   step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
   step eco_early make early LEVEL=bsx_top ECO=tap EARLY_OUT=build/ci/eco_early
+}
+
+# sign-off's timing and electrical checks of the routed levels
+signoff_lane() {
   step part_routed_timing signoff run signoff/bsx_part.toml --only slack,electrical --out build/ci/part_routed_timing -j "$lane_threads"
   step top_routed_timing signoff run signoff/bsx_top.toml --only slack,electrical --out build/ci/top_routed_timing -j "$lane_threads"
   step eco_routed_timing signoff run signoff/bsx_top_tap.toml --only slack,electrical,frozen --out build/ci/eco_routed_timing -j "$lane_threads"
@@ -146,6 +149,7 @@ top_function_lane > build/ci/top_function_lane.txt &
 layout_lane
 tap_mutant_lane > build/ci/tap_mutant_lane.txt &
 layout_check_lane > build/ci/layout_check_lane.txt &
+early_lane > build/ci/early_lane.txt &
 signoff_lane > build/ci/signoff_lane.txt &
 # the fault scripts run on the netlists that the simulation lane writes first
 { simulation_lane; fault_lane; } > build/ci/simulation_lane.txt &

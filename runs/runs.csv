@@ -110,3 +110,5 @@ top-route-30,bsx_top,final,0.0,,1.2,0,0,3847.2,,top_ir.rst
 top-route-31,bsx_top,final,,,,,,,,release.rst
 release-1.0,bsx_part,final,17.2,,3.3,0,0,8635.6,,release.rst
 release-1.0,bsx_top,final,0.0,,1.2,0,0,3847.2,,release.rst
+eco-tap-1,bsx_top_tap,final,0.0,,1.1,0,0,3868.9,,eco_tap.rst
+release-1.1,bsx_top_tap,final,0.0,,1.1,0,0,3868.9,,release.rst

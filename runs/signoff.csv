@@ -28,3 +28,18 @@ bsx_top,setup_slack_ns,0
 bsx_top,synth_cells,19485
 bsx_top,timed_endpoints,62853
 bsx_top,wire_length_um,290689
+bsx_top_tap,bench_cycles_per_prb,157.06
+bsx_top_tap,cell_area_um2,3868.86
+bsx_top_tap,core_area_um2,288068
+bsx_top_tap,die_area_um2,290500
+bsx_top_tap,excepted_endpoints,6716
+bsx_top_tap,exceptions,22
+bsx_top_tap,hold_slack_ns,0.001064
+bsx_top_tap,max_delays_ns,5.7407
+bsx_top_tap,multicycles,11
+bsx_top_tap,period_ns,0.7407
+bsx_top_tap,power_mw,638.35
+bsx_top_tap,setup_slack_ns,0
+bsx_top_tap,synth_cells,19640
+bsx_top_tap,timed_endpoints,62868
+bsx_top_tap,wire_length_um,324828

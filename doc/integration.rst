@@ -162,6 +162,7 @@ Hand-off views
 ``make handoff LEVEL=bsx_part`` and ``make handoff LEVEL=bsx_top`` write each level's views from its final layout into ``build/LEVEL/handoff``.
 The top's folder holds the top alone, and the partition's views come from the partition's own folder, so an integrator takes both.
 The views of release 1.0 are those that ``make signoff`` built from a clean checkout of commit ``109a6aa`` (run record *Release 1.0*), with ``make handoff`` as its steps part_handoff and top_handoff.
+Release 1.1's top is written by ``make handoff LEVEL=bsx_top ECO=tap`` into ``build/bsx_top_tap/handoff``, with release 1.0's partition views, which it shares. Its views are those of the ``make signoff`` run in the run record *Release 1.0*, section Release 1.1.
 
 =====================  =================================  =============================================================
 View                   File                               Source

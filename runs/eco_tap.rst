@@ -144,11 +144,41 @@ finds them in the layout), scan shift through all 36 chains, the four-state rese
 (20,502 core cycles, ``done`` at the first status read after 950 ``tck`` cycles; 747 was
 the shortest first wait that saw it, against 748 on release 1.0), and the clock check.
 
+Tests of the change
+-------------------
+
+The testbench patch follows the TAP's state from the pins in every run, and checks ``tdo_en``
+and ``tdo`` after each falling edge and at each rising edge, and both low 1 ps after ``trst_n``
+falls. Three new runs (``+test=tap_update``, ``+test=tap_enable``, ``+test=tap_update_reset``)
+and a run of ``+test=mbist_fail`` with a stuck bit in all 56 macros stand in the ECO's
+configuration as an extra bench list. The update edge of MBIST_CTRL is seen at ``fh_tready``,
+which moves 6 core cycles after the falling edge in Update-DR; each new check was seen to fail
+on a changed copy of the TAP (release 1.0's edges, the rising edge into Update-DR, ``tdo_en``
+high in Exit1-DR, without its reset or on the rising edge, and others, 13 in all).
+
+The TAP's own mutant draw (``signoff/bsx_top_tap_mutants.toml``, every other child module of the
+top kept out of the draw; CI step ``eco_tap_mutants`` at ``de56545``)::
+
+    all pass 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Four TAP survivors of earlier draws (the Test-Logic-Reset condition, fail bit 24 into the
+status synchronizer, the ``tdi`` entry of MBIST_STATUS, and select bits loaded outside
+Update-DR) each got a better test. The two that survive are on the top's own pins of modules
+kept out of the draw (``core_clk`` at ``u_config_core``, ``idle_timeout[7]`` at
+``u_config_apb``), outside the change, and got no test. Counted by the design's own bench alone,
+which is what binds at a release, the draw catches 80%. The full draw of the ECO's
+configuration passed in ``make signoff``.
+
 Not checked
 -----------
 
 - The instruction register's edge shows at no pin, and the testbench does not reach inside
   the design, so only its effects are tested (the capture after Update-IR and the IDCODE
   after a reset).
+- A first full sign-off of the ECO's top in the working tree was stopped by the machine's
+  out-of-memory killer after about 50 minutes, while another whole sign-off shared the
+  machine. It decided nothing, and the full sign-off in ``make signoff`` passed (run record
+  *Release 1.0*, section Release 1.1).
 - The ECO reuses release 1.0's scan chain files and clock tree. They are compared with the
   layout by the scan check and by sign-off's frozen clock tree, not built again.

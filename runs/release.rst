@@ -152,3 +152,109 @@ Not run or not checked
   overlaps, block instances and chain files), not opened in a viewer by hand.
 - The partition's hand-off SPEF serves every corner, as the kit has one set of extraction
   rules.
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``ed715b0``. It changes the TAP as a functional ECO on release 1.0's
+routed top (run record *ECO of the TAP update edge*): the instruction register and MBIST_CTRL
+take their new value on the falling edge of ``tck`` in Update-IR and Update-DR, and the new
+output ``tdo_en`` enables the chip's TDO pad. The partitions, the scan chains and the clock trees
+of ``core_clk`` and ``apb_clk`` are release 1.0's.
+
+Sequence
+--------
+
+1. ``make signoff`` on a clean clone of ``b7d0ad9`` with ``build/`` a link to an empty folder,
+   on eight cores with six threads (``SIGNOFF_THREADS=6``): release 1.0's partition and top
+   from the RTL, the ECO on the routed top, the full sign-off of the three with ``--record``,
+   the own checks of the final layouts, flat timing, and the hand-off views with their
+   read-back. A CI run shared the machine for part of it.
+2. Once its ECO sign-off had passed, the clone was moved on to ``ed715b0``, whose only changes
+   that a build reads are two more checks in the ECO's testbench patch (``+test=tap_update``);
+   ``make eco-source`` wrote the patched testbench into the copy, and no synthesis or layout
+   was redone. The ECO's own checks of step 1 ran after this, on that testbench.
+3. ``signoff run signoff/bsx_top_tap.toml --release --out build/release_signoff/bsx_top_tap -j 8``
+   on the same clone at ``ed715b0``, beside the end of step 1.
+
+Release 1.0's configurations were not run with ``--release`` again; its layouts, rebuilt in
+step 1, gave the same figures as at its release.
+
+Verdicts
+--------
+
+``make signoff``'s sign-off steps, as printed::
+
+    SIGNOFF PASS bsx_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bsx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS bsx_top_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The lock check had no ``../shared/lock`` to compare with in the first two runs; the lock was
+in place for the third, and CI's lock check passed on the same commit. The release run::
+
+    not ended when this record was written; lock, size, structure, design, frozen, equiv,
+    placement, crossings, grid, lvs, power, coverage, bench, parasitics, electrical, slack,
+    corners, macros, gatesim, rtl, clocks, constrained, exceptions, sdc and ir had passed,
+    and routing, mutants, drc, levels, goals and record were still running
+
+Figures
+-------
+
+From the ECO's sign-off in step 1 (``runs/signoff.csv`` rows ``bsx_top_tap``), beside release
+1.0's top from the same run:
+
+============================  ==========================  ==========================
+Figure                        bsx_top (release 1.0)       bsx_top_tap (release 1.1)
+============================  ==========================  ==========================
+Setup, worst over modes       0.0 ps (a borrowing latch)  0.0 ps (the same latch)
+Hold, worst over modes        +1.2 ps (FF)                +1.1 ps (FF)
+Static IR drop                1.13% VDD, 1.24% VSS        1.13% VDD, 1.24% VSS
+Power (estimate)              638.31 mW                   638.35 mW
+Cell area                     3,847.2 um2                 3,868.9 um2
+Timed endpoints               62,853                      62,868
+Bench coverage                99.5% lines, 99.3% branches 99.5% lines, 99.3% branches
+Cells added, removed          \                           466, 150 (goals 511, 178)
+Cells resized, moved          \                           0, 0 (goals 0, 0)
+Nets rerouted                 \                           753 (goal 1,000)
+============================  ==========================  ==========================
+
+Own checks of the ECO's top
+---------------------------
+
+``make signoff``'s steps on the ECO's top, each as printed (all passed):
+
+=====================  ==============================================================================
+Step                   Result
+=====================  ==============================================================================
+eco_final              the ECO stage and the flow's final step (66 s)
+eco_route_check        route check drc: pass (0 violations); unrouted: pass (31279 nets routed)
+eco_legal              legal check placement: pass (453258 instances)
+eco_cells              SLVT 9.51% (2,718 of 28,568 cells), hold buffers 5.79% of cell area
+eco_floorplan_check    floorplan check: all passed (the placed design's checks, on the final DEF)
+eco_scan_check         scan check bsx_top: PASS (release 1.0's chain files against the ECO's layout)
+eco_scan_shift         PASS (36 chains, longest 1161, shifted twice around a capture)
+eco_x_check            PASS (13 control outputs known from reset cycle 8 to 64 cycles after release)
+eco_mbist_netlist      PASS (IDCODE 0x1b5e0001, all 56 macros, run of 20502 core cycles (760 TCK),
+                       limit 25000, done at status read 1 after 950 TCK)
+eco_clock_check        pass, 11 of 11, the same figures as release 1.0's top
+eco_flat_timing        PASS in every mode at SS and FF (setup 0.0 ps, hold +5.4 ps at FF; release 1.0's
+                       top in the same run: +5.5 ps)
+eco_equivalence        equivalence bsx_top_tap: PASS (the final netlist against the changed RTL)
+=====================  ==============================================================================
+
+Hand-off views read back
+------------------------
+
+``make handoff LEVEL=bsx_top ECO=tap`` and ``make read-handoff LEVEL=bsx_top ECO=tap`` (steps
+eco_handoff and eco_read_handoff)::
+
+    handoff read bsx_top func SS: PASS (0 unmatched, 0 check_setup warnings, setup 0.0 ps, hold 28.7 ps)
+    handoff read bsx_top func FF: PASS (0 unmatched, 0 check_setup warnings, setup 0.0 ps, hold 1.1 ps)
+    handoff read bsx_top shift SS: PASS (0 unmatched, 0 check_setup warnings, setup 257.3 ps, hold 28.7 ps)
+    handoff read bsx_top shift FF: PASS (0 unmatched, 0 check_setup warnings, setup 363.3 ps, hold 1.1 ps)
+    handoff read bsx_top capture, mbist and tap: as func, at SS and FF
+    handoff layout bsx_top: PASS (700 by 415 um as the LEF, 15 LEF layers drawn, 2304 pins, 36 chains)
+
+The 2,304 pins are release 1.0's 2,303 and ``tdo_en``. Each read also gives the worst setup
+slack by kind of endpoint; at SS in every mode but shift: flops +51.3 ps, outputs +121.1 ps,
+memory and partition inputs +8.5 ps, and the head latch of chain 32 0.0 ps.

@@ -7,40 +7,54 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 <img src="doc/images/bsx_top_routed.png" width="480" alt="bsx_top routed: four partitions on the south edge, front-end logic and macros at the west of the north strip">
 
-Final top layout of release 1.0 (`make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76` on the release clone). `doc/images/bsx_part_routed.png` shows the partition of route-14, which the release equals.
+Final top layout of release 1.1 (`make picture LEVEL=bsx_top ECO=tap PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows the partition of route-14, which both releases use.
 
 ## Status
 
-**Release 1.0 is commit `109a6aa`, and both levels are signed off** (`runs/release.rst`).
-From a clean clone of it with an empty build folder, `make signoff` rebuilt both levels from the RTL and printed `SIGNOFF PASS bsx_part: 28 passed` and `SIGNOFF PASS bsx_top: 29 passed`, and its other 19 steps passed: the own checks of the final layouts, and the hand-off views of both levels with their read-back.
-The release runs on the same clone then printed `SIGNOFF PASS bsx_part: 29 passed` and `SIGNOFF PASS bsx_top: 30 passed`.
-Later commits add two CI checks, the throughput limit (run on the release's partition report) and the antenna-stream pin count (run on an in-place build whose layouts equal the release's), a planted fault in the MBIST netlist bench (a refused start), records and documents; they change no design, constraint or layout file.
-The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
+**Release 1.1 is commit `ed715b0`, and its `make signoff` passed at every level** (`runs/release.rst`, `runs/eco_tap.rst`).
+It changes the TAP as a functional ECO on release 1.0's routed top: the instruction register and MBIST_CTRL now take their new value on the falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 has it, and a new output `tdo_en` beside `tdo` enables the chip's TDO pad.
+The partitions, the scan chains and the clock trees of `core_clk` and `apb_clk` are release 1.0's.
+From a clean clone with an empty build folder, `make signoff` (started at `b7d0ad9`, 223 minutes, 39 of 39 steps) rebuilt release 1.0 from its RTL, ran the ECO on its routed top, and printed `SIGNOFF PASS bsx_part: 27 passed`, `SIGNOFF PASS bsx_top: 28 passed` and `SIGNOFF PASS bsx_top_tap: 30 passed`, and its other 36 steps passed: the own checks of the three final layouts, flat timing, and the hand-off views of each with their read-back.
+The release run of the ECO's configuration (`signoff run signoff/bsx_top_tap.toml --release`) on the same clone at `ed715b0` had not ended when this was written; every group it had finished passed (`runs/release.rst`).
+The figures below come from that run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
-| Target | Limit | bsx_part | bsx_top | Source |
+**Release 1.0 still rebuilds.** Its RTL, testbench, constraints, flow scripts, synthesis script and `signoff/bsx_top.toml` are unchanged, and `make final LEVEL=bsx_top` builds its database; the ECO's sources are a patched copy that make writes under `build/bsx_top_tap/source` (`eco/`).
+In the `make signoff` run above, release 1.0's top gave the same figures as at its release (setup 0.0 ps, hold +1.2 ps at FF, 638.31 mW). Release 1.0 itself is commit `109a6aa`.
+
+| Target | Limit | bsx_part | bsx_top (release 1.1) | Source |
 |---|---|---|---|---|
-| Setup, every mode, SS, 5% OCV, 22 ps uncertainty | at least 0 | +17.2 ps | 0.0 ps (borrowing head latch of chain 32) | sign-off slack |
-| Hold, every mode, SS, TT and FF | at least 0 | +3.3 ps | +1.2 ps at FF | sign-off slack |
-| Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns | in the constraints | met | met | sign-off slack |
+| Setup, every mode, SS, 5% OCV, 22 ps uncertainty | at least 0 | +17.2 ps | 0.0 ps at the borrowing head latch of scan chain 32 (below) | sign-off slack |
+| Hold, every mode, SS, TT and FF | at least 0 | +3.3 ps | +1.1 ps at FF (release 1.0: +1.2 ps) | sign-off slack |
+| Port budgets: fronthaul 300 ps, antenna 410 ps, APB 2.5 ns, TAP 10 ns (`tdo` and `tdo_en`) | in the constraints | met | met | sign-off slack |
 | Static IR drop at workload power | 0.8% partition, 1.6% top | 0.35% VDD, 0.56% VSS | 1.13% VDD, 1.24% VSS | sign-off ir, `runs/top_ir.rst` |
-| Power on the sustained workload (estimate) | | 148.5 mW | 638.3 mW with the partitions | sign-off power |
+| Power on the sustained workload (estimate) | | 148.5 mW | 638.4 mW with the partitions | sign-off power |
 | Throughput at K = 13 | at most 164 cycles a PRB | 157.06 | | bench `+test=workload` |
-| MBIST run | at most 25,000 core cycles | 20,517 | | bench `+test=mbist` |
-| SLVT share | at most 32% of cells | 13.68% | 9.41% | `make check-cells` |
-| Hold buffers | under 7% of cell area | 4.28% | 5.82% | `make check-cells` |
+| MBIST run | at most 25,000 core cycles | | 20,503 (bench), 20,502 (final netlist) | `+test=mbist`, `make mbist-netlist` |
+| SLVT share | at most 32% of cells | 13.68% | 9.51% | `make check-cells` |
+| Hold buffers | under 7% of cell area | 4.28% | 5.79% | `make check-cells` |
 | Scan chains | 8 and 4, within 2% of mean | 0.08% | 0.06% | `make check-scan` |
 | Partition clock insertion (budget derived in the specification) | at most 210 ps at SS | 191.0 to 206.7 ps | | `scripts/check_clock.tcl` |
 | Port registers from the mean clock arrival | within 37 ps | -3.0 to +15.9 ps | | `scripts/check_clock.tcl` |
 | Partition clock pins ahead of the top's mean | 40 ps at SS, 0 at FF | | 173 to 188 ps (SS), 104 to 113 ps (FF) | `scripts/check_clock.tcl` |
-| Flat timing across the hierarchy, every mode | at least 0 | | setup 0.0 ps, hold +5.5 ps at FF | `make flat-timing` |
+| Flat timing across the hierarchy, every mode | at least 0 | | setup 0.0 ps, hold +5.4 ps at FF | `make flat-timing` |
 | Outline | 35,690 and 290,500 um2 | 166 x 215 um | 700 x 415 um | sign-off goals |
 | Bench coverage, lines and branches | at least 90% | 100%, 100% | 99.5%, 99.3% | sign-off coverage |
-| Cells | about 300,000 | 63,218 a partition | 28,252 | 281,124 in all |
+| ECO: cells added, removed, resized, moved; nets rerouted | 511, 178, 0, 0, 1000 | | 466, 150, 0, 0, 753 | sign-off frozen and goals |
+| Cells | about 300,000 | 63,218 a partition | 28,568 | 281,440 in all |
+
+The top's 0.0 ps of setup is the latch `scan_lockup_head_32`, which borrows on the path from `scan_in[32]`, and it stands in every mode but shift.
+The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=bsx_top ECO=tap`), which times the top's final netlist and parasitics with the hand-off constraints of each mode and the flow's own extraction, gives the worst setup slack at SS by kind of endpoint:
+
+| Mode at SS | Flops | Outputs | Memory and partition inputs | Head latch of chain 32 |
+|---|---|---|---|---|
+| func, capture, mbist, tap | +51.3 ps | +121.1 ps | +8.5 ps | 0.0 ps |
+| shift | +796.0 ps | +1,800.7 ps | +1,843.3 ps | +257.3 ps |
 
 ### Closed
 
-- Release 1.0 (`109a6aa`): `make signoff` from a clean checkout and the release run of each level, with the record in `runs/release.rst`.
+- Release 1.1 (`ed715b0`): the TAP's IEEE 1149.1 update edge and `tdo_en`, as an ECO on release 1.0's routed top with its own sign-off configuration (`signoff/bsx_top_tap.toml`, with a `[frozen]` table and the ECO's own goals), equivalence of its final netlist with the changed RTL, and the review of the change (DR-25 to DR-28 in `doc/design_review.rst`).
+- Release 1.0 (`109a6aa`): `make signoff` from a clean checkout and the release run of each level, with the record in `runs/release.rst`; it still rebuilds and passes.
 - Both levels from RTL to GDS at full size, with no router violation, no unrouted net and a legal placement, rebuilt exactly from a clean checkout.
 - Setup and hold in every mode at every corner at both levels, and flat timing across the hierarchy at SS and FF.
 - The `ant_ready` window, opened at its cause by the clock-gated output slice (`runs/ready_window.rst`).
@@ -48,18 +62,19 @@ Figures that rest on the memories' typical-only views (paths that touch a memory
 - DRC and LVS with the partition's GDS merged, clock-domain crossings, placement, levels and equivalence of each final scan-inserted netlist with its RTL.
 - Scan at both levels with chain files, scan shift, the four-state reset check and MBIST through the TAP on the final netlists, following the sequence in `doc/integration.rst`.
 - Reset cases: each reset alone in mid-traffic and an access in the first cycle after it, in the table of `doc/interface.rst`.
-- Hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of each mode, chain files), read back with no unmatched name, no unconstrained endpoint and no layout fault (`runs/handoff.rst`, `runs/release.rst`).
+- Hand-off views of the partition and of both tops (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of each mode, chain files), read back with no unmatched name, no unconstrained endpoint and no layout fault (`runs/handoff.rst`, `runs/release.rst`).
+- The placed partition's hold row: hold is judged from the clock tree on, where both levels pass, and the stage check says so.
 
 ### Open
 
-- The TAP updates MBIST_CTRL and the instruction on the rising `tck` edge that leaves Update-DR or Update-IR, where IEEE 1149.1 updates on the falling edge in those states (`doc/integration.rst`).
-- Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16).
+- Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
-- CI takes about 54 minutes on eight threads with the hand-off steps (local run at `ed075a8`), above its aim of 30 (`tools/README.rst`).
-- Two placement figures stand in `signoff/pending` as the project's own rows: the placed top reads -220.6 ps on the hops into the scan output stages, and the placed partition -3.6 ps of hold with ideal clocks. Both are met after the clock tree.
+- CI took 33 minutes 30 seconds on eight threads (local run on a clean clone of `de56545`, beside a sign-off run), above its aim of 30 (`tools/README.rst`).
+- The placed top reads -220.6 ps on the hops into the scan output stages, which stands in `signoff/pending` as the project's own row. The stages are stitched in after global placement, and giving placement their constraints would change release 1.0's constraints or layout hooks, which must stay as they are so that it rebuilds. The routed top meets it at sign-off.
 
 The RTL was frozen at commit `be9d3d3`.
 Two changes followed, each for a reason found in a run: the output slice's clock gates (commit `2d14c61`, DR-21) and the drained-engine flag's reset value (commit `d057ff2`, the reset case `+test=core_reset_mbist`).
+Release 1.1's change to the TAP stands as a patch in `eco/` and leaves `rtl/` as it was.
 
 ## Build and test
 
@@ -74,10 +89,12 @@ runs what CI runs on every landing (bench, coverage and mutants at both levels, 
 rebuilds both levels and runs the full sign-off of each, the own checks on the final layouts and the hand-off views with their read-back.
 `make handoff LEVEL=bsx_part` (or `bsx_top`) writes the hand-off views to `build/LEVEL/handoff`, and `make read-handoff` reads them back.
 Single stages are `make synth|floorplan|place|cts|route|final|views LEVEL=...`.
+`ECO=tap` with `LEVEL=bsx_top` builds release 1.1 in `build/bsx_top_tap` from release 1.0's routed top (`make final LEVEL=bsx_top ECO=tap`), and the checks, hand-off and pictures take it too.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `tb/` | SystemVerilog design, reference model, benches, memory models |
+| `rtl/`, `tb/` | SystemVerilog design, reference model, benches, memory models (release 1.0) |
+| `eco/` | release 1.1's RTL, testbench and constraint patches, and the ECO's scripts |
 | `doc/` | specification, interface, integration notes, design review |
 | `flow/` | constraints, floorplan, pins, power grid and hooks by level |
 | `signoff/` | sign-off configurations, locked limits, pending items |

@@ -16,7 +16,7 @@ It changes the TAP as a functional ECO on release 1.0's routed top: the instruct
 The partitions, the scan chains and the clock trees of `core_clk` and `apb_clk` are release 1.0's.
 From a clean clone with an empty build folder, `make signoff` (started at `b7d0ad9`, 223 minutes, 39 of 39 steps) rebuilt release 1.0 from its RTL, ran the ECO on its routed top, and printed `SIGNOFF PASS bsx_part: 27 passed`, `SIGNOFF PASS bsx_top: 28 passed` and `SIGNOFF PASS bsx_top_tap: 30 passed`, and its other 36 steps passed: the own checks of the three final layouts, flat timing, and the hand-off views of each with their read-back.
 The release run of the ECO's configuration (`signoff run signoff/bsx_top_tap.toml --release`) on the same clone at `ed715b0` had not ended when this was written; every group it had finished passed (`runs/release.rst`).
-The figures below come from that run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
+The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
 **Release 1.0 still rebuilds.** Its RTL, testbench, constraints, flow scripts, synthesis script and `signoff/bsx_top.toml` are unchanged, and `make final LEVEL=bsx_top` builds its database; the ECO's sources are a patched copy that make writes under `build/bsx_top_tap/source` (`eco/`).

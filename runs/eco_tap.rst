@@ -134,6 +134,25 @@ the change. As it stands the check rejects it at once for the missing port
 The difference is an MBIST write enable deep in a run, which release 1.0's MBIST_CTRL starts
 half a ``tck`` cycle later. That run was made once, by hand, and is not a CI step.
 
+Sign-off
+--------
+
+The full sign-off of ``signoff/bsx_top_tap.toml`` in ``make signoff`` from a clean clone
+(run record *Release 1.0*, section Release 1.1)::
+
+    PASS  frozen       6 of 6 items passed
+            note: clock_tree: frozen.except allows 145 changes
+            note: placement: frozen.except allows 150 changes
+    PASS  mutants      2 of 2 items passed
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 588 of the die's 2940 windows; --seed draws others
+    PASS  goals        7 of 7 items passed
+    SIGNOFF PASS bsx_top_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Release 1.0's partition and top passed in the same run (27 and 28 passed), so the levels check
+found the partition's PASS on the same GDS and RTL.
+
 Own checks on the ECO's top
 ---------------------------
 

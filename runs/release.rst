@@ -192,10 +192,14 @@ Verdicts
 The lock check had no ``../shared/lock`` to compare with in the first two runs; the lock was
 in place for the third, and CI's lock check passed on the same commit. The release run::
 
-    not ended when this record was written; lock, size, structure, design, frozen, equiv,
-    placement, crossings, grid, lvs, power, coverage, bench, parasitics, electrical, slack,
-    corners, macros, gatesim, rtl, clocks, constrained, exceptions, sdc and ir had passed,
-    and routing, mutants, drc, levels, goals and record were still running
+    SIGNOFF PASS bsx_top_tap: 31 passed; not applicable: antenna, rebuilt, faults
+
+with every group passed (lock, size, structure, design, frozen, equiv, placement, crossings,
+grid, lvs, power, coverage, bench, parasitics, electrical, slack, corners, macros, gatesim, rtl,
+clocks, constrained, exceptions, sdc, ir, routing, mutants, drc, levels, goals, record), in 77
+minutes. Its mutant draw left two survivors in the MBIST reset conditions (``u_mbist.compare``
+and ``u_part1.u_mbist.selected``), within the release bars. DRC ran on 588 of the die's 2,940
+windows, as in release 1.0's runs.
 
 Figures
 -------

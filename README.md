@@ -11,11 +11,11 @@ Final top layout of release 1.1 (`make picture LEVEL=bsx_top ECO=tap PICTURE_OF=
 
 ## Status
 
-**Release 1.1 is commit `ed715b0`, and its `make signoff` passed at every level** (`runs/release.rst`, `runs/eco_tap.rst`).
+**Release 1.1 is commit `ed715b0`, and it is signed off** (`runs/release.rst`, `runs/eco_tap.rst`).
 It changes the TAP as a functional ECO on release 1.0's routed top: the instruction register and MBIST_CTRL now take their new value on the falling edge of `tck` in Update-IR and Update-DR, as IEEE 1149.1 has it, and a new output `tdo_en` beside `tdo` enables the chip's TDO pad.
 The partitions, the scan chains and the clock trees of `core_clk` and `apb_clk` are release 1.0's.
 From a clean clone with an empty build folder, `make signoff` (started at `b7d0ad9`, 223 minutes, 39 of 39 steps) rebuilt release 1.0 from its RTL, ran the ECO on its routed top, and printed `SIGNOFF PASS bsx_part: 27 passed`, `SIGNOFF PASS bsx_top: 28 passed` and `SIGNOFF PASS bsx_top_tap: 30 passed`, and its other 36 steps passed: the own checks of the three final layouts, flat timing, and the hand-off views of each with their read-back.
-The release run of the ECO's configuration (`signoff run signoff/bsx_top_tap.toml --release`) on the same clone at `ed715b0` had not ended when this was written; every group it had finished passed (`runs/release.rst`).
+The release run of the ECO's configuration on the same clone at `ed715b0` (`signoff run signoff/bsx_top_tap.toml --release`, 77 minutes) printed `SIGNOFF PASS bsx_top_tap: 31 passed`.
 The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 

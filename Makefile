@@ -15,27 +15,7 @@ signoff:
 else
 
 include $(LEVEL_CONFIG)
-# An ECO (ECO=tap) builds in build/LEVEL_ECO, from the level's final database and a patched copy
-# of the sources.
-ifneq ($(ECO),)
-include $(ROOT)/eco/$(ECO).mk
-endif
 include $(ROOT)/tools/tools.mk
-
-# ECO sources
-# The copy is written again whenever a patch or a release source changes, and each of its files
-# gets a new date only if its content changes.
-ifneq ($(ECO),)
-$(ECO_SOURCE)/.made: $(ECO_PATCHES) $(addprefix $(ROOT)/,$(shell cd $(ROOT) && find $(ECO_COPIES) -type f))
-	cd $(ROOT) && python3 eco/make_source.py --root . --out $(ECO_SOURCE) \
-	  $(addprefix --copy ,$(ECO_COPIES)) $(addprefix --patch ,$(ECO_PATCHES))
-	touch $@
-
-$(RTL_FILES) $(SDC_FILE) $(ECO_DESIGN_JSON): $(ECO_SOURCE)/.made ;
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/.made
-endif
 
 .PHONY: synth floorplan place cts route final views abstract early picture check-floorplan clean-layout clean-cts
 
@@ -58,18 +38,10 @@ route: cts
 	$(call write_def_of,5_route,routed)
 
 # final database, DEF and GDS, as the sign-off configuration names them
-ifeq ($(ECO),)
 final: route
 	cd $(ROOT) && $(LAYOUT_FLOW) finish gds
 	$(call write_def_of,6_final,final)
 	cd $(ROOT) && python3 scripts/gds_unique.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
-else
-# an ECO's final step starts from the database that its own stage filled
-final: $(RESULTS)/6_1_fill.odb
-	cd $(ROOT) && $(LAYOUT_FLOW) do-6_final.sdc do-6_report do-gds
-	$(call write_def_of,6_final,final)
-	cd $(ROOT) && python3 scripts/gds_unique.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
-endif
 
 # block views for the top from the final database: LEF, and Liberty for each corner,
 # each written in a session of its own

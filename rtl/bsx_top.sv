@@ -10,6 +10,7 @@ module bsx_top
   input  logic         tms,
   input  logic         tdi,
   output logic         tdo,
+  output logic         tdo_en,
 
   input  logic [63:0]  fh_tdata,
   input  logic [7:0]   fh_tkeep,
@@ -305,6 +306,7 @@ module bsx_top
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),
+    .tdo_en         (tdo_en),
     .mbist_start    (tap_start),
     .mbist_select   (tap_select),
     .status_done    (status_done),

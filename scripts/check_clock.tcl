@@ -1,6 +1,6 @@
 # usage: tclsh scripts/check_clock.tcl PART_REPORT TOP_REPORT
 # PART_REPORT is the partition's clock report of its final stage, TOP_REPORT the top's
-# report of its tree. A miss fails unless signoff/pending lists its key.
+# report of its tree. A miss fails unless tb/pending lists its key.
 lassign $argv part_report top_report
 set insertion_budget 210.0
 set pin_lead_slow 40.0
@@ -8,8 +8,8 @@ set port_spread 37.0
 set failed 0
 
 set pending {}
-if {[file exists signoff/pending]} {
-  set handle [open signoff/pending]
+if {[file exists tb/pending]} {
+  set handle [open tb/pending]
   foreach line [split [read $handle] \n] {
     if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
       lappend pending [lindex $line 0]
@@ -25,7 +25,7 @@ proc verdict {item ok detail key} {
   } elseif {$key in $pending} {
     puts "clock check $item: open ($detail, listed as $key)"
   } else {
-    puts "clock check $item: FAIL ($detail, not listed in signoff/pending)"
+    puts "clock check $item: FAIL ($detail, not listed in tb/pending)"
     incr failed
   }
 }

@@ -1,5 +1,5 @@
 # usage: tclsh scripts/check_slack.tcl LEVEL STAGE [SUMMARY]
-# A negative setup or hold figure of the stage fails unless signoff/pending lists the
+# A negative setup or hold figure of the stage fails unless tb/pending lists the
 # level's own row for it (LEVEL_STAGE_setup_slack or LEVEL_STAGE_hold_slack).
 lassign $argv level stage summary
 if {$summary eq ""} {
@@ -19,8 +19,8 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 set pending {}
-if {[file exists signoff/pending]} {
-  set handle [open signoff/pending]
+if {[file exists tb/pending]} {
+  set handle [open tb/pending]
   foreach line [split [read $handle] \n] {
     if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
       lappend pending [lindex $line 0]
@@ -54,7 +54,7 @@ foreach {figure kind} $judged {
   } elseif {$key in $pending} {
     puts "slack check $level $stage $kind: open ($value ps, listed as $key)"
   } else {
-    puts "slack check $level $stage $kind: FAIL ($value ps, not listed in signoff/pending)"
+    puts "slack check $level $stage $kind: FAIL ($value ps, not listed in tb/pending)"
     incr failed
   }
 }

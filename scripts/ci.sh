@@ -1,9 +1,8 @@
 #!/bin/bash
 # Every landing: the bench, its coverage and mutants at both levels, the layout flow at full
-# size through detailed routing, the ECO on the routed top, the early sign-off on each placed
-# level and on the ECO's top, sign-off's timing and electrical checks on each routed level, the
-# project's own checks, the hand-off views read back, and equivalence of each final netlist with
-# its RTL.
+# size through detailed routing, the early sign-off on each placed level, sign-off's timing and
+# electrical checks on each routed level, the project's own checks, the hand-off views read back,
+# and equivalence of each final netlist with its RTL.
 set -u
 cd "$(dirname "$0")/.."
 rm -rf build/ci
@@ -35,19 +34,13 @@ part_function_lane() {
   step part_function signoff run signoff/bsx_part.toml --only lock,design,bench,coverage,mutants --out build/ci/part_function -j "$lane_threads"
   step part_throughput python3 scripts/check_throughput.py build/ci/part_function/report.json
   step throughput_faults bash tests/throughput_faults.sh build/ci/part_function/report.json
-  step eco_function signoff run signoff/bsx_top_tap.toml --only lock,design,bench --out build/ci/eco_function -j "$lane_threads"
 }
 
 top_function_lane() {
   step top_function signoff run signoff/bsx_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j "$lane_threads"
 }
 
-# mutants of the changed TAP alone
-tap_mutant_lane() {
-  step eco_tap_mutants signoff run signoff/bsx_top_tap_mutants.toml --only mutants --out build/ci/eco_tap_mutants -j "$lane_threads"
-}
-
-# partition layout to its views for the top, the top on them, and the ECO on the routed top
+# partition layout to its views for the top, and the top on them
 layout_lane() {
   step part_synth make synth LEVEL=bsx_part SYNTH_THREADS="$threads"
   step part_place make place LEVEL=bsx_part LAYOUT_THREADS="$threads"
@@ -55,8 +48,6 @@ layout_lane() {
   step top_synth make synth LEVEL=bsx_top SYNTH_THREADS="$threads"
   step top_place make place LEVEL=bsx_top LAYOUT_THREADS="$threads"
   step top_final make final LEVEL=bsx_top LAYOUT_THREADS="$threads"
-  step eco_synth make synth LEVEL=bsx_top ECO=tap SYNTH_THREADS="$threads"
-  step eco_final make final LEVEL=bsx_top ECO=tap LAYOUT_THREADS="$threads"
 }
 
 # checks of the placed and routed levels that read the layout only
@@ -73,29 +64,21 @@ layout_check_lane() {
   step top_scan_check make check-scan LEVEL=bsx_top
   step top_route_check make check-route LEVEL=bsx_top
   step top_legal make check-legal LEVEL=bsx_top
-  step eco_floorplan_check make check-floorplan LEVEL=bsx_top ECO=tap
-  step eco_scan_check make check-scan LEVEL=bsx_top ECO=tap
-  step eco_route_check make check-route LEVEL=bsx_top ECO=tap
-  step eco_legal make check-legal LEVEL=bsx_top ECO=tap
   step part_cells make check-cells LEVEL=bsx_part
   step top_cells make check-cells LEVEL=bsx_top
-  step eco_cells make check-cells LEVEL=bsx_top ECO=tap
   step clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
-  step eco_clock_check tclsh scripts/check_clock.tcl build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt build/bsx_top_tap/reports/asap7/bsx_top/base/clock_top.rpt
 }
 
-# sign-off's early check of each placed level and of the ECO's top
+# sign-off's early check of each placed level
 early_lane() {
   step part_early make early LEVEL=bsx_part EARLY_OUT=build/ci/part_early
   step top_early make early LEVEL=bsx_top EARLY_OUT=build/ci/top_early
-  step eco_early make early LEVEL=bsx_top ECO=tap EARLY_OUT=build/ci/eco_early
 }
 
 # sign-off's timing and electrical checks of the routed levels
 signoff_lane() {
   step part_routed_timing signoff run signoff/bsx_part.toml --only slack,electrical --out build/ci/part_routed_timing -j "$lane_threads"
   step top_routed_timing signoff run signoff/bsx_top.toml --only slack,electrical --out build/ci/top_routed_timing -j "$lane_threads"
-  step eco_routed_timing signoff run signoff/bsx_top_tap.toml --only slack,electrical,frozen --out build/ci/eco_routed_timing -j "$lane_threads"
 }
 
 # simulations of the final netlists: control outputs known after reset, MBIST through the TAP,
@@ -103,29 +86,23 @@ signoff_lane() {
 simulation_lane() {
   step part_x_check make x-check LEVEL=bsx_part NETLIST_STAGE=6_final
   step top_x_check make x-check LEVEL=bsx_top NETLIST_STAGE=6_final
-  step eco_x_check make x-check LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final
   step mbist_netlist make mbist-netlist NETLIST_STAGE=6_final PARTITION_VIEW=netlist
-  step eco_mbist_netlist make mbist-netlist LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final PARTITION_VIEW=netlist
   step part_scan_shift make scan-shift LEVEL=bsx_part NETLIST_STAGE=6_final
   step top_scan_shift make scan-shift LEVEL=bsx_top NETLIST_STAGE=6_final
-  step eco_scan_shift make scan-shift LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final
 }
 
-# hand-off views of both levels and of the ECO's top, read back as an integrator would
+# hand-off views of both levels, read back as an integrator would
 handoff_lane() {
   step part_handoff make handoff LEVEL=bsx_part LAYOUT_THREADS="$lane_threads"
   step top_handoff make handoff LEVEL=bsx_top LAYOUT_THREADS="$lane_threads"
-  step eco_handoff make handoff LEVEL=bsx_top ECO=tap LAYOUT_THREADS="$lane_threads"
   step part_read_handoff make read-handoff LEVEL=bsx_part READ_JOBS=2
   step top_read_handoff make read-handoff LEVEL=bsx_top READ_JOBS=2
-  step eco_read_handoff make read-handoff LEVEL=bsx_top ECO=tap READ_JOBS=2
 }
 
-# equivalence of the final netlists, the ECO's with the changed RTL
+# equivalence of the final netlists
 equivalence_lane() {
   step part_equivalence make equivalence LEVEL=bsx_part NETLIST_STAGE=6_final
   step top_equivalence make equivalence LEVEL=bsx_top NETLIST_STAGE=6_final
-  step eco_equivalence make equivalence LEVEL=bsx_top ECO=tap NETLIST_STAGE=6_final
   step part_equivalence_fault bash tests/equivalence_fault.sh bsx_part
   step top_equivalence_fault bash tests/equivalence_fault.sh bsx_top
 }
@@ -147,7 +124,6 @@ fault_lane() {
 part_function_lane > build/ci/part_function_lane.txt &
 top_function_lane > build/ci/top_function_lane.txt &
 layout_lane
-tap_mutant_lane > build/ci/tap_mutant_lane.txt &
 layout_check_lane > build/ci/layout_check_lane.txt &
 early_lane > build/ci/early_lane.txt &
 signoff_lane > build/ci/signoff_lane.txt &

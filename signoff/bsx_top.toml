@@ -90,6 +90,16 @@ files = ["tb/bsx_model.sv", "tb/models/fakeram7_2048x39.v", "tb/models/fakeram_2
 timescale = "1ns/1ps"
 plusargs = ["+test=apb_reset_access", "+test=tap_reset", "+test=core_reset_mbist"]
 
+# the TAP's update edges and tdo_en: updates seen at the falling edge in Update-IR and
+# Update-DR, tdo_en in every state of an IR and a DR scan, trst_n and a stopped tck in
+# Update-DR, and a stuck bit in all 56 macros so that every status fail bit is read as 1
+[[extra_bench]]
+top = "bsx_tb"
+files = ["tb/bsx_model.sv", "tb/models/fakeram7_2048x39.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/bsx_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tap_update", "+test=tap_enable", "+test=tap_update_reset",
+            "+test=mbist_fail +stuck_macro=u_ram +stuck_bit=13 +stuck_number=0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,27,28,29,30,31,32,33,34,35,36,37,38,39,40,41,42,43,44,45,46,47,48,49,50,51,52,53,54,55"]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]

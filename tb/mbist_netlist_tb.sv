@@ -30,6 +30,7 @@ module mbist_netlist_tb;
   logic tms = 1;
   logic tdi = 0;
   wire tdo;
+  wire tdo_en;
   wire fh_tready;
   logic apb_psel = 0;
   logic apb_penable = 0;
@@ -56,6 +57,7 @@ module mbist_netlist_tb;
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),
+    .tdo_en      (tdo_en),
     .fh_tdata    (64'b0),
     .fh_tkeep    (8'b0),
     .fh_tlast    (1'b0),

@@ -21,7 +21,7 @@ module x_check_tb;
 
 `ifdef X_CHECK_TOP
   localparam string LEVEL = "bsx_top";
-  localparam int CONTROLS = 12;
+  localparam int CONTROLS = 13;
 
   // the APB side needs two edges of its own clock to enter reset
   logic reset_clk;
@@ -31,6 +31,7 @@ module x_check_tb;
   logic tdi = 0;
   logic [3:0] ant_ready = '1;
   wire tdo;
+  wire tdo_en;
   wire fh_tready;
   wire [31:0] apb_prdata;
   wire apb_pready;
@@ -50,6 +51,7 @@ module x_check_tb;
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),
+    .tdo_en      (tdo_en),
     .fh_tdata    (64'b0),
     .fh_tkeep    (8'b0),
     .fh_tlast    (1'b0),
@@ -86,10 +88,10 @@ module x_check_tb;
     .scan_out    (scan_out)
   );
 
-  wire [CONTROLS-1:0] controls = {tdo, ant_last, ant_valid, apb_pslverr, apb_pready, fh_tready};
+  wire [CONTROLS-1:0] controls = {tdo_en, tdo, ant_last, ant_valid, apb_pslverr, apb_pready, fh_tready};
   string names [CONTROLS] = '{"fh_tready", "apb_pready", "apb_pslverr",
                               "ant0_valid", "ant1_valid", "ant2_valid", "ant3_valid",
-                              "ant0_last", "ant1_last", "ant2_last", "ant3_last", "tdo"};
+                              "ant0_last", "ant1_last", "ant2_last", "ant3_last", "tdo", "tdo_en"};
 `else
   localparam string LEVEL = "bsx_part";
   localparam int CONTROLS = 4;

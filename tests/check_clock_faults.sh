@@ -7,15 +7,15 @@ work=$root/build/own/tests/clock_faults
 part=$root/build/bsx_part/reports/asap7/bsx_part/base/clock_final.rpt
 top=$root/build/bsx_top/reports/asap7/bsx_top/base/clock_top.rpt
 cases=$root/tests/cases
-mkdir -p "$work/none/signoff"
+mkdir -p "$work/none/tb"
 test -f "$part" || { echo "no partition clock report at $part"; exit 1; }
 test -f "$top" || { echo "no top clock report at $top"; exit 1; }
-: > "$work/none/signoff/pending"
+: > "$work/none/tb/pending"
 
 caught=0
 missed=0
 
-# run_check NAME FOLDER PART TOP: the check run from FOLDER, whose signoff/pending it reads
+# run_check NAME FOLDER PART TOP: the check run from FOLDER, whose tb/pending it reads
 run_check() {
   (cd "$2" && tclsh "$root/scripts/check_clock.tcl" "$3" "$4") > "$work/$1.log" 2>&1
 }

@@ -26,7 +26,7 @@ proc west {names top} {
 }
 
 set upper [concat [ports fh_tdata*] [ports fh_tkeep*] fh_tlast fh_tvalid fh_tready core_clk core_rst_n \
-    [ports apb_p*] apb_clk apb_rst_n tck trst_n tms tdi tdo test_mode scan_en]
+    [ports apb_p*] apb_clk apb_rst_n tck trst_n tms tdi tdo tdo_en test_mode scan_en]
 foreach bit {32 33 34 35} {
     lappend upper scan_in\[$bit\] scan_out\[$bit\]
 }

@@ -1,263 +1,0 @@
-# mutants of the changed TAP alone: release 1.1's configuration with every other child module of
-# the top simulated as written, so that the draw falls on bsx_tap (and the top's own pins)
-include = "signoff/bsx_top.limits.toml"
-design = "build/bsx_top_tap/source/design.json"
-
-[vars]
-part_lef = "build/bsx_top/bsx_part_access.lef"
-
-[files]
-synth = "build/bsx_top_tap/synth.v"
-def = "build/bsx_top_tap/final.def"
-gds = "build/bsx_top_tap/final.gds"
-
-# release 1.0's routed top, which the ECO starts from
-[frozen]
-start = "build/bsx_top/final.def"
-keep = ["clock_tree", "placement", "outline", "pins", "pin_order"]
-except = [
-    # the added port, whose pin stands between tdo and tdi
-    "tdo_en", "tdi",
-    # added gates, clock inverters and repair buffers, and the added register
-    "eco_tap_*", "u_tap.tdo_en_q*",
-    # the changed registers, clocked on the falling edge through their leaves' inverters and
-    # named as the changed RTL's synthesis names them
-    "u_tap.instruction*", "u_tap.mbist_start*", "u_tap.mbist_select*",
-    # start cells of the changed registers' old data cones, which drive nothing after the change
-    "_24138_", "_24141_", "_24142_", "_24143_", "_24144_", "_24145_", "_24146_", "_24147_",
-    "_24148_", "_24149_", "_24150_", "_24151_", "_24152_", "_24153_", "_24154_", "_24155_",
-    "_24156_", "_24157_", "_24158_", "_24159_", "_24160_", "_24161_", "_24162_", "_24163_",
-    "_24164_", "_24165_", "_24166_", "_24167_", "_24168_", "_24169_", "_24170_", "_24171_",
-    "_24172_", "_24173_", "_24174_", "_24175_", "_24176_", "_24177_", "_24178_", "_24179_",
-    "_24180_", "_24181_", "_24182_", "_24183_", "_24184_", "_24185_", "_24186_", "_24187_",
-    "_24188_", "_24189_", "_24190_", "_24191_", "_24192_", "_24193_", "_24194_", "_24195_",
-    "_24196_", "_24197_", "_31248_", "_31249_", "_31250_", "_31251_", "_31252_", "_31253_",
-    "_31254_", "_33221_", "load_slew7403", "load_slew7404", "load_slew7408", "load_slew7414",
-    "load_slew7415", "load_slew7423", "load_slew7424", "load_slew7431", "load_slew7432",
-    "load_slew7436", "load_slew7440", "rebuffer3784", "rebuffer3785", "rebuffer3786",
-    "rebuffer3787", "rebuffer3789", "rebuffer3790", "rebuffer3817", "rebuffer3818", "rebuffer3819",
-    "rebuffer3821", "rebuffer3822", "rebuffer3823",
-]
-reason = "tdo_en is the added output, and its pin takes the place beside tdo, so tdi follows tdo_en along the west edge. eco_tap_* are the copied gates of the changed registers' data cones, one inverter on each tck leaf that has changed registers, and the buffers that repair put on the added nets; u_tap.tdo_en_q is the added register. The changed registers (instruction, MBIST_CTRL) move from their leaves to those inverters, since they now take the falling edge, and take the names that the changed RTL's synthesis gives them, so they count as removed and added in place. The numbered cells are the start's gates and buffers of the old data cones, swept once they drove nothing."
-
-# the ECO's own targets, derived from the difference of the two syntheses (run record ECO of the TAP update edge)
-[[goal]]
-figure = "cells_added"
-max = 511
-
-[[goal]]
-figure = "cells_removed"
-max = 178
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1000
-
-# scan, stitched after global placement, compared with the RTL in functional mode
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the RTL declares the scan ports with scan_out tied low, and the layout flow stitches the chains after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "negative-level lockup latches of the scan chains, at the change from the APB to the core domain and ahead of a chain's first flop where that is in the APB domain"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_commit_apb.req", "u_commit_core.ack", "u_config_apb.req", "u_config_core.ack", "u_config_core.cfg_valid", "u_read_apb.req", "u_read_core.ack", "u_tap.mbist_start", "u_mbist.status_done", "u_mbist.status_fail", "u_mbist.status_refused", "u_bcast*.mb_fail"]
-reason = "request and acknowledge of the four-phase handshakes between the APB and core domains, the TAP's MBIST start into the core domain, and the MBIST status read back by the TAP, each bit through a two-flop synchronizer; the status is stable once done is seen"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_reset.u_core_sync.first_stage", "u_reset.u_core_sync.second_stage", "u_reset.u_core_seen.first_stage", "u_reset.u_core_seen.second_stage"]
-modes = ["func", "mbist", "tap"]
-reason = "core reset pin, asserted asynchronously and released through its synchronizers in the core and APB domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["apb_rst_n"]
-to = ["u_reset.u_apb_sync.first_stage", "u_reset.u_apb_sync.second_stage"]
-modes = ["func", "mbist", "tap"]
-reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_read_apb.hold_index", "u_config_apb.hold_out_shift", "u_config_apb.hold_idle_timeout", "u_commit_apb.hold_data", "u_commit_apb.hold_target", "u_read_core.read_data", "u_tap.mbist_select"]
-reason = "held data of the handshakes: the source holds it from before its request until the acknowledge returns, and the destination loads it only on the synchronized request, acknowledge or MBIST start"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-to = ["u_part*.scan_in"]
-modes = ["func", "mbist", "tap"]
-reason = "scan data, which the partitions' scan flops take only while scan_en is high; these modes hold scan_en low"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["func", "mbist", "tap"]
-reason = "the test-mode bypass of the core reset synchronizer, which test_mode closes in these modes; synthesis folds the bypass into the registers' reset gates, so case analysis does not cut the arc from the pin; the equivalence checks, which hold test_mode at 0, prove that every register then follows the RTL, where the pin reaches only the synchronizers"
-
-# one constraint file for every mode, which reads its name from SIGNOFF_MODE
-[[mode]]
-name = "func"
-sdc = ["build/bsx_top_tap/source/flow/bsx_top/bsx_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/bsx_top_tap/source/flow/bsx_top/bsx_top.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["build/bsx_top_tap/source/flow/bsx_top/bsx_top.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["build/bsx_top_tap/source/flow/bsx_top/bsx_top.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["build/bsx_top_tap/source/flow/bsx_top/bsx_top.sdc"]
-
-# kit memories, simulated by corrected models: the kit's own model ORs a write into the old word
-# the reset cases beyond the bench's own twelve runs: an APB reset around accesses, trst_n in
-# a TAP scan, and a core reset in an MBIST run with the start bit left high
-[[extra_bench]]
-top = "bsx_tb"
-files = ["build/bsx_top_tap/source/tb/bsx_model.sv", "build/bsx_top_tap/source/tb/models/fakeram7_2048x39.v", "build/bsx_top_tap/source/tb/models/fakeram_256x128.v", "build/bsx_top_tap/source/tb/models/fakeram_256x64.v", "build/bsx_top_tap/source/tb/bsx_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=apb_reset_access", "+test=tap_reset", "+test=core_reset_mbist"]
-
-# the TAP's update edges and tdo_en: updates seen at the falling edge in Update-IR and
-# Update-DR, tdo_en in every state of an IR and a DR scan, trst_n and a stopped tck in
-# Update-DR, and a stuck bit in all 56 macros so that every status fail bit is read as 1
-[[extra_bench]]
-top = "bsx_tb"
-files = ["build/bsx_top_tap/source/tb/bsx_model.sv", "build/bsx_top_tap/source/tb/models/fakeram7_2048x39.v", "build/bsx_top_tap/source/tb/models/fakeram_256x128.v", "build/bsx_top_tap/source/tb/models/fakeram_256x64.v", "build/bsx_top_tap/source/tb/bsx_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=tap_update", "+test=tap_enable", "+test=tap_update_reset",
-            "+test=mbist_fail +stuck_macro=u_ram +stuck_bit=13 +stuck_number=0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,27,28,29,30,31,32,33,34,35,36,37,38,39,40,41,42,43,44,45,46,47,48,49,50,51,52,53,54,55"]
-
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["build/bsx_top_tap/source/tb/models/fakeram7_2048x39.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/bsx_top_tap/source/tb/models/fakeram_256x64.v"]
-
-# inside the partitions, which the top's bench runs as RTL
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/bsx_top_tap/source/tb/models/fakeram_256x128.v"]
-
-# the partition, hardened once and placed four times, with a timing view for each corner
-[[macro]]
-name = "bsx_part"
-lef = "$part_lef"
-gds = "build/bsx_part/final.gds"
-lib = { slow = "build/bsx_part/bsx_part_slow.lib", typical = "build/bsx_part/bsx_part_typical.lib", fast = "build/bsx_part/bsx_part_fast.lib" }
-
-# Bumps at 50 um pitch for each net, VDD at 25 um plus multiples of 50 in x and y and VSS
-# at multiples of 50, each fed where it stands on the M9 strap of its net.
-[power]
-sources.VDD = [
-    ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0],
-    ["M9", 375.0, 25.0], ["M9", 425.0, 25.0], ["M9", 475.0, 25.0], ["M9", 525.0, 25.0], ["M9", 575.0, 25.0], ["M9", 625.0, 25.0], ["M9", 675.0, 25.0],
-    ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0],
-    ["M9", 375.0, 75.0], ["M9", 425.0, 75.0], ["M9", 475.0, 75.0], ["M9", 525.0, 75.0], ["M9", 575.0, 75.0], ["M9", 625.0, 75.0], ["M9", 675.0, 75.0],
-    ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0],
-    ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9", 475.0, 125.0], ["M9", 525.0, 125.0], ["M9", 575.0, 125.0], ["M9", 625.0, 125.0], ["M9", 675.0, 125.0],
-    ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0],
-    ["M9", 375.0, 175.0], ["M9", 425.0, 175.0], ["M9", 475.0, 175.0], ["M9", 525.0, 175.0], ["M9", 575.0, 175.0], ["M9", 625.0, 175.0], ["M9", 675.0, 175.0],
-    ["M9", 25.0, 225.0], ["M9", 75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0], ["M9", 225.0, 225.0], ["M9", 275.0, 225.0], ["M9", 325.0, 225.0],
-    ["M9", 375.0, 225.0], ["M9", 425.0, 225.0], ["M9", 475.0, 225.0], ["M9", 525.0, 225.0], ["M9", 575.0, 225.0], ["M9", 625.0, 225.0], ["M9", 675.0, 225.0],
-    ["M9", 25.0, 275.0], ["M9", 75.0, 275.0], ["M9", 125.0, 275.0], ["M9", 175.0, 275.0], ["M9", 225.0, 275.0], ["M9", 275.0, 275.0], ["M9", 325.0, 275.0],
-    ["M9", 375.0, 275.0], ["M9", 425.0, 275.0], ["M9", 475.0, 275.0], ["M9", 525.0, 275.0], ["M9", 575.0, 275.0], ["M9", 625.0, 275.0], ["M9", 675.0, 275.0],
-    ["M9", 25.0, 325.0], ["M9", 75.0, 325.0], ["M9", 125.0, 325.0], ["M9", 175.0, 325.0], ["M9", 225.0, 325.0], ["M9", 275.0, 325.0], ["M9", 325.0, 325.0],
-    ["M9", 375.0, 325.0], ["M9", 425.0, 325.0], ["M9", 475.0, 325.0], ["M9", 525.0, 325.0], ["M9", 575.0, 325.0], ["M9", 625.0, 325.0], ["M9", 675.0, 325.0],
-    ["M9", 25.0, 375.0], ["M9", 75.0, 375.0], ["M9", 125.0, 375.0], ["M9", 175.0, 375.0], ["M9", 225.0, 375.0], ["M9", 275.0, 375.0], ["M9", 325.0, 375.0],
-    ["M9", 375.0, 375.0], ["M9", 425.0, 375.0], ["M9", 475.0, 375.0], ["M9", 525.0, 375.0], ["M9", 575.0, 375.0], ["M9", 625.0, 375.0], ["M9", 675.0, 375.0],
-]
-sources.VSS = [
-    ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0],
-    ["M9", 400.0, 50.0], ["M9", 450.0, 50.0], ["M9", 500.0, 50.0], ["M9", 550.0, 50.0], ["M9", 600.0, 50.0], ["M9", 650.0, 50.0], ["M9", 50.0, 100.0],
-    ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0], ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 400.0, 100.0],
-    ["M9", 450.0, 100.0], ["M9", 500.0, 100.0], ["M9", 550.0, 100.0], ["M9", 600.0, 100.0], ["M9", 650.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0],
-    ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0], ["M9", 350.0, 150.0], ["M9", 400.0, 150.0], ["M9", 450.0, 150.0],
-    ["M9", 500.0, 150.0], ["M9", 550.0, 150.0], ["M9", 600.0, 150.0], ["M9", 650.0, 150.0], ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0],
-    ["M9", 200.0, 200.0], ["M9", 250.0, 200.0], ["M9", 300.0, 200.0], ["M9", 350.0, 200.0], ["M9", 400.0, 200.0], ["M9", 450.0, 200.0], ["M9", 500.0, 200.0],
-    ["M9", 550.0, 200.0], ["M9", 600.0, 200.0], ["M9", 650.0, 200.0], ["M9", 50.0, 250.0], ["M9", 100.0, 250.0], ["M9", 150.0, 250.0], ["M9", 200.0, 250.0],
-    ["M9", 250.0, 250.0], ["M9", 300.0, 250.0], ["M9", 350.0, 250.0], ["M9", 400.0, 250.0], ["M9", 450.0, 250.0], ["M9", 500.0, 250.0], ["M9", 550.0, 250.0],
-    ["M9", 600.0, 250.0], ["M9", 650.0, 250.0], ["M9", 50.0, 300.0], ["M9", 100.0, 300.0], ["M9", 150.0, 300.0], ["M9", 200.0, 300.0], ["M9", 250.0, 300.0],
-    ["M9", 300.0, 300.0], ["M9", 350.0, 300.0], ["M9", 400.0, 300.0], ["M9", 450.0, 300.0], ["M9", 500.0, 300.0], ["M9", 550.0, 300.0], ["M9", 600.0, 300.0],
-    ["M9", 650.0, 300.0], ["M9", 50.0, 350.0], ["M9", 100.0, 350.0], ["M9", 150.0, 350.0], ["M9", 200.0, 350.0], ["M9", 250.0, 350.0], ["M9", 300.0, 350.0],
-    ["M9", 350.0, 350.0], ["M9", 400.0, 350.0], ["M9", 450.0, 350.0], ["M9", 500.0, 350.0], ["M9", 550.0, 350.0], ["M9", 600.0, 350.0], ["M9", 650.0, 350.0],
-    ["M9", 50.0, 400.0], ["M9", 100.0, 400.0], ["M9", 150.0, 400.0], ["M9", 200.0, 400.0], ["M9", 250.0, 400.0], ["M9", 300.0, 400.0], ["M9", 350.0, 400.0],
-    ["M9", 400.0, 400.0], ["M9", 450.0, 400.0], ["M9", 500.0, 400.0], ["M9", 550.0, 400.0], ["M9", 600.0, 400.0], ["M9", 650.0, 400.0],
-]
-
-[[mutants.keep]]
-module = "bsx_apb_regs"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_bcast_reg"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_commit_apb"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_commit_core"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_config_apb"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_config_core"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_front"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_mbist_top"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_part"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_read_apb"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_read_core"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_reset_ctrl"
-reason = "left out of the draw, which is for the changed TAP"
-
-[[mutants.keep]]
-module = "bsx_sync2"
-reason = "left out of the draw, which is for the changed TAP"

@@ -80,7 +80,7 @@ READ_SDC ?=
 READ_MODES ?= $(HANDOFF_MODES)
 READ_CORNERS ?= SS FF
 READ_JOBS ?= 2
-READ_WORK ?= $(ROOT)/build/own/read_handoff/$(call level_name,$(LEVEL))
+READ_WORK ?= $(ROOT)/build/own/read_handoff/$(LEVEL)
 READ_BLOCKS = $(if $(filter bsx_top,$(LEVEL)),bsx_part)
 READ_RESULTS = $(foreach mode,$(READ_MODES),$(foreach corner,$(READ_CORNERS),$(READ_WORK)/$(mode)_$(corner).result)) \
 	$(READ_WORK)/layout.result
@@ -173,7 +173,7 @@ check-floorplan:
 # a later stage's DEF that is older than the placed one, since it then belongs to an
 # earlier run.
 DEF ?=
-CELLS_WORK ?= $(ROOT)/build/own/$(call level_name,$(LEVEL))
+CELLS_WORK ?= $(ROOT)/build/own/$(LEVEL)
 .PHONY: check-cells
 check-cells:
 	@mkdir -p $(CELLS_WORK) && cd $(ROOT) && def="$(DEF)"; \
@@ -194,7 +194,7 @@ check-cells:
 
 # scan chains of the placed level against the scan targets
 .PHONY: check-scan
-SCAN_WORK ?= $(ROOT)/build/own/scan/$(call level_name,$(LEVEL))
+SCAN_WORK ?= $(ROOT)/build/own/scan/$(LEVEL)
 SCAN_DEF ?= $(BUILD)/placed.def
 check-scan:
 	@mkdir -p $(SCAN_WORK) && cd $(ROOT) && \

@@ -1,3 +1,8 @@
+# constraints read again
+# The scan output stages are stitched in after global placement, where the constraints were
+# first read, so their hops get the shift budget only from this read on.
+read_sdc $::env(LEVEL_SDC)
+
 # scan hop layers
 # The partitions' scan outputs run across the die to their output stages on the upper layers.
 # The tools' make include names the script that keeps them there.

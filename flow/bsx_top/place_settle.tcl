@@ -21,6 +21,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan port buffers: $buffered"
 
+# constraints read again, with the scan output stages in place
+read_sdc $::env(LEVEL_SDC)
+
 # repair on the legal placement
 # The legalizer keeps other cells out of the placement regions, so drivers that the first repair
 # placed in one moved by up to 130 um. Setup is repaired again where they landed, and hold at the

@@ -4,7 +4,7 @@ SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 6
 SYNTH_EFFORT ?= medium
 
-BUILD := $(ROOT)/build/$(LEVEL)$(if $(ECO),_$(ECO))
+BUILD := $(ROOT)/build/$(LEVEL)
 RESULTS := $(BUILD)/results/$(PLATFORM)/$(LEVEL)/base
 
 # design sources
@@ -65,27 +65,6 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
 LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 
-# ECO stage
-# The changed registers' fan-in cones come from the ECO's synthesis into the start's routed
-# database, and the stage writes the filled database that the flow's final step takes.
-ifneq ($(ECO),)
-ECO_REPORTS = $(BUILD)/reports/$(PLATFORM)/$(LEVEL)/base
-ECO_CLOCK_INVERTER ?= INVx2_ASAP7_75t_SL
-$(RESULTS)/6_1_fill.odb: $(BUILD)/synth.v $(SDC_FILE) $(ECO_START) $(ROOT)/eco/cone_patch.py $(ROOT)/eco/$(ECO)_layout.tcl
-	mkdir -p $(RESULTS) $(ECO_REPORTS)
-	cd $(ROOT) && python3 eco/cone_patch.py --new $(BUILD)/synth.v --old $(ECO_START_NETLIST) \
-	  --out $(BUILD)/eco_edits.tcl --summary $(BUILD)/eco_cones.txt --clock-inverter $(ECO_CLOCK_INVERTER)
-	cd $(ROOT) && ECO_START=$(ECO_START) ECO_EDITS=$(BUILD)/eco_edits.tcl ECO_SDC=$(SDC_FILE) \
-	  ECO_OUT=$@.tmp ECO_OUT_SDC=$(RESULTS)/6_1_fill.sdc ECO_REPORTS=$(ECO_REPORTS) \
-	  SLOW_LIBS="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" \
-	  FAST_LIBS="$(call corner_libs,FF) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_fast)" \
-	  LAYOUT_THREADS=$(LAYOUT_THREADS) ECO_CLOCK_REPORT=$(LEVEL_DIR)/clock_report.tcl \
-	  laypnr -exit eco/$(ECO)_layout.tcl > $(BUILD)/eco_layout.log 2>&1 \
-	  || { tail -30 $(BUILD)/eco_layout.log; exit 1; }
-	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc
-	mv $@.tmp $@
-endif
-
 # write_def_of STAGE NAME: the stage's database as build/LEVEL/NAME.def
 write_def_of = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2).def laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/$(2).def.log 2>&1
 
@@ -115,7 +94,7 @@ NETLIST_NAME = $(if $(filter 6_final,$(NETLIST_STAGE)),final,placed)
 # The candidate is the placed netlist of the flow unless EQ_CANDIDATE names another. The
 # checker runs in the real folder of build/eq/LEVEL, since it refuses a symbolic link.
 EQ_CANDIDATE ?=
-EQ_WORK ?= $(realpath $(ROOT)/build)/eq/$(LEVEL)$(if $(ECO),_$(ECO))
+EQ_WORK ?= $(realpath $(ROOT)/build)/eq/$(LEVEL)
 EQ_SOURCE ?= $(RESULTS)/1_2_yosys.v
 EQ_BUDGET ?= 540
 EQ_STAGES ?= $(BUILD)/stages
@@ -125,11 +104,10 @@ EQ_CELL_LIBS := $(foreach flavour,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NL
 	$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib.gz)))
 
 equivalence_check = \
-	EQ_LEVEL=$(LEVEL)$(if $(ECO),_$(ECO)) \
+	EQ_LEVEL=$(LEVEL) \
 	EQ_TOP=$(DESIGN_NAME) \
 	EQ_WORK=$(EQ_WORK) \
 	EQ_CANDIDATE=$(EQ_CANDIDATE) \
-	EQ_REMOVE_PORTS="$(EQ_REMOVE_PORTS)" \
 	EQ_PLACED_ODB=$(RESULTS)/$(NETLIST_STAGE).odb \
 	EQ_PLACED_NETLIST=$(BUILD)/$(NETLIST_NAME).v \
 	EQ_STAGES=$(EQ_STAGES) \
@@ -149,11 +127,7 @@ equivalence_check = \
 # once a flavour into build/own. Each level's netlist is written there from its placed
 # database, unless SIMULATION_NETLIST names another.
 OWN_BUILD := $(ROOT)/build/own
-# level_name LEVEL: the level's build folder in this call, LEVEL_ECO for the level that an ECO changes
-level_name = $(1)$(if $(and $(ECO),$(filter $(LEVEL),$(1))),_$(ECO))
-# benches of the netlists, from the ECO's patched copy in an ECO
 TB_DIR ?= $(ROOT)/tb
-# chain files, which an ECO takes from its start
 CHAIN_BUILD ?= $(BUILD)
 CELL_MODELS := $(OWN_BUILD)/cells/asap7_cells.v
 KIT_CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -176,9 +150,9 @@ $(CELL_MODELS): $(ROOT)/scripts/cell_models.tcl $(KIT_CELL_MODELS)
 	tclsh $< $@ $(KIT_CELL_MODELS)
 
 # placed_netlist LEVEL: build/own/LEVEL/placed.v (or final.v), written again whenever the database is newer
-placed_netlist = odb=$(ROOT)/build/$(call level_name,$(1))/results/$(PLATFORM)/$(1)/base/$(NETLIST_STAGE).odb; \
-	netlist=$(OWN_BUILD)/$(call level_name,$(1))/$(NETLIST_NAME).v; \
-	mkdir -p $(OWN_BUILD)/$(call level_name,$(1)); \
+placed_netlist = odb=$(ROOT)/build/$(1)/results/$(PLATFORM)/$(1)/base/$(NETLIST_STAGE).odb; \
+	netlist=$(OWN_BUILD)/$(1)/$(NETLIST_NAME).v; \
+	mkdir -p $(OWN_BUILD)/$(1); \
 	if [ ! -f $$odb ]; then echo "no database $$odb"; false; \
 	elif [ $$odb -nt $$netlist ]; then \
 	  ODB_FILE=$$odb NETLIST_FILE=$$netlist.tmp laypnr -exit $(ROOT)/tools/eqcheck/write_netlist.tcl > $$netlist.log 2>&1 \
@@ -189,8 +163,8 @@ netlists_for = $(if $(SIMULATION_NETLIST),true,$(call placed_netlist,$(1))) && \
 	$(if $(filter netlist,$(PARTITION_VIEW)),$(call placed_netlist,bsx_part),true)
 
 # control outputs known after reset
-X_CHECK_WORK ?= $(OWN_BUILD)/x_check/$(call level_name,$(LEVEL))
-X_CHECK_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/$(call level_name,$(LEVEL))/$(NETLIST_NAME).v)
+X_CHECK_WORK ?= $(OWN_BUILD)/x_check/$(LEVEL)
+X_CHECK_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/$(LEVEL)/$(NETLIST_NAME).v)
 .PHONY: x-check
 x-check: $(CELL_MODELS)
 	@( $(call netlists_for,$(LEVEL)) ) || { echo "x check $(LEVEL): FAIL (no netlist)"; exit 1; }
@@ -203,8 +177,8 @@ x-check: $(CELL_MODELS)
 # MBIST through the TAP on the top's netlist
 # MBIST_ARGS passes plusargs to the bench and the memory models: a stuck bit, and the
 # select (+select=) and first wait (+wait_tck=) that the planted faults change.
-MBIST_WORK ?= $(OWN_BUILD)/mbist$(if $(ECO),_$(ECO))
-MBIST_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/$(call level_name,bsx_top)/$(NETLIST_NAME).v)
+MBIST_WORK ?= $(OWN_BUILD)/mbist
+MBIST_NETLIST = $(or $(abspath $(SIMULATION_NETLIST)),$(OWN_BUILD)/bsx_top/$(NETLIST_NAME).v)
 MBIST_ARGS ?=
 .PHONY: mbist-netlist
 mbist-netlist: $(CELL_MODELS)
@@ -220,7 +194,7 @@ mbist-netlist: $(CELL_MODELS)
 # partitions' chains, and at the top the partitions run as the partition's placed netlist.
 # SCAN_SHIFT_NETLIST and SCAN_SHIFT_PART_NETLIST replace the placed netlists,
 # SCAN_SHIFT_CHAINS the chain file, and SCAN_SHIFT_ARGS adds options, for planted faults.
-SCAN_SHIFT_WORK ?= $(OWN_BUILD)/scan_shift/$(call level_name,$(LEVEL))
+SCAN_SHIFT_WORK ?= $(OWN_BUILD)/scan_shift/$(LEVEL)
 SCAN_SHIFT_NETLIST ?=
 SCAN_SHIFT_PART_NETLIST ?=
 SCAN_SHIFT_CHAINS ?= $(CHAIN_BUILD)/scan_chains.txt
@@ -237,7 +211,7 @@ scan-shift: $(CELL_MODELS)
 	BENCH_RESULT="scan shift $(LEVEL)" BENCH_LOG=$(abspath $(SCAN_SHIFT_WORK))/simulation.log \
 	BENCH_COMMAND="$(SIMULATE) --top scan_shift_tb \
 	  $(if $(SCAN_SHIFT_TOP),+define+SCAN_TOP $(or $(abspath $(SCAN_SHIFT_PART_NETLIST)),$(OWN_BUILD)/bsx_part/$(NETLIST_NAME).v)) \
-	  $(CELL_MODELS) $(or $(abspath $(SCAN_SHIFT_NETLIST)),$(OWN_BUILD)/$(call level_name,$(LEVEL))/$(NETLIST_NAME).v) $(MEMORY_MODELS) \
+	  $(CELL_MODELS) $(or $(abspath $(SCAN_SHIFT_NETLIST)),$(OWN_BUILD)/$(LEVEL)/$(NETLIST_NAME).v) $(MEMORY_MODELS) \
 	  $(TB_DIR)/scan_shift_tb.sv +chains=$(abspath $(SCAN_SHIFT_WORK))/chains.txt $(SCAN_SHIFT_ARGS)" \
 	tclsh $(ROOT)/scripts/run_bench.tcl
 
@@ -269,7 +243,7 @@ bench: $(CELL_MODELS)
 # flat timing across the hierarchy
 # Both final netlists, the top's parasitics and the partition's for each of its instances,
 # with the top's constraints, in one session for each mode and corner.
-FLAT_WORK ?= $(OWN_BUILD)/flat_timing$(if $(ECO),_$(ECO))
+FLAT_WORK ?= $(OWN_BUILD)/flat_timing
 FLAT_MODES ?= func shift capture mbist tap
 FLAT_CORNERS ?= SS FF
 FLAT_JOBS ?= 2
@@ -288,9 +262,9 @@ $(FLAT_WORK)/%.result:
 	@mkdir -p $(FLAT_WORK)
 	@cd $(ROOT) && FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_LIBS="$(call corner_libs,$(word 2,$(subst _, ,$*))) $(FLAT_MEMORY_LIBS)" \
-	  FLAT_PART_NETLIST=$(OWN_BUILD)/bsx_part/final.v FLAT_TOP_NETLIST=$(OWN_BUILD)/$(call level_name,bsx_top)/final.v \
+	  FLAT_PART_NETLIST=$(OWN_BUILD)/bsx_part/final.v FLAT_TOP_NETLIST=$(OWN_BUILD)/bsx_top/final.v \
 	  FLAT_PART_SPEF=$(ROOT)/build/bsx_part/results/$(PLATFORM)/bsx_part/base/6_final.spef \
-	  FLAT_TOP_SPEF=$(ROOT)/build/$(call level_name,bsx_top)/results/$(PLATFORM)/bsx_top/base/6_final.spef \
+	  FLAT_TOP_SPEF=$(ROOT)/build/bsx_top/results/$(PLATFORM)/bsx_top/base/6_final.spef \
 	  FLAT_SDC=$(SDC_FILE) FLAT_REPORT=$(FLAT_WORK)/$*.rpt \
 	  laypnr -exit $(ROOT)/scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
 	  grep '^flat timing' $(FLAT_WORK)/$*.log | tail -1 > $@; \

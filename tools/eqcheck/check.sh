@@ -29,11 +29,6 @@ test -s "$candidate" || fail "no candidate netlist $candidate"
 python3 "$here/candidate.py" "$candidate" "$work/in/candidate.v" "$work/removed_ports" scan_out > "$work/candidate.log" 2>&1 \
   || fail "candidate not prepared, see $work/candidate.log"
 
-# ports taken off the reference on request, for a candidate that lacks them
-for port in ${EQ_REMOVE_PORTS:-}; do
-  echo "$port" >> "$work/removed_ports"
-done
-
 # reference
 options=()
 for library in $EQ_REFERENCE_LIBS; do

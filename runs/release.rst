@@ -189,8 +189,8 @@ Verdicts
     SIGNOFF PASS bsx_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS bsx_top_tap: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The lock check had no ``../shared/lock`` to compare with in the first two runs; the lock was
-in place for the third, and CI's lock check passed on the same commit. The release run::
+The lock check had no copy of the locked files to compare with in the first two runs; the
+lock was in place for the third, and CI's lock check passed on the same commit. The release run::
 
     SIGNOFF PASS bsx_top_tap: 31 passed; not applicable: antenna, rebuilt, faults
 

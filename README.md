@@ -19,8 +19,9 @@ The release run of the ECO's configuration on the same clone at `ed715b0` (`sign
 The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
-**Release 1.0 still rebuilds.** Its RTL, testbench, constraints, flow scripts, synthesis script and `signoff/bsx_top.toml` are unchanged, and `make final LEVEL=bsx_top` builds its database; the ECO's sources are a patched copy that make writes under `build/bsx_top_tap/source` (`eco/`).
-In the `make signoff` run above, release 1.0's top gave the same figures as at its release (setup 0.0 ps, hold +1.2 ps at FF, 638.31 mW). Release 1.0 itself is commit `109a6aa`.
+**Release 1.2 is in progress on main.** Release 1.1's TAP change now stands in `rtl/` and the top's constraints, and `tb/` is the locked testbench with that release's cases, so main builds the top from its RTL; the ECO's patches, stage and configuration have left.
+Releases 1.0 and 1.1 rebuild from their own commits: check out `109a6aa` and run `make signoff` for release 1.0, or check out `ed715b0` and run `make signoff`, which rebuilds release 1.0 and then the ECO (`make final LEVEL=bsx_top ECO=tap`), for release 1.1.
+The figures below are release 1.1's until release 1.2's runs replace them.
 
 | Target | Limit | bsx_part | bsx_top (release 1.1) | Source |
 |---|---|---|---|---|
@@ -70,11 +71,10 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
 - CI took 33 minutes 30 seconds on eight threads (local run on a clean clone of `de56545`, beside a sign-off run), above its aim of 30 (`tools/README.rst`).
-- The placed top reads -220.6 ps on the hops into the scan output stages, which stands in `signoff/pending` as the project's own row. The stages are stitched in after global placement, and giving placement their constraints would change release 1.0's constraints or layout hooks, which must stay as they are so that it rebuilds. The routed top meets it at sign-off.
 
 The RTL was frozen at commit `be9d3d3`.
 Two changes followed, each for a reason found in a run: the output slice's clock gates (commit `2d14c61`, DR-21) and the drained-engine flag's reset value (commit `d057ff2`, the reset case `+test=core_reset_mbist`).
-Release 1.1's change to the TAP stands as a patch in `eco/` and leaves `rtl/` as it was.
+Release 1.1's change to the TAP was an ECO patch, and is part of `rtl/` from release 1.2 on.
 
 ## Build and test
 
@@ -89,15 +89,13 @@ runs what CI runs on every landing (bench, coverage and mutants at both levels, 
 rebuilds both levels and runs the full sign-off of each, the own checks on the final layouts and the hand-off views with their read-back.
 `make handoff LEVEL=bsx_part` (or `bsx_top`) writes the hand-off views to `build/LEVEL/handoff`, and `make read-handoff` reads them back.
 Single stages are `make synth|floorplan|place|cts|route|final|views LEVEL=...`.
-`ECO=tap` with `LEVEL=bsx_top` builds release 1.1 in `build/bsx_top_tap` from release 1.0's routed top (`make final LEVEL=bsx_top ECO=tap`), and the checks, hand-off and pictures take it too.
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `tb/` | SystemVerilog design, reference model, benches, memory models (release 1.0) |
-| `eco/` | release 1.1's RTL, testbench and constraint patches, and the ECO's scripts |
+| `rtl/`, `tb/` | SystemVerilog design, reference model, benches, memory models; `tb/pending` is the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `flow/` | constraints, floorplan, pins, power grid and hooks by level |
-| `signoff/` | sign-off configurations, locked limits, pending items |
+| `signoff/` | sign-off configurations and locked limits |
 | `scripts/`, `tests/` | own checks and drivers, planted faults with their inputs in `tests/cases/` |
 | `runs/` | run table and records |
 | `tools/` | everything that names the team's tools, with versions and CI time (`tools/README.rst`) |

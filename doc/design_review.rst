@@ -187,8 +187,8 @@ Cases that showed no fault: ready falling on a chunk-end beat or the cycle after
    * - DR-24
      - low
      - With out_free as the enable the gates never close in the workload, where ready stays high, so the change saves no clock power although valid is high in 7% of cycles.
-     - None. Gates that open only when a beat moves in left the register, and with it ``ant_last``, unknown from reset until the first beat, and the four-state reset check failed on both levels. The idle clocking costs about 0.45 mW a partition (0.3%, an estimate).
-     - CI steps ``part_x_check`` and ``top_x_check`` (control outputs, ``ant_last`` among them, known after reset on the final netlists), seen to fail on planted faults in CI step ``x_check_faults``. The clock power is an estimate that no run measures.
+     - Fixed in release 1.2. The output data gates open only when a beat moves in, the spare's gates only when a beat arrives, and ``ant_last`` and the chunk-end flag sit behind a gate of their own with a synchronous reset, so they are known from reset on. The slice's registers and gates took 1.88 mW on release 1.1's partition and take 0.30 mW (sign-off power runs in run record *Power recovery*, which replace the estimate of 0.45 mW).
+     - CI steps ``part_x_check`` and ``top_x_check`` (control outputs, ``ant_last`` among them, known after reset on the final netlists), seen to fail on planted faults in CI step ``x_check_faults``; sign-off power of the partition
 
 TAP update edge
 ===============
@@ -216,7 +216,7 @@ Cases that showed no fault: ``trst_n`` asserted or released before, at and after
      - medium
      - Naming ``tdo_en`` in the top's constraint file breaks the rebuild of release 1.0, whose RTL has no such port, and CI fails on a constraint that matches nothing.
      - Release 1.0's constraints stay as they are. The ECO's constraints are a patched copy that make writes, and only the ECO's configuration reads it.
-     - CI steps ``top_routed_timing`` and ``eco_routed_timing``, and the hand-off read-back of both tops, which fail on an unmatched name or an unconstrained end
+     - CI steps ``top_routed_timing`` and ``eco_routed_timing`` of release 1.1, and the hand-off read-back of both tops, which fail on an unmatched name or an unconstrained end. From release 1.2 the change stands in the RTL and the top's own constraints, and CI step ``top_routed_timing`` covers it.
    * - DR-27
      - low
      - The ``tdo`` budget, which ``tdo_en`` now shares, is checked against the falling edge a full period after launch, while the next device samples at the rising edge half a period after it. A 9.9 ns path inside the block would pass and leave the board 0.1 ns.
@@ -226,4 +226,4 @@ Cases that showed no fault: ``trst_n`` asserted or released before, at and after
      - low
      - The documents and the testbench describe release 1.0: update edges, the edge on which the MBIST run starts, its measured length, and no ``tdo_en`` in the port tables, the testbench or the four-state reset check.
      - The specification, the interface and the integration note give release 1.1's edges and ``tdo_en``. The testbench follows the TAP state from the pins and checks ``tdo_en`` at both edges of every cycle of every run, and the four-state check counts ``tdo_en`` among the control outputs.
-     - ``+test=tap_update``, ``+test=tap_enable``, ``+test=tap_update_reset`` and the all-macro ``+test=mbist_fail`` run of the ECO's configuration; CI steps ``eco_x_check`` and ``eco_mbist_netlist``; the TAP mutant draw of CI step ``eco_tap_mutants``
+     - ``+test=tap_update``, ``+test=tap_enable``, ``+test=tap_update_reset`` and the all-macro ``+test=mbist_fail`` run, extra runs of the top's configuration from release 1.2; CI steps ``top_x_check`` and ``mbist_netlist``; release 1.1's TAP mutant draw (28 of 30 caught), which left CI when the change moved into the RTL, and the top's own draw in CI step ``top_function``

@@ -226,9 +226,12 @@ It sends zero for each tone whose map bit is clear, which covers PRBs with K = 0
 The output slice drives the top's antenna pins directly, and the top adds no register on the antenna streams.
 A ready delayed by a register on each side of the boundary would reach the slice two cycles late, and two beats would be lost.
 
-The slice's 514-bit output register (data, last and the chunk-end flag) is clocked through 17 clock gates, one for each 32 bits.
-The gates open in every cycle in which the register is free, that is when it is empty or ``ant_ready`` is high, and a waiting beat holds because its gates stay shut.
-``ant_ready`` thus reaches only the gates' enables, the two valid registers and the credit return.
+The slice's spare and output registers are clocked through gates, one for each 32 data bits and one for ``ant_last`` and the chunk-end flag.
+The output data gates open only when a beat moves into the output register, that is when the register is free (empty or ``ant_ready`` high) and a beat is waiting in the spare or arriving.
+``ant_data`` therefore holds the last beat while ``ant_valid`` is low.
+The gate of ``ant_last`` and the chunk-end flag opens whenever the register is free and during reset, and these two bits have a synchronous reset, so they are known from reset on.
+The spare's gates open when a beat arrives while the spare is empty.
+``ant_ready`` thus reaches only the output gates' enables, the two valid registers and the credit return.
 With ready on the enable of every output register, the pin's paths fanned out to 514 registers through several buffer levels, and their delay at the slow corner against their delay at the fast one left the top no clock arrival at which both were met (see `Clock latency budget`_).
 
 Credits
@@ -313,7 +316,8 @@ tck        20 ns     50 MHz           TAP controller and its registers
 The three clocks are asynchronous.
 Every crossing goes through ``bsx_sync2`` (two flops), a four-phase level handshake with held data, or a reset synchronizer.
 Clock gates are ``bsx_clock_gate`` (an ICGx1 with ``scan_en`` on SE) and gate by valid or idle.
-The output slice's gates differ: they open whenever its register is free and hold a waiting antenna beat (see `Grid and antenna streams`_).
+Every gate is open while ``scan_en`` is high, so scan shift clocks every register and memory.
+The partition's gates are listed under `Power`_.
 A partition has ``core_clk`` alone.
 
 Resets
@@ -514,6 +518,36 @@ Drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's po
 The drops of the two levels add, so the limit is divided as 0.8% for the partition and 1.6% for the top.
 The macros are taken at 3 mW for each 256x64 and 5 mW for each larger one, which is 5 x 3 + 8 x 5 = 55 mW a partition and 236 mW for the design.
 
+Power
+=====
+
+Power is measured by sign-off on the final netlist with extracted parasitics at TT, with the activity of the testbench's sustained workload (``+test=workload``, K = 13 on every PRB, ``func`` mode, 1.35 GHz).
+Each memory adds its specified figure (3 mW for a 256x64 and 5 mW for a larger one) to what its Liberty view gives.
+The kit's memory views charge 1.345 pJ at every rising and every falling edge of the clock pin, whatever ``ce_in`` is, so a memory clocked in every cycle takes 3.63 mW beyond its specified figure.
+The goals are at most 139.0 mW for each partition and 600 mW for the design, and the top's own share (the design less its four partitions) must not exceed release 1.1's 44.4 mW.
+
+Every memory of the partition is therefore clocked through its own gate, which opens only in cycles in which the memory's chip enable (after its MBIST collar) is high.
+A grid memory is written once for each finished tone and read once for each drained tone, and a dictionary memory is read for each beam-tone.
+The other gates close register groups in cycles in which they would load nothing new.
+
+=========================================  ==========  ====================================================
+Gate                                       Registers   Open in the cycle when
+=========================================  ==========  ====================================================
+``u_column_gate``                          5,008       a beam-tone is in cycles 2 to 7
+``u_shift_gate``                           160         the tone's last beam enters the accumulators
+``u_sample_gate``                          512         the tone's last beam leaves the accumulators
+``u_dictionary.u_read_gate``               320         read data is due from the dictionary
+``u_dictionary.macro_gate[m]`` (5)         memory      that memory is enabled
+``u_grid.u_write_gate``                    512         a finished tone reaches the grid write stage
+``u_grid.macro_gate[m]`` (8)               memory      that memory is enabled
+``u_drain.u_map_gate_a``, ``_b``           256 each    its bank is written, released or flushed
+``u_output_slice`` spare gates (16)        32 each     a beat arrives while the spare is empty
+``u_output_slice`` output gates (16)       32 each     a beat moves into the output register
+``u_output_slice.u_control_gate``          2           the output register is free, or in reset
+=========================================  ==========  ====================================================
+
+A gate in front of a memory is placed beside its memory and takes its clock from the register tree, so the memory is clocked with the registers that feed and read it.
+
 Throughput
 ==========
 
@@ -553,6 +587,8 @@ varying K             each symbol within 273 x 164 cycles                  testb
 SLVT share            at most 32% of cells                                 project script
 hold buffers          under 7% of cell area                                project script
 static IR drop        0.8% partition, 1.6% top, at workload power          sign-off
+workload power        at most 139.0 mW a partition and 600 mW for the      sign-off goals
+                      design, the top's own share at most 44.4 mW
 scan                  8 chains a partition and 4 at the top, each within   project script
                       2% of its level's mean
 MBIST                 at most 25,000 core cycles                           testbench, +test=mbist

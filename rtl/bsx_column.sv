@@ -2,6 +2,8 @@ module bsx_column
   import bsx_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          shift_clk,
+  input  logic                          sample_clk,
   input  logic [2*WEIGHT_BITS-1:0]      weight,
   input  logic signed [COEF_BITS-1:0]   coef_i,
   input  logic signed [COEF_BITS-1:0]   coef_q,
@@ -103,6 +105,10 @@ module bsx_column
   always_ff @(posedge clk) begin
     acc_i <= first_i ? ACC_BITS'(aligned_i) : acc_i + ACC_BITS'(aligned_i);
     acc_q <= first_q ? ACC_BITS'(aligned_q) : acc_q + ACC_BITS'(aligned_q);
+  end
+
+  // shift of the tone's last beam, held while its sum is scaled
+  always_ff @(posedge shift_clk) begin
     shift_i <= shift;
     shift_q <= shift;
   end
@@ -113,7 +119,8 @@ module bsx_column
   assign shifted_i = doubled_i >>> shift_i;
   assign shifted_q = doubled_q >>> shift_q;
 
-  always_ff @(posedge clk) begin
+  // the samples load once a tone, when the accumulators hold its sum
+  always_ff @(posedge sample_clk) begin
     sample_i <= saturate(shifted_i);
     sample_q <= saturate(shifted_q);
   end

@@ -1,5 +1,6 @@
 module bsx_desc_queue (
   input  logic        core_clk,
+  input  logic        scan_en,
   input  logic        clear,
 
   input  logic        write,
@@ -80,6 +81,7 @@ module bsx_desc_queue (
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic        memory_clk;
 
   bsx_mbist_collar #(
     .AW (8),
@@ -100,8 +102,16 @@ module bsx_desc_queue (
     .macro_wdata (macro_wdata)
   );
 
+  // memory clock, running only in cycles with an access
+  bsx_clock_gate u_desc_gate (
+    .clk     (core_clk),
+    .enable  (macro_ce),
+    .scan_en (scan_en),
+    .gclk    (memory_clk)
+  );
+
   bsx_sram_256x64 u_desc_sram (
-    .clk   (core_clk),
+    .clk   (memory_clk),
     .ce    (macro_ce),
     .we    (macro_we),
     .addr  (macro_addr),

@@ -25,6 +25,7 @@ module bsx_dictionary (
   logic [7:0]   func_addr;
   logic [63:0]  test_wdata;
   logic [4:0]   macro_ce;
+  logic [4:0]   macro_clk;
   logic [4:0]   macro_we;
   logic [7:0]   macro_addr [5];
   logic [63:0]  macro_wdata [5];
@@ -39,6 +40,16 @@ module bsx_dictionary (
       func_we[macro] = write_valid && (write_sel == 3'(macro));
       func_ce[macro] = read_valid || func_we[macro];
     end
+  end
+
+  // memory clocks, running only in cycles with an access
+  for (genvar macro = 0; macro < 5; macro++) begin : macro_gate
+    bsx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (macro_ce[macro]),
+      .scan_en (scan_en),
+      .gclk    (macro_clk[macro])
+    );
   end
 
   bsx_mbist_collar #(
@@ -61,7 +72,7 @@ module bsx_dictionary (
   );
 
   bsx_sram_256x64 u_macro0 (
-    .clk   (clk),
+    .clk   (macro_clk[0]),
     .ce    (macro_ce[0]),
     .we    (macro_we[0]),
     .addr  (macro_addr[0]),
@@ -89,7 +100,7 @@ module bsx_dictionary (
   );
 
   bsx_sram_256x64 u_macro1 (
-    .clk   (clk),
+    .clk   (macro_clk[1]),
     .ce    (macro_ce[1]),
     .we    (macro_we[1]),
     .addr  (macro_addr[1]),
@@ -117,7 +128,7 @@ module bsx_dictionary (
   );
 
   bsx_sram_256x64 u_macro2 (
-    .clk   (clk),
+    .clk   (macro_clk[2]),
     .ce    (macro_ce[2]),
     .we    (macro_we[2]),
     .addr  (macro_addr[2]),
@@ -145,7 +156,7 @@ module bsx_dictionary (
   );
 
   bsx_sram_256x64 u_macro3 (
-    .clk   (clk),
+    .clk   (macro_clk[3]),
     .ce    (macro_ce[3]),
     .we    (macro_we[3]),
     .addr  (macro_addr[3]),
@@ -173,7 +184,7 @@ module bsx_dictionary (
   );
 
   bsx_sram_256x64 u_macro4 (
-    .clk   (clk),
+    .clk   (macro_clk[4]),
     .ce    (macro_ce[4]),
     .we    (macro_we[4]),
     .addr  (macro_addr[4]),

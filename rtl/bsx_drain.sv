@@ -1,5 +1,6 @@
 module bsx_drain (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         write_valid,
   input  logic [7:0]   write_tone,
@@ -27,6 +28,10 @@ module bsx_drain (
   logic [1:0]   short_chunk;
   logic [255:0] written_a;
   logic [255:0] written_b;
+  logic         map_load_a;
+  logic         map_load_b;
+  logic         map_clk_a;
+  logic         map_clk_b;
   logic         drain_bank;
   logic         draining;
   logic [7:0]   next_tone;
@@ -79,23 +84,15 @@ module bsx_drain (
     end
   end
 
-  // bank states and written-tone maps
+  // bank states
   always_ff @(posedge clk) begin
     if (flush) begin
       full <= 2'b00;
       short_chunk <= 2'b00;
-      written_a <= '0;
-      written_b <= '0;
       fill_bank <= 1'b0;
       release_bank <= 1'b0;
       cr_free <= 1'b0;
     end else begin
-      if (write_valid && !fill_bank) begin
-        written_a[write_tone] <= 1'b1;
-      end
-      if (write_valid && fill_bank) begin
-        written_b[write_tone] <= 1'b1;
-      end
       if (chunk_end) begin
         full[fill_bank] <= 1'b1;
         short_chunk[fill_bank] <= chunk_short;
@@ -106,12 +103,40 @@ module bsx_drain (
         full[release_bank] <= 1'b0;
         release_bank <= !release_bank;
       end
-      if (cr_free && !release_bank) begin
-        written_a <= '0;
-      end
-      if (cr_free && release_bank) begin
-        written_b <= '0;
-      end
+    end
+  end
+
+  // written-tone maps, clocked only on a write, a release or a flush of their bank
+  assign map_load_a = flush || (write_valid && !fill_bank) || (cr_free && !release_bank);
+  assign map_load_b = flush || (write_valid && fill_bank) || (cr_free && release_bank);
+
+  bsx_clock_gate u_map_gate_a (
+    .clk     (clk),
+    .enable  (map_load_a),
+    .scan_en (scan_en),
+    .gclk    (map_clk_a)
+  );
+
+  bsx_clock_gate u_map_gate_b (
+    .clk     (clk),
+    .enable  (map_load_b),
+    .scan_en (scan_en),
+    .gclk    (map_clk_b)
+  );
+
+  always_ff @(posedge map_clk_a) begin
+    if (flush || (cr_free && !release_bank)) begin
+      written_a <= '0;
+    end else if (write_valid && !fill_bank) begin
+      written_a[write_tone] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge map_clk_b) begin
+    if (flush || (cr_free && release_bank)) begin
+      written_b <= '0;
+    end else if (write_valid && fill_bank) begin
+      written_b[write_tone] <= 1'b1;
     end
   end
 

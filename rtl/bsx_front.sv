@@ -3,6 +3,7 @@ module bsx_front
 (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [63:0]  fh_tdata,
   input  logic [7:0]   fh_tkeep,
@@ -169,6 +170,7 @@ module bsx_front
 
   bsx_mask_unpack u_mask (
     .core_clk        (core_clk),
+    .scan_en         (scan_en),
     .clear           (clear),
     .front           (front),
     .mask_low_we     (mask_low_we),
@@ -302,6 +304,7 @@ module bsx_front
 
   bsx_desc_queue u_desc (
     .core_clk   (core_clk),
+    .scan_en    (scan_en),
     .clear      (clear),
     .write      (desc_write),
     .write_data (desc_data),

@@ -31,6 +31,7 @@ module bsx_grid (
   logic [7:0]   func_addr_b;
   logic [127:0] test_wdata;
   logic [7:0]   macro_ce;
+  logic [7:0]   macro_clk;
   logic [7:0]   macro_we;
   logic [7:0]   macro_addr [8];
   logic [127:0] macro_wdata [8];
@@ -56,6 +57,18 @@ module bsx_grid (
   assign func_addr_b = write_b ? write_tone : read_addr;
   assign test_wdata = {128{test_wbit}};
 
+  // memory clocks
+  // A memory takes energy at every clock edge, whatever its ce, so each one is clocked only
+  // in cycles with an access.
+  for (genvar macro = 0; macro < 8; macro++) begin : macro_gate
+    bsx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (macro_ce[macro]),
+      .scan_en (scan_en),
+      .gclk    (macro_clk[macro])
+    );
+  end
+
   // bank A
   bsx_mbist_collar #(
     .AW (8),
@@ -77,7 +90,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_a_macro0 (
-    .clk   (clk),
+    .clk   (macro_clk[0]),
     .ce    (macro_ce[0]),
     .we    (macro_we[0]),
     .addr  (macro_addr[0]),
@@ -105,7 +118,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_a_macro1 (
-    .clk   (clk),
+    .clk   (macro_clk[1]),
     .ce    (macro_ce[1]),
     .we    (macro_we[1]),
     .addr  (macro_addr[1]),
@@ -133,7 +146,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_a_macro2 (
-    .clk   (clk),
+    .clk   (macro_clk[2]),
     .ce    (macro_ce[2]),
     .we    (macro_we[2]),
     .addr  (macro_addr[2]),
@@ -161,7 +174,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_a_macro3 (
-    .clk   (clk),
+    .clk   (macro_clk[3]),
     .ce    (macro_ce[3]),
     .we    (macro_we[3]),
     .addr  (macro_addr[3]),
@@ -190,7 +203,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_b_macro0 (
-    .clk   (clk),
+    .clk   (macro_clk[4]),
     .ce    (macro_ce[4]),
     .we    (macro_we[4]),
     .addr  (macro_addr[4]),
@@ -218,7 +231,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_b_macro1 (
-    .clk   (clk),
+    .clk   (macro_clk[5]),
     .ce    (macro_ce[5]),
     .we    (macro_we[5]),
     .addr  (macro_addr[5]),
@@ -246,7 +259,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_b_macro2 (
-    .clk   (clk),
+    .clk   (macro_clk[6]),
     .ce    (macro_ce[6]),
     .we    (macro_we[6]),
     .addr  (macro_addr[6]),
@@ -274,7 +287,7 @@ module bsx_grid (
   );
 
   bsx_sram_256x128 u_bank_b_macro3 (
-    .clk   (clk),
+    .clk   (macro_clk[7]),
     .ce    (macro_ce[7]),
     .we    (macro_we[7]),
     .addr  (macro_addr[7]),

@@ -1,5 +1,6 @@
 module bsx_mask_unpack (
   input  logic        core_clk,
+  input  logic        scan_en,
   input  logic        clear,
 
   input  logic [63:0] front,
@@ -189,6 +190,7 @@ module bsx_mask_unpack (
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic        memory_clk;
 
   assign list_read_grant = list_read && !write_pending;
   assign func_ce = write_pending || list_read;
@@ -213,8 +215,16 @@ module bsx_mask_unpack (
     .macro_wdata (macro_wdata)
   );
 
+  // memory clock, running only in cycles with an access
+  bsx_clock_gate u_list_gate (
+    .clk     (core_clk),
+    .enable  (macro_ce),
+    .scan_en (scan_en),
+    .gclk    (memory_clk)
+  );
+
   bsx_sram_256x64 u_list_sram (
-    .clk   (core_clk),
+    .clk   (memory_clk),
     .ce    (macro_ce),
     .we    (macro_we),
     .addr  (macro_addr),

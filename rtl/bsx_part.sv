@@ -81,6 +81,10 @@ module bsx_part
   logic [319:0]           weights;
   logic                   column_clk;
   logic                   column_busy;
+  logic                   shift_clk;
+  logic                   shift_load;
+  logic                   sample_clk;
+  logic                   sample_load;
   logic [511:0]           samples;
 
   logic                   fill_bank;
@@ -234,17 +238,38 @@ module bsx_part
     .gclk    (column_clk)
   );
 
+  // scaling stage, clocked once a tone: the shift copies as the tone's last beam enters the
+  // accumulators, the samples as it leaves them
+  assign shift_load = valid_pipe[6] && last_pipe[6];
+  assign sample_load = valid_pipe[7] && last_pipe[7];
+
+  bsx_clock_gate u_shift_gate (
+    .clk     (core_clk),
+    .enable  (shift_load),
+    .scan_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  bsx_clock_gate u_sample_gate (
+    .clk     (core_clk),
+    .enable  (sample_load),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
   for (genvar antenna = 0; antenna < COLUMNS; antenna++) begin : column
     bsx_column u_column (
-      .clk      (column_clk),
-      .weight   (weights[2*WEIGHT_BITS*antenna +: 2*WEIGHT_BITS]),
-      .coef_i   (coef_i_pipe[2]),
-      .coef_q   (coef_q_pipe[2]),
-      .exponent (exponent_pipe[2]),
-      .first    (first_pipe[2]),
-      .shift    (shift_pipe[6]),
-      .sample_i (samples[2*SAMPLE_BITS*antenna +: SAMPLE_BITS]),
-      .sample_q (samples[2*SAMPLE_BITS*antenna + SAMPLE_BITS +: SAMPLE_BITS])
+      .clk        (column_clk),
+      .shift_clk  (shift_clk),
+      .sample_clk (sample_clk),
+      .weight     (weights[2*WEIGHT_BITS*antenna +: 2*WEIGHT_BITS]),
+      .coef_i     (coef_i_pipe[2]),
+      .coef_q     (coef_q_pipe[2]),
+      .exponent   (exponent_pipe[2]),
+      .first      (first_pipe[2]),
+      .shift      (shift_pipe[6]),
+      .sample_i   (samples[2*SAMPLE_BITS*antenna +: SAMPLE_BITS]),
+      .sample_q   (samples[2*SAMPLE_BITS*antenna + SAMPLE_BITS +: SAMPLE_BITS])
     );
   end
 
@@ -277,6 +302,7 @@ module bsx_part
 
   bsx_drain u_drain (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .flush         (flush),
     .write_valid   (grid_write),
     .write_tone    (grid_tone),

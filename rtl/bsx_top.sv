@@ -340,6 +340,7 @@ module bsx_top
   bsx_front u_front (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .fh_tdata         (fh_tdata),
     .fh_tkeep         (fh_tkeep),
     .fh_tlast         (fh_tlast),

@@ -96,3 +96,9 @@ timescale = "1ns/1ps"
 plusargs = ["+test=stream", "+test=stream +seed=2", "+test=mbist", "+test=ready +ready=random",
             "+test=ready +ready=toggle", "+test=ready +ready=stall", "+test=ready +ready=boundary",
             "+test=ready_reset", "+test=mbist_fail +stuck_macro=_macro +stuck_bit=13", "+test=saturate"]
+
+# workload power: release 1.1's partition took 148.48 mW, of which 93.5 mW beyond the memories'
+# specified figures; the goal takes a tenth of that out
+[[goal]]
+figure = "power_mw"
+max = 139.0

@@ -158,3 +158,8 @@ sources.VSS = [
     ["M9", 50.0, 400.0], ["M9", 100.0, 400.0], ["M9", 150.0, 400.0], ["M9", 200.0, 400.0], ["M9", 250.0, 400.0], ["M9", 300.0, 400.0], ["M9", 350.0, 400.0],
     ["M9", 400.0, 400.0], ["M9", 450.0, 400.0], ["M9", 500.0, 400.0], ["M9", 550.0, 400.0], ["M9", 600.0, 400.0], ["M9", 650.0, 400.0],
 ]
+
+# workload power: four partitions at their goal of 139.0 mW and the top's own 44.4 mW of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 600.0

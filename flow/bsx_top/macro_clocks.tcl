@@ -413,8 +413,14 @@ if {$short} {
 }
 
 # memories at the mean
+# A memory's own clock gate takes the branch, early by the gate's delay into the memory pin
+# (55 to 65 ps at SS into a memory pin, measured on the first layout).
 set mean [mean_register_arrival slow]
-set sinks [lmap held $::held_memory_clocks {list [lindex $held 0] clk pin $mean}]
+set gate_delay 55.0
+set sinks [lmap held $::held_memory_clocks {
+  lassign $held name pin_name
+  list $name $pin_name pin [expr {$pin_name eq "CLK" ? $mean - $gate_delay : $mean}]
+}]
 set memory_branches [place_branches $sinks slow]
 
 # apb_clk delayed to core_clk

@@ -9,8 +9,22 @@ set block [ord::get_db_block]
 # tree starts where its loads are and its enable stays local. Each also becomes an
 # ICGx3 SLVT: synthesis gave RVT x1 gates, which took 36 ps at SS in front of two
 # thirds of the registers.
+# A gate in front of a memory is placed at the memory's clock pin instead.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set memory_pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set memory_pin $iterm
+    }
+  }
+  if {$memory_pin ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+    lassign [$memory_pin getAvgXY] found x y
+    $inst setLocation $x $y
+    puts [format "clock gate %s: memory %s, placed at %.1f %.1f" [$inst getName] [[$memory_pin getInst] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
     continue
   }
   set x 0.0
@@ -36,13 +50,23 @@ detailed_placement
 # memory clocks off the tree
 # The builder would put the memories on a tree of their own, clocked apart from
 # the registers that write and read them. They are taken off here and hung on the
-# nearest leaf of the register tree once it stands (clock_repair.tcl).
+# nearest leaf of the register tree once it stands (clock_repair.tcl). A memory
+# behind its own gate is taken off with the gate, whose clock pin is the one moved.
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend ::memory_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne ""} {
+    set pin [$driver findITerm CLK]
+  }
+  lappend ::memory_clock_pins [list [$inst getName] [[$pin getNet] getName] [expr {$driver eq "" ? "" : [$driver getName]}]]
   $pin disconnect
 }

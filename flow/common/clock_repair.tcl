@@ -65,9 +65,12 @@ foreach inst [$block getInsts] {
 # drives that leaf. The pin is 25 fF, which on the leaf net itself gave the leaf's
 # registers over 100 ps of slew, and the buffer keeps the wire to a far memory (up to
 # 86 um in the grid) off the leaf's parent net. The memory is then clocked with the
-# leaves.
-foreach pair $::memory_clock_pins {
-  lassign $pair name root
+# leaves. A memory behind its own clock gate keeps the gate beside its pin, and the buffer
+# drives the gate from the net two levels above the leaf's, which makes up for the gate's
+# delay (one level left the memories 35 to 50 ps behind the registers' mean at SS).
+set gated {}
+foreach entry $::memory_clock_pins {
+  lassign $entry name root gate
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -82,11 +85,33 @@ foreach pair $::memory_clock_pins {
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $input
+      set best_leaf $leaf
       set location [list [expr {$leaf_x / 1000.0}] [expr {$leaf_y / 1000.0}]]
     }
   }
   if {$best eq ""} {
     error "clock repair: no leaf of $root near $name"
+  }
+  if {$gate ne ""} {
+    set tap $best
+    for {set level 0} {$level < 2} {incr level} {
+      set tap_driver [[$tap getFirstOutput] getInst]
+      if {![string match BUF* [[$tap_driver getMaster] getName]]} {
+        break
+      }
+      set tap [[$tap_driver findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_memory_gate_[llength $gated]]
+    $buffer setLocation {*}[$best_leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_memory_gate_[llength $gated]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    [[$block findInst $gate] findITerm CLK] connect $net
+    lappend gated $name
+    puts [format "memory %s: gate %s clocked from %s through a buffer at its leaf, %.1f um away" $name $gate [$tap getName] [expr {$best_distance / 1000.0}]]
+    continue
   }
   $pin connect $best
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] -location $location \

@@ -47,9 +47,6 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
-# The flow's extraction read input port paths 2.5 ps more kindly than sign-off's (-0.5 against
-# -3.0 ps on dw_data), so setup repair keeps a small margin.
-export SETUP_SLACK_MARGIN = 5
 
 # clock tree
 # The three largest SLVT buffers, with leaf clusters of up to 64 registers within 40 um

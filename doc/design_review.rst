@@ -187,7 +187,7 @@ Cases that showed no fault: ready falling on a chunk-end beat or the cycle after
    * - DR-24
      - low
      - With out_free as the enable the gates never close in the workload, where ready stays high, so the change saves no clock power although valid is high in 7% of cycles.
-     - Fixed in release 1.2. The output data gates open only when a beat moves in, the spare's gates only when a beat arrives, and ``ant_last`` and the chunk-end flag sit behind a gate of their own with a synchronous reset, so they are known from reset on. The slice's registers and gates took 1.88 mW on release 1.1's partition and take 0.30 mW (sign-off power runs in run record *Power recovery*, which replace the estimate of 0.45 mW).
+     - Partly fixed for release 1.2. The spare's gates open only when a beat arrives, and ``ant_last`` and the chunk-end flag sit behind a gate of their own with a synchronous reset, so they are known from reset on. The output data gates still open whenever the register is free, because both ways of closing them by beat cost ``ant_ready`` its setup margin (run record *Power recovery*). Measured: the slice's registers and gates took 1.91 mW on release 1.1's partition, and 0.30 mW on the trial layout whose output gates also closed by beat. The landed form has no power run yet.
      - CI steps ``part_x_check`` and ``top_x_check`` (control outputs, ``ant_last`` among them, known after reset on the final netlists), seen to fail on planted faults in CI step ``x_check_faults``; sign-off power of the partition
 
 TAP update edge
@@ -227,3 +227,25 @@ Cases that showed no fault: ``trst_n`` asserted or released before, at and after
      - The documents and the testbench describe release 1.0: update edges, the edge on which the MBIST run starts, its measured length, and no ``tdo_en`` in the port tables, the testbench or the four-state reset check.
      - The specification, the interface and the integration note give release 1.1's edges and ``tdo_en``. The testbench follows the TAP state from the pins and checks ``tdo_en`` at both edges of every cycle of every run, and the four-state check counts ``tdo_en`` among the control outputs.
      - ``+test=tap_update``, ``+test=tap_enable``, ``+test=tap_update_reset`` and the all-macro ``+test=mbist_fail`` run, extra runs of the top's configuration from release 1.2; CI steps ``top_x_check`` and ``mbist_netlist``; release 1.1's TAP mutant draw (28 of 30 caught), which left CI when the change moved into the RTL, and the top's own draw in CI step ``top_function``
+
+Clock gating for power
+======================
+
+Release 1.2 gates the memories' clocks by their chip enables and closes register groups that load nothing new (specification, Power).
+The planned change was reviewed from the requirements, the specification and the plan, with the RTL as it was being changed, before the layouts that judged it.
+Cases that showed no fault: the memory gates' enables at SS, which come from registers and never from ``ant_ready``; the last beat of a chunk with ready falling on it; every gate in scan shift (SE on ``scan_en``) and in capture; MBIST with selected and unselected memories and an abort; a core reset with gates closed, where every new enable is known two edges after reset; the accumulate loop and the four-cycle beam-index path, which keep their registers and clock; hold at FF with the memories clocked later; the partition's clock insertion to its port registers; read data used only after a clocked read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-29
+     - high
+     - A plain register for ``ant_last`` and the chunk-end flag puts ``ant_ready`` on two D pins through an OR3 and an AO32, and a beat term in the 16 output gate enables adds an AND. The trial layout missed setup at SS by 9.7 ps at ``out_control[1]``, against +21.0 ps on the gate enables in release 1.1, and the specification says ready reaches only gate enables, the valid registers and the credit return.
+     - The two bits sit behind a gate of their own, opened when the register is free or in reset. The beat term was tried in the output gate enables and behind a shared gate, and undone both times (run record *Power recovery*).
+     - Partition sign-off slack at SS at every endpoint from ``ant_ready`` (CI step ``part_routed_timing``); the top's ready figures (CI step ``top_routed_timing``); CI steps ``part_x_check`` and ``top_x_check``

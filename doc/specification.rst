@@ -227,9 +227,8 @@ The output slice drives the top's antenna pins directly, and the top adds no reg
 A ready delayed by a register on each side of the boundary would reach the slice two cycles late, and two beats would be lost.
 
 The slice's spare and output registers are clocked through gates, one for each 32 data bits and one for ``ant_last`` and the chunk-end flag.
-The output data gates open only when a beat moves into the output register, that is when the register is free (empty or ``ant_ready`` high) and a beat is waiting in the spare or arriving.
-``ant_data`` therefore holds the last beat while ``ant_valid`` is low.
-The gate of ``ant_last`` and the chunk-end flag opens whenever the register is free and during reset, and these two bits have a synchronous reset, so they are known from reset on.
+The output data gates open whenever the register is free, that is when it is empty or ``ant_ready`` is high, and a waiting beat holds because its gates stay shut.
+The gate of ``ant_last`` and the chunk-end flag opens on the same condition and during reset, and these two bits have a synchronous reset, so they are known from reset on.
 The spare's gates open when a beat arrives while the spare is empty.
 ``ant_ready`` thus reaches only the output gates' enables, the two valid registers and the credit return.
 With ready on the enable of every output register, the pin's paths fanned out to 514 registers through several buffer levels, and their delay at the slow corner against their delay at the fast one left the top no clock arrival at which both were met (see `Clock latency budget`_).
@@ -542,7 +541,7 @@ Gate                                       Registers   Open in the cycle when
 ``u_grid.macro_gate[m]`` (8)               memory      that memory is enabled
 ``u_drain.u_map_gate_a``, ``_b``           256 each    its bank is written, released or flushed
 ``u_output_slice`` spare gates (16)        32 each     a beat arrives while the spare is empty
-``u_output_slice`` output gates (16)       32 each     a beat moves into the output register
+``u_output_slice`` output gates (16)       32 each     the output register is free
 ``u_output_slice.u_control_gate``          2           the output register is free, or in reset
 =========================================  ==========  ====================================================
 

@@ -161,3 +161,34 @@ Not done:
   and multiplier registers in every cycle without a beam-tone, and with K = 13 a beam-tone is
   in the columns in 90% of cycles.
 - MBIST controller and compare flags: 58 registers, 0.10 mW.
+
+Where it stands
+---------------
+
+Release 1.2 is not built or signed off. The RTL and flow of this commit carry changes A to F
+with the output gates open whenever the register is free, and no power run has measured that
+form. Sign-off's slack on the last layouts of the partition and of the top, each with
+``--only slack,electrical``:
+
+=============================================  ===============================================
+Layout                                         Sign-off slack
+=============================================  ===============================================
+partition, output gates closed by beat         -2.7 ps setup at SS, ``ant_ready`` to 11 output
+                                               gate enables
+partition, this commit's RTL                   -3.0 ps setup at SS, ``dw_data[35]`` to
+                                               ``write_data[35]``, behind eight hold buffers
+partition, the same with a repair margin       -3.5 ps setup at SS, ``ant_ready`` to
+of 5 ps                                        ``spare_valid`` through a hold buffer
+top of the fold, on release 1.1's partition    -11.2 ps hold at FF, ``ant1_ready`` to
+                                               ``u_part1/ant_ready`` (2 endpoints)
+=============================================  ===============================================
+
+Every miss is at a port of the partition whose setup and hold windows meet: the ready pin and
+the dictionary-write inputs, where hold repair takes most of the setup margin. The top of the
+fold misses at the ready pin of ``u_part1`` with the partition of release 1.1, which passed there
+in release 1.1, so the window follows the top's clock tree and pin branches as much as the
+partition. The global-route estimate read that hold 4.8 ps kinder than sign-off
+(-6.4 against -11.2 ps), and the setup on the same pin was +27 ps at that stage.
+A trial that buffers the clock of each register that ``ant_ready`` reaches when it is more than
+10 ps ahead of the mean (``spare_valid`` was 28 ps ahead) did not complete its layout.
+No full sign-off, power run of this commit, make signoff or release run was made.

@@ -112,3 +112,7 @@ release-1.0,bsx_part,final,17.2,,3.3,0,0,8635.6,,release.rst
 release-1.0,bsx_top,final,0.0,,1.2,0,0,3847.2,,release.rst
 eco-tap-1,bsx_top_tap,final,0.0,,1.1,0,0,3868.9,,eco_tap.rst
 release-1.1,bsx_top_tap,final,0.0,,1.1,0,0,3868.9,,release.rst
+power-part-4,bsx_part,final,-2.7,,7.8,,,,,power_recovery.rst
+power-part-6,bsx_part,final,-3.0,,,,,,,power_recovery.rst
+power-part-7,bsx_part,final,-3.5,,8.6,,,,,power_recovery.rst
+fold-top-1,bsx_top,final,0.0,,-11.2,,,,,power_recovery.rst

@@ -19,9 +19,11 @@ The release run of the ECO's configuration on the same clone at `ed715b0` (`sign
 The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
-**Release 1.2 is in progress on main.** Release 1.1's TAP change now stands in `rtl/` and the top's constraints, and `tb/` is the locked testbench with that release's cases, so main builds the top from its RTL; the ECO's patches, stage and configuration have left.
+**Release 1.2 is in progress on main and is not built or signed off.** Release 1.1's TAP change now stands in `rtl/` and the top's constraints, and `tb/` is the locked testbench with that release's cases, so main builds the top from its RTL; the ECO's patches, stage and configuration have left.
+Main also carries the first power recovery (`runs/power_recovery.rst`): clock gates on every partition memory and on the top's descriptor and beam-list memories, opened by their chip enables, and on register groups that load nothing new. On a trial layout of the partition, sign-off's power run gave 115.45 mW against release 1.1's 148.48 mW (an estimate, since it rests on the memories' typical views); the form in this commit has had no power run.
+Sign-off's slack fails on the last layouts of this commit: -3.0 ps setup at SS at the partition's `dw_data` inputs, and -11.2 ps hold at FF at `u_part1`'s ready pin on the top built from the folded RTL. CI therefore fails on this commit.
 Releases 1.0 and 1.1 rebuild from their own commits: check out `109a6aa` and run `make signoff` for release 1.0, or check out `ed715b0` and run `make signoff`, which rebuilds release 1.0 and then the ECO (`make final LEVEL=bsx_top ECO=tap`), for release 1.1.
-The figures below are release 1.1's until release 1.2's runs replace them.
+The figures below are release 1.1's, from its `make signoff` run, until release 1.2's runs replace them.
 
 | Target | Limit | bsx_part | bsx_top (release 1.1) | Source |
 |---|---|---|---|---|
@@ -68,6 +70,7 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 
 ### Open
 
+- Release 1.2: timing at the partition's ready and dictionary-write ports and at the top's ready pin of `u_part1` (above), a power run of this commit's form, the full sign-off of both levels, `make signoff` and the release runs. The output slice's output gates still open whenever the register is free (DR-24, DR-29).
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
 - CI took 33 minutes 30 seconds on eight threads (local run on a clean clone of `de56545`, beside a sign-off run), above its aim of 30 (`tools/README.rst`).

@@ -65,6 +65,28 @@ $(RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
 LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 
 
+# timing ECO on the routed database
+# flow/common/route_eco.tcl repairs the router's result (5_3_fillcell.odb) in a session of
+# its own, which reads the constraints once on extracted wires. Its database is the stage's
+# (5_4_eco.odb) and the routed design that the final stage takes (5_route.odb).
+ECO_SETUP_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 2
+ECO_LOG = $(BUILD)/logs/$(PLATFORM)/$(LEVEL)/base/5_4_eco.log
+.PHONY: route-eco
+route-eco: $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/common/route_eco.tcl $(LEVEL_SDC)
+	cd $(ROOT) && ECO_DB_IN=$(RESULTS)/5_3_fillcell.odb ECO_DB_OUT=$(RESULTS)/5_4_eco_new.odb \
+	  ECO_SLOW_LIBS="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" \
+	  ECO_FAST_LIBS="$(call corner_libs,FF) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_fast)" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(HOLD_REPAIR_ARGS)" \
+	  REPORTS_DIR=$(BUILD)/reports/$(PLATFORM)/$(LEVEL)/base \
+	  laypnr -threads $(LAYOUT_THREADS) -exit flow/common/route_eco.tcl > $(ECO_LOG) 2>&1 \
+	  || { tail -30 $(ECO_LOG); exit 1; }
+	grep '^route eco' $(ECO_LOG)
+	mv $(RESULTS)/5_4_eco_new.odb $@
+	cp -p $@ $(RESULTS)/5_route.odb
+
 # write_def_of STAGE NAME: the stage's database as build/LEVEL/NAME.def
 write_def_of = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2).def laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/$(2).def.log 2>&1
 

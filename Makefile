@@ -33,8 +33,10 @@ cts: place
 	cd $(ROOT) && $(LAYOUT_FLOW) cts
 	$(call write_def_of,4_cts,cts)
 
+# routing, and the timing ECO on the routed database
 route: cts
 	cd $(ROOT) && $(LAYOUT_FLOW) route
+	$(MAKE) --no-print-directory route-eco
 	$(call write_def_of,5_route,routed)
 
 # final database, DEF and GDS, as the sign-off configuration names them

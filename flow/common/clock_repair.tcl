@@ -65,9 +65,10 @@ foreach inst [$block getInsts] {
 # drives that leaf. The pin is 25 fF, which on the leaf net itself gave the leaf's
 # registers over 100 ps of slew, and the buffer keeps the wire to a far memory (up to
 # 86 um in the grid) off the leaf's parent net. The memory is then clocked with the
-# leaves. A memory behind its own clock gate keeps the gate beside its pin, and the buffer
-# drives the gate from the net two levels above the leaf's, which makes up for the gate's
-# delay (one level left the memories 35 to 50 ps behind the registers' mean at SS).
+# leaves. A memory behind its own clock gate keeps the gate beside its pin, and a buffer
+# beside the driver of the net two levels above the leaf's drives the gate, which makes up
+# for the gate's delay (one level left the memories 35 to 50 ps behind the registers' mean
+# at SS).
 set gated {}
 foreach entry $::memory_clock_pins {
   lassign $entry name root gate
@@ -102,7 +103,15 @@ foreach entry $::memory_clock_pins {
       set tap [[$tap_driver findITerm A] getNet]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_memory_gate_[llength $gated]]
-    $buffer setLocation {*}[$best_leaf getLocation]
+    # The buffer stands beside the tap's driver and drives the wire to the gate itself. Placed
+    # at the leaf, its wire hung on the tap net: five dictionary buffers along the top edge put
+    # 59 fF on one upper net and slowed the port registers' branch under it by 60 ps.
+    set tap_output [$tap getFirstOutput]
+    if {$tap_output ne "NULL"} {
+      $buffer setLocation {*}[[$tap_output getInst] getLocation]
+    } else {
+      $buffer setLocation {*}[$best_leaf getLocation]
+    }
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_memory_gate_[llength $gated]]
     $net setSigType CLOCK
@@ -110,7 +119,7 @@ foreach entry $::memory_clock_pins {
     [$buffer findITerm Y] connect $net
     [[$block findInst $gate] findITerm CLK] connect $net
     lappend gated $name
-    puts [format "memory %s: gate %s clocked from %s through a buffer at its leaf, %.1f um away" $name $gate [$tap getName] [expr {$best_distance / 1000.0}]]
+    puts [format "memory %s: gate %s clocked from %s through a buffer beside its driver, leaf %.1f um away" $name $gate [$tap getName] [expr {$best_distance / 1000.0}]]
     continue
   }
   $pin connect $best
@@ -118,6 +127,89 @@ foreach entry $::memory_clock_pins {
     -buffer_name clkbuf_memory -net_name clknet_memory
   puts [format "memory %s: clock from %s, %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
+
+# output gates above their leaves
+# An output register behind a clock gate is clocked through its leaf, the gate and the
+# buffer that the tree builder puts after the gate: the output slice's groups came 17 ps
+# after the mean at SS, 212 ps after the clock pin, over the 210 ps budget at port registers,
+# and their antenna outputs missed the 120 ps budget at the tree step. The leaf that drove
+# eight gates along the pin edge took 49 ps. Each gate gets a buffer of its own beside it,
+# fed from the net above its leaf, and the leaf goes where it drives nothing else. Shared
+# buffers fed from higher up did not hold from one netlist to the next: one wire to all 16
+# gates left their registers from 12 ps to over 100 ps after the mean.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc register_driving {net depth} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match SDFH* $master] || [string match DFF* $master]} {
+    return $driver
+  }
+  if {$depth > 0 && [regexp {^(BUF|INV|HB)} $master]} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        return [register_driving [$iterm getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return ""
+}
+
+set output_gates {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set register [register_driving [$bterm getNet] 4]
+  if {$register eq ""} {
+    continue
+  }
+  set buffer [driver_of [[$register findITerm CLK] getNet]]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set gate [driver_of [[$buffer findITerm A] getNet]]
+  if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]] && $gate ni $output_gates} {
+    lappend output_gates $gate
+  }
+}
+
+if {[llength $output_gates] > 0} {
+  set count 0
+  foreach gate $output_gates {
+    set leaf_net [[$gate findITerm CLK] getNet]
+    set leaf [driver_of $leaf_net]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_output_gate_$count]
+    set net [odb::dbNet_create $block clknet_output_gate_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[llength [$leaf_net getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+    incr count
+  }
+  puts "output gates: $count clocked by buffers of their own beside them, fed from above their leaves"
+}
+detailed_placement
 
 # Port budgets count from the mean arrival once the tree exists, so the constraints
 # are read again with the tree marked built, as sign-off reads them.

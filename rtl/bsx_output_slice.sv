@@ -19,6 +19,7 @@ module bsx_output_slice #(
 
   logic                    spare_valid;
   logic                    out_free;
+  logic                    out_idle_or_scan;
   logic                    spare_load;
   logic [CONTROL_BITS-1:0] spare_control;
   logic [CONTROL_BITS-1:0] next_control;
@@ -28,6 +29,7 @@ module bsx_output_slice #(
 
   // in_valid counts only while in_ready is high
   assign out_free = !out_valid || out_ready;
+  assign out_idle_or_scan = !out_valid || scan_en;
   assign in_ready = !spare_valid;
   assign spare_load = in_valid && !spare_valid;
 
@@ -96,10 +98,13 @@ module bsx_output_slice #(
       spare <= in_data[LOW +: BITS];
     end
 
+    // The gate opens when out_free or scan_en is high. Ready goes to the gate's enable alone,
+    // and the register term and scan_en share its test enable, which the gate ORs in, so that
+    // ready reaches the gate through no further logic.
     bsx_clock_gate u_out_gate (
       .clk     (clk),
-      .enable  (out_free),
-      .scan_en (scan_en),
+      .enable  (out_ready),
+      .scan_en (out_idle_or_scan),
       .gclk    (out_clk)
     );
 

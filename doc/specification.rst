@@ -296,7 +296,7 @@ Start synchronization, the compare pipeline and the status take at most 500 more
 A start is accepted only from a drained engine (no section in flight, descriptor queue and reorder buffer empty, broadcaster idle, every partition holding both credits), and is otherwise refused with a status bit.
 During the run ``fh_tready`` and all ``antN_valid`` are low.
 The end of a run, or an abort, resets the queues, tone maps, credits and symbol state, and the dictionary must then be reloaded.
-The collar select of each macro is a register output, which each mode fixes by case analysis.
+The collar select of each macro is a register output, which the modes fix by case analysis, except where the table below leaves it free.
 
 Clocks, resets and modes
 ========================
@@ -360,12 +360,13 @@ Mode     core_clk  apb_clk  tck    Held by case analysis
 func     740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects 0
 shift    5 ns      5 ns     20 ns  test_mode 1, scan_en 1
 capture  740.7 ps  5 ns     20 ns  test_mode 1, scan_en 0
-mbist    740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects 1
+mbist    740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects 1 (partition: free)
 tap      740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects free
 =======  ========  =======  =====  ===========================================================
 
 In shift mode ``core_clk`` and ``apb_clk`` come from the tester in phase and are timed together.
 In tap mode the collar selects are left free, and the paths from the TAP through the MBIST controller to the macros are timed in both positions.
+In the partition's mbist mode its collar select is left free as well. Held at 1, it holds the flush of the drain and the output slice, and with it the enables of the two map gates and the control gate, at 1, and a timer that holds a clock gate's enable at 1 may pass no edge through it, which left 514 registers untimed in the hand-off read-back. Free, the mode times the collars' test paths together with the functional ones.
 
 Scan
 ====

@@ -42,9 +42,13 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   mbist {
+    # The collar select stays free. Held at 1, it holds the flush of the drain and the
+    # output slice, and with it the enables of the drain's two map gates and of the slice's
+    # control gate, at 1; a timer that holds an integrated clock gate's enable at 1 may pass
+    # no clock edge through it and leave the 514 registers behind those gates untimed. Free,
+    # the mode times the collars' test paths and the functional paths together.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 $collar_select
   }
 }
 

@@ -51,16 +51,20 @@ layout_lane() {
 }
 
 # checks of the placed and routed levels that read the layout only
+# Slack is judged at placement and on the routed design after the timing ECO. The tree step's
+# figures rest on estimated clock wires and are reported, not judged: there the partition's
+# antenna outputs read 15 ps short and the top's ready pins 12 ps short of hold, on layouts
+# that met both once routed and extracted.
 layout_check_lane() {
   step part_floorplan_check make check-floorplan LEVEL=bsx_part
   step part_place_slack tclsh scripts/check_slack.tcl bsx_part place
-  step part_cts_slack tclsh scripts/check_slack.tcl bsx_part cts
+  step part_eco_slack tclsh scripts/check_slack.tcl bsx_part eco
   step part_scan_check make check-scan LEVEL=bsx_part
   step part_route_check make check-route LEVEL=bsx_part
   step part_legal make check-legal LEVEL=bsx_part
   step top_floorplan_check make check-floorplan LEVEL=bsx_top
   step top_place_slack tclsh scripts/check_slack.tcl bsx_top place
-  step top_cts_slack tclsh scripts/check_slack.tcl bsx_top cts
+  step top_eco_slack tclsh scripts/check_slack.tcl bsx_top eco
   step top_scan_check make check-scan LEVEL=bsx_top
   step top_route_check make check-route LEVEL=bsx_top
   step top_legal make check-legal LEVEL=bsx_top

@@ -1,6 +1,6 @@
 #!/bin/bash
 # The stage slack check on planted summaries: negative setup at placement and negative hold
-# after the clock tree must fail, and hold at placement is reported as not judged.
+# on the routed design after the timing ECO must fail, and hold at placement is reported as not judged.
 set -u
 cd "$(dirname "$0")/.."
 work=build/own/slack_faults
@@ -25,12 +25,12 @@ expect() {
 }
 
 printf 'wns_ps -5.0\ntns_ps -5.0\nhold_wns_ps 1.0\nhold_tns_ps 0.0\n' > "$work/place_setup.summary"
-printf 'wns_ps 1.0\ntns_ps 0.0\nhold_wns_ps -2.0\nhold_tns_ps -2.0\n' > "$work/cts_hold.summary"
+printf 'wns_ps 1.0\ntns_ps 0.0\nhold_wns_ps -2.0\nhold_tns_ps -2.0\n' > "$work/eco_hold.summary"
 printf 'wns_ps 1.0\ntns_ps 0.0\nhold_wns_ps -2.0\nhold_tns_ps -2.0\n' > "$work/place_hold.summary"
-printf 'wns_ps 1.0\ntns_ps 0.0\n' > "$work/cts_no_hold.summary"
+printf 'wns_ps 1.0\ntns_ps 0.0\n' > "$work/eco_no_hold.summary"
 expect negative_setup_at_placement fail place "$work/place_setup.summary"
-expect negative_hold_after_tree fail cts "$work/cts_hold.summary"
-expect hold_figure_missing fail cts "$work/cts_no_hold.summary"
+expect negative_hold_after_eco fail eco "$work/eco_hold.summary"
+expect hold_figure_missing fail eco "$work/eco_no_hold.summary"
 expect hold_at_placement_not_judged pass place "$work/place_hold.summary"
 echo "slack faults: $caught of $total as expected"
 test "$caught" -eq "$total"

@@ -75,7 +75,8 @@ ECO_LOG = $(BUILD)/logs/$(PLATFORM)/$(LEVEL)/base/5_4_eco.log
 .PHONY: route-eco
 route-eco: $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/common/route_eco.tcl $(LEVEL_SDC)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/common/route_eco.tcl $(ROOT)/flow/common/pin_hold.tcl \
+	  $(ROOT)/flow/common/rcx_extract.tcl $(LEVEL_SDC)
 	cd $(ROOT) && ECO_DB_IN=$(RESULTS)/5_3_fillcell.odb ECO_DB_OUT=$(RESULTS)/5_4_eco_new.odb \
 	  ECO_SLOW_LIBS="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" \
 	  ECO_FAST_LIBS="$(call corner_libs,FF) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_fast)" \
@@ -84,8 +85,34 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/common/route_ec
 	  laypnr -threads $(LAYOUT_THREADS) -exit flow/common/route_eco.tcl > $(ECO_LOG) 2>&1 \
 	  || { tail -30 $(ECO_LOG); exit 1; }
 	grep '^route eco' $(ECO_LOG)
+	$(if $(filter 1,$(PIN_HOLD)),$(pin_hold_steps))
 	mv $(RESULTS)/5_4_eco_new.odb $@
 	cp -p $@ $(RESULTS)/5_route.odb
+
+# hold at the partitions' input pins (PIN_HOLD = 1), on OpenROAD's own extraction of the ECO's
+# result: flow/common/pin_hold.tcl puts buffers in front of each pin that misses hold, and
+# after a second extraction tunes the threshold voltage of the repeaters there
+PIN_HOLD_TARGET ?= 2
+PIN_SETUP_FLOOR ?= 2
+PIN_LOG = $(BUILD)/logs/$(PLATFORM)/$(LEVEL)/base/5_4_pin_hold.log
+pin_hold_env = cd $(ROOT) && PIN_SLOW_LIBS="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" \
+	  PIN_FAST_LIBS="$(call corner_libs,FF) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_fast)" \
+	  PIN_HOLD_TARGET=$(PIN_HOLD_TARGET) PIN_SETUP_FLOOR=$(PIN_SETUP_FLOOR) \
+	  REPORTS_DIR=$(BUILD)/reports/$(PLATFORM)/$(LEVEL)/base
+pin_rcx = ODB_FILE=$(1).odb DEF_FILE=$(1).def laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl >> $(PIN_LOG) 2>&1 && \
+	  cd $(ROOT) && RCX_LEFS="$(KIT_LEFS) $(ADDITIONAL_LEFS)" RCX_DEF=$(1).def RCX_SPEF=$(1).spef \
+	  openroad -exit -no_splash flow/common/rcx_extract.tcl >> $(PIN_LOG) 2>&1
+define pin_hold_steps
+: > $(PIN_LOG)
+	$(call pin_rcx,$(RESULTS)/5_4_eco_new)
+	$(pin_hold_env) PIN_STEP=insert PIN_DB_IN=$(RESULTS)/5_4_eco_new.odb PIN_DB_OUT=$(RESULTS)/5_4_pin_insert.odb \
+	  PIN_SPEF=$(RESULTS)/5_4_eco_new.spef laypnr -threads $(LAYOUT_THREADS) -exit flow/common/pin_hold.tcl >> $(PIN_LOG) 2>&1
+	$(call pin_rcx,$(RESULTS)/5_4_pin_insert)
+	$(pin_hold_env) PIN_STEP=tune PIN_DB_IN=$(RESULTS)/5_4_pin_insert.odb PIN_DB_OUT=$(RESULTS)/5_4_eco_new.odb \
+	  PIN_SPEF=$(RESULTS)/5_4_pin_insert.spef laypnr -threads $(LAYOUT_THREADS) -exit flow/common/pin_hold.tcl >> $(PIN_LOG) 2>&1
+	grep '^pin hold' $(PIN_LOG)
+	rm -f $(RESULTS)/5_4_eco_new.def $(RESULTS)/5_4_eco_new.spef $(RESULTS)/5_4_pin_insert.def $(RESULTS)/5_4_pin_insert.spef
+endef
 
 # write_def_of STAGE NAME: the stage's database as build/LEVEL/NAME.def
 write_def_of = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(BUILD)/$(2).def laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/$(2).def.log 2>&1

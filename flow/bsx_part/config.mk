@@ -64,6 +64,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pin_bands.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_report.tcl
 export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/fill.tcl
 
+# timing ECO on the routed partition
+# It aims at 12 ps of setup. The ready pin's window is shared with the top, whose hold cells in
+# front of the pin take their delay out of the partition's setup there: with the partition at
+# +4.0 ps (a hold cell left on the path to out_valid), the top's ready pins missed hold by
+# 4.4 ps at FF with 8.5 to 13.7 ps of setup. The ECO reached +11.0 ps by 73 cell swaps, most of
+# them to a faster threshold voltage.
+ECO_SETUP_MARGIN = 12
+
 # final timing with extracted parasitics, one read for each corner
 export POST_FINAL_REPORT_TCL = $(COMMON_DIR)/final_report.tcl
 

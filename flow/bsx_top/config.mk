@@ -91,6 +91,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/fill.tcl
 
+# hold at the partitions' ready pins
+# After the timing ECO, the layout tool's extraction read hold at the four ready pins 1.6 to
+# 8.5 ps kinder than sign-off, whose extractor gave -6.0 to +1.3 ps there with 12.0 to 29.3 ps
+# of setup. A last step mends those pins on OpenROAD's own extraction (tools/tools.mk).
+PIN_HOLD = 1
+
 # fill
 # the north strip is mostly empty, so its fill is decap first and plain filler only where no
 # decap fits

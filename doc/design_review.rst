@@ -247,5 +247,5 @@ Cases that showed no fault: the memory gates' enables at SS, which come from reg
    * - DR-29
      - high
      - A plain register for ``ant_last`` and the chunk-end flag puts ``ant_ready`` on two D pins through an OR3 and an AO32, and a beat term in the 16 output gate enables adds an AND. The trial layout missed setup at SS by 9.7 ps at ``out_control[1]``, against +21.0 ps on the gate enables in release 1.1, and the specification says ready reaches only gate enables, the valid registers and the credit return.
-     - The two bits sit behind a gate of their own, opened when the register is free or in reset. The beat term was tried in the output gate enables and behind a shared gate, and undone both times (run record *Power recovery*).
+     - The two bits sit behind a gate of their own, opened when the register is free or in reset. The beat term was tried in the output gate enables and behind a shared gate, and undone both times (run record *Power recovery*). The output gates now take ready alone on their enable and ``!out_valid || scan_en`` on their test enable, so ready reaches them through no logic; the partition's ready paths read +11.0 ps after the timing ECO, and both levels' sign-off slack passed on the trial layouts of that form (run record *Power recovery*, *Closing the ready window*).
      - Partition sign-off slack at SS at every endpoint from ``ant_ready`` (CI step ``part_routed_timing``); the top's ready figures (CI step ``top_routed_timing``); CI steps ``part_x_check`` and ``top_x_check``

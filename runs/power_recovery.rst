@@ -162,33 +162,94 @@ Not done:
   in the columns in 90% of cycles.
 - MBIST controller and compare flags: 58 registers, 0.10 mW.
 
+Closing the ready window
+------------------------
+
+The landed form of changes A to F missed at sign-off on every layout of the last record: at the
+partition's ready and dictionary-write inputs, and at the top's ready pins. Builds at eight
+threads, CI's count, put the causes in view:
+
+- Placed at the leaf, the five dictionary memories' gate buffers hung about 59 fF of wire on one
+  upper tree net, which took the partition's input port registers to 240 ps after the clock pin
+  (+39.6 ps from the mean). Beside the driver of their tap net, the port registers came to 188
+  to 212 ps (``flow/common/clock_repair.tcl``).
+- The output slice's 16 data gates took their clock from a leaf that drove eight of them along
+  the pin edge in 49 ps, which left the output registers 212 ps after the pin, over the
+  specification's 210 ps budget at port registers. Each gate now has a buffer of its own beside
+  it, fed from the net above its leaf; the port registers are at 185.7 to 207.7 ps. Shared
+  buffers fed from higher up gave +12 ps on one netlist and over +100 ps on another.
+- Ready reached the 16 gate enables through the OR of ``out_free``, 29 to 36 ps at SS. The gate
+  now takes ready on its enable and ``!out_valid || scan_en`` on its test enable, the same gated
+  clock (``rtl/bsx_output_slice.sv``; the bench at RTL passed 10 of 10 runs, 157.06 cycles a PRB).
+- The layout steps time port budgets against the register that stood at the mean when the tree
+  was built, on estimated wires. A timing ECO on the routed database of each level
+  (``flow/common/route_eco.tcl``) reads the constraints once on extracted wires; its reading of
+  the partition's ready path matched sign-off's (-2.6 against -2.7 ps). For the partition it
+  aims at 12 ps of setup, which took the ready paths from +4.0 to +11.0 ps by 73 cell swaps,
+  most of them to a faster threshold voltage.
+- At the top, the layout tool's extraction read hold at the four ready pins 1.6 to 8.5 ps kinder
+  than sign-off. OpenROAD's extractor with the kit's via resistances matched sign-off there to
+  0.1 ps, and a last step mends those pins on it (``flow/common/pin_hold.tcl``): one buffer in
+  front of each pin that misses hold, then threshold-voltage swaps of the repeaters there.
+- The partition's mbist mode leaves the collar select free: held at 1 it held three gates'
+  enables at 1, and the hand-off read-back's timer passed no clock through them (515
+  unconstrained ends, CI's ``part_read_handoff``).
+
+CI now judges stage slack at placement and after the ECO. At the tree step the partition's
+antenna outputs read 15 ps short and the top's ready pins 12 ps short of hold, on layouts that
+met both once routed; that step's figures are estimates and stay reported.
+
+Tried and undone on the way, each on a layout at eight threads: the output gates hung straight
+on the net above their leaf (port registers +33 ps from the mean); one BUFx24 or BUFx12f for all
+16 output gates from one or two levels up (gates 37 ps early, their enables 12 to 16 ps short
+at the tree step, or registers late); the enable OR copied once for each four gates (no gain);
+ready kept 8 ps in hand on each side in the layout's constraints (a new placement, 214 ps of
+insertion, -12.9 ps after the ECO); a hold margin of 10 ps in the top's ECO (it stopped at its
+own setup reading).
+
 Where it stands
 ---------------
 
-Release 1.2 is not built or signed off. The RTL and flow of this commit carry changes A to F
-with the output gates open whenever the register is free, and no power run has measured that
-form. Sign-off's slack on the last layouts of the partition and of the top, each with
-``--only slack,electrical``:
+The partition is signed off on main's form. ``signoff run signoff/bsx_part.toml --record`` on the
+layout that main builds at ``690273b`` (a trial build and CI's clean clone gave bit-identical
+final DEF files) printed::
 
-=============================================  ===============================================
-Layout                                         Sign-off slack
-=============================================  ===============================================
-partition, output gates closed by beat         -2.7 ps setup at SS, ``ant_ready`` to 11 output
-                                               gate enables
-partition, this commit's RTL                   -3.0 ps setup at SS, ``dw_data[35]`` to
-                                               ``write_data[35]``, behind eight hold buffers
-partition, the same with a repair margin       -3.5 ps setup at SS, ``ant_ready`` to
-of 5 ps                                        ``spare_valid`` through a hold buffer
-top of the fold, on release 1.1's partition    -11.2 ps hold at FF, ``ant1_ready`` to
-                                               ``u_part1/ant_ready`` (2 endpoints)
-=============================================  ===============================================
+    figures: bench_cycles_per_prb=157.06 synth_cells=55479 die_area_um2=35690 core_area_um2=34858
+    cell_area_um2=8575.1 wire_length_um=3.4337e+05 power_mw=117.57 period_ns=0.7407
+    setup_slack_ns=0.012243 hold_slack_ns=0.008701 timed_endpoints=76091 exceptions=11
+    SIGNOFF PASS bsx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every miss is at a port of the partition whose setup and hold windows meet: the ready pin and
-the dictionary-write inputs, where hold repair takes most of the setup margin. The top of the
-fold misses at the ready pin of ``u_part1`` with the partition of release 1.1, which passed there
-in release 1.1, so the window follows the top's clock tree and pin branches as much as the
-partition. The global-route estimate read that hold 4.8 ps kinder than sign-off
-(-6.4 against -11.2 ps), and the setup on the same pin was +27 ps at that stage.
-A trial that buffers the clock of each register that ``ant_ready`` reaches when it is more than
-10 ps ahead of the mean (``spare_valid`` was 28 ps ahead) did not complete its layout.
-No full sign-off, power run of this commit, make signoff or release run was made.
+After, by group (``scripts/power_breakdown.py`` on that run; estimates, as above):
+
+==========================================  ===========  ===========
+Group (mW)                                  Release 1.1  ``690273b``
+==========================================  ===========  ===========
+memories, specified figure                  55.000       55.000
+memories, their views                       49.235       20.293
+clock tree buffers and inverters            6.348        6.919
+clock gates                                 0.083        0.218
+register clock pins (estimate)              11.481       9.286
+registers, the rest                         7.494        7.509
+combinational logic                         18.320       17.607
+hold buffers                                0.518        0.738
+partition                                   148.480      117.571
+==========================================  ===========  ===========
+
+The partition is 30.9 mW (20.8%) under release 1.1 and 21.4 mW under its 139.0 mW goal; 28.9 mW
+of the gain is the memories' clock pins. Leakage outside the memories is 0.14 mW (SLVT 0.12).
+Cells: 62,233 a partition (SLVT 14.61%, hold buffers 3.26% of cell area; CI's ``part_cells``).
+Port registers at SS: 185.7 to 207.7 ps after the clock pin, -7.6 to +14.4 ps from the mean.
+
+The top on that partition passed sign-off's slack and electrical checks (trial ``power-top-18``,
+bit-identical to CI's build): setup 0.0 ps at the head latch of scan chain 32 as in release 1.1,
+hold +1.7 ps at FF. The last hold step put a buffer in front of the ready pins of ``u_part1``
+and ``u_part2`` (-1.2 and -2.0 ps on OpenROAD's extraction) and swapped four repeaters' flavour,
+which left ``u_part0`` to ``u_part2`` at +2.5 / +16.0, +5.2 / +9.1 and +3.0 / +8.9 ps of hold and
+setup by its own reading; ``u_part3`` met its 2 ps target before the step.
+The top's full sign-off on the CI layout was running when this was written.
+
+Not run on main's form: ``make signoff`` on a clean checkout, the release runs
+(``signoff run --release``), the hand-off views' release record, and the top's flat timing
+(``make flat-timing``). CI's clean-clone run at ``690273b`` passed 53 of 53 steps.
+Not done: threshold-voltage recovery and downsizing after routing (leakage outside the memories
+is 0.14 mW a partition), and hold buffers replaced by skew (0.74 mW in all).

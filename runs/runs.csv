@@ -116,3 +116,8 @@ power-part-4,bsx_part,final,-2.7,,7.8,,,,,power_recovery.rst
 power-part-6,bsx_part,final,-3.0,,,,,,,power_recovery.rst
 power-part-7,bsx_part,final,-3.5,,8.6,,,,,power_recovery.rst
 fold-top-1,bsx_top,final,0.0,,-11.2,,,,,power_recovery.rst
+power-part-10,bsx_part,final,5.5,,6.8,,,,,power_recovery.rst
+power-top-11,bsx_top,final,0.0,,-4.4,,,,,power_recovery.rst
+power-top-15,bsx_top,final,0.0,,-6.0,,,,,power_recovery.rst
+power-part-18,bsx_part,final,12.2,,8.7,,,,,power_recovery.rst
+power-top-18,bsx_top,final,0.0,,1.7,,,,,power_recovery.rst

@@ -7,7 +7,7 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 <img src="doc/images/bsx_top_routed.png" width="480" alt="bsx_top routed: four partitions on the south edge, front-end logic and macros at the west of the north strip">
 
-Final top layout of release 1.1 (`make picture LEVEL=bsx_top ECO=tap PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows the partition of route-14, which both releases use.
+Final top layout of release 1.2's form on main (`690273b`, CI's clean-clone build; `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows its partition (`make picture LEVEL=bsx_part PICTURE_OF=final PICTURE_RESOLUTION=0.5`).
 
 ## Status
 
@@ -19,11 +19,28 @@ The release run of the ECO's configuration on the same clone at `ed715b0` (`sign
 The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
-**Release 1.2 is in progress on main and is not built or signed off.** Release 1.1's TAP change now stands in `rtl/` and the top's constraints, and `tb/` is the locked testbench with that release's cases, so main builds the top from its RTL; the ECO's patches, stage and configuration have left.
-Main also carries the first power recovery (`runs/power_recovery.rst`): clock gates on every partition memory and on the top's descriptor and beam-list memories, opened by their chip enables, and on register groups that load nothing new. On a trial layout of the partition, sign-off's power run gave 115.45 mW against release 1.1's 148.48 mW (an estimate, since it rests on the memories' typical views); the form in this commit has had no power run.
-Sign-off's slack fails on the last layouts of this commit: -3.0 ps setup at SS at the partition's `dw_data` inputs, and -11.2 ps hold at FF at `u_part1`'s ready pin on the top built from the folded RTL. CI therefore fails on this commit.
+**Release 1.2 is in progress on main and is not released.** Release 1.1's TAP change stands in `rtl/` and the top's constraints, and `tb/` is the locked testbench with that release's cases, so main builds the top from its RTL; the ECO's patches, stage and configuration have left.
+Main carries the power recovery (`runs/power_recovery.rst`): clock gates on every partition memory and on the top's descriptor and beam-list memories, opened by their chip enables, and on register groups that load nothing new; and the closing of the ready window that those gates had narrowed: tree changes for the memory and output gates, ready alone on the output gates' enable, a timing ECO on the routed database of each level, and a last hold step at the top's ready pins on OpenROAD's own extraction.
+A local run of `.ci/run` on a clean clone of `690273b` (eight threads, empty environment and home) built both levels, and their layouts are bit for bit those of the trial runs below. CI passed 53 of 53 steps there (2,425 s, beside two sign-off runs).
+On that layout, `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` with 117.57 mW on the workload against release 1.1's 148.48 mW and the goal of 139.0 mW (an estimate: the memories have typical views only), setup +12.2 ps and hold +8.7 ps.
+The top's full sign-off on the same layout (`signoff run signoff/bsx_top.toml --record`) had passed slack, electrical, power, IR, LVS, clocks, constraints, crossings, equivalence and placement and was still running its bench, coverage, mutants, DRC and goals when this was written; the top's figures below are from `signoff run --only slack,electrical` on the bit-identical trial layout (`power-top-18`).
+`make signoff` on a clean checkout and the release runs of release 1.2 have not been run, so release 1.2 is not released.
+
+| Release 1.2 on main (`690273b`) | Limit | bsx_part | bsx_top | Source |
+|---|---|---|---|---|
+| Setup, every mode, SS | at least 0 | +12.2 ps | 0.0 ps at the head latch of scan chain 32 | sign-off slack (partition: full run; top: `--only slack,electrical`) |
+| Hold, every mode, SS, TT and FF | at least 0 | +8.7 ps | +1.7 ps at FF | as above |
+| Power on the sustained workload (estimate) | 139.0 mW, 600 mW (goals) | 117.57 mW | not read yet | sign-off power |
+| Throughput at K = 13 | at most 164 cycles a PRB | 157.06 | | bench `+test=workload` |
+| Partition clock insertion to port registers, SS | at most 210 ps | 185.7 to 207.7 ps | | `scripts/check_clock.tcl` |
+| Port registers from the mean clock arrival | within 37 ps | -7.6 to +14.4 ps (SS), -8.3 to +14.4 ps (FF) | | `scripts/check_clock.tcl` |
+| Partition clock pins ahead of the top's mean | 40 ps at SS, 0 at FF | | 145.3 to 159.0 ps (SS), 83.7 to 96.1 ps (FF) | `scripts/check_clock.tcl` |
+| SLVT share | at most 32% of cells | 14.61% | 7.12% | `make check-cells` |
+| Hold buffers | under 7% of cell area | 3.26% | 2.98% | `make check-cells` |
+| Cells | about 300,000 | 62,233 a partition | 26,688 | 275,620 in all |
+
 Releases 1.0 and 1.1 rebuild from their own commits: check out `109a6aa` and run `make signoff` for release 1.0, or check out `ed715b0` and run `make signoff`, which rebuilds release 1.0 and then the ECO (`make final LEVEL=bsx_top ECO=tap`), for release 1.1.
-The figures below are release 1.1's, from its `make signoff` run, until release 1.2's runs replace them.
+The table below that is release 1.1's, from its `make signoff` run.
 
 | Target | Limit | bsx_part | bsx_top (release 1.1) | Source |
 |---|---|---|---|---|
@@ -70,13 +87,16 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 
 ### Open
 
-- Release 1.2: timing at the partition's ready and dictionary-write ports and at the top's ready pin of `u_part1` (above), a power run of this commit's form, the full sign-off of both levels, `make signoff` and the release runs. The output slice's output gates still open whenever the register is free (DR-24, DR-29).
+- Release 1.2: `make signoff` on a clean checkout, the release runs (`signoff run --release`) and a release 1.2 section in `runs/release.rst`; the top's flat timing on main's form. The output slice's output gates still open whenever the register is free (DR-24, DR-29). Threshold-voltage recovery after routing and hold buffers replaced by skew were not done (`runs/power_recovery.rst`).
+- The stage slack check judges placement and the routed design after the timing ECO; the tree step's figures are estimates and are only reported (at that step the partition's antenna outputs read 15 ps short and the top's ready pins 12 ps short of hold, on layouts that met both once routed).
+- The top's ECO stage times its last hold step on OpenROAD's extractor, because the layout tool's extraction read the ready pins up to 8.5 ps kinder than sign-off (`tools/README.rst`).
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
-- CI took 33 minutes 30 seconds on eight threads (local run on a clean clone of `de56545`, beside a sign-off run), above its aim of 30 (`tools/README.rst`).
+- CI took 40 minutes 25 seconds on eight threads (local run on a clean clone of `690273b`, beside two sign-off runs), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane bounds it.
 
 The RTL was frozen at commit `be9d3d3`.
 Two changes followed, each for a reason found in a run: the output slice's clock gates (commit `2d14c61`, DR-21) and the drained-engine flag's reset value (commit `d057ff2`, the reset case `+test=core_reset_mbist`).
+Release 1.2 adds the clock gates of the power recovery (commit `b10862c`) and ready alone on the output gates' enable (commit `956c5fb`), each with its measured gain in `runs/power_recovery.rst`.
 Release 1.1's change to the TAP was an ECO patch, and is part of `rtl/` from release 1.2 on.
 
 ## Build and test

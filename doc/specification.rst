@@ -542,11 +542,14 @@ Gate                                       Registers   Open in the cycle when
 ``u_grid.macro_gate[m]`` (8)               memory      that memory is enabled
 ``u_drain.u_map_gate_a``, ``_b``           256 each    its bank is written, released or flushed
 ``u_output_slice`` spare gates (16)        32 each     a beat arrives while the spare is empty
-``u_output_slice`` output gates (16)       32 each     the output register is free
+``u_output_slice`` output gates (16)       32 each     the output register is free (ready on the enable,
+                                                       the register term on the test enable)
 ``u_output_slice.u_control_gate``          2           the output register is free, or in reset
 =========================================  ==========  ====================================================
 
 A gate in front of a memory is placed beside its memory and takes its clock from the register tree, so the memory is clocked with the registers that feed and read it.
+Each output gate has a clock buffer of its own beside it, fed from the net above its leaf, so that the output registers stay within the 210 ps budget at port registers.
+Measured on main's partition (``690273b``, an estimate since the memories have typical views only): 117.57 mW on the workload, against 148.48 mW in release 1.1.
 
 Throughput
 ==========

@@ -1,6 +1,8 @@
 module bsx_broadcaster (
   input  logic         core_clk,
+  input  logic         reset,
   input  logic         clear,
+  input  logic         commit_hold,
   input  logic [4:0]   cfg_out_shift,
 
   input  logic         head_valid,
@@ -76,15 +78,23 @@ module bsx_broadcaster (
   logic        started;
   logic [4:0]  shift;
   logic [4:0]  shift_in;
-  logic [1:0]  credit [4];
-  logic [1:0]  credit_next [4];
+  logic [1:0]  banks [4];
+  logic [1:0]  banks_next [4];
+  logic [3:0]  records [4];
+  logic [3:0]  records_next [4];
+  logic [15:0] sent_empty;
+  logic [3:0]  sent_number;
+  logic [3:0]  return_number [4];
+  logic [3:0]  returned_bank;
   logic        credit_ok;
+  logic        record_ok;
 
   // actions of this cycle
   logic        issue;
   logic        emit_end;
   logic        emit_write;
   logic        take_credit;
+  logic        take_empty;
   logic        load;
   logic        symbol_done;
   logic        tone_done;
@@ -120,6 +130,7 @@ module bsx_broadcaster (
     emit_end = 1'b0;
     emit_write = 1'b0;
     take_credit = 1'b0;
+    take_empty = 1'b0;
     load = 1'b0;
     pop = 1'b0;
     symbol_done = 1'b0;
@@ -132,15 +143,15 @@ module bsx_broadcaster (
         issue = 1'b1;
         take_credit = !started;
       end
-    end else if (cm_valid && commit_armed) begin
+    end else if (cm_valid && commit_armed && !commit_hold) begin
       emit_write = 1'b1;
     end else if (head_valid) begin
       if (chunk < head_chunk) begin
         if (started) begin
           emit_end = 1'b1;
-        end else if (credit_ok) begin
+        end else if (record_ok) begin
           emit_end = 1'b1;
-          take_credit = 1'b1;
+          take_empty = 1'b1;
         end
       end else if (head_end) begin
         pop = 1'b1;
@@ -155,17 +166,13 @@ module bsx_broadcaster (
   assign tone_done = issue && (beam_slot == last_slot);
   assign prb_finish = tone_done && (tone == 4'd11);
 
+  // A commit is held, not cleared, by an MBIST run, and is written once the run has ended.
   always_ff @(posedge core_clk) begin
-    if (clear) begin
-      in_prb <= 1'b0;
+    if (reset) begin
       committing <= 1'b0;
       commit_armed <= 1'b0;
       commit_step <= 3'd0;
-      mid_end <= 1'b0;
-      chunk <= 4'd0;
-      started <= 1'b0;
     end else begin
-      // dictionary commit
       if (!cm_valid && !committing) begin
         commit_armed <= 1'b1;
       end
@@ -177,7 +184,16 @@ module bsx_broadcaster (
           commit_step <= 3'd0;
         end
       end
+    end
+  end
 
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      in_prb <= 1'b0;
+      mid_end <= 1'b0;
+      chunk <= 4'd0;
+      started <= 1'b0;
+    end else begin
       // chunks
       if (take_credit) begin
         started <= 1'b1;
@@ -233,25 +249,48 @@ module bsx_broadcaster (
     end
   end
 
-  // credits, two a partition at reset
-  // credit_ok is registered from the next counts, so the issue decision starts at a flop.
+  // credits of each partition: two grid banks, and at most 15 chunks sent and not yet returned
+  // A chunk with no beam-tone holds no bank. Each partition returns its chunks in the order
+  // they were sent, so the kind of each return is read from the log of kinds sent.
+  // credit_ok and record_ok are registered from the next counts, so the issue decision starts at a flop.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      credit_next[p] = credit[p] - {1'b0, take_credit} + {1'b0, cr_free[p]};
+      returned_bank[p] = cr_free[p] && !sent_empty[return_number[p]];
+      banks_next[p] = banks[p] - {1'b0, take_credit} + {1'b0, returned_bank[p]};
+      records_next[p] = records[p] + {3'b0, take_credit || take_empty} - {3'b0, cr_free[p]};
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
       for (int p = 0; p < 4; p++) begin
-        credit[p] <= 2'd2;
+        banks[p] <= 2'd2;
+        records[p] <= 4'd0;
+        return_number[p] <= 4'd0;
       end
+      sent_number <= 4'd0;
       credit_ok <= 1'b1;
+      record_ok <= 1'b1;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        credit[p] <= credit_next[p];
+        banks[p] <= banks_next[p];
+        records[p] <= records_next[p];
+        if (cr_free[p]) begin
+          return_number[p] <= return_number[p] + 4'd1;
+        end
       end
-      credit_ok <= (credit_next[0] != 2'd0) && (credit_next[1] != 2'd0) && (credit_next[2] != 2'd0) && (credit_next[3] != 2'd0);
+      if (take_credit || take_empty) begin
+        sent_number <= sent_number + 4'd1;
+      end
+      record_ok <= (records_next[0] != 4'd15) && (records_next[1] != 4'd15) && (records_next[2] != 4'd15) && (records_next[3] != 4'd15);
+      credit_ok <= (records_next[0] != 4'd15) && (records_next[1] != 4'd15) && (records_next[2] != 4'd15) && (records_next[3] != 4'd15)
+                   && (banks_next[0] != 2'd0) && (banks_next[1] != 2'd0) && (banks_next[2] != 2'd0) && (banks_next[3] != 2'd0);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take_credit || take_empty) begin
+      sent_empty[sent_number] <= take_empty;
     end
   end
 
@@ -266,10 +305,13 @@ module bsx_broadcaster (
     if (clear) begin
       rd_en <= 1'b0;
       a_end <= 1'b0;
-      a_write <= 1'b0;
     end else begin
       rd_en <= issue;
       a_end <= emit_end;
+    end
+    if (reset) begin
+      a_write <= 1'b0;
+    end else begin
       a_write <= emit_write;
     end
     a_first <= beam_slot == 7'd0;
@@ -286,10 +328,13 @@ module bsx_broadcaster (
     if (clear) begin
       b_valid <= 1'b0;
       b_end <= 1'b0;
-      b_write <= 1'b0;
     end else begin
       b_valid <= rd_en;
       b_end <= a_end;
+    end
+    if (reset) begin
+      b_write <= 1'b0;
+    end else begin
       b_write <= a_write;
     end
     b_first <= a_first;
@@ -308,13 +353,16 @@ module bsx_broadcaster (
       bc_chunk_end <= 1'b0;
       bc_first <= 1'b0;
       bc_last <= 1'b0;
-      dw_valid <= 4'b0;
-      cm_done <= 1'b0;
     end else begin
       bc_valid <= b_valid;
       bc_chunk_end <= b_end;
       bc_first <= b_valid && b_first;
       bc_last <= b_valid && b_last;
+    end
+    if (reset) begin
+      dw_valid <= 4'b0;
+      cm_done <= 1'b0;
+    end else begin
       dw_valid <= b_write ? (4'b0001 << cm_part) : 4'b0000;
       cm_done <= b_write && (b_sel == 3'd4);
     end
@@ -330,6 +378,8 @@ module bsx_broadcaster (
     dw_data <= cm_data[64*b_sel +: 64];
   end
 
-  assign idle = !in_prb && !committing && !mid_end && !head_valid && !rd_en && !a_end && !a_write && !b_valid && !b_end && !b_write && (credit[0] == 2'd2) && (credit[1] == 2'd2) && (credit[2] == 2'd2) && (credit[3] == 2'd2);
+  assign idle = !in_prb && !committing && !mid_end && !head_valid && !rd_en && !a_end && !a_write && !b_valid && !b_end && !b_write
+                && (banks[0] == 2'd2) && (banks[1] == 2'd2) && (banks[2] == 2'd2) && (banks[3] == 2'd2)
+                && (records[0] == 4'd0) && (records[1] == 4'd0) && (records[2] == 4'd0) && (records[3] == 4'd0);
 
 endmodule

@@ -24,8 +24,13 @@ module bsx_drain (
   localparam logic [7:0] FULL_FINAL_TONE = 8'd255;
   localparam logic [7:0] SHORT_FINAL_TONE = 8'd203;
 
-  logic [1:0]   full;
-  logic [1:0]   short_chunk;
+  logic [15:0]  record_empty;
+  logic [15:0]  record_short;
+  logic [3:0]   record_write;
+  logic [3:0]   record_drain;
+  logic [3:0]   record_release;
+  logic         fill_written;
+  logic         release_bank_record;
   logic [255:0] written_a;
   logic [255:0] written_b;
   logic         map_load_a;
@@ -33,6 +38,8 @@ module bsx_drain (
   logic         map_clk_a;
   logic         map_clk_b;
   logic         drain_bank;
+  logic         drain_empty;
+  logic         drain_short;
   logic         draining;
   logic [7:0]   next_tone;
   logic         release_bank;
@@ -56,13 +63,13 @@ module bsx_drain (
   // cannot take yet is read again from the same tone on the next cycle.
   assign hold = fetch_valid && !beat_ready;
   assign issue = draining && !hold;
-  assign final_tone = next_tone == (short_chunk[drain_bank] ? SHORT_FINAL_TONE : FULL_FINAL_TONE);
+  assign final_tone = next_tone == (drain_short ? SHORT_FINAL_TONE : FULL_FINAL_TONE);
 
   // the map bit of the next tone is looked up a cycle early, so the 256-way select
   // stays off the path into the macro enables. a full bank keeps its map.
   assign following_tone = next_tone + 8'd1;
-  assign following_written = drain_bank ? written_b[following_tone] : written_a[following_tone];
-  assign opening_written = drain_bank ? written_b[0] : written_a[0];
+  assign following_written = !drain_empty && (drain_bank ? written_b[following_tone] : written_a[following_tone]);
+  assign opening_written = !record_empty[record_drain] && (drain_bank ? written_b[0] : written_a[0]);
 
   // grid reads, only for written tones
   assign read_addr = hold ? fetch_tone : next_tone;
@@ -84,31 +91,48 @@ module bsx_drain (
     end
   end
 
-  // bank states
+  // chunk records, in the order their ends arrive
+  // A chunk with no write leaves its zeros to the drain and holds no bank, so the fill bank
+  // changes only after a chunk that wrote. Each record is drained in turn and released,
+  // with a credit back to the top, once the slice has taken its last beat.
   always_ff @(posedge clk) begin
     if (flush) begin
-      full <= 2'b00;
-      short_chunk <= 2'b00;
+      record_empty <= '1;
+      record_short <= '0;
+      record_write <= '0;
+      record_release <= '0;
+      fill_written <= 1'b0;
       fill_bank <= 1'b0;
       release_bank <= 1'b0;
       cr_free <= 1'b0;
     end else begin
+      if (write_valid) begin
+        fill_written <= 1'b1;
+      end
       if (chunk_end) begin
-        full[fill_bank] <= 1'b1;
-        short_chunk[fill_bank] <= chunk_short;
-        fill_bank <= !fill_bank;
+        record_empty[record_write] <= !fill_written;
+        record_short[record_write] <= chunk_short;
+        record_write <= record_write + 4'd1;
+        fill_written <= 1'b0;
+        if (fill_written) begin
+          fill_bank <= !fill_bank;
+        end
       end
       cr_free <= bank_accepted;
       if (cr_free) begin
-        full[release_bank] <= 1'b0;
-        release_bank <= !release_bank;
+        record_release <= record_release + 4'd1;
+        if (release_bank_record) begin
+          release_bank <= !release_bank;
+        end
       end
     end
   end
 
+  assign release_bank_record = cr_free && !record_empty[record_release];
+
   // written-tone maps, clocked only on a write, a release or a flush of their bank
-  assign map_load_a = flush || (write_valid && !fill_bank) || (cr_free && !release_bank);
-  assign map_load_b = flush || (write_valid && fill_bank) || (cr_free && release_bank);
+  assign map_load_a = flush || (write_valid && !fill_bank) || (release_bank_record && !release_bank);
+  assign map_load_b = flush || (write_valid && fill_bank) || (release_bank_record && release_bank);
 
   bsx_clock_gate u_map_gate_a (
     .clk     (clk),
@@ -125,7 +149,7 @@ module bsx_drain (
   );
 
   always_ff @(posedge map_clk_a) begin
-    if (flush || (cr_free && !release_bank)) begin
+    if (flush || (release_bank_record && !release_bank)) begin
       written_a <= '0;
     end else if (write_valid && !fill_bank) begin
       written_a[write_tone] <= 1'b1;
@@ -133,7 +157,7 @@ module bsx_drain (
   end
 
   always_ff @(posedge map_clk_b) begin
-    if (flush || (cr_free && release_bank)) begin
+    if (flush || (release_bank_record && release_bank)) begin
       written_b <= '0;
     end else if (write_valid && fill_bank) begin
       written_b[write_tone] <= 1'b1;
@@ -145,11 +169,12 @@ module bsx_drain (
     if (flush) begin
       drain_bank <= 1'b0;
       draining <= 1'b0;
+      record_drain <= '0;
       next_tone <= '0;
       next_written <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      if (!draining && full[drain_bank]) begin
+      if (!draining && (record_drain != record_write)) begin
         draining <= 1'b1;
       end
       if (!draining) begin
@@ -162,7 +187,10 @@ module bsx_drain (
       end
       if (issue && final_tone) begin
         draining <= 1'b0;
-        drain_bank <= !drain_bank;
+        record_drain <= record_drain + 4'd1;
+        if (!drain_empty) begin
+          drain_bank <= !drain_bank;
+        end
         next_tone <= '0;
       end
       if (!hold) begin
@@ -172,12 +200,19 @@ module bsx_drain (
   end
 
   always_ff @(posedge clk) begin
+    if (!draining) begin
+      drain_empty <= record_empty[record_drain];
+      drain_short <= record_short[record_drain];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!hold) begin
       fetch_tone <= next_tone;
       fetch_bank <= drain_bank;
       fetch_written <= next_written;
       fetch_end <= final_tone;
-      fetch_last <= final_tone && short_chunk[drain_bank];
+      fetch_last <= final_tone && drain_short;
     end
   end
 

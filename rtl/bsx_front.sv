@@ -42,6 +42,7 @@ module bsx_front
   input  logic [3:0]   cr_free,
 
   input  logic         mbist_active,
+  input  logic         mbist_hold,
   output logic         engine_idle,
   output logic [15:0]  cnt_bad_packet,
   output logic [15:0]  cnt_truncated,
@@ -64,9 +65,11 @@ module bsx_front
 
   // queue and symbol state clear, also held through an MBIST run
   logic clear;
+  logic reset;
 
   always_ff @(posedge core_clk) begin
     clear <= !rst_n || mbist_active;
+    reset <= !rst_n;
   end
 
   // input slice
@@ -82,7 +85,7 @@ module bsx_front
   bsx_fh_slice u_slice (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
-    .enable      (cfg_valid && !clear),
+    .enable      (cfg_valid && !clear && !mbist_hold),
     .fh_tdata    (fh_tdata),
     .fh_tkeep    (fh_tkeep),
     .fh_tlast    (fh_tlast),
@@ -339,7 +342,9 @@ module bsx_front
 
   bsx_broadcaster u_broadcaster (
     .core_clk         (core_clk),
+    .reset            (reset),
     .clear            (clear),
+    .commit_hold      (mbist_hold),
     .cfg_out_shift    (cfg_out_shift),
     .head_valid       (head_valid),
     .head_data        (head_data),

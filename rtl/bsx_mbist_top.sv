@@ -11,6 +11,8 @@ module bsx_mbist_top
   output logic [MACROS_TOP-1:0]         status_fail,
 
   input  logic                          engine_idle,
+  input  logic                          symbol_open,
+  output logic                          engine_hold,
   output logic                          collar_select,
   output logic [MACROS_TOP-1:0]         mt_ce,
   output logic                          mt_we,
@@ -29,6 +31,10 @@ module bsx_mbist_top
   logic start_prev;
   logic start_rise;
   logic start_fall;
+  logic pending;
+  logic [1:0] settle;
+  logic decide;
+  logic drained;
   logic accept;
   logic [MACROS-1:0] select;
 
@@ -62,7 +68,22 @@ module bsx_mbist_top
 
   assign start_rise = start_level && !start_prev;
   assign start_fall = !start_level && start_prev;
-  assign accept = start_rise && engine_idle;
+
+  // A start first holds the fronthaul and any new commit, then waits until the registered
+  // engine_idle shows every beat and commit taken before the hold, and only then is decided.
+  // An open symbol also refuses it, since the run would cut the symbol on the antenna streams.
+  assign decide = pending && (settle == 2'd3) && start_level;
+  assign drained = engine_idle && !symbol_open;
+  assign accept = decide && drained;
+  assign engine_hold = pending || collar_select;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || !pending) begin
+      settle <= 2'd0;
+    end else begin
+      settle <= settle + 2'd1;
+    end
+  end
 
   // select is held by the tap, and is copied only after the start edge has crossed
   always_ff @(posedge core_clk) begin
@@ -100,11 +121,17 @@ module bsx_mbist_top
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       start_prev <= 1'b0;
+      pending <= 1'b0;
       collar_select <= 1'b0;
       status_done <= 1'b0;
       status_refused <= 1'b0;
     end else begin
       start_prev <= start_level;
+      if (start_rise) begin
+        pending <= 1'b1;
+      end else if ((settle == 2'd3) || start_fall) begin
+        pending <= 1'b0;
+      end
       if (accept) begin
         collar_select <= 1'b1;
       end else if (start_fall || run_done) begin
@@ -115,7 +142,7 @@ module bsx_mbist_top
       end else if (run_done) begin
         status_done <= 1'b1;
       end
-      if (start_rise && !engine_idle) begin
+      if (decide && !drained) begin
         status_refused <= 1'b1;
       end else if (start_fall) begin
         status_refused <= 1'b0;

@@ -534,12 +534,10 @@ module bsx_parser (
   always_ff @(posedge core_clk) begin
     if (clear) begin
       symbol_open <= 1'b0;
-      closed_valid <= 1'b0;
       next_prb <= 9'd0;
     end else begin
       if (close_now) begin
         symbol_open <= 1'b0;
-        closed_valid <= 1'b1;
         closed_symbol <= open_symbol;
       end
       if (open_now) begin
@@ -550,6 +548,15 @@ module bsx_parser (
       if ((state == PRB_END) && keep && (state_next != PRB_END)) begin
         next_prb <= prb + 9'd1;
       end
+    end
+  end
+
+  // the last closed identity outlives an MBIST run, and only a core reset clears it
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      closed_valid <= 1'b0;
+    end else if (close_now && !clear) begin
+      closed_valid <= 1'b1;
     end
   end
 

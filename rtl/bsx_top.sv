@@ -133,6 +133,7 @@ module bsx_top
   logic status_refused;
   logic [MACROS_TOP-1:0] status_fail_top;
   logic collar_select;
+  logic engine_hold;
   logic [MACROS_TOP-1:0] mt_ce;
   logic mt_we;
   logic [10:0] mt_addr;
@@ -323,6 +324,8 @@ module bsx_top
     .status_refused (status_refused),
     .status_fail    (status_fail_top),
     .engine_idle    (engine_idle),
+    .symbol_open    (symbol_open),
+    .engine_hold    (engine_hold),
     .collar_select  (collar_select),
     .mt_ce          (mt_ce),
     .mt_we          (mt_we),
@@ -372,6 +375,7 @@ module bsx_top
     .dw_data          (dw_data),
     .cr_free          (cr_free),
     .mbist_active     (collar_select),
+    .mbist_hold       (engine_hold),
     .engine_idle      (engine_idle),
     .cnt_bad_packet   (cnt_bad_packet),
     .cnt_truncated    (cnt_truncated),

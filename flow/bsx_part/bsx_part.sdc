@@ -29,13 +29,10 @@ switch $mode {
     set_case_analysis 1 $collar_select
   }
   shift {
+    # scan_en stays free, so that its network to every SE pin is timed from the port's
+    # budget at the shift period. Both inputs of each scan flop are then timed, the
+    # functional one at the shift period as well.
     set_case_analysis 1 [get_ports test_mode]
-    # scan_en is held at the scan flops' SE pins, which selects SI. The clock gates' SE
-    # pins stay free: a timer that holds an integrated clock gate's SE at 1 may pass no
-    # clock edge through it and leave the gated registers untimed. Their SE then takes
-    # scan_en as data, with a clock gating check.
-    set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
   }
   capture {
     set_case_analysis 1 [get_ports test_mode]

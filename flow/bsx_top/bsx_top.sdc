@@ -42,8 +42,6 @@ if {$mode in {func mbist tap}} {
 if {$mode eq "shift"} {
     # scan shift: reset pins pass through to the ATE
     set_case_analysis 1 [get_ports test_mode]
-    # scan shift: scan flops take scan_in
-    set_case_analysis 1 [get_ports scan_en]
 }
 if {$mode eq "capture"} {
     # at-speed capture: reset pins pass through to the ATE
@@ -115,6 +113,12 @@ set_input_delay {*}$jtag -max [expr {0.4 * $tck_period}] [get_ports trst_n]
 set_input_delay {*}$jtag -min 0 [get_ports trst_n]
 
 # scan
+# scan_en is free in shift, where its network to every SE pin, the partitions' own included, is
+# timed from the port's budget at the shift period
+if {$shift} {
+    set_input_delay {*}$core -max $core_share [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$core -max $core_share [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $core_share [get_ports scan_out*]
@@ -248,4 +252,15 @@ if {$mode eq "merged"} {
     # 9 ps short at the fast corner behind 42 ps of skew between the two trees.
     set held [get_cells {u_commit_apb?hold_data* u_commit_apb?hold_target* u_config_apb?hold_* u_read_apb?hold_index*}]
     set_min_delay -ignore_clock_latency 70 -from $held -to [get_clocks core_clk]
+    # Shift mode times scan_en from the core clock's mean arrival, so the flow repairs its hold
+    # at every SE pin from there, 20 ps early. Flat timing counts from the mean arrival of every
+    # register in the hierarchy, which lies about 10 ps after the top's own at FF.
+    set_input_delay {*}$core -min -20 [get_ports scan_en]
+    # The APB tree reaches its registers up to 110 ps after the core clock's mean, so the
+    # enable is held back from their SE pins as the crossings are. The scan flops exist from
+    # the floorplan on, and the flow reads this file again after the tree.
+    set apb_scan_enables [get_pins -quiet -of_objects [all_registers -clock apb_clk] -filter "name == SE"]
+    if {[llength $apb_scan_enables] > 0} {
+        set_min_delay -ignore_clock_latency 130 -from [get_ports scan_en] -to $apb_scan_enables
+    }
 }

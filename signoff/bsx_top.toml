@@ -100,6 +100,16 @@ timescale = "1ns/1ps"
 plusargs = ["+test=tap_update", "+test=tap_enable", "+test=tap_update_reset",
             "+test=mbist_fail +stuck_macro=u_ram +stuck_bit=13 +stuck_number=0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15,16,17,18,19,20,21,22,23,24,25,26,27,28,29,30,31,32,33,34,35,36,37,38,39,40,41,42,43,44,45,46,47,48,49,50,51,52,53,54,55"]
 
+# contention around an MBIST start: commits during a run and around its start edge, a packet
+# offered around the start edge, the last closed identity across a run, a start while a symbol
+# is open, and gathered beams (K 52 on PRBs 0 to 67, and K 127 on PRBs 0 to 27 alternating
+# with its mirror image)
+[[extra_bench]]
+top = "bsx_contention_tb"
+files = ["tb/bsx_model.sv", "tb/models/fakeram7_2048x39.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/bsx_contention_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mbist_commit", "+test=mbist_packet", "+test=mbist_closed", "+test=mbist_open", "+test=kvary_gathered"]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]

@@ -249,3 +249,55 @@ Cases that showed no fault: the memory gates' enables at SS, which come from reg
      - A plain register for ``ant_last`` and the chunk-end flag puts ``ant_ready`` on two D pins through an OR3 and an AO32, and a beat term in the 16 output gate enables adds an AND. The trial layout missed setup at SS by 9.7 ps at ``out_control[1]``, against +21.0 ps on the gate enables in release 1.1, and the specification says ready reaches only gate enables, the valid registers and the credit return.
      - The two bits sit behind a gate of their own, opened when the register is free or in reset. The beat term was tried in the output gate enables and behind a shared gate, and undone both times (run record *Power recovery*). The output gates now take ready alone on their enable and ``!out_valid || scan_en`` on their test enable, so ready reaches them through no logic; the partition's ready paths read +11.0 ps after the timing ECO, and both levels' sign-off slack passed on the trial layouts of that form (run record *Power recovery*, *Closing the ready window*).
      - Partition sign-off slack at SS at every endpoint from ``ant_ready`` (CI step ``part_routed_timing``); the top's ready figures (CI step ``top_routed_timing``); CI steps ``part_x_check`` and ``top_x_check``
+
+Chunk credits and the MBIST start
+=================================
+
+A chunk with no beam-tone now holds no grid bank, and an MBIST start holds the engine for four cycles before it is decided (specification, Credits and TAP and MBIST).
+Both changes were reviewed from the requirements and the plan alone, before the layouts that judged them.
+Cases that showed no fault: the stated throughput, symbol and MBIST figures recomputed; uniform K = 13; K 52 on PRBs 0 to 67 and K 127 on PRBs 0 to 26 in steady state, with at most 11 and 13 chunks out; a chunk boundary inside PRB 21; the 204-tone chunk as a chunk with beams and as a lone chunk end; back-pressure on one stream, which stops the broadcaster after two chunks with beams or 15 in all; the 15 and 16 entry limits; the kinds of chunk agreeing at both ends of the boundary; the banks alternating alike on the fill and drain sides; a core reset with chunks outstanding; a start with chunks outstanding or a beat in a slice; a commit meeting a start; a start bit left high across a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-30
+     - medium
+     - K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70 and 0 elsewhere (mean 13). Each symbol's chunks 0 and 1 take both banks within a few cycles and wait behind the previous symbol's nine lone chunks, so chunk 2, which holds the heavy PRBs, waits about 2,700 cycles for a bank. A symbol then takes 45,592 cycles, against 273 x 164 = 44,772.
+     - None with two banks and a drain in tone order: the zeros ahead of a chunk must leave first, at one tone a cycle. A fill that follows the drain inside a bank does not help, because chunk 0 has not begun to drain, and taking chunks out of order would change the reorder buffer's read order. Every symbol still fits the 48,214 cycles of a symbol period. Listed in ``signoff/pending``.
+     - Run record *Chunk credits and the MBIST start* (a measured run of the pattern)
+   * - DR-31
+     - low
+     - The interface's credit rule said that a return in the cycle a chunk starts leaves the counts unchanged. That holds for the chunks out, but a lone return meeting a chunk with beams leaves one bank fewer, and a return that frees a bank meeting a lone chunk end leaves one more. Built as written, a bank would be filled while it drains, or the broadcaster would stop for good.
+     - The interface gives the net rule, and the broadcaster adds a freed bank and takes a started one in the same count.
+     - ``+test=kvary_gathered`` and the partition's ``+test=ready`` runs, which mix lone chunks and chunks with beams under back-pressure; no run is known to place a return and a start in one cycle
+   * - DR-32
+     - low
+     - The broadcaster's lower bound counted a descriptor for every PRB, but a PRB with K = 0 has none, and it named only lone chunk ends where every chunk end takes a cycle. K 52 on PRBs 0 to 67 takes 42,514 cycles, below the stated minimum of 42,718.
+     - The specification gives 12K + 1 cycles a PRB with beams and one a chunk end, and the largest sum of K that can fit.
+     - Specification, Throughput
+   * - DR-33
+     - low
+     - The target's measure was not stated. Between symbols of different shape the interval from one ``antN_last`` to the next also holds the difference of their tails, so K = 13 followed by K 52 on PRBs 0 to 67 gives about 44,810 cycles, and a front-loaded symbol after its mirror image at least 45,400 on any engine that sends one tone a cycle in order.
+     - The specification states the measure: between symbols of one shape, and over two symbols for an alternating pair. The interval after a change of shape is listed in ``signoff/pending`` with its figure.
+     - ``+test=kvary_gathered``
+   * - DR-34
+     - high
+     - Symbol X is sent in packets of 16 PRBs and the MAC pauses after PRB 63, which ends chunk 2. If the engine drained with the symbol open, a start would be accepted and the run's end would reset the symbol state, so the next packet would open X again from PRB 0. In the design a chunk that ends with a PRB is ended only by the next descriptor, so that case stays busy. The reachable case is a symbol whose first section holds PRBs with K = 0 only, which write no descriptor: the engine reads drained with the symbol open, the start was accepted, and if a section of another symbol followed the run, the open symbol was never sent.
+     - A start is refused while a symbol is open, as the integration notes' sequence already waits for ``symbol_open`` 0.
+     - ``+test=mbist_open``, which starts in the pause of both cases and fails on the RTL before the change in the second
+   * - DR-35
+     - low
+     - The plan was silent on a start bit that falls during the four-cycle hold, which only ``trst_n`` can make.
+     - The hold is released with neither ``done`` nor ``refused``, and no macro is touched.
+     - None: no run lets the start bit fall inside the four cycles. The decision takes the start level as it stands then.
+   * - DR-36
+     - low
+     - "No section in flight" was not defined. A packet's first two beats, taken just before the hold, complete no section, so the engine could read as drained, and the plan did not say where the parser stands after the run.
+     - A packet in progress keeps the engine busy: the start is refused, and the packet goes on. The interface says so.
+     - ``+test=mbist_packet``

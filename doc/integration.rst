@@ -53,6 +53,8 @@ Test controls
 For scan, ``test_mode`` is 1, with ``scan_en`` 1 to shift and 0 to capture.
 In test mode the reset pins reach the logic directly for the tester, and the scan outputs are gated on.
 ``scan_en`` is buffered inside the block.
+It is a ``core_clk`` input with the generic budget of 40% of the 5 ns shift period: it may change from a rising edge of ``core_clk`` up to 2.0 ns after it, and must then be stable at the pin at least 3.0 ns before the next edge that is to see its new value, the first capture pulse after shift or the first shift edge after capture.
+The block's own network, through the partitions to their last SE pin, takes up to 2.26 ns of those 3.0 ns at SS (sign-off's shift mode on the final layouts).
 
 Scan
 ====
@@ -189,7 +191,7 @@ The sign-off configuration names no RC corner of its own.
 The memories have abstract views only, so their cells in the GDS are empty and their timing is an estimate.
 The port budgets in each SDC count from one register's clock pin, picked at SS, while sign-off picks that register again at each corner.
 On the partition's route-14 layout, the hand-off reference register's clock pin lies 0.2 ps ahead of sign-off's at SS and 1.0 ps at FF (the hand-off SPEF, late arrivals).
-In the shift SDC of the partition, scan_en is held at the scan flops' SE pins and not at the port, so that a timer which passes no clock through an integrated clock gate with SE held at 1 still times the gated registers; the clock gates' SE pins take scan_en as data.
+In the shift SDC of each level ``scan_en`` is free, with the port's budget of 40% of the shift period, so its network to every SE pin is timed, and the clock gates pass the clock.
 The top's GDS is the flow's merge with each cell's repeated shapes removed: the merge reads the partition's GDS, which holds its own copy of every library cell and via that it uses, into cells that the top's stream already holds.
 
 ``make read-handoff LEVEL=...`` reads the views back as an integrator would.
@@ -390,7 +392,8 @@ With ``done`` at the first read, steps 2 to 10 take 1,205 cycles (24.1 us).
 1           0            The run is complete. Each selected macro whose fail bit is 1 failed, and every other
                          selected macro passed. The failing instance is the one of its bit in the table of
                          macros.
-0           1            The start was refused because the engine was not drained, and no macro was tested.
+0           1            The start was refused because the engine was not drained or a symbol was open, and no
+                         macro was tested.
                          The fail bits still hold an earlier result and must be ignored. End the run with step
                          10, drain the engine and start again from step 1.
 0           0            Seen after the fifth repeat of step 9, the run has not ended and the device fails.
@@ -404,10 +407,9 @@ The netlist testbench follows these steps, and its planted faults (``tests/mbist
 Wait
 ----
 
-A run of all macros takes 20,503 core cycles in the testbench's ``+test=mbist`` run and 20,502 in the netlist testbench on the final netlist (``make mbist-netlist``), from the rising edge into Update-DR in step 5 to the return of ``fh_tready``.
-Release 1.0, which started the run half a ``tck`` cycle later, took 20,517 and 20,516.
+A run of all macros takes 20,507 core cycles in the testbench's ``+test=mbist`` run and 20,506 in the netlist testbench on the final netlist (``make mbist-netlist``), from the rising edge into Update-DR in step 5 to the return of ``fh_tready``, four of them the hold in which the start is decided.
 Its length does not depend on the selection, because the top's engine always sweeps the 2,048 words of the reorder macros.
-At 1.35 GHz (740.7 ps) a run therefore takes 15.20 us, which is 760 cycles of ``tck``.
+At 1.35 GHz (740.7 ps) a run therefore takes 15.19 us, which is 760 cycles of ``tck``.
 
 The wait of step 6 is this run with a margin of 25%, 950 cycles (19.0 us).
 The margin is chosen so that the wait also covers the 25,000 core cycles that the specification allows for a run (926 cycles of ``tck``), so the sequence holds for any netlist that meets the specification.

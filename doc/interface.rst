@@ -78,7 +78,7 @@ dw_valid       in   1      dictionary write
 dw_addr        in   8      {set, beam}
 dw_sel         in   3      dictionary macro 0 to 4
 dw_data        in   64     bits 64 sel + 63 to 64 sel of the beam's 320-bit column
-cr_free        out  1      one-cycle pulse, the drain released a bank (one credit)
+cr_free        out  1      one-cycle pulse, the slice took a chunk's last beat (one credit)
 mb_start       in   1      run MBIST while high, falling ends or aborts the run
 mb_sel         in   13     macro select, sampled when ``mb_start`` rises
 mb_done        out  1      run complete, held while ``mb_start`` stays high
@@ -189,9 +189,10 @@ A symbol closes on the first of these events:
 
 * its PRB 272 is complete,
 * a section of another symbol arrives,
-* the idle timer reaches ``IDLE_TIMEOUT`` while it is not 0.
+* the idle timer reaches or passes ``IDLE_TIMEOUT`` while it is not 0.
 
-While a symbol is open, the idle timer counts the cycles in which no section is open in the parser, ``fh_tready`` is high and ``fh_tvalid`` is low.
+While a symbol is open, the idle timer counts the cycles in which the parser is between packets, ``fh_tready`` is high and ``fh_tvalid`` is low.
+A pause inside a packet is not counted, and the count starts once the parser has queued the packet's last PRB, a few cycles after its last beat or later under back-pressure.
 It clears when a beat is accepted and when the symbol closes.
 A symbol closed by the timer is counted in ``CNT_TIMEOUT``.
 The identity of the last closed symbol is kept until the next close or a core reset.
@@ -199,7 +200,7 @@ The identity of the last closed symbol is kept until the next close or a core re
 Errors and counters
 -------------------
 
-Errors never stall the stream.
+An error never makes the stream slower than the same data without the error.
 A PRB whose record is complete stands, and its tones are sent.
 A dropped PRB is never sent, and its tones leave as zero.
 Each case below is counted once, in the first counter whose rule it breaks, in the order of the table.
@@ -222,7 +223,7 @@ cnt_truncated      sections that ``fh_tlast`` cuts short, in the header or befor
 cnt_timeout        symbols closed by the idle timer
 =================  ==========================================================================
 
-A bad or late section neither closes nor opens a symbol.
+A bad or late section, or one that ``fh_tlast`` cuts in its header, neither closes nor opens a symbol.
 A section of another symbol that is dropped for range still closes the open symbol and opens its own.
 The parser steps over a dropped section by its masks and goes on with the next section of the packet.
 A section with startPrb above 272 and numPrb 0 is taken to hold no PRB record, so the next section header follows it directly.
@@ -252,16 +253,17 @@ The shift s is the ``out_shift`` that was in use when the tone's chunk started, 
 A beat is taken when ``antN_valid`` and ``antN_ready`` are high at a rising edge of ``core_clk``.
 ``antN_valid`` never waits for ``antN_ready``, and data and last hold while a beat waits.
 ``antN_ready`` may change in any cycle, and no path leads from it to the stream's outputs within the cycle.
-The four streams are independent, and each can fall up to two chunks behind another before the engine stops.
+The four streams are independent, and each can fall up to two chunks with beam-tones, or 15 chunks in all, behind another before the engine stops.
 
 Credits
 -------
 
-The top keeps one credit counter a partition, at 2 after a core reset.
-A chunk (its first beam-tone, or a lone ``bc_chunk_end``) starts only when all counters are at least 1, and all of them then decrement.
-Each ``cr_free`` pulse increments its counter.
-A pulse in the cycle a chunk starts leaves the counter unchanged.
-A counter does not exceed 2. The fill side never finds its bank full, and a stream held by ``antN_ready`` stops the broadcaster at the next chunk boundary.
+The top keeps two counters a partition: free banks, at 2 after a core reset, and chunks sent and not yet returned, at 0.
+A chunk with beam-tones starts at its first beam-tone only when every partition has a free bank and fewer than 15 chunks out, and then takes one of each.
+A lone ``bc_chunk_end`` (a chunk with no beam-tone) needs and takes only a chunk, and the partition sends its zeros without a bank.
+Each ``cr_free`` pulse returns the oldest chunk of its partition, and its bank if that chunk had beam-tones.
+A return and a chunk start in one cycle add up: the chunks out are unchanged, and the free banks gain one if the returned chunk had beam-tones and lose one if the started chunk has.
+The fill side never finds its bank full, and a stream held by ``antN_ready`` stops the broadcaster at the next chunk boundary.
 
 APB
 ===
@@ -323,14 +325,17 @@ Field              Meaning
 =================  ===========================================================================
 out_shift          output scaling shift. Values above 26 read back as written and are used
                    as 26.
-commit_busy        the commit handshake is not idle
+commit_busy        the commit handshake is not idle. It also reads 1 for the two cycles after
+                   the APB side leaves reset.
 commit_failed      sticky, set when a commit is lost to a core reset, cleared by writing 1
 core_in_reset      ``core_rst_n`` as seen through a reset synchronizer on ``apb_clk``, which
                    covers the core's own reset period
 config_pending     set by a write to CONFIG or IDLE_TIMEOUT, or by a request from the core,
-                   and clear once a transfer carrying the latest values has completed
+                   and clear once a transfer carrying the latest values has completed. It
+                   also reads 1 for the two cycles after the APB side leaves reset.
 engine_idle        no section in flight, descriptor queue and reorder buffer empty,
-                   broadcaster idle, every credit counter at 2
+                   broadcaster idle, no chunk outstanding at any partition, and no beat
+                   waiting in an output slice
 symbol_open        a symbol is open in the parser
 mbist_active       an MBIST run holds the engine
 cfg_valid          the core holds a configuration
@@ -361,7 +366,7 @@ Request and acknowledge are levels, both 0 when idle and at reset.
 #. The APB side sees the acknowledge low, and the handshake is idle. ``commit_busy`` clears.
 
 Steps 4 and 5 can come in either order.
-If the core is in reset, or enters reset, before the handshake is idle, the APB side drops the request, ends the handshake and sets ``commit_failed``.
+If the core is in reset, or enters reset, before the commit's five writes have landed, the APB side drops the request, ends the handshake and sets ``commit_failed``.
 A COMMIT write while the core is in reset therefore fails at once.
 A commit whose five writes landed just before the reset can also be reported as failed, and repeating it is harmless.
 
@@ -444,8 +449,11 @@ A run starts when the start bit of MBIST_CTRL rises.
 The start bit and the select bits are launched together on the falling edge of ``tck`` in Update-DR.
 The core sees the start bit through a two-flop synchronizer into ``core_clk`` and copies the select bits at the synchronized edge, by which time they are stable.
 
-* If the engine is not drained (``engine_idle`` low), the start is refused.
+* The synchronized start holds ``fh_tready`` low and any commit not yet begun for four core cycles, and is then decided.
+* If the engine is not drained (``engine_idle`` low) or a symbol is open (``symbol_open`` high), the start is refused and the hold released.
   ``refused`` is set until the start bit falls, and no macro is touched.
+  A packet that the parser has begun keeps the engine busy, so such a packet goes on after the refusal.
+* If the start bit falls during the hold, the hold is released with neither ``done`` nor ``refused`` set, and no macro is touched.
 * Otherwise ``mbist_active`` is set, ``fh_tready`` and all ``antN_valid`` are low, and the selected macros are tested.
   Each partition gets ``mb_start`` high with its 13 select bits.
 * The run ends within 10 x 2,048 + 500 = 20,980 core cycles of the synchronized start.
@@ -456,7 +464,8 @@ The core sees the start bit through a two-flop synchronizer into ``core_clk`` an
 * The start bit falling during a run aborts it, whether by an MBIST_CTRL write, by Test-Logic-Reset or by ``trst_n``.
   ``done`` stays 0 and the fail bits are not valid.
 
-The end of a run or an abort resets the queues, the written-tone maps, the credit counters and the symbol state.
+The end of a run or an abort resets the queues, the written-tone maps, the credit counters and the symbol state, and keeps the last closed identity.
+A commit held by the run is written after it.
 Every selected macro loses its contents.
 After a run that selected any dictionary macro of a partition, every beam of that partition must be committed again before traffic.
 A run with no select bit set ends with ``done`` and no fail bit.
@@ -470,13 +479,14 @@ Each reset pin acts on its own domain.
 The internal reset of ``core_rst_n`` or ``apb_rst_n`` asserts on the second edge of its clock after the pin falls and releases on the fourth or fifth edge after the pin rises.
 The partitions see the core reset two edges later.
 No port accepts a transfer while the logic behind it is in reset.
-Before the internal reset asserts, the outputs of a domain show whatever state its registers powered up in, so a receiver must ignore the outputs of a domain while its reset pin is low.
+Until the reset reaches them, the outputs of a domain keep their earlier state, or at power-up whatever state its registers powered up in.
+A receiver must therefore ignore the outputs of a domain from the fall of its reset pin until the pin is high and the fifth edge of its clock after the fall has passed.
 At power-up the pin must stay low for at least eight edges of its clock.
 
 core_rst_n alone
 ----------------
 
-* ``fh_tready`` and all ``antN_valid`` fall, a beat offered and not taken included.
+* ``fh_tready`` falls on the third edge after the pin falls and all ``antN_valid`` on the fifth, a beat offered and not taken included.
 * Sections in flight, queued PRBs, the grid, the credit counters, the symbol state, the last closed identity and the counters return to their reset values.
   The symbol in progress is not completed, and the antenna streams restart with a new symbol.
 * The core loses its configuration and requests one when it leaves reset.
@@ -592,11 +602,12 @@ dictionary set in use        commit, traffic              Broadcast order. Every
                                                           old column, and every later one the new.
 commit against traffic       commit, PRB stream           The commit waits for the next PRB boundary
                                                           or idle cycle. Traffic is not slowed.
-credit counter               ``cr_free``, chunk start     Both count, and the counter is unchanged.
+credit counters              ``cr_free``, chunk start     Both count, and the counters are unchanged.
 grid bank                    fill, drain                  Never the same bank. A bank is filled only
                                                           after its drain released it.
-engine                       MBIST start, traffic         Refused unless drained. Traffic is held for
-                                                          the whole run.
+engine                       MBIST start, traffic         The start holds the fronthaul for four cycles
+                                                          and is then refused unless drained. Traffic
+                                                          is held for the whole run.
 engine                       MBIST start, commit          A commit being written keeps the broadcaster
                                                           busy, so the start is refused. A commit that
                                                           arrives during a run is written after it.

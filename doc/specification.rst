@@ -60,7 +60,7 @@ Each PRB of a section carries a 16-byte active-beam mask and then, for each acti
 A PRB with K active beams is therefore 16 + 28K bytes long.
 The exact fields, the byte order on the bus and the error rules are in the interface specification.
 
-Errors are handled per PRB, and they never stall the stream.
+Errors are handled per PRB, and an error never makes the stream slower than the same data without the error.
 A PRB whose data is complete stands.
 A truncated PRB and the rest of its section are dropped, and so are sections that overlap or run behind the previous one, run past PRB 272, or belong to a symbol already closed.
 Each case is counted in an APB register.
@@ -144,7 +144,7 @@ It sends one beam-tone a cycle with the tone's place in its chunk, ``bc_first`` 
 Every beam-tone carries ``bc_shift``, the APB field ``out_shift``, which is constant within a chunk.
 At the end of each chunk the broadcaster sends ``bc_chunk_end`` with ``bc_valid`` low, and ``bc_chunk_len`` marks the 204-tone chunk.
 A chunk with no beam-tone at all (PRBs with K = 0, or PRBs that no section covers) is sent as a lone ``bc_chunk_end``.
-A chunk starts only when every partition has a free bank (see `Credits`_).
+A chunk with beam-tones starts only when every partition has a free bank and room for another chunk, and a lone chunk end needs only the room (see `Credits`_).
 
 The broadcaster spends one overhead cycle a PRB beside its 12K beam-tones, for the descriptor, and at most eight.
 A dictionary commit takes five further cycles between two PRBs (see `Registers and commits`_).
@@ -156,9 +156,10 @@ A symbol closes on the first of three events:
 
 * its PRB 272 is complete,
 * a section of another symbol arrives,
-* the idle timer reaches ``IDLE_TIMEOUT``.
+* the idle timer reaches or passes ``IDLE_TIMEOUT``.
 
-The idle timer counts only cycles in which no section is open in the parser, ``fh_tready`` is high and ``fh_tvalid`` is low, and it clears when a beat is accepted.
+The idle timer counts only cycles in which the parser is between packets, ``fh_tready`` is high and ``fh_tvalid`` is low, and it clears when a beat is accepted.
+The parser is between packets from the moment it has queued a packet's last PRB, so a pause inside a packet is not counted.
 A symbol held back by back-pressure therefore never times out, and neither does one whose long section is still arriving.
 Closing writes an end-of-symbol descriptor, and the broadcaster then sends the symbol's remaining chunks as lone chunk ends. Each symbol leaves as 3,276 tones on each antenna.
 A later section of a closed symbol is dropped and counted.
@@ -218,7 +219,9 @@ Grid and antenna streams
 A partition's grid has two banks of 256 tones by 512 bits.
 Each bank is four fakeram_256x128 macros, and macro j holds antennas 4j to 4j+3.
 The fill side writes each finished tone into the fill bank and marks it in that bank's 256-bit written-tone map.
-A chunk end moves the fill side to the other bank.
+A chunk end after at least one write moves the fill side to the other bank.
+The drain keeps each chunk end in a record, in arrival order, with the chunk's length and whether it wrote, and takes the records in turn.
+A chunk that wrote is read from its bank, and a chunk with no write is sent as zeros and holds no bank.
 The drain side reads a full bank in tone order through a two-entry output slice with a registered ready to ``ant_data``, ``ant_valid``, ``ant_last`` and ``ant_ready``.
 It sends zero for each tone whose map bit is clear, which covers PRBs with K = 0 and PRBs that no section covers.
 ``ant_last`` marks a symbol's last tone.
@@ -237,9 +240,12 @@ Credits
 -------
 
 The partition pipeline has no back-pressure.
-The broadcaster starts a chunk only when all four partitions have a free bank.
-A partition returns one credit each time its drain releases a bank, and the top's counter for it starts at two.
+The broadcaster keeps two counts for each partition, its free banks (two after reset) and its chunks sent and not yet returned (at most 15, which the drain's 16 records hold).
+A chunk with beam-tones takes a bank and a chunk at its first beam-tone, and a lone chunk end takes only a chunk.
+A partition returns one credit on ``cr_free`` each time its output slice has taken the last beat of a chunk.
+The returns come in the order the chunks were sent, so the broadcaster logs the kind of each chunk it sends, 16 entries deep, and reads from the log whether a return frees a bank.
 A stalled IFFT therefore stops the broadcaster at the next chunk boundary, and the fronthaul then stops through ``fh_tready``.
+A run of chunks with no beam-tone doesn't wait for banks: its zeros leave while the broadcaster goes on, and the next chunk with beams fills a bank as soon as one is released.
 
 Registers and commits
 =====================
@@ -293,9 +299,12 @@ March C- makes 10 operations a word, and the 2,048-word reorder macros set the l
 The 256-word macros finish in 2,560 cycles.
 Start synchronization, the compare pipeline and the status take at most 500 more. A run therefore ends within 20,980 core cycles of the 25,000 allowed.
 
-A start is accepted only from a drained engine (no section in flight, descriptor queue and reorder buffer empty, broadcaster idle, every partition holding both credits), and is otherwise refused with a status bit.
+The synchronized start first holds the fronthaul (``fh_tready`` falls) and any commit not yet begun, and four cycles later, when the registered drained-engine flag shows every beat and commit taken before the hold, the start is decided.
+It is accepted only from a drained engine with no symbol open (the parser between packets, descriptor queue and reorder buffer empty, broadcaster idle, no chunk outstanding at any partition, and no beat waiting in an output slice), and is otherwise refused with a status bit and the hold released.
+A run would otherwise cut an open symbol on the antenna streams.
+A commit held by a run is written after it.
 During the run ``fh_tready`` and all ``antN_valid`` are low.
-The end of a run, or an abort, resets the queues, tone maps, credits and symbol state, and the dictionary must then be reloaded.
+The end of a run, or an abort, resets the queues, tone maps, credits and symbol state, but not the last closed identity, and the dictionary must then be reloaded.
 The collar select of each macro is a register output, which the modes fix by case analysis, except where the table below leaves it free.
 
 Clocks, resets and modes
@@ -358,7 +367,7 @@ The top is timed in five modes and the partition in the first four.
 Mode     core_clk  apb_clk  tck    Held by case analysis
 =======  ========  =======  =====  ===========================================================
 func     740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects 0
-shift    5 ns      5 ns     20 ns  test_mode 1, scan_en 1
+shift    5 ns      5 ns     20 ns  test_mode 1, scan_en free with the port's 40% budget
 capture  740.7 ps  5 ns     20 ns  test_mode 1, scan_en 0
 mbist    740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects 1 (partition: free)
 tap      740.7 ps  5 ns     20 ns  test_mode 0, scan_en 0, MBIST collar selects free
@@ -558,8 +567,15 @@ A PRB with K active beams takes at most 12K + 8 core cycles in the partitions, o
 At K = 13 that is 164 cycles a PRB and 273 x 164 = 44,772 cycles (33.2 us) a symbol.
 A symbol with its cyclic prefix lasts 0.5 ms / 14 = 35.7 us, which is 48,214 core cycles, so the engine has 7% in hand.
 The same must hold when K varies around a mean of 13, which the checkerboard reorder buffer provides, because its writer never waits for the broadcaster.
-The broadcaster itself takes 12K + 1 cycles a PRB and one cycle for each lone chunk end, so a symbol takes at least 12 x (the sum of K) + 286 cycles.
-A symbol whose sum of K exceeds 3,707 (a mean K above 13.58) can therefore not fit in 273 x 164 cycles.
+The broadcaster itself takes 12K + 1 cycles for each PRB with beams and one cycle for each of the 13 chunk ends, and a PRB with K = 0 takes none.
+At least 30 PRBs carry a sum of K above 3,700, so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread.
+The K = 0 PRBs of a gathered pattern fall in lone chunk ends, whose zeros take 256 output cycles a chunk, and since such a chunk holds no bank the broadcaster goes on meanwhile to the next symbol's first chunk with beams.
+Only two chunks with beams can wait behind such zeros, one in each bank.
+Where a symbol's first two chunks carry few beams and its heavy PRBs follow, its third chunk waits for a bank until the previous symbol's zeros have left (K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70: 45,592 cycles a symbol at ``fa36cb1``, run record *Chunk credits and the MBIST start*), which misses the target but fits the symbol period, and the miss is listed in ``signoff/pending``.
+
+The target is measured from one ``antN_last`` to the next, with every ``antN_ready`` high, between two symbols of the same shape, and over two symbols for a pair of shapes that alternate.
+Between symbols of different shape the interval also holds the difference of their tails after the last PRB with beams, which leave at one tone a cycle.
+A front-loaded symbol (K 127 on PRBs 0 to 26, K 120 on PRB 27) after its mirror image therefore takes at least 45,400 cycles on any engine that sends its tones in order (45,999 in ``+test=kvary_gathered``), though the pair fits in 2 x 44,772 (89,431).
 
 At K = 13 a PRB is 16 + 28 x 13 = 380 bytes of fronthaul.
 In 164 cycles the 8-byte stream can carry 1,312 bytes, so the traffic takes 29% of its rate.

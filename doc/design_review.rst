@@ -269,7 +269,7 @@ Cases that showed no fault: the stated throughput, symbol and MBIST figures reco
    * - DR-30
      - medium
      - K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70 and 0 elsewhere (mean 13). Each symbol's chunks 0 and 1 take both banks within a few cycles and wait behind the previous symbol's nine lone chunks, so chunk 2, which holds the heavy PRBs, waits about 2,700 cycles for a bank. A symbol then takes 45,592 cycles, against 273 x 164 = 44,772.
-     - None with two banks and a drain in tone order: the zeros ahead of a chunk must leave first, at one tone a cycle. A fill that follows the drain inside a bank does not help, because chunk 0 has not begun to drain, and taking chunks out of order would change the reorder buffer's read order. Every symbol still fits the 48,214 cycles of a symbol period. Listed in ``signoff/pending``.
+     - None with two banks and a drain in tone order: the zeros ahead of a chunk must leave first, at one tone a cycle. A fill that follows the drain inside a bank does not help, because chunk 0 has not begun to drain, and taking chunks out of order would change the reorder buffer's read order. Every symbol still fits the 48,214 cycles of a symbol period. It stays among the project's open items.
      - Run record *Chunk credits and the MBIST start* (a measured run of the pattern)
    * - DR-31
      - low
@@ -284,7 +284,7 @@ Cases that showed no fault: the stated throughput, symbol and MBIST figures reco
    * - DR-33
      - low
      - The target's measure was not stated. Between symbols of different shape the interval from one ``antN_last`` to the next also holds the difference of their tails, so K = 13 followed by K 52 on PRBs 0 to 67 gives about 44,810 cycles, and a front-loaded symbol after its mirror image at least 45,400 on any engine that sends one tone a cycle in order.
-     - The specification states the measure: between symbols of one shape, and over two symbols for an alternating pair. The interval after a change of shape is listed in ``signoff/pending`` with its figure.
+     - The specification states the measure: between symbols of one shape, and over two symbols for an alternating pair. The interval after a change of shape stays among the project's open items, with its figure.
      - ``+test=kvary_gathered``
    * - DR-34
      - high

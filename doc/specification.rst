@@ -571,7 +571,7 @@ The broadcaster itself takes 12K + 1 cycles for each PRB with beams and one cycl
 At least 30 PRBs carry a sum of K above 3,700, so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread.
 The K = 0 PRBs of a gathered pattern fall in lone chunk ends, whose zeros take 256 output cycles a chunk, and since such a chunk holds no bank the broadcaster goes on meanwhile to the next symbol's first chunk with beams.
 Only two chunks with beams can wait behind such zeros, one in each bank.
-Where a symbol's first two chunks carry few beams and its heavy PRBs follow, its third chunk waits for a bank until the previous symbol's zeros have left (K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70: 45,592 cycles a symbol at ``fa36cb1``, run record *Chunk credits and the MBIST start*), which misses the target but fits the symbol period, and the miss is listed in ``signoff/pending``.
+Where a symbol's first two chunks carry few beams and its heavy PRBs follow, its third chunk waits for a bank until the previous symbol's zeros have left (K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70: 45,592 cycles a symbol at ``fa36cb1``, run record *Chunk credits and the MBIST start*), which misses the target but fits the symbol period.
 
 The target is measured from one ``antN_last`` to the next, with every ``antN_ready`` high, between two symbols of the same shape, and over two symbols for a pair of shapes that alternate.
 Between symbols of different shape the interval also holds the difference of their tails after the last PRB with beams, which leave at one tone a cycle.

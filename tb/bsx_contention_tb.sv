@@ -1289,11 +1289,24 @@ module bsx_contention_tb;
     end
     for (int n = 0; n < CARRIER_PRBS; n++)
       heavy_last[n] = heavy_first[LAST_PRB - n];
-    queue_gathered(light);
-    queue_gathered(light);
-    queue_gathered(heavy_first);
-    queue_gathered(heavy_last);
-    queue_gathered(heavy_first);
+
+    // +light_head: five symbols whose first two chunks carry one beam each and whose heavy
+    // PRBs follow, a shape that the two banks can't carry within the target
+    if ($test$plusargs("light_head")) begin
+      for (int n = 0; n < CARRIER_PRBS; n++)
+        light[n] = (n == 0 || n == 22) ? 1 : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 70) ? 126 : 0));
+      names = '{"light head", "light head", "light head", "light head", "light head"};
+      shapes = '{0, 0, 0, 0, 0};
+      for (int s = 0; s < 5; s++)
+        queue_gathered(light);
+    end
+    else begin
+      queue_gathered(light);
+      queue_gathered(light);
+      queue_gathered(heavy_first);
+      queue_gathered(heavy_last);
+      queue_gathered(heavy_first);
+    end
     wait_drained(6 * 50000, "kvary_gathered");
 
     for (int p = 0; p < PARTS; p++)

@@ -103,15 +103,25 @@ foreach entry $::memory_clock_pins {
       set tap [[$tap_driver findITerm A] getNet]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_memory_gate_[llength $gated]]
-    # The buffer stands beside the tap's driver and drives the wire to the gate itself. Placed
+    # The buffer stands near the tap's driver and drives the wire to the gate itself. Placed
     # at the leaf, its wire hung on the tap net: five dictionary buffers along the top edge put
-    # 59 fF on one upper net and slowed the port registers' branch under it by 60 ps.
+    # 59 fF on one upper net and slowed the port registers' branch under it by 60 ps. It
+    # stands a quarter of the way toward its gate, at most 12 um, because eight of them on
+    # one driver at a macro's corner drew 0.92% of static drop there, against 0.8% allowed.
     set tap_output [$tap getFirstOutput]
     if {$tap_output ne "NULL"} {
-      $buffer setLocation {*}[[$tap_output getInst] getLocation]
+      lassign [[$tap_output getInst] getLocation] buffer_x buffer_y
     } else {
-      $buffer setLocation {*}[$best_leaf getLocation]
+      lassign [$best_leaf getLocation] buffer_x buffer_y
     }
+    lassign [[$block findInst $gate] getLocation] gate_x gate_y
+    set reach [expr {hypot($gate_x - $buffer_x, $gate_y - $buffer_y)}]
+    if {$reach > 0} {
+      set step [expr {min(0.25 * $reach, 12000.0) / $reach}]
+      set buffer_x [expr {int($buffer_x + $step * ($gate_x - $buffer_x))}]
+      set buffer_y [expr {int($buffer_y + $step * ($gate_y - $buffer_y))}]
+    }
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_memory_gate_[llength $gated]]
     $net setSigType CLOCK
@@ -136,7 +146,10 @@ foreach entry $::memory_clock_pins {
 # eight gates along the pin edge took 49 ps. Each gate gets a buffer of its own beside it,
 # fed from the net above its leaf, and the leaf goes where it drives nothing else. Shared
 # buffers fed from higher up did not hold from one netlist to the next: one wire to all 16
-# gates left their registers from 12 ps to over 100 ps after the mean.
+# gates left their registers from 12 ps to over 100 ps after the mean. The buffer drives
+# only its gate, so a small one serves, and it loads the long wire above it less: with
+# BUFx12f the far corner's group came 211 to 213 ps after the clock pin, with BUFx16f 218
+# and with BUFx6f 202.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -192,7 +205,7 @@ if {[llength $output_gates] > 0} {
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_output_gate_$count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] clkbuf_output_gate_$count]
     set net [odb::dbNet_create $block clknet_output_gate_$count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]

@@ -148,8 +148,9 @@ foreach entry $::memory_clock_pins {
 # buffers fed from higher up did not hold from one netlist to the next: one wire to all 16
 # gates left their registers from 12 ps to over 100 ps after the mean. The buffer drives
 # only its gate, so a small one serves, and it loads the long wire above it less: with
-# BUFx12f the far corner's group came 211 to 213 ps after the clock pin, with BUFx16f 218
-# and with BUFx6f 202.
+# BUFx12f the far corner's group came 211 to 213 ps after the clock pin, with BUFx16f 218,
+# with BUFx6f 202 and with BUFx4f 205. BUFx6f left the whole subtree earlier, and flat timing
+# then missed setup by 4.9 ps from the antenna ready pins to the slice's control gate.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -205,7 +206,7 @@ if {[llength $output_gates] > 0} {
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
       continue
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] clkbuf_output_gate_$count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] clkbuf_output_gate_$count]
     set net [odb::dbNet_create $block clknet_output_gate_$count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]

@@ -558,7 +558,7 @@ Gate                                       Registers   Open in the cycle when
 
 A gate in front of a memory is placed beside its memory and takes its clock from the register tree, so the memory is clocked with the registers that feed and read it.
 Each output gate has a clock buffer of its own beside it, fed from the net above its leaf, so that the output registers stay within the 210 ps budget at port registers.
-Measured on main's partition (``690273b``, an estimate since the memories have typical views only): 117.57 mW on the workload, against 148.48 mW in release 1.1.
+Measured on main's partition (``5793fd4``, an estimate since the memories have typical views only): 115.59 mW on the workload, against 148.48 mW in release 1.1.
 
 Throughput
 ==========

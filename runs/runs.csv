@@ -121,3 +121,10 @@ power-top-11,bsx_top,final,0.0,,-4.4,,,,,power_recovery.rst
 power-top-15,bsx_top,final,0.0,,-6.0,,,,,power_recovery.rst
 power-part-18,bsx_part,final,12.2,,8.7,,,,,power_recovery.rst
 power-top-18,bsx_top,final,0.0,,1.7,,,,,power_recovery.rst
+contention-top-1,bsx_top,final,0.0,,-24.6,,0,,,contention.rst
+contention-part-1,bsx_part,final,4.4,,4.6,,0,8430.0,,contention.rst
+contention-top-2,bsx_top,final,0.0,,-17.4,,0,,,contention.rst
+contention-top-3,bsx_top,final,0.0,,5.2,,0,3789.8,,contention.rst
+contention-part-2,bsx_part,final,14.7,,8.2,,0,,,contention.rst
+contention-part-x6,bsx_part,final,9.0,,6.7,,0,,,contention.rst
+contention-part-3,bsx_part,final,12.4,,6.1,,0,8438.7,,contention.rst

@@ -1,18 +1,18 @@
 name,figure,value
 bsx_part,bench_cycles_per_prb,157.06
-bsx_part,cell_area_um2,8575.07
+bsx_part,cell_area_um2,8438.74
 bsx_part,core_area_um2,34857.7
 bsx_part,die_area_um2,35690
 bsx_part,excepted_endpoints,16
-bsx_part,exceptions,11
-bsx_part,hold_slack_ns,0.008701
+bsx_part,exceptions,10
+bsx_part,hold_slack_ns,0.006094
 bsx_part,multicycles,11
 bsx_part,period_ns,0.7407
-bsx_part,power_mw,117.571
-bsx_part,setup_slack_ns,0.012243
-bsx_part,synth_cells,55479
-bsx_part,timed_endpoints,76091
-bsx_part,wire_length_um,343375
+bsx_part,power_mw,115.595
+bsx_part,setup_slack_ns,0.012436
+bsx_part,synth_cells,55766
+bsx_part,timed_endpoints,84943
+bsx_part,wire_length_um,343636
 bsx_top,bench_cycles_per_prb,157.06
 bsx_top,cell_area_um2,3847.24
 bsx_top,core_area_um2,288068

@@ -54,11 +54,21 @@ to = ["u_part*.scan_in"]
 modes = ["func", "mbist", "tap"]
 reason = "scan data, which the partitions' scan flops take only while scan_en is high; these modes hold scan_en low"
 
+# In shift test_mode passes core_rst_n straight through, the tester drives it as a core_clk input,
+# and core_clk and apb_clk are one tester clock, timed as synchronous. The APB domain's copy of
+# the core reset still has its two-flop synchronizer, and the bypass reaches the registers' resets.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_seen.first_stage", "u_reset.u_core_seen.second_stage"]
+modes = ["shift"]
+reason = "core reset pin into the APB domain's synchronizer of the core reset, which stays in place in shift"
+
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
-modes = ["func", "mbist", "tap"]
-reason = "the test-mode bypass of the core reset synchronizer, which test_mode closes in these modes; synthesis folds the bypass into the registers' reset gates, so case analysis does not cut the arc from the pin; the equivalence checks, which hold test_mode at 0, prove that every register then follows the RTL, where the pin reaches only the synchronizers"
+modes = ["shift"]
+reason = "the test-mode bypass of the reset synchronizers: in shift the tester drives core_rst_n on the one tester clock that core_clk and apb_clk share, and the constraints time the pin as a synchronous input into both domains; seen once scan_en became free in shift"
 
 # one constraint file for every mode, which reads its name from SIGNOFF_MODE
 [[mode]]

@@ -54,7 +54,7 @@ For scan, ``test_mode`` is 1, with ``scan_en`` 1 to shift and 0 to capture.
 In test mode the reset pins reach the logic directly for the tester, and the scan outputs are gated on.
 ``scan_en`` is buffered inside the block.
 It is a ``core_clk`` input with the generic budget of 40% of the 5 ns shift period: it may change from a rising edge of ``core_clk`` up to 2.0 ns after it, and must then be stable at the pin at least 3.0 ns before the next edge that is to see its new value, the first capture pulse after shift or the first shift edge after capture.
-The block's own network, through the partitions to their last SE pin, takes up to 2.26 ns of those 3.0 ns at SS (sign-off's shift mode on the final layouts).
+The block's own network, through the partitions to their last SE pin, takes up to 2.18 ns of those 3.0 ns at SS (sign-off's shift mode on the final layouts).
 
 Scan
 ====

@@ -128,3 +128,4 @@ contention-top-3,bsx_top,final,0.0,,5.2,,0,3789.8,,contention.rst
 contention-part-2,bsx_part,final,14.7,,8.2,,0,,,contention.rst
 contention-part-x6,bsx_part,final,9.0,,6.7,,0,,,contention.rst
 contention-part-3,bsx_part,final,12.4,,6.1,,0,8438.7,,contention.rst
+contention-top-4,bsx_top,final,0.0,,4.2,,0,3769.2,,contention.rst

@@ -602,7 +602,7 @@ dictionary set in use        commit, traffic              Broadcast order. Every
                                                           old column, and every later one the new.
 commit against traffic       commit, PRB stream           The commit waits for the next PRB boundary
                                                           or idle cycle. Traffic is not slowed.
-credit counters              ``cr_free``, chunk start     Both count, and the counters are unchanged.
+credit counters              ``cr_free``, chunk start     Both count (see `Credits`_).
 grid bank                    fill, drain                  Never the same bank. A bank is filled only
                                                           after its drain released it.
 engine                       MBIST start, traffic         The start holds the fronthaul for four cycles

@@ -15,6 +15,7 @@ module bsx_bcast_reg
   input  logic                   bc_chunk_end,
   input  logic                   bc_chunk_len,
   input  logic [4:0]             bc_shift,
+  input  logic                   bc_defer,
   input  logic                   dw_valid,
   input  logic [7:0]             dw_addr,
   input  logic [2:0]             dw_sel,
@@ -36,6 +37,7 @@ module bsx_bcast_reg
   output logic                   part_bc_chunk_end,
   output logic                   part_bc_chunk_len,
   output logic [4:0]             part_bc_shift,
+  output logic                   part_bc_defer,
   output logic                   part_dw_valid,
   output logic [7:0]             part_dw_addr,
   output logic [2:0]             part_dw_sel,
@@ -78,6 +80,7 @@ module bsx_bcast_reg
     part_bc_first <= bc_first;
     part_bc_last <= bc_last;
     part_bc_chunk_len <= bc_chunk_len;
+    part_bc_defer <= bc_defer;
     part_bc_shift <= bc_shift;
     part_dw_addr <= dw_addr;
     part_dw_sel <= dw_sel;

@@ -14,6 +14,8 @@ module bsx_broadcaster (
   output logic [10:0]  read_row,
   output logic         read_free,
   output logic [9:0]   read_free_rows,
+  output logic         read_withhold,
+  output logic         read_release,
   input  logic [28:0]  read_data,
 
   input  logic         cm_valid,
@@ -34,6 +36,7 @@ module bsx_broadcaster (
   output logic         bc_chunk_end,
   output logic         bc_chunk_len,
   output logic [4:0]   bc_shift,
+  output logic         bc_defer,
 
   output logic [3:0]   dw_valid,
   output logic [7:0]   dw_addr,
@@ -51,6 +54,7 @@ module bsx_broadcaster (
   logic [6:0]  head_last;
   logic [10:0] head_base;
   logic [3:0]  head_chunk;
+  logic        head_straddle;
 
   assign head_end = head_data[31];
   assign head_tone = head_data[30:19];
@@ -58,6 +62,7 @@ module bsx_broadcaster (
   assign head_last = head_data[17:11];
   assign head_base = head_data[10:0];
   assign head_chunk = head_end ? 4'd13 : head_tone[11:8];
+  assign head_straddle = head_tone[7:0] > 8'd244;
 
   // sequencer state
   logic        in_prb;
@@ -88,6 +93,30 @@ module bsx_broadcaster (
   logic [3:0]  returned_bank;
   logic        credit_ok;
   logic        record_ok;
+  logic        two_free;
+
+  // a light chunk set aside while the chunk after it fills
+  logic        lifted;
+  logic        deferred_phase;
+  logic        walk_lifted;
+  logic        current_started;
+  logic [3:0]  lift_chunk;
+  logic [3:0]  lift_gap;
+  logic        lift_started;
+  logic [4:0]  lift_shift;
+  logic [11:0] deferred_tone;
+  logic        deferred_set;
+  logic [6:0]  deferred_last;
+  logic [10:0] deferred_base;
+  logic        decided;
+  logic        aside;
+  logic        aside_ready;
+  logic        aside_candidate;
+  logic        kept;
+  logic        lift_fits;
+  logic        records_fit;
+  logic [3:0]  log_index;
+  logic [3:0]  lift_gap_saved;
 
   // actions of this cycle
   logic        issue;
@@ -96,6 +125,11 @@ module bsx_broadcaster (
   logic        take_credit;
   logic        take_empty;
   logic        load;
+  logic        put_aside;
+  logic        keep;
+  logic        lift;
+  logic        resume;
+  logic        merge;
   logic        symbol_done;
   logic        tone_done;
   logic        prb_finish;
@@ -111,6 +145,7 @@ module bsx_broadcaster (
   logic        a_len;
   logic        a_write;
   logic [2:0]  a_sel;
+  logic        a_defer;
   logic        b_valid;
   logic        b_first;
   logic        b_last;
@@ -121,10 +156,16 @@ module bsx_broadcaster (
   logic        b_len;
   logic        b_write;
   logic [2:0]  b_sel;
+  logic        b_defer;
 
   assign shift_in = (cfg_out_shift > 5'd26) ? 5'd26 : cfg_out_shift;
 
   // A commit goes only between prbs, so its five writes never fall among one prb's beam-tones.
+  // No commit is written while a chunk is set aside, so every beam-tone sees the dictionary of
+  // its place in the stream.
+  assign walk_lifted = lifted && !deferred_phase;
+  assign current_started = walk_lifted ? lift_started : started;
+
   always_comb begin
     issue = 1'b0;
     emit_end = 1'b0;
@@ -132,6 +173,11 @@ module bsx_broadcaster (
     take_credit = 1'b0;
     take_empty = 1'b0;
     load = 1'b0;
+    put_aside = 1'b0;
+    keep = 1'b0;
+    lift = 1'b0;
+    resume = 1'b0;
+    merge = 1'b0;
     pop = 1'b0;
     symbol_done = 1'b0;
     if (committing) begin
@@ -139,9 +185,38 @@ module bsx_broadcaster (
     end else if (in_prb) begin
       if (mid_end) begin
         emit_end = 1'b1;
-      end else if (started || credit_ok) begin
+      end else if (current_started) begin
         issue = 1'b1;
-        take_credit = !started;
+      end else if (aside_ready && !two_free) begin
+        put_aside = 1'b1;
+      end else if (credit_ok && decided) begin
+        issue = 1'b1;
+        take_credit = 1'b1;
+      end
+    end else if (aside && !lifted) begin
+      if (two_free) begin
+        keep = 1'b1;
+      end else if (head_valid && lift_fits) begin
+        lift = 1'b1;
+        pop = 1'b1;
+      end else if (head_valid) begin
+        keep = 1'b1;
+      end
+    end else if (walk_lifted) begin
+      if (credit_ok) begin
+        resume = 1'b1;
+      end else if (head_valid && !head_end && (head_chunk == lift_chunk) && !head_straddle) begin
+        pop = 1'b1;
+        load = 1'b1;
+      end
+    end else if (lifted) begin
+      if (chunk == lift_chunk) begin
+        merge = 1'b1;
+      end else if (started) begin
+        emit_end = 1'b1;
+      end else if (record_ok) begin
+        emit_end = 1'b1;
+        take_empty = 1'b1;
       end
     end else if (cm_valid && commit_armed && !commit_hold) begin
       emit_write = 1'b1;
@@ -159,6 +234,36 @@ module bsx_broadcaster (
       end else begin
         pop = 1'b1;
         load = 1'b1;
+      end
+    end
+  end
+
+  // set-aside chunks
+  // A chunk whose first prb has at most eight beams and would wait for the last free bank while
+  // an older chunk still waits to drain is set aside, before it takes a bank. If the next
+  // descriptor starts a later chunk of the same symbol with more beams, that chunk is lifted
+  // into the free bank and the light one is filled at the first prb boundary after a bank is
+  // released. Otherwise the light chunk is kept and goes on at once. Holding it back costs at
+  // most its own 97 cycles, and the test is registered, so each chunk start waits one cycle.
+  assign lift_gap = head_chunk - chunk;
+  assign records_fit = ({1'b0, records[0]} + {1'b0, lift_gap} <= 5'd14) && ({1'b0, records[1]} + {1'b0, lift_gap} <= 5'd14)
+                       && ({1'b0, records[2]} + {1'b0, lift_gap} <= 5'd14) && ({1'b0, records[3]} + {1'b0, lift_gap} <= 5'd14);
+  assign lift_fits = !head_end && (head_chunk > chunk) && !head_straddle && (head_last > deferred_last) && records_fit;
+  assign aside_candidate = in_prb && !aside && !kept && !started && !mid_end && !odd_word && (beam_slot == 7'd0) && (tone == 4'd0)
+                           && (symbol_tone[7:0] <= 8'd244) && (last_slot < 7'd8);
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      decided <= 1'b0;
+      aside_ready <= 1'b0;
+      kept <= 1'b0;
+    end else begin
+      decided <= in_prb && !put_aside;
+      aside_ready <= aside_candidate && !put_aside;
+      if (keep) begin
+        kept <= 1'b1;
+      end else if (take_credit || load || lift) begin
+        kept <= 1'b0;
       end
     end
   end
@@ -193,9 +298,16 @@ module bsx_broadcaster (
       mid_end <= 1'b0;
       chunk <= 4'd0;
       started <= 1'b0;
+      aside <= 1'b0;
+      lifted <= 1'b0;
+      deferred_phase <= 1'b0;
+      lift_started <= 1'b0;
     end else begin
       // chunks
-      if (take_credit) begin
+      if (take_credit && walk_lifted) begin
+        lift_started <= 1'b1;
+        lift_shift <= shift_in;
+      end else if (take_credit) begin
         started <= 1'b1;
         shift <= shift_in;
       end
@@ -209,8 +321,33 @@ module bsx_broadcaster (
         started <= 1'b0;
       end
 
+      // set-aside chunk
+      if (put_aside) begin
+        aside <= 1'b1;
+        in_prb <= 1'b0;
+      end
+      if (keep) begin
+        aside <= 1'b0;
+      end
+      if (lift) begin
+        lifted <= 1'b1;
+        deferred_phase <= 1'b0;
+        lift_chunk <= head_chunk;
+        lift_started <= 1'b0;
+      end
+      if (resume) begin
+        deferred_phase <= 1'b1;
+      end
+      if (merge) begin
+        aside <= 1'b0;
+        lifted <= 1'b0;
+        deferred_phase <= 1'b0;
+        started <= 1'b1;
+        shift <= lift_shift;
+      end
+
       // prb walk
-      if (load) begin
+      if (load || lift || keep || resume) begin
         in_prb <= 1'b1;
       end
       if (prb_finish) begin
@@ -223,7 +360,19 @@ module bsx_broadcaster (
 
   // word w = t K + k lies in bank (t + k) mod 2 at row base + w / 2
   always_ff @(posedge core_clk) begin
-    if (load) begin
+    if (put_aside) begin
+      deferred_tone <= symbol_tone;
+      deferred_set <= set;
+      deferred_last <= last_slot;
+      deferred_base <= row;
+    end
+    if (lift) begin
+      lift_gap_saved <= lift_gap;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (load || lift) begin
       beam_slot <= 7'd0;
       last_slot <= head_last;
       tone <= 4'd0;
@@ -233,6 +382,16 @@ module bsx_broadcaster (
       row <= head_base;
       rows <= {1'b0, head_last, 2'b0} + {2'b0, head_last, 1'b0} + 10'd6;
       set <= head_set;
+    end else if (keep || resume) begin
+      beam_slot <= 7'd0;
+      last_slot <= deferred_last;
+      tone <= 4'd0;
+      symbol_tone <= deferred_tone;
+      odd_word <= 1'b0;
+      bank <= 1'b0;
+      row <= deferred_base;
+      rows <= {1'b0, deferred_last, 2'b0} + {2'b0, deferred_last, 1'b0} + 10'd6;
+      set <= deferred_set;
     end else if (issue) begin
       odd_word <= !odd_word;
       if (odd_word) begin
@@ -270,6 +429,7 @@ module bsx_broadcaster (
       end
       sent_number <= 4'd0;
       credit_ok <= 1'b1;
+      two_free <= 1'b1;
       record_ok <= 1'b1;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -279,18 +439,22 @@ module bsx_broadcaster (
           return_number[p] <= return_number[p] + 4'd1;
         end
       end
-      if (take_credit || take_empty) begin
+      if ((take_credit && !walk_lifted) || take_empty || merge) begin
         sent_number <= sent_number + 4'd1;
       end
+      two_free <= (banks_next[0] == 2'd2) && (banks_next[1] == 2'd2) && (banks_next[2] == 2'd2) && (banks_next[3] == 2'd2);
       record_ok <= (records_next[0] != 4'd15) && (records_next[1] != 4'd15) && (records_next[2] != 4'd15) && (records_next[3] != 4'd15);
       credit_ok <= (records_next[0] != 4'd15) && (records_next[1] != 4'd15) && (records_next[2] != 4'd15) && (records_next[3] != 4'd15)
                    && (banks_next[0] != 2'd0) && (banks_next[1] != 2'd0) && (banks_next[2] != 2'd0) && (banks_next[3] != 2'd0);
     end
   end
 
+  // the log follows chunk order, so the lifted chunk's kind goes in the place it drains from
+  assign log_index = walk_lifted ? sent_number + lift_gap_saved : sent_number;
+
   always_ff @(posedge core_clk) begin
     if (take_credit || take_empty) begin
-      sent_empty[sent_number] <= take_empty;
+      sent_empty[log_index] <= take_empty;
     end
   end
 
@@ -300,6 +464,8 @@ module bsx_broadcaster (
   assign read_row = row;
   assign read_free = prb_finish;
   assign read_free_rows = rows;
+  assign read_withhold = walk_lifted;
+  assign read_release = prb_finish && lifted && deferred_phase;
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
@@ -309,6 +475,7 @@ module bsx_broadcaster (
       rd_en <= issue;
       a_end <= emit_end;
     end
+    a_defer <= lifted && deferred_phase;
     if (reset) begin
       a_write <= 1'b0;
     end else begin
@@ -318,7 +485,7 @@ module bsx_broadcaster (
     a_last <= beam_slot == last_slot;
     a_tone <= symbol_tone[7:0];
     a_set <= set;
-    a_shift <= take_credit ? shift_in : shift;
+    a_shift <= take_credit ? shift_in : (walk_lifted ? lift_shift : shift);
     a_len <= chunk == 4'd12;
     a_sel <= commit_step;
   end
@@ -344,6 +511,7 @@ module bsx_broadcaster (
     b_shift <= a_shift;
     b_len <= a_len;
     b_sel <= a_sel;
+    b_defer <= a_defer;
   end
 
   // broadcast and dictionary write registers
@@ -373,12 +541,13 @@ module bsx_broadcaster (
     bc_tone <= b_tone;
     bc_shift <= b_shift;
     bc_chunk_len <= b_len;
+    bc_defer <= b_defer;
     dw_addr <= {cm_set, cm_beam};
     dw_sel <= b_sel;
     dw_data <= cm_data[64*b_sel +: 64];
   end
 
-  assign idle = !in_prb && !committing && !mid_end && !head_valid && !rd_en && !a_end && !a_write && !b_valid && !b_end && !b_write
+  assign idle = !in_prb && !aside && !committing && !mid_end && !head_valid && !rd_en && !a_end && !a_write && !b_valid && !b_end && !b_write
                 && (banks[0] == 2'd2) && (banks[1] == 2'd2) && (banks[2] == 2'd2) && (banks[3] == 2'd2)
                 && (records[0] == 4'd0) && (records[1] == 4'd0) && (records[2] == 4'd0) && (records[3] == 4'd0);
 

@@ -6,7 +6,8 @@ module bsx_drain (
   input  logic [7:0]   write_tone,
   input  logic         chunk_end,
   input  logic         chunk_short,
-  output logic         fill_bank,
+  input  logic         defer,
+  output logic         write_bank,
   output logic         read_ce_a,
   output logic         read_ce_b,
   output logic [7:0]   read_addr,
@@ -26,10 +27,13 @@ module bsx_drain (
 
   logic [15:0]  record_empty;
   logic [15:0]  record_short;
+  logic [15:0]  record_bank;
   logic [3:0]   record_write;
   logic [3:0]   record_drain;
   logic [3:0]   record_release;
+  logic         fill_bank;
   logic         fill_written;
+  logic         deferred_written;
   logic         release_bank_record;
   logic [255:0] written_a;
   logic [255:0] written_b;
@@ -43,6 +47,7 @@ module bsx_drain (
   logic         draining;
   logic [7:0]   next_tone;
   logic         release_bank;
+  logic         opening_bank;
 
   logic         fetch_valid;
   logic [7:0]   fetch_tone;
@@ -69,7 +74,8 @@ module bsx_drain (
   // stays off the path into the macro enables. a full bank keeps its map.
   assign following_tone = next_tone + 8'd1;
   assign following_written = !drain_empty && (drain_bank ? written_b[following_tone] : written_a[following_tone]);
-  assign opening_written = !record_empty[record_drain] && (drain_bank ? written_b[0] : written_a[0]);
+  assign opening_bank = record_bank[record_drain];
+  assign opening_written = !record_empty[record_drain] && (opening_bank ? written_b[0] : written_a[0]);
 
   // grid reads, only for written tones
   assign read_addr = hold ? fetch_tone : next_tone;
@@ -93,46 +99,57 @@ module bsx_drain (
 
   // chunk records, in the order their ends arrive
   // A chunk with no write leaves its zeros to the drain and holds no bank, so the fill bank
-  // changes only after a chunk that wrote. Each record is drained in turn and released,
-  // with a credit back to the top, once the slice has taken its last beat.
+  // changes only after a chunk that wrote. A chunk marked defer was set aside by the
+  // broadcaster and ends before the open chunk, so it takes the other bank and leaves the fill
+  // bank alone. Each record keeps its bank, and is drained in turn and released, with a credit
+  // back to the top, once the slice has taken its last beat.
+  assign write_bank = defer ? !fill_bank : fill_bank;
+
   always_ff @(posedge clk) begin
     if (flush) begin
       record_empty <= '1;
       record_short <= '0;
+      record_bank <= '0;
       record_write <= '0;
       record_release <= '0;
       fill_written <= 1'b0;
+      deferred_written <= 1'b0;
       fill_bank <= 1'b0;
-      release_bank <= 1'b0;
       cr_free <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (write_valid && defer) begin
+        deferred_written <= 1'b1;
+      end else if (write_valid) begin
         fill_written <= 1'b1;
       end
       if (chunk_end) begin
-        record_empty[record_write] <= !fill_written;
         record_short[record_write] <= chunk_short;
+        record_bank[record_write] <= write_bank;
         record_write <= record_write + 4'd1;
-        fill_written <= 1'b0;
-        if (fill_written) begin
-          fill_bank <= !fill_bank;
+        if (defer) begin
+          record_empty[record_write] <= !deferred_written;
+          deferred_written <= 1'b0;
+        end else begin
+          record_empty[record_write] <= !fill_written;
+          fill_written <= 1'b0;
+          if (fill_written) begin
+            fill_bank <= !fill_bank;
+          end
         end
       end
       cr_free <= bank_accepted;
       if (cr_free) begin
         record_release <= record_release + 4'd1;
-        if (release_bank_record) begin
-          release_bank <= !release_bank;
-        end
       end
     end
   end
 
   assign release_bank_record = cr_free && !record_empty[record_release];
+  assign release_bank = record_bank[record_release];
 
   // written-tone maps, clocked only on a write, a release or a flush of their bank
-  assign map_load_a = flush || (write_valid && !fill_bank) || (release_bank_record && !release_bank);
-  assign map_load_b = flush || (write_valid && fill_bank) || (release_bank_record && release_bank);
+  assign map_load_a = flush || (write_valid && !write_bank) || (release_bank_record && !release_bank);
+  assign map_load_b = flush || (write_valid && write_bank) || (release_bank_record && release_bank);
 
   bsx_clock_gate u_map_gate_a (
     .clk     (clk),
@@ -151,7 +168,7 @@ module bsx_drain (
   always_ff @(posedge map_clk_a) begin
     if (flush || (release_bank_record && !release_bank)) begin
       written_a <= '0;
-    end else if (write_valid && !fill_bank) begin
+    end else if (write_valid && !write_bank) begin
       written_a[write_tone] <= 1'b1;
     end
   end
@@ -159,7 +176,7 @@ module bsx_drain (
   always_ff @(posedge map_clk_b) begin
     if (flush || (release_bank_record && release_bank)) begin
       written_b <= '0;
-    end else if (write_valid && fill_bank) begin
+    end else if (write_valid && write_bank) begin
       written_b[write_tone] <= 1'b1;
     end
   end
@@ -178,6 +195,7 @@ module bsx_drain (
         draining <= 1'b1;
       end
       if (!draining) begin
+        drain_bank <= opening_bank;
         next_written <= opening_written;
       end else if (issue) begin
         next_written <= following_written;
@@ -188,9 +206,6 @@ module bsx_drain (
       if (issue && final_tone) begin
         draining <= 1'b0;
         record_drain <= record_drain + 4'd1;
-        if (!drain_empty) begin
-          drain_bank <= !drain_bank;
-        end
         next_tone <= '0;
       end
       if (!hold) begin

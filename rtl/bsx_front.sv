@@ -33,6 +33,7 @@ module bsx_front
   output logic         bc_chunk_end,
   output logic         bc_chunk_len,
   output logic [4:0]   bc_shift,
+  output logic         bc_defer,
 
   output logic [3:0]   dw_valid,
   output logic [7:0]   dw_addr,
@@ -260,6 +261,8 @@ module bsx_front
   logic [10:0] read_row;
   logic        read_free;
   logic [9:0]  read_free_rows;
+  logic        read_withhold;
+  logic        read_release;
   logic [28:0] read_data;
   logic        reorder_empty;
 
@@ -288,6 +291,8 @@ module bsx_front
     .read_row          (read_row),
     .read_free         (read_free),
     .read_free_rows    (read_free_rows),
+    .read_withhold     (read_withhold),
+    .read_release      (read_release),
     .read_data         (read_data),
     .empty             (reorder_empty),
     .mt_select         (mt_select),
@@ -354,6 +359,8 @@ module bsx_front
     .read_row         (read_row),
     .read_free        (read_free),
     .read_free_rows   (read_free_rows),
+    .read_withhold    (read_withhold),
+    .read_release     (read_release),
     .read_data        (read_data),
     .cm_valid         (cm_valid),
     .cm_part          (cm_part),
@@ -372,6 +379,7 @@ module bsx_front
     .bc_chunk_end     (bc_chunk_end),
     .bc_chunk_len     (bc_chunk_len),
     .bc_shift         (bc_shift),
+    .bc_defer         (bc_defer),
     .dw_valid         (dw_valid),
     .dw_addr          (dw_addr),
     .dw_sel           (dw_sel),

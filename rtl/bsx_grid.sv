@@ -5,7 +5,7 @@ module bsx_grid (
   input  logic [511:0] samples,
   input  logic         write_valid,
   input  logic [7:0]   write_tone,
-  input  logic         fill_bank,
+  input  logic         write_bank,
   input  logic         read_ce_a,
   input  logic         read_ce_b,
   input  logic [7:0]   read_addr,
@@ -49,8 +49,8 @@ module bsx_grid (
   end
 
   // bank access, never a write and a read in one bank at once
-  assign write_a = write_valid && !fill_bank;
-  assign write_b = write_valid && fill_bank;
+  assign write_a = write_valid && !write_bank;
+  assign write_b = write_valid && write_bank;
   assign func_ce_a = write_a || read_ce_a;
   assign func_ce_b = write_b || read_ce_b;
   assign func_addr_a = write_a ? write_tone : read_addr;

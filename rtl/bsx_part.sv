@@ -15,6 +15,7 @@ module bsx_part
   input  logic                   bc_chunk_end,
   input  logic                   bc_chunk_len,
   input  logic [4:0]             bc_shift,
+  input  logic                   bc_defer = 1'b0,
 
   input  logic                   dw_valid,
   input  logic [7:0]             dw_addr,
@@ -55,6 +56,7 @@ module bsx_part
   logic                   chunk_end;
   logic                   chunk_short;
   logic [4:0]             shift;
+  logic                   defer;
   logic                   write_valid;
   logic [7:0]             write_addr;
   logic [2:0]             write_sel;
@@ -67,6 +69,7 @@ module bsx_part
   logic                   chunk_end_pipe [1:LAST_STAGE];
   logic                   chunk_short_pipe [1:LAST_STAGE];
   logic [7:0]             tone_pipe [1:LAST_STAGE];
+  logic                   defer_pipe [1:LAST_STAGE];
   logic [4:0]             shift_pipe [1:6];
   logic [3:0]             exponent_pipe [1:2];
   logic                   first_pipe [1:2];
@@ -77,6 +80,7 @@ module bsx_part
   logic [7:0]             grid_tone;
   logic                   grid_chunk_end;
   logic                   grid_chunk_short;
+  logic                   grid_defer;
 
   logic [319:0]           weights;
   logic                   column_clk;
@@ -87,7 +91,7 @@ module bsx_part
   logic                   sample_load;
   logic [511:0]           samples;
 
-  logic                   fill_bank;
+  logic                   write_bank;
   logic                   read_ce_a;
   logic                   read_ce_b;
   logic [7:0]             read_addr;
@@ -139,6 +143,7 @@ module bsx_part
     last <= bc_last;
     chunk_short <= bc_chunk_len;
     shift <= bc_shift;
+    defer <= bc_defer;
     write_addr <= dw_addr;
     write_sel <= dw_sel;
     write_data <= dw_data;
@@ -166,10 +171,12 @@ module bsx_part
     last_pipe[1] <= last;
     chunk_short_pipe[1] <= chunk_short;
     tone_pipe[1] <= tone;
+    defer_pipe[1] <= defer;
     for (int stage = 2; stage <= LAST_STAGE; stage++) begin
       last_pipe[stage] <= last_pipe[stage-1];
       chunk_short_pipe[stage] <= chunk_short_pipe[stage-1];
       tone_pipe[stage] <= tone_pipe[stage-1];
+      defer_pipe[stage] <= defer_pipe[stage-1];
     end
     shift_pipe[1] <= shift;
     for (int stage = 2; stage <= 6; stage++) begin
@@ -204,6 +211,7 @@ module bsx_part
   always_ff @(posedge core_clk) begin
     grid_tone <= tone_pipe[LAST_STAGE];
     grid_chunk_short <= chunk_short_pipe[LAST_STAGE];
+    grid_defer <= defer_pipe[LAST_STAGE];
   end
 
   // dictionary
@@ -281,7 +289,7 @@ module bsx_part
     .samples     (samples),
     .write_valid (grid_write),
     .write_tone  (grid_tone),
-    .fill_bank   (fill_bank),
+    .write_bank  (write_bank),
     .read_ce_a   (read_ce_a),
     .read_ce_b   (read_ce_b),
     .read_addr   (read_addr),
@@ -308,7 +316,8 @@ module bsx_part
     .write_tone    (grid_tone),
     .chunk_end     (grid_chunk_end),
     .chunk_short   (grid_chunk_short),
-    .fill_bank     (fill_bank),
+    .defer         (grid_defer),
+    .write_bank    (write_bank),
     .read_ce_a     (read_ce_a),
     .read_ce_b     (read_ce_b),
     .read_addr     (read_addr),

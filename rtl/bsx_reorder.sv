@@ -27,6 +27,8 @@ module bsx_reorder (
   input  logic [10:0] read_row,
   input  logic        read_free,
   input  logic [9:0]  read_free_rows,
+  input  logic        read_withhold,
+  input  logic        read_release,
   output logic [28:0] read_data,
 
   output logic        empty,
@@ -51,15 +53,19 @@ module bsx_reorder (
   logic [10:0] prb_base;
   logic [10:0] prb_size;
   logic [11:0] returned;
+  logic [11:0] withheld;
 
   assign start_grant = start_request && ({1'b0, start_size} <= room);
   assign start_base = fill;
 
+  // Rows freed while an older prb is set aside are withheld until it is freed too, so the
+  // writer never wraps onto the rows that prb still holds.
   always_ff @(posedge core_clk) begin
     if (clear) begin
       fill <= 11'd0;
       room <= 12'd2048;
       returned <= 12'd0;
+      withheld <= 12'd0;
     end else begin
       if (start_grant) begin
         fill <= fill + start_size;
@@ -67,7 +73,13 @@ module bsx_reorder (
         fill <= prb_base;
       end
       room <= room - (start_grant ? {1'b0, start_size} : 12'd0) + returned;
-      returned <= (prb_abort ? {1'b0, prb_size} : 12'd0) + (read_free ? {2'b0, read_free_rows} : 12'd0);
+      returned <= (prb_abort ? {1'b0, prb_size} : 12'd0) + ((read_free && !read_withhold) ? {2'b0, read_free_rows} : 12'd0)
+                  + (read_release ? withheld : 12'd0);
+      if (read_release) begin
+        withheld <= 12'd0;
+      end else if (read_free && read_withhold) begin
+        withheld <= withheld + {2'b0, read_free_rows};
+      end
     end
     if (start_grant) begin
       prb_base <= fill;
@@ -248,7 +260,7 @@ module bsx_reorder (
   assign mt_rdata0 = macro_rdata[0];
   assign mt_rdata1 = macro_rdata[1];
 
-  assign empty = (room == 12'd2048) && (returned == 12'd0) && (count[0] == 2'd0) && (count[1] == 2'd0) && !pending_valid;
+  assign empty = (room == 12'd2048) && (returned == 12'd0) && (withheld == 12'd0) && (count[0] == 2'd0) && (count[1] == 2'd0) && !pending_valid;
 
   // freed rows never outnumber filled rows
   always_ff @(posedge core_clk) begin

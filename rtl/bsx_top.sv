@@ -120,6 +120,7 @@ module bsx_top
   logic bc_chunk_end;
   logic bc_chunk_len;
   logic [4:0] bc_shift;
+  logic bc_defer;
   logic [PARTS-1:0] dw_valid;
   logic [7:0] dw_addr;
   logic [2:0] dw_sel;
@@ -158,6 +159,7 @@ module bsx_top
   logic part_bc_chunk_end [PARTS];
   logic part_bc_chunk_len [PARTS];
   logic [4:0] part_bc_shift [PARTS];
+  logic part_bc_defer [PARTS];
   logic part_dw_valid [PARTS];
   logic [7:0] part_dw_addr [PARTS];
   logic [2:0] part_dw_sel [PARTS];
@@ -369,6 +371,7 @@ module bsx_top
     .bc_chunk_end     (bc_chunk_end),
     .bc_chunk_len     (bc_chunk_len),
     .bc_shift         (bc_shift),
+    .bc_defer         (bc_defer),
     .dw_valid         (dw_valid),
     .dw_addr          (dw_addr),
     .dw_sel           (dw_sel),
@@ -410,6 +413,7 @@ module bsx_top
     .bc_chunk_end      (bc_chunk_end),
     .bc_chunk_len      (bc_chunk_len),
     .bc_shift          (bc_shift),
+    .bc_defer          (bc_defer),
     .dw_valid          (dw_valid[0]),
     .dw_addr           (dw_addr),
     .dw_sel            (dw_sel),
@@ -430,6 +434,7 @@ module bsx_top
     .part_bc_chunk_end (part_bc_chunk_end[0]),
     .part_bc_chunk_len (part_bc_chunk_len[0]),
     .part_bc_shift     (part_bc_shift[0]),
+    .part_bc_defer     (part_bc_defer[0]),
     .part_dw_valid     (part_dw_valid[0]),
     .part_dw_addr      (part_dw_addr[0]),
     .part_dw_sel       (part_dw_sel[0]),
@@ -455,6 +460,7 @@ module bsx_top
     .bc_chunk_end (part_bc_chunk_end[0]),
     .bc_chunk_len (part_bc_chunk_len[0]),
     .bc_shift     (part_bc_shift[0]),
+    .bc_defer     (part_bc_defer[0]),
     .dw_valid     (part_dw_valid[0]),
     .dw_addr      (part_dw_addr[0]),
     .dw_sel       (part_dw_sel[0]),
@@ -489,6 +495,7 @@ module bsx_top
     .bc_chunk_end      (bc_chunk_end),
     .bc_chunk_len      (bc_chunk_len),
     .bc_shift          (bc_shift),
+    .bc_defer          (bc_defer),
     .dw_valid          (dw_valid[1]),
     .dw_addr           (dw_addr),
     .dw_sel            (dw_sel),
@@ -509,6 +516,7 @@ module bsx_top
     .part_bc_chunk_end (part_bc_chunk_end[1]),
     .part_bc_chunk_len (part_bc_chunk_len[1]),
     .part_bc_shift     (part_bc_shift[1]),
+    .part_bc_defer     (part_bc_defer[1]),
     .part_dw_valid     (part_dw_valid[1]),
     .part_dw_addr      (part_dw_addr[1]),
     .part_dw_sel       (part_dw_sel[1]),
@@ -534,6 +542,7 @@ module bsx_top
     .bc_chunk_end (part_bc_chunk_end[1]),
     .bc_chunk_len (part_bc_chunk_len[1]),
     .bc_shift     (part_bc_shift[1]),
+    .bc_defer     (part_bc_defer[1]),
     .dw_valid     (part_dw_valid[1]),
     .dw_addr      (part_dw_addr[1]),
     .dw_sel       (part_dw_sel[1]),
@@ -568,6 +577,7 @@ module bsx_top
     .bc_chunk_end      (bc_chunk_end),
     .bc_chunk_len      (bc_chunk_len),
     .bc_shift          (bc_shift),
+    .bc_defer          (bc_defer),
     .dw_valid          (dw_valid[2]),
     .dw_addr           (dw_addr),
     .dw_sel            (dw_sel),
@@ -588,6 +598,7 @@ module bsx_top
     .part_bc_chunk_end (part_bc_chunk_end[2]),
     .part_bc_chunk_len (part_bc_chunk_len[2]),
     .part_bc_shift     (part_bc_shift[2]),
+    .part_bc_defer     (part_bc_defer[2]),
     .part_dw_valid     (part_dw_valid[2]),
     .part_dw_addr      (part_dw_addr[2]),
     .part_dw_sel       (part_dw_sel[2]),
@@ -613,6 +624,7 @@ module bsx_top
     .bc_chunk_end (part_bc_chunk_end[2]),
     .bc_chunk_len (part_bc_chunk_len[2]),
     .bc_shift     (part_bc_shift[2]),
+    .bc_defer     (part_bc_defer[2]),
     .dw_valid     (part_dw_valid[2]),
     .dw_addr      (part_dw_addr[2]),
     .dw_sel       (part_dw_sel[2]),
@@ -647,6 +659,7 @@ module bsx_top
     .bc_chunk_end      (bc_chunk_end),
     .bc_chunk_len      (bc_chunk_len),
     .bc_shift          (bc_shift),
+    .bc_defer          (bc_defer),
     .dw_valid          (dw_valid[3]),
     .dw_addr           (dw_addr),
     .dw_sel            (dw_sel),
@@ -667,6 +680,7 @@ module bsx_top
     .part_bc_chunk_end (part_bc_chunk_end[3]),
     .part_bc_chunk_len (part_bc_chunk_len[3]),
     .part_bc_shift     (part_bc_shift[3]),
+    .part_bc_defer     (part_bc_defer[3]),
     .part_dw_valid     (part_dw_valid[3]),
     .part_dw_addr      (part_dw_addr[3]),
     .part_dw_sel       (part_dw_sel[3]),
@@ -692,6 +706,7 @@ module bsx_top
     .bc_chunk_end (part_bc_chunk_end[3]),
     .bc_chunk_len (part_bc_chunk_len[3]),
     .bc_shift     (part_bc_shift[3]),
+    .bc_defer     (part_bc_defer[3]),
     .dw_valid     (part_dw_valid[3]),
     .dw_addr      (part_dw_addr[3]),
     .dw_sel       (part_dw_sel[3]),

@@ -74,6 +74,8 @@ bc_chunk_end   in   1      the current chunk is complete, only with ``bc_valid``
 bc_chunk_len   in   1      with ``bc_chunk_end``, 0 for 256 tones, 1 for a symbol's last
                            chunk of 204 tones
 bc_shift       in   5      with ``bc_valid``, output scaling shift 0 to 26
+bc_defer       in   1      with ``bc_valid`` or ``bc_chunk_end``, the beam-tone or chunk end
+                           belongs to a chunk that ends before the open chunk
 dw_valid       in   1      dictionary write
 dw_addr        in   8      {set, beam}
 dw_sel         in   3      dictionary macro 0 to 4
@@ -100,6 +102,7 @@ The partition relies on the top for these rules.
 * ``bc_valid`` and ``dw_valid`` are never high in the same cycle.
 * The beams of a tone are sent back to back from ``bc_first`` to ``bc_last``, and tones rise within a chunk.
 * ``bc_shift`` is constant within a chunk.
+* While a chunk is open, ``bc_defer`` may mark one chunk with beam-tones and then lone chunk ends, all of which end before the open chunk does.
 * A chunk starts only when the partition has a credit.
 * Nothing is sent on ``bc_`` or ``dw_`` while ``mb_start`` is high.
 
@@ -261,7 +264,7 @@ Credits
 The top keeps two counters a partition: free banks, at 2 after a core reset, and chunks sent and not yet returned, at 0.
 A chunk with beam-tones starts at its first beam-tone only when every partition has a free bank and fewer than 15 chunks out, and then takes one of each.
 A lone ``bc_chunk_end`` (a chunk with no beam-tone) needs and takes only a chunk, and the partition sends its zeros without a bank.
-Each ``cr_free`` pulse returns the oldest chunk of its partition, and its bank if that chunk had beam-tones.
+Each ``cr_free`` pulse returns the partition's oldest chunk in tone order, and its bank if that chunk had beam-tones.
 A return and a chunk start in one cycle add up: the chunks out are unchanged, and the free banks gain one if the returned chunk had beam-tones and lose one if the started chunk has.
 The fill side never finds its bank full, and a stream held by ``antN_ready`` stops the broadcaster at the next chunk boundary.
 

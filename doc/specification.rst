@@ -147,7 +147,25 @@ A chunk with no beam-tone at all (PRBs with K = 0, or PRBs that no section cover
 A chunk with beam-tones starts only when every partition has a free bank and room for another chunk, and a lone chunk end needs only the room (see `Credits`_).
 
 The broadcaster spends one overhead cycle a PRB beside its 12K beam-tones, for the descriptor, and at most eight.
+A chunk with beam-tones waits one further cycle at its start while the broadcaster decides whether to set it aside.
 A dictionary commit takes five further cycles between two PRBs (see `Registers and commits`_).
+
+Set-aside chunks
+----------------
+
+A chunk with few beams can wait long for its drain, for instance behind the zeros of the previous symbol's empty chunks, and while it waits it holds a bank that a heavier chunk behind it could fill.
+The broadcaster therefore sets a chunk aside when its first PRB has at most eight beams and lies wholly in the chunk, the chunk has not started, and some partition has a bank still waiting to drain.
+It then waits for the next descriptor.
+If that descriptor starts a later chunk of the same symbol, with more beams than the set-aside PRB, does not cross a chunk boundary, and the chunk records have room for both chunks and the lone ones between them, that later chunk is lifted and starts as soon as a bank is free.
+Otherwise, or once both banks of every partition are free, the set-aside chunk goes on at once, which costs at most its own 12 x 8 + 1 = 97 cycles.
+
+The lifted chunk walks its PRBs in order, but never one that crosses its end, and never its end itself, while the other chunk is aside.
+At the first PRB boundary after a bank has been released, the broadcaster walks the set-aside PRB, sends its ``bc_chunk_end`` and then the lone ends up to the lifted chunk, all with ``bc_defer`` high, and goes back to the lifted chunk.
+Only one chunk is aside at a time, and no dictionary commit is written meanwhile, so each beam-tone still sees the dictionary of its place in the stream.
+The reorder rows freed by the lifted chunk are withheld until the set-aside PRB is freed, because its rows are the oldest in the circular buffer and the writer must not wrap onto them.
+
+In a partition a chunk marked by ``bc_defer`` is written to the bank other than the fill bank, and its end is recorded with that bank without moving the fill side.
+The first bank released after the lift is always the fill bank, because the chunk in it is older than the one in the other bank, so the lifted chunk takes it and the set-aside chunk takes the other.
 
 Symbol closing
 --------------
@@ -220,7 +238,8 @@ A partition's grid has two banks of 256 tones by 512 bits.
 Each bank is four fakeram_256x128 macros, and macro j holds antennas 4j to 4j+3.
 The fill side writes each finished tone into the fill bank and marks it in that bank's 256-bit written-tone map.
 A chunk end after at least one write moves the fill side to the other bank.
-The drain keeps each chunk end in a record, in arrival order, with the chunk's length and whether it wrote, and takes the records in turn.
+A set-aside chunk (``bc_defer``) is written to the other bank, and its end leaves the fill side where it is (see `Set-aside chunks`_).
+The drain keeps each chunk end in a record, in arrival order, with the chunk's length, its bank and whether it wrote, and takes the records in turn.
 A chunk that wrote is read from its bank, and a chunk with no write is sent as zeros and holds no bank.
 The drain side reads a full bank in tone order through a two-entry output slice with a registered ready to ``ant_data``, ``ant_valid``, ``ant_last`` and ``ant_ready``.
 It sends zero for each tone whose map bit is clear, which covers PRBs with K = 0 and PRBs that no section covers.
@@ -243,7 +262,8 @@ The partition pipeline has no back-pressure.
 The broadcaster keeps two counts for each partition, its free banks (two after reset) and its chunks sent and not yet returned (at most 15, which the drain's 16 records hold).
 A chunk with beam-tones takes a bank and a chunk at its first beam-tone, and a lone chunk end takes only a chunk.
 A partition returns one credit on ``cr_free`` each time its output slice has taken the last beat of a chunk.
-The returns come in the order the chunks were sent, so the broadcaster logs the kind of each chunk it sends, 16 entries deep, and reads from the log whether a return frees a bank.
+The returns come in tone order, so the broadcaster logs the kind of each chunk in tone order, 16 entries deep, and reads from the log whether a return frees a bank.
+A lifted chunk's entry is written ahead, at the place that the set-aside chunk and the lone chunks between them leave for it.
 A stalled IFFT therefore stops the broadcaster at the next chunk boundary, and the fronthaul then stops through ``fh_tready``.
 A run of chunks with no beam-tone doesn't wait for banks: its zeros leave while the broadcaster goes on, and the next chunk with beams fills a bank as soon as one is released.
 
@@ -570,8 +590,7 @@ The same must hold when K varies around a mean of 13, which the checkerboard reo
 The broadcaster itself takes 12K + 1 cycles for each PRB with beams and one cycle for each of the 13 chunk ends, and a PRB with K = 0 takes none.
 At least 30 PRBs carry a sum of K above 3,700, so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread.
 The K = 0 PRBs of a gathered pattern fall in lone chunk ends, whose zeros take 256 output cycles a chunk, and since such a chunk holds no bank the broadcaster goes on meanwhile to the next symbol's first chunk with beams.
-Only two chunks with beams can wait behind such zeros, one in each bank.
-Where a symbol's first two chunks carry few beams and its heavy PRBs follow, its third chunk waits for a bank until the previous symbol's zeros have left (K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70: 45,592 cycles a symbol at ``fa36cb1``, run record *Chunk credits and the MBIST start*), which misses the target but fits the symbol period.
+Only two chunks with beams can wait behind such zeros, one in each bank, so where a symbol's first chunks carry few beams and its heavy PRBs follow, a light chunk is set aside and the heavy one behind it lifted (see `Set-aside chunks`_).
 
 The target is measured from one ``antN_last`` to the next, with every ``antN_ready`` high, between two symbols of the same shape, and over two symbols for a pair of shapes that alternate.
 Between symbols of different shape the interval also holds the difference of their tails after the last PRB with beams, which leave at one tone a cycle.

@@ -42,6 +42,6 @@ place_pin -pin_name core_clk -layer $pin_layer -location [list $middle $north] -
 # Dictionary writes go west of the clock and the broadcast east of it, each across
 # half of the width, so that the top's register copies line up above their pins.
 set west_side [concat [bus scan_in 8] test_mode scan_en mb_start [bus mb_sel 13] mb_done [bus mb_fail 13] cr_free dw_valid [bus dw_sel 3] [bus dw_addr 8] [bus dw_data 64]]
-set east_side [concat rst_n bc_valid bc_first bc_last bc_chunk_end bc_chunk_len [bus bc_beam 8] [bus bc_tone 8] [bus bc_exp 4] [bus bc_shift 5] [bus bc_coef_i 9] [bus bc_coef_q 9] [bus scan_out 8]]
+set east_side [concat rst_n bc_valid bc_first bc_last bc_chunk_end bc_chunk_len bc_defer [bus bc_beam 8] [bus bc_tone 8] [bus bc_exp 4] [bus bc_shift 5] [bus bc_coef_i 9] [bus bc_coef_q 9] [bus scan_out 8]]
 spread $west_side $west [expr {$middle - 1.0}] $north $pin_size $pin_layer
 spread $east_side [expr {$middle + 1.0}] $east $north $pin_size $pin_layer

@@ -95,28 +95,79 @@ module bsx_broadcaster (
   logic        record_ok;
   logic        two_free;
 
-  // a light chunk set aside while the chunk after it fills
+  // set-aside prbs, oldest first
+  localparam int ASIDE_DEPTH = 4;
+  localparam logic [6:0] LIGHT_LAST = 7'd63;
+
+  logic [11:0] aside_tone [ASIDE_DEPTH];
+  logic        aside_set [ASIDE_DEPTH];
+  logic [6:0]  aside_last [ASIDE_DEPTH];
+  logic [10:0] aside_base [ASIDE_DEPTH];
+  logic [4:0]  aside_shift [ASIDE_DEPTH];
+  logic [2:0]  aside_count;
+  logic        aside_full;
+  logic        aside_any;
+  logic [3:0]  aside_chunk;
+  logic [3:0]  newest_chunk;
+  logic [6:0]  heaviest_last;
+  logic        newest_straddles;
+  logic        waiting;
   logic        lifted;
   logic        deferred_phase;
   logic        walk_lifted;
+  logic        walk_tail;
+  logic        from_aside;
+  logic [4:0]  loaded_shift;
   logic        current_started;
   logic [3:0]  lift_chunk;
   logic [3:0]  lift_gap;
+  logic [3:0]  lift_gap_saved;
   logic        lift_started;
   logic [4:0]  lift_shift;
-  logic [11:0] deferred_tone;
-  logic        deferred_set;
-  logic [6:0]  deferred_last;
-  logic [10:0] deferred_base;
+  logic [4:0]  lift_start_shift;
+  logic        lift_from_aside;
+  logic [4:0]  lift_saved_shift;
+  logic [3:0]  deferred_target;
   logic        decided;
-  logic        aside;
   logic        aside_ready;
   logic        aside_candidate;
-  logic        kept;
+  logic        head_later;
+  logic        head_light;
   logic        lift_fits;
+  logic        newest_fits;
+  logic [1:0]  newest_index;
+  logic [3:0]  newest_gap;
+  logic        newest_records_fit;
   logic        records_fit;
+  logic [12:0] aside_work;
+  logic [12:0] pushed_work;
+  logic [12:0] walk_work;
+  logic [12:0] head_work;
+  logic [12:0] oldest_work;
+  logic [12:0] newest_work;
+  logic [12:0] popped_work;
+  logic [3:0]  records_most;
+  logic        drain_far;
+  logic        newest_drain_far;
   logic [3:0]  log_index;
-  logic [3:0]  lift_gap_saved;
+
+  // the lifted chunk's walk, kept while set-aside prbs are walked between two of its tones
+  logic        held_in_prb;
+  logic [6:0]  held_last_slot;
+  logic [3:0]  held_tone;
+  logic [11:0] held_symbol_tone;
+  logic        held_odd_word;
+  logic        held_bank;
+  logic [10:0] held_row;
+  logic [9:0]  held_rows;
+  logic        held_set;
+  logic        restore;
+
+  // descriptor source: set-aside prbs that were kept go ahead of the queue
+  logic        source_valid;
+  logic        source_end;
+  logic [3:0]  source_chunk;
+  logic        source_aside;
 
   // actions of this cycle
   logic        issue;
@@ -126,9 +177,13 @@ module bsx_broadcaster (
   logic        take_empty;
   logic        load;
   logic        put_aside;
+  logic        push_head;
   logic        keep;
+  logic        keep_one;
   logic        lift;
+  logic        lift_newest;
   logic        resume;
+  logic        back_to_lifted;
   logic        merge;
   logic        symbol_done;
   logic        tone_done;
@@ -160,11 +215,23 @@ module bsx_broadcaster (
 
   assign shift_in = (cfg_out_shift > 5'd26) ? 5'd26 : cfg_out_shift;
 
+  assign aside_any = aside_count != 3'd0;
+  assign aside_full = aside_count == 3'(ASIDE_DEPTH);
+  assign aside_chunk = aside_tone[0][11:8];
+  assign source_aside = aside_any && !waiting && !lifted;
+  assign source_valid = source_aside || head_valid;
+  assign source_end = !source_aside && head_end;
+  assign source_chunk = source_aside ? aside_chunk : head_chunk;
+
   // A commit goes only between prbs, so its five writes never fall among one prb's beam-tones.
-  // No commit is written while a chunk is set aside, so every beam-tone sees the dictionary of
+  // No commit is written while a prb is set aside, so every beam-tone sees the dictionary of
   // its place in the stream.
   assign walk_lifted = lifted && !deferred_phase;
-  assign current_started = walk_lifted ? lift_started : started;
+  assign walk_tail = lifted && deferred_phase && (chunk == lift_chunk);
+  assign current_started = (walk_lifted || walk_tail) ? lift_started : started;
+  assign deferred_target = aside_any ? aside_chunk : lift_chunk;
+  assign restore = back_to_lifted || merge;
+  assign lift_start_shift = lift_from_aside ? lift_saved_shift : shift_in;
 
   always_comb begin
     issue = 1'b0;
@@ -174,9 +241,13 @@ module bsx_broadcaster (
     take_empty = 1'b0;
     load = 1'b0;
     put_aside = 1'b0;
+    push_head = 1'b0;
     keep = 1'b0;
+    keep_one = 1'b0;
     lift = 1'b0;
+    lift_newest = 1'b0;
     resume = 1'b0;
+    back_to_lifted = 1'b0;
     merge = 1'b0;
     pop = 1'b0;
     symbol_done = 1'b0;
@@ -185,6 +256,8 @@ module bsx_broadcaster (
     end else if (in_prb) begin
       if (mid_end) begin
         emit_end = 1'b1;
+      end else if (walk_lifted && lift_started && credit_ok && (beam_slot == 7'd0)) begin
+        resume = 1'b1;
       end else if (current_started) begin
         issue = 1'b1;
       end else if (aside_ready && !two_free) begin
@@ -193,24 +266,40 @@ module bsx_broadcaster (
         issue = 1'b1;
         take_credit = 1'b1;
       end
-    end else if (aside && !lifted) begin
-      if (two_free) begin
+    end else if (waiting) begin
+      if (started || (chunk < aside_chunk)) begin
+        if (started) begin
+          emit_end = 1'b1;
+        end else if (record_ok) begin
+          emit_end = 1'b1;
+          take_empty = 1'b1;
+        end
+      end else if (two_free) begin
+        keep_one = 1'b1;
+      end else if (!drain_far) begin
         keep = 1'b1;
+      end else if (head_valid && head_later && head_light && !aside_full && !newest_straddles) begin
+        push_head = 1'b1;
+        pop = 1'b1;
       end else if (head_valid && lift_fits) begin
         lift = 1'b1;
         pop = 1'b1;
+      end else if (head_valid && newest_fits) begin
+        lift_newest = 1'b1;
       end else if (head_valid) begin
         keep = 1'b1;
       end
     end else if (walk_lifted) begin
-      if (credit_ok) begin
+      if (credit_ok && lift_started) begin
         resume = 1'b1;
       end else if (head_valid && !head_end && (head_chunk == lift_chunk) && !head_straddle) begin
         pop = 1'b1;
         load = 1'b1;
       end
     end else if (lifted) begin
-      if (chunk == lift_chunk) begin
+      if ((chunk == deferred_target) && aside_any) begin
+        back_to_lifted = 1'b1;
+      end else if (chunk == deferred_target) begin
         merge = 1'b1;
       end else if (started) begin
         emit_end = 1'b1;
@@ -218,53 +307,146 @@ module bsx_broadcaster (
         emit_end = 1'b1;
         take_empty = 1'b1;
       end
-    end else if (cm_valid && commit_armed && !commit_hold) begin
+    end else if (cm_valid && commit_armed && !commit_hold && !aside_any) begin
       emit_write = 1'b1;
-    end else if (head_valid) begin
-      if (chunk < head_chunk) begin
+    end else if (source_valid) begin
+      if (chunk < source_chunk) begin
         if (started) begin
           emit_end = 1'b1;
         end else if (record_ok) begin
           emit_end = 1'b1;
           take_empty = 1'b1;
         end
-      end else if (head_end) begin
+      end else if (source_end) begin
         pop = 1'b1;
         symbol_done = 1'b1;
       end else begin
-        pop = 1'b1;
+        pop = !source_aside;
         load = 1'b1;
       end
     end
   end
 
-  // set-aside chunks
-  // A chunk whose first prb has at most eight beams and would wait for the last free bank while
-  // an older chunk still waits to drain is set aside, before it takes a bank. If the next
-  // descriptor starts a later chunk of the same symbol with more beams, that chunk is lifted
-  // into the free bank and the light one is filled at the first prb boundary after a bank is
-  // released. Otherwise the light chunk is kept and goes on at once. Holding it back costs at
-  // most its own 97 cycles, and the test is registered, so each chunk start waits one cycle.
+  // set-aside prbs
+  // A chunk whose first prb has at most 64 beams, and which would wait for the last free bank
+  // while an older chunk still waits to drain, is set aside with that prb before it takes a
+  // bank. Later light chunks whose first prbs follow at once join it, up to four prbs. The
+  // first later chunk of the symbol with more beams than each of them is then lifted into the
+  // free bank, or the newest set-aside prb's chunk if the next descriptor goes on in it. The
+  // set-aside prbs are walked in order between two tones of the lifted chunk, one each time a
+  // bank is free, each followed by its chunk end and the lone ends after it. Otherwise they are
+  // kept and go on at once, and once both banks are free the oldest goes on, since a bank then
+  // remains for the chunk behind. A set-aside prb that crosses into the next chunk is the last
+  // one, and only that chunk can be lifted, which then takes the prb's tail.
+  assign head_later = !head_end && (head_chunk > newest_chunk);
+  assign head_light = head_last <= LIGHT_LAST;
   assign lift_gap = head_chunk - chunk;
   assign records_fit = ({1'b0, records[0]} + {1'b0, lift_gap} <= 5'd14) && ({1'b0, records[1]} + {1'b0, lift_gap} <= 5'd14)
                        && ({1'b0, records[2]} + {1'b0, lift_gap} <= 5'd14) && ({1'b0, records[3]} + {1'b0, lift_gap} <= 5'd14);
-  assign lift_fits = !head_end && (head_chunk > chunk) && !head_straddle && (head_last > deferred_last) && records_fit;
-  assign aside_candidate = in_prb && !aside && !kept && !started && !mid_end && !odd_word && (beam_slot == 7'd0) && (tone == 4'd0)
-                           && (symbol_tone[7:0] <= 8'd244) && (last_slot < 7'd8);
+  assign lift_fits = head_later && !head_straddle && (head_last > heaviest_last) && records_fit && drain_far
+                     && (!newest_straddles || (head_chunk == newest_chunk + 4'd1));
+  // When the next descriptor goes on in the newest set-aside prb's chunk, that chunk is not a
+  // light one, so it is lifted from its set-aside prb on, over the older ones.
+  assign newest_index = 2'(aside_count - 3'd1);
+  assign newest_gap = newest_chunk - chunk;
+  assign newest_records_fit = ({1'b0, records[0]} + {1'b0, newest_gap} <= 5'd14) && ({1'b0, records[1]} + {1'b0, newest_gap} <= 5'd14)
+                              && ({1'b0, records[2]} + {1'b0, newest_gap} <= 5'd14) && ({1'b0, records[3]} + {1'b0, newest_gap} <= 5'd14);
+  assign newest_fits = !head_end && (head_chunk == newest_chunk) && (aside_count > 3'd1) && !newest_straddles && newest_records_fit
+                       && newest_drain_far;
+
+  // A lift pays only while the bank that the set-aside prbs wait for is far from free. Each
+  // chunk still out drains in up to 256 cycles, and the set-aside prbs' own cycles are spent
+  // twice if they go later, because the rows freed meanwhile are withheld and the writer can
+  // stall for them. So a lift needs 256 cycles a chunk out to cover twice their cycles.
+  assign walk_work = {last_slot, 3'b0} + {1'b0, last_slot, 2'b0} + 13'd13;
+  assign head_work = {head_last, 3'b0} + {1'b0, head_last, 2'b0} + 13'd13;
+  assign oldest_work = {aside_last[0], 3'b0} + {1'b0, aside_last[0], 2'b0} + 13'd13;
+  assign newest_work = {aside_last[newest_index], 3'b0} + {1'b0, aside_last[newest_index], 2'b0} + 13'd13;
+  assign pushed_work = put_aside ? walk_work : head_work;
+  assign popped_work = lift_newest ? newest_work : oldest_work;
+
+  always_comb begin
+    records_most = records[0];
+    for (int p = 1; p < 4; p++) begin
+      if (records[p] > records_most) begin
+        records_most = records[p];
+      end
+    end
+  end
+
+  assign drain_far = {2'b0, records_most, 7'b0} >= aside_work;
+  assign newest_drain_far = {2'b0, records_most, 7'b0} >= aside_work - newest_work;
+  assign aside_candidate = in_prb && !from_aside && !waiting && !lifted && !aside_any && !started && !mid_end && !odd_word
+                           && (beam_slot == 7'd0) && (tone == 4'd0) && (last_slot <= LIGHT_LAST)
+                           && ({2'b0, records_most, 7'b0} >= walk_work);
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
       decided <= 1'b0;
       aside_ready <= 1'b0;
-      kept <= 1'b0;
     end else begin
       decided <= in_prb && !put_aside;
       aside_ready <= aside_candidate && !put_aside;
-      if (keep) begin
-        kept <= 1'b1;
-      end else if (take_credit || load || lift) begin
-        kept <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      aside_work <= 13'd0;
+    end else if (put_aside || push_head) begin
+      aside_work <= aside_work + pushed_work;
+    end else if (resume || keep_one || lift_newest || (load && source_aside)) begin
+      aside_work <= aside_work - popped_work;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      aside_count <= 3'd0;
+    end else if (put_aside || push_head) begin
+      aside_count <= aside_count + 3'd1;
+    end else if (resume || keep_one || lift_newest || (load && source_aside)) begin
+      aside_count <= aside_count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (resume || keep_one || (load && source_aside)) begin
+      for (int i = 0; i < ASIDE_DEPTH - 1; i++) begin
+        aside_tone[i] <= aside_tone[i + 1];
+        aside_set[i] <= aside_set[i + 1];
+        aside_last[i] <= aside_last[i + 1];
+        aside_base[i] <= aside_base[i + 1];
+        aside_shift[i] <= aside_shift[i + 1];
       end
+    end else if (put_aside) begin
+      aside_tone[aside_count[1:0]] <= symbol_tone;
+      aside_set[aside_count[1:0]] <= set;
+      aside_last[aside_count[1:0]] <= last_slot;
+      aside_base[aside_count[1:0]] <= row;
+      aside_shift[aside_count[1:0]] <= shift_in;
+    end else if (push_head) begin
+      aside_tone[aside_count[1:0]] <= head_tone;
+      aside_set[aside_count[1:0]] <= head_set;
+      aside_last[aside_count[1:0]] <= head_last;
+      aside_base[aside_count[1:0]] <= head_base;
+      aside_shift[aside_count[1:0]] <= shift_in;
+    end
+    if (put_aside) begin
+      newest_chunk <= symbol_tone[11:8];
+      newest_straddles <= symbol_tone[7:0] > 8'd244;
+      heaviest_last <= last_slot;
+    end else if (push_head) begin
+      newest_chunk <= head_chunk;
+      newest_straddles <= head_straddle;
+      if (head_last > heaviest_last) begin
+        heaviest_last <= head_last;
+      end
+    end
+    if (lift) begin
+      lift_gap_saved <= lift_gap;
+    end else if (lift_newest) begin
+      lift_gap_saved <= newest_gap;
     end
   end
 
@@ -298,18 +480,18 @@ module bsx_broadcaster (
       mid_end <= 1'b0;
       chunk <= 4'd0;
       started <= 1'b0;
-      aside <= 1'b0;
+      waiting <= 1'b0;
       lifted <= 1'b0;
       deferred_phase <= 1'b0;
       lift_started <= 1'b0;
     end else begin
       // chunks
-      if (take_credit && walk_lifted) begin
+      if (take_credit && (walk_lifted || walk_tail)) begin
         lift_started <= 1'b1;
-        lift_shift <= shift_in;
+        lift_shift <= lift_start_shift;
       end else if (take_credit) begin
         started <= 1'b1;
-        shift <= shift_in;
+        shift <= from_aside ? loaded_shift : shift_in;
       end
       if (emit_end) begin
         chunk <= chunk + 4'd1;
@@ -321,25 +503,30 @@ module bsx_broadcaster (
         started <= 1'b0;
       end
 
-      // set-aside chunk
+      // set-aside and lifted chunks
       if (put_aside) begin
-        aside <= 1'b1;
+        waiting <= 1'b1;
         in_prb <= 1'b0;
       end
-      if (keep) begin
-        aside <= 1'b0;
+      if (keep || (keep_one && (aside_count == 3'd1))) begin
+        waiting <= 1'b0;
       end
-      if (lift) begin
+      if (lift || lift_newest) begin
+        waiting <= 1'b0;
         lifted <= 1'b1;
         deferred_phase <= 1'b0;
-        lift_chunk <= head_chunk;
+        lift_chunk <= lift ? head_chunk : newest_chunk;
         lift_started <= 1'b0;
+        lift_from_aside <= lift_newest;
+        lift_saved_shift <= aside_shift[newest_index];
       end
       if (resume) begin
         deferred_phase <= 1'b1;
       end
+      if (back_to_lifted) begin
+        deferred_phase <= 1'b0;
+      end
       if (merge) begin
-        aside <= 1'b0;
         lifted <= 1'b0;
         deferred_phase <= 1'b0;
         started <= 1'b1;
@@ -347,8 +534,11 @@ module bsx_broadcaster (
       end
 
       // prb walk
-      if (load || lift || keep || resume) begin
+      if (load || lift || lift_newest || resume || keep_one) begin
         in_prb <= 1'b1;
+      end
+      if (restore) begin
+        in_prb <= held_in_prb;
       end
       if (prb_finish) begin
         in_prb <= 1'b0;
@@ -358,21 +548,23 @@ module bsx_broadcaster (
     end
   end
 
-  // word w = t K + k lies in bank (t + k) mod 2 at row base + w / 2
   always_ff @(posedge core_clk) begin
-    if (put_aside) begin
-      deferred_tone <= symbol_tone;
-      deferred_set <= set;
-      deferred_last <= last_slot;
-      deferred_base <= row;
-    end
-    if (lift) begin
-      lift_gap_saved <= lift_gap;
+    if (resume) begin
+      held_in_prb <= in_prb;
+      held_last_slot <= last_slot;
+      held_tone <= tone;
+      held_symbol_tone <= symbol_tone;
+      held_odd_word <= odd_word;
+      held_bank <= bank;
+      held_row <= row;
+      held_rows <= rows;
+      held_set <= set;
     end
   end
 
+  // word w = t K + k lies in bank (t + k) mod 2 at row base + w / 2
   always_ff @(posedge core_clk) begin
-    if (load || lift) begin
+    if (lift || (load && !source_aside)) begin
       beam_slot <= 7'd0;
       last_slot <= head_last;
       tone <= 4'd0;
@@ -382,16 +574,40 @@ module bsx_broadcaster (
       row <= head_base;
       rows <= {1'b0, head_last, 2'b0} + {2'b0, head_last, 1'b0} + 10'd6;
       set <= head_set;
-    end else if (keep || resume) begin
+      from_aside <= 1'b0;
+    end else if (lift_newest) begin
       beam_slot <= 7'd0;
-      last_slot <= deferred_last;
+      last_slot <= aside_last[newest_index];
       tone <= 4'd0;
-      symbol_tone <= deferred_tone;
+      symbol_tone <= aside_tone[newest_index];
       odd_word <= 1'b0;
       bank <= 1'b0;
-      row <= deferred_base;
-      rows <= {1'b0, deferred_last, 2'b0} + {2'b0, deferred_last, 1'b0} + 10'd6;
-      set <= deferred_set;
+      row <= aside_base[newest_index];
+      rows <= {1'b0, aside_last[newest_index], 2'b0} + {2'b0, aside_last[newest_index], 1'b0} + 10'd6;
+      set <= aside_set[newest_index];
+      from_aside <= 1'b0;
+    end else if (restore) begin
+      beam_slot <= 7'd0;
+      last_slot <= held_last_slot;
+      tone <= held_tone;
+      symbol_tone <= held_symbol_tone;
+      odd_word <= held_odd_word;
+      bank <= held_bank;
+      row <= held_row;
+      rows <= held_rows;
+      set <= held_set;
+    end else if (resume || keep_one || load) begin
+      beam_slot <= 7'd0;
+      last_slot <= aside_last[0];
+      tone <= 4'd0;
+      symbol_tone <= aside_tone[0];
+      odd_word <= 1'b0;
+      bank <= 1'b0;
+      row <= aside_base[0];
+      rows <= {1'b0, aside_last[0], 2'b0} + {2'b0, aside_last[0], 1'b0} + 10'd6;
+      set <= aside_set[0];
+      from_aside <= 1'b1;
+      loaded_shift <= aside_shift[0];
     end else if (issue) begin
       odd_word <= !odd_word;
       if (odd_word) begin
@@ -409,8 +625,8 @@ module bsx_broadcaster (
   end
 
   // credits of each partition: two grid banks, and at most 15 chunks sent and not yet returned
-  // A chunk with no beam-tone holds no bank. Each partition returns its chunks in the order
-  // they were sent, so the kind of each return is read from the log of kinds sent.
+  // A chunk with no beam-tone holds no bank. Each partition returns its chunks in tone order,
+  // so the kind of each return is read from a log kept in tone order.
   // credit_ok and record_ok are registered from the next counts, so the issue decision starts at a flop.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -439,7 +655,7 @@ module bsx_broadcaster (
           return_number[p] <= return_number[p] + 4'd1;
         end
       end
-      if ((take_credit && !walk_lifted) || take_empty || merge) begin
+      if ((take_credit && !(walk_lifted || walk_tail)) || take_empty || merge) begin
         sent_number <= sent_number + 4'd1;
       end
       two_free <= (banks_next[0] == 2'd2) && (banks_next[1] == 2'd2) && (banks_next[2] == 2'd2) && (banks_next[3] == 2'd2);
@@ -449,8 +665,8 @@ module bsx_broadcaster (
     end
   end
 
-  // the log follows chunk order, so the lifted chunk's kind goes in the place it drains from
-  assign log_index = walk_lifted ? sent_number + lift_gap_saved : sent_number;
+  // the lifted chunk's kind goes in the place it drains from
+  assign log_index = (walk_lifted || walk_tail) ? sent_number + lift_gap_saved : sent_number;
 
   always_ff @(posedge core_clk) begin
     if (take_credit || take_empty) begin
@@ -465,7 +681,7 @@ module bsx_broadcaster (
   assign read_free = prb_finish;
   assign read_free_rows = rows;
   assign read_withhold = walk_lifted;
-  assign read_release = prb_finish && lifted && deferred_phase;
+  assign read_release = prb_finish && lifted && deferred_phase && !aside_any;
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
@@ -475,7 +691,7 @@ module bsx_broadcaster (
       rd_en <= issue;
       a_end <= emit_end;
     end
-    a_defer <= lifted && deferred_phase;
+    a_defer <= lifted && deferred_phase && !walk_tail;
     if (reset) begin
       a_write <= 1'b0;
     end else begin
@@ -485,7 +701,8 @@ module bsx_broadcaster (
     a_last <= beam_slot == last_slot;
     a_tone <= symbol_tone[7:0];
     a_set <= set;
-    a_shift <= take_credit ? shift_in : (walk_lifted ? lift_shift : shift);
+    a_shift <= (walk_lifted || walk_tail) ? (take_credit ? lift_start_shift : lift_shift)
+               : (take_credit ? (from_aside ? loaded_shift : shift_in) : shift);
     a_len <= chunk == 4'd12;
     a_sel <= commit_step;
   end
@@ -547,7 +764,7 @@ module bsx_broadcaster (
     dw_data <= cm_data[64*b_sel +: 64];
   end
 
-  assign idle = !in_prb && !aside && !committing && !mid_end && !head_valid && !rd_en && !a_end && !a_write && !b_valid && !b_end && !b_write
+  assign idle = !in_prb && !aside_any && !waiting && !lifted && !committing && !mid_end && !head_valid && !rd_en && !a_end && !a_write && !b_valid && !b_end && !b_write
                 && (banks[0] == 2'd2) && (banks[1] == 2'd2) && (banks[2] == 2'd2) && (banks[3] == 2'd2)
                 && (records[0] == 4'd0) && (records[1] == 4'd0) && (records[2] == 4'd0) && (records[3] == 4'd0);
 

@@ -177,6 +177,37 @@ module bsx_contention_tb;
     for (int p = 0; p < PARTS; p++)
       ant_ready[p] = 1;
 
+  // antenna ready
+  localparam int READY_HIGH = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_STALL = 3;
+  int ready_mode [PARTS] = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
+  int ready_percent [PARTS] = '{100, 100, 100, 100};
+  int ready_low [PARTS][2];
+  int ready_high [PARTS][2];
+  int ready_left [PARTS] = '{0, 0, 0, 0};
+
+  // The random source is drawn only while a stream is not held high, so that tests which leave
+  // ready high keep their packets.
+  for (genvar p = 0; p < PARTS; p++) begin : g_ready
+    always @(posedge core_clk)
+      case (ready_mode[p])
+        READY_TOGGLE: ant_ready[p] <= !ant_ready[p];
+        READY_RANDOM: ant_ready[p] <= stim.random_percent() < ready_percent[p];
+        READY_STALL: begin
+          if (ready_left[p] > 0)
+            ready_left[p]--;
+          else begin
+            ready_left[p] = ant_ready[p] ? stim.random_range(ready_low[p][0], ready_low[p][1])
+                                         : stim.random_range(ready_high[p][0], ready_high[p][1]);
+            ant_ready[p] <= !ant_ready[p];
+          end
+        end
+        default: ant_ready[p] <= 1;
+      endcase
+  end
+
   // reporting
   function automatic void fail(string reason);
     if (failures >= MAX_FAILURES)
@@ -347,6 +378,95 @@ module bsx_contention_tb;
       check_observed(p);
     end
   end
+
+  // set-aside events of the broadcaster
+  int aside_count = 0;
+  int pushed_count = 0;
+  int lift_count = 0;
+  int lift_newest_count = 0;
+  int keep_count = 0;
+  int keep_one_count = 0;
+  int kept_walked = 0;
+  int resume_count = 0;
+  int merge_count = 0;
+  int lift_over_lone = 0;
+  int aside_crossing = 0;
+  int tail_beams = 0;
+  int kept_end = 0;
+  int kept_same = 0;
+  int kept_crossing = 0;
+  int kept_lighter = 0;
+  int kept_other = 0;
+  int resume_at_straddle = 0;
+  int commit_starts = 0;
+  int commits_held = 0;
+  bit commit_waited = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n) begin
+      if (dut.u_front.u_broadcaster.put_aside) begin
+        aside_count++;
+        if (dut.u_front.u_broadcaster.symbol_tone[7:0] > 244)
+          aside_crossing++;
+      end
+      if (dut.u_front.u_broadcaster.push_head) begin
+        aside_count++;
+        pushed_count++;
+        if (dut.u_front.u_broadcaster.head_straddle)
+          aside_crossing++;
+      end
+      if (dut.u_front.u_broadcaster.lift) begin
+        lift_count++;
+        if (dut.u_front.u_broadcaster.lift_gap > dut.u_front.u_broadcaster.aside_count)
+          lift_over_lone++;
+      end
+      if (dut.u_front.u_broadcaster.lift_newest) begin
+        lift_count++;
+        lift_newest_count++;
+        if (dut.u_front.u_broadcaster.newest_gap > dut.u_front.u_broadcaster.aside_count - 1)
+          lift_over_lone++;
+      end
+      if (dut.u_front.u_broadcaster.keep) begin
+        keep_count++;
+        if (dut.u_front.u_broadcaster.head_end)
+          kept_end++;
+        else if (dut.u_front.u_broadcaster.head_chunk <= dut.u_front.u_broadcaster.newest_chunk)
+          kept_same++;
+        else if (dut.u_front.u_broadcaster.head_straddle)
+          kept_crossing++;
+        else if (dut.u_front.u_broadcaster.head_last <= dut.u_front.u_broadcaster.heaviest_last)
+          kept_lighter++;
+        else
+          kept_other++;
+      end
+      if (dut.u_front.u_broadcaster.keep_one)
+        keep_one_count++;
+      if (dut.u_front.u_broadcaster.load && dut.u_front.u_broadcaster.source_aside)
+        kept_walked++;
+      if (dut.u_front.u_broadcaster.resume) begin
+        resume_count++;
+        if (dut.u_front.u_broadcaster.head_valid && !dut.u_front.u_broadcaster.head_end
+            && dut.u_front.u_broadcaster.head_chunk == dut.u_front.u_broadcaster.lift_chunk
+            && dut.u_front.u_broadcaster.head_straddle)
+          resume_at_straddle++;
+      end
+      if (dut.u_front.u_broadcaster.issue && dut.u_front.u_broadcaster.walk_tail)
+        tail_beams++;
+      if (dut.u_front.u_broadcaster.merge)
+        merge_count++;
+
+      // commits
+      if (dut.u_front.u_broadcaster.cm_valid && (dut.u_front.u_broadcaster.aside_any || dut.u_front.u_broadcaster.lifted))
+        commit_waited = 1;
+      if (dut.u_front.u_broadcaster.emit_write && !dut.u_front.u_broadcaster.committing) begin
+        commit_starts++;
+        if (commit_waited)
+          commits_held++;
+        commit_waited = 0;
+        if (dut.u_front.u_broadcaster.aside_any || dut.u_front.u_broadcaster.lifted)
+          fail("broadcaster: dictionary commit written while a PRB is set aside");
+      end
+    end
 
   // APB master, one process for every transfer
   int apb_requests = 0;
@@ -1249,14 +1369,18 @@ module bsx_contention_tb;
   // Sections of 30 PRBs, one a packet, back to back at full rate. A section of K 127 PRBs is
   // about 107 kB, so its eCPRI payload size wraps, which the parser does not check.
   task automatic queue_gathered(int beams [CARRIER_PRBS]);
-    bit [23:0] identity;
-    int count;
     int total;
     total = 0;
     foreach (beams[n])
       total += beams[n];
     if (total != 13 * CARRIER_PRBS)
       fail($sformatf("bench: a gathered symbol holds %0d beams, expected %0d", total, 13 * CARRIER_PRBS));
+    queue_shape(beams);
+  endtask
+
+  task automatic queue_shape(int beams [CARRIER_PRBS]);
+    bit [23:0] identity;
+    int count;
     identity = stim.new_identity();
     for (int first = 0; first < CARRIER_PRBS; first += 30) begin
       count = CARRIER_PRBS - first < 30 ? CARRIER_PRBS - first : 30;
@@ -1290,11 +1414,25 @@ module bsx_contention_tb;
     for (int n = 0; n < CARRIER_PRBS; n++)
       heavy_last[n] = heavy_first[LAST_PRB - n];
 
-    // +light_head: five symbols whose first two chunks carry one beam each and whose heavy
-    // PRBs follow, a shape that the two banks can't carry within the target
+    // +light_head: five symbols whose first chunks carry few beams and whose heavy PRBs follow.
+    // +light_shape picks a variant: cross, whose light PRB 42 crosses into the heavy chunk, wide,
+    // with 64 beams (or +wide_beams) on PRB 22, and three, with three light chunks ahead of the heavy ones.
     if ($test$plusargs("light_head")) begin
+      string variant;
+      int wide_beams;
+      variant = "";
+      wide_beams = 64;
+      void'($value$plusargs("light_shape=%s", variant));
+      void'($value$plusargs("wide_beams=%d", wide_beams));
       for (int n = 0; n < CARRIER_PRBS; n++)
-        light[n] = (n == 0 || n == 22) ? 1 : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 70) ? 126 : 0));
+        case (variant)
+          "cross": light[n] = (n == 0 || n == 42) ? 1 : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 70) ? 126 : 0));
+          "wide": light[n] = n == 0 ? 1 : (n == 22 ? wide_beams : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 69) ? 126 : (n == 70 ? 127 - wide_beams : 0))));
+          "three": light[n] = (n == 0 || n == 22 || n == 44) ? 1 : ((n >= 64 && n <= 82) ? 127 : ((n >= 83 && n <= 90) ? 126 : (n == 91 ? 125 : 0)));
+          default: light[n] = (n == 0 || n == 22) ? 1 : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 70) ? 126 : 0));
+        endcase
+      if (variant != "")
+        $display("kvary_gathered: light head, variant %s", variant);
       names = '{"light head", "light head", "light head", "light head", "light head"};
       shapes = '{0, 0, 0, 0, 0};
       for (int s = 0; s < 5; s++)
@@ -1346,6 +1484,196 @@ module bsx_contention_tb;
     end
   endtask
 
+  // set_aside
+  function automatic bit prb_straddles(int prb);
+    return (TONES_PER_PRB * prb) % 256 > 244;
+  endfunction
+
+  // One letter a chunk gives the PRBs that start in it: Z none, L one light PRB, E one light
+  // PRB and nothing after it in the symbol, K a light PRB and a heavier one behind it, M the
+  // same with one beam first, H a heavy run, X a heavy run from a first PRB of 100 beams or more,
+  // T a medium PRB and then only the PRB that crosses
+  // the chunk's end, S only that PRB. Only T and S give beams to a PRB across a chunk end. The
+  // chunk after them is already open on that PRB's tail, so it must not start with a light PRB.
+  function automatic void shape_symbol(string roles, output int beams [CARRIER_PRBS]);
+    int first;
+    int last;
+    int whole_last;
+    int light;
+    int heavier;
+    foreach (beams[n])
+      beams[n] = 0;
+    if (roles.len() != 13)
+      fail($sformatf("bench: shape %s has %0d chunks", roles, roles.len()));
+    for (int c = 0; c < 13 && c < roles.len(); c++) begin
+      first = (256 * c + TONES_PER_PRB - 1) / TONES_PER_PRB;
+      last = c == 12 ? LAST_PRB : (256 * c + 255) / TONES_PER_PRB;
+      whole_last = prb_straddles(last) ? last - 1 : last;
+      if ((roles[c] == "T" || roles[c] == "S") && !prb_straddles(last))
+        fail($sformatf("bench: shape %s, chunk %0d has no PRB across its end", roles, c));
+      case (roles[c])
+        "L", "E": beams[stim.random_range(first, whole_last)] = stim.random_range(1, 8);
+        "K", "M": begin
+          light = roles[c] == "M" ? 1 : stim.random_range(1, 8);
+          heavier = stim.random_range(first + 1, first + 6);
+          beams[first] = light;
+          beams[heavier] = stim.random_range(light + 1, 24);
+          for (int n = heavier + 1; n <= whole_last; n++)
+            beams[n] = stim.random_percent() < 25 ? 0 : stim.random_range(1, 24);
+        end
+        "X": begin
+          beams[first] = stim.random_range(100, 127);
+          for (int n = first + 1; n <= whole_last; n++)
+            beams[n] = stim.random_percent() < 25 ? 0 : stim.random_range(1, 24);
+        end
+        "H": begin
+          beams[first] = stim.random_range(9, 40);
+          for (int n = first + 1; n <= whole_last; n++)
+            beams[n] = stim.random_percent() < 25 ? 0 : stim.random_range(1, 24);
+        end
+        "T": begin
+          beams[first] = stim.random_range(9, 16);
+          beams[last] = stim.random_range(1, 24);
+        end
+        "S": beams[last] = stim.random_range(9, 24);
+        default: ;
+      endcase
+    end
+  endfunction
+
+  bit commit_traffic = 0;
+  int commits_sent = 0;
+
+  // Commits go to set 1, which no symbol uses until the check at the end, so the model can take
+  // each one at once.
+  task automatic commit_stream();
+    column_t column;
+    int part;
+    int beam;
+    while (commit_traffic && failures == 0) begin
+      part = stim.random_range(0, PARTS - 1);
+      beam = stim.beam_pool[1][stim.random_range(0, stim.beam_pool[1].size() - 1)];
+      column = stim.random_column();
+      commit_column(part, 1, beam, column);
+      model.commit(part, 1, beam, column);
+      commits_sent++;
+      wait_cycles(stim.random_range(100, 1500));
+    end
+    wait_commit_idle();
+  endtask
+
+  // Every credit must be back a few cycles after the last beat. A bank that is never returned
+  // stops the broadcaster instead, so the counts are shown when a phase does not drain. APB is
+  // left to the commits here.
+  task automatic drain_phase(int limit, string what);
+    int failures_before;
+    bit returned;
+    failures_before = failures;
+    wait_drained(limit, what);
+    wait_cycles(16);
+    returned = 1;
+    for (int p = 0; p < PARTS; p++)
+      if (dut.u_front.u_broadcaster.banks[p] != 2 || dut.u_front.u_broadcaster.records[p] != 0)
+        returned = 0;
+    if (!returned || failures != failures_before) begin
+      $display("%s: broadcaster banks %0d %0d %0d %0d, chunks out %0d %0d %0d %0d", what,
+               dut.u_front.u_broadcaster.banks[0], dut.u_front.u_broadcaster.banks[1],
+               dut.u_front.u_broadcaster.banks[2], dut.u_front.u_broadcaster.banks[3],
+               dut.u_front.u_broadcaster.records[0], dut.u_front.u_broadcaster.records[1],
+               dut.u_front.u_broadcaster.records[2], dut.u_front.u_broadcaster.records[3]);
+      if (!returned)
+        fail($sformatf("%s: credits not all returned at the end of the phase, expected 2 banks and no chunk out", what));
+    end
+  endtask
+
+  task automatic queue_shapes(string shapes [$]);
+    int beams [CARRIER_PRBS];
+    foreach (shapes[i]) begin
+      shape_symbol(shapes[i], beams);
+      queue_shape(beams);
+    end
+  endtask
+
+  task automatic run_set_aside();
+    string shapes [$];
+    longint start_cycle;
+    int commits_before;
+    shapes = '{"HHZZZZZZZZZZZ", "LZZHZZZZZZZZZ", "LTZLZHKHEZZZZ", "LZZZTZZLHZZZZ", "LZHZLZZTZLSZE", "ZLZZZHLTZZZZZ",
+               "LMHZLHZZZZZZZ", "LLLHZZZZZZZZZ", "LLZSXZZZZZZZZ", "LZZXHZZZZZZZZ"};
+    stim.make_pool(0, 127);
+    stim.make_pool(1, 16);
+    load_pool(0);
+    load_pool(1);
+    set_out_shift(10);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+    start_cycle = cycle;
+    commits_before = commit_starts;
+
+    fork
+      begin
+        commit_traffic = 1;
+        commit_stream();
+      end
+      begin
+        // every stream takes each beat at once
+        queue_shapes(shapes);
+        drain_phase(200000, "set_aside, ready high");
+        $display("set_aside: ready high, %0d set aside, %0d lifted, %0d kept by cycle %0d", aside_count,
+                 lift_count, keep_count, cycle - start_cycle);
+
+        // Each stream holds ready low in its own way: toggling every cycle, long stalls with
+        // short bursts, random, and stalls of thousands of cycles. The partitions then release
+        // their banks at different times.
+        ready_mode = '{READY_TOGGLE, READY_STALL, READY_RANDOM, READY_STALL};
+        ready_percent[2] = 45;
+        ready_low[1] = '{300, 800};
+        ready_high[1] = '{30, 300};
+        ready_low[3] = '{1000, 2500};
+        ready_high[3] = '{500, 2000};
+        if (failures == 0) begin
+          queue_shapes(shapes);
+          drain_phase(400000, "set_aside, ready held");
+        end
+        commit_traffic = 0;
+      end
+    join
+
+    // every beam of set 1 in every PRB, so that each commit shows in the tones
+    stim.plan_clear();
+    stim.plan_range(0, 20, 16, 16);
+    stim.plan[LAST_PRB] = 16;
+    stim.queue_symbol(stim.new_identity(), 1, 0);
+    drain_phase(200000, "set_aside, set 1 after the commits");
+    ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
+    check_counters("set_aside");
+
+    $display("set_aside: %0d PRBs set aside (%0d behind another, %0d across a chunk end), %0d lifts (%0d of a set-aside PRB's chunk, %0d over lone chunks), %0d resumed (%0d before a PRB across the lifted chunk's end), %0d merged, %0d beams of a tail in the lifted chunk",
+             aside_count, pushed_count, aside_crossing, lift_count, lift_newest_count, lift_over_lone, resume_count, resume_at_straddle, merge_count, tail_beams);
+    $display("set_aside: %0d kept (before the symbol end %0d, in the same chunk %0d, before a crossing PRB %0d, before a PRB no heavier %0d, other %0d), %0d gone on with both banks free, %0d walked after a keep",
+             keep_count, kept_end, kept_same, kept_crossing, kept_lighter, kept_other, keep_one_count, kept_walked);
+    $display("set_aside: %0d commits sent, %0d written, %0d of them held behind a set-aside PRB, %0d core cycles",
+             commits_sent, commit_starts - commits_before, commits_held, cycle - start_cycle);
+
+    // the path must have been reached, and each PRB set aside is walked once
+    if (lift_count == 0 || keep_count == 0 || keep_one_count == 0 || pushed_count == 0 || resume_count == 0 || merge_count == 0)
+      fail($sformatf("set_aside: lift %0d, keep %0d, gone on %0d, behind another %0d, resume %0d, merge %0d, expected each at least once",
+                     lift_count, keep_count, keep_one_count, pushed_count, resume_count, merge_count));
+    if (lift_over_lone == 0 || resume_at_straddle == 0 || tail_beams == 0 || commits_held == 0)
+      fail($sformatf("set_aside: %0d lifts over lone chunks, %0d resumes before a crossing PRB, %0d tail beams, %0d commits held, expected each at least once",
+                     lift_over_lone, resume_at_straddle, tail_beams, commits_held));
+    if (kept_end == 0 || kept_same == 0)
+      fail($sformatf("set_aside: %0d kept before the symbol end, %0d in the same chunk, expected each at least once",
+                     kept_end, kept_same));
+    if (aside_count != resume_count + keep_one_count + kept_walked + lift_newest_count)
+      fail($sformatf("set_aside: %0d PRBs set aside, %0d resumed, %0d gone on, %0d walked after a keep and %0d lifted with their chunk",
+                     aside_count, resume_count, keep_one_count, kept_walked, lift_newest_count));
+    if (merge_count != lift_count)
+      fail($sformatf("set_aside: %0d lifts and %0d merges, expected them equal", lift_count, merge_count));
+    if (commit_starts - commits_before != commits_sent)
+      fail($sformatf("set_aside: %0d commits sent, %0d written", commits_sent, commit_starts - commits_before));
+  endtask
+
   task automatic finish_run();
     while (model.problems.size() > 0)
       fail(model.problems.pop_front());
@@ -1379,6 +1707,7 @@ module bsx_contention_tb;
       "mbist_closed": run_mbist_closed();
       "mbist_open": run_mbist_open();
       "kvary_gathered": run_kvary_gathered();
+      "set_aside": run_set_aside();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained(200000, test_name);

@@ -112,14 +112,16 @@ plusargs = ["+test=tap_update", "+test=tap_enable", "+test=tap_update_reset",
 
 # contention around an MBIST start: commits during a run and around its start edge, a packet
 # offered around the start edge, the last closed identity across a run, a start while a symbol
-# is open, and gathered beams (K 52 on PRBs 0 to 67, K 127 on PRBs 0 to 27 alternating with
-# its mirror image, and a light head of K 1 on PRBs 0 and 22 ahead of K 126 and 127 on PRBs 43 to 70)
+# is open, gathered beams (K 52 on PRBs 0 to 67, K 127 on PRBs 0 to 27 alternating with its
+# mirror image, and light heads ahead of K 126 and 127 runs), and set-aside chunks under random
+# shapes, back-pressure and commits
 [[extra_bench]]
 top = "bsx_contention_tb"
 files = ["tb/bsx_model.sv", "tb/models/fakeram7_2048x39.v", "tb/models/fakeram_256x128.v", "tb/models/fakeram_256x64.v", "tb/bsx_contention_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=mbist_commit", "+test=mbist_packet", "+test=mbist_closed", "+test=mbist_open", "+test=kvary_gathered",
-            "+test=kvary_gathered +light_head"]
+            "+test=kvary_gathered +light_head", "+test=kvary_gathered +light_head +light_shape=cross",
+            "+test=kvary_gathered +light_head +light_shape=three", "+test=set_aside"]
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -70,6 +70,7 @@ foreach inst [$block getInsts] {
 # for the gate's delay (one level left the memories 35 to 50 ps behind the registers' mean
 # at SS).
 set gated {}
+set memory_taps [dict create]
 foreach entry $::memory_clock_pins {
   lassign $entry name root gate
   set pin [[$block findInst $name] findITerm clk]
@@ -114,6 +115,27 @@ foreach entry $::memory_clock_pins {
     } else {
       lassign [$best_leaf getLocation] buffer_x buffer_y
     }
+    # The buffers of one tap net hang on a copy of its driver, fed from the same net. Nine of
+    # them on one trunk net at the middle of the block put 63 fF on it, and the long wires to
+    # the north edge below it took 62 to 64 ps each, which left the port registers there up to
+    # 217 ps after the clock pin.
+    set feed $tap
+    if {$tap_output ne "NULL" && [string match BUF* [[[$tap_output getInst] getMaster] getName]]} {
+      set tap_name [$tap getName]
+      if {![dict exists $memory_taps $tap_name]} {
+        set driver [$tap_output getInst]
+        set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_memory_tap_[dict size $memory_taps]]
+        set copy_net [odb::dbNet_create $block clknet_memory_tap_[dict size $memory_taps]]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        dict set memory_taps $tap_name $copy_net
+        puts "memory tap: [$driver getName] copied for the memory gates on [$tap getName]"
+      }
+      set feed [dict get $memory_taps $tap_name]
+    }
     lassign [[$block findInst $gate] getLocation] gate_x gate_y
     set reach [expr {hypot($gate_x - $buffer_x, $gate_y - $buffer_y)}]
     if {$reach > 0} {
@@ -125,7 +147,7 @@ foreach entry $::memory_clock_pins {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_memory_gate_[llength $gated]]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     [[$block findInst $gate] findITerm CLK] connect $net
     lappend gated $name

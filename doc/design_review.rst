@@ -301,3 +301,50 @@ Cases that showed no fault: the stated throughput, symbol and MBIST figures reco
      - "No section in flight" was not defined. A packet's first two beats, taken just before the hold, complete no section, so the engine could read as drained, and the plan did not say where the parser stands after the run.
      - A packet in progress keeps the engine busy: the start is refused, and the packet goes on. The interface says so.
      - ``+test=mbist_packet``
+
+Set-aside chunks
+================
+
+A light chunk that would wait for the last bank behind an undrained one is now set aside, and a heavier chunk behind it lifted into the free bank (specification, Set-aside chunks).
+The change was reviewed from the requirements, the plan and the change alone, first in a form with one set-aside PRB of at most eight beams, walked at PRB boundaries of the lifted chunk, and again in its final form.
+Cases that showed no fault in the first reading: the light head's banks, records and rows; lone chunks between the set-aside and the lifted chunk; the next descriptor being the symbol end or in the same chunk; bank choice at the partition in every order of releases; an MBIST start, which is refused; a core reset or run end in each phase; the record limit and the 16-entry log; a lifted chunk parked before a crossing PRB; the 204-tone chunk; symbols of K 0 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-37
+     - high
+     - The set-aside PRB was to be walked at the first PRB boundary after a bank is released. A lifted chunk that already waits at a boundary (its next PRB crosses its end, or the writer waits for withheld rows) when the bank frees has no later boundary, so the engine would stop.
+     - The walk is a level condition: whenever a bank is free at every partition, at any boundary between two tones of the lifted chunk or while it waits.
+     - ``+test=set_aside``, which counts resumes while the lifted chunk waits before a crossing PRB (4 in its run) and checks that every credit returns at the end of each phase
+   * - DR-38
+     - medium
+     - Shapes near the light head still missed with one PRB of at most eight beams aside: K 1 on PRB 42, which crosses into the heavy chunk (45,597 cycles before the change); K 9 to 64 on PRB 22 (45,496 to 44,832); three light chunks, K 1 on PRBs 0, 22 and 44 ahead of heavy PRBs from 64 (45,464).
+     - Up to four PRBs of at most 64 beams are set aside, a crossing one as the newest with only the chunk it crosses into lifted, and the newest set-aside chunk is lifted when the next descriptor goes on in it. The crossing and three-chunk shapes take 44,718 and 44,724 cycles. K 2 to 6 on PRB 22 meet the target, K 9 and more don't (44,799 to 45,221), and stay open (specification, Throughput).
+     - ``+test=kvary_gathered +light_head`` with ``+light_shape=cross`` and ``three``; ``+light_shape=wide +wide_beams=N`` is run by hand and listed, since it fails from N = 9
+   * - DR-39
+     - medium
+     - The rows freed while a PRB is aside are withheld. With 64 beams on the set-aside PRB the writer waited 775 cycles for them at the lifted chunk's first boundary, and the symbol took 45,455 cycles, worse than the 44,832 before the change.
+     - A set-aside PRB is walked between two tones as soon as a bank is free, and a chunk is set aside and lifted only while each partition has a chunk out for every 128 cycles of the set-aside PRBs, since their cycles come twice if they go late. That shape now takes 44,833. Each beam of a set-aside PRB still adds about 12 cycles (DR-38).
+     - ``+light_shape=wide +wide_beams=64`` and the light-head runs (run record *Set-aside chunks*)
+   * - DR-40
+     - medium
+     - A dictionary commit waits while a PRB is aside, so with one stream held low for 100 us no commit is written and the next STAGE write holds ``apb_pready`` low, and the contention table's "next PRB boundary" was no longer true. Before the change a commit also waited while a PRB waited inside its start for a bank.
+     - A commit must not land between a set-aside PRB and the chunks after it, so it still waits, and the contention table says until the set-aside PRB has been sent.
+     - ``+test=set_aside``, which sends commits throughout, counts those held behind a set-aside PRB and checks that each is written and seen in the tones
+   * - DR-41
+     - low
+     - ``out_shift`` changed while a chunk is aside: the lifted chunk took the old value and the set-aside chunk, though earlier in tone order, the new one.
+     - A set-aside chunk takes ``out_shift`` when it is set aside, and the interface says so.
+     - None: no run changes ``out_shift`` while a chunk is aside
+   * - DR-42
+     - low
+     - The Throughput count left out the one-cycle decision at each chunk start, up to 13 cycles a symbol, so a sum of K of 3,727 fits only with its beams in at most five chunks. The cost bound of a kept PRB was given at ``COLUMNS`` 16 without saying so. The first bank released after a lift is not always the fill bank: the fill bank may already be free.
+     - The specification's Throughput and Set-aside chunks sections were corrected.
+     - Specification, Throughput and Set-aside chunks

@@ -251,7 +251,7 @@ For any other tone the value is computed from the PRB's beam slots k = 0 to K-1,
     y = saturate((A + r) >> s), with r = 0 if s = 0 and r = 2^(s-1) otherwise
 
 The sums are exact, the shift is arithmetic, and the result saturates to -32,768 and 32,767.
-The shift s is the ``out_shift`` that was in use when the tone's chunk started, with values above 26 taken as 26.
+The shift s is the ``out_shift`` that was in use when the tone's chunk started, or when it was set aside (see the specification), with values above 26 taken as 26.
 
 A beat is taken when ``antN_valid`` and ``antN_ready`` are high at a rising edge of ``core_clk``.
 ``antN_valid`` never waits for ``antN_ready``, and data and last hold while a beat waits.
@@ -604,7 +604,9 @@ dictionary set in use        commit, traffic              Broadcast order. Every
                                                           before the first of the five writes uses the
                                                           old column, and every later one the new.
 commit against traffic       commit, PRB stream           The commit waits for the next PRB boundary
-                                                          or idle cycle. Traffic is not slowed.
+                                                          or idle cycle, and while a PRB is set aside
+                                                          until it has been sent. Traffic is not
+                                                          slowed.
 credit counters              ``cr_free``, chunk start     Both count (see `Credits`_).
 grid bank                    fill, drain                  Never the same bank. A bank is filled only
                                                           after its drain released it.
@@ -622,6 +624,7 @@ STAGE registers              two writes, commit copied    The commit carries the
 CONFIG, IDLE_TIMEOUT         write, transfer              The write completes at once, and a further
                                                           transfer carries it.
 commit and configuration     both handshakes              Independent, and their order is free.
-out_shift                    new value, chunk             Applies from the next chunk that starts. A
-                                                          chunk never mixes two values.
+out_shift                    new value, chunk             Applies from the next chunk that starts or
+                                                          is set aside. A chunk never mixes two
+                                                          values.
 ===========================  ===========================  ==============================================

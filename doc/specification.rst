@@ -147,25 +147,37 @@ A chunk with no beam-tone at all (PRBs with K = 0, or PRBs that no section cover
 A chunk with beam-tones starts only when every partition has a free bank and room for another chunk, and a lone chunk end needs only the room (see `Credits`_).
 
 The broadcaster spends one overhead cycle a PRB beside its 12K beam-tones, for the descriptor, and at most eight.
-A chunk with beam-tones waits one further cycle at its start while the broadcaster decides whether to set it aside.
+A chunk with beam-tones waits one further cycle at its start while the broadcaster decides whether to set it aside, which is at most 13 cycles a symbol.
 A dictionary commit takes five further cycles between two PRBs (see `Registers and commits`_).
 
 Set-aside chunks
 ----------------
 
 A chunk with few beams can wait long for its drain, for instance behind the zeros of the previous symbol's empty chunks, and while it waits it holds a bank that a heavier chunk behind it could fill.
-The broadcaster therefore sets a chunk aside when its first PRB has at most eight beams and lies wholly in the chunk, the chunk has not started, and some partition has a bank still waiting to drain.
-It then waits for the next descriptor.
-If that descriptor starts a later chunk of the same symbol, with more beams than the set-aside PRB, does not cross a chunk boundary, and the chunk records have room for both chunks and the lone ones between them, that later chunk is lifted and starts as soon as a bank is free.
-Otherwise, or once both banks of every partition are free, the set-aside chunk goes on at once, which costs at most its own 12 x 8 + 1 = 97 cycles.
+The broadcaster therefore sets a chunk aside, with its first PRB, when these hold:
 
-The lifted chunk walks its PRBs in order, but never one that crosses its end, and never its end itself, while the other chunk is aside.
-At the first PRB boundary after a bank has been released, the broadcaster walks the set-aside PRB, sends its ``bc_chunk_end`` and then the lone ends up to the lifted chunk, all with ``bc_defer`` high, and goes back to the lifted chunk.
-Only one chunk is aside at a time, and no dictionary commit is written meanwhile, so each beam-tone still sees the dictionary of its place in the stream.
-The reorder rows freed by the lifted chunk are withheld until the set-aside PRB is freed, because its rows are the oldest in the circular buffer and the writer must not wrap onto them.
+* the PRB has at most 64 beams and the chunk has not started,
+* some partition has a bank that has not drained yet,
+* every partition has at least one chunk out for each 128 cycles of the set-aside PRBs' beam-tones (12K + 1 cycles a PRB).
+
+While the next descriptors start later chunks whose first PRBs have at most 64 beams, those PRBs are set aside too, up to four in all.
+The broadcaster then lifts a later chunk of the same symbol into the free bank:
+
+* the chunk of the next descriptor, if that PRB has more beams than each set-aside PRB and does not cross a chunk boundary,
+* or the chunk of the newest set-aside PRB, starting with that PRB, if the next descriptor goes on in that chunk and an older PRB is aside.
+
+A lift also needs room in the chunk records for every chunk up to the lifted one, and the drain condition above must still hold.
+Otherwise the set-aside PRBs are kept and go on in order at once, and once both banks of every partition are free the oldest goes on, since a bank then remains for the chunk behind.
+A PRB that is kept costs at most its own 12 x 64 + 1 = 769 cycles at ``COLUMNS`` 16.
+
+The lifted chunk walks its PRBs in order, but never one that crosses its end, and never its end itself, while a PRB is aside.
+Whenever a bank is free at every partition, at the boundary between two tones of the lifted chunk or while it waits, the broadcaster walks the oldest set-aside PRB, sends its ``bc_chunk_end`` and the lone ends up to the next set-aside or lifted chunk, all with ``bc_defer`` high, and goes back to the lifted chunk's tone.
+A set-aside PRB that crosses a chunk boundary is the newest one, only the chunk it crosses into can then be lifted, and its tones in that chunk go with the lifted chunk, without ``bc_defer``.
+No dictionary commit is written while a PRB is aside, so each beam-tone still sees the dictionary of its place in the stream, and a set-aside chunk takes ``out_shift`` when it is set aside.
+The reorder rows freed while a PRB is aside are withheld until the last set-aside PRB is freed, because the set-aside rows are the oldest in the circular buffer and the writer must not wrap onto them.
 
 In a partition a chunk marked by ``bc_defer`` is written to the bank other than the fill bank, and its end is recorded with that bank without moving the fill side.
-The first bank released after the lift is always the fill bank, because the chunk in it is older than the one in the other bank, so the lifted chunk takes it and the set-aside chunk takes the other.
+When the chunk is lifted, the fill bank is free or holds the older of the two chunks out, so the lifted chunk takes the first bank released, and each set-aside chunk takes the other bank once the chunk before it has drained.
 
 Symbol closing
 --------------
@@ -587,10 +599,18 @@ A PRB with K active beams takes at most 12K + 8 core cycles in the partitions, o
 At K = 13 that is 164 cycles a PRB and 273 x 164 = 44,772 cycles (33.2 us) a symbol.
 A symbol with its cyclic prefix lasts 0.5 ms / 14 = 35.7 us, which is 48,214 core cycles, so the engine has 7% in hand.
 The same must hold when K varies around a mean of 13, which the checkerboard reorder buffer provides, because its writer never waits for the broadcaster.
-The broadcaster itself takes 12K + 1 cycles for each PRB with beams and one cycle for each of the 13 chunk ends, and a PRB with K = 0 takes none.
-At least 30 PRBs carry a sum of K above 3,700, so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread.
+The broadcaster itself takes 12K + 1 cycles for each PRB with beams, one cycle for each of the 13 chunk ends and one for the start of each chunk with beams, and a PRB with K = 0 takes none.
+At least 30 PRBs carry a sum of K above 3,700, so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread, and one of exactly 3,727 fits only with its beams in at most five chunks.
+The front end takes about eight cycles for each PRB with K = 0, for its 16 header bytes and its mask, and about one beside the 12K words of a PRB with beams.
+A gathered symbol with 30 PRBs of beams and 243 without therefore keeps the front end busy for about 44,585 cycles, which leaves under 190 cycles for anything that holds the writer up.
+
 The K = 0 PRBs of a gathered pattern fall in lone chunk ends, whose zeros take 256 output cycles a chunk, and since such a chunk holds no bank the broadcaster goes on meanwhile to the next symbol's first chunk with beams.
-Only two chunks with beams can wait behind such zeros, one in each bank, so where a symbol's first chunks carry few beams and its heavy PRBs follow, a light chunk is set aside and the heavy one behind it lifted (see `Set-aside chunks`_).
+Only two chunks with beams can wait behind such zeros, one in each bank, so where a symbol's first chunks carry few beams and its heavy PRBs follow, the light chunks are set aside and the heavy one behind them lifted (see `Set-aside chunks`_).
+With K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61 and K 126 on PRBs 62 to 70, a symbol takes 44,718 cycles, with K 1 on PRB 42 in place of PRB 22 (a light PRB crossing into the heavy chunk) also 44,718, and with three light chunks (K 1 on PRBs 0, 22 and 44, heavy PRBs from 64) 44,724 (run record *Set-aside chunks*).
+A set-aside PRB's beam-tones go among the heavy PRBs, where the writer waits for the rows that the broadcaster frees, so each of its beams adds about 12 cycles to the symbol.
+With K 2 to 6 on PRB 22 (and 127 - K on PRB 70, to keep the mean) a symbol takes 44,722 to 44,761 cycles.
+With K 9, 16, 32, 48 and 64 it takes 44,799, 44,882, 45,221, 45,025 and 44,833 cycles, against 45,496, 45,412, 45,220, 45,024 and 44,832 before set-aside chunks.
+These shapes miss the target but fit the symbol period, and they stay among the project's open items.
 
 The target is measured from one ``antN_last`` to the next, with every ``antN_ready`` high, between two symbols of the same shape, and over two symbols for a pair of shapes that alternate.
 Between symbols of different shape the interval also holds the difference of their tails after the last PRB with beams, which leave at one tone a cycle.

@@ -308,6 +308,7 @@ Set-aside chunks
 A light chunk that would wait for the last bank behind an undrained one is now set aside, and a heavier chunk behind it lifted into the free bank (specification, Set-aside chunks).
 The change was reviewed from the requirements, the plan and the change alone, first in a form with one set-aside PRB of at most eight beams, walked at PRB boundaries of the lifted chunk, and again in its final form.
 Cases that showed no fault in the first reading: the light head's banks, records and rows; lone chunks between the set-aside and the lifted chunk; the next descriptor being the symbol end or in the same chunk; bank choice at the partition in every order of releases; an MBIST start, which is refused; a core reset or run end in each phase; the record limit and the 16-entry log; a lifted chunk parked before a crossing PRB; the 204-tone chunk; symbols of K 0 alone.
+Cases that showed no fault in the second reading: two to four light chunks ahead of a heavy one; a crossing set-aside PRB and its lifted chunk; the newest set-aside chunk lifted; each reason to keep; both banks freeing with several PRBs aside; bank choice with different ``antN_ready`` in every order of releases; a commit and an MBIST start while PRBs are aside; a reset or run end in each phase; the record limit with lone chunks between set-aside chunks; deadlock through withheld rows or a waiting lifted chunk; the 204-tone chunk; the 769-cycle bound and the 13 decision cycles.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +349,33 @@ Cases that showed no fault in the first reading: the light head's banks, records
      - The Throughput count left out the one-cycle decision at each chunk start, up to 13 cycles a symbol, so a sum of K of 3,727 fits only with its beams in at most five chunks. The cost bound of a kept PRB was given at ``COLUMNS`` 16 without saying so. The first bank released after a lift is not always the fill bank: the fill bank may already be free.
      - The specification's Throughput and Set-aside chunks sections were corrected.
      - Specification, Throughput and Set-aside chunks
+   * - DR-43
+     - medium
+     - The interface allowed one chunk marked by ``bc_defer`` and said that tones rise within a chunk, but up to four set-aside chunks are walked while one chunk is lifted, and the tail of a crossing set-aside PRB reaches the lifted chunk after its later tones. A partition bench written from the interface would forbid both. The specification's delay line did not name the defer flag.
+     - The interface allows up to four deferred chunks in tone order and says the grid does not rely on tone order within a chunk. The delay line carries the defer flag with each beam-tone and chunk end.
+     - ``+test=set_aside`` at the top (29 PRBs set aside behind another, 208 beam-tones of crossing tails in its run). The locked partition bench drives no ``bc_defer``, which reads 0 there.
+   * - DR-44
+     - medium
+     - Only the first set-aside PRB was checked against the drain. Four PRBs of K 64 hold 1,536 rows, so a following PRB of 768 rows could not be written and no lift could be decided, and they would go one at a time as both banks freed, about 2,800 cycles later than without set-aside.
+     - The drain condition is checked again after each PRB set aside, and the PRBs are kept when it fails. It bounds them to 159 beams and 954 rows, so the next PRB can always be written.
+     - Specification, Set-aside chunks; ``+test=set_aside``, whose keeps include the drain condition failing while waiting
+   * - DR-45
+     - medium
+     - Five light chunks ahead of the heavy one fill the four-entry list, so the fifth would be kept and the heavy chunk wait for a bank as before (45,441 cycles before the change).
+     - Measured rather than changed: once both banks free, the oldest set-aside PRB goes on and the list takes the next, and a symbol of that shape takes 44,732 cycles.
+     - ``+test=kvary_gathered +light_head +light_shape=five``
+   * - DR-46
+     - low
+     - The walk's order against the lifted chunk's first beam-tone was not stated. If a set-aside PRB were walked first into the bank the lifted chunk is due to take, it would write a bank that may still drain.
+     - A set-aside PRB is walked only after the lifted chunk has taken its bank, and the specification says so.
+     - Specification, Set-aside chunks; ``+test=set_aside`` with streams held low at different times
+   * - DR-47
+     - low
+     - The rule lifting the newest set-aside chunk was undefined when that PRB crosses a chunk boundary, and the ``out_shift`` of a chunk set aside and later kept or lifted was ambiguous between the interface and the specification.
+     - A crossing PRB is never lifted with its own chunk. A set-aside chunk keeps the ``out_shift`` it took when set aside, however it goes on.
+     - Specification, Set-aside chunks; no run changes ``out_shift`` while a chunk is aside (DR-41)
+   * - DR-48
+     - low
+     - The Throughput section said 30 PRBs carry more than 3,700 beams, where 29 can carry 3,712, and gave about 12 cycles a beam for every set-aside PRB, while PRBs of K 32 and more are kept and add only the decision cycle.
+     - Both statements were corrected.
+     - Specification, Throughput

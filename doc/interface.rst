@@ -100,9 +100,9 @@ In ``mb_sel`` and ``mb_fail``, bits 0 to 4 are dictionary macros 0 to 4, bits 5 
 The partition relies on the top for these rules.
 
 * ``bc_valid`` and ``dw_valid`` are never high in the same cycle.
-* The beams of a tone are sent back to back from ``bc_first`` to ``bc_last``, and tones rise within a chunk.
+* The beams of a tone are sent back to back from ``bc_first`` to ``bc_last``, and each tone of a chunk is sent once. The grid does not rely on their order.
 * ``bc_shift`` is constant within a chunk.
-* While a chunk is open, ``bc_defer`` may mark one chunk with beam-tones and then lone chunk ends, all of which end before the open chunk does.
+* While a chunk is open, ``bc_defer`` may mark up to four earlier chunks with beam-tones, each followed by the lone chunk ends after it, in tone order, all of which end before the open chunk does.
 * A chunk starts only when the partition has a credit.
 * Nothing is sent on ``bc_`` or ``dw_`` while ``mb_start`` is high.
 

@@ -161,19 +161,22 @@ The broadcaster therefore sets a chunk aside, with its first PRB, when these hol
 * every partition has at least one chunk out for each 128 cycles of the set-aside PRBs' beam-tones (12K + 1 cycles a PRB).
 
 While the next descriptors start later chunks whose first PRBs have at most 64 beams, those PRBs are set aside too, up to four in all.
+The drain condition is checked again after each of them, and when it fails the set-aside PRBs are kept.
+It holds only while their beam-tones take at most 15 x 128 = 1,920 cycles, that is at most 159 beams and 954 reorder rows, so the next PRB of up to 768 rows can always be written while they wait for it.
 The broadcaster then lifts a later chunk of the same symbol into the free bank:
 
 * the chunk of the next descriptor, if that PRB has more beams than each set-aside PRB and does not cross a chunk boundary,
-* or the chunk of the newest set-aside PRB, starting with that PRB, if the next descriptor goes on in that chunk and an older PRB is aside.
+* or the chunk of the newest set-aside PRB, starting with that PRB, if the next descriptor goes on in that chunk, an older PRB is aside and the newest does not cross a chunk boundary.
 
 A lift also needs room in the chunk records for every chunk up to the lifted one, and the drain condition above must still hold.
 Otherwise the set-aside PRBs are kept and go on in order at once, and once both banks of every partition are free the oldest goes on, since a bank then remains for the chunk behind.
 A PRB that is kept costs at most its own 12 x 64 + 1 = 769 cycles at ``COLUMNS`` 16.
 
 The lifted chunk walks its PRBs in order, but never one that crosses its end, and never its end itself, while a PRB is aside.
-Whenever a bank is free at every partition, at the boundary between two tones of the lifted chunk or while it waits, the broadcaster walks the oldest set-aside PRB, sends its ``bc_chunk_end`` and the lone ends up to the next set-aside or lifted chunk, all with ``bc_defer`` high, and goes back to the lifted chunk's tone.
+Once the lifted chunk has taken its bank, whenever another bank is free at every partition, at the boundary between two tones of the lifted chunk or while it waits, the broadcaster walks the oldest set-aside PRB, sends its ``bc_chunk_end`` and the lone ends up to the next set-aside or lifted chunk, all with ``bc_defer`` high, and goes back to the lifted chunk's tone.
 A set-aside PRB that crosses a chunk boundary is the newest one, only the chunk it crosses into can then be lifted, and its tones in that chunk go with the lifted chunk, without ``bc_defer``.
-No dictionary commit is written while a PRB is aside, so each beam-tone still sees the dictionary of its place in the stream, and a set-aside chunk takes ``out_shift`` when it is set aside.
+No dictionary commit is written while a PRB is aside, so each beam-tone still sees the dictionary of its place in the stream.
+A set-aside chunk takes ``out_shift`` when it is set aside and keeps that value however it goes on later, walked, kept or lifted.
 The reorder rows freed while a PRB is aside are withheld until the last set-aside PRB is freed, because the set-aside rows are the oldest in the circular buffer and the writer must not wrap onto them.
 
 In a partition a chunk marked by ``bc_defer`` is written to the bank other than the fill bank, and its end is recorded with that bank without moving the fill side.
@@ -216,7 +219,7 @@ Cycle  Stage                                                         Place
 9      grid write register and address                               south band
 =====  ============================================================  ============
 
-Coefficient, exponent, tone, shift and the first, last and chunk-end flags follow the beam in a delay line.
+Coefficient, exponent, tone, shift and the first, last, chunk-end and defer flags follow the beam in a delay line, so the grid write and each chunk record take the defer flag of their own beam-tone or chunk end.
 Dictionary reads and writes share cycle 1.
 The top does not send a beam-tone and a dictionary write in the same cycle, and a write cannot meet a read in a macro.
 A dictionary word is 320 bits, with antenna a in bits 20a+19 to 20a and I in the upper ten.
@@ -275,7 +278,7 @@ The broadcaster keeps two counts for each partition, its free banks (two after r
 A chunk with beam-tones takes a bank and a chunk at its first beam-tone, and a lone chunk end takes only a chunk.
 A partition returns one credit on ``cr_free`` each time its output slice has taken the last beat of a chunk.
 The returns come in tone order, so the broadcaster logs the kind of each chunk in tone order, 16 entries deep, and reads from the log whether a return frees a bank.
-A lifted chunk's entry is written ahead, at the place that the set-aside chunk and the lone chunks between them leave for it.
+A lifted chunk's entry is written ahead, at the place that the set-aside chunks and the lone chunks between them leave for it.
 A stalled IFFT therefore stops the broadcaster at the next chunk boundary, and the fronthaul then stops through ``fh_tready``.
 A run of chunks with no beam-tone doesn't wait for banks: its zeros leave while the broadcaster goes on, and the next chunk with beams fills a bank as soon as one is released.
 
@@ -600,16 +603,17 @@ At K = 13 that is 164 cycles a PRB and 273 x 164 = 44,772 cycles (33.2 us) a sym
 A symbol with its cyclic prefix lasts 0.5 ms / 14 = 35.7 us, which is 48,214 core cycles, so the engine has 7% in hand.
 The same must hold when K varies around a mean of 13, which the checkerboard reorder buffer provides, because its writer never waits for the broadcaster.
 The broadcaster itself takes 12K + 1 cycles for each PRB with beams, one cycle for each of the 13 chunk ends and one for the start of each chunk with beams, and a PRB with K = 0 takes none.
-At least 30 PRBs carry a sum of K above 3,700, so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread, and one of exactly 3,727 fits only with its beams in at most five chunks.
+At least 30 PRBs carry a sum of K above 3,712 (29 x 128), so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread, and one of exactly 3,727 fits only with its beams in at most five chunks.
 The front end takes about eight cycles for each PRB with K = 0, for its 16 header bytes and its mask, and about one beside the 12K words of a PRB with beams.
 A gathered symbol with 30 PRBs of beams and 243 without therefore keeps the front end busy for about 44,585 cycles, which leaves under 190 cycles for anything that holds the writer up.
 
 The K = 0 PRBs of a gathered pattern fall in lone chunk ends, whose zeros take 256 output cycles a chunk, and since such a chunk holds no bank the broadcaster goes on meanwhile to the next symbol's first chunk with beams.
 Only two chunks with beams can wait behind such zeros, one in each bank, so where a symbol's first chunks carry few beams and its heavy PRBs follow, the light chunks are set aside and the heavy one behind them lifted (see `Set-aside chunks`_).
 With K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61 and K 126 on PRBs 62 to 70, a symbol takes 44,718 cycles, with K 1 on PRB 42 in place of PRB 22 (a light PRB crossing into the heavy chunk) also 44,718, and with three light chunks (K 1 on PRBs 0, 22 and 44, heavy PRBs from 64) 44,724 (run record *Set-aside chunks*).
+Five light chunks (K 1 on PRBs 0, 22, 44, 64 and 86, heavy PRBs from 107) take 44,732.
 A set-aside PRB's beam-tones go among the heavy PRBs, where the writer waits for the rows that the broadcaster frees, so each of its beams adds about 12 cycles to the symbol.
-With K 2 to 6 on PRB 22 (and 127 - K on PRB 70, to keep the mean) a symbol takes 44,722 to 44,761 cycles.
-With K 9, 16, 32, 48 and 64 it takes 44,799, 44,882, 45,221, 45,025 and 44,833 cycles, against 45,496, 45,412, 45,220, 45,024 and 44,832 before set-aside chunks.
+With K 2 to 6 on PRB 22 (and 127 - K on PRB 70, to keep the mean) a symbol takes 44,722 to 44,761 cycles, and with K 9 and 16 it takes 44,799 and 44,882.
+From K 32 on the drain condition fails before the heavy chunk's descriptor arrives, the PRB is kept, and the symbol takes the figure from before set-aside chunks plus the decision cycle (45,221, 45,025 and 44,833 with K 32, 48 and 64).
 These shapes miss the target but fit the symbol period, and they stay among the project's open items.
 
 The target is measured from one ``antN_last`` to the next, with every ``antN_ready`` high, between two symbols of the same shape, and over two symbols for a pair of shapes that alternate.

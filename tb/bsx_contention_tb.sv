@@ -1416,7 +1416,8 @@ module bsx_contention_tb;
 
     // +light_head: five symbols whose first chunks carry few beams and whose heavy PRBs follow.
     // +light_shape picks a variant: cross, whose light PRB 42 crosses into the heavy chunk, wide,
-    // with 64 beams (or +wide_beams) on PRB 22, and three, with three light chunks ahead of the heavy ones.
+    // with 64 beams (or +wide_beams) on PRB 22, three and five, with three or five light chunks ahead
+    // of the heavy ones.
     if ($test$plusargs("light_head")) begin
       string variant;
       int wide_beams;
@@ -1429,6 +1430,7 @@ module bsx_contention_tb;
           "cross": light[n] = (n == 0 || n == 42) ? 1 : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 70) ? 126 : 0));
           "wide": light[n] = n == 0 ? 1 : (n == 22 ? wide_beams : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 69) ? 126 : (n == 70 ? 127 - wide_beams : 0))));
           "three": light[n] = (n == 0 || n == 22 || n == 44) ? 1 : ((n >= 64 && n <= 82) ? 127 : ((n >= 83 && n <= 90) ? 126 : (n == 91 ? 125 : 0)));
+          "five": light[n] = (n == 0 || n == 22 || n == 44 || n == 64 || n == 86) ? 1 : ((n >= 107 && n <= 122) ? 127 : ((n >= 123 && n <= 134) ? 126 : 0));
           default: light[n] = (n == 0 || n == 22) ? 1 : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 70) ? 126 : 0));
         endcase
       if (variant != "")

@@ -393,6 +393,7 @@ module bsx_contention_tb;
   int aside_crossing = 0;
   int tail_beams = 0;
   int kept_end = 0;
+  int kept_drain = 0;
   int kept_same = 0;
   int kept_crossing = 0;
   int kept_lighter = 0;
@@ -428,7 +429,9 @@ module bsx_contention_tb;
       end
       if (dut.u_front.u_broadcaster.keep) begin
         keep_count++;
-        if (dut.u_front.u_broadcaster.head_end)
+        if (!dut.u_front.u_broadcaster.drain_far)
+          kept_drain++;
+        else if (dut.u_front.u_broadcaster.head_end)
           kept_end++;
         else if (dut.u_front.u_broadcaster.head_chunk <= dut.u_front.u_broadcaster.newest_chunk)
           kept_same++;
@@ -1652,8 +1655,8 @@ module bsx_contention_tb;
 
     $display("set_aside: %0d PRBs set aside (%0d behind another, %0d across a chunk end), %0d lifts (%0d of a set-aside PRB's chunk, %0d over lone chunks), %0d resumed (%0d before a PRB across the lifted chunk's end), %0d merged, %0d beams of a tail in the lifted chunk",
              aside_count, pushed_count, aside_crossing, lift_count, lift_newest_count, lift_over_lone, resume_count, resume_at_straddle, merge_count, tail_beams);
-    $display("set_aside: %0d kept (before the symbol end %0d, in the same chunk %0d, before a crossing PRB %0d, before a PRB no heavier %0d, other %0d), %0d gone on with both banks free, %0d walked after a keep",
-             keep_count, kept_end, kept_same, kept_crossing, kept_lighter, kept_other, keep_one_count, kept_walked);
+    $display("set_aside: %0d kept (drain too close %0d, before the symbol end %0d, in the same chunk %0d, before a crossing PRB %0d, before a PRB no heavier %0d, other %0d), %0d gone on with both banks free, %0d walked after a keep",
+             keep_count, kept_drain, kept_end, kept_same, kept_crossing, kept_lighter, kept_other, keep_one_count, kept_walked);
     $display("set_aside: %0d commits sent, %0d written, %0d of them held behind a set-aside PRB, %0d core cycles",
              commits_sent, commit_starts - commits_before, commits_held, cycle - start_cycle);
 
@@ -1664,9 +1667,9 @@ module bsx_contention_tb;
     if (lift_over_lone == 0 || resume_at_straddle == 0 || tail_beams == 0 || commits_held == 0)
       fail($sformatf("set_aside: %0d lifts over lone chunks, %0d resumes before a crossing PRB, %0d tail beams, %0d commits held, expected each at least once",
                      lift_over_lone, resume_at_straddle, tail_beams, commits_held));
-    if (kept_end == 0 || kept_same == 0)
-      fail($sformatf("set_aside: %0d kept before the symbol end, %0d in the same chunk, expected each at least once",
-                     kept_end, kept_same));
+    if (kept_end == 0 || kept_same == 0 || kept_drain == 0)
+      fail($sformatf("set_aside: %0d kept before the symbol end, %0d in the same chunk, %0d with the drain too close, expected each at least once",
+                     kept_end, kept_same, kept_drain));
     if (aside_count != resume_count + keep_one_count + kept_walked + lift_newest_count)
       fail($sformatf("set_aside: %0d PRBs set aside, %0d resumed, %0d gone on, %0d walked after a keep and %0d lifted with their chunk",
                      aside_count, resume_count, keep_one_count, kept_walked, lift_newest_count));

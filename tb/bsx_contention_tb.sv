@@ -1,3 +1,148 @@
+package set_aside_events;
+  int aside_count = 0;
+  int pushed_count = 0;
+  int lift_count = 0;
+  int lift_newest_count = 0;
+  int keep_count = 0;
+  int keep_one_count = 0;
+  int kept_walked = 0;
+  int resume_count = 0;
+  int merge_count = 0;
+  int lift_over_lone = 0;
+  int aside_crossing = 0;
+  int tail_beams = 0;
+  int kept_end = 0;
+  int kept_drain = 0;
+  int kept_same = 0;
+  int kept_crossing = 0;
+  int kept_lighter = 0;
+  int kept_other = 0;
+  int resume_at_straddle = 0;
+  int commit_starts = 0;
+  int commits_held = 0;
+  int commit_while_aside = 0;
+  bit commit_waited = 0;
+  bit present = 0;
+  int banks [4];
+  int records [4];
+endpackage
+
+// set-aside events, counted inside the broadcaster where the design is simulated as RTL
+module bsx_set_aside_probe (
+  input logic        core_clk,
+  input logic        reset,
+  input logic        put_aside,
+  input logic        push_head,
+  input logic        lift,
+  input logic        lift_newest,
+  input logic        keep,
+  input logic        keep_one,
+  input logic        load,
+  input logic        source_aside,
+  input logic        resume,
+  input logic        merge,
+  input logic        issue,
+  input logic        walk_tail,
+  input logic [11:0] symbol_tone,
+  input logic        head_straddle,
+  input logic [3:0]  lift_gap,
+  input logic [2:0]  aside_count,
+  input logic [3:0]  newest_gap,
+  input logic        drain_far,
+  input logic        head_end,
+  input logic [3:0]  head_chunk,
+  input logic [3:0]  newest_chunk,
+  input logic [6:0]  heaviest_last,
+  input logic [6:0]  head_last,
+  input logic        head_valid,
+  input logic [3:0]  lift_chunk,
+  input logic        cm_valid,
+  input logic        aside_any,
+  input logic        lifted,
+  input logic        emit_write,
+  input logic        committing,
+  input logic [1:0]  banks [4],
+  input logic [3:0]  records [4]
+);
+
+  initial set_aside_events::present = 1;
+
+  always @(posedge core_clk)
+    if (!reset) begin
+      for (int p = 0; p < 4; p++) begin
+        set_aside_events::banks[p] = banks[p];
+        set_aside_events::records[p] = records[p];
+      end
+      if (put_aside) begin
+        set_aside_events::aside_count++;
+        if (symbol_tone[7:0] > 244)
+          set_aside_events::aside_crossing++;
+      end
+      if (push_head) begin
+        set_aside_events::aside_count++;
+        set_aside_events::pushed_count++;
+        if (head_straddle)
+          set_aside_events::aside_crossing++;
+      end
+      if (lift) begin
+        set_aside_events::lift_count++;
+        if (lift_gap > aside_count)
+          set_aside_events::lift_over_lone++;
+      end
+      if (lift_newest) begin
+        set_aside_events::lift_count++;
+        set_aside_events::lift_newest_count++;
+        if (newest_gap > aside_count - 3'd1)
+          set_aside_events::lift_over_lone++;
+      end
+      if (keep) begin
+        set_aside_events::keep_count++;
+        if (!drain_far)
+          set_aside_events::kept_drain++;
+        else if (head_end)
+          set_aside_events::kept_end++;
+        else if (head_chunk <= newest_chunk)
+          set_aside_events::kept_same++;
+        else if (head_straddle)
+          set_aside_events::kept_crossing++;
+        else if (head_last <= heaviest_last)
+          set_aside_events::kept_lighter++;
+        else
+          set_aside_events::kept_other++;
+      end
+      if (keep_one)
+        set_aside_events::keep_one_count++;
+      if (load && source_aside)
+        set_aside_events::kept_walked++;
+      if (resume) begin
+        set_aside_events::resume_count++;
+        if (head_valid && !head_end
+            && head_chunk == lift_chunk
+            && head_straddle)
+          set_aside_events::resume_at_straddle++;
+      end
+      if (issue && walk_tail)
+        set_aside_events::tail_beams++;
+      if (merge)
+        set_aside_events::merge_count++;
+
+      // commits
+      if (cm_valid && (aside_any || lifted))
+        set_aside_events::commit_waited = 1;
+      if (emit_write && !committing) begin
+        set_aside_events::commit_starts++;
+        if (set_aside_events::commit_waited)
+          set_aside_events::commits_held++;
+        set_aside_events::commit_waited = 0;
+        if (aside_any || lifted)
+          set_aside_events::commit_while_aside++;
+      end
+    end
+
+endmodule
+
+bind bsx_broadcaster bsx_set_aside_probe u_set_aside_probe (.*);
+
 module bsx_contention_tb;
 
   timeunit 1ns;
@@ -379,97 +524,9 @@ module bsx_contention_tb;
     end
   end
 
-  // set-aside events of the broadcaster
-  int aside_count = 0;
-  int pushed_count = 0;
-  int lift_count = 0;
-  int lift_newest_count = 0;
-  int keep_count = 0;
-  int keep_one_count = 0;
-  int kept_walked = 0;
-  int resume_count = 0;
-  int merge_count = 0;
-  int lift_over_lone = 0;
-  int aside_crossing = 0;
-  int tail_beams = 0;
-  int kept_end = 0;
-  int kept_drain = 0;
-  int kept_same = 0;
-  int kept_crossing = 0;
-  int kept_lighter = 0;
-  int kept_other = 0;
-  int resume_at_straddle = 0;
-  int commit_starts = 0;
-  int commits_held = 0;
-  bit commit_waited = 0;
-
-  always @(posedge core_clk)
-    if (core_rst_n) begin
-      if (dut.u_front.u_broadcaster.put_aside) begin
-        aside_count++;
-        if (dut.u_front.u_broadcaster.symbol_tone[7:0] > 244)
-          aside_crossing++;
-      end
-      if (dut.u_front.u_broadcaster.push_head) begin
-        aside_count++;
-        pushed_count++;
-        if (dut.u_front.u_broadcaster.head_straddle)
-          aside_crossing++;
-      end
-      if (dut.u_front.u_broadcaster.lift) begin
-        lift_count++;
-        if (dut.u_front.u_broadcaster.lift_gap > dut.u_front.u_broadcaster.aside_count)
-          lift_over_lone++;
-      end
-      if (dut.u_front.u_broadcaster.lift_newest) begin
-        lift_count++;
-        lift_newest_count++;
-        if (dut.u_front.u_broadcaster.newest_gap > dut.u_front.u_broadcaster.aside_count - 1)
-          lift_over_lone++;
-      end
-      if (dut.u_front.u_broadcaster.keep) begin
-        keep_count++;
-        if (!dut.u_front.u_broadcaster.drain_far)
-          kept_drain++;
-        else if (dut.u_front.u_broadcaster.head_end)
-          kept_end++;
-        else if (dut.u_front.u_broadcaster.head_chunk <= dut.u_front.u_broadcaster.newest_chunk)
-          kept_same++;
-        else if (dut.u_front.u_broadcaster.head_straddle)
-          kept_crossing++;
-        else if (dut.u_front.u_broadcaster.head_last <= dut.u_front.u_broadcaster.heaviest_last)
-          kept_lighter++;
-        else
-          kept_other++;
-      end
-      if (dut.u_front.u_broadcaster.keep_one)
-        keep_one_count++;
-      if (dut.u_front.u_broadcaster.load && dut.u_front.u_broadcaster.source_aside)
-        kept_walked++;
-      if (dut.u_front.u_broadcaster.resume) begin
-        resume_count++;
-        if (dut.u_front.u_broadcaster.head_valid && !dut.u_front.u_broadcaster.head_end
-            && dut.u_front.u_broadcaster.head_chunk == dut.u_front.u_broadcaster.lift_chunk
-            && dut.u_front.u_broadcaster.head_straddle)
-          resume_at_straddle++;
-      end
-      if (dut.u_front.u_broadcaster.issue && dut.u_front.u_broadcaster.walk_tail)
-        tail_beams++;
-      if (dut.u_front.u_broadcaster.merge)
-        merge_count++;
-
-      // commits
-      if (dut.u_front.u_broadcaster.cm_valid && (dut.u_front.u_broadcaster.aside_any || dut.u_front.u_broadcaster.lifted))
-        commit_waited = 1;
-      if (dut.u_front.u_broadcaster.emit_write && !dut.u_front.u_broadcaster.committing) begin
-        commit_starts++;
-        if (commit_waited)
-          commits_held++;
-        commit_waited = 0;
-        if (dut.u_front.u_broadcaster.aside_any || dut.u_front.u_broadcaster.lifted)
-          fail("broadcaster: dictionary commit written while a PRB is set aside");
-      end
-    end
+  // set-aside events come from a probe bound into the broadcaster. Where the design is a
+  // netlist there is no broadcaster to bind to, and the checks that need the events are skipped.
+  import set_aside_events::*;
 
   // APB master, one process for every transfer
   int apb_requests = 0;
@@ -1578,14 +1635,11 @@ module bsx_contention_tb;
     wait_cycles(16);
     returned = 1;
     for (int p = 0; p < PARTS; p++)
-      if (dut.u_front.u_broadcaster.banks[p] != 2 || dut.u_front.u_broadcaster.records[p] != 0)
+      if (present && (banks[p] != 2 || records[p] != 0))
         returned = 0;
     if (!returned || failures != failures_before) begin
       $display("%s: broadcaster banks %0d %0d %0d %0d, chunks out %0d %0d %0d %0d", what,
-               dut.u_front.u_broadcaster.banks[0], dut.u_front.u_broadcaster.banks[1],
-               dut.u_front.u_broadcaster.banks[2], dut.u_front.u_broadcaster.banks[3],
-               dut.u_front.u_broadcaster.records[0], dut.u_front.u_broadcaster.records[1],
-               dut.u_front.u_broadcaster.records[2], dut.u_front.u_broadcaster.records[3]);
+               banks[0], banks[1], banks[2], banks[3], records[0], records[1], records[2], records[3]);
       if (!returned)
         fail($sformatf("%s: credits not all returned at the end of the phase, expected 2 banks and no chunk out", what));
     end
@@ -1653,6 +1707,10 @@ module bsx_contention_tb;
     ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
     check_counters("set_aside");
 
+    if (!present) begin
+      $display("set_aside: no broadcaster to probe in this build of the design, so only the tones are checked");
+      return;
+    end
     $display("set_aside: %0d PRBs set aside (%0d behind another, %0d across a chunk end), %0d lifts (%0d of a set-aside PRB's chunk, %0d over lone chunks), %0d resumed (%0d before a PRB across the lifted chunk's end), %0d merged, %0d beams of a tail in the lifted chunk",
              aside_count, pushed_count, aside_crossing, lift_count, lift_newest_count, lift_over_lone, resume_count, resume_at_straddle, merge_count, tail_beams);
     $display("set_aside: %0d kept (drain too close %0d, before the symbol end %0d, in the same chunk %0d, before a crossing PRB %0d, before a PRB no heavier %0d, other %0d), %0d gone on with both banks free, %0d walked after a keep",
@@ -1686,6 +1744,8 @@ module bsx_contention_tb;
       fail(stim.problems.pop_front());
     if (!monitors_idle())
       fail("antenna beats left that match no tone of the model");
+    if (commit_while_aside != 0)
+      fail($sformatf("broadcaster: %0d dictionary commits written while a PRB was set aside", commit_while_aside));
     if (failures == 0) begin
       $display("test %s: %0d symbols checked on every antenna stream", test_name, symbols_seen[0]);
       $display("BENCH PASS");

@@ -1,18 +1,18 @@
 name,figure,value
-bsx_part,bench_cycles_per_prb,157.06
-bsx_part,cell_area_um2,8438.74
+bsx_part,bench_cycles_per_prb,157.08
+bsx_part,cell_area_um2,8543.18
 bsx_part,core_area_um2,34857.7
 bsx_part,die_area_um2,35690
 bsx_part,excepted_endpoints,16
 bsx_part,exceptions,10
-bsx_part,hold_slack_ns,0.006094
+bsx_part,hold_slack_ns,7.1e-05
 bsx_part,multicycles,11
 bsx_part,period_ns,0.7407
-bsx_part,power_mw,115.595
-bsx_part,setup_slack_ns,0.012436
-bsx_part,synth_cells,55766
-bsx_part,timed_endpoints,84943
-bsx_part,wire_length_um,343636
+bsx_part,power_mw,115.74
+bsx_part,setup_slack_ns,0.013808
+bsx_part,synth_cells,55969
+bsx_part,timed_endpoints,85177
+bsx_part,wire_length_um,351575
 bsx_top,bench_cycles_per_prb,157.06
 bsx_top,cell_area_um2,3769.18
 bsx_top,core_area_um2,288068

@@ -129,3 +129,7 @@ contention-part-2,bsx_part,final,14.7,,8.2,,0,,,contention.rst
 contention-part-x6,bsx_part,final,9.0,,6.7,,0,,,contention.rst
 contention-part-3,bsx_part,final,12.4,,6.1,,0,8438.7,,contention.rst
 contention-top-4,bsx_top,final,0.0,,4.2,,0,3769.2,,contention.rst
+setaside-part-1,bsx_part,final,5.5,,8.7,,0,8595.4,,set_aside.rst
+setaside-part-2,bsx_part,final,,,,,,,,set_aside.rst
+setaside-part-3,bsx_part,final,13.8,,0.1,,0,8543.2,,set_aside.rst
+setaside-top-1,bsx_top,final,0.0,,2.4,,0,4093.4,,set_aside.rst

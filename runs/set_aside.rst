@@ -95,3 +95,42 @@ after the clock pin, over the 210 ps budget. Removing the root's single child wa
 it worse (193.1 to 224.2 ps), because the root then drove the whole trunk. The memory-gate buffers
 of a tap net now hang on a copy of its driver, and the port registers lie 189.9 to 209.9 ps after
 the pin (``06c79ef``).
+
+======================================  ==================  ==================  ==================
+Partition layout                        ``setaside-part-1``  ``setaside-part-2``  ``setaside-part-3``
+======================================  ==================  ==================  ==================
+Clock repair                            as at ``5793fd4``   root's child        memory taps on a
+                                                            removed             copy of the driver
+Port-register insertion, SS             192.8-216.9 ps      193.1-224.2 ps      189.9-209.9 ps
+Registers' mean arrival, SS             201.7 ps            203.5 ps            200.2 ps
+======================================  ==================  ==================  ==================
+
+The figures of ``setaside-part-1`` in ``runs/runs.csv`` are the flow's own timing after its ECO,
+those of ``setaside-part-3`` and ``setaside-top-1`` sign-off's. Both levels then passed their whole
+sign-off with ``--record`` on the layouts of ``06c79ef``::
+
+    SIGNOFF PASS bsx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bsx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================================  ===============  ===============
+Figure                                      ``5793fd4``      ``06c79ef``
+==========================================  ===============  ===============
+Partition setup, sign-off, every mode, SS   +12.4 ps         +13.8 ps
+Partition hold, sign-off, SS, TT and FF     +6.1 ps          +0.07 ps
+Top setup, sign-off, every mode, SS         0.0 ps (latch)   0.0 ps (latch)
+Top hold, sign-off, SS, TT and FF           +4.2 ps          +2.4 ps
+Flat timing hold at FF                      +0.2 ps          +8.2 ps
+Partition power, workload (estimate)        115.59 mW        115.74 mW
+Top power with partitions (estimate)        499.5 mW         500.74 mW
+Partition static drop, VDD and VSS          0.52%, 0.42%     0.35%, 0.44%
+Top static drop, VDD and VSS                0.87%, 1.15%     0.86%, 1.12%
+Cells, partition and top                    61,338, 27,269   62,662, 30,026
+==========================================  ===============  ===============
+
+The partition's hold is thin: its worst end is ``ant_ready`` to the output slice's valid register
+at FF, with 0.07 ps against the port's budget, and at the top the same ready path reads +2.4 ps.
+Flat timing, the clock check, scan shift through every chain, the four-state reset check and
+MBIST through the TAP (20,506 core cycles on the final netlist, 20,507 in the bench) passed on
+these layouts, and equivalence of each final netlist with its RTL passed in sign-off and in CI. A
+local run of ``.ci/run`` on a clean clone of ``14eb79d`` passed 53 of 53 steps in 3,088 s.
+Not run: ``make signoff`` on a clean checkout and the release runs.

@@ -13,21 +13,21 @@ bsx_part,setup_slack_ns,0.013808
 bsx_part,synth_cells,55969
 bsx_part,timed_endpoints,85177
 bsx_part,wire_length_um,351575
-bsx_top,bench_cycles_per_prb,157.06
-bsx_top,cell_area_um2,3769.18
+bsx_top,bench_cycles_per_prb,157.08
+bsx_top,cell_area_um2,4093.41
 bsx_top,core_area_um2,288068
 bsx_top,die_area_um2,290500
 bsx_top,excepted_endpoints,4770
 bsx_top,exceptions,21
-bsx_top,hold_slack_ns,0.004184
+bsx_top,hold_slack_ns,0.002422
 bsx_top,max_delays_ns,5.7407
 bsx_top,multicycles,11
 bsx_top,period_ns,0.7407
-bsx_top,power_mw,499.503
+bsx_top,power_mw,500.737
 bsx_top,setup_slack_ns,0
-bsx_top,synth_cells,19592
-bsx_top,timed_endpoints,68176
-bsx_top,wire_length_um,289000
+bsx_top,synth_cells,21559
+bsx_top,timed_endpoints,71221
+bsx_top,wire_length_um,301046
 bsx_top_tap,bench_cycles_per_prb,157.06
 bsx_top_tap,cell_area_um2,3868.86
 bsx_top_tap,core_area_um2,288068

@@ -7,7 +7,7 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 <img src="doc/images/bsx_top_routed.png" width="480" alt="bsx_top routed: four partitions on the south edge, front-end logic and macros at the west of the north strip">
 
-Final top layout on main (`5793fd4`, built at eight threads as CI builds it; `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows its partition (`make picture LEVEL=bsx_part PICTURE_OF=final PICTURE_RESOLUTION=0.5`).
+Final top layout on main (`06c79ef`, built at eight threads as CI builds it; `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows its partition (`make picture LEVEL=bsx_part PICTURE_OF=final PICTURE_RESOLUTION=0.5`).
 
 ## Status
 
@@ -19,28 +19,30 @@ The release run of the ECO's configuration on the same clone at `ed715b0` (`sign
 The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
-**Main is not released.** It carries release 1.1's TAP change in `rtl/`, the power recovery of `runs/power_recovery.rst`, and one respin of both levels that mends five engine defects (`runs/contention.rst`):
-a commit copied during an MBIST run is now written after it instead of hanging the handshake; a start is decided four cycles after it holds the fronthaul and new commits, so a packet whose first beats meet it is no longer dropped, and it is refused while a symbol is open; a run keeps the last closed identity; a chunk with no beam-tone holds no grid bank, so gathered beams no longer wait for zeros to drain; and `scan_en` is timed in shift mode at both levels from its port budget.
-Each defect has a run in the extra bench `tb/bsx_contention_tb.sv` that fails on the RTL before the change (`b474380`) and passes after it, and the change was reviewed as DR-30 to DR-36 in `doc/design_review.rst`.
-The figures below come from the layouts of `5793fd4` (`contention-part-3`, `contention-top-4`), built at eight threads; later commits change the records only.
-A local run of `.ci/run` on a clean clone of `5793fd4` (eight threads, empty environment and home) passed 53 of 53 steps in 38 minutes, beside the partition's full sign-off, and built layouts bit for bit those above.
-On that layout `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed`, with 115.59 mW on the workload against the goal of 139.0 mW (an estimate: the memories have typical views only). The top's full sign-off on the same layout (`signoff run signoff/bsx_top.toml --record`) printed `SIGNOFF FAIL bsx_top (not signed off): 28 passed; failed: crossings`, with 499.5 mW against the goal of 600 mW. With `scan_en` free in shift, the crossing search found core_rst_n's test-mode paths into the APB domain there, and the func-mode entry for that bypass no longer matched. After the configuration took both into account (`a97d95a`), `signoff run signoff/bsx_top.toml --only crossings` passed 17 of 17 items on the same layout. A whole run of the top with that configuration was not repeated, so the top has no SIGNOFF PASS on main.
+**Main is not released.** It carries release 1.1's TAP change in `rtl/`, the power recovery of `runs/power_recovery.rst`, the respin that mended five engine defects (`runs/contention.rst`), and a second respin of both levels for set-aside chunks (`runs/set_aside.rst`).
+A symbol whose first chunks carry few beams and whose heavy PRBs follow took 45,592 cycles against the target of 273 x 164 = 44,772, because its light chunks held both grid banks behind the previous symbol's zeros.
+The broadcaster now sets such light PRBs aside before they take a bank (up to four), lifts the heavier chunk behind them into the free bank, and walks the set-aside PRBs between two of its tones once a bank is free; the partitions take them by a new port, `bc_defer`, into the other bank.
+The shape takes 44,718 cycles, and `+test=kvary_gathered +light_head` in the extra bench `tb/bsx_contention_tb.sv` failed before the change and passes after it; the change was reviewed twice, as DR-37 to DR-48 in `doc/design_review.rst`.
+The layouts below were built at eight threads from `06c79ef`, which also moves the partition's memory-gate clock buffers onto a copy of their tap driver; later commits change the documents, the contention bench and the records only.
+On them `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` (115.74 mW on the workload, an estimate, against the goal of 139.0 mW), and the top's whole run (`signoff run signoff/bsx_top.toml --record`) printed `SIGNOFF PASS bsx_top: 29 passed` (500.74 mW against the goal of 600 mW, an estimate), the first whole sign-off of the top on main since the crossing entries of `a97d95a`.
+Flat timing, the clock check, scan shift, the four-state reset check and MBIST through the TAP on the final netlists passed.
+A local run of `.ci/run` on a clean clone of `14eb79d` (eight threads, empty environment and home) passed 53 of 53 steps in 51 minutes, beside the top's full sign-off.
 `make signoff` on a clean checkout and the release runs (`signoff run --release`) were not run on main.
 
-| Main (`5793fd4`) | Limit | bsx_part | bsx_top | Source |
+| Main (`06c79ef` layouts) | Limit | bsx_part | bsx_top | Source |
 |---|---|---|---|---|
-| Setup, every mode, SS | at least 0 | +12.4 ps | 0.0 ps at the head latch of scan chain 32 | sign-off slack |
-| Hold, every mode, SS, TT and FF | at least 0 | +6.1 ps | +4.2 ps | sign-off slack |
-| Flat timing across the hierarchy, every mode, SS and FF | at least 0 | | setup 0.0 ps (head latch), hold +0.2 ps at FF | `make flat-timing` |
-| Static IR drop at workload power (estimate) | 0.8% partition, 1.6% top | 0.52% VDD, 0.42% VSS | 0.87% VDD, 1.15% VSS | sign-off ir |
-| Power on the sustained workload (estimate) | 139.0 mW, 600 mW (goals) | 115.59 mW | 499.5 mW with the partitions | sign-off power |
-| Throughput at K = 13 | at most 164 cycles a PRB | 157.06 | | bench `+test=workload` |
-| Gathered beams, a symbol after one of the same shape | at most 273 x 164 = 44,772 cycles | | 44,320 (K 52 on PRBs 0 to 67); 45,592 with a light head, open | `+test=kvary_gathered` |
+| Setup, every mode, SS | at least 0 | +13.8 ps | 0.0 ps at the head latch of scan chain 32 | sign-off slack |
+| Hold, every mode, SS, TT and FF | at least 0 | +0.07 ps at FF (`ant_ready` to the slice's valid register) | +2.4 ps at FF (`ant2_ready` to the partition pin) | sign-off slack |
+| Flat timing across the hierarchy, every mode, SS and FF | at least 0 | | setup 0.0 ps (head latch), hold +8.2 ps at FF | `make flat-timing` |
+| Static IR drop at workload power (estimate) | 0.8% partition, 1.6% top | 0.35% VDD, 0.44% VSS | 0.86% VDD, 1.12% VSS | sign-off ir |
+| Power on the sustained workload (estimate) | 139.0 mW, 600 mW (goals) | 115.74 mW | 500.74 mW with the partitions | sign-off power |
+| Throughput at K = 13 | at most 164 cycles a PRB | 157.08 | | bench `+test=workload` |
+| Gathered beams, a symbol after one of the same shape | at most 273 x 164 = 44,772 cycles | | 44,320 (K 52 on PRBs 0 to 67); light heads 44,718 to 44,732; K 9 to 64 on PRB 22 of the light head 44,799 to 45,221, open | `+test=kvary_gathered` |
 | MBIST run | at most 25,000 core cycles | | 20,507 (bench), 20,506 (final netlist) | `+test=mbist`, `make mbist-netlist` |
-| Partition clock insertion to port registers, SS | at most 210 ps | 181.3 to 205.4 ps | | `scripts/check_clock.tcl` |
-| SLVT share | at most 32% of cells | 15.20% | 7.88% | `make check-cells` |
-| Hold buffers | under 7% of cell area | 2.27% | 4.05% | `make check-cells` |
-| Cells | about 300,000 | 61,338 a partition | 27,269 | 272,621 in all |
+| Partition clock insertion to port registers, SS | at most 210 ps | 189.9 to 209.9 ps | | `scripts/check_clock.tcl` |
+| SLVT share | at most 32% of cells | 14.12% | 9.21% | `make check-cells` |
+| Hold buffers | under 7% of cell area | 2.81% | 5.44% | `make check-cells` |
+| Cells | about 300,000 | 62,662 a partition | 30,026 | 280,674 in all |
 
 Releases 1.0 and 1.1 rebuild from their own commits: check out `109a6aa` and run `make signoff` for release 1.0, or check out `ed715b0` and run `make signoff`, which rebuilds release 1.0 and then the ECO (`make final LEVEL=bsx_top ECO=tap`), for release 1.1.
 The table below that is release 1.1's, from its `make signoff` run.
@@ -88,22 +90,24 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 - Hand-off views of the partition and of both tops (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of each mode, chain files), read back with no unmatched name, no unconstrained endpoint and no layout fault (`runs/handoff.rst`, `runs/release.rst`).
 - The placed partition's hold row: hold is judged from the clock tree on, where both levels pass, and the stage check says so.
 - On main: a commit during an MBIST run, a packet meeting a start, the last closed identity across a run, a start with a symbol open, lone chunks holding no bank, and `scan_en` timed in shift at both levels and in the hand-off constraints, with its settle time in `doc/integration.rst` (`runs/contention.rst`).
+- On main: set-aside chunks, so that a symbol with light chunks ahead of its heavy PRBs meets the target (44,718 cycles for K 1 on PRBs 0 and 22, 44,718 with the light PRB crossing into the heavy chunk, 44,724 and 44,732 with three and five light chunks), with a random run of set-aside cases under back-pressure and commits (`+test=set_aside`), both levels laid out again, and a whole sign-off of each level on that layout (`runs/set_aside.rst`).
 
 ### Open
 
-- Main: a whole sign-off run of the top with the crossing entries of `a97d95a`, `make signoff` on a clean checkout, the release runs (`signoff run --release`) and a section in `runs/release.rst`. The output slice's output gates still open whenever the register is free (DR-24, DR-29). Threshold-voltage recovery after routing and hold buffers replaced by skew were not done (`runs/power_recovery.rst`).
+- Main: `make signoff` on a clean checkout, the release runs (`signoff run --release`) and a section in `runs/release.rst`. The output slice's output gates still open whenever the register is free (DR-24, DR-29). Threshold-voltage recovery after routing and hold buffers replaced by skew were not done (`runs/power_recovery.rst`).
 - The stage slack check judges placement and the routed design after the timing ECO; the tree step's figures are estimates and are only reported (at that step the partition's antenna outputs read 15 ps short and the top's ready pins 12 ps short of hold, on layouts that met both once routed).
 - The top's ECO stage times its last hold step on OpenROAD's extractor, because the layout tool's extraction read the ready pins up to 8.5 ps kinder than sign-off (`tools/README.rst`).
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
-- Throughput with gathered beams, two cases over 273 x 164 = 44,772 cycles (specification, Throughput; DR-30, DR-33). A symbol whose first two chunks carry few beams and whose heavy PRBs follow (K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70) takes 45,592 cycles, because its third chunk waits for a bank while the previous symbol's lone chunks drain; one attempt was built and two others weighed and not built (`runs/contention.rst`), and it fits the 48,214-cycle symbol period. After a change of shape, a front-loaded symbol after its mirror image takes 45,999 cycles from one `antN_last` to the next, at least 45,400 on any engine that sends tones in order, while the pair takes 89,431 against 89,544. The sign-off takes one list of open items and the testbench's list is locked, so these two stand here.
+- Throughput with gathered beams, two cases over 273 x 164 = 44,772 cycles (specification, Throughput; DR-33, DR-38). The light head with K 9 to 64 on PRB 22 (and 127 - K on PRB 70) takes 44,799 to 45,221 cycles: the front end is busy for about 44,585 cycles of such a symbol, and the set-aside PRB's beam-tones fall among the heavy PRBs, where the writer waits for the rows it frees, or from about K 32 on the PRB is kept and the heavy chunk waits for a bank as before. After a change of shape, a front-loaded symbol after its mirror image takes 45,999 cycles from one `antN_last` to the next, at least 45,400 on any engine that sends tones in order, while the pair takes 89,431 against 89,544. Both fit the 48,214-cycle symbol period. The sign-off takes one list of open items and the testbench's list is locked, so these stand here.
+- Set-aside chunks: no run changes `out_shift` while a chunk is aside (DR-41), and none resets the core or runs MBIST during a lift; the locked partition bench drives no `bc_defer`, so the partition's deferred path is exercised only from the top's contention bench.
 - DR-35 (a start bit that falls inside the four-cycle hold) has no covering run.
-- CI took 38 minutes on eight threads (local run on a clean clone of `5793fd4`, beside a full sign-off), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane bounds it.
+- CI took 51 minutes on eight threads (local run on a clean clone of `14eb79d`, beside the top's full sign-off), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane, which now runs the set-aside and light-head runs, bounds it.
 
 The RTL was frozen at commit `be9d3d3`.
 Two changes followed, each for a reason found in a run: the output slice's clock gates (commit `2d14c61`, DR-21) and the drained-engine flag's reset value (commit `d057ff2`, the reset case `+test=core_reset_mbist`).
 Release 1.2 adds the clock gates of the power recovery (commit `b10862c`) and ready alone on the output gates' enable (commit `956c5fb`), each with its measured gain in `runs/power_recovery.rst`.
-Main then mends the MBIST start, the commit and closed-identity state across a run, and the chunk credits (commit `fa36cb1`, `runs/contention.rst`).
+Main then mends the MBIST start, the commit and closed-identity state across a run, and the chunk credits (commit `fa36cb1`, `runs/contention.rst`), and adds set-aside chunks (commits `c5f2dd6` and `f9f948f`, `runs/set_aside.rst`).
 Release 1.1's change to the TAP was an ECO patch, and is part of `rtl/` from release 1.2 on.
 
 ## Build and test

@@ -269,8 +269,8 @@ Cases that showed no fault: the stated throughput, symbol and MBIST figures reco
    * - DR-30
      - medium
      - K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70 and 0 elsewhere (mean 13). Each symbol's chunks 0 and 1 take both banks within a few cycles and wait behind the previous symbol's nine lone chunks, so chunk 2, which holds the heavy PRBs, waits about 2,700 cycles for a bank. A symbol then takes 45,592 cycles, against 273 x 164 = 44,772.
-     - None with two banks and a drain in tone order: the zeros ahead of a chunk must leave first, at one tone a cycle. A fill that follows the drain inside a bank does not help, because chunk 0 has not begun to drain, and taking chunks out of order would change the reorder buffer's read order. Every symbol still fits the 48,214 cycles of a symbol period. It stays among the project's open items.
-     - Run record *Chunk credits and the MBIST start* (a measured run of the pattern)
+     - First left open, since a fill that follows the drain inside a bank does not help while chunk 0 has not begun to drain. Mended later by set-aside chunks, which fill the heavy chunk first and the light ones later, out of tone order, with the partition told by ``bc_defer`` (DR-37 to DR-48). The shape now takes 44,718 cycles.
+     - ``+test=kvary_gathered +light_head``, which fails before set-aside chunks (run record *Set-aside chunks*)
    * - DR-31
      - low
      - The interface's credit rule said that a return in the cycle a chunk starts leaves the counts unchanged. That holds for the chunks out, but a lone return meeting a chunk with beams leaves one bank fewer, and a return that frees a bank meeting a lone chunk end leaves one more. Built as written, a bank would be filled while it drains, or the broadcaster would stop for good.

@@ -132,5 +132,6 @@ at FF, with 0.07 ps against the port's budget, and at the top the same ready pat
 Flat timing, the clock check, scan shift through every chain, the four-state reset check and
 MBIST through the TAP (20,506 core cycles on the final netlist, 20,507 in the bench) passed on
 these layouts, and equivalence of each final netlist with its RTL passed in sign-off and in CI. A
-local run of ``.ci/run`` on a clean clone of ``14eb79d`` passed 53 of 53 steps in 3,088 s.
-Not run: ``make signoff`` on a clean checkout and the release runs.
+local run of ``.ci/run`` on a clean clone of ``14eb79d`` passed 53 of 53 steps in 3,088 s, and
+``make signoff`` on a clean clone of ``85d2ee9`` passed 24 of 24 steps in 7,651 s, with both
+sign-offs passing again and final DEFs identical to those above. Not run: the release runs.

@@ -27,7 +27,8 @@ The layouts below were built at eight threads from `06c79ef`, which also moves t
 On them `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` (115.74 mW on the workload, an estimate, against the goal of 139.0 mW), and the top's whole run (`signoff run signoff/bsx_top.toml --record`) printed `SIGNOFF PASS bsx_top: 29 passed` (500.74 mW against the goal of 600 mW, an estimate), the first whole sign-off of the top on main since the crossing entries of `a97d95a`.
 Flat timing, the clock check, scan shift, the four-state reset check and MBIST through the TAP on the final netlists passed.
 A local run of `.ci/run` on a clean clone of `14eb79d` (eight threads, empty environment and home) passed 53 of 53 steps in 51 minutes, beside the top's full sign-off.
-`make signoff` on a clean checkout and the release runs (`signoff run --release`) were not run on main.
+`make signoff` on a clean clone of `85d2ee9` (empty environment and home) rebuilt both levels, printed `SIGNOFF PASS bsx_part: 28 passed` and `SIGNOFF PASS bsx_top: 29 passed`, and passed its other 22 steps (own checks of the final layouts, flat timing, hand-off views and their read-back), 24 of 24 in 128 minutes. Both clean clones built final DEFs of both levels identical to those above.
+The release runs (`signoff run --release`) were not run on main.
 
 | Main (`06c79ef` layouts) | Limit | bsx_part | bsx_top | Source |
 |---|---|---|---|---|
@@ -94,7 +95,7 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 
 ### Open
 
-- Main: `make signoff` on a clean checkout, the release runs (`signoff run --release`) and a section in `runs/release.rst`. The output slice's output gates still open whenever the register is free (DR-24, DR-29). Threshold-voltage recovery after routing and hold buffers replaced by skew were not done (`runs/power_recovery.rst`).
+- Main: the release runs (`signoff run --release`) and a section in `runs/release.rst`. The output slice's output gates still open whenever the register is free (DR-24, DR-29). Threshold-voltage recovery after routing and hold buffers replaced by skew were not done (`runs/power_recovery.rst`).
 - The stage slack check judges placement and the routed design after the timing ECO; the tree step's figures are estimates and are only reported (at that step the partition's antenna outputs read 15 ps short and the top's ready pins 12 ps short of hold, on layouts that met both once routed).
 - The top's ECO stage times its last hold step on OpenROAD's extractor, because the layout tool's extraction read the ready pins up to 8.5 ps kinder than sign-off (`tools/README.rst`).
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.

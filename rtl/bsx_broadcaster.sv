@@ -13,7 +13,6 @@ module bsx_broadcaster (
   output logic         read_issue,
   output logic [10:0]  read_row,
   output logic         read_free,
-  output logic [9:0]   read_free_rows,
   output logic         read_withhold,
   output logic         read_release,
   input  logic [28:0]  read_data,
@@ -77,7 +76,6 @@ module bsx_broadcaster (
   logic        odd_word;
   logic        bank;
   logic [10:0] row;
-  logic [9:0]  rows;
   logic        set;
   logic [3:0]  chunk;
   logic        started;
@@ -139,16 +137,10 @@ module bsx_broadcaster (
   logic [3:0]  newest_gap;
   logic        newest_records_fit;
   logic        records_fit;
-  logic [12:0] aside_work;
-  logic [12:0] pushed_work;
-  logic [12:0] walk_work;
-  logic [12:0] head_work;
-  logic [12:0] oldest_work;
-  logic [12:0] newest_work;
-  logic [12:0] popped_work;
-  logic [3:0]  records_most;
-  logic        drain_far;
-  logic        newest_drain_far;
+  logic [7:0]  aside_room;
+  logic [6:0]  pushed_last;
+  logic [6:0]  popped_last;
+  logic        head_fits;
   logic [3:0]  log_index;
 
   // the lifted chunk's walk, kept while set-aside prbs are walked between two of its tones
@@ -159,7 +151,6 @@ module bsx_broadcaster (
   logic        held_odd_word;
   logic        held_bank;
   logic [10:0] held_row;
-  logic [9:0]  held_rows;
   logic        held_set;
   logic        restore;
 
@@ -276,9 +267,7 @@ module bsx_broadcaster (
         end
       end else if (two_free) begin
         keep_one = 1'b1;
-      end else if (!drain_far) begin
-        keep = 1'b1;
-      end else if (head_valid && head_later && head_light && !aside_full && !newest_straddles) begin
+      end else if (head_valid && head_later && head_light && !aside_full && head_fits && !newest_straddles) begin
         push_head = 1'b1;
         pop = 1'b1;
       end else if (head_valid && lift_fits) begin
@@ -286,6 +275,8 @@ module bsx_broadcaster (
         pop = 1'b1;
       end else if (head_valid && newest_fits) begin
         lift_newest = 1'b1;
+      end else if (head_valid && head_later && head_light && !newest_straddles) begin
+        keep_one = 1'b1;
       end else if (head_valid) begin
         keep = 1'b1;
       end
@@ -335,15 +326,16 @@ module bsx_broadcaster (
   // free bank, or the newest set-aside prb's chunk if the next descriptor goes on in it. The
   // set-aside prbs are walked in order between two tones of the lifted chunk, one each time a
   // bank is free, each followed by its chunk end and the lone ends after it. Otherwise they are
-  // kept and go on at once, and once both banks are free the oldest goes on, since a bank then
-  // remains for the chunk behind. A set-aside prb that crosses into the next chunk is the last
-  // one, and only that chunk can be lifted, which then takes the prb's tail.
+  // kept and go on at once. The oldest goes on alone once both banks are free, since a bank
+  // then remains for the chunk behind, or when a further light prb finds no place in the list.
+  // A set-aside prb that crosses into the next chunk is the last one, and only that chunk can
+  // be lifted, which then takes the prb's tail.
   assign head_later = !head_end && (head_chunk > newest_chunk);
   assign head_light = head_last <= LIGHT_LAST;
   assign lift_gap = head_chunk - chunk;
   assign records_fit = ({1'b0, records[0]} + {1'b0, lift_gap} <= 5'd14) && ({1'b0, records[1]} + {1'b0, lift_gap} <= 5'd14)
                        && ({1'b0, records[2]} + {1'b0, lift_gap} <= 5'd14) && ({1'b0, records[3]} + {1'b0, lift_gap} <= 5'd14);
-  assign lift_fits = head_later && !head_straddle && (head_last > heaviest_last) && records_fit && drain_far
+  assign lift_fits = head_later && !head_straddle && (head_last > heaviest_last) && records_fit
                      && (!newest_straddles || (head_chunk == newest_chunk + 4'd1));
   // When the next descriptor goes on in the newest set-aside prb's chunk, that chunk is not a
   // light one, so it is lifted from its set-aside prb on, over the older ones.
@@ -351,34 +343,17 @@ module bsx_broadcaster (
   assign newest_gap = newest_chunk - chunk;
   assign newest_records_fit = ({1'b0, records[0]} + {1'b0, newest_gap} <= 5'd14) && ({1'b0, records[1]} + {1'b0, newest_gap} <= 5'd14)
                               && ({1'b0, records[2]} + {1'b0, newest_gap} <= 5'd14) && ({1'b0, records[3]} + {1'b0, newest_gap} <= 5'd14);
-  assign newest_fits = !head_end && (head_chunk == newest_chunk) && (aside_count > 3'd1) && !newest_straddles && newest_records_fit
-                       && newest_drain_far;
+  assign newest_fits = !head_end && (head_chunk == newest_chunk) && (aside_count > 3'd1) && !newest_straddles && newest_records_fit;
 
-  // A lift pays only while the bank that the set-aside prbs wait for is far from free. Each
-  // chunk still out drains in up to 256 cycles, and the set-aside prbs' own cycles are spent
-  // twice if they go later, because the rows freed meanwhile are withheld and the writer can
-  // stall for them. So a lift needs 256 cycles a chunk out to cover twice their cycles.
-  assign walk_work = {last_slot, 3'b0} + {1'b0, last_slot, 2'b0} + 13'd13;
-  assign head_work = {head_last, 3'b0} + {1'b0, head_last, 2'b0} + 13'd13;
-  assign oldest_work = {aside_last[0], 3'b0} + {1'b0, aside_last[0], 2'b0} + 13'd13;
-  assign newest_work = {aside_last[newest_index], 3'b0} + {1'b0, aside_last[newest_index], 2'b0} + 13'd13;
-  assign pushed_work = put_aside ? walk_work : head_work;
-  assign popped_work = lift_newest ? newest_work : oldest_work;
+  // The set-aside prbs hold at most 159 beams (954 rows), so that the lifted chunk's first prb of
+  // up to 768 rows can always be written while they wait. A light prb that finds the list full
+  // or over that limit lets the oldest go on instead.
+  assign pushed_last = put_aside ? last_slot : head_last;
+  assign popped_last = lift_newest ? aside_last[newest_index] : aside_last[0];
+  assign head_fits = {1'b0, head_last} < aside_room;
 
-  always_comb begin
-    records_most = records[0];
-    for (int p = 1; p < 4; p++) begin
-      if (records[p] > records_most) begin
-        records_most = records[p];
-      end
-    end
-  end
-
-  assign drain_far = {2'b0, records_most, 7'b0} >= aside_work;
-  assign newest_drain_far = {2'b0, records_most, 7'b0} >= aside_work - newest_work;
   assign aside_candidate = in_prb && !from_aside && !waiting && !lifted && !aside_any && !started && !mid_end && !odd_word
-                           && (beam_slot == 7'd0) && (tone == 4'd0) && (last_slot <= LIGHT_LAST)
-                           && ({2'b0, records_most, 7'b0} >= walk_work);
+                           && (beam_slot == 7'd0) && (tone == 4'd0) && (last_slot <= LIGHT_LAST);
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
@@ -392,11 +367,11 @@ module bsx_broadcaster (
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
-      aside_work <= 13'd0;
+      aside_room <= 8'd159;
     end else if (put_aside || push_head) begin
-      aside_work <= aside_work + pushed_work;
+      aside_room <= aside_room - 8'(pushed_last) - 8'd1;
     end else if (resume || keep_one || lift_newest || (load && source_aside)) begin
-      aside_work <= aside_work - popped_work;
+      aside_room <= aside_room + 8'(popped_last) + 8'd1;
     end
   end
 
@@ -557,7 +532,6 @@ module bsx_broadcaster (
       held_odd_word <= odd_word;
       held_bank <= bank;
       held_row <= row;
-      held_rows <= rows;
       held_set <= set;
     end
   end
@@ -572,7 +546,6 @@ module bsx_broadcaster (
       odd_word <= 1'b0;
       bank <= 1'b0;
       row <= head_base;
-      rows <= {1'b0, head_last, 2'b0} + {2'b0, head_last, 1'b0} + 10'd6;
       set <= head_set;
       from_aside <= 1'b0;
     end else if (lift_newest) begin
@@ -583,7 +556,6 @@ module bsx_broadcaster (
       odd_word <= 1'b0;
       bank <= 1'b0;
       row <= aside_base[newest_index];
-      rows <= {1'b0, aside_last[newest_index], 2'b0} + {2'b0, aside_last[newest_index], 1'b0} + 10'd6;
       set <= aside_set[newest_index];
       from_aside <= 1'b0;
     end else if (restore) begin
@@ -594,7 +566,6 @@ module bsx_broadcaster (
       odd_word <= held_odd_word;
       bank <= held_bank;
       row <= held_row;
-      rows <= held_rows;
       set <= held_set;
     end else if (resume || keep_one || load) begin
       beam_slot <= 7'd0;
@@ -604,7 +575,6 @@ module bsx_broadcaster (
       odd_word <= 1'b0;
       bank <= 1'b0;
       row <= aside_base[0];
-      rows <= {1'b0, aside_last[0], 2'b0} + {2'b0, aside_last[0], 1'b0} + 10'd6;
       set <= aside_set[0];
       from_aside <= 1'b1;
       loaded_shift <= aside_shift[0];
@@ -678,8 +648,7 @@ module bsx_broadcaster (
   assign read_bank = bank;
   assign read_issue = issue;
   assign read_row = row;
-  assign read_free = prb_finish;
-  assign read_free_rows = rows;
+  assign read_free = issue && odd_word;
   assign read_withhold = walk_lifted;
   assign read_release = prb_finish && lifted && deferred_phase && !aside_any;
 

@@ -260,7 +260,6 @@ module bsx_front
   logic        read_issue;
   logic [10:0] read_row;
   logic        read_free;
-  logic [9:0]  read_free_rows;
   logic        read_withhold;
   logic        read_release;
   logic [28:0] read_data;
@@ -290,7 +289,6 @@ module bsx_front
     .read_issue        (read_issue),
     .read_row          (read_row),
     .read_free         (read_free),
-    .read_free_rows    (read_free_rows),
     .read_withhold     (read_withhold),
     .read_release      (read_release),
     .read_data         (read_data),
@@ -358,7 +356,6 @@ module bsx_front
     .read_issue       (read_issue),
     .read_row         (read_row),
     .read_free        (read_free),
-    .read_free_rows   (read_free_rows),
     .read_withhold    (read_withhold),
     .read_release     (read_release),
     .read_data        (read_data),

@@ -137,7 +137,12 @@ module bsx_mask_unpack (
   // active beam count
   // The sum takes three cycles of two-operand adds, since all eight partials in one cycle
   // missed setup at SS. The parser takes no new mask before count_valid, so the stages hold
-  // one mask at a time.
+  // one mask at a time. An empty mask skips the sum and gives its zero in the next cycle, so
+  // that a prb with no beam costs the front end four cycles rather than eight.
+  logic mask_zero;
+
+  assign mask_zero = (mask_low == 64'd0) && (front == 64'd0);
+
   always_ff @(posedge core_clk) begin
     if (clear) begin
       counting <= 1'b0;
@@ -146,11 +151,11 @@ module bsx_mask_unpack (
       summing <= 1'b0;
       count_valid <= 1'b0;
     end else begin
-      counting <= mask_high_we;
+      counting <= mask_high_we && !mask_zero;
       pairing <= counting;
       merging <= pairing;
       summing <= merging;
-      count_valid <= summing;
+      count_valid <= summing || (mask_high_we && mask_zero);
     end
   end
 
@@ -180,6 +185,8 @@ module bsx_mask_unpack (
     end
     if (summing) begin
       count <= 8'(quads[0]) + 8'(quads[1]);
+    end else if (mask_high_we) begin
+      count <= 8'd0;
     end
   end
 

@@ -26,7 +26,6 @@ module bsx_reorder (
   input  logic        read_issue,
   input  logic [10:0] read_row,
   input  logic        read_free,
-  input  logic [9:0]  read_free_rows,
   input  logic        read_withhold,
   input  logic        read_release,
   output logic [28:0] read_data,
@@ -73,12 +72,12 @@ module bsx_reorder (
         fill <= prb_base;
       end
       room <= room - (start_grant ? {1'b0, start_size} : 12'd0) + returned;
-      returned <= (prb_abort ? {1'b0, prb_size} : 12'd0) + ((read_free && !read_withhold) ? {2'b0, read_free_rows} : 12'd0)
+      returned <= (prb_abort ? {1'b0, prb_size} : 12'd0) + {11'b0, read_free && !read_withhold}
                   + (read_release ? withheld : 12'd0);
       if (read_release) begin
         withheld <= 12'd0;
       end else if (read_free && read_withhold) begin
-        withheld <= withheld + {2'b0, read_free_rows};
+        withheld <= withheld + 12'd1;
       end
     end
     if (start_grant) begin

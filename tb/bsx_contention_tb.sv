@@ -48,7 +48,7 @@ module bsx_set_aside_probe (
   input logic [3:0]  lift_gap,
   input logic [2:0]  aside_count,
   input logic [3:0]  newest_gap,
-  input logic        drain_far,
+  input logic        two_free,
   input logic        head_end,
   input logic [3:0]  head_chunk,
   input logic [3:0]  newest_chunk,
@@ -97,9 +97,7 @@ module bsx_set_aside_probe (
       end
       if (keep) begin
         set_aside_events::keep_count++;
-        if (!drain_far)
-          set_aside_events::kept_drain++;
-        else if (head_end)
+        if (head_end)
           set_aside_events::kept_end++;
         else if (head_chunk <= newest_chunk)
           set_aside_events::kept_same++;
@@ -110,8 +108,11 @@ module bsx_set_aside_probe (
         else
           set_aside_events::kept_other++;
       end
-      if (keep_one)
+      if (keep_one) begin
         set_aside_events::keep_one_count++;
+        if (!two_free)
+          set_aside_events::kept_drain++;
+      end
       if (load && source_aside)
         set_aside_events::kept_walked++;
       if (resume) begin

@@ -101,7 +101,8 @@ A read owns its bank in that cycle.
 The writer keeps a queue of two words for each bank, fed by the BFP unpacker, and writes a bank in every cycle that the broadcaster does not read it, so it writes both banks in a cycle when the broadcaster is idle.
 The writer therefore keeps pace with the broadcaster and never waits for the other side to leave a macro.
 It reserves a PRB's 6K rows when it starts the PRB, only if they are free, so it never overwrites a row that is not yet read.
-The rows of a PRB are freed when the broadcaster issues its last read of that PRB.
+A row is freed when the broadcaster issues the second of its two reads, so the rows of a PRB come free in order while it is read.
+The writer can therefore start a PRB once enough rows of the PRB under read have been read, and not only after its last read.
 The broadcaster never enters a PRB that is not completely written, because its descriptor is written only after its last word has reached both macros.
 
 Two simpler schemes fail the carrier.
@@ -157,19 +158,21 @@ A chunk with few beams can wait long for its drain, for instance behind the zero
 The broadcaster therefore sets a chunk aside, with its first PRB, when these hold:
 
 * the PRB has at most 64 beams and the chunk has not started,
-* some partition has a bank that has not drained yet,
-* every partition has at least one chunk out for each 128 cycles of the set-aside PRBs' beam-tones (12K + 1 cycles a PRB).
+* some partition has a bank that has not drained yet.
 
-While the next descriptors start later chunks whose first PRBs have at most 64 beams, those PRBs are set aside too, up to four in all.
-The drain condition is checked again after each of them, and when it fails the set-aside PRBs are kept.
-It holds only while their beam-tones take at most 15 x 128 = 1,920 cycles, that is at most 159 beams and 954 reorder rows, so the next PRB of up to 768 rows can always be written while they wait for it.
+While the next descriptors start later chunks whose first PRBs have at most 64 beams, those PRBs are set aside too, up to four PRBs and 159 beams in all.
+The set-aside PRBs then hold at most 954 reorder rows, so the next PRB of up to 768 rows can always be written while they wait for it.
 The broadcaster then lifts a later chunk of the same symbol into the free bank:
 
 * the chunk of the next descriptor, if that PRB has more beams than each set-aside PRB and does not cross a chunk boundary,
 * or the chunk of the newest set-aside PRB, starting with that PRB, if the next descriptor goes on in that chunk, an older PRB is aside and the newest does not cross a chunk boundary.
 
-A lift also needs room in the chunk records for every chunk up to the lifted one, and the drain condition above must still hold.
-Otherwise the set-aside PRBs are kept and go on in order at once, and once both banks of every partition are free the oldest goes on, since a bank then remains for the chunk behind.
+A lift also needs room in the chunk records for every chunk up to the lifted one.
+Otherwise the set-aside PRBs are kept and go on in order at once.
+There are two exceptions, in which only the oldest goes on and the rest stay aside.
+One is a next descriptor that starts a later chunk with a PRB of at most 64 beams, is not lifted, and finds the list full or would take it past 159 beams.
+That PRB then joins the list if it fits.
+The other is every partition having both banks free, since a bank then remains for the chunk behind.
 A PRB that is kept costs at most its own 12 x 64 + 1 = 769 cycles at ``COLUMNS`` 16.
 
 The lifted chunk walks its PRBs in order, but never one that crosses its end, and never its end itself, while a PRB is aside.
@@ -177,7 +180,7 @@ Once the lifted chunk has taken its bank, whenever another bank is free at every
 A set-aside PRB that crosses a chunk boundary is the newest one, only the chunk it crosses into can then be lifted, and its tones in that chunk go with the lifted chunk, without ``bc_defer``.
 No dictionary commit is written while a PRB is aside, so each beam-tone still sees the dictionary of its place in the stream.
 A set-aside chunk takes ``out_shift`` when it is set aside and keeps that value however it goes on later, walked, kept or lifted.
-The reorder rows freed while a PRB is aside are withheld until the last set-aside PRB is freed, because the set-aside rows are the oldest in the circular buffer and the writer must not wrap onto them.
+The reorder rows freed while a PRB is aside are withheld until the last set-aside PRB has been read, because the set-aside rows are the oldest in the circular buffer and the writer must not wrap onto them.
 
 In a partition a chunk marked by ``bc_defer`` is written to the bank other than the fill bank, and its end is recorded with that bank without moving the fill side.
 When the chunk is lifted, the fill bank is free or holds the older of the two chunks out, so the lifted chunk takes the first bank released, and each set-aside chunk takes the other bank once the chunk before it has drained.
@@ -604,21 +607,20 @@ A symbol with its cyclic prefix lasts 0.5 ms / 14 = 35.7 us, which is 48,214 cor
 The same must hold when K varies around a mean of 13, which the checkerboard reorder buffer provides, because its writer never waits for the broadcaster.
 The broadcaster itself takes 12K + 1 cycles for each PRB with beams, one cycle for each of the 13 chunk ends and one for the start of each chunk with beams, and a PRB with K = 0 takes none.
 At least 30 PRBs carry a sum of K above 3,712 (29 x 128), so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread, and one of exactly 3,727 fits only with its beams in at most five chunks.
-The front end takes about eight cycles for each PRB with K = 0, for its 16 header bytes and its mask, and about one beside the 12K words of a PRB with beams.
-A gathered symbol with 30 PRBs of beams and 243 without therefore keeps the front end busy for about 44,585 cycles, which leaves under 190 cycles for anything that holds the writer up.
+The front end takes four cycles for each PRB with K = 0, for its 16 mask bytes, the count and the PRB's end, because an empty mask skips the three-cycle sum of the mask unpacker, and about one beside the 12K words of a PRB with beams.
+A gathered symbol with 30 PRBs of beams and 243 without therefore keeps the front end busy for about 43,600 cycles.
 
 The K = 0 PRBs of a gathered pattern fall in lone chunk ends, whose zeros take 256 output cycles a chunk, and since such a chunk holds no bank the broadcaster goes on meanwhile to the next symbol's first chunk with beams.
 Only two chunks with beams can wait behind such zeros, one in each bank, so where a symbol's first chunks carry few beams and its heavy PRBs follow, the light chunks are set aside and the heavy one behind them lifted (see `Set-aside chunks`_).
-With K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61 and K 126 on PRBs 62 to 70, a symbol takes 44,718 cycles, with K 1 on PRB 42 in place of PRB 22 (a light PRB crossing into the heavy chunk) also 44,718, and with three light chunks (K 1 on PRBs 0, 22 and 44, heavy PRBs from 64) 44,724 (run record *Set-aside chunks*).
-Five light chunks (K 1 on PRBs 0, 22, 44, 64 and 86, heavy PRBs from 107) take 44,732.
-A set-aside PRB's beam-tones go among the heavy PRBs, where the writer waits for the rows that the broadcaster frees, so each of its beams adds about 12 cycles to the symbol.
-With K 2 to 6 on PRB 22 (and 127 - K on PRB 70, to keep the mean) a symbol takes 44,722 to 44,761 cycles, and with K 9 and 16 it takes 44,799 and 44,882.
-From K 32 on the drain condition fails before the heavy chunk's descriptor arrives, the PRB is kept, and the symbol takes the figure from before set-aside chunks plus the decision cycle (45,221, 45,025 and 44,833 with K 32, 48 and 64).
-These shapes miss the target but fit the symbol period, and they stay among the project's open items.
+A set-aside PRB's beam-tones then go among the heavy PRBs, where the broadcaster and the writer both move about one word a cycle, and each of its beams holds the broadcaster about 12 cycles.
+The reorder buffer holds fewer than three PRBs of 127 beams, but because rows come free as they are read, the writer can start PRB n + 2 once about a third of PRB n has been read, so it stays ahead through such a delay, and the broadcaster makes the delay up in the K = 0 PRBs at the symbol's end.
+With K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61 and K 126 on PRBs 62 to 70, a symbol takes 43,900 cycles, with K 1 on PRB 42 in place of PRB 22 (a light PRB crossing into the heavy chunk) 43,901, and with three light chunks (K 1 on PRBs 0, 22 and 44, heavy PRBs from 64) 44,039 (run record *Set-aside chunks*).
+Five light chunks (K 1 on PRBs 0, 22, 44, 64 and 86, heavy PRBs from 107) take 44,314.
+With K 1 to 64 on PRB 22 (and 127 - K on PRB 70, to keep the mean) a symbol takes 43,888 to 44,380 cycles (run record *Rows freed as read*).
 
 The target is measured from one ``antN_last`` to the next, with every ``antN_ready`` high, between two symbols of the same shape, and over two symbols for a pair of shapes that alternate.
 Between symbols of different shape the interval also holds the difference of their tails after the last PRB with beams, which leave at one tone a cycle.
-A front-loaded symbol (K 127 on PRBs 0 to 26, K 120 on PRB 27) after its mirror image therefore takes at least 45,400 cycles on any engine that sends its tones in order (45,999 in ``+test=kvary_gathered``), though the pair fits in 2 x 44,772 (89,431).
+A front-loaded symbol (K 127 on PRBs 0 to 26, K 120 on PRB 27) after its mirror image therefore takes at least 45,400 cycles on any engine that sends its tones in order (45,450 in ``+test=kvary_gathered``), though the pair fits in 2 x 44,772 (87,573).
 
 At K = 13 a PRB is 16 + 28 x 13 = 380 bytes of fronthaul.
 In 164 cycles the 8-byte stream can carry 1,312 bytes, so the traffic takes 29% of its rate.

@@ -345,9 +345,9 @@ module bsx_broadcaster (
                               && ({1'b0, records[2]} + {1'b0, newest_gap} <= 5'd14) && ({1'b0, records[3]} + {1'b0, newest_gap} <= 5'd14);
   assign newest_fits = !head_end && (head_chunk == newest_chunk) && (aside_count > 3'd1) && !newest_straddles && newest_records_fit;
 
-  // The set-aside prbs hold at most 159 beams (954 rows), so that the lifted chunk's first prb of
-  // up to 768 rows can always be written while they wait. A light prb that finds the list full
-  // or over that limit lets the oldest go on instead.
+  // The set-aside prbs hold at most 85 beams (510 rows). The lifted chunk's rows are withheld
+  // while they wait, so this leaves room for its first two prbs of up to 768 rows each. A light
+  // prb that finds the list full or over that limit lets the oldest go on instead.
   assign pushed_last = put_aside ? last_slot : head_last;
   assign popped_last = lift_newest ? aside_last[newest_index] : aside_last[0];
   assign head_fits = {1'b0, head_last} < aside_room;
@@ -367,7 +367,7 @@ module bsx_broadcaster (
 
   always_ff @(posedge core_clk) begin
     if (clear) begin
-      aside_room <= 8'd159;
+      aside_room <= 8'd85;
     end else if (put_aside || push_head) begin
       aside_room <= aside_room - 8'(pushed_last) - 8'd1;
     end else if (resume || keep_one || lift_newest || (load && source_aside)) begin

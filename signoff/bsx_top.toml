@@ -122,7 +122,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=mbist_commit", "+test=mbist_packet", "+test=mbist_closed", "+test=mbist_open", "+test=kvary_gathered",
             "+test=kvary_gathered +light_head", "+test=kvary_gathered +light_head +light_shape=cross",
             "+test=kvary_gathered +light_head +light_shape=three", "+test=kvary_gathered +light_head +light_shape=five",
-            "+test=set_aside"]
+            "+test=kvary_gathered +light_head +light_shape=wide +wide_beams=16",
+            "+test=kvary_gathered +light_head +light_shape=wide +wide_beams=32", "+test=set_aside"]
 
 [[macro]]
 name = "fakeram7_2048x39"

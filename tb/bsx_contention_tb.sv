@@ -12,11 +12,19 @@ package set_aside_events;
   int aside_crossing = 0;
   int tail_beams = 0;
   int kept_end = 0;
-  int kept_drain = 0;
   int kept_same = 0;
   int kept_crossing = 0;
   int kept_lighter = 0;
   int kept_other = 0;
+  int gone_both_free = 0;
+  int gone_full = 0;
+  int gone_past_limit = 0;
+  int gone_unexplained = 0;
+  int kept_not_alone = 0;
+  int aside_overfilled = 0;
+  int aside_mismatch = 0;
+  int most_aside_prbs = 0;
+  int most_aside_beams = 0;
   int resume_at_straddle = 0;
   int commit_starts = 0;
   int commits_held = 0;
@@ -31,6 +39,7 @@ endpackage
 module bsx_set_aside_probe (
   input logic        core_clk,
   input logic        reset,
+  input logic        clear,
   input logic        put_aside,
   input logic        push_head,
   input logic        lift,
@@ -54,6 +63,7 @@ module bsx_set_aside_probe (
   input logic [3:0]  newest_chunk,
   input logic [6:0]  heaviest_last,
   input logic [6:0]  head_last,
+  input logic [6:0]  last_slot,
   input logic        head_valid,
   input logic [3:0]  lift_chunk,
   input logic        cm_valid,
@@ -65,6 +75,20 @@ module bsx_set_aside_probe (
   input logic [3:0]  records [4]
 );
 
+  localparam int LIST_PRBS = 4;
+  localparam int LIST_BEAMS = 85;
+  localparam int LIGHT_BEAMS = 64;
+
+  // The list is followed here from the events alone, so that its bounds are checked against
+  // the probe's own count and not the broadcaster's.
+  int listed_beams [$];
+  bit listed_straddles [$];
+  int listed_total;
+  bit head_light;
+  bit head_later;
+  bit list_full;
+  bit list_over;
+
   initial set_aside_events::present = 1;
 
   always @(posedge core_clk)
@@ -73,6 +97,17 @@ module bsx_set_aside_probe (
         set_aside_events::banks[p] = banks[p];
         set_aside_events::records[p] = records[p];
       end
+
+      listed_total = 0;
+      foreach (listed_beams[i])
+        listed_total += listed_beams[i];
+      head_light = head_last < LIGHT_BEAMS;
+      head_later = !head_end && head_chunk > newest_chunk;
+      list_full = listed_beams.size() >= LIST_PRBS;
+      list_over = listed_total + head_last + 1 > LIST_BEAMS;
+      if (!clear && listed_beams.size() != aside_count)
+        set_aside_events::aside_mismatch++;
+
       if (put_aside) begin
         set_aside_events::aside_count++;
         if (symbol_tone[7:0] > 244)
@@ -110,9 +145,22 @@ module bsx_set_aside_probe (
       end
       if (keep_one) begin
         set_aside_events::keep_one_count++;
-        if (!two_free)
-          set_aside_events::kept_drain++;
+        if (two_free)
+          set_aside_events::gone_both_free++;
+        else if (!(head_valid && head_later && head_light))
+          set_aside_events::gone_unexplained++;
+        else if (list_full)
+          set_aside_events::gone_full++;
+        else if (list_over)
+          set_aside_events::gone_past_limit++;
+        else
+          set_aside_events::gone_unexplained++;
       end
+
+      // A light PRB behind a crossing PRB can't join the list, so all are kept then.
+      if (keep && (two_free || (head_valid && head_later && head_light && (list_full || list_over)
+                                && !(listed_straddles.size() > 0 && listed_straddles[$]))))
+        set_aside_events::kept_not_alone++;
       if (load && source_aside)
         set_aside_events::kept_walked++;
       if (resume) begin
@@ -126,6 +174,30 @@ module bsx_set_aside_probe (
         set_aside_events::tail_beams++;
       if (merge)
         set_aside_events::merge_count++;
+
+      // list
+      if (clear) begin
+        listed_beams.delete();
+        listed_straddles.delete();
+      end else if (put_aside || push_head) begin
+        listed_beams.push_back(put_aside ? last_slot + 1 : head_last + 1);
+        listed_straddles.push_back(put_aside ? symbol_tone[7:0] > 244 : head_straddle);
+        listed_total = 0;
+        foreach (listed_beams[i])
+          listed_total += listed_beams[i];
+        if (listed_beams.size() > LIST_PRBS || listed_total > LIST_BEAMS)
+          set_aside_events::aside_overfilled++;
+        if (listed_beams.size() > set_aside_events::most_aside_prbs)
+          set_aside_events::most_aside_prbs = listed_beams.size();
+        if (listed_total > set_aside_events::most_aside_beams)
+          set_aside_events::most_aside_beams = listed_total;
+      end else if (lift_newest && listed_beams.size() > 0) begin
+        void'(listed_beams.pop_back());
+        void'(listed_straddles.pop_back());
+      end else if ((resume || keep_one || (load && source_aside)) && listed_beams.size() > 0) begin
+        void'(listed_beams.pop_front());
+        void'(listed_straddles.pop_front());
+      end
 
       // commits
       if (cm_valid && (aside_any || lifted))
@@ -1553,19 +1625,23 @@ module bsx_contention_tb;
   endfunction
 
   // One letter a chunk gives the PRBs that start in it: Z none, L one light PRB, E one light
-  // PRB and nothing after it in the symbol, K a light PRB and a heavier one behind it, M the
-  // same with one beam first, H a heavy run, X a heavy run from a first PRB of 100 beams or more,
-  // T a medium PRB and then only the PRB that crosses
+  // PRB and nothing after it in the symbol, W one PRB of 40 to 64 beams, K a light PRB and a
+  // heavier one behind it, M the same with one beam first, H a heavy run, X a heavy run from a
+  // first PRB of 100 beams or more, T a medium PRB and then only the PRB that crosses
   // the chunk's end, S only that PRB. Only T and S give beams to a PRB across a chunk end. The
   // chunk after them is already open on that PRB's tail, so it must not start with a light PRB.
+  // Each W PRB has up to eight beams fewer than the W before it and never more, so that it is
+  // not lifted over them, and any two of them pass the 85-beam limit of the set-aside list.
   function automatic void shape_symbol(string roles, output int beams [CARRIER_PRBS]);
     int first;
     int last;
     int whole_last;
     int light;
     int heavier;
+    int wide;
     foreach (beams[n])
       beams[n] = 0;
+    wide = 64;
     if (roles.len() != 13)
       fail($sformatf("bench: shape %s has %0d chunks", roles, roles.len()));
     for (int c = 0; c < 13 && c < roles.len(); c++) begin
@@ -1576,6 +1652,10 @@ module bsx_contention_tb;
         fail($sformatf("bench: shape %s, chunk %0d has no PRB across its end", roles, c));
       case (roles[c])
         "L", "E": beams[stim.random_range(first, whole_last)] = stim.random_range(1, 8);
+        "W": begin
+          wide = stim.random_range(wide > 48 ? wide - 8 : 40, wide);
+          beams[first] = wide;
+        end
         "K", "M": begin
           light = roles[c] == "M" ? 1 : stim.random_range(1, 8);
           heavier = stim.random_range(first + 1, first + 6);
@@ -1658,8 +1738,8 @@ module bsx_contention_tb;
     string shapes [$];
     longint start_cycle;
     int commits_before;
-    shapes = '{"HHZZZZZZZZZZZ", "LZZHZZZZZZZZZ", "LTZLZHKHEZZZZ", "LZZZTZZLHZZZZ", "LZHZLZZTZLSZE", "ZLZZZHLTZZZZZ",
-               "LMHZLHZZZZZZZ", "LLLHZZZZZZZZZ", "LLZSXZZZZZZZZ", "LZZXHZZZZZZZZ"};
+    shapes = '{"HHZZZZZZZZZZZ", "LWWWWXZZZZZZZ", "LTZLZHKHEZZZZ", "LZZZTZZLHZZZZ", "LZHZLZZTZLSZE", "ZLZZZHLTZZZZZ",
+               "LMHZLHZZZZZZZ", "LLLLLLHZZZZZZ", "LLZSXZZZZZZZZ", "LZZXHZZZZZZZZ"};
     stim.make_pool(0, 127);
     stim.make_pool(1, 16);
     load_pool(0);
@@ -1714,8 +1794,10 @@ module bsx_contention_tb;
     end
     $display("set_aside: %0d PRBs set aside (%0d behind another, %0d across a chunk end), %0d lifts (%0d of a set-aside PRB's chunk, %0d over lone chunks), %0d resumed (%0d before a PRB across the lifted chunk's end), %0d merged, %0d beams of a tail in the lifted chunk",
              aside_count, pushed_count, aside_crossing, lift_count, lift_newest_count, lift_over_lone, resume_count, resume_at_straddle, merge_count, tail_beams);
-    $display("set_aside: %0d kept (drain too close %0d, before the symbol end %0d, in the same chunk %0d, before a crossing PRB %0d, before a PRB no heavier %0d, other %0d), %0d gone on with both banks free, %0d walked after a keep",
-             keep_count, kept_drain, kept_end, kept_same, kept_crossing, kept_lighter, kept_other, keep_one_count, kept_walked);
+    $display("set_aside: %0d kept (before the symbol end %0d, in the same chunk %0d, before a crossing PRB %0d, before a PRB no heavier %0d, other %0d), %0d walked after a keep",
+             keep_count, kept_end, kept_same, kept_crossing, kept_lighter, kept_other, kept_walked);
+    $display("set_aside: %0d gone on alone (both banks free %0d, before a light PRB with the list full %0d, or past 85 beams %0d, no reason %0d), lists of up to %0d PRBs and %0d beams",
+             keep_one_count, gone_both_free, gone_full, gone_past_limit, gone_unexplained, most_aside_prbs, most_aside_beams);
     $display("set_aside: %0d commits sent, %0d written, %0d of them held behind a set-aside PRB, %0d core cycles",
              commits_sent, commit_starts - commits_before, commits_held, cycle - start_cycle);
 
@@ -1726,9 +1808,12 @@ module bsx_contention_tb;
     if (lift_over_lone == 0 || resume_at_straddle == 0 || tail_beams == 0 || commits_held == 0)
       fail($sformatf("set_aside: %0d lifts over lone chunks, %0d resumes before a crossing PRB, %0d tail beams, %0d commits held, expected each at least once",
                      lift_over_lone, resume_at_straddle, tail_beams, commits_held));
-    if (kept_end == 0 || kept_same == 0 || kept_drain == 0)
-      fail($sformatf("set_aside: %0d kept before the symbol end, %0d in the same chunk, %0d with the drain too close, expected each at least once",
-                     kept_end, kept_same, kept_drain));
+    if (kept_end == 0 || kept_same == 0)
+      fail($sformatf("set_aside: %0d kept before the symbol end, %0d in the same chunk, expected each at least once",
+                     kept_end, kept_same));
+    if (gone_both_free == 0 || gone_full == 0 || gone_past_limit == 0)
+      fail($sformatf("set_aside: %0d gone on alone with both banks free, %0d before a light PRB with the list full, %0d before one past 85 beams, expected each at least once",
+                     gone_both_free, gone_full, gone_past_limit));
     if (aside_count != resume_count + keep_one_count + kept_walked + lift_newest_count)
       fail($sformatf("set_aside: %0d PRBs set aside, %0d resumed, %0d gone on, %0d walked after a keep and %0d lifted with their chunk",
                      aside_count, resume_count, keep_one_count, kept_walked, lift_newest_count));
@@ -1747,6 +1832,15 @@ module bsx_contention_tb;
       fail("antenna beats left that match no tone of the model");
     if (commit_while_aside != 0)
       fail($sformatf("broadcaster: %0d dictionary commits written while a PRB was set aside", commit_while_aside));
+    if (aside_overfilled != 0)
+      fail($sformatf("broadcaster: %0d PRBs set aside past four PRBs or 85 beams in the list", aside_overfilled));
+    if (gone_unexplained != 0)
+      fail($sformatf("broadcaster: the oldest set-aside PRB went on alone %0d times with a bank still busy and no light PRB held off by a full list or 85 beams",
+                     gone_unexplained));
+    if (kept_not_alone != 0)
+      fail($sformatf("broadcaster: %0d keeps of every set-aside PRB where only the oldest goes on", kept_not_alone));
+    if (aside_mismatch != 0)
+      fail($sformatf("broadcaster: set-aside count differs from the probe's list in %0d cycles", aside_mismatch));
     if (failures == 0) begin
       $display("test %s: %0d symbols checked on every antenna stream", test_name, symbols_seen[0]);
       $display("BENCH PASS");

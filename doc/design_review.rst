@@ -269,7 +269,7 @@ Cases that showed no fault: the stated throughput, symbol and MBIST figures reco
    * - DR-30
      - medium
      - K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61, K 126 on PRBs 62 to 70 and 0 elsewhere (mean 13). Each symbol's chunks 0 and 1 take both banks within a few cycles and wait behind the previous symbol's nine lone chunks, so chunk 2, which holds the heavy PRBs, waits about 2,700 cycles for a bank. A symbol then takes 45,592 cycles, against 273 x 164 = 44,772.
-     - First left open, since a fill that follows the drain inside a bank does not help while chunk 0 has not begun to drain. Mended later by set-aside chunks, which fill the heavy chunk first and the light ones later, out of tone order, with the partition told by ``bc_defer`` (DR-37 to DR-48). The shape now takes 44,718 cycles.
+     - First left open, since a fill that follows the drain inside a bank does not help while chunk 0 has not begun to drain. Mended later by set-aside chunks, which fill the heavy chunk first and the light ones later, out of tone order, with the partition told by ``bc_defer`` (DR-37 to DR-48). The shape now takes 43,900 cycles.
      - ``+test=kvary_gathered +light_head``, which fails before set-aside chunks (run record *Set-aside chunks*)
    * - DR-31
      - low
@@ -327,12 +327,12 @@ Cases that showed no fault in the second reading: two to four light chunks ahead
    * - DR-38
      - medium
      - Shapes near the light head still missed with one PRB of at most eight beams aside: K 1 on PRB 42, which crosses into the heavy chunk (45,597 cycles before the change); K 9 to 64 on PRB 22 (45,496 to 44,832); three light chunks, K 1 on PRBs 0, 22 and 44 ahead of heavy PRBs from 64 (45,464).
-     - Up to four PRBs of at most 64 beams are set aside, a crossing one as the newest with only the chunk it crosses into lifted, and the newest set-aside chunk is lifted when the next descriptor goes on in it. The crossing and three-chunk shapes take 44,718 and 44,724 cycles. K 2 to 6 on PRB 22 meet the target, K 9 and more don't (44,799 to 45,221), and stay open (specification, Throughput).
-     - ``+test=kvary_gathered +light_head`` with ``+light_shape=cross`` and ``three``; ``+light_shape=wide +wide_beams=N`` is run by hand and listed, since it fails from N = 9
+     - Up to four PRBs of at most 64 beams are set aside, a crossing one as the newest with only the chunk it crosses into lifted, and the newest set-aside chunk is lifted when the next descriptor goes on in it. The crossing and three-chunk shapes take 44,718 and 44,724 cycles. K 2 to 6 on PRB 22 met the target, and K 7 to 64 were mended later by rows freed as read (DR-49 to DR-56), at 43,888 to 44,380 cycles for K 1 to 64.
+     - ``+test=kvary_gathered +light_head`` with ``+light_shape=cross``, ``three``, and ``wide`` with ``+wide_beams=16`` and ``32``; every K from 1 to 64 by hand (run record *Rows freed as read*)
    * - DR-39
      - medium
      - The rows freed while a PRB is aside are withheld. With 64 beams on the set-aside PRB the writer waited 775 cycles for them at the lifted chunk's first boundary, and the symbol took 45,455 cycles, worse than the 44,832 before the change.
-     - A set-aside PRB is walked between two tones as soon as a bank is free, and a chunk is set aside and lifted only while each partition has a chunk out for every 128 cycles of the set-aside PRBs, since their cycles come twice if they go late. That shape now takes 44,833. Each beam of a set-aside PRB still adds about 12 cycles (DR-38).
+     - A set-aside PRB is walked between two tones as soon as a bank is free, and a chunk is set aside and lifted only while each partition has a chunk out for every 128 cycles of the set-aside PRBs, since their cycles come twice if they go late. That shape took 44,833. The rule of a chunk out per 128 cycles was later replaced by rows freed as read and a limit of 85 beams aside (DR-49, DR-50), and the shape now takes 44,380.
      - ``+light_shape=wide +wide_beams=64`` and the light-head runs (run record *Set-aside chunks*)
    * - DR-40
      - medium
@@ -357,12 +357,12 @@ Cases that showed no fault in the second reading: two to four light chunks ahead
    * - DR-44
      - medium
      - Only the first set-aside PRB was checked against the drain. Four PRBs of K 64 hold 1,536 rows, so a following PRB of 768 rows could not be written and no lift could be decided, and they would go one at a time as both banks freed, about 2,800 cycles later than without set-aside.
-     - The drain condition is checked again after each PRB set aside, and the PRBs are kept when it fails. It bounds them to 159 beams and 954 rows, so the next PRB can always be written.
-     - Specification, Set-aside chunks; ``+test=set_aside``, whose keeps include the drain condition failing while waiting
+     - The drain condition was checked again after each PRB set aside, which bounded them to 159 beams and 954 rows. It is now a limit of 85 beams and 510 rows (DR-50).
+     - Specification, Set-aside chunks; ``+test=set_aside``, which checks the limit on every PRB set aside
    * - DR-45
      - medium
      - Five light chunks ahead of the heavy one fill the four-entry list, so the fifth would be kept and the heavy chunk wait for a bank as before (45,441 cycles before the change).
-     - Measured rather than changed: once both banks free, the oldest set-aside PRB goes on and the list takes the next, and a symbol of that shape takes 44,732 cycles.
+     - Measured rather than changed: once both banks free, the oldest set-aside PRB goes on and the list takes the next, and a symbol of that shape took 44,732 cycles. Once the front end sped up, all five light PRBs were queued before the broadcaster reached them and the shape took 45,110, so the oldest now also goes on alone when a light PRB finds the list full, and the shape takes 44,314.
      - ``+test=kvary_gathered +light_head +light_shape=five``
    * - DR-46
      - low
@@ -378,4 +378,61 @@ Cases that showed no fault in the second reading: two to four light chunks ahead
      - low
      - The Throughput section said 30 PRBs carry more than 3,700 beams, where 29 can carry 3,712, and gave about 12 cycles a beam for every set-aside PRB, while PRBs of K 32 and more are kept and add only the decision cycle.
      - Both statements were corrected.
+     - Specification, Throughput
+
+Rows freed as read
+==================
+
+The set-aside rule was changed again to meet the light head with more beams on its second light PRB (specification, Reorder buffer, Set-aside chunks and Throughput): reorder rows now come free as they are read, a light chunk is set aside whenever a bank has not drained, without the rule of a chunk out per 128 cycles, and an empty mask costs the front end four cycles.
+The change was reviewed from the requirements, the specification, the interface and the change alone, by two readers, one following traffic and the row accounting, one following limits, errors and mode changes.
+Cases that showed no fault: a row split by a walk at an odd-K tone boundary, the tail of a crossing set-aside PRB read before its head, the keep and kept paths, a circular wait between writer and broadcaster without set-aside, four and six light chunks of 40 beams, a truncated packet inside or just after an empty mask, a dropped section of empty masks, an empty PRB 272, a symbol of K = 0 alone, the idle timer, a core reset, MBIST start and abort while PRBs are aside, ``out_shift`` between a set-aside and a lift, the chunk-record and credit-log limits, the 769-cycle cost of a kept PRB, the decision cycle, the MBIST run length, and the figures 43,600, 238 of 762 rows and 87,573.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-49
+     - medium
+     - The specification withheld every reorder row read while a PRB is aside, which would include the rows of the oldest set-aside PRB when it goes on alone. Five light chunks of 64 beams ahead of heavy ones would then hold 1,536 rows with only 768 in the list, the heavy PRB could not be written, and the symbol would take at least 46,326 cycles.
+     - The design withholds only the rows that the lifted chunk reads, and the specification now says so: a set-aside PRB that goes on, walked or kept, holds the oldest rows, and they come free as read.
+     - ``+light_shape=five_wide``, 43,680 cycles (run record *Rows freed as read*); ``+test=set_aside``, in which the oldest goes on alone 14 times with every tone checked
+   * - DR-50
+     - medium
+     - With 159 beams aside (954 rows) the lifted chunk gets room for one PRB of 127 beams, since its rows are withheld until every set-aside PRB has been walked, and each walk waits for a drain. K 64 on PRBs 0, 22 and 43 and K 31 on PRB 64 ahead of heavy PRBs leaves the writer idle for at least 2,400 cycles, against about 1,170 in hand.
+     - The list holds at most 85 beams (510 rows), so the lifted chunk's first two PRBs of up to 768 rows fit. That shape took 44,415 cycles at 159 beams and takes 43,718 at 85.
+     - ``+light_shape=limit``; ``+test=set_aside``, whose probe checks the limit on every PRB set aside
+   * - DR-51
+     - high
+     - The rule by which the oldest goes on alone let a light PRB join behind a set-aside PRB that crosses a chunk boundary. The crossing PRB is then no longer the newest, its tones in the next chunk have no lifted chunk to go with, and they would leave as zeros.
+     - A crossing set-aside PRB closes the list, and the specification says so. The design neither joins nor lets the oldest go on behind a crossing PRB, and keeps the list instead.
+     - Specification, Set-aside chunks; ``+test=set_aside`` sets aside 4 crossing PRBs with every tone checked, though no check counts a join behind one
+   * - DR-52
+     - high
+     - Nothing limited the rule by which the oldest goes on alone to the time before a lift. With a stream held low and the list full, a light PRB beyond the lifted chunk could join, and could then neither be walked with ``bc_defer`` before the lifted chunk's end nor let that end go.
+     - The list is complete once a chunk is lifted. The design decides joins only while it waits for a lift.
+     - Specification, Set-aside chunks; no run counts a light PRB arriving after a lift
+   * - DR-53
+     - low
+     - The rule did not say what happens when the light PRB still does not fit after the oldest has gone on.
+     - The oldest goes on again until the PRB fits.
+     - ``+test=set_aside``, 6 PRBs over 85 beams in its run
+   * - DR-54
+     - low
+     - The Throughput section explained the light head's margin by rows freed as read, while the rows that the lifted chunk reads are withheld as long as a PRB is aside.
+     - The section now says that the 85-beam limit leaves room for the lifted chunk's first two PRBs, and that rows come free as read once the set-aside PRBs have been walked.
+     - Specification, Throughput; the ``wide`` runs
+   * - DR-55
+     - low
+     - The contention table made a commit wait "until it has been sent" while a PRB is aside, but the list can roll on as the oldest goes on and later light PRBs join.
+     - The commit waits until no PRB is aside, at the latest the end of the symbol.
+     - ``+test=set_aside``, 24 commits held behind a set-aside PRB
+   * - DR-56
+     - low
+     - The Throughput section let a symbol with a sum of K of 3,727 fit in 273 x 164 cycles, but the front end alone takes about 45,700 cycles for it.
+     - The bound is given for both the broadcaster and the front end, about 3,706 with beams on every PRB and 3,647 with 30 PRBs of beams.
      - Specification, Throughput

@@ -604,9 +604,9 @@ dictionary set in use        commit, traffic              Broadcast order. Every
                                                           before the first of the five writes uses the
                                                           old column, and every later one the new.
 commit against traffic       commit, PRB stream           The commit waits for the next PRB boundary
-                                                          or idle cycle, and while a PRB is set aside
-                                                          until it has been sent. Traffic is not
-                                                          slowed.
+                                                          or idle cycle, and while PRBs are set aside
+                                                          until none is, at the latest the end of the
+                                                          symbol. Traffic is not slowed.
 credit counters              ``cr_free``, chunk start     Both count (see `Credits`_).
 grid bank                    fill, drain                  Never the same bank. A bank is filled only
                                                           after its drain released it.

@@ -160,8 +160,9 @@ The broadcaster therefore sets a chunk aside, with its first PRB, when these hol
 * the PRB has at most 64 beams and the chunk has not started,
 * some partition has a bank that has not drained yet.
 
-While the next descriptors start later chunks whose first PRBs have at most 64 beams, those PRBs are set aside too, up to four PRBs and 159 beams in all.
-The set-aside PRBs then hold at most 954 reorder rows, so the next PRB of up to 768 rows can always be written while they wait for it.
+While the next descriptors start later chunks whose first PRBs have at most 64 beams, those PRBs are set aside too, up to four PRBs and 85 beams in all.
+A set-aside PRB that crosses a chunk boundary closes the list, and no later PRB joins it.
+The set-aside PRBs hold at most 510 reorder rows, so the next two PRBs of up to 768 rows each can always be written while they wait.
 The broadcaster then lifts a later chunk of the same symbol into the free bank:
 
 * the chunk of the next descriptor, if that PRB has more beams than each set-aside PRB and does not cross a chunk boundary,
@@ -170,17 +171,19 @@ The broadcaster then lifts a later chunk of the same symbol into the free bank:
 A lift also needs room in the chunk records for every chunk up to the lifted one.
 Otherwise the set-aside PRBs are kept and go on in order at once.
 There are two exceptions, in which only the oldest goes on and the rest stay aside.
-One is a next descriptor that starts a later chunk with a PRB of at most 64 beams, is not lifted, and finds the list full or would take it past 159 beams.
-That PRB then joins the list if it fits.
+One is a next descriptor that starts a later chunk with a PRB of at most 64 beams, is not lifted, and finds the list full or would take it past 85 beams, while the newest set-aside PRB does not cross a chunk boundary.
+The oldest then goes on again until that PRB fits, and it joins the list.
 The other is every partition having both banks free, since a bank then remains for the chunk behind.
 A PRB that is kept costs at most its own 12 x 64 + 1 = 769 cycles at ``COLUMNS`` 16.
 
+The list is complete once a chunk is lifted, and no later descriptor joins it.
 The lifted chunk walks its PRBs in order, but never one that crosses its end, and never its end itself, while a PRB is aside.
 Once the lifted chunk has taken its bank, whenever another bank is free at every partition, at the boundary between two tones of the lifted chunk or while it waits, the broadcaster walks the oldest set-aside PRB, sends its ``bc_chunk_end`` and the lone ends up to the next set-aside or lifted chunk, all with ``bc_defer`` high, and goes back to the lifted chunk's tone.
 A set-aside PRB that crosses a chunk boundary is the newest one, only the chunk it crosses into can then be lifted, and its tones in that chunk go with the lifted chunk, without ``bc_defer``.
 No dictionary commit is written while a PRB is aside, so each beam-tone still sees the dictionary of its place in the stream.
 A set-aside chunk takes ``out_shift`` when it is set aside and keeps that value however it goes on later, walked, kept or lifted.
-The reorder rows freed while a PRB is aside are withheld until the last set-aside PRB has been read, because the set-aside rows are the oldest in the circular buffer and the writer must not wrap onto them.
+The reorder rows that the lifted chunk reads while a PRB is aside are withheld until the last set-aside PRB has been read, because the set-aside rows are older in the circular buffer and the writer must not wrap onto them.
+A set-aside PRB that goes on, walked or kept, holds the oldest rows, and its rows come free as they are read.
 
 In a partition a chunk marked by ``bc_defer`` is written to the bank other than the fill bank, and its end is recorded with that bank without moving the fill side.
 When the chunk is lifted, the fill bank is free or holds the older of the two chunks out, so the lifted chunk takes the first bank released, and each set-aside chunk takes the other bank once the chunk before it has drained.
@@ -604,16 +607,19 @@ Throughput
 A PRB with K active beams takes at most 12K + 8 core cycles in the partitions, one cycle a beam-tone and eight overhead cycles.
 At K = 13 that is 164 cycles a PRB and 273 x 164 = 44,772 cycles (33.2 us) a symbol.
 A symbol with its cyclic prefix lasts 0.5 ms / 14 = 35.7 us, which is 48,214 core cycles, so the engine has 7% in hand.
-The same must hold when K varies around a mean of 13, which the checkerboard reorder buffer provides, because its writer never waits for the broadcaster.
+The same must hold when K varies around a mean of 13, which the checkerboard reorder buffer provides, because its writer waits for the broadcaster only for rows.
 The broadcaster itself takes 12K + 1 cycles for each PRB with beams, one cycle for each of the 13 chunk ends and one for the start of each chunk with beams, and a PRB with K = 0 takes none.
-At least 30 PRBs carry a sum of K above 3,712 (29 x 128), so a symbol whose sum of K exceeds 3,727 (a mean K above 13.65) can't fit in 273 x 164 cycles however its beams are spread, and one of exactly 3,727 fits only with its beams in at most five chunks.
-The front end takes four cycles for each PRB with K = 0, for its 16 mask bytes, the count and the PRB's end, because an empty mask skips the three-cycle sum of the mask unpacker, and about one beside the 12K words of a PRB with beams.
+The front end takes four cycles for each PRB with K = 0, for its 16 mask bytes, the count and the PRB's end, because an empty mask skips the mask unpacker's four-cycle count, and about one beside the 12K words of a PRB with beams.
 A gathered symbol with 30 PRBs of beams and 243 without therefore keeps the front end busy for about 43,600 cycles.
+A symbol with N PRBs of beams and a sum of K of S keeps the broadcaster busy for at least 12S + N + 13 cycles and the front end for about 12S + N + 4(273 - N), so a symbol fits in 273 x 164 cycles only up to a sum of K of about 3,706 when every PRB carries beams, and about 3,647 when 30 do.
 
 The K = 0 PRBs of a gathered pattern fall in lone chunk ends, whose zeros take 256 output cycles a chunk, and since such a chunk holds no bank the broadcaster goes on meanwhile to the next symbol's first chunk with beams.
 Only two chunks with beams can wait behind such zeros, one in each bank, so where a symbol's first chunks carry few beams and its heavy PRBs follow, the light chunks are set aside and the heavy one behind them lifted (see `Set-aside chunks`_).
 A set-aside PRB's beam-tones then go among the heavy PRBs, where the broadcaster and the writer both move about one word a cycle, and each of its beams holds the broadcaster about 12 cycles.
-The reorder buffer holds fewer than three PRBs of 127 beams, but because rows come free as they are read, the writer can start PRB n + 2 once about a third of PRB n has been read, so it stays ahead through such a delay, and the broadcaster makes the delay up in the K = 0 PRBs at the symbol's end.
+The reorder buffer holds fewer than three PRBs of 127 beams.
+While PRBs are aside, the rows that the lifted chunk reads are withheld, and the writer can fill only the room that the 85-beam limit leaves for the lifted chunk's first two PRBs.
+The set-aside PRBs are walked as banks come free, in the light head during the lifted chunk's first PRB.
+From then on rows come free as they are read, and the writer can start PRB n + 2 once about a third of PRB n has been read, so it stays ahead through the delay, and the broadcaster makes the delay up in the K = 0 PRBs at the symbol's end.
 With K 1 on PRBs 0 and 22, K 127 on PRBs 43 to 61 and K 126 on PRBs 62 to 70, a symbol takes 43,900 cycles, with K 1 on PRB 42 in place of PRB 22 (a light PRB crossing into the heavy chunk) 43,901, and with three light chunks (K 1 on PRBs 0, 22 and 44, heavy PRBs from 64) 44,039 (run record *Set-aside chunks*).
 Five light chunks (K 1 on PRBs 0, 22, 44, 64 and 86, heavy PRBs from 107) take 44,314.
 With K 1 to 64 on PRB 22 (and 127 - K on PRB 70, to keep the mean) a symbol takes 43,888 to 44,380 cycles (run record *Rows freed as read*).

@@ -1550,7 +1550,8 @@ module bsx_contention_tb;
     // +light_head: five symbols whose first chunks carry few beams and whose heavy PRBs follow.
     // +light_shape picks a variant: cross, whose light PRB 42 crosses into the heavy chunk, wide,
     // with 64 beams (or +wide_beams) on PRB 22, three and five, with three or five light chunks ahead
-    // of the heavy ones.
+    // of the heavy ones, five_wide, with five light chunks of 64 beams, and limit, with 64, 64, 64
+    // and 31 beams in four light chunks.
     if ($test$plusargs("light_head")) begin
       string variant;
       int wide_beams;
@@ -1564,6 +1565,8 @@ module bsx_contention_tb;
           "wide": light[n] = n == 0 ? 1 : (n == 22 ? wide_beams : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 69) ? 126 : (n == 70 ? 127 - wide_beams : 0))));
           "three": light[n] = (n == 0 || n == 22 || n == 44) ? 1 : ((n >= 64 && n <= 82) ? 127 : ((n >= 83 && n <= 90) ? 126 : (n == 91 ? 125 : 0)));
           "five": light[n] = (n == 0 || n == 22 || n == 44 || n == 64 || n == 86) ? 1 : ((n >= 107 && n <= 122) ? 127 : ((n >= 123 && n <= 134) ? 126 : 0));
+          "five_wide": light[n] = (n == 0 || n == 22 || n == 43 || n == 64 || n == 86) ? 64 : ((n >= 107 && n <= 131) ? 127 : (n == 132 ? 54 : 0));
+          "limit": light[n] = (n == 0 || n == 22 || n == 43) ? 64 : (n == 64 ? 31 : ((n >= 86 && n <= 111) ? 127 : (n == 112 ? 24 : 0)));
           default: light[n] = (n == 0 || n == 22) ? 1 : ((n >= 43 && n <= 61) ? 127 : ((n >= 62 && n <= 70) ? 126 : 0));
         endcase
       if (variant != "")

@@ -6,7 +6,8 @@ registers = re.escape(sys.argv[3])
 flop_inputs = set(re.findall(r"\n\s*(?:SDFH|DFFHQN)\w+\s+\\\S*" + registers + r"\S*\s+\([^;]*?\.D\(([^()\s]+)\)", text))
 # the first pairs keep earlier plants, the later ones serve netlists whose register inputs come
 # from wider gates or through inverters
-pairs = (("AND2x2", "OR2x2"), ("NOR2x1", "NAND2x1"), ("AND2x4", "OR2x4"), ("AND2x6", "OR2x6"), ("INVxp33", "BUFx2"))
+pairs = (("AND2x2", "OR2x2"), ("NOR2x1", "NAND2x1"), ("AND2x4", "OR2x4"), ("AND2x6", "OR2x6"), ("INVxp33", "BUFx2"),
+         ("NOR2xp33", "NAND2xp33"), ("INVx1", "BUFx2"))
 for kind, dual in pairs:
     gate = re.compile(r"\n(\s*)" + kind + r"_ASAP7_75t_(\w+)(\s+(\S+)\s+\([^;]*?\.Y\(([^()\s]+)\)[^;]*;)")
     match = next((match for match in gate.finditer(text) if match.group(5) in flop_inputs), None)

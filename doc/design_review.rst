@@ -146,7 +146,7 @@ Cases found while the units were built and measured.
      - high
      - DR-1's packed runs of whole PRBs in each reorder macro cost about half a PRB at every handover of a macro, because either the broadcaster waits for the writer to finish its PRB or the writer idles. The writer (12K cycles a PRB) gains only a cycle or two a PRB on the broadcaster, so it never builds a lead. A unit bench of the front end measured 161.7 to 170.0 cycles a PRB for K random from 7 to 19 (seeds 3 to 10), against 164.
      - The two macros form one store in a checkerboard: word w = K t + k of a PRB lies in bank (t + k) mod 2 at row base + floor(w / 2). The broadcaster's read owns its bank each cycle and the writer writes the other, so no handover exists. The same bench then measured 154.2 to 160.5 cycles a PRB.
-     - ``+test=kvary``. ``+test=workload`` reports the cycles a PRB at K = 13 (157.06 in the sign-off record), and the CI step ``part_throughput`` holds that figure to 164 (``scripts/check_throughput.py``, with planted faults in ``throughput_faults``).
+     - ``+test=kvary``. ``+test=workload`` reports the cycles a PRB at K = 13 (157.17 in the sign-off record), and the CI step ``part_throughput`` holds that figure to 164 (``scripts/check_throughput.py``, with planted faults in ``throughput_faults``).
    * - DR-20
      - medium
      - Partition pins on M6, a horizontal layer, cannot stand on the north and south edges. The pin placer moved all 688 onto the west and east edges, far from the output slice, and the antenna outputs missed their budget by 34 ps after placement.
@@ -343,7 +343,7 @@ Cases that showed no fault in the second reading: two to four light chunks ahead
      - low
      - ``out_shift`` changed while a chunk is aside: the lifted chunk took the old value and the set-aside chunk, though earlier in tone order, the new one.
      - A set-aside chunk takes ``out_shift`` when it is set aside, and the interface says so.
-     - None: no run changes ``out_shift`` while a chunk is aside
+     - ``+test=shift_aside``, which writes ``out_shift`` while two PRBs are aside and before the newest one's chunk is lifted, and checks every tone at the port
    * - DR-42
      - low
      - The Throughput count left out the one-cycle decision at each chunk start, up to 13 cycles a symbol, so a sum of K of 3,727 fits only with its beams in at most five chunks. The cost bound of a kept PRB was given at ``COLUMNS`` 16 without saying so. The first bank released after a lift is not always the fill bank: the fill bank may already be free.
@@ -373,7 +373,7 @@ Cases that showed no fault in the second reading: two to four light chunks ahead
      - low
      - The rule lifting the newest set-aside chunk was undefined when that PRB crosses a chunk boundary, and the ``out_shift`` of a chunk set aside and later kept or lifted was ambiguous between the interface and the specification.
      - A crossing PRB is never lifted with its own chunk. A set-aside chunk keeps the ``out_shift`` it took when set aside, however it goes on.
-     - Specification, Set-aside chunks; no run changes ``out_shift`` while a chunk is aside (DR-41)
+     - Specification, Set-aside chunks; ``+test=shift_aside`` (DR-41)
    * - DR-48
      - low
      - The Throughput section said 30 PRBs carry more than 3,700 beams, where 29 can carry 3,712, and gave about 12 cycles a beam for every set-aside PRB, while PRBs of K 32 and more are kept and add only the decision cycle.

@@ -387,7 +387,7 @@ It reaches the core through a second four-phase level handshake, idle at 0 on bo
 
 A write that arrives during a transfer completes at once and is carried by a further transfer.
 ``fh_tready`` stays low until ``cfg_valid`` is set.
-A new ``out_shift`` applies from the first chunk that starts after the core has copied it, and a new ``IDLE_TIMEOUT`` from the cycle after the copy.
+A new ``out_shift`` applies from the first chunk that starts or is set aside after the core has copied it, and a new ``IDLE_TIMEOUT`` from the cycle after the copy.
 
 TAP
 ===

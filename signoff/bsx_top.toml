@@ -123,7 +123,8 @@ plusargs = ["+test=mbist_commit", "+test=mbist_packet", "+test=mbist_closed", "+
             "+test=kvary_gathered +light_head", "+test=kvary_gathered +light_head +light_shape=cross",
             "+test=kvary_gathered +light_head +light_shape=three", "+test=kvary_gathered +light_head +light_shape=five",
             "+test=kvary_gathered +light_head +light_shape=wide +wide_beams=16",
-            "+test=kvary_gathered +light_head +light_shape=wide +wide_beams=32", "+test=set_aside"]
+            "+test=kvary_gathered +light_head +light_shape=wide +wide_beams=32", "+test=set_aside",
+            "+test=shift_aside"]
 
 [[macro]]
 name = "fakeram7_2048x39"

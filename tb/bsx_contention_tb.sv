@@ -400,6 +400,7 @@ module bsx_contention_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STALL = 3;
+  localparam int READY_LOW = 4;
   int ready_mode [PARTS] = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
   int ready_percent [PARTS] = '{100, 100, 100, 100};
   int ready_low [PARTS][2];
@@ -422,6 +423,7 @@ module bsx_contention_tb;
             ant_ready[p] <= !ant_ready[p];
           end
         end
+        READY_LOW: ant_ready[p] <= 0;
         default: ant_ready[p] <= 1;
       endcase
   end
@@ -1826,6 +1828,103 @@ module bsx_contention_tb;
       fail($sformatf("set_aside: %0d commits sent, %0d written", commits_sent, commit_starts - commits_before));
   endtask
 
+  // shift_aside
+  task automatic queue_section_packet(bit [23:0] identity, int prbs [$], int beams [$]);
+    stim.begin_packet(identity, 0);
+    foreach (prbs[i]) begin
+      stim.add_section(prbs[i], 1, 0, 2'b00);
+      stim.add_prb(0, beams[i]);
+    end
+    stim.finish_packet(0);
+  endtask
+
+  // With every stream held, the first symbol keeps both banks, so the next symbol's light PRBs 0
+  // and 22 are set aside and PRB 30 lifts PRB 22's chunk. A late write lands between the two.
+  task automatic shift_round(bit late_write, int first, int second, output int asides, output int lifts);
+    bit [23:0] identity;
+    int asides_before;
+    int lifts_before;
+    string what;
+    what = late_write ? "shift_aside, write while set aside" : "shift_aside, write before the symbol";
+    expect_drained(what);
+    set_out_shift(first);
+    asides_before = aside_count;
+    lifts_before = lift_newest_count;
+    ready_mode = '{READY_LOW, READY_LOW, READY_LOW, READY_LOW};
+
+    // first symbol, chunk 1 from a PRB too heavy to be set aside
+    identity = stim.new_identity();
+    queue_section_packet(identity, '{0, 1, 2, 3}, '{4, 4, 4, 4});
+    queue_section_packet(identity, '{30, 31}, '{70, 6});
+    wait_sent(20000, what);
+    wait_cycles(2000);
+
+    if (!late_write)
+      set_out_shift(second);
+
+    // light heads of chunks 0 and 1
+    identity = stim.new_identity();
+    queue_section_packet(identity, '{0, 22}, '{2, 3});
+    wait_sent(20000, what);
+    wait_cycles(4000);
+    asides = aside_count - asides_before;
+
+    // write while both are aside
+    if (late_write) begin
+      apb_write(ADDR_CONFIG, second);
+      wait_status_clear(32'h8, 2000, "STATUS.config_pending");
+      wait_cycles(1000);
+    end
+
+    // chunk 1 goes on past its set-aside PRB
+    queue_section_packet(identity, '{30, 40}, '{40, 4});
+    wait_sent(20000, what);
+    wait_cycles(1000);
+
+    // The model takes one shift for a whole symbol when it opens it. It is moved to second here,
+    // once the model holds every PRB of chunks 0 and 1 and before it sees a later chunk.
+    if (late_write) begin
+      model.out_shift_field = second;
+      model.current.shift = model.shift_in_use();
+    end
+
+    // later chunks and the close
+    queue_section_packet(identity, '{43, 60, 100, 150, 272}, '{6, 12, 5, 20, 3});
+    wait_sent(20000, what);
+    wait_cycles(500);
+    ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
+    drain_phase(60000, what);
+    lifts = lift_newest_count - lifts_before;
+  endtask
+
+  task automatic run_shift_aside();
+    int late_asides;
+    int late_lifts;
+    int early_asides;
+    int early_lifts;
+    int first_shift;
+    int second_shift;
+    first_shift = 9;
+    second_shift = 12;
+    stim.make_pool(0, 72);
+    load_pool(0);
+    set_idle_timeout(0);
+    stim.gen_exp_low = 0;
+    stim.gen_exp_high = 2;
+
+    shift_round(1, first_shift, second_shift, late_asides, late_lifts);
+    shift_round(0, first_shift, second_shift, early_asides, early_lifts);
+    check_counters("shift_aside");
+
+    if (!present)
+      $display("shift_aside: no broadcaster to probe in this build of the design, so only the tones are checked");
+    else if (late_asides != 2 || late_lifts != 1 || early_asides != 2 || early_lifts != 1)
+      fail($sformatf("shift_aside: %0d and %0d PRBs set aside, %0d and %0d chunks lifted from a set-aside PRB, expected 2 and 1 in each round",
+                     late_asides, early_asides, late_lifts, early_lifts));
+    $display("shift_aside: out_shift %0d then %0d, written while %0d PRBs were aside and before %0d lift from PRB 22 (chunks 0 and 1 at %0d), written before %0d set aside and %0d lift (all at %0d)",
+             first_shift, second_shift, late_asides, late_lifts, first_shift, early_asides, early_lifts, second_shift);
+  endtask
+
   task automatic finish_run();
     while (model.problems.size() > 0)
       fail(model.problems.pop_front());
@@ -1871,6 +1970,7 @@ module bsx_contention_tb;
       "mbist_open": run_mbist_open();
       "kvary_gathered": run_kvary_gathered();
       "set_aside": run_set_aside();
+      "shift_aside": run_shift_aside();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained(200000, test_name);

@@ -115,3 +115,25 @@ At K = 13 the first PRB of a chunk is now set aside whenever the chunk before it
 bank, 14 times in ``+test=workload``, and the broadcaster then waits for the next descriptor,
 which lies in the same chunk, before it keeps the PRB. Run 2 is the step that moved the figure
 from 157.08 to 157.17 cycles a PRB.
+
+Mutants
+-------
+
+The top's mutant draw in the CI run at ``1a4fd87`` passed its bars and left six survivors: 18,
+28, 96, 99 and 105, which stood in the draw at ``85d2ee9`` too, and 93, which is new because the
+line it sits on changed.
+
+- 93 turns the condition of the ``heaviest_last`` update: the register follows every descriptor
+  seen while the broadcaster waits, and not the PRBs that join the list. It changes which chunk
+  is lifted in some orders of arrival, never a tone, and the set-aside run still met every one of
+  its expectations with it planted in a scratch copy (18 keeps against 17, 35 resumes against
+  36). No run's throughput depends on it, so it stays a survivor.
+- 99 stops the lifted chunk from taking the ``out_shift`` saved when its first PRB was set aside.
+  No run changed ``out_shift`` while a PRB was aside (DR-41). ``+test=shift_aside`` now does, and
+  with the two lines of that load removed in a scratch copy it fails at the ports:
+
+      BENCH FAIL ant0 symbol 1 tone 264: antenna 0 I -26 Q 181, expected I -205 Q 1445
+
+- 18, 96 and 105 are of the kinds answered in ``runs/bench_mutants.rst`` (an MBIST select's
+  reset, the column clock enable, the BFP unpacker's list flush). 28, the input slice's enable
+  without its ``clear`` term, was not analysed in this change.

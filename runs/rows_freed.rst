@@ -137,3 +137,37 @@ line it sits on changed.
 - 18, 96 and 105 are of the kinds answered in ``runs/bench_mutants.rst`` (an MBIST select's
   reset, the column clock enable, the BFP unpacker's list flush). 28, the input slice's enable
   without its ``clear`` term, was not analysed in this change.
+
+Layouts
+-------
+
+Both levels were built again at eight threads from ``eabc23c``. The partition's RTL did not
+change, and its final DEF is identical to that of ``06c79ef``. The top's netlist changed in the
+front end and the broadcaster, and the new top needed no change of its scripts. Both levels then
+passed their whole sign-off with ``--record``::
+
+    SIGNOFF PASS bsx_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bsx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==========================================  ===============  ===============
+Figure                                      ``06c79ef``      ``eabc23c``
+==========================================  ===============  ===============
+Partition setup, sign-off, every mode, SS   +13.8 ps         +13.8 ps
+Partition hold, sign-off, SS, TT and FF     +0.07 ps         +0.07 ps
+Top setup, sign-off, every mode, SS         0.0 ps (latch)   0.0 ps (latch)
+Top hold, sign-off, SS, TT and FF           +2.4 ps          +5.1 ps
+Partition power, workload (estimate)        115.74 mW        115.66 mW
+Top power with partitions (estimate)        500.74 mW        500.3 mW
+Top static drop, VDD and VSS                0.86%, 1.12%     0.86%, 1.10%
+Top cells, SLVT share, hold buffers         30,026, 9.21%,   28,608, 8.27%,
+                                            5.44%            3.34%
+==========================================  ===============  ===============
+
+The top's worst hold end is ``ant0_ready`` to the partition pin at FF, with 5.1 ps. A local run
+of ``.ci/run`` on a clean clone of ``1a4fd87`` built the same layouts and passed 52 of its 53
+steps. The planted fault of the top's equivalence check looks for a gate of a few kinds in front
+of a broadcast register, and the new netlist drives those registers through buffers, inverters
+and one NOR2xp33, so no fault was planted and the step failed. ``0de3840`` adds the NOR2xp33 and
+INVx1 kinds, and the step then catches the fault (``not equivalent: the designs differ at
+u_part0.dw_valid``). Scan shift through every chain, the four-state reset check and MBIST through
+the TAP on the final netlists (20,506 core cycles) passed in that run.

@@ -7,7 +7,7 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 <img src="doc/images/bsx_top_routed.png" width="480" alt="bsx_top routed: four partitions on the south edge, front-end logic and macros at the west of the north strip">
 
-Final top layout on main (`06c79ef`, built at eight threads as CI builds it; `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows its partition (`make picture LEVEL=bsx_part PICTURE_OF=final PICTURE_RESOLUTION=0.5`).
+Final top layout on main (`eabc23c`, built at eight threads as CI builds it; `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows its partition (`make picture LEVEL=bsx_part PICTURE_OF=final PICTURE_RESOLUTION=0.5`).
 
 ## Status
 
@@ -19,31 +19,28 @@ The release run of the ECO's configuration on the same clone at `ed715b0` (`sign
 The figures below come from that `make signoff` run unless a row names another; the records are in `runs/` and the table of runs in `runs/runs.csv`.
 Figures that rest on the memories' typical-only views (paths that touch a memory, power, IR drop) are estimates.
 
-**Main is not released.** It carries release 1.1's TAP change in `rtl/`, the power recovery of `runs/power_recovery.rst`, the respin that mended five engine defects (`runs/contention.rst`), and a second respin of both levels for set-aside chunks (`runs/set_aside.rst`).
-A symbol whose first chunks carry few beams and whose heavy PRBs follow took 45,592 cycles against the target of 273 x 164 = 44,772, because its light chunks held both grid banks behind the previous symbol's zeros.
-The broadcaster now sets such light PRBs aside before they take a bank (up to four), lifts the heavier chunk behind them into the free bank, and walks the set-aside PRBs between two of its tones once a bank is free; the partitions take them by a new port, `bc_defer`, into the other bank.
-The shape takes 44,718 cycles, and `+test=kvary_gathered +light_head` in the extra bench `tb/bsx_contention_tb.sv` failed before the change and passes after it; the change was reviewed twice, as DR-37 to DR-48 in `doc/design_review.rst`.
-The layouts below were built at eight threads from `06c79ef`, which also moves the partition's memory-gate clock buffers onto a copy of their tap driver; later commits change the documents, the contention bench and the records only.
-On them `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` (115.74 mW on the workload, an estimate, against the goal of 139.0 mW), and the top's whole run (`signoff run signoff/bsx_top.toml --record`) printed `SIGNOFF PASS bsx_top: 29 passed` (500.74 mW against the goal of 600 mW, an estimate), the first whole sign-off of the top on main since the crossing entries of `a97d95a`.
-Flat timing, the clock check, scan shift, the four-state reset check and MBIST through the TAP on the final netlists passed.
-A local run of `.ci/run` on a clean clone of `14eb79d` (eight threads, empty environment and home) passed 53 of 53 steps in 51 minutes, beside the top's full sign-off.
-`make signoff` on a clean clone of `85d2ee9` (empty environment and home) rebuilt both levels, printed `SIGNOFF PASS bsx_part: 28 passed` and `SIGNOFF PASS bsx_top: 29 passed`, and passed its other 22 steps (own checks of the final layouts, flat timing, hand-off views and their read-back), 24 of 24 in 128 minutes. Both clean clones built final DEFs of both levels identical to those above.
-The release runs (`signoff run --release`) were not run on main.
+**Main is not released.** It carries release 1.1's TAP change in `rtl/`, the power recovery of `runs/power_recovery.rst`, the respin that mended five engine defects (`runs/contention.rst`), set-aside chunks (`runs/set_aside.rst`), and reorder rows freed as read (`runs/rows_freed.rst`).
+A light head with 7 to 64 beams on its second light PRB (K 1 on PRB 0, K x on PRB 22, heavy PRBs from 43) took up to 45,221 cycles against the target of 273 x 164 = 44,772.
+Reorder rows now come free as the broadcaster reads them, so the writer stays ahead while a set-aside PRB's beam-tones hold the broadcaster among the heavy PRBs; a light chunk is set aside whenever a bank has not drained, up to four PRBs and 85 beams; and an empty mask costs the front end four cycles rather than eight.
+Every x from 1 to 64 now takes 43,888 to 44,380 cycles, and `+wide_beams=16` and `32` in the extra bench `tb/bsx_contention_tb.sv` failed before the change and pass after it; the change was reviewed as DR-49 to DR-56 in `doc/design_review.rst`.
+Both levels were laid out again at eight threads from `eabc23c`; the partition's RTL did not change and its final DEF is identical to that of `06c79ef`, and later commits change the bench, the documents, an own check's planted fault and the records.
+On these layouts `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` (115.66 mW on the workload, an estimate, against the goal of 139.0 mW), and `signoff run signoff/bsx_top.toml --record` printed `SIGNOFF PASS bsx_top: 29 passed` (500.3 mW against the goal of 600 mW, an estimate).
+A local run of `.ci/run` on a clean clone of `1a4fd87` built identical layouts and passed 52 of 53 steps: the planted fault of the top's equivalence check found no gate of its kinds in the new netlist, and `0de3840` adds two kinds, with which the fault is caught. Scan shift, the four-state reset check and MBIST through the TAP on the final netlists passed in that run (20,506 core cycles).
 
-| Main (`06c79ef` layouts) | Limit | bsx_part | bsx_top | Source |
+| Main (`eabc23c` layouts) | Limit | bsx_part | bsx_top | Source |
 |---|---|---|---|---|
 | Setup, every mode, SS | at least 0 | +13.8 ps | 0.0 ps at the head latch of scan chain 32 | sign-off slack |
-| Hold, every mode, SS, TT and FF | at least 0 | +0.07 ps at FF (`ant_ready` to the slice's valid register) | +2.4 ps at FF (`ant2_ready` to the partition pin) | sign-off slack |
+| Hold, every mode, SS, TT and FF | at least 0 | +0.07 ps at FF (`ant_ready` to the slice's valid register) | +5.1 ps at FF (`ant0_ready` to the partition pin) | sign-off slack |
 | Flat timing across the hierarchy, every mode, SS and FF | at least 0 | | setup 0.0 ps (head latch), hold +8.2 ps at FF | `make flat-timing` |
-| Static IR drop at workload power (estimate) | 0.8% partition, 1.6% top | 0.35% VDD, 0.44% VSS | 0.86% VDD, 1.12% VSS | sign-off ir |
-| Power on the sustained workload (estimate) | 139.0 mW, 600 mW (goals) | 115.74 mW | 500.74 mW with the partitions | sign-off power |
-| Throughput at K = 13 | at most 164 cycles a PRB | 157.08 | | bench `+test=workload` |
-| Gathered beams, a symbol after one of the same shape | at most 273 x 164 = 44,772 cycles | | 44,320 (K 52 on PRBs 0 to 67); light heads 44,718 to 44,732; K 9 to 64 on PRB 22 of the light head 44,799 to 45,221, open | `+test=kvary_gathered` |
+| Static IR drop at workload power (estimate) | 0.8% partition, 1.6% top | 0.35% VDD, 0.44% VSS | 0.86% VDD, 1.10% VSS | sign-off ir |
+| Power on the sustained workload (estimate) | 139.0 mW, 600 mW (goals) | 115.66 mW | 500.3 mW with the partitions | sign-off power |
+| Throughput at K = 13 | at most 164 cycles a PRB | 157.17 | | bench `+test=workload` |
+| Gathered beams, a symbol after one of the same shape | at most 273 x 164 = 44,772 cycles | | 43,504 (K 52 on PRBs 0 to 67); light heads 43,900 to 44,314; K 1 to 64 on PRB 22 of the light head 43,888 to 44,380 | `+test=kvary_gathered` |
 | MBIST run | at most 25,000 core cycles | | 20,507 (bench), 20,506 (final netlist) | `+test=mbist`, `make mbist-netlist` |
 | Partition clock insertion to port registers, SS | at most 210 ps | 189.9 to 209.9 ps | | `scripts/check_clock.tcl` |
-| SLVT share | at most 32% of cells | 14.12% | 9.21% | `make check-cells` |
-| Hold buffers | under 7% of cell area | 2.81% | 5.44% | `make check-cells` |
-| Cells | about 300,000 | 62,662 a partition | 30,026 | 280,674 in all |
+| SLVT share | at most 32% of cells | 14.12% | 8.27% | `make check-cells` |
+| Hold buffers | under 7% of cell area | 2.81% | 3.34% | `make check-cells` |
+| Cells | about 300,000 | 62,662 a partition | 28,608 | 279,256 in all |
 
 Releases 1.0 and 1.1 rebuild from their own commits: check out `109a6aa` and run `make signoff` for release 1.0, or check out `ed715b0` and run `make signoff`, which rebuilds release 1.0 and then the ECO (`make final LEVEL=bsx_top ECO=tap`), for release 1.1.
 The table below that is release 1.1's, from its `make signoff` run.
@@ -91,7 +88,8 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 - Hand-off views of the partition and of both tops (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of each mode, chain files), read back with no unmatched name, no unconstrained endpoint and no layout fault (`runs/handoff.rst`, `runs/release.rst`).
 - The placed partition's hold row: hold is judged from the clock tree on, where both levels pass, and the stage check says so.
 - On main: a commit during an MBIST run, a packet meeting a start, the last closed identity across a run, a start with a symbol open, lone chunks holding no bank, and `scan_en` timed in shift at both levels and in the hand-off constraints, with its settle time in `doc/integration.rst` (`runs/contention.rst`).
-- On main: set-aside chunks, so that a symbol with light chunks ahead of its heavy PRBs meets the target (44,718 cycles for K 1 on PRBs 0 and 22, 44,718 with the light PRB crossing into the heavy chunk, 44,724 and 44,732 with three and five light chunks), with a random run of set-aside cases under back-pressure and commits (`+test=set_aside`), both levels laid out again, and a whole sign-off of each level on that layout (`runs/set_aside.rst`).
+- On main: set-aside chunks, so that a symbol with light chunks ahead of its heavy PRBs meets the target (now 43,900 cycles for K 1 on PRBs 0 and 22, 43,901 with the light PRB crossing into the heavy chunk, 44,039 and 44,314 with three and five light chunks), with a random run of set-aside cases under back-pressure and commits (`+test=set_aside`) (`runs/set_aside.rst`).
+- On main: reorder rows freed as read, the set-aside rule without the drain condition and four-cycle empty masks, so that the light head with 1 to 64 beams on its second light PRB meets the target (43,888 to 44,380 cycles), with both levels laid out again and a whole sign-off of each level on that layout (`runs/rows_freed.rst`).
 
 ### Open
 
@@ -100,15 +98,15 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 - The top's ECO stage times its last hold step on OpenROAD's extractor, because the layout tool's extraction read the ready pins up to 8.5 ps kinder than sign-off (`tools/README.rst`).
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.
 - The top's DRC in sign-off ran on 588 of the die's 2,940 windows, which the sign-off command draws; the hand-off GDS files had no DRC or LVS of their own, as each equals the file its sign-off read.
-- Throughput with gathered beams, two cases over 273 x 164 = 44,772 cycles (specification, Throughput; DR-33, DR-38). The light head with K 9 to 64 on PRB 22 (and 127 - K on PRB 70) takes 44,799 to 45,221 cycles: the front end is busy for about 44,585 cycles of such a symbol, and the set-aside PRB's beam-tones fall among the heavy PRBs, where the writer waits for the rows it frees, or from about K 32 on the PRB is kept and the heavy chunk waits for a bank as before. After a change of shape, a front-loaded symbol after its mirror image takes 45,999 cycles from one `antN_last` to the next, at least 45,400 on any engine that sends tones in order, while the pair takes 89,431 against 89,544. Both fit the 48,214-cycle symbol period. The sign-off takes one list of open items and the testbench's list is locked, so these stand here.
-- Set-aside chunks: no run changes `out_shift` while a chunk is aside (DR-41), and none resets the core or runs MBIST during a lift; the locked partition bench drives no `bc_defer`, so the partition's deferred path is exercised only from the top's contention bench.
+- Throughput after a change of shape (specification, Throughput; DR-33): a front-loaded symbol after its mirror image takes 45,450 cycles from one `antN_last` to the next, at least 45,400 on any engine that sends tones in order, while the pair takes 87,573 against 89,544. It fits the 48,214-cycle symbol period. The sign-off takes one list of open items and the testbench's list is locked, so this stands here.
+- Set-aside chunks: no run resets the core or runs MBIST during a lift; the locked partition bench drives no `bc_defer`, so the partition's deferred path is exercised only from the top's contention bench. No check counts a light PRB joining behind a crossing set-aside PRB (DR-51) or arriving after a lift (DR-52); the design does neither, and the runs check every tone.
 - DR-35 (a start bit that falls inside the four-cycle hold) has no covering run.
 - CI took 51 minutes on eight threads (local run on a clean clone of `14eb79d`, beside the top's full sign-off), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane, which now runs the set-aside and light-head runs, bounds it.
 
 The RTL was frozen at commit `be9d3d3`.
 Two changes followed, each for a reason found in a run: the output slice's clock gates (commit `2d14c61`, DR-21) and the drained-engine flag's reset value (commit `d057ff2`, the reset case `+test=core_reset_mbist`).
 Release 1.2 adds the clock gates of the power recovery (commit `b10862c`) and ready alone on the output gates' enable (commit `956c5fb`), each with its measured gain in `runs/power_recovery.rst`.
-Main then mends the MBIST start, the commit and closed-identity state across a run, and the chunk credits (commit `fa36cb1`, `runs/contention.rst`), and adds set-aside chunks (commits `c5f2dd6` and `f9f948f`, `runs/set_aside.rst`).
+Main then mends the MBIST start, the commit and closed-identity state across a run, and the chunk credits (commit `fa36cb1`, `runs/contention.rst`), adds set-aside chunks (commits `c5f2dd6` and `f9f948f`, `runs/set_aside.rst`), and frees reorder rows as read (commits `d8afe9d` and `eabc23c`, `runs/rows_freed.rst`).
 Release 1.1's change to the TAP was an ECO patch, and is part of `rtl/` from release 1.2 on.
 
 ## Build and test

@@ -128,11 +128,18 @@ line it sits on changed.
   is lifted in some orders of arrival, never a tone, and the set-aside run still met every one of
   its expectations with it planted in a scratch copy (18 keeps against 17, 35 resumes against
   36). No run's throughput depends on it, so it stays a survivor.
-- 99 stops the lifted chunk from taking the ``out_shift`` saved when its first PRB was set aside.
-  No run changed ``out_shift`` while a PRB was aside (DR-41). ``+test=shift_aside`` now does, and
-  with the two lines of that load removed in a scratch copy it fails at the ports:
+- 99 keeps ``lift_from_aside`` at its first value, so a lifted chunk takes either the current
+  ``out_shift`` or the one saved with the newest set-aside PRB, whichever chunk was lifted. No
+  run changed ``out_shift`` while a PRB was aside (DR-41). ``+test=shift_aside`` now does, in
+  three rounds: a write while two PRBs are aside and before the newest one's chunk is lifted, a
+  write before the symbol, and a write while one PRB is aside and before a heavier PRB lifts the
+  next chunk. Its first version had only the first two rounds, and the CI run at ``7a45ac2`` left
+  99 a survivor, because the mutant runs start registers at random and ``lift_from_aside`` came up
+  high. With the third round the run fails at the ports with the register held at either value
+  in a scratch copy::
 
-      BENCH FAIL ant0 symbol 1 tone 264: antenna 0 I -26 Q 181, expected I -205 Q 1445
+      held low:  BENCH FAIL ant0 symbol 1 tone 264: antenna 0 I -26 Q 181, expected I -205 Q 1445
+      held high: BENCH FAIL ant0 symbol 5 tone 264: antenna 0 I 514 Q -4011, expected I 64 Q -501
 
 - 18, 96 and 105 are of the kinds answered in ``runs/bench_mutants.rst`` (an MBIST select's
   reset, the column clock enable, the BFP unpacker's list flush). 28, the input slice's enable

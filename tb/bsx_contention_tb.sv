@@ -1840,16 +1840,21 @@ module bsx_contention_tb;
 
   // With every stream held, the first symbol keeps both banks, so the next symbol's light PRBs 0
   // and 22 are set aside and PRB 30 lifts PRB 22's chunk. A late write lands between the two.
-  task automatic shift_round(bit late_write, int first, int second, output int asides, output int lifts);
+  // In the third round only PRB 0 is aside, and PRB 22 of 70 beams, too heavy to join it, lifts
+  // chunk 1, which must take the new value.
+  task automatic shift_round(bit late_write, bit lift_newest, int first, int second, output int asides, output int lifts,
+                             output int plain_lifts);
     bit [23:0] identity;
     int asides_before;
     int lifts_before;
+    int plain_before;
     string what;
     what = late_write ? "shift_aside, write while set aside" : "shift_aside, write before the symbol";
     expect_drained(what);
     set_out_shift(first);
     asides_before = aside_count;
     lifts_before = lift_newest_count;
+    plain_before = lift_count - lift_newest_count;
     ready_mode = '{READY_LOW, READY_LOW, READY_LOW, READY_LOW};
 
     // first symbol, chunk 1 from a PRB too heavy to be set aside
@@ -1864,7 +1869,10 @@ module bsx_contention_tb;
 
     // light heads of chunks 0 and 1
     identity = stim.new_identity();
-    queue_section_packet(identity, '{0, 22}, '{2, 3});
+    if (lift_newest)
+      queue_section_packet(identity, '{0, 22}, '{2, 3});
+    else
+      queue_section_packet(identity, '{0}, '{2});
     wait_sent(20000, what);
     wait_cycles(4000);
     asides = aside_count - asides_before;
@@ -1877,24 +1885,30 @@ module bsx_contention_tb;
     end
 
     // chunk 1 goes on past its set-aside PRB
-    queue_section_packet(identity, '{30, 40}, '{40, 4});
-    wait_sent(20000, what);
-    wait_cycles(1000);
+    if (lift_newest) begin
+      queue_section_packet(identity, '{30, 40}, '{40, 4});
+      wait_sent(20000, what);
+      wait_cycles(1000);
+    end
 
     // The model takes one shift for a whole symbol when it opens it. It is moved to second here,
-    // once the model holds every PRB of chunks 0 and 1 and before it sees a later chunk.
+    // once the model holds every PRB of the chunks that keep the first value and before it sees a
+    // later chunk.
     if (late_write) begin
       model.out_shift_field = second;
       model.current.shift = model.shift_in_use();
     end
 
     // later chunks and the close
+    if (!lift_newest)
+      queue_section_packet(identity, '{22, 30}, '{70, 4});
     queue_section_packet(identity, '{43, 60, 100, 150, 272}, '{6, 12, 5, 20, 3});
     wait_sent(20000, what);
     wait_cycles(500);
     ready_mode = '{READY_HIGH, READY_HIGH, READY_HIGH, READY_HIGH};
     drain_phase(60000, what);
     lifts = lift_newest_count - lifts_before;
+    plain_lifts = lift_count - lift_newest_count - plain_before;
   endtask
 
   task automatic run_shift_aside();
@@ -1902,6 +1916,10 @@ module bsx_contention_tb;
     int late_lifts;
     int early_asides;
     int early_lifts;
+    int plain_asides;
+    int plain_newest;
+    int plain_lifts;
+    int unused_lifts;
     int first_shift;
     int second_shift;
     first_shift = 9;
@@ -1912,8 +1930,9 @@ module bsx_contention_tb;
     stim.gen_exp_low = 0;
     stim.gen_exp_high = 2;
 
-    shift_round(1, first_shift, second_shift, late_asides, late_lifts);
-    shift_round(0, first_shift, second_shift, early_asides, early_lifts);
+    shift_round(1, 1, first_shift, second_shift, late_asides, late_lifts, unused_lifts);
+    shift_round(0, 1, first_shift, second_shift, early_asides, early_lifts, unused_lifts);
+    shift_round(1, 0, first_shift, second_shift, plain_asides, plain_newest, plain_lifts);
     check_counters("shift_aside");
 
     if (!present)
@@ -1921,8 +1940,12 @@ module bsx_contention_tb;
     else if (late_asides != 2 || late_lifts != 1 || early_asides != 2 || early_lifts != 1)
       fail($sformatf("shift_aside: %0d and %0d PRBs set aside, %0d and %0d chunks lifted from a set-aside PRB, expected 2 and 1 in each round",
                      late_asides, early_asides, late_lifts, early_lifts));
-    $display("shift_aside: out_shift %0d then %0d, written while %0d PRBs were aside and before %0d lift from PRB 22 (chunks 0 and 1 at %0d), written before %0d set aside and %0d lift (all at %0d)",
-             first_shift, second_shift, late_asides, late_lifts, first_shift, early_asides, early_lifts, second_shift);
+    else if (plain_asides != 1 || plain_newest != 0 || plain_lifts != 1)
+      fail($sformatf("shift_aside: %0d PRBs set aside, %0d chunks lifted from a set-aside PRB and %0d from the next descriptor, expected 1, 0 and 1",
+                     plain_asides, plain_newest, plain_lifts));
+    $display("shift_aside: out_shift %0d then %0d, written while %0d PRBs were aside and before %0d lift from PRB 22 (chunks 0 and 1 at %0d), written before %0d set aside and %0d lift (all at %0d), written while %0d was aside and before %0d lift of chunk 1 (chunk 1 on at %0d)",
+             first_shift, second_shift, late_asides, late_lifts, first_shift, early_asides, early_lifts, second_shift,
+             plain_asides, plain_lifts, second_shift);
   endtask
 
   task automatic finish_run();

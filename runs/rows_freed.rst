@@ -141,6 +141,8 @@ line it sits on changed.
       held low:  BENCH FAIL ant0 symbol 1 tone 264: antenna 0 I -26 Q 181, expected I -205 Q 1445
       held high: BENCH FAIL ant0 symbol 5 tone 264: antenna 0 I 514 Q -4011, expected I 64 Q -501
 
+  The CI run at ``c612ebf`` caught 99, and its survivors are 18, 28, 93, 96 and 105.
+
 - 18, 96 and 105 are of the kinds answered in ``runs/bench_mutants.rst`` (an MBIST select's
   reset, the column clock enable, the BFP unpacker's list flush). 28, the input slice's enable
   without its ``clear`` term, was not analysed in this change.

@@ -25,7 +25,7 @@ Reorder rows now come free as the broadcaster reads them, so the writer stays ah
 Every x from 1 to 64 now takes 43,888 to 44,380 cycles, and `+wide_beams=16` and `32` in the extra bench `tb/bsx_contention_tb.sv` failed before the change and pass after it; the change was reviewed as DR-49 to DR-56 in `doc/design_review.rst`.
 Both levels were laid out again at eight threads from `eabc23c`; the partition's RTL did not change and its final DEF is identical to that of `06c79ef`, and later commits change the bench, the documents, an own check's planted fault and the records.
 On these layouts `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` (115.66 mW on the workload, an estimate, against the goal of 139.0 mW), and `signoff run signoff/bsx_top.toml --record` printed `SIGNOFF PASS bsx_top: 29 passed` (500.3 mW against the goal of 600 mW, an estimate).
-A local run of `.ci/run` on a clean clone of `1a4fd87` built identical layouts and passed 52 of 53 steps: the planted fault of the top's equivalence check found no gate of its kinds in the new netlist, and `0de3840` adds two kinds, with which the fault is caught. Scan shift, the four-state reset check and MBIST through the TAP on the final netlists passed in that run (20,506 core cycles).
+A local run of `.ci/run` on a clean clone of `1a4fd87` built identical layouts and passed 52 of 53 steps: the planted fault of the top's equivalence check found no gate of its kinds in the new netlist, and `0de3840` adds two kinds, with which the fault is caught. Local runs on clean clones of `7a45ac2` and `c612ebf` (eight threads, empty environment and home, beside `make signoff`) then passed 53 of 53 steps, with scan shift, the four-state reset check and MBIST through the TAP on the final netlists (20,506 core cycles) and equivalence of each final netlist with its RTL.
 
 | Main (`eabc23c` layouts) | Limit | bsx_part | bsx_top | Source |
 |---|---|---|---|---|
@@ -101,7 +101,8 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 - Throughput after a change of shape (specification, Throughput; DR-33): a front-loaded symbol after its mirror image takes 45,450 cycles from one `antN_last` to the next, at least 45,400 on any engine that sends tones in order, while the pair takes 87,573 against 89,544. It fits the 48,214-cycle symbol period. The sign-off takes one list of open items and the testbench's list is locked, so this stands here.
 - Set-aside chunks: no run resets the core or runs MBIST during a lift; the locked partition bench drives no `bc_defer`, so the partition's deferred path is exercised only from the top's contention bench. No check counts a light PRB joining behind a crossing set-aside PRB (DR-51) or arriving after a lift (DR-52); the design does neither, and the runs check every tone.
 - DR-35 (a start bit that falls inside the four-cycle hold) has no covering run.
-- CI took 51 minutes on eight threads (local run on a clean clone of `14eb79d`, beside the top's full sign-off), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane, which now runs the set-aside and light-head runs, bounds it.
+- CI took 46 minutes on eight threads (local run on a clean clone of `c612ebf`, beside `make signoff`), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane, which runs the set-aside, light-head and `shift_aside` runs, bounds it.
+- The top's mutant draw leaves five survivors within its bars: 93 (a set-aside decision register that changes which chunk is lifted but no tone), 18, 96 and 105 of kinds answered in `runs/bench_mutants.rst`, and 28 (the input slice's enable without its clear term), which was not analysed (`runs/rows_freed.rst`).
 
 The RTL was frozen at commit `be9d3d3`.
 Two changes followed, each for a reason found in a run: the output slice's clock gates (commit `2d14c61`, DR-21) and the drained-engine flag's reset value (commit `d057ff2`, the reset case `+test=core_reset_mbist`).

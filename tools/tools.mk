@@ -92,8 +92,11 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/common/route_ec
 # hold at the partitions' input pins (PIN_HOLD = 1), on OpenROAD's own extraction of the ECO's
 # result: flow/common/pin_hold.tcl puts buffers in front of each pin that misses hold, and
 # after a second extraction tunes the threshold voltage of the repeaters there
+# The setup floor is 18 ps because flat timing reads the ready pins about 15 ps shorter of setup
+# at SS than the top's own timing: its port reference is the mean of every register of both
+# levels, 8 ps later, and the partitions' own clock trees take the derate there.
 PIN_HOLD_TARGET ?= 2
-PIN_SETUP_FLOOR ?= 2
+PIN_SETUP_FLOOR ?= 18
 PIN_LOG = $(BUILD)/logs/$(PLATFORM)/$(LEVEL)/base/5_4_pin_hold.log
 pin_hold_env = cd $(ROOT) && PIN_SLOW_LIBS="$(call corner_libs,SS) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_slow)" \
 	  PIN_FAST_LIBS="$(call corner_libs,FF) $(ADDITIONAL_LIBS) $(BLOCK_VIEWS_fast)" \

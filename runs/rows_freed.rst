@@ -180,3 +180,48 @@ and one NOR2xp33, so no fault was planted and the step failed. ``0de3840`` adds 
 INVx1 kinds, and the step then catches the fault (``not equivalent: the designs differ at
 u_part0.dw_valid``). Scan shift through every chain, the four-state reset check and MBIST through
 the TAP on the final netlists (20,506 core cycles) passed in that run.
+
+Flat timing
+-----------
+
+``make signoff`` on a clean clone of ``7a45ac2`` (empty environment and home) rebuilt both
+levels with the same final DEFs, printed ``SIGNOFF PASS bsx_part: 28 passed`` and ``SIGNOFF PASS
+bsx_top: 29 passed``, and passed 22 of its other 23 steps. Flat timing failed at SS::
+
+    flat timing func SS: FAIL (setup -7.3 ps, total -11.6 ps, hold 13.4 ps)
+    flat timing mbist SS: FAIL (setup -2.2 ps, total -2.5 ps, hold 13.4 ps)
+
+    setup misses by start and end
+         3  ant3_ready -> u_part3/u_output_slice
+         1  ant2_ready -> u_part2/u_output_slice
+
+capture and tap gave the figures of func, and every mode passed at FF. The worst end was
+``u_part3/u_output_slice.spare_valid`` (-7.3 ps), and u_part2's was -1.9 ps, while the same
+ready paths had 15.2 to 28.1 ps of hold at FF. The flat run counts the top's port budgets from
+the mean clock arrival of every register of both levels (462.2 ps at SS), 8.2 ps later than the
+mean of the top's own registers that the top's sign-off takes (454.0 ps), and it times the
+partitions' clock trees with the derate, which their timing views leave out. It therefore read
+these pins about 15 ps shorter of setup than the top's own view, where u_part3's ready pin had
+7.4 ps. The top's pin-hold step keeps a floor of setup at the ready pins when it tunes the
+repeaters in front of them, and that floor was 2 ps. At 18 ps (``2284ea3``) the step makes four
+repeaters faster and no wire changes:
+
+=================  ==========================  ==========================
+Ready pin          top's view, hold FF / setup  top's view, hold FF / setup
+                   SS, floor 2 ps               SS, floor 18 ps
+=================  ==========================  ==========================
+``u_part1``        7.1 / 15.9 ps               4.9 / 25.4 ps
+``u_part2``        5.6 / 13.0 ps               4.0 / 20.1 ps
+``u_part3``        14.7 / 7.4 ps               12.3 / 18.3 ps
+=================  ==========================  ==========================
+
+Flat timing on that layout passes in every mode at SS and FF, with setup 0.0 ps (the head latch
+of scan chain 32) and hold +1.6 ps at FF (``u_part3`` to ``ant3_data[260]``). The flat run was
+made on main's build of ``2284ea3``, and a scratch clone with an identical final DEF gave the
+same figures.
+
+The top's whole sign-off on that layout (``signoff run signoff/bsx_top.toml --record``) printed
+``SIGNOFF PASS bsx_top: 29 passed``, with hold +4.1 ps at FF (``ant2_ready`` to u_part2's pin),
+500.3 mW and a static drop of 0.86% and 1.10%, and a local run of ``.ci/run`` on a clean clone of
+``2284ea3`` passed 53 of 53 steps with the same final DEFs. ``make signoff`` was not run again on
+it.

@@ -135,3 +135,4 @@ setaside-part-3,bsx_part,final,13.8,,0.1,,0,8543.2,,set_aside.rst
 setaside-top-1,bsx_top,final,0.0,,2.4,,0,4093.4,,set_aside.rst
 rowsfreed-part-1,bsx_part,final,13.8,,0.1,,0,8543.2,,rows_freed.rst
 rowsfreed-top-1,bsx_top,final,0.0,,5.1,,0,3957.6,,rows_freed.rst
+rowsfreed-top-2,bsx_top,final,0.0,,4.1,,0,3957.6,,rows_freed.rst

@@ -19,7 +19,7 @@ bsx_top,core_area_um2,288068
 bsx_top,die_area_um2,290500
 bsx_top,excepted_endpoints,4770
 bsx_top,exceptions,21
-bsx_top,hold_slack_ns,0.005062
+bsx_top,hold_slack_ns,0.004064
 bsx_top,max_delays_ns,5.7407
 bsx_top,multicycles,11
 bsx_top,period_ns,0.7407

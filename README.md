@@ -7,7 +7,7 @@ The top level `bsx_top` holds the fronthaul front end, the reorder buffer, the b
 
 <img src="doc/images/bsx_top_routed.png" width="480" alt="bsx_top routed: four partitions on the south edge, front-end logic and macros at the west of the north strip">
 
-Final top layout on main (`eabc23c`, built at eight threads as CI builds it; `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows its partition (`make picture LEVEL=bsx_part PICTURE_OF=final PICTURE_RESOLUTION=0.5`).
+Final top layout on main (`2284ea3`, built at eight threads as CI builds it; `make picture LEVEL=bsx_top PICTURE_OF=final PICTURE_RESOLUTION=0.76`). `doc/images/bsx_part_routed.png` shows its partition (`make picture LEVEL=bsx_part PICTURE_OF=final PICTURE_RESOLUTION=0.5`).
 
 ## Status
 
@@ -23,22 +23,24 @@ Figures that rest on the memories' typical-only views (paths that touch a memory
 A light head with 7 to 64 beams on its second light PRB (K 1 on PRB 0, K x on PRB 22, heavy PRBs from 43) took up to 45,221 cycles against the target of 273 x 164 = 44,772.
 Reorder rows now come free as the broadcaster reads them, so the writer stays ahead while a set-aside PRB's beam-tones hold the broadcaster among the heavy PRBs; a light chunk is set aside whenever a bank has not drained, up to four PRBs and 85 beams; and an empty mask costs the front end four cycles rather than eight.
 Every x from 1 to 64 now takes 43,888 to 44,380 cycles, and `+wide_beams=16` and `32` in the extra bench `tb/bsx_contention_tb.sv` failed before the change and pass after it; the change was reviewed as DR-49 to DR-56 in `doc/design_review.rst`.
-Both levels were laid out again at eight threads from `eabc23c`; the partition's RTL did not change and its final DEF is identical to that of `06c79ef`, and later commits change the bench, the documents, an own check's planted fault and the records.
-On these layouts `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` (115.66 mW on the workload, an estimate, against the goal of 139.0 mW), and `signoff run signoff/bsx_top.toml --record` printed `SIGNOFF PASS bsx_top: 29 passed` (500.3 mW against the goal of 600 mW, an estimate).
-A local run of `.ci/run` on a clean clone of `1a4fd87` built identical layouts and passed 52 of 53 steps: the planted fault of the top's equivalence check found no gate of its kinds in the new netlist, and `0de3840` adds two kinds, with which the fault is caught. Local runs on clean clones of `7a45ac2` and `c612ebf` (eight threads, empty environment and home, beside `make signoff`) then passed 53 of 53 steps, with scan shift, the four-state reset check and MBIST through the TAP on the final netlists (20,506 core cycles) and equivalence of each final netlist with its RTL.
+The partition was laid out again at eight threads from `eabc23c` (its RTL did not change, and its final DEF is identical to that of `06c79ef`), and the top from `2284ea3`, which keeps 18 ps of setup at the ready pins in the top's pin-hold step; later commits change the records only.
+`make signoff` on a clean clone of `7a45ac2` (empty environment and home) printed `SIGNOFF PASS bsx_part: 28 passed` and `SIGNOFF PASS bsx_top: 29 passed` and passed 22 of its other 23 steps, but flat timing failed at SS by -7.3 ps from `ant3_ready` into u_part3's output slice: the flat run counts port budgets from the mean of every register, 8.2 ps later than the top's own, and reads the ready pins about 15 ps shorter of setup than the top's view (`runs/rows_freed.rst`). With the floor of `2284ea3` flat timing passes in every mode at SS and FF.
+On the final layouts `signoff run signoff/bsx_part.toml --record` printed `SIGNOFF PASS bsx_part: 28 passed` (115.66 mW on the workload, an estimate, against the goal of 139.0 mW), and `signoff run signoff/bsx_top.toml --record` printed `SIGNOFF PASS bsx_top: 29 passed` (500.3 mW against the goal of 600 mW, an estimate).
+Local runs of `.ci/run` on clean clones (eight threads, empty environment and home) passed 53 of 53 steps at `7a45ac2`, `c612ebf` and `2284ea3`, with the own checks of the final layouts, scan shift, the four-state reset check and MBIST through the TAP on the final netlists (20,506 core cycles), and equivalence of each final netlist with its RTL; the run at `2284ea3` built final DEFs identical to those above. An earlier run at `1a4fd87` failed only the planted fault of the top's equivalence check, which found no gate of its kinds in the new netlist until `0de3840`.
+`make signoff` was not run again at `2284ea3`, so no single run of it has yet passed every step on the final layouts, and main is not signed off.
 
-| Main (`eabc23c` layouts) | Limit | bsx_part | bsx_top | Source |
+| Main (partition `eabc23c`, top `2284ea3`) | Limit | bsx_part | bsx_top | Source |
 |---|---|---|---|---|
 | Setup, every mode, SS | at least 0 | +13.8 ps | 0.0 ps at the head latch of scan chain 32 | sign-off slack |
-| Hold, every mode, SS, TT and FF | at least 0 | +0.07 ps at FF (`ant_ready` to the slice's valid register) | +5.1 ps at FF (`ant0_ready` to the partition pin) | sign-off slack |
-| Flat timing across the hierarchy, every mode, SS and FF | at least 0 | | setup 0.0 ps (head latch), hold +8.2 ps at FF | `make flat-timing` |
+| Hold, every mode, SS, TT and FF | at least 0 | +0.07 ps at FF (`ant_ready` to the slice's valid register) | +4.1 ps at FF (`ant2_ready` to the partition pin) | sign-off slack |
+| Flat timing across the hierarchy, every mode, SS and FF | at least 0 | | setup 0.0 ps (head latch), hold +1.6 ps at FF | `make flat-timing` |
 | Static IR drop at workload power (estimate) | 0.8% partition, 1.6% top | 0.35% VDD, 0.44% VSS | 0.86% VDD, 1.10% VSS | sign-off ir |
 | Power on the sustained workload (estimate) | 139.0 mW, 600 mW (goals) | 115.66 mW | 500.3 mW with the partitions | sign-off power |
 | Throughput at K = 13 | at most 164 cycles a PRB | 157.17 | | bench `+test=workload` |
 | Gathered beams, a symbol after one of the same shape | at most 273 x 164 = 44,772 cycles | | 43,504 (K 52 on PRBs 0 to 67); light heads 43,900 to 44,314; K 1 to 64 on PRB 22 of the light head 43,888 to 44,380 | `+test=kvary_gathered` |
 | MBIST run | at most 25,000 core cycles | | 20,507 (bench), 20,506 (final netlist) | `+test=mbist`, `make mbist-netlist` |
 | Partition clock insertion to port registers, SS | at most 210 ps | 189.9 to 209.9 ps | | `scripts/check_clock.tcl` |
-| SLVT share | at most 32% of cells | 14.12% | 8.27% | `make check-cells` |
+| SLVT share | at most 32% of cells | 14.12% | 8.28% | `make check-cells` |
 | Hold buffers | under 7% of cell area | 2.81% | 3.34% | `make check-cells` |
 | Cells | about 300,000 | 62,662 a partition | 28,608 | 279,256 in all |
 
@@ -89,11 +91,11 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 - The placed partition's hold row: hold is judged from the clock tree on, where both levels pass, and the stage check says so.
 - On main: a commit during an MBIST run, a packet meeting a start, the last closed identity across a run, a start with a symbol open, lone chunks holding no bank, and `scan_en` timed in shift at both levels and in the hand-off constraints, with its settle time in `doc/integration.rst` (`runs/contention.rst`).
 - On main: set-aside chunks, so that a symbol with light chunks ahead of its heavy PRBs meets the target (now 43,900 cycles for K 1 on PRBs 0 and 22, 43,901 with the light PRB crossing into the heavy chunk, 44,039 and 44,314 with three and five light chunks), with a random run of set-aside cases under back-pressure and commits (`+test=set_aside`) (`runs/set_aside.rst`).
-- On main: reorder rows freed as read, the set-aside rule without the drain condition and four-cycle empty masks, so that the light head with 1 to 64 beams on its second light PRB meets the target (43,888 to 44,380 cycles), with both levels laid out again and a whole sign-off of each level on that layout (`runs/rows_freed.rst`).
+- On main: reorder rows freed as read, the set-aside rule without the drain condition and four-cycle empty masks, so that the light head with 1 to 64 beams on its second light PRB meets the target (43,888 to 44,380 cycles), with both levels laid out again, a whole sign-off of each level on the final layouts, and flat timing met (`runs/rows_freed.rst`).
 
 ### Open
 
-- Main: the release runs (`signoff run --release`) and a section in `runs/release.rst`. The output slice's output gates still open whenever the register is free (DR-24, DR-29). Threshold-voltage recovery after routing and hold buffers replaced by skew were not done (`runs/power_recovery.rst`).
+- Main: `make signoff` on a clean clone of the final commit, the release runs (`signoff run --release`) and a section in `runs/release.rst`. The output slice's output gates still open whenever the register is free (DR-24, DR-29). Threshold-voltage recovery after routing and hold buffers replaced by skew were not done (`runs/power_recovery.rst`).
 - The stage slack check judges placement and the routed design after the timing ECO; the tree step's figures are estimates and are only reported (at that step the partition's antenna outputs read 15 ps short and the top's ready pins 12 ps short of hold, on layouts that met both once routed).
 - The top's ECO stage times its last hold step on OpenROAD's extractor, because the layout tool's extraction read the ready pins up to 8.5 ps kinder than sign-off (`tools/README.rst`).
 - Design review rows without a covering test: the idle clock power of the output slice (DR-24, an estimate) and a reset landing at random within a cycle (DR-16). DR-27 (the TAP output budget's capture edge, which `tdo_en` shares with `tdo`) has no fix in this release.
@@ -101,7 +103,7 @@ The hand-off read-back in the same `make signoff` run (`make read-handoff LEVEL=
 - Throughput after a change of shape (specification, Throughput; DR-33): a front-loaded symbol after its mirror image takes 45,450 cycles from one `antN_last` to the next, at least 45,400 on any engine that sends tones in order, while the pair takes 87,573 against 89,544. It fits the 48,214-cycle symbol period. The sign-off takes one list of open items and the testbench's list is locked, so this stands here.
 - Set-aside chunks: no run resets the core or runs MBIST during a lift; the locked partition bench drives no `bc_defer`, so the partition's deferred path is exercised only from the top's contention bench. No check counts a light PRB joining behind a crossing set-aside PRB (DR-51) or arriving after a lift (DR-52); the design does neither, and the runs check every tone.
 - DR-35 (a start bit that falls inside the four-cycle hold) has no covering run.
-- CI took 46 minutes on eight threads (local run on a clean clone of `c612ebf`, beside `make signoff`), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane, which runs the set-aside, light-head and `shift_aside` runs, bounds it.
+- CI took 43 minutes on eight threads (local run on a clean clone of `2284ea3`, beside the top's full sign-off), above its aim of 30 (`tools/README.rst`); the top's bench, coverage and mutants lane, which runs the set-aside, light-head and `shift_aside` runs, bounds it.
 - The top's mutant draw leaves five survivors within its bars: 93 (a set-aside decision register that changes which chunk is lifted but no tone), 18, 96 and 105 of kinds answered in `runs/bench_mutants.rst`, and 28 (the input slice's enable without its clear term), which was not analysed (`runs/rows_freed.rst`).
 
 The RTL was frozen at commit `be9d3d3`.
